@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Place and route of the whole image, or packing only
-#   flow/pnr.sh [--pack-only] [--speed 8|7] [--seed N] [--out DIR]
+#   flow/pnr.sh [--pack-only] [--speed 8|7] [--seed N] [--router router1|router2] [--out DIR]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 speed=8
 seed=1
+router=router2
 out=build/pnr
 mode=full
 while [ $# -gt 0 ]; do
@@ -13,6 +14,7 @@ while [ $# -gt 0 ]; do
     --pack-only) mode=pack; shift ;;
     --speed) speed=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --router) router=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "pnr.sh: unknown option $1"; exit 2 ;;
   esac
@@ -33,7 +35,7 @@ if [ "$mode" = pack ]; then
 fi
 
 stamp="$out/pnr.stamp"
-if python3 tools/stamp.py check "$stamp" -e "$speed $seed $(nextpnr-ecp5 --version 2>&1)" -- "$netlist" "$lpf" flow/pnr.sh \
+if python3 tools/stamp.py check "$stamp" -e "$speed $seed $router $(nextpnr-ecp5 --version 2>&1)" -- "$netlist" "$lpf" flow/pnr.sh flow/floorplan.py \
    && [ -f "$out/summary.txt" ]; then
   echo "pnr: inputs unchanged, keeping $out"
   cat "$out/summary.txt"
@@ -43,7 +45,7 @@ rm -f "$stamp"
 
 # --placer static placed 45k LUTs faster than the default here, with less wire
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --json "$netlist" --lpf "$lpf" \
-  --placer static --report "$out/report.json" --detailed-timing-report \
+  --placer static --router "$router" --pre-place flow/floorplan.py --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/fjord_tpg_top.config" --write "$out/routed.json" \
   --placed-svg "$out/placement.svg" --log "$out/nextpnr.log" --quiet || echo "pnr: nextpnr exited with $?"
 
@@ -61,5 +63,5 @@ if [ -f "$out/fjord_tpg_top.config" ]; then
 else
   echo "pnr: no configuration written, so no bitstream"
 fi
-python3 tools/stamp.py write "$stamp" -e "$speed $seed $(nextpnr-ecp5 --version 2>&1)" -- "$netlist" "$lpf" flow/pnr.sh
+python3 tools/stamp.py write "$stamp" -e "$speed $seed $router $(nextpnr-ecp5 --version 2>&1)" -- "$netlist" "$lpf" flow/pnr.sh flow/floorplan.py
 exit "$status"
