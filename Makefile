@@ -9,7 +9,7 @@ RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 UNIT_TESTS := io front histogram cluster rx
 # single-domain resets in mid-traffic that the short run covers
-RESET_DOMAINS := core ref
+RESET_DOMAINS := core ref tx rx_left rx_right
 
 .PHONY: test lint model-test units top-short mutants synth pack figures cases model pnr pnr-seeds release clean
 

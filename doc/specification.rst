@@ -730,19 +730,22 @@ by a register or by the testbench.
              power-on reset clears them); the command      (16 words); commands during that time are
              decoder and its registers are cleared; the    lost and counted once it locks; no crossing
              strobe keeps toggling                         phase moves
-   rx left   modules 0 to 3 write nothing; their slots     each domain reloads tag and bx at the next
-   or right  age and the core zeroes and counts them;      strobe, then the pairs retrain from scratch;
-             link counters keep their values (they live    each module writes again once in lock
-             in the host domain)
+   rx left   the side's modules (0 to 3 or 4 to 7) write   each domain reloads tag and bx at the next
+   or right  nothing; their slots age and the core         strobe, then the pairs retrain from scratch;
+             zeroes and counts them; link counters keep    each module writes again once in lock
+             their values (they live in the host domain)
    core      no slot is read; the output slot buffer is    the core reloads tag and bx at the next
              not written, so tx sends not-delivered        strobe and starts with crossing ``t - 3``'s
              frames; the table versions are kept           slots; the first crossings it delivers are
                                                            complete
-   tx        the data pairs send zeros; the gearing        tx reloads at the next strobe and sends from
-             start-up runs again, so the forwarded clock   the next frame start, still 20 crossings
-             stops for a few reference cycles and then     after its input, but the output can move by
-             runs with zero data                           one edge-clock period (5 ns) within ``D``;
-                                                           frames of the crossings it missed never leave
+   tx        the request runs the gearing start-up         tx reloads at the next strobe and sends from
+             again, which resets the domain and the        the frame start after it is synced, at
+             output gearing together two or three          exactly the ``D`` it had before; the
+             reference cycles later; the data pairs and    sequencer starts the edge clock on even
+             the forwarded clock then stop, cutting off    reference cycles only, counted from
+             a frame in flight, and about 0.8 µs after     configuration, so the word clock comes back
+             the request ends the clock runs again with    on the same edges; frames of the crossings
+             zero data                                     it missed never leave
    host      register transfers in flight end with an      the bridge waits for a new packet
              error; traffic is not touched
    ========  ============================================  =============================================

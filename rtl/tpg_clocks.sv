@@ -224,7 +224,10 @@ module tpg_clocks (
         .gearing_ready  (rx_right_gearing_ready)
     );
 
-    tpg_clocks_edge tx_edge (
+    // 2.5 word clocks per reference cycle, so a start slot every second cycle
+    tpg_clocks_edge #(
+        .START_PERIOD (2)
+    ) tx_edge (
         .ref_clk        (ref_clk),
         .power_on_reset (power_on_reset),
         .locked         (tx_lock_sync[1]),
@@ -262,9 +265,13 @@ module tpg_clocks (
         .reset_out (core_reset)
     );
 
+    // A tx request acts through the gearing start-up only. The framer then
+    // stops on the same reference edge as the output gearing and the forwarded
+    // clock, and a frame in flight is cut off with its clock instead of leaving
+    // complete with zeros in its tail.
     tpg_clocks_reset tx_domain (
         .clk       (tx_sclk),
-        .reset_in  (power_on_reset | tx_reset_request | ~tx_pll_locked | ~tx_gearing_ready),
+        .reset_in  (power_on_reset | ~tx_pll_locked | ~tx_gearing_ready),
         .reset_out (tx_reset)
     );
 
@@ -278,7 +285,9 @@ endmodule
 
 
 // One edge clock with its ECLKSYNCB, CLKDIVF and start-up sequencer
-module tpg_clocks_edge (
+module tpg_clocks_edge #(
+    parameter int START_PERIOD = 1
+) (
     input  logic ref_clk,
     input  logic power_on_reset,
     input  logic locked,
@@ -292,6 +301,10 @@ module tpg_clocks_edge (
 
     localparam logic [4:0] SETTLE_LAST = 5'd15;
     localparam logic [4:0] STEP_LAST   = 5'd3;
+
+    // Either slot gives a fixed output time, and this one gives the 5193 ns
+    // latency of the top-level runs.
+    localparam int         START_SLOT  = START_PERIOD - 1;
 
     typedef enum logic [2:0] {
         WAIT_LOCK,
@@ -310,6 +323,26 @@ module tpg_clocks_edge (
 
     always_ff @(posedge ref_clk)
         restart_sync <= {restart_sync[0], restart};
+
+    // Start slot
+    // CLKDIVF takes its phase from the first edge after the clock starts. When
+    // the reference period is not a whole number of word clocks, the reference
+    // edge that starts the clock decides that phase, so we start it only on
+    // every START_PERIOD-th reference cycle counted from configuration. A
+    // restart then brings the word clock back on the edges it had before.
+    logic [1:0] slot_count;
+    logic       start_slot;
+
+    always_ff @(posedge ref_clk or posedge power_on_reset) begin
+        if (power_on_reset)
+            slot_count <= '0;
+        else if (slot_count == 2'(START_PERIOD - 1))
+            slot_count <= '0;
+        else
+            slot_count <= slot_count + 2'd1;
+    end
+
+    assign start_slot = slot_count == 2'(START_SLOT);
 
     always_ff @(posedge ref_clk or posedge power_on_reset) begin
         if (power_on_reset) begin
@@ -349,7 +382,7 @@ module tpg_clocks_edge (
                         gearing_reset <= 1'b0;
                     end
                 RELEASE:
-                    if (count == STEP_LAST) begin
+                    if (count >= STEP_LAST && start_slot) begin
                         state     <= START_CLOCK;
                         count     <= '0;
                         eclk_stop <= 1'b0;

@@ -14,7 +14,8 @@ from .frame import frame_to_pairs, pack_frames
 from .geometry import MODULES, default_geometry, default_geometry_table, write_table_hex
 from .partition import run_crossing
 
-CASES = ("clean", "busy", "seams", "worst_window", "crc_error", "lost_link", "drift")
+CASES = ("clean", "busy", "seams", "worst_window", "crc_error", "lost_link", "drift", "reset_rx_left",
+         "reset_rx_right")
 BC0_CROSSING = 40
 CHECK_FROM = 400
 CHECKED = 24
@@ -25,6 +26,12 @@ EVENT_MODULE = 5
 FAST_IDLE = 0x280
 FAST_CROSSING_ZERO = 0x281
 FRAME_BIT_FLIPPED = 100
+RX_SIDES = {"reset_rx_left": ("rx_left", range(0, 4), 0), "reset_rx_right": ("rx_right", range(4, 8), 5)}
+RESET_CLOCKS = 4
+
+# Frames of the two crossings before an rx reset can still be in the receiver
+# when it starts, so their modules may already be zeroed.
+RESET_REACH = 2
 
 
 def crossing_bx(n):
@@ -127,6 +134,15 @@ def build_case(name, seed=1, checked=CHECKED):
         events.append({"type": "link_down", "module": EVENT_MODULE, "from": down, "to": back - 1})
         invalid[EVENT_MODULE] = range(down, back)
         uncertain.append({"module": EVENT_MODULE, "from": back, "to": back + UNCERTAIN_CROSSINGS - 1})
+    elif name in RX_SIDES:
+        domain, side_modules, phase = RX_SIDES[name]
+        reset = CHECK_FROM + 8
+        crossings = reset + UNCERTAIN_CROSSINGS + 1 + checked
+        events.append({"type": "reset", "domain": domain, "crossing": reset, "clocks": RESET_CLOCKS,
+                       "phase": phase})
+        for m in side_modules:
+            uncertain.append({"module": m, "from": reset - RESET_REACH, "to": reset + UNCERTAIN_CROSSINGS,
+                              "order": "BAB", "invalid_by": reset})
 
     # traffic and the front end
     codes = np.zeros((crossings, MODULES, 48), dtype=np.int64)
@@ -164,21 +180,19 @@ def build_case(name, seed=1, checked=CHECKED):
     fast = np.full(crossings, FAST_IDLE)
     fast[BC0_CROSSING - 2] = FAST_CROSSING_ZERO
 
-    # expected output, A with the event module invalid, B with it valid
+    # Expected output. A crossing with modules in uncertain windows gets one line
+    # per valid mask of those modules, labelled A, B, C and so on, where bit j of
+    # the label's index is the valid bit of the j-th such module (A: all invalid).
     expected = []
     windows = {(w["module"], n) for w in uncertain for n in range(w["from"], w["to"] + 1)}
     for n in range(CHECK_FROM, crossings):
-        valid_a = [not (m in invalid and n in invalid[m]) for m in range(MODULES)]
-        if any((m, n) in windows for m in range(MODULES)):
-            valid_a = [valid_a[m] and (m, n) not in windows for m in range(MODULES)]
-            valid_b = [True] * MODULES
-            words_a, _ = run_crossing(codes[n], valid_a, cal, geo, t_seed, bx[n], 0)
-            words_b, _ = run_crossing(codes[n], valid_b, cal, geo, t_seed, bx[n], 0)
-            expected.append((n, "A", words_a))
-            expected.append((n, "B", words_b))
-        else:
-            words, _ = run_crossing(codes[n], valid_a, cal, geo, t_seed, bx[n], 0)
-            expected.append((n, "A", words))
+        valid = [not (m in invalid and n in invalid[m]) for m in range(MODULES)]
+        open_modules = [m for m in range(MODULES) if (m, n) in windows]
+        for index in range(1 << len(open_modules)):
+            for j, m in enumerate(open_modules):
+                valid[m] = bool(index >> j & 1)
+            words, _ = run_crossing(codes[n], valid, cal, geo, t_seed, bx[n], 0)
+            expected.append((n, chr(ord("A") + index), words))
 
     case = {
         "name": name,

@@ -10,6 +10,13 @@ import sys
 DOMAINS = ["ref", "rx_left", "rx_right", "core", "tx", "host"]
 CASE_FILES = ["case.json", "stream.txt", "expected.txt", "calib.hex", "geometry.hex"]
 BC0_COMMAND = 0x281
+ORDERS = {"AB": 0, "BA": 1, "BAB": 2}
+RX_SIDE_MODULES = {"rx_left": range(0, 4), "rx_right": range(4, 8)}
+
+# A tx restart takes 35 reference clocks of gearing start-up after the request
+# ends, then three word clocks of domain reset and up to four of strobe
+# synchronizer.
+TX_RESTART_NS = 35 * 25 + 3 * 10 + 4 * 10
 
 
 class CaseError(Exception):
@@ -54,7 +61,11 @@ def reset_ranges(domain, crossing, phase, clocks):
     if domain == "core":
         return "not_delivered_allowed", (crossing - 10, crossing + length + 1)
     if domain == "tx":
-        return "missing_allowed", (crossing - 22, crossing - 16 + length)
+        # The request cuts the frame that leaves in crossing k - 1 (input k - 21).
+        # The timer loads at the first strobe after the restart, k + loaded, is
+        # synced a crossing later and sends from the crossing after that.
+        loaded = math.ceil((phase * 25 + 12.5 + clocks * 25 + TX_RESTART_NS) / 250)
+        return "missing_allowed", (crossing - 21, crossing + loaded - 19)
     return None, None
 
 
@@ -131,7 +142,7 @@ def check_expected(lines, case, windows):
         if len(set(masks)) != len(masks):
             raise CaseError(f"expected.txt crossing {crossing} has two lines with one valid mask")
         uncertain = 0
-        for module, first, last, _ in windows:
+        for module, first, last, _, _ in windows:
             if first <= crossing <= last:
                 uncertain |= 1 << module
         for mask in masks[1:]:
@@ -197,9 +208,14 @@ def build(case_dir, reset_options):
         first = integer(entry.get("from"), "uncertain from", 0, crossings - 1)
         last = integer(entry.get("to"), "uncertain to", first)
         order = entry.get("order", "AB")
-        if order not in ("AB", "BA"):
-            raise CaseError(f"uncertain window order {order!r} is neither AB nor BA")
-        windows.append((module, first, min(last, crossings - 1), 1 if order == "BA" else 0))
+        if order not in ORDERS:
+            raise CaseError(f"uncertain window order {order!r} is not one of {', '.join(ORDERS)}")
+        invalid_by = -1
+        if order == "BAB":
+            invalid_by = integer(entry.get("invalid_by"), "uncertain invalid_by", first, last)
+        elif "invalid_by" in entry:
+            raise CaseError(f"uncertain window of module {module} has invalid_by but order {order}")
+        windows.append((module, first, min(last, crossings - 1), ORDERS[order], invalid_by))
 
     events = list(case.get("events", []))
     for option in reset_options:
@@ -224,6 +240,13 @@ def build(case_dir, reset_options):
         clocks = integer(event.get("clocks"), "reset clocks", 1)
         phase = integer(event.get("phase", 0), "reset phase", 0, 9)
         resets.append((crossing * 10 + phase, DOMAINS.index(event["domain"]), crossing, phase, clocks))
+
+        # every module of the side needs its valid, invalid, valid window
+        for module in RX_SIDE_MODULES.get(event["domain"], []):
+            if not any(m == module and order == ORDERS["BAB"] and first <= crossing <= last
+                       for m, first, last, order, _ in windows):
+                raise CaseError(f"{event['domain']} reset at crossing {crossing} has no BAB window "
+                                f"for module {module}")
     resets.sort()
     for before, after in zip(resets, resets[1:]):
         if before[0] + before[4] >= after[0]:
@@ -245,7 +268,8 @@ def build(case_dir, reset_options):
         config.append(f"{key} {len(allowed[key])}")
         config += [f"range {first} {last}" for first, last in allowed[key]]
     config.append(f"uncertain {len(windows)}")
-    config += [f"window {module} {first} {last} {falling}" for module, first, last, falling in windows]
+    config += [f"window {module} {first} {last} {order} {invalid_by}"
+               for module, first, last, order, invalid_by in windows]
     config.append("end 0")
     return case, config, expected_lines
 

@@ -11,9 +11,12 @@
 #   not_delivered_allowed        [[k1, k2], ...] crossings that may arrive as not-delivered frames,
 #                                at least one of them must, and those that do form one run
 #   missing_allowed              [[k1, k2], ...] the same for frames that never arrive (tx reset)
-#   uncertain[i].order           "AB" (default, invalid then valid) or "BA" (valid then invalid)
+#   uncertain[i].order           "AB" (default, invalid then valid), "BA" (valid then invalid) or
+#                                "BAB" (valid, then one invalid run that starts by crossing
+#                                uncertain[i].invalid_by and ends inside the window, then valid)
 # Inside uncertain windows expected.txt may hold any number of lines per crossing, one per valid
-# mask, and the line whose header valid mask matches the received header is checked.
+# mask, and the line whose header valid mask matches the received header is checked. An rx reset
+# event needs a BAB window for each module of its side.
 # --reset adds a ref, core, tx or host reset event with allowances from the latency budget.
 # --files replaces rtl/files.f and the sim/ecp5 models with another file list.
 

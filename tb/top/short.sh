@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-cases=$(ls -d tests/cases/top_*/ 2>/dev/null)
+cases=$(ls -d tests/cases/top_*/ 2>/dev/null | grep -v '/top_reset_')
 [ -n "$cases" ] || { echo "short.sh: no top-level cases in tests/cases"; exit 1; }
 passed=0
 failed=0
@@ -13,9 +13,19 @@ for case in $cases; do
   if bash tb/top/run.sh "$case"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 
+# An rx reset needs the model's lines for every valid mask of its side, so it
+# comes with its own case. A tx reset loses the frames that would leave during
+# it, so it is placed where those frames are checked, late enough in its
+# crossing that the frame in flight ends between the request and the reset,
+# and in busy traffic, where that frame's last words are not zero.
 for domain in ${RESET_DOMAINS:-core ref}; do
   echo "== top reset $domain"
-  if bash tb/top/run.sh tests/cases/top_clean --reset "$domain:405"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  case $domain in
+    rx_left|rx_right) arguments=(tests/cases/top_reset_$domain) ;;
+    tx) arguments=(tests/cases/top_busy --reset tx:422:4:6) ;;
+    *) arguments=(tests/cases/top_clean --reset "$domain:405") ;;
+  esac
+  if bash tb/top/run.sh "${arguments[@]}"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 
 # a reference reset must not move the schedule that a later core reset reloads from

@@ -22,6 +22,14 @@ module tb_top;
   localparam longint EDGE_TOLERANCE = 500;
   localparam longint CLOCK_GAP = TX_BIT * 3 / 2;
 
+  // After a tx restart the framer sends zeros until its timer has seen two
+  // strobes and it has read a slot, and the marker search needs three frames.
+  localparam longint RESTART_SAMPLES = 1000;
+
+  // limits of D, the output time after phase 0 of crossing n + 20 (specification, Latency)
+  localparam longint OUTPUT_TIME_MIN = 160000;
+  localparam longint OUTPUT_TIME_MAX = 240000;
+
   // Commands change 1 ns after the reference edge, as they would behind a
   // real driver, so a decoder that samples on the rising edge sees no race.
   localparam longint COMMAND_DELAY = 1000;
@@ -31,6 +39,11 @@ module tb_top;
   localparam int WORDS = 17;
   localparam longint RING = 512;
   localparam int DETAIL_LIMIT = 10;
+
+  // orders of an uncertain window
+  localparam int ORDER_AB = 0;
+  localparam int ORDER_BA = 1;
+  localparam int ORDER_BAB = 2;
 
   // pins
   logic        ref_clk_p = 1'b0;
@@ -100,7 +113,8 @@ module tb_top;
   int uncertain_module [$];
   int uncertain_from [$];
   int uncertain_to [$];
-  bit uncertain_falling [$];
+  int uncertain_order [$];
+  int uncertain_invalid_by [$];
 
   longint check_start;
   longint stop_time;
@@ -194,13 +208,17 @@ module tb_top;
 
     count = read_value(fd, "uncertain");
     for (int i = 0; i < count; i++) begin
-      int module_number, from, to, falling;
-      if ($fscanf(fd, "%s %d %d %d %d", name, module_number, from, to, falling) != 5 || name != "window")
+      int module_number, from, to, order, invalid_by;
+      if ($fscanf(fd, "%s %d %d %d %d %d", name, module_number, from, to, order, invalid_by) != 6
+          || name != "window")
         $fatal(1, "tb_top: uncertain window %0d is incomplete", i);
+      if (order < ORDER_AB || order > ORDER_BAB)
+        $fatal(1, "tb_top: uncertain window %0d has order %0d", i, order);
       uncertain_module.push_back(module_number);
       uncertain_from.push_back(from);
       uncertain_to.push_back(to);
-      uncertain_falling.push_back(falling != 0);
+      uncertain_order.push_back(order);
+      uncertain_invalid_by.push_back(invalid_by);
     end
 
     if (read_value(fd, "end") != 0)
@@ -540,7 +558,7 @@ module tb_top;
       frame_start += 100;
     end
     if (!aligned && !alignment_reported && case_ready && edge_time >= check_start
-        && sample_count - restart_sample > 400)
+        && sample_count - restart_sample > RESTART_SAMPLES)
       report_no_alignment();
   endtask
 
@@ -563,12 +581,23 @@ module tb_top;
       aligned = 1'b1;
       alignments++;
       last_frame_start = -1000;
-      decode_frame(candidate - 200);
+
+      // The first of the three frames was only compared as the one before, and
+      // after a tx restart it can be the zeros sent in reset, so it is decoded
+      // only when its own markers are right.
+      if (markers_valid(candidate - 200))
+        decode_frame(candidate - 200);
       if (aligned)
         decode_frame(candidate - 100);
       frame_start = candidate;
     end
   endtask
+
+  function automatic bit markers_valid(input longint start);
+    logic [10:0] markers;
+    markers = sample_at(start);
+    return (markers == 11'h000 || markers == 11'h7ff) && sample_at(start + 1)[0] != markers[0];
+  endfunction
 
   task automatic report_no_alignment();
     string line;
@@ -646,8 +675,17 @@ module tb_top;
   int not_delivered_count [];
   int not_delivered_first [];
   int not_delivered_last [];
-  bit uncertain_seen_second [];
-  bit uncertain_broken [];
+  bit content_matched [];
+  longint output_time [];
+  int window_state [];
+  bit window_broken [];
+  int span_first [];
+  int span_last [];
+  int recovery_crossing [];
+  longint output_time_first = 0;
+  longint output_time_min = 0;
+  longint output_time_max = 0;
+  int output_time_checked = 0;
   longint latency_min = 0;
   longint latency_max = 0;
   int latency_checked = 0;
@@ -697,11 +735,40 @@ module tb_top;
       pass_check();
     else
       fail_check("latency", $sformatf("crossing %0d: t_out - t_in = %0d ps", n, latency));
+    check_output_time(n, t_out);
 
     if (frame_words[0][32])
       check_not_delivered(n, bx);
     else
       check_words(n);
+  endtask
+
+  // Every frame must leave at one and the same D, within the limits, so a
+  // restart that comes back one edge-clock period off is caught.
+  task automatic check_output_time(input int n, input longint t_out);
+    longint delay;
+    delay = t_out - (FIRST_CROSSING + (longint'(n) + longint'(latency_crossings)) * CROSSING_PERIOD);
+    output_time[n] = delay;
+    if (output_time_checked == 0) begin
+      output_time_first = delay;
+      output_time_min = delay;
+      output_time_max = delay;
+    end
+    if (delay < output_time_min)
+      output_time_min = delay;
+    if (delay > output_time_max)
+      output_time_max = delay;
+    output_time_checked++;
+
+    if (delay < OUTPUT_TIME_MIN || delay > OUTPUT_TIME_MAX)
+      fail_check("output time", $sformatf("crossing %0d leaves at D = %0.3f ns, outside %0.0f to %0.0f ns", n,
+                                          real'(delay) / 1000.0, real'(OUTPUT_TIME_MIN) / 1000.0,
+                                          real'(OUTPUT_TIME_MAX) / 1000.0));
+    else if (delay != output_time_first)
+      fail_check("output time", $sformatf("crossing %0d leaves at D = %0.3f ns, the first checked one at %0.3f ns",
+                                          n, real'(delay) / 1000.0, real'(output_time_first) / 1000.0));
+    else
+      pass_check();
   endtask
 
   task automatic check_not_delivered(input int n, input logic [15:0] bx);
@@ -726,6 +793,7 @@ module tb_top;
       return;
     end
     not_delivered[n] = 1'b1;
+    content_matched[n] = 1'b1;
     if (not_delivered_count[range] == 0)
       not_delivered_first[range] = n;
     not_delivered_last[range] = n;
@@ -737,14 +805,18 @@ module tb_top;
     int chosen;
     int first;
     int mismatches;
+    bit mask_found;
+    string kind;
     logic [7:0] valid;
 
     first = alternative_first[n];
     chosen = first;
+    mask_found = 1'b0;
     valid = frame_words[0][40:33];
     for (int a = first; a < first + alternative_count[n]; a++)
       if (expected_words[a * WORDS][40:33] == valid) begin
         chosen = a;
+        mask_found = 1'b1;
         break;
       end
 
@@ -752,31 +824,78 @@ module tb_top;
     for (int j = 0; j < WORDS; j++)
       if (frame_words[j] != expected_words[chosen * WORDS + j])
         mismatches++;
-    if (mismatches == 0)
+    kind = mask_found ? "content" : "valid mask";
+    if (mismatches == 0) begin
+      content_matched[n] = 1'b1;
       pass_check();
-    else begin
-      fail_check("content", $sformatf("crossing %0d differs from line %s in %0d words", n,
-                                      expected_label[chosen], mismatches));
-      if (failures_by_kind["content"] <= DETAIL_LIMIT)
+    end else begin
+      if (mask_found)
+        fail_check(kind, $sformatf("crossing %0d differs from line %s in %0d words", n, expected_label[chosen],
+                                   mismatches));
+      else
+        fail_check(kind, $sformatf("crossing %0d has valid mask %08b, which none of its %0d expected lines has",
+                                   n, valid, alternative_count[n]));
+      if (failures_by_kind[kind] <= DETAIL_LIMIT)
         for (int j = 0; j < WORDS; j++)
           if (frame_words[j] != expected_words[chosen * WORDS + j])
             $display("  word %2d received %016h expected %016h", j, frame_words[j],
                      expected_words[chosen * WORDS + j]);
     end
 
-    foreach (uncertain_module[w]) begin
-      if (n >= uncertain_from[w] && n <= uncertain_to[w]) begin
-        bit module_valid;
-        module_valid = valid[uncertain_module[w]];
-        if (module_valid != uncertain_falling[w])
-          uncertain_seen_second[w] = 1'b1;
-        else if (uncertain_seen_second[w] && !uncertain_broken[w]) begin
-          uncertain_broken[w] = 1'b1;
-          fail_check("uncertain window", $sformatf("module %0d valid went back to %0b at crossing %0d",
-                                                   uncertain_module[w], module_valid, n));
-        end
+    foreach (uncertain_module[w])
+      if (n >= uncertain_from[w] && (n <= uncertain_to[w] || uncertain_order[w] == ORDER_BAB))
+        follow_window(w, n, valid[uncertain_module[w]]);
+  endtask
+
+  function automatic bit window_level(input int w, input int state);
+    case (uncertain_order[w])
+      ORDER_AB: return state != 0;
+      ORDER_BA: return state == 0;
+      default:  return state != 1;
+    endcase
+  endfunction
+
+  // A window's module steps through the levels of its order once, and a BAB
+  // window's invalid run must start by its invalid_by crossing and end inside it.
+  task automatic follow_window(input int w, input int n, input bit module_valid);
+    int last_state;
+    int module_number;
+    last_state = (uncertain_order[w] == ORDER_BAB) ? 2 : 1;
+    module_number = uncertain_module[w];
+    if (window_broken[w])
+      return;
+
+    if (n > uncertain_to[w]) begin
+      if (!module_valid) begin
+        window_broken[w] = 1'b1;
+        fail_check("uncertain window", $sformatf("module %0d still invalid at crossing %0d, after its window to %0d",
+                                                 module_number, n, uncertain_to[w]));
+      end else if (window_state[w] == 1) begin
+        window_state[w] = 2;
+        recovery_crossing[w] = n;
       end
+      return;
     end
+
+    if (module_valid != window_level(w, window_state[w])) begin
+      if (window_state[w] == last_state || module_valid != window_level(w, window_state[w] + 1)) begin
+        window_broken[w] = 1'b1;
+        fail_check("uncertain window", $sformatf("module %0d valid went back to %0b at crossing %0d",
+                                                 module_number, module_valid, n));
+        return;
+      end
+      window_state[w]++;
+      if (uncertain_order[w] == ORDER_BAB && window_state[w] == 1) begin
+        span_first[w] = n;
+        if (n > uncertain_invalid_by[w])
+          fail_check("uncertain window", $sformatf("module %0d went invalid at crossing %0d, later than %0d",
+                                                   module_number, n, uncertain_invalid_by[w]));
+      end
+      if (uncertain_order[w] == ORDER_BAB && window_state[w] == 2)
+        recovery_crossing[w] = n;
+    end
+    if (!module_valid)
+      span_last[w] = n;
   endtask
 
   // end of run
@@ -818,6 +937,7 @@ module tb_top;
         pass_check();
         $display("tb_top: crossings %0d to %0d lost (allowed %0d to %0d)", first_missing[i], last_missing[i],
                  missing_from[i], missing_to[i]);
+        check_first_after(last_missing[i] + 1, "the lost frames");
       end
     end
 
@@ -840,9 +960,24 @@ module tb_top;
       end
     end
 
-    foreach (uncertain_module[w])
-      if (!uncertain_broken[w])
+    foreach (uncertain_module[w]) begin
+      if (window_broken[w])
+        continue;
+      if (uncertain_order[w] != ORDER_BAB)
         pass_check();
+      else if (window_state[w] == 0)
+        fail_check("uncertain window", $sformatf("module %0d never went invalid in crossings %0d to %0d",
+                                                 uncertain_module[w], uncertain_from[w], uncertain_to[w]));
+      else if (window_state[w] == 1)
+        fail_check("uncertain window", $sformatf("module %0d was still invalid at the end of the run",
+                                                 uncertain_module[w]));
+      else begin
+        pass_check();
+        $display("tb_top: module %0d invalid in crossings %0d to %0d (window %0d to %0d)", uncertain_module[w],
+                 span_first[w], span_last[w], uncertain_from[w], uncertain_to[w]);
+        check_first_after(recovery_crossing[w], $sformatf("module %0d relocked", uncertain_module[w]));
+      end
+    end
 
     if (edge_violations == 0)
       pass_check();
@@ -856,6 +991,22 @@ module tb_top;
                                      bridge_violations));
   endtask
 
+  // The first frame after a reset or a relock must be complete and on time
+  task automatic check_first_after(input int n, input string what);
+    if (n >= crossings)
+      fail_check("first frame", $sformatf("no crossing was checked after %s", what));
+    else if (!received[n])
+      fail_check("first frame", $sformatf("crossing %0d, the first after %s, never arrived", n, what));
+    else if (!content_matched[n] || output_time[n] != output_time_first)
+      fail_check("first frame", $sformatf("crossing %0d, the first after %s, %s", n, what,
+                                          content_matched[n] ? "left at another time" : "differs"));
+    else begin
+      pass_check();
+      $display("tb_top: crossing %0d, the first after %s, matched and left at D = %0.3f ns", n, what,
+               real'(output_time[n]) / 1000.0);
+    end
+  endtask
+
   task automatic print_summary();
     $display("tb_top: case %s, %0d crossings, checked from %0d, crossing zero at %0d", case_name, crossings,
              check_from, bc0_crossing);
@@ -866,6 +1017,9 @@ module tb_top;
     if (latency_checked > 0)
       $display("tb_top: t_out - t_in from %0.3f to %0.3f ns, %0d crossings required", real'(latency_min) / 1000.0,
                real'(latency_max) / 1000.0, latency_crossings);
+    if (output_time_checked > 0)
+      $display("tb_top: D from %0.3f to %0.3f ns", real'(output_time_min) / 1000.0,
+               real'(output_time_max) / 1000.0);
     foreach (failures_by_kind[kind])
       $display("tb_top: %0d failures of kind '%s'", failures_by_kind[kind], kind);
     $display("%0d passed, %0d failed", passed, failed);
@@ -892,8 +1046,13 @@ module tb_top;
     not_delivered_count = new[not_delivered_from.size()];
     not_delivered_first = new[not_delivered_from.size()];
     not_delivered_last = new[not_delivered_from.size()];
-    uncertain_seen_second = new[uncertain_module.size()];
-    uncertain_broken = new[uncertain_module.size()];
+    content_matched = new[crossings];
+    output_time = new[crossings];
+    window_state = new[uncertain_module.size()];
+    window_broken = new[uncertain_module.size()];
+    span_first = new[uncertain_module.size()];
+    span_last = new[uncertain_module.size()];
+    recovery_crossing = new[uncertain_module.size()];
     check_start = FIRST_CROSSING + (longint'(check_from) + longint'(latency_crossings)) * CROSSING_PERIOD;
     stop_time = FIRST_CROSSING + (longint'(crossings) + longint'(latency_crossings) + 2) * CROSSING_PERIOD;
 

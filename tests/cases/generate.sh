@@ -3,6 +3,6 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=${1:-tests/cases}
-for name in clean busy seams worst_window crc_error lost_link drift; do
+for name in clean busy seams worst_window crc_error lost_link drift reset_rx_left reset_rx_right; do
   PYTHONPATH=model python3 -m tpgmodel.vectors --case "$name" --out "$out/top_$name"
 done
