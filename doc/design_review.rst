@@ -33,8 +33,9 @@ cover marked *open* does not exist yet, and the README's known issues list it.
        count and phase from the strobe.
      - timers in three domains and a domain reset alone in ``tb/rx`` (timing
        testbench); top-level core and reference resets alone in mid-traffic,
-       latency checked on every crossing (``tb/top/short.sh``); top-level rx
-       and tx resets: *open*
+       latency checked on every crossing, and rx left, rx right and tx resets
+       alone in mid-traffic with the first frame after each checked
+       (``tb/top/short.sh``, cases ``reset_rx_left`` and ``reset_rx_right``)
    * - R3
      - A register access to a domain without a clock hangs the bridge; a reset
        between write and acknowledge repeats the write.

@@ -172,6 +172,13 @@ ODDRX2F of the edge clock, and gearing ready releases the reset of the word-cloc
 sequencer into the edge and word clocks never change while those clocks run, so they need no routed-delay bound
 beyond the 100 ns step.
 
+The tx sequencer leaves the release state only on every second reference cycle, counted from configuration. A
+reference cycle holds 2.5 tx word clocks, and CLKDIVF takes its phase from the first edge after the start, so
+starting on any reference cycle could bring the word clock back one edge-clock period (5 ns) off after a tx reset.
+With the start slot every restart lands on the same edges, and the output keeps its ``D``. This holds only while the
+STOP release reaches the tx ECLKSYNCB at the same point of its sampling cycle on every start, so the routed delay of
+that path must stay clear of the ECLKSYNCB's falling edge. The flow does not check that delay yet.
+
 Domain resets
 -------------
 
@@ -185,7 +192,7 @@ ref        ``ref_clk``       power-on reset, ``ref_reset_request``
 rx_left    ``rx_left_sclk``  power-on reset, request, left PLL unlocked, rx left gearing not ready
 rx_right   ``rx_right_sclk`` power-on reset, request, right rx PLL unlocked, rx right gearing not ready
 core       ``core_clk``      power-on reset, request, left PLL unlocked
-tx         ``tx_sclk``       power-on reset, request, tx PLL unlocked, tx gearing not ready
+tx         ``tx_sclk``       power-on reset, tx PLL unlocked, tx gearing not ready (a request restarts the gearing)
 host       ``host_clk``      power-on reset, ``host_reset_request``
 ========== ================= ===========================================================================
 
@@ -217,6 +224,29 @@ sets.
 k. The forwarded clock comes from a twelfth ODDRX2F with the fixed word D0 to D3 = 1, 0, 1, 0. Its rising edges
 therefore leave with bits 0 and 2 of every word and its falling edges with bits 1 and 3, which makes it edge aligned
 to the data at 200 MHz.
+
+Floorplan
+---------
+
+The receive pins sit in rows 47 to 92 of the left and right edges (column 0 and column 126 of the device grid), and
+the transmit pairs share the right edge with the right receivers. Left to itself, the placer spreads the receivers'
+120 MHz logic over a full device, and the paths from the pins' gearing cells to the aligners become longer than a
+word-clock period. ``flow/floorplan.py`` therefore holds each side's receiver logic, and the framer with the tx
+timer, in a rectangle beside its bank before placement:
+
+========== ===================== ================================================
+Region     Grid (x, y)           Logic held there
+========== ===================== ================================================
+rx_left    1 to 18, 40 to 94     ``rx[0]``, the left receivers (modules 0 to 3)
+rx_right   108 to 125, 40 to 94  ``rx[1]``, the right receivers (modules 4 to 7)
+tx         100 to 125, 40 to 94  ``framer``, ``tx_timer``, ``tx_pins``
+========== ===================== ================================================
+
+Only LUT, flip-flop and distributed-RAM cells are constrained. Block RAMs (the input and output slot buffers) and
+the core are placed freely. Each region has room for about twice the logic given to it, so the constraint sets where
+the logic goes without crowding it. The script stops nextpnr with an error when a region matches no cell, so a
+renamed instance cannot silently leave a region empty.
+
 
 Simulation models
 -----------------

@@ -55,7 +55,17 @@ from the generator.
                    retrained, the other seven untouched
    lost_link       one module's pairs stuck for 200 crossings, then back and relocked
    drift           clean traffic with 0.5 ns of slow input phase drift
+   reset_rx_left   clean traffic with a reset of the left receivers alone at crossing
+                   408: modules 0 to 3 zeroed while they retrain, 4 to 7 untouched
+   reset_rx_right  the same for the right receivers, with the request at reference
+                   phase 5
    ==============  ===================================================================
+
+The short run also resets the core, the reference and the transmitter alone in
+mid-traffic (``tb/top/short.sh``). A tx reset is placed late in a busy crossing,
+so that the frame in flight is cut off with its clock, and the first frame after
+it must match and leave at the same ``D`` as before. After an rx reset, the first
+frame each module delivers once it relocks is checked the same way.
 
 Case format
 -----------
@@ -86,7 +96,9 @@ A case folder holds five files.
      - ``<crossing> <A|B> <17 words of 16 hex digits>``, the output of input
        crossing ``n``, which leaves in crossing ``n + 20``; inside an uncertain
        window a crossing can have several lines, one per module valid mask,
-       and the line whose mask matches the received header is checked
+       labelled ``A``, ``B``, ``C`` and so on (bit ``j`` of the label's index is
+       the valid bit of the window's ``j``-th module, so ``A`` has them all
+       invalid), and the line whose mask matches the received header is checked
    * - ``calib.hex``, ``geometry.hex``
      - the tables, 1024 lines each, address ``version * 512 + module * 64 +
        cell``; they must equal ``rtl/tables``, because the image loads its
@@ -94,8 +106,11 @@ A case folder holds five files.
 
 The testbench also reads ``not_delivered_allowed`` and ``missing_allowed``
 (crossing ranges that may arrive as not-delivered frames or not at all after a
-reset), ``drift_shape`` (sine or triangle) and ``order`` of an uncertain window
-(``AB``, invalid then valid, by default). ``tb/top/run.sh`` states the options
+reset), ``drift_shape`` (sine or triangle) and ``order`` of an uncertain window:
+``AB`` (invalid then valid, the default), ``BA`` (valid then invalid), or
+``BAB`` with ``invalid_by`` for an rx reset, where the module must be invalid
+over exactly one run of crossings that starts by ``invalid_by`` and ends inside
+the window. ``tb/top/run.sh`` states the options
 in its first comment.
 
 
@@ -121,5 +136,4 @@ Cases from the second review of the plan
                                            test with a quiet module
    reference reset losing the master       timing block unit test; top-level reset of
    count                                   the reference domain followed by a core reset
-                                           (planned)
    ======================================  =============================================
