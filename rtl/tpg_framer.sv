@@ -1,8 +1,9 @@
-// Output framer: reads crossing n's words from the output slot buffer one
-// crossing ahead and sends them in tx crossing n + 20, 44 bits per clock over
-// eleven pairs. A slot whose tag is not n gives a not-delivered frame. The
-// frame starts at a fixed phase of the local crossing, which sets the output
-// time against the reference.
+// Output framer: sends crossing n's words in tx crossing n + 20, 44 bits per
+// clock over eleven pairs, from the frame start phase on. We check the slot's
+// tag entry a crossing ahead, and a slot whose tag is not n gives a
+// not-delivered frame. The nine entries are read while the frame goes out,
+// each just before its bits are due, and a shifter takes the next 44 bits
+// from the current entry and the tail of the previous one every clock.
 module tpg_framer
   import tpg_pkg::*;
 #(
@@ -25,108 +26,178 @@ module tpg_framer
 );
 
   localparam int LATENCY_CROSSINGS = 20;
-  localparam int ENTRIES = 9;
-  localparam int FRAME_G = 1100;
-  localparam int READ_PHASE = (START_PHASE + 1) % TX_CLOCKS;
+  localparam int READ_PHASE  = START_PHASE + 1;
+  localparam int FETCH_PHASE = START_PHASE - 2;
+  localparam logic [3:0] TAG_ENTRY  = 4'd8;
+  localparam logic [3:0] LAST_ENTRY = 4'd8;
+  localparam logic [4:0] CHUNKS     = 5'd25;
+  localparam int TAIL_W   = 40;
+  localparam int WINDOW_W = TAIL_W + 128;
 
-  // read schedule
+  // Entry 0 is fetched two clocks before the frame starts, so FETCH_PHASE and
+  // READ_PHASE must fall in the same crossing as START_PHASE.
+  if (START_PHASE < 2 || START_PHASE > TX_CLOCKS - 2) begin : start_phase_check
+    $error("tpg_framer: START_PHASE must be from 2 to %0d", TX_CLOCKS - 2);
+  end
+
+  logic clear;
+
+  assign clear = reset || !synced;
+
+  // tag check of the next frame
   logic [TAG_W-1:0] read_tag;
   logic [BX_W-1:0]  read_bx;
-  logic [3:0]       entry;
-  logic             reading;
-  logic             entry_valid;
-  logic [3:0]       entry_index;
-
-  always_ff @(posedge clk) begin
-    if (reset || !synced) begin
-      reading     <= 1'b0;
-      entry       <= '0;
-      entry_valid <= 1'b0;
-    end else begin
-      entry_valid <= reading;
-      entry_index <= entry;
-      if (phase == 5'(READ_PHASE)) begin
-        reading  <= 1'b1;
-        entry    <= '0;
-        read_tag <= tag - TAG_W'(LATENCY_CROSSINGS - 1);
-        read_bx  <= bx - BX_W'(LATENCY_CROSSINGS - 1);
-      end else if (reading) begin
-        entry   <= entry + 4'd1;
-        reading <= entry != 4'(ENTRIES - 1);
-      end
-    end
-  end
-
-  assign read_enable  = reading;
-  assign read_address = {read_tag[4:0], entry};
-
-  // words of the next frame
-  logic [63:0] words [OUT_WORDS];
-  logic [47:0] stored_tag_word;
-  logic        primed;
+  logic             tag_read;
+  logic             tag_return;
+  logic             primed;
+  logic             slot_delivered;
 
   always_ff @(posedge clk)
-    if (reset || !synced) begin
-      stored_tag_word <= '0;
-      primed          <= 1'b0;
-    end else if (entry_valid) begin
-      primed <= 1'b1;
-      words[2 * entry_index] <= read_data[127:64];
-      if (entry_index == 4'(ENTRIES - 1))
-        stored_tag_word <= read_data[47:0];
-      else
-        words[2 * entry_index + 1] <= read_data[63:0];
+    if (!clear && phase == 5'(READ_PHASE)) begin
+      read_tag <= tag - TAG_W'(LATENCY_CROSSINGS - 1);
+      read_bx  <= bx - BX_W'(LATENCY_CROSSINGS - 1);
     end
 
-  // frame assembly
-  logic                     delivered;
-  logic [63:0]              frame_words [OUT_WORDS];
-  logic [FRAME_G-1:0]       frame_bits;
-  header_word_t             missing_header;
+  always_ff @(posedge clk)
+    if (clear) begin
+      tag_read   <= 1'b0;
+      tag_return <= 1'b0;
+      primed     <= 1'b0;
+    end else begin
+      tag_read   <= phase == 5'(READ_PHASE);
+      tag_return <= tag_read;
+      if (tag_return)
+        primed <= 1'b1;
+    end
 
-  assign delivered = stored_tag_word[47] && stored_tag_word[TAG_W-1:0] == read_tag;
+  always_ff @(posedge clk)
+    if (tag_return)
+      slot_delivered <= read_data[47] && read_data[TAG_W-1:0] == read_tag;
 
-  always_comb begin
-    missing_header = '0;
-    missing_header.bx = read_bx;
-    missing_header.not_delivered = 1'b1;
+  // frame sequence
+  // Chunk c starts at bit 4 * ((11c + 7) mod 32) of the window, and a new
+  // entry is due whenever that position wraps. Reading two clocks ahead, the
+  // entry is fetched when the position is between 10 and 20. The two clocks
+  // before a frame start belong to the next frame's entry 0.
+  logic       load;
+  logic       sending;
+  logic [4:0] chunk;
+  logic [4:0] position;
+  logic [3:0] next_entry;
+  logic [4:0] frame_slot;
+  logic       frame_delivered;
+  logic       fetch;
+  logic       entry_read;
+
+  assign load  = !clear && primed && phase == 5'(START_PHASE);
+  assign fetch = !clear && phase == 5'(FETCH_PHASE);
+
+  assign entry_read = !clear && next_entry <= LAST_ENTRY && position >= 5'd10 && position <= 5'd20
+                      && !tag_read && phase != 5'(FETCH_PHASE) && phase != 5'(FETCH_PHASE + 1);
+
+  always_ff @(posedge clk) begin
+    not_delivered_pulse <= load && !slot_delivered;
+    if (clear) begin
+      sending    <= 1'b0;
+      chunk      <= CHUNKS;
+      next_entry <= LAST_ENTRY + 4'd1;
+    end else if (load) begin
+      sending    <= 1'b1;
+      chunk      <= 5'd1;
+      next_entry <= 4'd1;
+    end else begin
+      if (chunk != CHUNKS)
+        chunk <= chunk + 5'd1;
+      if (entry_read)
+        next_entry <= next_entry + 4'd1;
+    end
   end
 
-  always_comb begin
-    for (int word = 0; word < OUT_WORDS; word++)
-      frame_words[word] = delivered ? words[word] : '0;
-    if (!delivered)
-      frame_words[0] = missing_header;
+  always_ff @(posedge clk) begin
+    position <= phase == 5'(FETCH_PHASE + 1) ? 5'd7 : position + 5'd11;
+    if (load) begin
+      frame_slot      <= read_tag[4:0];
+      frame_delivered <= slot_delivered;
+    end
+  end
 
-    for (int marker = 0; marker < 11; marker++)
-      frame_bits[marker] = ~frame_words[0][48];
-    frame_bits[11] = frame_words[0][48];
-    for (int word = 0; word < OUT_WORDS; word++)
-      for (int bit_index = 0; bit_index < 64; bit_index++)
-        frame_bits[12 + 64 * word + 63 - bit_index] = frame_words[word][bit_index];
+  // slot reads
+  logic data_return;
+
+  always_comb begin
+    read_enable = fetch || tag_read || entry_read;
+    if (fetch)
+      read_address = {read_tag[4:0], 4'd0};
+    else if (tag_read)
+      read_address = {read_tag[4:0], TAG_ENTRY};
+    else
+      read_address = {frame_slot, next_entry};
+  end
+
+  always_ff @(posedge clk)
+    data_return <= fetch || entry_read;
+
+  // window
+  // Bit 0 comes first on the line: the last 40 bits of the previous entry,
+  // then the current entry from its most significant bit.
+  logic [127:0]        current;
+  logic [TAIL_W-1:0]   tail;
+  logic [WINDOW_W-1:0] window;
+  logic [WINDOW_W-1:0] shifted [6];
+  logic [43:0]         chunk_bits;
+
+  always_ff @(posedge clk)
+    if (data_return) begin
+      current <= read_data;
+      tail    <= current[TAIL_W-1:0];
+    end
+
+  always_comb begin
+    for (int j = 0; j < TAIL_W; j++)
+      window[j] = tail[TAIL_W-1-j];
+    for (int j = 0; j < 128; j++)
+      window[TAIL_W + j] = current[127 - j];
+
+    // shift down by 4 * position, largest stage first
+    shifted[5] = window;
+    for (int stage = 4; stage >= 0; stage--)
+      for (int j = 0; j < WINDOW_W; j++)
+        if (position[stage] && j + (4 << stage) < WINDOW_W)
+          shifted[stage][j] = shifted[stage + 1][j + (4 << stage)];
+        else
+          shifted[stage][j] = shifted[stage + 1][j];
+    chunk_bits = shifted[0][43:0];
   end
 
   // serializer
-  logic [FRAME_G-1:0] shift;
-  logic               sending;
+  // The first chunk carries the markers and header bits 63 to 32. A slot
+  // that was not delivered gives a header with our own bx and the
+  // not-delivered flag, and zeros after it.
+  logic        header_bit48;
+  logic        take;
+  logic [43:0] line_bits;
+
+  assign header_bit48 = slot_delivered ? current[64 + 48] : read_bx[0];
+  assign take = load ? slot_delivered : chunk != CHUNKS && frame_delivered;
 
   always_ff @(posedge clk) begin
-    not_delivered_pulse <= 1'b0;
-    if (reset || !synced) begin
-      shift   <= '0;
-      sending <= 1'b0;
-    end else if (phase == 5'(START_PHASE) && primed && !reading) begin
-      shift               <= frame_bits;
-      sending             <= 1'b1;
-      not_delivered_pulse <= !delivered;
-    end else begin
-      shift <= shift >> 44;
+    for (int j = 0; j < 44; j++)
+      line_bits[j] <= take && chunk_bits[j];
+    if (load) begin
+      for (int marker = 0; marker < 11; marker++)
+        line_bits[marker] <= !header_bit48;
+      line_bits[11] <= header_bit48;
+      if (!slot_delivered) begin
+        for (int b = 0; b < BX_W; b++)
+          line_bits[27 - b] <= read_bx[b];
+        line_bits[43] <= 1'b1;
+      end
     end
   end
 
   always_comb
     for (int pair = 0; pair < 11; pair++)
       for (int bit_index = 0; bit_index < 4; bit_index++)
-        pair_bits[pair][bit_index] = sending && shift[11 * bit_index + pair];
+        pair_bits[pair][bit_index] = sending && line_bits[11 * bit_index + pair];
 
 endmodule

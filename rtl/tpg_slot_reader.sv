@@ -1,7 +1,8 @@
 // Slot reader of one lane. It reads the input slot of the crossing to deliver,
 // tag words first, so the tag and written flag are checked before any code
-// leaves. The ten frame words then pass a gearbox that hands four codes per
-// clock to decode, or zeros when the check failed or the module is disabled.
+// leaves. The ten frame words then go through a four-word delay line, and a
+// shifter takes the next 28 bits of the frame from it every clock as four
+// codes for decode, or zeros when the check failed or the module is disabled.
 // Latency from start to first_out is 6 clocks (LATENCY).
 module tpg_slot_reader
   import tpg_pkg::*;
@@ -98,30 +99,32 @@ module tpg_slot_reader
                         && !(high_match && low_match);
 
   // frame words
-  logic [35:0]             frame_words [10];
-  logic [FRAME_BITS-1:0]   frame_bits;
-  logic [CODE_W-1:0]       frame_codes [CORE_CLOCKS][CELLS_PER_CLOCK];
+  // We keep only the last four words, not the frame. Word w arrives in clock
+  // 3 + w after start and beat b is selected in clock 5 + b, so the bits of
+  // beat b, from f[16 + 28b] on, sit at window[8 * (11 - b)]. The delay
+  // line also runs while the next crossing's tag words arrive, because the
+  // last two beats still need words 8 and 9 then.
+  localparam int WINDOW_W = 8 * (CORE_CLOCKS - 1) + 28;
 
-  always_ff @(posedge clk)
-    if (data_valid && data_word <= 4'd9)
-      frame_words[data_word] <= read_data;
+  logic [35:0]         delayed [4];
+  logic [WINDOW_W-1:0] window;
 
-  always_comb begin
-    for (int j = 0; j < 10; j++)
-      frame_bits[36*j +: 36] = frame_words[j];
-
-    // cell c sits at f[16+7c], most significant bit first
-    for (int beat = 0; beat < CORE_CLOCKS; beat++)
-      for (int i = 0; i < CELLS_PER_CLOCK; i++)
-        for (int k = 0; k < CODE_W; k++)
-          frame_codes[beat][i][CODE_W-1-k] = frame_bits[16 + CODE_W*(CELLS_PER_CLOCK*beat + i) + k];
+  always_ff @(posedge clk) begin
+    delayed[0] <= read_data;
+    for (int age = 1; age < 4; age++)
+      delayed[age] <= delayed[age - 1];
   end
 
+  assign window = WINDOW_W'({delayed[0], delayed[1], delayed[2], delayed[3]});
+
   // gearbox
-  // A one-hot beat select maps onto fewer LUTs than a binary 12:1 mux per bit.
+  // The window is shifted down by 8 bits per remaining beat, in four stages
+  // with the largest first. This takes fewer LUTs than a 12:1 select per bit.
   logic [CORE_CLOCKS-1:0] beat_select;
+  logic [3:0]             shift_steps;
   logic                   beat_valid;
   crossing_t              beat_crossing;
+  logic [WINDOW_W-1:0]    shifted [5];
   logic [CODE_W-1:0]      beat_codes [CELLS_PER_CLOCK];
 
   always_ff @(posedge clk)
@@ -134,16 +137,26 @@ module tpg_slot_reader
 
   always_ff @(posedge clk)
     if (data_valid && data_word == 4'd1) begin
+      shift_steps   <= 4'(CORE_CLOCKS - 1);
       beat_valid    <= lane_match && enabled;
       beat_crossing <= expected;
-    end
+    end else
+      shift_steps <= shift_steps - 4'd1;
 
-  always_comb
-    for (int i = 0; i < CELLS_PER_CLOCK; i++) begin
-      beat_codes[i] = '0;
-      for (int beat = 0; beat < CORE_CLOCKS; beat++)
-        beat_codes[i] |= frame_codes[beat][i] & {CODE_W{beat_select[beat]}};
-    end
+  always_comb begin
+    shifted[4] = window;
+    for (int stage = 3; stage >= 0; stage--)
+      for (int j = 0; j < WINDOW_W; j++)
+        if (shift_steps[stage] && j + (8 << stage) < WINDOW_W)
+          shifted[stage][j] = shifted[stage + 1][j + (8 << stage)];
+        else
+          shifted[stage][j] = shifted[stage + 1][j];
+
+    // cell c sits at f[16+7c], most significant bit first
+    for (int i = 0; i < CELLS_PER_CLOCK; i++)
+      for (int k = 0; k < CODE_W; k++)
+        beat_codes[i][CODE_W-1-k] = shifted[0][CODE_W * i + k];
+  end
 
   // outputs
   always_ff @(posedge clk)
