@@ -3,11 +3,10 @@
 // We evaluate row pair p once pair p+1 has arrived, from three registered
 // rows (2p-1 to 2p+1) and the incoming top row 2p+2, all as 12-bit coarse
 // bins. Every neighbour edge is compared once, and the result serves both of
-// its bins under the tie rule. Two neighbours can't both be maxima, so each
-// 2x2 block of a row pair has at most one, and the sums, the threshold and the
-// cap work on 18 blocks. The full bins of rows 2p and 2p+1 follow alongside
-// to give each maximum its seed-bin energy, and the threshold is applied to
-// that energy, scaled to full bins.
+// its bins under the tie rule. Only the leading bin of a 2x2 block can be a
+// maximum, so the sums, the threshold and the cap work on 18 blocks. The
+// leading bin is picked as the pair arrives, and its full bin is the only
+// one kept, as the seed-bin energy and for the threshold.
 module tpg_histogram_maxima
   import tpg_pkg::*;
 #(
@@ -20,7 +19,10 @@ module tpg_histogram_maxima
   input  logic [3:0]          pair_index,
   input  logic [BIN_W-1:0]    pair_in   [2][GRID_COLS],
   input  logic [ENERGY_W-1:0] pair_full [2][GRID_COLS],
+  // The threshold is a whole number of coarse steps, so its low bits are zero
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ENERGY_W:0]   threshold,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                candidates_valid,
   output logic [3:0]          candidates_pair,
@@ -36,37 +38,77 @@ module tpg_histogram_maxima
   localparam int BLOCKS  = GRID_COLS / 2;
   localparam int PAIR_W  = BIN_W + 1;
   localparam int CORE_W  = BIN_W + 3;
-  localparam int OUTER_W = BIN_W + 2;
+  localparam int SHIFT   = 3;
 
   // A plain comparison maps to one carry chain without a sign bit to invert
   function automatic logic not_less(logic [BIN_W-1:0] a, logic [BIN_W-1:0] b);
     return a >= b;
   endfunction
 
-  // Row registers
+  // Leading bin of each 2x2 block
+  // Only the block's leading bin under the tie rule can be a maximum, so we
+  // pick it as soon as the pair arrives and keep its full energy alone. The
+  // six comparisons inside a block are made here, on the incoming pair. Bits
+  // 0 to 3 stand for the upper left, upper right, lower left and lower right
+  // bins.
+  logic [3:0]          leading_now [BLOCKS];
+  logic [ENERGY_W-1:0] leading_energy_now [BLOCKS];
+
+  always_comb
+    for (int g = 0; g < BLOCKS; g++) begin
+      automatic logic [BIN_W-1:0] upper_left  = pair_in[0][2 * g];
+      automatic logic [BIN_W-1:0] upper_right = pair_in[0][2 * g + 1];
+      automatic logic [BIN_W-1:0] lower_left  = pair_in[1][2 * g];
+      automatic logic [BIN_W-1:0] lower_right = pair_in[1][2 * g + 1];
+      automatic logic across_upper = not_less(upper_left, upper_right);
+      automatic logic across_lower = not_less(lower_left, lower_right);
+      automatic logic down_left    = not_less(upper_left, lower_left);
+      automatic logic down_right   = not_less(upper_right, lower_right);
+      automatic logic diagonal     = not_less(upper_left, lower_right);
+      automatic logic antidiagonal = not_less(upper_right, lower_left);
+
+      leading_now[g][0] = across_upper && down_left && diagonal;
+      leading_now[g][1] = !across_upper && antidiagonal && down_right;
+      leading_now[g][2] = !down_left && !antidiagonal && across_lower;
+      leading_now[g][3] = !diagonal && !down_right && !across_lower;
+
+      leading_energy_now[g] = ({ENERGY_W{leading_now[g][0]}} & pair_full[0][2 * g])
+                            | ({ENERGY_W{leading_now[g][1]}} & pair_full[0][2 * g + 1])
+                            | ({ENERGY_W{leading_now[g][2]}} & pair_full[1][2 * g])
+                            | ({ENERGY_W{leading_now[g][3]}} & pair_full[1][2 * g + 1]);
+    end
+
+  // Leading bin and its energy, two clocks on to meet stage B
+  logic [3:0]          leading_next        [BLOCKS];
+  logic [3:0]          leading             [BLOCKS];
+  logic [ENERGY_W-1:0] leading_energy_next [BLOCKS];
+  logic [ENERGY_W-1:0] leading_energy      [BLOCKS];
+  logic                reaches             [BLOCKS];
+
+  always_ff @(posedge clk) begin
+    leading_next        <= leading_now;
+    leading_energy_next <= leading_energy_now;
+    leading             <= leading_next;
+    leading_energy      <= leading_energy_next;
+    for (int g = 0; g < BLOCKS; g++)
+      reaches[g] <= {1'b0, leading_energy_next[g][ENERGY_W-1:SHIFT]}
+                    >= threshold[ENERGY_W:SHIFT];
+  end
+
+  // Row registers and column sums
   // Idle clocks and the padding pair after pair 8 carry zeros, so the row
   // above pair 0 is always zero without a clear.
   logic [BIN_W-1:0]    row_above  [COLS];
   logic [BIN_W-1:0]    pair_top   [COLS];
   logic [BIN_W-1:0]    pair_below [COLS];
-
-  // Full rows 2p and 2p+1 for stage B
-  logic [ENERGY_W-1:0] full_top    [COLS];
-  logic [ENERGY_W-1:0] full_bottom [COLS];
-  logic [ENERGY_W-1:0] full_upper  [COLS];
-  logic [ENERGY_W-1:0] full_lower  [COLS];
-
-  always_ff @(posedge clk) begin
-    full_top    <= pair_full[0];
-    full_bottom <= pair_full[1];
-    full_upper  <= full_top;
-    full_lower  <= full_bottom;
-  end
+  logic [PAIR_W-1:0]   column_sum [COLS];
 
   always_ff @(posedge clk) begin
     pair_top   <= pair_in[0];
     pair_below <= pair_in[1];
     row_above  <= pair_below;
+    for (int c = 0; c < COLS; c++)
+      column_sum[c] <= pair_in[0][c] + pair_in[1][c];
     if (reset) begin
       pair_top   <= '{default: '0};
       pair_below <= '{default: '0};
@@ -74,45 +116,38 @@ module tpg_histogram_maxima
     end
   end
 
-  // Stage A: edges, column sums and block pair sums
-  // Edge names give the earlier bin first. A vertical or diagonal edge runs
-  // from column c of the upper row to column c, c+1 or c-1 of the lower row.
-  logic [COLS-1:0]     across_top, across_bottom;
-  logic [COLS-1:0]     down_inner, right_inner, left_inner;
+  // Stage A: edges between blocks, parts of the 3x3 sums
+  // Edge names give the earlier bin first. A seam edge joins the right column
+  // of block g to the left column of block g+1, in the upper row, the lower
+  // row, from upper to lower and from lower to upper. The edges to the next
+  // pair run from column c of the lower row to column c, c+1 or c-1 of row
+  // 2p+2.
+  localparam int SEAMS = BLOCKS - 1;
+
+  logic [SEAMS-1:0]    seam_upper, seam_lower, seam_down, seam_up;
   logic [COLS-1:0]     down_after, right_after, left_after;
   logic [COLS-1:0]     down_before, right_before, left_before;
-  logic [PAIR_W-1:0]   column_sum [COLS];
-  logic [PAIR_W-1:0]   block_above [BLOCKS];
-  logic [PAIR_W-1:0]   block_below [BLOCKS];
-  logic [PAIR_W-1:0]   bottom_sums [BLOCKS];
-  logic [BIN_W-1:0]    hold_above [COLS];
-  logic [BIN_W-1:0]    hold_top   [COLS];
+  logic [CORE_W-1:0]   core_pair  [BLOCKS];
+  logic [CORE_W-1:0]   edge_three [BLOCKS];
+  logic [PAIR_W-1:0]   outer_pair [BLOCKS];
   logic                edge_valid;
   logic [3:0]          edge_pair;
 
   always_ff @(posedge clk) begin
+    for (int s = 0; s < SEAMS; s++) begin
+      seam_upper[s] <= not_less(pair_top[2 * s + 1], pair_top[2 * s + 2]);
+      seam_lower[s] <= not_less(pair_below[2 * s + 1], pair_below[2 * s + 2]);
+      seam_down[s]  <= not_less(pair_top[2 * s + 1], pair_below[2 * s + 2]);
+      seam_up[s]    <= not_less(pair_top[2 * s + 2], pair_below[2 * s + 1]);
+    end
     for (int c = 0; c < COLS; c++) begin
-      across_top[c]    <= c == COLS - 1 || not_less(pair_top[c], pair_top[(c + 1) % COLS]);
-      across_bottom[c] <= c == COLS - 1 || not_less(pair_below[c], pair_below[(c + 1) % COLS]);
-      down_inner[c]    <= not_less(pair_top[c], pair_below[c]);
-      right_inner[c]   <= c == COLS - 1 || not_less(pair_top[c], pair_below[(c + 1) % COLS]);
-      left_inner[c]    <= c == 0 || not_less(pair_top[c], pair_below[(c + COLS - 1) % COLS]);
       down_after[c]    <= not_less(pair_below[c], pair_in[0][c]);
       right_after[c]   <= c == COLS - 1 || not_less(pair_below[c], pair_in[0][(c + 1) % COLS]);
       left_after[c]    <= c == 0 || not_less(pair_below[c], pair_in[0][(c + COLS - 1) % COLS]);
-      column_sum[c]    <= pair_top[c] + pair_below[c];
     end
     down_before  <= down_after;
     right_before <= right_after;
     left_before  <= left_after;
-
-    for (int g = 0; g < BLOCKS; g++) begin
-      block_below[g] <= pair_in[0][2 * g] + pair_in[0][2 * g + 1];
-      bottom_sums[g] <= pair_below[2 * g] + pair_below[2 * g + 1];
-    end
-    block_above <= bottom_sums;
-    hold_above  <= row_above;
-    hold_top    <= pair_top;
 
     edge_valid <= pair_valid && pair_index != 4'd0;
     edge_pair  <= pair_index - 4'd1;
@@ -120,82 +155,81 @@ module tpg_histogram_maxima
       edge_valid <= 1'b0;
   end
 
-  // Stage B: maxima per block, threshold, partial sums
-  // In stage B the rows have moved on by one: row_above holds row 2p+1 and
-  // pair_top holds row 2p+2.
-  logic [BIN_W-1:0]    row [4][COLS];
-  logic [3:0]          maximum [BLOCKS];
+  // The leading bin fixes the window's outer row, 2p-1 (row_above) or 2p+2
+  // (the incoming top row), and its third column. Every sum here has two
+  // terms and a register after it, because yosys builds a three-term sum
+  // from LUT compressors, which costs more than a second carry chain.
+  always_ff @(posedge clk)
+    for (int g = 0; g < BLOCKS; g++) begin
+      automatic logic lower = leading_next[g][2] || leading_next[g][3];
+      automatic logic right = leading_next[g][1] || leading_next[g][3];
+      automatic logic [BIN_W-1:0]  outer [COLS];
+      automatic logic [PAIR_W-1:0] edge_column;
+      automatic logic [BIN_W-1:0]  edge_bin;
 
-  always_comb begin
-    for (int c = 0; c < COLS; c++) begin
-      row[0][c] = hold_above[c];
-      row[1][c] = hold_top[c];
-      row[2][c] = row_above[c];
-      row[3][c] = pair_top[c];
+      outer = lower ? pair_in[0] : row_above;
+      if (right) begin
+        edge_column = g == BLOCKS - 1 ? '0 : column_sum[(2 * g + 2) % COLS];
+        edge_bin    = g == BLOCKS - 1 ? '0 : outer[(2 * g + 2) % COLS];
+      end else begin
+        edge_column = g == 0 ? '0 : column_sum[(2 * g + COLS - 1) % COLS];
+        edge_bin    = g == 0 ? '0 : outer[(2 * g + COLS - 1) % COLS];
+      end
+
+      core_pair[g]  <= CORE_W'(column_sum[2 * g]) + CORE_W'(column_sum[2 * g + 1]);
+      edge_three[g] <= CORE_W'(edge_column) + CORE_W'(edge_bin);
+      outer_pair[g] <= PAIR_W'(outer[2 * g]) + PAIR_W'(outer[2 * g + 1]);
     end
 
-    // Out-of-grid neighbours are zero and lose to any bin above the threshold
-    for (int g = 0; g < BLOCKS; g++)
-      for (int half = 0; half < 2; half++) begin
-        automatic int c = 2 * g + half;
-        automatic logic first_col = c == 0;
-        automatic logic last_col  = c == COLS - 1;
+  // Stage B: maxima per block, partial sums
+  // The leading bin is a maximum when it also beats its five neighbours
+  // outside the block. Out-of-grid neighbours lose to any bin above the
+  // threshold.
+  logic                maximum [BLOCKS];
 
-        maximum[g][half] =
-             (first_col || !right_before[(c + COLS - 1) % COLS])
-          && !down_before[c]
-          && (last_col || !left_before[(c + 1) % COLS])
-          && (first_col || !across_top[(c + COLS - 1) % COLS])
-          && across_top[c] && left_inner[c] && down_inner[c] && right_inner[c];
+  always_comb
+    for (int g = 0; g < BLOCKS; g++) begin
+      automatic int   left  = 2 * g;
+      automatic int   right = 2 * g + 1;
+      automatic logic first = g == 0;
+      automatic logic last  = g == BLOCKS - 1;
+      automatic logic [3:0] outside;
 
-        maximum[g][2 + half] =
-             (first_col || !right_inner[(c + COLS - 1) % COLS])
-          && !down_inner[c]
-          && (last_col || !left_inner[(c + 1) % COLS])
-          && (first_col || !across_bottom[(c + COLS - 1) % COLS])
-          && across_bottom[c] && left_after[c] && down_after[c] && right_after[c];
-      end
-  end
+      outside[0] = (first || !right_before[(left + COLS - 1) % COLS])
+                && !down_before[left] && !left_before[right]
+                && (first || !seam_upper[(g + SEAMS - 1) % SEAMS])
+                && (first || seam_up[(g + SEAMS - 1) % SEAMS]);
+      outside[1] = !right_before[left] && !down_before[right]
+                && (last || !left_before[(right + 1) % COLS])
+                && (last || seam_upper[g % SEAMS])
+                && (last || seam_down[g % SEAMS]);
+      outside[2] = (first || !seam_down[(g + SEAMS - 1) % SEAMS])
+                && (first || !seam_lower[(g + SEAMS - 1) % SEAMS])
+                && left_after[left] && down_after[left] && right_after[left];
+      outside[3] = (last || !seam_up[g % SEAMS])
+                && (last || seam_lower[g % SEAMS])
+                && left_after[right] && down_after[right] && right_after[right];
+
+      maximum[g] = |(leading[g] & outside) && reaches[g];
+    end
 
   logic                block_found  [BLOCKS];
   logic                block_lower  [BLOCKS];
   logic                block_right  [BLOCKS];
   logic [ENERGY_W-1:0] block_energy [BLOCKS];
   logic [CORE_W-1:0]   block_core   [BLOCKS];
-  logic [OUTER_W-1:0]  block_outer  [BLOCKS];
+  logic [PAIR_W-1:0]   block_outer  [BLOCKS];
   logic                block_valid;
   logic [3:0]          block_pair;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < BLOCKS; g++) begin
-      automatic logic lower = maximum[g][2] || maximum[g][3];
-      automatic logic right = maximum[g][1] || maximum[g][3];
-      automatic logic [PAIR_W-1:0] edge_column;
-      automatic logic [BIN_W-1:0]    edge_bin;
-      automatic logic [ENERGY_W-1:0] energy;
-
-      if (right)
-        edge_column = g == BLOCKS - 1 ? '0 : column_sum[(2 * g + 2) % COLS];
-      else
-        edge_column = g == 0 ? '0 : column_sum[(2 * g + COLS - 1) % COLS];
-
-      if (right)
-        edge_bin = g == BLOCKS - 1 ? '0 : row[lower ? 3 : 0][(2 * g + 2) % COLS];
-      else
-        edge_bin = g == 0 ? '0 : row[lower ? 3 : 0][(2 * g + COLS - 1) % COLS];
-
-      energy = ({ENERGY_W{maximum[g][0]}} & full_upper[2 * g])
-             | ({ENERGY_W{maximum[g][1]}} & full_upper[2 * g + 1])
-             | ({ENERGY_W{maximum[g][2]}} & full_lower[2 * g])
-             | ({ENERGY_W{maximum[g][3]}} & full_lower[2 * g + 1]);
-
-      block_found[g]  <= |maximum[g] && {1'b0, energy} >= threshold;
-      block_lower[g]  <= lower;
-      block_right[g]  <= right;
-      block_energy[g] <= energy;
-      block_core[g]   <= CORE_W'(column_sum[2 * g]) + CORE_W'(column_sum[2 * g + 1])
-                       + CORE_W'(edge_column);
-      block_outer[g]  <= OUTER_W'(lower ? block_below[g] : block_above[g]) + OUTER_W'(edge_bin);
+      block_found[g]  <= maximum[g];
+      block_lower[g]  <= leading[g][2] || leading[g][3];
+      block_right[g]  <= leading[g][1] || leading[g][3];
+      block_energy[g] <= leading_energy[g];
+      block_core[g]   <= core_pair[g] + edge_three[g];
+      block_outer[g]  <= outer_pair[g];
     end
     block_valid <= edge_valid;
     block_pair  <= edge_pair;
@@ -203,7 +237,7 @@ module tpg_histogram_maxima
       block_valid <= 1'b0;
   end
 
-  // Stage C: 3x3 sum, maxima to the left of each block
+  // Stage C: 3x3 sum, place of each maximum under the cap
   // The count runs over groups of three blocks to keep the carry path short.
   localparam int COUNT_W = $clog2(BLOCKS + 1);
   localparam int GROUPS  = BLOCKS / 3;
@@ -220,12 +254,11 @@ module tpg_histogram_maxima
       group_ahead[q] = group_ahead[q - 1] + COUNT_W'(group_total[q - 1]);
   end
 
-  logic                final_found  [BLOCKS];
   logic                final_lower  [BLOCKS];
   logic                final_right  [BLOCKS];
   logic [ENERGY_W-1:0] final_energy [BLOCKS];
   logic [SUM_W-1:0]    final_sum    [BLOCKS];
-  logic [COUNT_W-1:0]  final_ahead  [BLOCKS];
+  logic [BLOCKS-1:0]   final_take   [MAXIMA_PER_PAIR];
   logic                final_capped;
   logic                final_valid;
   logic [3:0]          final_pair;
@@ -236,12 +269,12 @@ module tpg_histogram_maxima
       for (int i = 3 * (g / 3); i < g; i++)
         ahead += COUNT_W'(block_found[i]);
 
-      final_found[g]  <= block_found[g];
       final_lower[g]  <= block_lower[g];
       final_right[g]  <= block_right[g];
       final_energy[g] <= block_energy[g];
       final_sum[g]    <= SUM_W'(block_core[g]) + SUM_W'(block_outer[g]);
-      final_ahead[g]  <= ahead;
+      for (int k = 0; k < MAXIMA_PER_PAIR; k++)
+        final_take[k][g] <= g >= k && block_found[g] && ahead == COUNT_W'(k);
     end
     final_capped <= group_ahead[GROUPS - 1] + COUNT_W'(group_total[GROUPS - 1])
                     > COUNT_W'(MAXIMA_PER_PAIR);
@@ -261,7 +294,7 @@ module tpg_histogram_maxima
       automatic logic [ENERGY_W-1:0] energy = '0;
 
       for (int g = k; g < BLOCKS; g++)
-        if (final_found[g] && final_ahead[g] == COUNT_W'(k)) begin
+        if (final_take[k][g]) begin
           found  |= 1'b1;
           sum    |= final_sum[g];
           lower  |= final_lower[g];
