@@ -125,6 +125,7 @@ module tpg_histogram
       .energy       (records_in[m].energy),
       .row          (records_in[m].row),
       .col          (records_in[m].col),
+      .sweep_start  (first_delay[SWEEP_START - 1]),
       .sweep_buffer (sweep_buffer),
       .sweep_pair   (sweep_pair),
       .sweep_bins   (bank_bins[m])
