@@ -448,18 +448,21 @@ Each lane owns one bank, which holds its module's tile of the grid for one
 crossing. A bank word is one row pair of the tile: 16 bins of 18 bits, the bin
 at tile row ``r`` and column ``c`` in word ``r >> 1`` at position
 ``8 (r & 1) + c``. A bank holds two crossings, one being filled while the
-other is swept. Each bank keeps two copies of its contents: a fill copy in
-block RAM (one per bank) that the read-modify-write uses, and a sweep copy in
-distributed RAM that the sweep reads. Both are written by the fill. Instead of a
-clearing write, a set of written flags per word makes a stale word read as
-zero, because the one write port is busy with the next crossing while the sweep
-runs.
+other is swept. Each bank keeps two copies of its contents, both written by the
+fill: a fill copy in one block RAM that the read-modify-write uses, and a sweep
+copy in eight block RAMs of 512 x 36 bits, one per two-bin group, so that one
+read of all eight gives a whole word. The registered read of the sweep copy
+feeds the seam sums directly. Instead of a clearing write, a written flag per
+group and crossing makes a stale group read as zero, through the synchronous
+read reset of its block RAM, because the write port is busy with the next
+crossing while the sweep runs. A row pair outside the tile is cleared the same
+way.
 
 **Fill.** Each kept cell adds its energy to its bin with saturation at 262,143
-(a read-modify-write of one word per clock). Two cells of one lane in the same
-word on consecutive clocks, or two clocks apart because the block RAM read is
-registered, are the only hazards, and the later read is bypassed from the
-earlier write. Cells with zero energy write nothing.
+(a read-modify-write of one group per clock). The fill copy is read one stage
+before the add, so the only hazard is two cells of one lane in the same group on
+consecutive clocks, and the later read is then bypassed from the earlier write.
+Cells with zero energy write nothing.
 
 **Sweep.** The sweep reads all eight banks in step, partition row pair by row
 pair, 9 row pairs in 9 clocks. A bank
@@ -546,8 +549,10 @@ be high by up to 1/512, so the shares of one record add up to at most
 1,023 gives 131,199 + 131,070). The accumulator widths below allow for it.
 
 **Accumulation.** Each slot adds, for every claimed record, its share ``e`` to
-``ES`` (24 bits), ``e * x`` to ``SX`` and ``e * y`` to ``SY`` (36 bits each).
-None of these can overflow: a slot claims at most 12 records (see below).
+``ES`` (22 bits), ``e * x`` to ``SX`` and ``e * y`` to ``SY`` (34 bits each).
+None of these can overflow: a slot claims at most 12 records (see below), and
+12 shares of at most 262,655 make 3,151,860, below 2^22, and 12 products with a
+12-bit position stay below 2^34.
 
 **Position.** At the end of the crossing, with ``q`` the position of the most
 significant bit of ``ES`` (if ``ES`` > 0):
@@ -602,11 +607,14 @@ bits [127:64] and the tag in bits [46:0], with the written flag in bit 47. Two
 words per entry let the core write a crossing in 9 clocks of its 12. The core
 writes the tag entry last.
 
-The tx domain reads slot ``n mod 32`` during its local crossing ``n + 19``,
-starting one clock after the frame start phase, and sends the frame from the
-frame start phase of crossing ``n + 20``. The frame start phase is a build
-constant of the framer, chosen so that the first bit leaves about 200 ns after
-phase 0 (see `Latency`_).
+The tx domain checks the tag entry of slot ``n mod 32`` two clocks after the
+frame start phase of its local crossing ``n + 19``, and sends the frame from the
+frame start phase of crossing ``n + 20``. It reads entry 0 two clocks before
+that frame start and every other entry two clocks before its first bit is sent,
+so the framer holds one entry and the last 40 bits of the previous one instead
+of the whole frame. The frame start phase is a build constant of the framer,
+chosen so that the first bit leaves about 200 ns after phase 0 (see
+`Latency`_).
 
 
 Output frame
@@ -698,7 +706,7 @@ range.
    histogram and seeding              35          seeds at clock 63
    slots, merge, finalizer            45          clusters at clock 108
    output slot write                  9           done at clock 117, crossing n + 12
-   padding in the output slot         (6 cr.)     tx reads the slot in tx crossing n + 19
+   padding in the output slot         (6 cr.)     tx checks the slot tag in tx crossing n + 19
    framer and gearing                 (1 cr.)     first bit leaves at n + 20 and D
    **total**                          **20 cr.**
    =================================  ==========  =========================================

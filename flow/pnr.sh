@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Place and route of the whole image, or packing only
-#   flow/pnr.sh [--pack-only] [--speed 8|7] [--seed N] [--router router1|router2] [--out DIR]
+#   flow/pnr.sh [--pack-only] [--speed 8|7] [--seed N] [--router router1|router2] [--netlist JSON] [--out DIR]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 speed=8
 seed=1
 router=router2
+netlist=build/synth/fjord_tpg_top.json
 out=build/pnr
 mode=full
 while [ $# -gt 0 ]; do
@@ -15,12 +16,12 @@ while [ $# -gt 0 ]; do
     --speed) speed=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --router) router=$2; shift 2 ;;
+    --netlist) netlist=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "pnr.sh: unknown option $1"; exit 2 ;;
   esac
 done
 
-netlist=build/synth/fjord_tpg_top.json
 lpf=constraints/fjord_tpg.lpf
 [ -f "$netlist" ] || { echo "pnr.sh: missing $netlist (run make synth)"; exit 1; }
 mkdir -p "$out"
