@@ -14,7 +14,7 @@ RESET_DOMAINS := core ref tx rx_left rx_right
 .PHONY: test lint model-test units top-short mutants synth pack figures cases model pnr pnr-seeds release clean
 
 # continuous integration
-STAGES := lint model-test $(addprefix unit-,$(UNIT_TESTS)) top-short synth pack mutants
+STAGES := lint model-test $(addprefix unit-,$(UNIT_TESTS)) cells top-short synth pack mutants
 test: $(STAGES)
 	@echo "make test: stages $(STAGES)"
 	@echo "$(words $(STAGES)) passed, 0 failed"
@@ -70,9 +70,11 @@ pnr: synth
 pnr-seeds: synth
 	bash flow/pnr_seeds.sh $(SPEED)
 
-release: test figures
+release: test figures release-checks
 	$(MAKE) pnr-seeds SPEED=8
 	$(MAKE) pnr-seeds SPEED=7
 
 clean:
 	rm -rf $(BUILD)/*
+
+include flow/release.mk

@@ -1,0 +1,16 @@
+// Behavioural LUT4 for netlist simulation, A is the least significant select
+`timescale 1ps/1ps
+
+module LUT4 #(
+    parameter [15:0] INIT = 16'h0000
+) (
+    input  A,
+    input  B,
+    input  C,
+    input  D,
+    output Z
+);
+
+    assign Z = INIT[{D, C, B, A}];
+
+endmodule
