@@ -549,10 +549,8 @@ be high by up to 1/512, so the shares of one record add up to at most
 1,023 gives 131,199 + 131,070). The accumulator widths below allow for it.
 
 **Accumulation.** Each slot adds, for every claimed record, its share ``e`` to
-``ES`` (22 bits), ``e * x`` to ``SX`` and ``e * y`` to ``SY`` (34 bits each).
-None of these can overflow: a slot claims at most 12 records (see below), and
-12 shares of at most 262,655 make 3,151,860, below 2^22, and 12 products with a
-12-bit position stay below 2^34.
+``ES`` (24 bits), ``e * x`` to ``SX`` and ``e * y`` to ``SY`` (36 bits each).
+None of these can overflow: a slot claims at most 12 records (see below).
 
 **Position.** At the end of the crossing, with ``q`` the position of the most
 significant bit of ``ES`` (if ``ES`` > 0):
@@ -890,25 +888,30 @@ Resources
    :widths: 30 12 12 14 10 10 12
 
    ====================================  ===========  ==========  ============  =======  =======  ========
-   unit                                  customer's   planned     measured      block    multi-   note
+   unit                                  customer's   planned     image         block    multi-   note
                                          LUTs         LUTs        LUT cells     RAMs     pliers
    ====================================  ===========  ==========  ============  =======  =======  ========
-   receivers, 24 pairs                   5,300        5,300       6,022         8                 (1)
+   receivers, 24 pairs                   5,300        5,300       5,038         8                 (1)
    register bus, bridge, commands, spy   3,500        3,500       not built     29
-   table controller                                   200         164           3
-   decode and calibration, 8             5,600        5,600       3,544         16       32
-   slot readers, 8                                                2,920
-   module sort, 8                        12,000       12,000      11,848
-   seam stitching                        3,000        3,000       168           8
-   histogram banks and seeding           6,000        12,000      29,591        8                 (2)
-   cluster slots, merge, finalizer       14,100       11,500      20,274        81       60       (3)
-   output framer                         1,400        1,400       not measured  4
+   table controller                                   200         81            3
+   decode and calibration, 8             5,600        5,600       3,120         16       32
+   slot readers, 8                                                2,120
+   module sort, 8                        12,000       12,000      11,320
+   seam stitching                        3,000        3,000       58            8
+   histogram banks and seeding           6,000        12,000      20,444        72                (2)
+   cluster slots, merge, finalizer       14,100       11,500      20,188        81       60       (3)
+   output framer and slot buffer         1,400        1,400       1,416         4
+   total                                 50,900       56,900      64,282        192      92
    ====================================  ===========  ==========  ============  =======  =======  ========
 
-Measured figures are nextpnr's LUT and carry cells from the out-of-context runs
-(``runs/ooc_units.md``), multiplied by the number of lanes where a unit was run
-as one lane. The total does not yet fit the device with room to spare; the
-whole-image runs are recorded in ``runs/``.
+The image figures come from the whole-image netlist of ``flow/synth.sh`` (yosys
+``synth_ecp5 -nowidelut``) on the sources of the commit that README names, counted by
+instance name: LUT4 cells, two per carry cell (CCU2C) and six per distributed
+RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total includes
+about 450 cells of clocking, timing and crossing logic outside the units.
+Abc moves some logic across unit borders, so a unit's figure is good to a few
+per cent. nextpnr packs this netlist to 69,688 of 83,640 LUT cells (83 %) and
+55,041 flip-flops (66 %). The whole-image runs are recorded in ``runs/``.
 
 (1) The receivers share one search engine per side, which took the cost per
 pair from about 330 to about 65 LUTs; the aligners, with their tag selects, CRC
@@ -917,14 +920,24 @@ and header compares, make up most of the rest.
 (2) The plan priced only the 3x3 comparisons. The sums, the cap compaction and
 the ranking of sixteen were never counted, and at full width they took the unit
 to 44,248. Coarse 12-bit seeding, a narrow ranking key with a candidate store,
-and a block-RAM fill copy of each bank brought it to 29,591. What is left is
-close to the floor of this structure: the 288 edge comparators (about 4,600),
-the 3x3 sums and the cap compaction (about 2,200), the ranking merge (about
-3,600) and the eight banks (about 7,400).
+and a block-RAM fill copy of each bank brought it to 29,591 out of context.
+Three further steps took it to about 20,400: the sweep copy moved from
+distributed RAM to block RAM (eight per bank, cleared by the read reset, about
+4,970 cells for 64 block RAMs), only the leading bin of each 2x2 block keeps its
+full energy, and the ranking list moves by shifts instead of a 13-way select per
+place. The 282 edge comparators (about 3,900 carry cells) and the ranking merge
+(about 5,000) are what is left, close to the floor of this structure. The block
+RAMs leave 16 of the device's 208 free, against about 28 that the spy buffers
+need (see the README).
 
 (3) Each slot needs a queue that takes up to three 47-bit claims per clock,
-which the plan did not count. Moving the queue data into block RAM (four per
-slot) took the unit from 23,467 to 20,274 LUT cells and 17 to 81 block RAMs.
+which the plan did not count; its data sit in block RAM (four per slot), which
+took the unit from 23,467 to 20,274 LUT cells out of context. A version that
+cleared the claimants' seed energies and the unselected queue columns through
+the synchronous reset of registers saved another 3,000 cells for 3,600
+flip-flops, but its flip-flops, each group with its own reset net, could not be
+legalised in the whole image by either placer, so it was not kept
+(``runs/pnr_g8_area.md``).
 
 
 Deviations from the architecture
@@ -955,6 +968,10 @@ Deviations from the architecture
                                     window of the geometry is 12 cells
    position division                one shared finalizer instead of a reciprocal table per slot,
                                     because the division runs once per crossing
+   histogram sweep copy             block RAM (64) instead of distributed RAM, because the 576
+                                    DPR16X4 took about 3,500 LUT cells of slice space and the
+                                    image did not route; it leaves 16 block RAMs for the spy
+                                    buffers, which need about 28
    tx PLL                           VCO at 600 MHz instead of 800 MHz for the same 200 MHz,
                                     because 800 MHz is the top of the VCO's specified range
    LVDS I/O type                    ``IO_TYPE=LVDS``, the ECP5 name of 2.5 V true LVDS, because

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 speed=8
 seed=1
-router=router2
+router=router1
 netlist=build/synth/fjord_tpg_top.json
 out=build/pnr
 mode=full
@@ -44,7 +44,9 @@ if python3 tools/stamp.py check "$stamp" -e "$speed $seed $router $(nextpnr-ecp5
 fi
 rm -f "$stamp"
 
-# --placer static placed 45k LUTs faster than the default here, with less wire
+# --placer static placed 45k LUTs faster than the default here, with less wire.
+# router1 is the default: on the cluster unit alone router2 came within 167
+# overused wires and then diverged, where router1 routed the same placement.
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --json "$netlist" --lpf "$lpf" \
   --placer static --router "$router" --pre-place flow/floorplan.py --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/fjord_tpg_top.config" --write "$out/routed.json" \

@@ -59,7 +59,7 @@ module tpg_cluster
   localparam int WORD_COPY    = FINAL + 3;
   localparam int LATENCY      = FINAL + 13;
 
-  if (WINDOW - 1 <= CORE_CLOCKS || WINDOW + STAGGER > 2 * CORE_CLOCKS) begin : check_engine_copy
+  if (WINDOW < CORE_CLOCKS || WINDOW + STAGGER > 2 * CORE_CLOCKS) begin : check_engine_copy
     $error("slot window at clock %0d misses the second seed copy", WINDOW);
   end
   if (WORD_COPY <= 2 * CORE_CLOCKS || WORD_COPY > 3 * CORE_CLOCKS) begin : check_word_copy
@@ -88,9 +88,9 @@ module tpg_cluster
   // Seed copies, each held for the twelve clocks of the stage that reads it
   seed_t              seed_a [SLOTS], seed_b [SLOTS], seed_c [SLOTS];
   logic [SLOTS-1:0]   claim_valid;
-  logic [ROW_W-1:0]   claim_row [SLOTS];
-  logic [COL_W-1:0]   claim_col [SLOTS];
-  logic [ENERGY_W-1:0] claim_energy [SLOTS];
+  logic [ROW_W:0]     claim_row_low [SLOTS];
+  logic [COL_W:0]     claim_col_low [SLOTS];
+  logic [ENERGY_W-1:0] weight_energy [SLOTS];
   logic [ENERGY_W:0]  weight_pair [SLOTS/2];
   logic [ENERGY_W-1:0] engine_energy [SLOTS];
   logic [SLOTS-1:0]   word_valid;
@@ -110,16 +110,21 @@ module tpg_cluster
 
   always_ff @(posedge clk) begin
     if (at[0])
-      seed_a <= seeds_in;
+      for (int k = 0; k < SLOTS; k++) begin
+        seed_a[k]        <= seeds_in[k];
+        claim_row_low[k] <= {1'b0, seeds_in[k].row} - 1'b1;
+        claim_col_low[k] <= {1'b0, seeds_in[k].col} - 1'b1;
+      end
+    if (at[1])
+      for (int k = 0; k < SLOTS; k++)
+        weight_energy[k] <= seed_a[k].seed_energy;
     if (at[1])
       for (int j = 0; j < SLOTS/2; j++)
         weight_pair[j] <= seed_a[2*j].seed_energy + seed_a[2*j+1].seed_energy;
     if (at[CORE_CLOCKS])
       seed_b <= seed_a;
-    // A slot registers its weight in the clock of the take, so its seed
-    // energy changes one clock before the window opens.
     for (int k = 0; k < SLOTS; k++)
-      if (at[WINDOW - 1 + k % STAGGER])
+      if (at[WINDOW + k % STAGGER])
         engine_energy[k] <= seed_b[k].seed_energy;
     if (at[2*CORE_CLOCKS])
       seed_c <= seed_b;
@@ -148,16 +153,8 @@ module tpg_cluster
         info[i] <= info[i-1];
   end
 
-  // The lanes read the first copy while they test the twelve beats.
-  always_comb
-    for (int k = 0; k < SLOTS; k++) begin
-      claim_row[k]    = seed_a[k].row;
-      claim_col[k]    = seed_a[k].col;
-      claim_energy[k] = seed_a[k].seed_energy;
-    end
-
   // Replay
-  replay_t            replay [MODULES];
+  cell_record_t       replay [MODULES];
   logic [MODULES-1:0] replay_energy;
 
   tpg_cluster_delay #(.DELAY(SEED_DELAY + REPLAY)) delay (
@@ -175,14 +172,14 @@ module tpg_cluster
   claim_t             merged [MODULES];
 
   for (genvar m = 0; m < MODULES; m++) begin : lane
-    tpg_cluster_lane #(.COL_OFFSET_W(col_offset_width(TILE_COL0[m]))) merge (
+    tpg_cluster_lane merge (
       .clk,
       .record        (replay[m]),
       .record_energy (replay_energy[m]),
       .seed_valid    (claim_valid),
-      .seed_row      (claim_row),
-      .seed_col      (claim_col),
-      .seed_energy   (claim_energy),
+      .seed_row_low  (claim_row_low),
+      .seed_col_low  (claim_col_low),
+      .seed_energy   (weight_energy),
       .pair_energy   (weight_pair),
       .recip_address (recip_address[m]),
       .recip         (recip[m]),

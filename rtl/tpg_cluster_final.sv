@@ -21,23 +21,6 @@ module tpg_cluster_final
   localparam int STEP_W = $clog2(HALF);
   localparam int SCALED_W = ENERGY_W;
 
-  // A' = A >> (q - 5), or A << (5 - q), as {A, 00000} >> q. Every stage keeps
-  // only the bits that can still reach the 18 result bits.
-  function automatic logic [SCALED_W-1:0] scale_moment(logic [SUM_MOMENT_W-1:0] moment,
-                                                       logic [SHIFT_W-1:0] exponent);
-    logic [SCALED_W+30:0] padded;
-    logic [SCALED_W+14:0] by_16;
-    logic [SCALED_W+6:0]  by_8;
-    logic [SCALED_W+2:0]  by_4;
-    logic [SCALED_W:0]    by_2;
-    padded = (SCALED_W+31)'({moment, 5'd0});
-    by_16  = exponent[4] ? padded[16 +: SCALED_W+15] : padded[0 +: SCALED_W+15];
-    by_8   = exponent[3] ? by_16[8 +: SCALED_W+7] : by_16[0 +: SCALED_W+7];
-    by_4   = exponent[2] ? by_8[4 +: SCALED_W+3] : by_8[0 +: SCALED_W+3];
-    by_2   = exponent[1] ? by_4[2 +: SCALED_W+1] : by_4[0 +: SCALED_W+1];
-    return exponent[0] ? by_2[1 +: SCALED_W] : by_2[0 +: SCALED_W];
-  endfunction
-
   // Walk over the slots
   logic              running;
   logic [STEP_W-1:0] step;
@@ -115,11 +98,12 @@ module tpg_cluster_final
 
     // Exponent of ES
     always_ff @(posedge clk) begin
-      exponent_2 <= leading_one(ES_W'(sum_1.energy));
+      exponent_2 <= leading_one(sum_1.energy);
       sum_2      <= sum_1;
     end
 
     // Table address and scaled moments
+    // A shift of {S, 00000} right by q gives S >> (q - 5) and S << (5 - q) alike.
     /* verilator lint_off UNUSEDSIGNAL */
     always_comb begin
       logic [ES_W-1:0] normalized;
@@ -129,8 +113,8 @@ module tpg_cluster_final
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
-      scaled_x_3 <= scale_moment(sum_2.moment_x, exponent_2);
-      scaled_y_3 <= scale_moment(sum_2.moment_y, exponent_2);
+      scaled_x_3 <= SCALED_W'(shift_right({23'd0, sum_2.moment_x, 5'd0}, exponent_2));
+      scaled_y_3 <= SCALED_W'(shift_right({23'd0, sum_2.moment_y, 5'd0}, exponent_2));
       sum_3      <= sum_2;
     end
 
@@ -139,44 +123,35 @@ module tpg_cluster_final
       product_x_4 <= scaled_x_3 * recip[port];
       product_y_4 <= scaled_y_3 * recip[port];
       empty_4     <= sum_3.energy == '0;
-      energy_4    <= sum_3.energy > SUM_ENERGY_W'(ENERGY_MAX) ? ENERGY_MAX : sum_3.energy[ENERGY_W-1:0];
+      energy_4    <= sum_3.energy > ES_W'(ENERGY_MAX) ? ENERGY_MAX : sum_3.energy[ENERGY_W-1:0];
       cells_4     <= sum_3.cells;
       shared_4    <= sum_3.shared;
     end
 
     // Cluster word
-    // An invalid slot's word is cleared through the synchronous reset of its
-    // staging register, so the word itself needs no mask.
-    cluster_word_t word;
-
-    always_comb begin
-      logic [2*ENERGY_W-23:0] x_full, y_full;
-      x_full = product_x_4[2*ENERGY_W-1:22];
-      y_full = product_y_4[2*ENERGY_W-1:22];
-      word.valid    = 1'b1;
-      word.energy   = energy_4;
-      word.x        = x_full > 4095 ? 12'd4095 : x_full[POS_W-1:0];
-      word.y        = y_full > 4095 ? 12'd4095 : y_full[POS_W-1:0];
-      if (empty_4) begin
-        word.x = {half_col[step_4], 6'd32};
-        word.y = {1'b0, half_row[step_4], 6'd32};
+    always_ff @(posedge clk)
+      if (valid_4) begin
+        logic [2*ENERGY_W-23:0] x_full, y_full;
+        cluster_word_t word;
+        x_full = product_x_4[2*ENERGY_W-1:22];
+        y_full = product_y_4[2*ENERGY_W-1:22];
+        word.valid    = 1'b1;
+        word.energy   = energy_4;
+        word.x        = x_full > 4095 ? 12'd4095 : x_full[POS_W-1:0];
+        word.y        = y_full > 4095 ? 12'd4095 : y_full[POS_W-1:0];
+        if (empty_4) begin
+          word.x = {half_col[step_4], 6'd32};
+          word.y = {1'b0, half_row[step_4], 6'd32};
+        end
+        word.seed_row = half_row[step_4];
+        word.seed_col = half_col[step_4];
+        word.cells    = cells_4;
+        word.shared   = shared_4;
+        word.reserved = '0;
+        staged[step_4] <= half_valid[step_4] ? word : '0;
       end
-      word.seed_row = half_row[step_4];
-      word.seed_col = half_col[step_4];
-      word.cells    = cells_4;
-      word.shared   = shared_4;
-      word.reserved = '0;
-    end
 
     for (genvar i = 0; i < HALF; i++) begin : output_word
-      always_ff @(posedge clk)
-        if (valid_4 && step_4 == STEP_W'(i)) begin
-          if (half_valid[i])
-            staged[i] <= word;
-          else
-            staged[i] <= '0;
-        end
-
       assign words[port*HALF + i] = staged[i];
     end
   end

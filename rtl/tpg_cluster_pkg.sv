@@ -7,40 +7,25 @@ package tpg_cluster_pkg;
   localparam int SHIFT_W   = 5;
   localparam int SHARE_W   = ENERGY_W + 1;
   localparam int WEIGHT_W  = 20;
+  localparam int MOMENT_W  = 36;
   localparam int RECIP_W   = 18;
   localparam int MAX_PORTS = 4;
 
-  // Accumulator widths. A window takes at most twelve claims, each with a
-  // share of at most 262,655, so ES stays below 2^22 and SX, SY below 2^34.
-  // The 24 and 36 bits of the specification are these values zero-extended.
-  localparam int SUM_ENERGY_W = 22;
-  localparam int SUM_MOMENT_W = 34;
-
-  // a replayed record, with row and column one higher for the window test
-  typedef struct packed {
-    logic [ENERGY_W-1:0] energy;
-    logic [ROW_W-1:0]    row_next;
-    logic [COL_W-1:0]    col_next;
-    logic [POS_W-1:0]    x;
-    logic [POS_W-1:0]    y;
-  } replay_t;
-
-  // One claimed record as a slot stores it. The shift field holds p + 1, so
-  // it is 1 for a record with one claimant.
+  // one claimed record as a slot stores it
   typedef struct packed {
     logic [ENERGY_W-1:0] fraction;  // F, or E when the record has one claimant
-    logic [SHIFT_W-1:0]  shift;
+    logic [SHIFT_W-1:0]  shift;     // p, zero when the record has one claimant
     logic [POS_W-1:0]    x;
     logic [POS_W-1:0]    y;
   } claim_t;
 
   // what a slot hands to the finalizer
   typedef struct packed {
-    logic [SUM_ENERGY_W-1:0] energy;
-    logic [SUM_MOMENT_W-1:0] moment_x;
-    logic [SUM_MOMENT_W-1:0] moment_y;
-    logic [3:0]              cells;
-    logic                    shared;
+    logic [ES_W-1:0]     energy;
+    logic [MOMENT_W-1:0] moment_x;
+    logic [MOMENT_W-1:0] moment_y;
+    logic [3:0]          cells;
+    logic                shared;
   } slot_sum_t;
 
   // queue port of every lane, two bits a lane, lane 0 lowest
@@ -57,15 +42,6 @@ package tpg_cluster_pkg;
     if (TILE_COL0[a] - (TILE_COL0[b] + TILE_COLS - 1) > col_gap)
       col_gap = TILE_COL0[a] - (TILE_COL0[b] + TILE_COLS - 1);
     return row_gap <= 2 && col_gap <= 2;
-  endfunction
-
-  // Width of the column offset in a lane's window test. A record's column
-  // lies in its tile, so a tile well inside the grid gets by with 5 bits
-  // modulo 32 when no seed column can alias onto an offset of 0 to 2.
-  function automatic int col_offset_width(int col0);
-    if (col0 > GRID_COLS - 32 && col0 + TILE_COLS < 32)
-      return COL_W - 1;
-    return COL_W;
   endfunction
 
   function automatic bit ports_fit(lane_ports_t assignment, int ports);
@@ -141,16 +117,6 @@ package tpg_cluster_pkg;
     for (int i = 0; i < ES_W; i++)
       if (value[i])
         position = SHIFT_W'(i);
-    return position;
-  endfunction
-
-  // one more than the leading-one position, one for zero
-  function automatic logic [SHIFT_W-1:0] leading_one_next(logic [ES_W-1:0] value);
-    logic [SHIFT_W-1:0] position;
-    position = SHIFT_W'(1);
-    for (int i = 1; i < ES_W; i++)
-      if (value[i])
-        position = SHIFT_W'(i + 1);
     return position;
   endfunction
 

@@ -27,13 +27,13 @@ module tpg_cluster_slot
 );
 
   localparam int ROW_BITS = $clog2(QUEUE_ROWS);
-  localparam int CLAIM_W  = $bits(claim_t);
-  localparam int ENTRY_W  = PORTS * CLAIM_W;
 
   // Queue write, one row per replay clock with a claim
   claim_t           port_data [PORTS];
   logic [PORTS-1:0] port_hit;
-  logic [ROW_BITS:0] head, tail, ready, next_head;
+  logic [ROW_BITS:0] head, tail, ready;
+  logic [ROW_BITS-1:0] next_head;
+  logic [ROW_BITS:0] occupancy;
   logic              full, empty;
   logic              take;
   logic [PORTS-1:0]  remaining;
@@ -49,58 +49,44 @@ module tpg_cluster_slot
         end
     end
 
-  // full when the pointers are one lap apart
-  assign full  = tail[ROW_BITS-1:0] == head[ROW_BITS-1:0] && tail[ROW_BITS] != head[ROW_BITS];
-  assign empty = head == ready;
+  assign occupancy = tail - head;
+  assign full      = occupancy == (ROW_BITS+1)'(QUEUE_ROWS);
+  assign empty     = head == ready;
 
   // A full queue still takes a row in the clock its head row leaves.
   logic write, leave;
   assign write = |port_hit && (!full || leave);
 
-  // Tags, hit bits and one-claimant bits sit in distributed RAM for the read
-  // control, and the claims in block RAM, so the slow block RAM output only
-  // feeds registers.
-  typedef struct packed {
-    logic [1:0]       tag;
-    logic [PORTS-1:0] hits;
-    logic [PORTS-1:0] single;
-  } flags_t;
-
-  flags_t           row_flags [QUEUE_ROWS];
-  flags_t           head_flags;
-  logic [PORTS-1:0] port_single;
-  logic [PORTS-1:0] row_mask, row_single;
-  logic [1:0]       head_tag;
-
-  always_comb
-    for (int port = 0; port < PORTS; port++)
-      port_single[port] = port_data[port].shift == SHIFT_W'(1);
+  // Tags and hit bits sit in distributed RAM for the read control, and the
+  // claims in block RAM.
+  logic [1:0]       row_tag  [QUEUE_ROWS];
+  logic [PORTS-1:0] row_hits [QUEUE_ROWS];
+  claim_t           head_claim [PORTS];
+  logic [PORTS-1:0] row_mask;
 
   always_ff @(posedge clk)
-    if (write)
-      row_flags[tail[ROW_BITS-1:0]] <= '{write_tag, port_hit, port_single};
+    if (write) begin
+      row_tag[tail[ROW_BITS-1:0]]  <= write_tag;
+      row_hits[tail[ROW_BITS-1:0]] <= port_hit;
+    end
 
-  assign head_flags = row_flags[head[ROW_BITS-1:0]];
-  assign head_tag   = head_flags.tag;
-  assign row_mask   = head_flags.hits;
-  assign row_single = head_flags.single;
+  assign row_mask = row_hits[head[ROW_BITS-1:0]];
 
   // The block RAM read is registered and always addresses the next head row.
   // A read in the clock of that row's write returns old data, so the read
   // side sees a row only from the clock after its write (through ready).
-  (* ram_style = "block", no_rw_check *) logic [ENTRY_W-1:0] rows [QUEUE_ROWS];
-  logic [ENTRY_W-1:0] tail_row, head_row;
-  claim_t             head_claim [PORTS];
+  (* ram_style = "block", no_rw_check *) logic [PORTS*$bits(claim_t)-1:0] row_claims [QUEUE_ROWS];
+  logic [PORTS*$bits(claim_t)-1:0] tail_row, head_row;
 
   always_ff @(posedge clk) begin
     if (write)
-      rows[tail[ROW_BITS-1:0]] <= tail_row;
-    head_row <= rows[next_head[ROW_BITS-1:0]];
+      row_claims[tail[ROW_BITS-1:0]] <= tail_row;
+    head_row <= row_claims[next_head];
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : column
-    assign tail_row[port*CLAIM_W +: CLAIM_W] = port_data[port];
-    assign head_claim[port] = head_row[port*CLAIM_W +: CLAIM_W];
+    assign tail_row[port*$bits(claim_t) +: $bits(claim_t)] = port_data[port];
+    assign head_claim[port] = head_row[port*$bits(claim_t) +: $bits(claim_t)];
   end
 
   always_ff @(posedge clk)
@@ -117,13 +103,22 @@ module tpg_cluster_slot
   logic [PORTS-1:0] pending;
   logic             started;
   logic [PORTS-1:0] active, lowest;
+  logic [1:0]       head_tag;
+  claim_t           selected;
 
+  assign head_tag  = row_tag[head[ROW_BITS-1:0]];
   assign active    = started ? pending : row_mask;
   assign lowest    = active & -active;
   assign remaining = active & ~lowest;
   assign take      = !empty && head_tag == window_tag;
   assign leave     = take && remaining == '0;
-  assign next_head = head + (ROW_BITS+1)'(leave);
+  assign next_head = head[ROW_BITS-1:0] + ROW_BITS'(leave);
+
+  always_comb begin
+    selected = '0;
+    for (int port = 0; port < PORTS; port++)
+      selected |= lowest[port] ? head_claim[port] : '0;
+  end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -132,17 +127,12 @@ module tpg_cluster_slot
     end else if (take) begin
       pending <= remaining;
       started <= remaining != '0;
-      head    <= next_head;
+      if (leave)
+        head <= head + 1'b1;
     end
 
-  // Claim taken
-  // Every column is registered under a synchronous reset by its own select
-  // bit, so only the column taken survives and the select is an OR. A record
-  // with one claimant is weighted by 1 through the synchronous set and reset
-  // of the weight register.
-  claim_t                column_1 [PORTS];
+  // Share
   claim_t                claim_1;
-  logic [ENERGY_W-1:0]   weight_1;
   logic                  valid_1, valid_2, valid_3;
   logic [2*ENERGY_W-1:0] product_2;
   logic [SHIFT_W-1:0]    shift_2;
@@ -150,33 +140,15 @@ module tpg_cluster_slot
   logic [SHARE_W-1:0]    share_3;
   logic                  shared_3;
 
-  for (genvar port = 0; port < PORTS; port++) begin : taken
-    always_ff @(posedge clk)
-      if (!lowest[port])
-        column_1[port] <= '0;
-      else
-        column_1[port] <= head_claim[port];
-  end
-
-  always_comb begin
-    claim_1 = '0;
-    for (int port = 0; port < PORTS; port++)
-      claim_1 |= column_1[port];
-  end
-
-  always_ff @(posedge clk)
-    valid_1 <= take && !reset;
-
-  always_ff @(posedge clk)
-    if ((lowest & row_single) != '0)
-      weight_1 <= ENERGY_W'(1);
-    else
-      weight_1 <= seed_energy;
-
-  // Share
-  // The shift field is p + 1, so the product is shifted one place up first.
   always_ff @(posedge clk) begin
-    product_2 <= claim_1.fraction * weight_1;
+    claim_1 <= selected;
+    valid_1 <= take && !reset;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [ENERGY_W-1:0] weight;
+    weight    = claim_1.shift == '0 ? ENERGY_W'(1) : seed_energy;
+    product_2 <= claim_1.fraction * weight;
     shift_2   <= claim_1.shift;
     x_2       <= claim_1.x;
     y_2       <= claim_1.y;
@@ -184,8 +156,8 @@ module tpg_cluster_slot
   end
 
   always_ff @(posedge clk) begin
-    share_3  <= SHARE_W'(shift_right(64'({product_2, 1'b0}), shift_2));
-    shared_3 <= shift_2[SHIFT_W-1:1] != '0;
+    share_3  <= SHARE_W'(shift_right(64'(product_2), shift_2));
+    shared_3 <= shift_2 != '0;
     x_3      <= x_2;
     y_3      <= y_2;
     valid_3  <= valid_2;
@@ -214,15 +186,13 @@ module tpg_cluster_slot
     end
 
   // Accumulation, restarted by the capture of the finished crossing
-  // A window takes at most twelve claims, so the cell count never reaches
-  // its saturation at 15 and counts without a limit.
   slot_sum_t total, running;
 
   always_comb begin
-    running.energy   = total.energy + SUM_ENERGY_W'(share_4);
-    running.moment_x = total.moment_x + SUM_MOMENT_W'(moment_x_4);
-    running.moment_y = total.moment_y + SUM_MOMENT_W'(moment_y_4);
-    running.cells    = total.cells + 4'(valid_4);
+    running.energy   = total.energy + ES_W'(share_4);
+    running.moment_x = total.moment_x + MOMENT_W'(moment_x_4);
+    running.moment_y = total.moment_y + MOMENT_W'(moment_y_4);
+    running.cells    = total.cells == 4'd15 ? 4'd15 : total.cells + 4'(valid_4);
     running.shared   = total.shared | shared_4;
   end
 
@@ -243,7 +213,6 @@ module tpg_cluster_slot
   /* verilator lint_off UNUSEDSIGNAL */
   logic overflow, late, port_clash;
   int   peak_rows;
-  logic [ROW_BITS:0] occupancy;
 
   always_comb begin
     port_clash = 1'b0;
@@ -258,9 +227,8 @@ module tpg_cluster_slot
     end
   end
 
-  assign occupancy = tail - head;
-  assign overflow  = |port_hit && !write;
-  assign late      = window_start && !empty && head_tag == window_tag - 2'd1;
+  assign overflow = |port_hit && !write;
+  assign late     = window_start && !empty && head_tag == window_tag - 2'd1;
 
   always_ff @(posedge clk)
     if (reset)
