@@ -22,8 +22,10 @@ make -j6 test
 It lints the RTL, runs the model's unit tests, the unit testbenches and the top-level testbench on the short cases,
 synthesizes the whole image with yosys and packs it with nextpnr-ecp5. `.ci/run` installs what it needs and calls it.
 Full-size runs are separate targets: `make figures` (model figures over 10,000 crossings), `make pnr` (place and
-route, grade 8, seed 1), `make pnr SPEED=7`, `make model` (Murphi models, needs the `rumur` package) and
-`make cases` (regenerates the top-level cases).
+route, grade 8, seed 1), `make pnr SPEED=7`, `make pnr-seeds` (the committed seed and three others side by side),
+`make netlist-smoke` (the clean case on the synthesized netlist), `make fourstate` (start-up in Icarus with unknown
+registers), `make model` (Murphi models, needs the `rumur` package) and `make cases` (regenerates the top-level
+cases). `make release` runs them all.
 
 ## Layout
 

@@ -19,6 +19,12 @@ the sources of commit 19b445d unless noted.
 | receivers, one side | `ooc_rx.sh` | 3,011 | 1,928 | 35 | 0 | 0 | 187.1 MHz (165.0 on grade 7) |
 | histogram after the re-plan (commit 6c067cf) | `ooc_histogram.sh` | 29,591 | 16,680 | 744 | 8 | 0 | 74.5 MHz |
 | cluster after the re-plan (commit 6c067cf) | `ooc_cluster.sh` | 20,274 | 16,060 | 64 | 81 | 60 | not measured, routing stopped |
+| front lane, delay-line reader (commit 0ec5981) | `ooc_front.sh` | 2,294 | 3,407 | 0 | 4 | 4 | 100.6 MHz |
+| framer, reading entries as they leave (commit 0ec5981) | `ooc_framer.sh`, 133 MHz | 614 | 302 | 0 | 0 | 0 | 199.3 MHz (168.2 on grade 7) |
+| histogram, seeding cut (commit 498ae85) | `ooc_histogram.sh` | 28,054 | 13,921 | 720 | 8 | 0 | 78.8 MHz |
+| histogram, banks in block RAM (commit 0b578a2, without the seeding cut) | `ooc_histogram.sh` | 24,621 | 13,728 | 168 | 72 | 0 | 76.9 MHz (68.8 on grade 7) |
+| cluster, register-reset selects (commit d22db83, not kept) | yosys + nextpnr by hand | 17,250 | 19,635 | 64 | 81 | 60 | placer estimate 66.1 MHz, routing not finished |
+| cluster, register-reset selects with queues in distributed RAM (not kept) | yosys + nextpnr by hand | 20,354 | 19,491 | 608 | 17 | 60 | router2 diverged; router1 on the same placement 95.9 MHz |
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
@@ -29,3 +35,10 @@ The histogram and the cluster unit are far over their budgets (12,000 and 11,500
 did not fit (`runs/pnr_g8_first.md`). The re-plan (coarse 12-bit seeding, a narrow ranking key with a candidate
 store, a block-RAM fill copy of each bank, and the slot queues in block RAM) took them to 29,591 and 20,274; the
 cluster unit's placement after the change reached 82.3 MHz, and its routing was stopped at the end of its time. Grade 7 was run only for the sort, the front lane and the receivers.
+
+The rows after the re-plan come from the second area cut. The slot reader now keeps a four-word delay line instead of
+the frame, and the framer reads each output slot entry just before its bits leave. The histogram keeps only the
+leading bin of each 2x2 block, ranks by shifts, and holds its sweep copy in block RAM. The first cluster variant
+was not kept because the whole image could not be legalised with its register-reset flip-flops
+(`runs/pnr_g8_area.md`); the second carries the same flip-flops and was not tried in the whole image. With router2 on the cluster unit alone, the overuse fell to 167 wires at iteration 38 and
+then grew again; router1 routed the same placement at 95.9 MHz, which is why the flow now uses router1.
