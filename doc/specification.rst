@@ -905,7 +905,7 @@ Resources
    ====================================  ===========  ==========  ============  =======  =======  ========
 
 The image figures come from the whole-image netlist of ``flow/synth.sh`` (yosys
-``synth_ecp5 -nowidelut``) on the sources of the commit that README names, counted by
+``synth_ecp5 -nowidelut``) on the sources of commit 5b3e46a, counted by
 instance name: LUT4 cells, two per carry cell (CCU2C) and six per distributed
 RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total includes
 about 450 cells of clocking, timing and crossing logic outside the units.

@@ -26,10 +26,20 @@ Levels
    pin layer             primitive models, gearing order,       ``tb/io``
                          start-up alignment of the pairs
    unit testbenches      slot reader, decode, sort, stitch,     ``tb/front``, ``tb/histogram``,
-                         tables, histogram and seeding, slots   ``tb/cluster``, ``tb/rx``
-                         and merge, receivers, timing block
+                         tables, histogram and seeding, slots   ``tb/cluster``, ``tb/rx``,
+                         and merge, receivers, timing block,    ``tb/framer``
+                         framer
+   fabric cell models    our LUT4, CCU2C, TRELLIS_FF, DPR16X4,  ``tb/netlist`` (``make cells``)
+                         DP16KD and MULT18X18D models against
+                         RTL, seven planted model faults
    top level             pins to pins, every output word and    ``tb/top`` with the cases in
                          every crossing's latency               ``tests/cases/top_*``
+   netlist               the clean case on the synthesized      ``make netlist-smoke``, outside CI
+                         image, word for word, same latency
+   four-state start-up   no X on 64 control signals and the     ``make fourstate``, outside CI
+                         outputs after each domain's reset,
+                         in Icarus from yosys's plain-Verilog
+                         RTL
    synthesis and         the whole image through yosys and      ``make synth pack``;
    place and route       nextpnr, utilization and timing        ``make pnr`` outside CI
    ====================  =====================================  ====================================

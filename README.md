@@ -43,20 +43,28 @@ cases). `make release` runs them all.
 
 ## Status
 
-Figures below come from commit 6c067cf unless a line names another.
+Figures below come from commit 5b3e46a unless a line names another.
 
 Met:
 - Model: 98.09 % of the floating-point clusters found (bar 97 %) and an effective-RMS ratio of 1.017 (bar 1.05) over
-  10,000 crossings, with the mix stated in `runs/model_figures.md`.
+  10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 6c067cf; the model has not changed since).
 - The whole main path at full width (24 receivers, 8 lanes, histogram and seeding, 16 slots and merge, framer on
   11 pairs) passes the top-level testbench on all seven short cases: every output word equals the model's, and every
-  checked crossing takes 5193 ns from input to output, 20 crossings. A core reset alone, a reference reset alone, and
-  a reference reset followed by a core reset, all in mid-traffic, keep the latency and the words.
+  checked crossing takes 5193 ns from input to output, 20 crossings.
+- Each domain reset alone in mid-traffic (reference, rx left, rx right, core, tx) and a reference reset followed by
+  a core reset keep the latency and the words; after an rx reset only that side's modules are invalid, over one run
+  of crossings each, and the first frame after every reset is checked (`tb/top/short.sh`).
+- The synthesized netlist passes the clean case word for word at the RTL's latency (`make netlist-smoke`, with our
+  own models of every fabric cell), and the start-up in Icarus shows no unknown value on 64 control signals and the
+  output pins after their domain's reset (`make fourstate`).
 - Out of context on grade 8, every unit runs a third or more above its clock (`runs/ooc_units.md`).
-- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's 211 unit tests pass, and the protocol models
-  pass with their counterexamples reproduced (`doc/protocols.rst`).
-- CI plants the three faults of `tests/mutants.csv` (one in the LPF, one in the module sort, one in the seeding) in
-  copies of the tree, and each is caught by its check.
+- The whole image packs to 69,688 of 83,640 LUT cells (83 %), 55,041 flip-flops, 192 of 208 block RAMs and 92
+  multipliers, and it places on grade 8 with the receivers and the transmitter held beside their banks
+  (`runs/pnr_g8_area.md`).
+- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 218 unit tests pass, and the
+  protocol models pass with their counterexamples reproduced (`doc/protocols.rst`).
+- CI plants the faults of `tests/mutants.csv` (one in the LPF, one in the module sort, one in the seeding) in copies
+  of the tree, and each is caught by its check.
 
 Open: see the known issues below.
 
@@ -64,14 +72,15 @@ Open: see the known issues below.
 
 | issue | reason |
 | --- | --- |
-| The image does not fit yet with room for the bridge and spies | whole-image packing gives 77,351 LUT cells of 83,640 (92.5 %) after the area re-plan, against 94,980 (113 %) at the first attempt (`runs/pnr_g8_first.md`); the histogram (29,591) and cluster unit (20,274) are still well over their budgets, and the specification's resource table says where the cells go |
-| Whole-image timing is not closed on grade 8, and grade 7 has not been run | after the re-plan the image places at 92.5 % (seed 2, static placer), but the placer's estimate misses the rx word clocks (57 and 73 MHz against 120) and the tx word clock (91 against 100), and routing did not finish in the session (`runs/pnr_g8_replan.md`); the full device spreads the receivers away from their pins, so the area has to come down further first |
+| The whole image does not route on grade 8, so there are no routed clock or hold figures and no bitstream | the image packs to 83 % and places on every seed tried, with the floorplan bringing the placer's estimate for every clock to within 5 % of its target or above it; but router2 stalls at about 100,000 overused wires, and router1 on seeds 2 and 3 drained its queue at about 30 arcs a second, two to three hours short when the session ended (`runs/pnr_g8_area.md`); each unit routes alone, so the limit is the wire the histogram and the cluster unit need once they share the die |
+| Grade 7 has not been run | it waits for a grade-8 route |
+| Too few block RAMs are left for the spy buffers | the histogram's sweep copy in block RAM saved about 5,000 LUT cells for 64 block RAMs, which leaves 16 of 208 against the 28 or so that 128 crossings of input and output need (specification, Resources) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
 | Design-review findings R3, R4, R11 and R12 have no RTL test | they belong to the register bus, the bridge and the spies; R3 is covered by the Murphi model only |
-| rx and tx resets alone are not in the short top-level run | an rx reset needs expected lines for every valid mask of four modules, which the vector writer does not yet write; a tx reset of 100 ns lost no frame, which the testbench's expectation requires, and moved the output by one edge-clock period (5 ns, still 20 crossings) |
 | Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |
-| The four-state Icarus run and the netlist smoke test are not set up | Icarus 13 cannot read unpacked-array localparams and some `automatic` constructs used in the histogram, the geometry package and the receivers |
-| The routed delay of the clock-domain crossings is not checked | the specification lists every crossing with its bound, but no routed design exists yet to read the delays from |
-| The cluster unit's out-of-context Fmax after moving its queues to block RAM was not measured | its routing did not finish within the time given to it; before the change it met 90.6 MHz |
+| The routed delay of the clock-domain crossings is not checked | no routed image exists yet to read the delays from; this includes the STOP path of the tx edge clock, on which the fixed tx restart depends (`doc/pins.rst`, Gearing start-up) |
+| A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
+| The histogram unit can give a stray result after a reset of 1 to 4 clocks with crossings in flight | seen with the unit testbench's `gaps` suite at generator seed 4 (three checks fail, identically before and after the area cut); the committed seed passes, and the top-level core reset keeps every word; not yet analysed |
+| The rx pair search relies on its distributed RAM starting at zero | with every RAM unknown at start, the four-state run shows unknown `pair_locked` and slot writes on both sides, traced to the search's state RAM; the device loads every RAM at configuration, so the image works, but the RTL does not say so |
 | First lock can exceed the 400 crossings that the short cases leave | first lock took up to 488 crossings in the receiver testbench; the committed cases lock in time, but another generator seed or phase could fail the first checked crossings |
 | The model's margins are thin on harder mixes | with busy crossings only the efficiency was 94.6 % and the resolution ratio 1.086 (cap of 4, 2,000 crossings); the bars are met on the stated mix |

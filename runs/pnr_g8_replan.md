@@ -34,9 +34,8 @@ full device: the receivers' cells are spread over a die packed to 92 %, far from
 pins share bank 3 with the transmitter, is worst. The core keeps only 21 % over its 48 MHz clock here, against the
 third the units had alone.
 
-`pnr_g8_s2_placement.png` is the density of occupied sites from nextpnr's placement picture of seed 2 (darker is
-denser); it shows a uniformly full die, without unit colours, because the routed netlist that carries the cell names
-was not written.
+The density picture of this run showed a uniformly full die, without unit colours, because the routed netlist that
+carries the cell names was not written. It was replaced by the unit picture of the next run (`pnr_g8_area.md`).
 
 Routing did not finish in either router. Router1 on seed 2 still had 296,961 of 351,312 arcs to route after 50
 minutes. A second run of seed 2 with `--router router2` placed the same way and then reported, 5 minutes per
