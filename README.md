@@ -57,7 +57,8 @@ Met:
 - The synthesized netlist passes the clean case word for word at the RTL's latency (`make netlist-smoke`, with our
   own models of every fabric cell), and the start-up in Icarus shows no unknown value on 64 control signals and the
   output pins after their domain's reset (`make fourstate`).
-- Out of context on grade 8, every unit runs a third or more above its clock (`runs/ooc_units.md`).
+- Out of context on grade 8, every unit but the cluster unit runs a third or more above its clock
+  (`runs/ooc_units.md`).
 - The whole image packs to 69,688 of 83,640 LUT cells (83 %), 55,041 flip-flops, 192 of 208 block RAMs and 92
   multipliers, and it places on grade 8 with the receivers and the transmitter held beside their banks
   (`runs/pnr_g8_area.md`).
@@ -72,7 +73,8 @@ Open: see the known issues below.
 
 | issue | reason |
 | --- | --- |
-| The whole image does not route on grade 8, so there are no routed clock or hold figures and no bitstream | the image packs to 83 % and places on every seed tried, with the floorplan bringing the placer's estimate for every clock to within 5 % of its target or above it; but router2 stalls at about 100,000 overused wires, and router1 on seeds 2 and 3 drained its queue at about 30 arcs a second, two to three hours short when the session ended (`runs/pnr_g8_area.md`); each unit routes alone, so the limit is the wire the histogram and the cluster unit need once they share the die |
+| The whole image does not route on grade 8, so there are no routed clock or hold figures and no bitstream | the image packs to 83 % and places on every seed tried, with the floorplan bringing the placer's estimate for every clock to within 5 % of its target or above it; but router2 stalls at about 100,000 overused wires, and router1 on seeds 2 to 5 drained its queue at 21 to 31 arcs a second, two to three hours short of the 304,486 arcs when the runs were stopped; a congestion map puts 36 % of the overuse on the histogram, 34 % on the cluster unit and 16 % on the lanes (`runs/pnr_g8_area.md`); the cluster unit is the main obstacle, see the next row |
+| The cluster unit does not route alone in its block-RAM queue version | router1 left 22,822 of 90,917 arcs after 40 minutes; its queues in block RAM pull the sixteen slots apart, and the lane-to-slot buses must reach all of them; a variant with the queues in distributed RAM routed alone at 95.9 MHz, but it also carried register-reset selects that kept the whole image from being placed, so it was not kept (`runs/ooc_units.md`) |
 | Grade 7 has not been run | it waits for a grade-8 route |
 | Too few block RAMs are left for the spy buffers | the histogram's sweep copy in block RAM saved about 5,000 LUT cells for 64 block RAMs, which leaves 16 of 208 against the 28 or so that 128 crossings of input and output need (specification, Resources) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |

@@ -23,6 +23,7 @@ the sources of commit 19b445d unless noted.
 | framer, reading entries as they leave (commit 0ec5981) | `ooc_framer.sh`, 133 MHz | 614 | 302 | 0 | 0 | 0 | 199.3 MHz (168.2 on grade 7) |
 | histogram, seeding cut (commit 498ae85) | `ooc_histogram.sh` | 28,054 | 13,921 | 720 | 8 | 0 | 78.8 MHz |
 | histogram, banks in block RAM (commit 0b578a2, without the seeding cut) | `ooc_histogram.sh` | 24,621 | 13,728 | 168 | 72 | 0 | 76.9 MHz (68.8 on grade 7) |
+| cluster, block-RAM queues, router1 (commit 5b3e46a) | `ooc_cluster.sh` under a 40-minute limit | 20,274 | 16,060 | 64 | 81 | 60 | not routed: 22,822 of 90,917 arcs left |
 | cluster, register-reset selects (commit d22db83, not kept) | yosys + nextpnr by hand | 17,250 | 19,635 | 64 | 81 | 60 | placer estimate 66.1 MHz, routing not finished |
 | cluster, register-reset selects with queues in distributed RAM (not kept) | yosys + nextpnr by hand | 20,354 | 19,491 | 608 | 17 | 60 | router2 diverged; router1 on the same placement 95.9 MHz |
 
