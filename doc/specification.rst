@@ -447,16 +447,17 @@ Histogram
 Each lane owns one bank, which holds its module's tile of the grid for one
 crossing. A bank word is one row pair of the tile: 16 bins of 18 bits, the bin
 at tile row ``r`` and column ``c`` in word ``r >> 1`` at position
-``8 (r & 1) + c``. A bank holds two crossings, one being filled while the
-other is swept. Each bank keeps two copies of its contents, both written by the
-fill: a fill copy in one block RAM that the read-modify-write uses, and a sweep
-copy in eight block RAMs of 512 x 36 bits, one per two-bin group, so that one
-read of all eight gives a whole word. The registered read of the sweep copy
-feeds the seam sums directly. Instead of a clearing write, a written flag per
-group and crossing makes a stale group read as zero, through the synchronous
-read reset of its block RAM, because the write port is busy with the next
-crossing while the sweep runs. A row pair outside the tile is cleared the same
-way.
+``2c + (r & 1)``. A group is the two bins of one tile column in a word. A bank
+holds two crossings, one being filled while the other is swept. Each bank keeps
+two copies of its contents, both written by the fill: a fill copy in one block
+RAM that the read-modify-write uses, and a sweep copy in eight block RAMs of
+512 x 36 bits, one per group, so that one read of all eight gives a whole word.
+The registered read of the sweep copy feeds the seam sums directly, and each
+block RAM feeds those of a single partition column. Instead of a clearing
+write, a written flag per group and crossing makes a stale group read as zero,
+through the synchronous read reset of its block RAM, because the write port is
+busy with the next crossing while the sweep runs. A row pair outside the tile
+is cleared the same way.
 
 **Fill.** Each kept cell adds its energy to its bin with saturation at 262,143
 (a read-modify-write of one group per clock). The fill copy is read one stage
@@ -574,16 +575,42 @@ more than 12 claims per crossing and processes one claim per clock. Claims can
 arrive several in one clock, so each slot has a queue. The lanes are grouped
 into three ports, {2, 4, 7}, {1, 6} and {0, 3, 5}, computed at build time from
 the tile origins so that no 3x3 window reaches two lanes of one port. A slot
-therefore takes at most three claims per clock, and its queue (in block RAM, 32
-rows of three 47-bit claims, one row per replay clock with a claim) never holds
-more than 17 rows. Each slot processes the claims of crossing ``n`` inside a
-fixed 12-clock window that opens a fixed time after the first offer, and slot
-``k``'s window opens ``k mod 8`` clocks after slot 0's, so that the finalizer
-can take the sums of two slots per clock. The next crossing's claims queue
-behind, and since every crossing brings at most 12 clocks of work, the delay
-does not grow. A slot therefore needs three multipliers (share, e·x, e·y), 48
-in all, and the finalizer four more. A geometry table whose worst window exceeds
-12 cells, or that lets a window reach two lanes of one port, is not supported.
+therefore takes at most three claims per clock. Its queue keeps one row of
+three 47-bit claims per replay clock with a claim, in 16 rows of distributed
+RAM with an asynchronous read. Each slot processes the claims of crossing ``n``
+inside a fixed 12-clock window that opens 8 clocks after the first offer, and
+slot ``k``'s window opens ``k mod 8`` clocks after slot 0's, so that the
+finalizer can take the sums of two slots per clock. The 8 clocks are the
+smallest delay at which twelve claims offered three per clock in the last beats
+still finish inside the window. The next crossing's claims queue behind, and
+since every crossing brings at most 12 clocks of work, the delay does not grow.
+A slot therefore needs three products per claim (share, e·x, e·y). It uses four
+multipliers, 64 in all, because the right shift of the share runs through one
+of them. A claimant's ``H_s`` is below 2^(p+1), so ``(F * H_s) >> p`` equals
+``(F * (H_s << (17 - p))) >> 17``, and a multiplier with a one-hot operand
+forms ``H_s << (17 - p)`` in place of a 19-bit shifter of about 130 LUTs. Only
+p of 18 and 19 leave a shift of one or two bits. The finalizer uses four more
+multipliers. A geometry table whose worst window exceeds 12 cells, or that lets
+a window reach two lanes of one port, is not supported.
+
+**Queue depth.** We count clocks from the first clock in which a row of the
+crossing can be read. No row of a crossing can leave before its window opens,
+so at the opening a queue holds at most the 12 rows of its own crossing and the
+rows of the next crossing that can already be read. Slots 7 and 15 open last,
+15 clocks in, and the next crossing's rows can be read from clock 12, so they
+hold at most 4 of those. From then on each window clock takes one claim, and a
+crossing with fewer than 12 claims leaves as many clocks idle, so the rows
+still queued from the open crossing never exceed 12 minus the clocks elapsed.
+The next crossing adds at most one row per clock, so a queue never holds more
+than 16 rows, which is its depth. A row is written into a full queue only in
+the clock its head row leaves. The unit testbench flags any offer that finds no
+room, and its worst-window crossings fill all 16 rows of slot 7 or 15.
+
+The lane outputs reach the slots through four registered copies, one for every
+group of four slots, so no lane output drives more than four slots. The unit's
+latency is 46 clocks: the copies and the multiplier that scales ``H_s`` add a
+clock each, and the asynchronous queue read saves one against a registered
+read.
 
 A share can reach 262,655 (``E (1 + 2^-9)``), which is 19 bits, so ``e·x`` and
 ``e·y`` add the top bit back as ``x << 18`` beside the 18 x 12-bit product.
@@ -702,8 +729,8 @@ range.
    arrival, receive, slot write       (3 cr.)     written before core crossing n + 3
    slot read, decode, sort, stitch    28          first record at clock 28 of n + 3
    histogram and seeding              35          seeds at clock 63
-   slots, merge, finalizer            45          clusters at clock 108
-   output slot write                  9           done at clock 117, crossing n + 12
+   slots, merge, finalizer            46          clusters at clock 109
+   output slot write                  9           done at clock 118, crossing n + 12
    padding in the output slot         (6 cr.)     tx checks the slot tag in tx crossing n + 19
    framer and gearing                 (1 cr.)     first bit leaves at n + 20 and D
    **total**                          **20 cr.**
@@ -931,13 +958,36 @@ RAMs leave 16 of the device's 208 free, against about 28 that the spy buffers
 need (see the README).
 
 (3) Each slot needs a queue that takes up to three 47-bit claims per clock,
-which the plan did not count; its data sit in block RAM (four per slot), which
-took the unit from 23,467 to 20,274 LUT cells out of context. A version that
-cleared the claimants' seed energies and the unselected queue columns through
-the synchronous reset of registers saved another 3,000 cells for 3,600
-flip-flops, but its flip-flops, each group with its own reset net, could not be
-legalised in the whole image by either placer, so it was not kept
-(``runs/pnr_g8_area.md``).
+which the plan did not count. Its data sit in distributed RAM (37 DPR16X4 per
+slot), and every group of four slots has its own registered copy of the lane
+outputs. Out of context the unit takes 22,746 LUT cells, 17 block RAMs and 76
+multipliers. In the whole-image netlist it takes 22,735 LUT cells by instance
+name, and the image needs 128 block RAMs and 108 multipliers. The figures in
+the table are from a version with the queue data in block RAM (four per slot),
+which took 20,274 LUT cells out of context. Block RAM sites sit in a few rows
+across the die, so that version's sixteen slots
+were pulled apart, every lane output had to reach all of them, and the unit did
+not route, alone or in the whole image. A version that cleared the claimants'
+seed energies and the unselected queue columns through the synchronous reset
+of registers saved another 3,000 cells for 3,600 flip-flops, but its
+flip-flops, each group with its own reset net, could not be legalised in the
+whole image by either placer, so it was not kept (``runs/pnr_g8_area.md``).
+
+.. table:: LUT cells of the cluster unit out of context, synthesized with its hierarchy kept
+   :widths: 36 32 32
+
+   ============================  ======================  ========================
+   part                          queue in block RAM      queue in distributed RAM
+   ============================  ======================  ========================
+   slots, 16                     11,312 (707 each)       13,344 (834 each)
+   merge lanes, 8                7,080 (885 each)        7,080 (885 each)
+   finalizer                     1,464                   1,464
+   seed copies, lane copies      459                     459
+   record delay                  59                      59
+   total                         20,374                  22,466
+   ============================  ======================  ========================
+
+In a slot, the queue RAM takes 222 of the 834 cells.
 
 
 Deviations from the architecture
@@ -964,7 +1014,7 @@ Deviations from the architecture
    master counter                   cleared by the power-on reset only, because a reset of the
                                     reference domain would otherwise lose the schedule that every
                                     other domain reloads from
-   slot rate                        one claim per clock and 48 multipliers, because the worst
+   slot rate                        one claim per clock and 64 multipliers, because the worst
                                     window of the geometry is 12 cells
    position division                one shared finalizer instead of a reciprocal table per slot,
                                     because the division runs once per crossing

@@ -18,10 +18,14 @@ speed=${SPEED:-8}
 freq=${FREQ:-64}
 seed=${SEED:-1}
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context \
-  --json "$out/tpg_cluster.json" --freq "$freq" --placer static --seed "$seed" --threads 2 \
+  --json "$out/tpg_cluster.json" --freq "$freq" --placer static --router router1 --seed "$seed" --threads 2 \
   --report "$out/report.json" -l "$out/nextpnr.log" 2> /dev/null
 
 echo "cluster out of context, grade $speed, seed $seed, target $freq MHz"
 grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)$" "$out/cells.txt"
 grep -E "Total LUT4s:|logic LUTs:|carry LUTs:|RAM LUTs:|RAMW LUTs:|Total DFFs:" "$out/nextpnr.log" | head -n 6
-grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 1
+sed -n '/^Info: Routing complete/,$p' "$out/nextpnr.log" | grep -E "Max frequency for clock" | head -n 1
+if ! grep -q "^Info: Routing complete" "$out/nextpnr.log"; then
+  echo "ooc_cluster.sh: routing did not complete"
+  exit 1
+fi

@@ -3,7 +3,9 @@
 // record with its fraction F to the queues of the slots that claim it. Every
 // slot works off its crossing in a fixed window of twelve clocks, and a shared
 // finalizer turns the sixteen sums into cluster words. LATENCY, from
-// seeds_first to first_out, is 45 clocks with the default tile origins.
+// seeds_first to first_out, is 46 clocks with the default tile origins.
+// Every group of four slots reads its own registered copy of the lane outputs,
+// so no lane bus has to reach all sixteen slots.
 module tpg_cluster
   import tpg_pkg::*;
   import tpg_geometry_pkg::*;
@@ -44,17 +46,18 @@ module tpg_cluster
   // Schedule, in clocks after seeds_first
   // A slot gets up to PORTS claims per clock and works off one, so its window
   // opens late enough for twelve claims offered in the last beats to finish
-  // inside it. A queue row reaches the read side one clock after its write,
-  // which adds one clock. Slot k opens k mod 8 clocks after slot 0 and hands
-  // its sums over in the clock the finalizer takes them. The last slot's queue
-  // then holds WINDOW_DELAY + STAGGER rows when its window opens.
+  // inside it. Slot k opens k mod 8 clocks after slot 0 and hands its sums
+  // over in the clock the finalizer takes them. The last slot's queue then
+  // holds WINDOW_DELAY + STAGGER rows when its window opens. Offers leave the
+  // merge lanes six clocks after the replay and reach the slots through the
+  // group copies one clock later.
   localparam int REPLAY       = 1;
-  localparam int OFFER        = REPLAY + 6;
-  localparam int WINDOW_DELAY = (11 * (PORTS - 1) + PORTS - 1) / PORTS + 1;
+  localparam int OFFER        = REPLAY + 6 + 1;
+  localparam int WINDOW_DELAY = (11 * (PORTS - 1) + PORTS - 1) / PORTS;
   localparam int WINDOW       = OFFER + WINDOW_DELAY;
   localparam int STAGGER      = SLOTS / 2;
   localparam int QUEUE_ROWS   = 1 << $clog2(WINDOW_DELAY + STAGGER);
-  localparam int CAPTURE      = WINDOW + CORE_CLOCKS - 1 + 4;
+  localparam int CAPTURE      = WINDOW + CORE_CLOCKS - 1 + 5;
   localparam int FINAL        = CAPTURE + 1;
   localparam int WORD_COPY    = FINAL + 3;
   localparam int LATENCY      = FINAL + 13;
@@ -217,6 +220,28 @@ module tpg_cluster
           window_tag[i] <= window_tag[i] + 2'd1;
     end
 
+  // Lane copies, one per group of four slots
+  // The copies are alike bit for bit, so keep on the registers stops synthesis
+  // from merging them back into one that fans out to all sixteen slots.
+  localparam int GROUP = 4;
+
+  claim_t           group_merged [SLOTS/GROUP][MODULES];
+  logic [GROUP-1:0] group_claims [SLOTS/GROUP][MODULES];
+
+  for (genvar g = 0; g < SLOTS/GROUP; g++) begin : group
+    claim_t           merged_copy [MODULES];
+    logic [GROUP-1:0] claims_copy [MODULES];
+
+    (* keep *) always_ff @(posedge clk)
+      for (int m = 0; m < MODULES; m++) begin
+        merged_copy[m] <= merged[m];
+        claims_copy[m] <= lane_claims[m][GROUP*g +: GROUP];
+      end
+
+    assign group_merged[g] = merged_copy;
+    assign group_claims[g] = claims_copy;
+  end
+
   slot_sum_t sums [SLOTS];
 
   for (genvar k = 0; k < SLOTS; k++) begin : slot
@@ -224,13 +249,13 @@ module tpg_cluster
 
     always_comb
       for (int m = 0; m < MODULES; m++)
-        claim[m] = lane_claims[m][k];
+        claim[m] = group_claims[k / GROUP][m][k % GROUP];
 
     tpg_cluster_slot #(.PORTS(PORTS), .LANE_PORT(LANE_PORT), .QUEUE_ROWS(QUEUE_ROWS)) engine (
       .clk,
       .reset,
       .claim,
-      .merged,
+      .merged        (group_merged[k / GROUP]),
       .write_tag,
       .window_tag    (window_tag[k % STAGGER]),
       .window_start  (at[WINDOW + k % STAGGER]),

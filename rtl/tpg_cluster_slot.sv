@@ -31,8 +31,7 @@ module tpg_cluster_slot
   // Queue write, one row per replay clock with a claim
   claim_t           port_data [PORTS];
   logic [PORTS-1:0] port_hit;
-  logic [ROW_BITS:0] head, tail, ready;
-  logic [ROW_BITS-1:0] next_head;
+  logic [ROW_BITS:0] head, tail;
   logic [ROW_BITS:0] occupancy;
   logic              full, empty;
   logic              take;
@@ -51,53 +50,39 @@ module tpg_cluster_slot
 
   assign occupancy = tail - head;
   assign full      = occupancy == (ROW_BITS+1)'(QUEUE_ROWS);
-  assign empty     = head == ready;
+  assign empty     = head == tail;
 
-  // A full queue still takes a row in the clock its head row leaves.
+  // A full queue still takes a row in the clock its head row leaves. The
+  // schedule fills all sixteen rows when the last slot opens its window.
   logic write, leave;
   assign write = |port_hit && (!full || leave);
 
-  // Tags and hit bits sit in distributed RAM for the read control, and the
-  // claims in block RAM.
-  logic [1:0]       row_tag  [QUEUE_ROWS];
-  logic [PORTS-1:0] row_hits [QUEUE_ROWS];
+  // Rows sit in distributed RAM with an asynchronous read, so the head row is
+  // seen in the clock after its write. Each column keeps its hit bit in the
+  // spare bit of its last RAM.
+  logic [1:0]       row_tag [QUEUE_ROWS];
   claim_t           head_claim [PORTS];
   logic [PORTS-1:0] row_mask;
 
   always_ff @(posedge clk)
-    if (write) begin
-      row_tag[tail[ROW_BITS-1:0]]  <= write_tag;
-      row_hits[tail[ROW_BITS-1:0]] <= port_hit;
-    end
-
-  assign row_mask = row_hits[head[ROW_BITS-1:0]];
-
-  // The block RAM read is registered and always addresses the next head row.
-  // A read in the clock of that row's write returns old data, so the read
-  // side sees a row only from the clock after its write (through ready).
-  (* ram_style = "block", no_rw_check *) logic [PORTS*$bits(claim_t)-1:0] row_claims [QUEUE_ROWS];
-  logic [PORTS*$bits(claim_t)-1:0] tail_row, head_row;
-
-  always_ff @(posedge clk) begin
     if (write)
-      row_claims[tail[ROW_BITS-1:0]] <= tail_row;
-    head_row <= row_claims[next_head];
-  end
+      row_tag[tail[ROW_BITS-1:0]] <= write_tag;
 
   for (genvar port = 0; port < PORTS; port++) begin : column
-    assign tail_row[port*$bits(claim_t) +: $bits(claim_t)] = port_data[port];
-    assign head_claim[port] = head_row[port*$bits(claim_t) +: $bits(claim_t)];
+    logic [$bits(claim_t):0] row_claim [QUEUE_ROWS];
+
+    always_ff @(posedge clk)
+      if (write)
+        row_claim[tail[ROW_BITS-1:0]] <= {port_hit[port], port_data[port]};
+
+    assign {row_mask[port], head_claim[port]} = row_claim[head[ROW_BITS-1:0]];
   end
 
   always_ff @(posedge clk)
-    if (reset) begin
-      tail  <= '0;
-      ready <= '0;
-    end else begin
-      if (write)
-        tail <= tail + 1'b1;
-      ready <= tail;
-    end
+    if (reset)
+      tail <= '0;
+    else if (write)
+      tail <= tail + 1'b1;
 
   // Queue read, one claim per clock
   logic [PORTS-1:0] pending;
@@ -112,7 +97,6 @@ module tpg_cluster_slot
   assign remaining = active & ~lowest;
   assign take      = !empty && head_tag == window_tag;
   assign leave     = take && remaining == '0;
-  assign next_head = head[ROW_BITS-1:0] + ROW_BITS'(leave);
 
   always_comb begin
     selected = '0;
@@ -132,68 +116,91 @@ module tpg_cluster_slot
     end
 
   // Share
+  // The right shift by p runs through a multiplier. A claimant's seed-bin
+  // energy H is below 2^(p+1), so H << (17 - p) still fits the multiplier
+  // port, and (F * H) >> p equals (F * (H << (17 - p))) >> 17. Only p of 18
+  // and 19, where H goes in unscaled, leave a shift of one or two bits.
   claim_t                claim_1;
-  logic                  valid_1, valid_2, valid_3;
-  logic [2*ENERGY_W-1:0] product_2;
-  logic [SHIFT_W-1:0]    shift_2;
-  logic [POS_W-1:0]      x_2, y_2, x_3, y_3;
-  logic [SHARE_W-1:0]    share_3;
-  logic                  shared_3;
+  logic                  valid_1, valid_2, valid_3, valid_4;
+  logic [ENERGY_W-1:0]   fraction_2, weight_2;
+  logic [1:0]            excess_2, excess_3;
+  logic [SHARE_W-1:0]    product_3;
+  logic [POS_W-1:0]      x_2, y_2, x_3, y_3, x_4, y_4;
+  logic                  shared_2, shared_3, shared_4;
+  logic [SHARE_W-1:0]    share_4;
 
   always_ff @(posedge clk) begin
     claim_1 <= selected;
     valid_1 <= take && !reset;
   end
 
+  /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk) begin
-    logic [ENERGY_W-1:0] weight;
-    weight    = claim_1.shift == '0 ? ENERGY_W'(1) : seed_energy;
-    product_2 <= claim_1.fraction * weight;
-    shift_2   <= claim_1.shift;
-    x_2       <= claim_1.x;
-    y_2       <= claim_1.y;
-    valid_2   <= valid_1;
+    logic [ENERGY_W-1:0]   weight, scale;
+    logic [2*ENERGY_W-1:0] scaled;
+    weight = claim_1.shift == '0 ? ENERGY_W'(1) : seed_energy;
+    scale[0] = claim_1.shift >= SHIFT_W'(17);
+    for (int i = 1; i < ENERGY_W; i++)
+      scale[i] = claim_1.shift == SHIFT_W'(17 - i);
+    scaled     = weight * scale;
+    weight_2   <= scaled[ENERGY_W-1:0];
+    excess_2   <= claim_1.shift > SHIFT_W'(17) ? 2'(claim_1.shift - SHIFT_W'(17)) : 2'd0;
+    fraction_2 <= claim_1.fraction;
+    shared_2   <= claim_1.shift != '0;
+    x_2        <= claim_1.x;
+    y_2        <= claim_1.y;
+    valid_2    <= valid_1;
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    product_3 <= SHARE_W'((2*ENERGY_W)'(fraction_2) * (2*ENERGY_W)'(weight_2) >> 17);
+    excess_3  <= excess_2;
+    shared_3  <= shared_2;
+    x_3       <= x_2;
+    y_3       <= y_2;
+    valid_3   <= valid_2;
   end
 
   always_ff @(posedge clk) begin
-    share_3  <= SHARE_W'(shift_right(64'(product_2), shift_2));
-    shared_3 <= shift_2 != '0;
-    x_3      <= x_2;
-    y_3      <= y_2;
-    valid_3  <= valid_2;
+    share_4  <= product_3 >> excess_3;
+    shared_4 <= shared_3;
+    x_4      <= x_3;
+    y_4      <= y_3;
+    valid_4  <= valid_3;
   end
 
   // Moments
   // A share can reach 2^18 when R overstates 1/W, one bit more than a
   // multiplier port takes, so the top bit is added back as x << 18.
-  logic [ENERGY_W+POS_W:0] moment_x_4, moment_y_4;
-  logic [SHARE_W-1:0]      share_4;
-  logic                    valid_4, shared_4;
+  logic [ENERGY_W+POS_W:0] moment_x_5, moment_y_5;
+  logic [SHARE_W-1:0]      share_5;
+  logic                    valid_5, shared_5;
 
   always_ff @(posedge clk)
-    if (reset || !valid_3) begin
-      moment_x_4 <= '0;
-      moment_y_4 <= '0;
-      share_4    <= '0;
-      valid_4    <= 1'b0;
-      shared_4   <= 1'b0;
+    if (reset || !valid_4) begin
+      moment_x_5 <= '0;
+      moment_y_5 <= '0;
+      share_5    <= '0;
+      valid_5    <= 1'b0;
+      shared_5   <= 1'b0;
     end else begin
-      moment_x_4 <= share_3[ENERGY_W-1:0] * x_3 + (share_3[ENERGY_W] ? {1'b0, x_3, 18'd0} : '0);
-      moment_y_4 <= share_3[ENERGY_W-1:0] * y_3 + (share_3[ENERGY_W] ? {1'b0, y_3, 18'd0} : '0);
-      share_4    <= share_3;
-      valid_4    <= 1'b1;
-      shared_4   <= shared_3;
+      moment_x_5 <= share_4[ENERGY_W-1:0] * x_4 + (share_4[ENERGY_W] ? {1'b0, x_4, 18'd0} : '0);
+      moment_y_5 <= share_4[ENERGY_W-1:0] * y_4 + (share_4[ENERGY_W] ? {1'b0, y_4, 18'd0} : '0);
+      share_5    <= share_4;
+      valid_5    <= 1'b1;
+      shared_5   <= shared_4;
     end
 
   // Accumulation, restarted by the capture of the finished crossing
   slot_sum_t total, running;
 
   always_comb begin
-    running.energy   = total.energy + ES_W'(share_4);
-    running.moment_x = total.moment_x + MOMENT_W'(moment_x_4);
-    running.moment_y = total.moment_y + MOMENT_W'(moment_y_4);
-    running.cells    = total.cells == 4'd15 ? 4'd15 : total.cells + 4'(valid_4);
-    running.shared   = total.shared | shared_4;
+    running.energy   = total.energy + ES_W'(share_5);
+    running.moment_x = total.moment_x + MOMENT_W'(moment_x_5);
+    running.moment_y = total.moment_y + MOMENT_W'(moment_y_5);
+    running.cells    = total.cells == 4'd15 ? 4'd15 : total.cells + 4'(valid_5);
+    running.shared   = total.shared | shared_5;
   end
 
   always_ff @(posedge clk)

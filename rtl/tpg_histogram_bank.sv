@@ -1,11 +1,11 @@
 // One lane's histogram bank: read-modify-write fill and sweep read of one tile
 //
-// The fill adds one record per clock into a 36-bit group of two bins and
-// writes the new group into two copies: one block RAM that the
-// read-modify-write reads, and one block RAM per group that the sweep reads,
-// a whole row pair of the tile per clock. Written flags make a group that the
-// crossing has not written read as zero in both copies, through the read
-// reset of the RAMs.
+// The fill adds one record per clock into a 36-bit group, the two bins of
+// one tile column in a row pair, and writes the new group into two copies:
+// one block RAM that the read-modify-write reads, and one block RAM per group
+// that the sweep reads, a whole row pair of the tile per clock. Written flags
+// make a group that the crossing has not written read as zero in both
+// copies, through the read reset of the RAMs.
 module tpg_histogram_bank
   import tpg_pkg::*;
 #(
@@ -49,14 +49,14 @@ module tpg_histogram_bank
   assign local_row  = 4'(row - ROW_W'(ROW0));
   assign local_col  = 3'(col - COL_W'(COL0));
   assign fill_word  = local_row[3:1];
-  assign fill_group = {local_row[0], local_col[2:1]};
+  assign fill_group = local_col;
 
   always_ff @(posedge clk) begin
     load_valid  <= fill_enable && energy != '0;
     load_buffer <= fill_buffer;
     load_word   <= fill_word;
     load_group  <= fill_group;
-    load_half   <= local_col[0];
+    load_half   <= local_row[0];
     load_energy <= energy;
     if (reset)
       load_valid <= 1'b0;
@@ -186,10 +186,11 @@ module tpg_histogram_bank
   assign sweep_clear = covered ? ~sweep_flags[0] : '1;
 
   // Sweep copy, one block RAM per group
-  // The read register of each RAM drives the bank output directly. The sweep
-  // of a crossing starts after its last write and ends before the crossing two
-  // ahead writes the same buffer, so a sweep read never meets a write to its
-  // address.
+  // A group is one tile column, so each RAM feeds the seam sums of a single
+  // partition column, both rows. The read register of each RAM drives the
+  // bank output directly. The sweep of a crossing starts after its last write
+  // and ends before the crossing two ahead writes the same buffer, so a sweep
+  // read never meets a write to its address.
   for (genvar g = 0; g < GROUPS; g++) begin : group
     (* ram_style = "block", no_rw_check *) logic [GROUP_W-1:0] memory [16];
     logic [GROUP_W-1:0] sweep_group;
@@ -204,8 +205,8 @@ module tpg_histogram_bank
       else
         sweep_group <= memory[{sweep_buffer, sweep_word}];
 
-    assign sweep_bins[g / 4][2 * (g % 4)]     = sweep_group[ENERGY_W-1:0];
-    assign sweep_bins[g / 4][2 * (g % 4) + 1] = sweep_group[GROUP_W-1:ENERGY_W];
+    assign sweep_bins[0][g] = sweep_group[ENERGY_W-1:0];
+    assign sweep_bins[1][g] = sweep_group[GROUP_W-1:ENERGY_W];
   end
 
 endmodule

@@ -36,25 +36,30 @@ def cells_near(geo, row, col, distance):
             if abs(int(rows[m, c]) - row) <= distance and abs(int(cols[m, c]) - col) <= distance]
 
 
-def claimant_counts(crossing):
-    counts = []
+def claimants(crossing):
     for lane in crossing.records:
         for record in lane:
-            if record.energy == 0:
-                continue
-            n = sum(1 for s in crossing.seeds
-                    if abs(s.row - record.row) <= 1 and abs(s.col - record.col) <= 1)
-            counts.append(n)
-    return counts
+            if record.energy != 0:
+                yield [s for s in crossing.seeds
+                       if abs(s.row - record.row) <= 1 and abs(s.col - record.col) <= 1]
+
+
+def claimant_counts(crossing):
+    return [len(seeds) for seeds in claimants(crossing)]
+
+
+def weight_shifts(crossing):
+    """Position p of the leading one of W for every shared record."""
+    return [sum(s.energy for s in seeds).bit_length() - 1 for seeds in claimants(crossing) if len(seeds) > 1]
 
 
 # Directed crossings
 
-def shared_crossing(rng, geo, table, corner):
+def shared_crossing(rng, geo, table, corner, energies=(200, 60000)):
     """A square of seeds two bins apart, with a record between all four, and a
     triangle below it, with a record between three."""
     r, c = corner
-    seeds = [Seed(r + dr, c + dc, int(rng.integers(200, 60000)), 0)
+    seeds = [Seed(r + dr, c + dc, int(rng.integers(*energies)), 0)
              for dr, dc in ((0, 0), (0, 2), (2, 0), (2, 2), (4, 1), (4, 3))]
     energies = np.zeros((LANES, 48), dtype=np.int64)
     for m, cell in cells_near(geo, r + 2, c + 1, 4):
@@ -189,6 +194,15 @@ def build(count, seed, overfull):
         counts |= set(claimant_counts(crossing))
     if not {2, 3, 4} <= counts:
         raise SystemExit(f"shared crossings reach only {sorted(counts)} claimants")
+
+    # seed-bin energies near saturation, so W reaches 2^18 and 2^19
+    heavy = [shared_crossing(rng, geo, table, corner, (140000, 262144)) for corner in ((7, 10), (3, 26))]
+    shifts = set()
+    for crossing in heavy:
+        shifts |= set(weight_shifts(crossing))
+    if not {18, 19} <= shifts:
+        raise SystemExit(f"heavy shared crossings reach only W shifts {sorted(shifts)}")
+    directed += heavy
 
     # two windows of twelve cells in one lane, and one of eleven over three lanes
     centres = [geo.worst_windows()[0], geo.worst_windows()[4], (7, 24)]

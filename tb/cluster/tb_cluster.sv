@@ -191,7 +191,7 @@ module tb_cluster;
   // Run
   initial begin
     string path;
-    int    corrupt, peak;
+    int    corrupt, peak, deepest;
     if (!$value$plusargs("vectors=%s", path))
       path = "vectors.txt";
     load(path);
@@ -210,10 +210,13 @@ module tb_cluster;
     check(received == crossings, $sformatf("%0d of %0d crossings came out", received, crossings));
 
     peak = 0;
+    deepest = 0;
     for (int k = 0; k < SLOTS; k++)
-      if (peak_rows[k] > peak)
-        peak = peak_rows[k];
-    $display("deepest slot queue: %0d of %0d rows", peak, dut.QUEUE_ROWS);
+      if (peak_rows[k] > peak) begin
+        peak    = peak_rows[k];
+        deepest = k;
+      end
+    $display("deepest slot queue: %0d of %0d rows, slot %0d", peak, dut.QUEUE_ROWS, deepest);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "cluster testbench failed");

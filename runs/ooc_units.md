@@ -26,6 +26,8 @@ the sources of commit 19b445d unless noted.
 | cluster, block-RAM queues, router1 (commit 5b3e46a) | `ooc_cluster.sh` under a 40-minute limit | 20,274 | 16,060 | 64 | 81 | 60 | not routed: 22,822 of 90,917 arcs left |
 | cluster, register-reset selects (commit d22db83, not kept) | yosys + nextpnr by hand | 17,250 | 19,635 | 64 | 81 | 60 | placer estimate 66.1 MHz, routing not finished |
 | cluster, register-reset selects with queues in distributed RAM (not kept) | yosys + nextpnr by hand | 20,354 | 19,491 | 608 | 17 | 60 | router2 diverged; router1 on the same placement 95.9 MHz |
+| histogram, sweep groups by tile column | `ooc_histogram.sh`, router1 | 20,580 | 10,969 | 144 | 72 | 0 | 78.70 MHz (76.48 before the change) |
+| cluster, distributed-RAM queues, lane copies per four slots, shift by multiplier | `ooc_cluster.sh`, router1 | 22,746 | 18,269 | 592 | 17 | 76 | 92.09 MHz, routed in 11 minutes |
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
@@ -43,3 +45,14 @@ leading bin of each 2x2 block, ranks by shifts, and holds its sweep copy in bloc
 was not kept because the whole image could not be legalised with its register-reset flip-flops
 (`runs/pnr_g8_area.md`); the second carries the same flip-flops and was not tried in the whole image. With router2 on the cluster unit alone, the overuse fell to 167 wires at iteration 38 and
 then grew again; router1 routed the same placement at 95.9 MHz, which is why the flow now uses router1.
+
+The last two rows come from the third area step. In the histogram each sweep block RAM now holds the two bins of
+one tile column in a row pair, so it feeds the seam sums of one partition column instead of two. Router2's overuse
+after its second iteration fell only from 22,276 to 22,212 wires (seed 1) and from 22,774 to 20,596 (seed 2), and a
+sweep copy back in distributed RAM cut it by 6 % for 3,453 more LUT cells, so the block-RAM copy stays. About 22 %
+of the unit's overuse is the ranking merge, 11 % the block-RAM outputs and 10 % the row pairs into the comparators.
+The cluster unit's queues went back to distributed RAM, and each group of four slots reads its own registered copy
+of the lane outputs, so no lane output drives more than four slots. That costs 3,286 LUT cells and routes alone at
+92.09 MHz, where the block-RAM queue version did not route. The right shift of each slot's share now runs through a
+multiplier with a one-hot operand, which saves 814 LUT cells for 16 multipliers. The unit's latency becomes 46
+clocks, and the output still leaves at the same time at the pins.
