@@ -824,9 +824,49 @@ Clock-domain crossings
    link counters, status       rx, host    through the register bus             as the register bus
    ==========================  ==========  ===================================  ==============================
 
-nextpnr has no max-delay constraint and ignores false paths, so the flow reads
-the routed delay of every path between these domains from the timing report
-and checks it against the bound in this table.
+nextpnr has no max-delay constraint and ignores false paths, so
+``tools/cdc_report.py`` reads the routed delay of every path between domains
+from the JSON report of nextpnr (``--report`` with ``--detailed-timing-report``)
+and checks it against these bounds. A domain is the clock net of the flip-flop
+at each end of a path, named by the frequency that nextpnr constrains on that
+net. The tool sorts the paths by the flop that ends them, using the register
+names of ``tpg_crossing_timer``, ``tpg_clocks_reset`` and ``tpg_clocks_edge``,
+and prints the worst delay of each class with its bound. The delay is
+nextpnr's arrival at the endpoint, from the launching clock edge and without
+clock insertion delay. A path between two domains that fits no class is an
+unlisted crossing and fails the check (exit status 2). A report that lacks a
+section, names a clock the image does not have or has an entry the tool cannot
+parse fails as well (exit status 1).
+
+The report names only one launch clock per net. Where a net is reached from two
+clocks, as the command flags are (the strobe edge gates them in the destination
+domain), the tool traces the net back through the routed netlist (``--write``)
+and charges the endpoint's worst arrival to the crossing.
+
+.. table:: What the crossing report checks
+   :widths: 20 44 36
+
+   ==================  ============================================  ==============================
+   class               path ends at                                  bound
+   ==================  ============================================  ==============================
+   crossing strobe     ``strobe_meta`` of every crossing timer       1 destination period
+   tag and bx          ``tag`` and ``bx`` of every crossing timer    2 destination periods minus
+                                                                     1 ns
+   fast commands       the five command flags of every crossing      1 destination period
+                       timer
+   domain resets       reset input of the three release flops of     none, listed only
+                       every domain
+   gearing start-up    gearing reset, divider reset and ECLKSYNCB    100 ns, one sequencer step
+                       STOP, from the sequencers                     (``doc/pins.rst``)
+   slot buffers,       none                                          no register path may exist
+   register bus, spy
+   ==================  ============================================  ==============================
+
+The STOP path into the tx ECLKSYNCB is printed but not checked against the
+cell's falling edge. nextpnr times it from the reference edge, but it has no
+timing model for the sampling inside ECLKSYNCB and reports no clock insertion
+delay, so the phase of the tx edge clock at that cell against the reference
+flops is not known from its report.
 
 
 Fast commands

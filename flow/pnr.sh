@@ -45,17 +45,34 @@ fi
 rm -f "$stamp"
 
 # --placer static placed 45k LUTs faster than the default here, with less wire.
-# router1 is the default: on the cluster unit alone router2 came within 167
-# overused wires and then diverged, where router1 routed the same placement.
+# The placement is written first, so that it can be routed again on its own.
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --json "$netlist" --lpf "$lpf" \
-  --placer static --router "$router" --pre-place flow/floorplan.py --report "$out/report.json" --detailed-timing-report \
-  --textcfg "$out/fjord_tpg_top.config" --write "$out/routed.json" \
-  --placed-svg "$out/placement.svg" --log "$out/nextpnr.log" --quiet || echo "pnr: nextpnr exited with $?"
+  --placer static --pre-place flow/floorplan.py --no-route --write "$out/placed.json" \
+  --placed-svg "$out/placement.svg" --log "$out/place.log" --quiet || echo "pnr: placement exited with $?"
+
+# A placed netlist keeps the router of the placement run in its settings, and
+# that setting wins over --router, so it is rewritten here.
+if [ -f "$out/placed.json" ]; then
+  sed "s/\"router\": \"router1\"/\"router\": \"$router\"/" "$out/placed.json" > "$out/placed_route.json"
+  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$out/placed_route.json" --lpf "$lpf" \
+    --no-pack --no-place --router "$router" --threads 3 --report "$out/report.json" --detailed-timing-report \
+    --textcfg "$out/fjord_tpg_top.config" --write "$out/routed.json" \
+    --log "$out/nextpnr.log" --quiet || echo "pnr: routing exited with $?"
+  rm -f "$out/placed_route.json"
+else
+  cp "$out/place.log" "$out/nextpnr.log"
+fi
 
 status=0
 python3 tools/pnr_report.py "$out/nextpnr.log" --report "$out/report.json" > "$out/summary.txt" || status=$?
 cat "$out/summary.txt"
 [ "$status" -ne 1 ] || exit 1
+
+# routed delays of the clock-domain crossings
+cdc=0
+python3 tools/cdc_report.py "$out/report.json" --netlist "$out/routed.json" | tee "$out/cdc.txt" || cdc=$?
+[ "$cdc" -ne 1 ] || exit 1
+[ "$cdc" -eq 0 ] || status=2
 if [ -f "$out/routed.json" ]; then
   python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" --scale 5 || true
 fi
