@@ -958,27 +958,27 @@ Resources
    unit                                  customer's   planned     image         block    multi-   note
                                          LUTs         LUTs        LUT cells     RAMs     pliers
    ====================================  ===========  ==========  ============  =======  =======  ========
-   receivers, 24 pairs                   5,300        5,300       5,038         8                 (1)
+   receivers, 24 pairs                   5,300        5,300       5,040         8                 (1)
    register bus, bridge, commands, spy   3,500        3,500       not built     29
    table controller                                   200         81            3
-   decode and calibration, 8             5,600        5,600       3,120         16       32
-   slot readers, 8                                                2,120
-   module sort, 8                        12,000       12,000      11,320
+   decode and calibration, 8             5,600        5,600       3,063         16       32
+   slot readers, 8                                                2,110
+   module sort, 8                        12,000       12,000      11,475
    seam stitching                        3,000        3,000       58            8
-   histogram banks and seeding           6,000        12,000      20,444        72                (2)
-   cluster slots, merge, finalizer       14,100       11,500      20,188        81       60       (3)
-   output framer and slot buffer         1,400        1,400       1,416         4
-   total                                 50,900       56,900      64,282        192      92
+   histogram banks and seeding           6,000        12,000      20,446        72                (2)
+   cluster slots, merge, finalizer       14,100       11,500      22,742        17       76       (3)
+   output framer and slot buffer         1,400        1,400       1,484         4
+   total                                 50,900       56,900      66,934        128      108
    ====================================  ===========  ==========  ============  =======  =======  ========
 
 The image figures come from the whole-image netlist of ``flow/synth.sh`` (yosys
-``synth_ecp5 -nowidelut``) on the sources of commit 5b3e46a, counted by
+``synth_ecp5 -nowidelut``) on the sources of commit 3284342, counted by
 instance name: LUT4 cells, two per carry cell (CCU2C) and six per distributed
 RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total includes
 about 450 cells of clocking, timing and crossing logic outside the units.
 Abc moves some logic across unit borders, so a unit's figure is good to a few
-per cent. nextpnr packs this netlist to 69,688 of 83,640 LUT cells (83 %) and
-55,041 flip-flops (66 %). The whole-image runs are recorded in ``runs/``.
+per cent. nextpnr packs this netlist to 72,340 of 83,640 LUT cells (86 %) and
+57,250 flip-flops (68 %). The whole-image runs are recorded in ``runs/``.
 
 (1) The receivers share one search engine per side, which took the cost per
 pair from about 330 to about 65 LUTs; the aligners, with their tag selects, CRC
@@ -993,25 +993,21 @@ distributed RAM to block RAM (eight per bank, cleared by the read reset, about
 4,970 cells for 64 block RAMs), only the leading bin of each 2x2 block keeps its
 full energy, and the ranking list moves by shifts instead of a 13-way select per
 place. The 282 edge comparators (about 3,900 carry cells) and the ranking merge
-(about 5,000) are what is left, close to the floor of this structure. The block
-RAMs leave 16 of the device's 208 free, against about 28 that the spy buffers
-need (see the README).
+(about 5,000) are what is left, close to the floor of this structure.
 
 (3) Each slot needs a queue that takes up to three 47-bit claims per clock,
 which the plan did not count. Its data sit in distributed RAM (37 DPR16X4 per
 slot), and every group of four slots has its own registered copy of the lane
 outputs. Out of context the unit takes 22,746 LUT cells, 17 block RAMs and 76
-multipliers. In the whole-image netlist it takes 22,735 LUT cells by instance
-name, and the image needs 128 block RAMs and 108 multipliers. The figures in
-the table are from a version with the queue data in block RAM (four per slot),
-which took 20,274 LUT cells out of context. Block RAM sites sit in a few rows
-across the die, so that version's sixteen slots
-were pulled apart, every lane output had to reach all of them, and the unit did
-not route, alone or in the whole image. A version that cleared the claimants'
-seed energies and the unselected queue columns through the synchronous reset
-of registers saved another 3,000 cells for 3,600 flip-flops, but its
-flip-flops, each group with its own reset net, could not be legalised in the
-whole image by either placer, so it was not kept (``runs/pnr_g8_area.md``).
+multipliers. An earlier version kept the queue data in block RAM (four per
+slot) for 20,274 LUT cells out of context. Block RAM sites sit in a few rows
+across the die, so that version's sixteen slots were pulled apart, every lane
+output had to reach all of them, and the unit did not route, alone or in the
+whole image. A version that cleared the claimants' seed energies and the
+unselected queue columns through the synchronous reset of registers saved
+another 3,000 cells for 3,600 flip-flops, but its flip-flops, each group with
+its own reset net, could not be legalised in the whole image by either placer,
+so it was not kept (``runs/pnr_g8_area.md``).
 
 .. table:: LUT cells of the cluster unit out of context, synthesized with its hierarchy kept
    :widths: 36 32 32
