@@ -353,6 +353,45 @@ exactly twelve cells, and a quiet lane delivers cells 0 to 11 with zero energy.
 The sort takes four cells per clock in index order and emits one cell per clock,
 the largest first. A cell leaves the sort as (index, E).
 
+**Leaves.** Every clock, the four cells that arrive (group ``g``, cells ``4g`` to
+``4g + 3``) are ranked by six comparisons, a tie going to the lower cell. The
+group then waits in stage register ``g mod 4`` while its cells are written into
+leaf RAM ``g``, one per clock in rank order, each with its place in the group.
+A leaf RAM is 16 words of 20 bits (five DPR16X4) and holds four crossings of
+four ranks. Two crossings would not be enough, because the tree still reads
+crossing ``n`` in clock 26 after its first_in, and crossing ``n + 2`` writes its
+first cells in clock 25. The read is asynchronous, so a leaf's head is simply the
+word at its pointer.
+
+**Tree.** The two leaves of each pair are compared within the clock, and so are
+the two pair winners of each third of the lane (four leaves, 16 cells). Each
+third's best remaining cell sits in a level-2 register. Every clock the root
+register takes the better of thirds 0 and 1, then the better of that and third 2,
+and the third that gave it pulls its next cell through its pair and leaf within
+the same clock. The left side always holds the lower indices, so it wins a tie.
+A third can give at most 13 cells per crossing (one when it loads and one per
+root load), fewer than its 16, so the level-2 registers carry no valid flag.
+
+.. table:: Schedule of one crossing, in clocks after its first_in
+   :widths: 22 78
+
+   ==============  ==========================================================
+   clock           step
+   ==============  ==========================================================
+   g (0 to 11)     group ``g`` is ranked and staged
+   g + 1 to g + 4  group ``g`` is written to leaf ``g``, rank 0 first
+   14              the tree switches to the crossing's quarter of the leaves
+   15              each level-2 register loads its third's best cell
+   16 to 27        the root loads kept cells 0 to 11
+   17              first_out, with kept cell 0 (latency 17)
+   ==============  ==========================================================
+
+Out of context (``flow/ooc_sort.sh``) one sorter takes 598 LUT4, 153 CCU2C,
+60 DPR16X4 and 499 flip-flops, 1,264 LUT cells in all, and routes at 103.0 MHz
+on grade 8 and 88.4 MHz on grade 7. The earlier version, which held each
+crossing twice in flip-flops and registered three tree levels, took 1,411 LUT
+cells and 2,249 flip-flops.
+
 
 Geometry
 --------

@@ -28,6 +28,7 @@ the sources of commit 19b445d unless noted.
 | cluster, register-reset selects with queues in distributed RAM (not kept) | yosys + nextpnr by hand | 20,354 | 19,491 | 608 | 17 | 60 | router2 diverged; router1 on the same placement 95.9 MHz |
 | histogram, sweep groups by tile column | `ooc_histogram.sh`, router1 | 20,580 | 10,969 | 144 | 72 | 0 | 78.70 MHz (76.48 before the change) |
 | cluster, distributed-RAM queues, lane copies per four slots, shift by multiplier | `ooc_cluster.sh`, router1 | 22,746 | 18,269 | 592 | 17 | 76 | 92.09 MHz, routed in 11 minutes |
+| module sort, one lane, crossing held once in distributed RAM | `ooc_sort.sh` | 1,264 | 499 | 60 | 0 | 0 | 102.99 MHz (88.40 on grade 7) |
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
@@ -56,3 +57,7 @@ of the lane outputs, so no lane output drives more than four slots. That costs 3
 92.09 MHz, where the block-RAM queue version did not route. The right shift of each slot's share now runs through a
 multiplier with a one-hot operand, which saves 814 LUT cells for 16 multipliers. The unit's latency becomes 46
 clocks, and the output still leaves at the same time at the pins.
+
+The module sorter now holds each crossing once, in twelve leaf RAMs of distributed RAM written one cell per clock in
+rank order, instead of twice in flip-flops, and it registers one tree level instead of three. One sorter goes from
+1,411 to 1,264 LUT cells and from 2,249 to 499 flip-flops, about 14,000 flip-flops fewer over the eight lanes.
