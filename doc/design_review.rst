@@ -84,10 +84,10 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - moderate
      - Budget restated at 12,000 LUTs; even tile origins; 72 bins per clock.
      - out-of-context run of the histogram: 44,248 LUT cells at first and
-       29,591 after the area re-plan; 20,444 in the image netlist after the
-       sweep copy moved to block RAM, so the budget is still not met
-       (``runs/pnr_g8_first.md``, ``runs/ooc_units.md``,
-       ``runs/pnr_g8_area.md``)
+       29,591 after the area re-plan; 20,446 in the image netlist of commit
+       0269436 after the sweep copy moved to block RAM, so the budget is still
+       not met (``runs/pnr_g8_first.md``, ``runs/ooc_units.md``,
+       ``runs/pnr_g8_third.md``)
    * - R10
      - A slot falls behind when a seam window needs more work than twelve clocks
        allow.

@@ -43,7 +43,7 @@ cases). `make release` runs them all.
 
 ## Status
 
-Figures below come from commit 5b3e46a unless a line names another.
+Figures below come from commit 0269436 unless a line names another.
 
 Met:
 - Model: 98.09 % of the floating-point clusters found (bar 97 %) and an effective-RMS ratio of 1.017 (bar 1.05) over
@@ -57,12 +57,14 @@ Met:
 - The synthesized netlist passes the clean case word for word at the RTL's latency (`make netlist-smoke`, with our
   own models of every fabric cell), and the start-up in Icarus shows no unknown value on 64 control signals and the
   output pins after their domain's reset (`make fourstate`).
-- Out of context on grade 8, every unit but the cluster unit runs a third or more above its clock
-  (`runs/ooc_units.md`).
-- The whole image packs to 69,688 of 83,640 LUT cells (83 %), 55,041 flip-flops, 192 of 208 block RAMs and 92
-  multipliers, and it places on grade 8 with the receivers and the transmitter held beside their banks
-  (`runs/pnr_g8_area.md`).
-- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 218 unit tests pass, and the
+- `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
+  and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
+- Out of context on grade 8, every unit runs a third or more above its clock: the histogram at 78.70 MHz, the
+  cluster unit at 92.09 MHz and one module sorter at 102.99 MHz against 64 MHz (`runs/ooc_units.md`).
+- The whole image packs to 71,005 of 83,640 LUT cells (84 %), 43,250 flip-flops (51 %), 128 of 208 block RAMs and
+  108 of 156 multipliers, and it places on grade 8 on every seed tried, with the receivers and the transmitter held
+  beside their banks (`runs/pnr_g8_third.md`).
+- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 226 unit tests pass, and the
   protocol models pass with their counterexamples reproduced (`doc/protocols.rst`).
 - CI plants the faults of `tests/mutants.csv` (one in the LPF, one in the module sort, one in the seeding) in copies
   of the tree, and each is caught by its check.
@@ -73,14 +75,13 @@ Open: see the known issues below.
 
 | issue | reason |
 | --- | --- |
-| The whole image does not route on grade 8, so there are no routed clock or hold figures and no bitstream | the image packs to 83 % and places on every seed tried, with the floorplan bringing the placer's estimate for every clock to within 5 % of its target or above it; but router2 stalls at about 100,000 overused wires, and router1 on seeds 2 to 5 drained its queue at 21 to 31 arcs a second, two to three hours short of the 304,486 arcs when the runs were stopped; a congestion map puts 36 % of the overuse on the histogram, 34 % on the cluster unit and 16 % on the lanes (`runs/pnr_g8_area.md`); the cluster unit is the main obstacle, see the next row |
-| The cluster unit does not route alone in its block-RAM queue version | router1 left 22,822 of 90,917 arcs after 40 minutes; its queues in block RAM pull the sixteen slots apart, and the lane-to-slot buses must reach all of them; a variant with the queues in distributed RAM routed alone at 95.9 MHz, but it also carried register-reset selects that kept the whole image from being placed, so it was not kept (`runs/ooc_units.md`) |
+| The whole image does not route on grade 8, so there are no routed clock, hold or crossing figures and no bitstream | three attempts missed: the area cut (5b3e46a), the cluster queues in distributed RAM with lane copies (3284342), and the sorter with a third fewer flip-flops (0269436); every unit routes alone and every seed places, but router2 stalls (at about 60,000 overused wires on 0269436, the best so far) and router1 slows to a few arcs a second with most of the arcs still to route (183,000 of 322,466 arcs still queued after 81 minutes on the best seed of 3284342, at about 5 arcs a second); the overuse is on the general two- and six-tile wires, spread over the histogram (37 %) and the cluster unit (37 %), which are 20,446 and 22,742 LUT cells against the plan's 12,000 and 14,100 (`runs/pnr_g8_third.md`) |
 | Grade 7 has not been run | it waits for a grade-8 route |
-| Too few block RAMs are left for the spy buffers | the histogram's sweep copy in block RAM saved about 5,000 LUT cells for 64 block RAMs, which leaves 16 of 208 against the 28 or so that 128 crossings of input and output need (specification, Resources) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
 | Design-review findings R3, R4, R11 and R12 have no RTL test | they belong to the register bus, the bridge and the spies; R3 is covered by the Murphi model only |
 | Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |
-| The routed delay of the clock-domain crossings is not checked | no routed image exists yet to read the delays from; this includes the STOP path of the tx edge clock, on which the fixed tx restart depends (`doc/pins.rst`, Gearing start-up) |
+| The routed delay of the clock-domain crossings is not checked on the image | `tools/cdc_report.py` and `flow/pnr.sh` run it, but no routed image exists yet |
+| The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
 | The histogram unit can give a stray result after a reset of 1 to 4 clocks with crossings in flight | seen with the unit testbench's `gaps` suite at generator seed 4 (three checks fail, identically before and after the area cut); the committed seed passes, and the top-level core reset keeps every word; not yet analysed |
 | The rx pair search relies on its distributed RAM starting at zero | with every RAM unknown at start, the four-state run shows unknown `pair_locked` and slot writes on both sides, traced to the search's state RAM; the device loads every RAM at configuration, so the image works, but the RTL does not say so |

@@ -98,9 +98,9 @@ Every other unit has routed alone on the full device, the histogram in each of i
 arcs after 40 minutes, where the variant with the queues in distributed RAM routed alone in 13 minutes. The block
 RAMs of the queues pull the sixteen slots apart, and the lane-to-slot buses must reach all of them.
 
-`pnr_g8_area_s3_placement.png` shows the seed-3 placement by unit: the histogram (red) fills the upper half, the
-cluster unit (blue) the lower middle, the lanes (green) wrap round both because they feed both, and the receivers
-(orange) and the framer (brown) sit in their regions beside the banks. The histogram's comparator rows and ranking
+In the seed-3 placement (its picture was replaced by that of `pnr_g8_third.md`) the histogram filled the upper
+half, the cluster unit the lower middle, and the lanes wrapped round both because they feed both, with the receivers
+and the framer in their regions beside the banks. The histogram's comparator rows and ranking
 and the cluster's lane-to-slot buses are the dense parts. 192 of the 208 block RAMs are used, so both units are also
 drawn to the block-RAM rows wherever they are.
 
