@@ -29,6 +29,8 @@ the sources of commit 19b445d unless noted.
 | histogram, sweep groups by tile column | `ooc_histogram.sh`, router1 | 20,580 | 10,969 | 144 | 72 | 0 | 78.70 MHz (76.48 before the change) |
 | cluster, distributed-RAM queues, lane copies per four slots, shift by multiplier | `ooc_cluster.sh`, router1 | 22,746 | 18,269 | 592 | 17 | 76 | 92.09 MHz, routed in 11 minutes |
 | module sort, one lane, crossing held once in distributed RAM | `ooc_sort.sh` | 1,264 | 499 | 60 | 0 | 0 | 102.99 MHz (88.40 on grade 7) |
+| histogram, sweep groups by tile column, grade 7 | `ooc_histogram.sh`, `SPEED=7` | 20,580 | 10,969 | 144 | 72 | 0 | 68.4 MHz |
+| cluster, distributed-RAM queues and lane copies, grade 7 | `ooc_cluster.sh`, `SPEED=7` | 22,746 | 18,269 | 592 | 17 | 76 | 78.68 MHz |
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
@@ -61,3 +63,6 @@ clocks, and the output still leaves at the same time at the pins.
 The module sorter now holds each crossing once, in twelve leaf RAMs of distributed RAM written one cell per clock in
 rank order, instead of twice in flip-flops, and it registers one tree level instead of three. One sorter goes from
 1,411 to 1,264 LUT cells and from 2,249 to 499 flip-flops, about 14,000 flip-flops fewer over the eight lanes.
+
+On grade 7 the histogram routes alone at 68.4 MHz and the cluster unit at 78.68 MHz (sources of commit 0269436),
+both above the 64 MHz that leaves a third in hand over the 48 MHz core clock, the histogram by 7 %.
