@@ -36,7 +36,7 @@ cases). `make release` runs them all.
 | `model/tpgmodel/` | bit-exact model, crossing generator, floating-point reference, figures, vector writer |
 | `model/tests/`, `tools/tests/` | pytest suites |
 | `model/murphi/` | protocol models |
-| `tb/` | unit testbenches (`io`, `front`, `histogram`, `cluster`, `rx`) and the top-level testbench (`top`) |
+| `tb/` | unit testbenches (`io`, `front`, `framer`, `histogram`, `cluster`, `rx`), the fabric cell models (`netlist`), the four-state run (`fourstate`) and the top-level testbench (`top`) |
 | `tests/cases/` | generated top-level cases, with `generate.sh` |
 | `constraints/`, `flow/`, `tools/` | LPF, synthesis and place-and-route scripts, checks |
 | `runs/` | records of the runs that decided something |
