@@ -28,3 +28,44 @@ for name, count in counts.items():
     print(f"floorplan: {count} cells in region {name}")
     if count == 0:
         raise RuntimeError(f"floorplan: no cell matched region {name}")
+
+# Histogram block RAMs
+# Left to the placer, each bank's nine block RAMs landed up to 90 columns apart, so its write data and the sweep
+# outputs crossed the die. Here the sweep RAM of every tile column sits in partition-column order along one
+# block-RAM row per tile row (banks 0 to 3 on row 22, banks 4 to 7 on row 46), so the two banks that share a
+# partition column are one above the other, and each bank's fill RAM sits in the middle of its own columns.
+import re
+
+with open("rtl/tpg_geometry_pkg.sv") as geometry:
+    origins = re.search(r"TILE_COL0 \[8\] = '\{([0-9, ]+)\}", geometry.read())
+if not origins:
+    raise RuntimeError("floorplan: no tile origins in rtl/tpg_geometry_pkg.sv")
+tile_col0 = [int(value) for value in origins.group(1).split(",")]
+
+EBR_ROWS = (22, 46)
+sites = {row: [] for row in EBR_ROWS}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "DP16KD" and ctx.getBelLocation(bel).y in sites:
+        sites[ctx.getBelLocation(bel).y].append(ctx.getBelLocation(bel).x)
+for row in EBR_ROWS:
+    sites[row].sort()
+
+placed = 0
+for tile_row, row in enumerate(EBR_ROWS):
+    rams = []
+    for bank in range(4 * tile_row, 4 * tile_row + 4):
+        prefix = f"core.histogram.bank[{bank}].bank."
+        rams.append((tile_col0[bank] + 3.5, bank, prefix + "fill_memory.0.0"))
+        for group in range(8):
+            rams.append((tile_col0[bank] + group, bank, prefix + f"group[{group}].memory.0.0"))
+    rams.sort()
+    row_sites = sites[row]
+    for index, (_, _, cell_name) in enumerate(rams):
+        x = row_sites[round(index * (len(row_sites) - 1) / (len(rams) - 1))]
+        if cell_name not in ctx.cells:
+            raise RuntimeError(f"floorplan: no block RAM {cell_name}")
+        region = f"ebr_{row}_{x}"
+        ctx.createRectangularRegion(region, x, row, x, row)
+        ctx.constrainCellToRegion(cell_name, region)
+        placed += 1
+print(f"floorplan: {placed} histogram block RAMs in rows {EBR_ROWS}")
