@@ -242,10 +242,16 @@ rx_right   108 to 125, 40 to 94  ``rx[1]``, the right receivers (modules 4 to 7)
 tx         100 to 125, 40 to 94  ``framer``, ``tx_timer``, ``tx_pins``
 ========== ===================== ================================================
 
-Only LUT, flip-flop and distributed-RAM cells are constrained. Block RAMs (the input and output slot buffers) and
-the core are placed freely. Each region has room for about twice the logic given to it, so the constraint sets where
-the logic goes without crowding it. The script stops nextpnr with an error when a region matches no cell, so a
-renamed instance cannot silently leave a region empty.
+Only LUT, flip-flop and distributed-RAM cells are constrained in these regions. Each region has room for about
+twice the logic given to it, so the constraint sets where the logic goes without crowding it. The script stops
+nextpnr with an error when a region matches no cell, so a renamed instance cannot silently leave a region empty.
+
+The 72 block RAMs of the histogram banks are placed too, because the placer spread each bank's nine over up to 90
+columns and its write data and sweep outputs then crossed the die. Banks 0 to 3 (tile row 0) take block-RAM row 22
+and banks 4 to 7 take row 46. Along each row the sweep RAMs stand in partition-column order, read from the tile
+origins in ``rtl/tpg_geometry_pkg.sv``, with each bank's fill RAM in the middle of its own eight columns, so the
+two banks that cover one partition column sit one above the other. The other block RAMs and the rest of the core
+are placed freely.
 
 
 Simulation models
