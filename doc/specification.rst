@@ -824,7 +824,10 @@ by a register or by the testbench.
 
 No port accepts a transfer while the logic behind it is in reset: the register
 bus answers an error for a target in reset, a slot buffer is neither written nor
-read, and the output pins send zeros.
+read, and the output pins send zeros. Inside the core a unit's result is valid
+only in the clock of its ``first_out`` strobe. Result registers without a reset
+can still change on the reset edge and show a dropped crossing until the next
+strobe, so every reader (the next unit, a spy) takes them in that clock only.
 
 **Gearing start-up.** For each edge clock (rx left, rx right, tx) a sequencer
 on the reference clock keeps the gearing reset asserted, stops the edge clock

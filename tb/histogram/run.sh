@@ -3,12 +3,21 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/histogram
+build=${OUT:-$root/build/histogram}
 mkdir -p "$build"
 export PYTHONPATH=$root/model
 
-for suite in main low high gaps; do
+suites=(main low high)
+for suite in "${suites[@]}"; do
   python3 "$root/tb/histogram/gen_vectors.py" --suite "$suite" --out "$build/$suite.txt"
+done
+
+# Where a short reset meets the pipeline depends on the gaps drawn, so the
+# gaps suite runs at several generator seeds. Seed 4 puts one reset on the
+# last ranking read and another on a first_out.
+for seed in 1 2 3 4 5 6 7 8; do
+  python3 "$root/tb/histogram/gen_vectors.py" --suite gaps --seed "$seed" --out "$build/gaps_$seed.txt"
+  suites+=("gaps_$seed")
 done
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
@@ -19,7 +28,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   "$root/tb/histogram/tb_histogram.sv" > "$build/verilator.log"
 
 status=0
-for suite in main low high gaps; do
+for suite in "${suites[@]}"; do
   if ! "$build/obj/tb_histogram" +vectors="$build/$suite.txt" > "$build/$suite.log" 2>&1; then
     status=1
     grep -m 20 "FAIL" "$build/$suite.log" || tail -n 5 "$build/$suite.log"

@@ -59,9 +59,13 @@ module tb_histogram;
   always @(posedge clk) begin
     cycle++;
 
+    // A reset drops every crossing in flight. A first_out sampled with the
+    // reset is not a transfer, and the outputs can change from then until the
+    // next first_out, so the hold check starts again there.
     if (reset) begin
       driven.delete();
       pending.delete();
+      held_valid = 1'b0;
     end else if (first_in) begin
       expected_t entry;
       entry = driven.pop_front();
@@ -69,7 +73,7 @@ module tb_histogram;
       pending.push_back(entry);
     end
 
-    if (first_out) begin
+    if (first_out && !reset) begin
       if (pending.size() == 0) begin
         $display("FAIL cycle %0d: first_out with no crossing in flight", cycle);
         failed++;

@@ -82,6 +82,33 @@ After 17 minutes the four seeds are where seeds 2 and 3 of 3284342 were, about a
 cluster unit (blue) down the left side and in bands across the middle, the lanes (green) between them and in the
 lower half, and the receivers (orange) and the framer (brown) in their regions beside the banks.
 
+## 0269436 with the histogram block RAMs placed
+
+The placement of 0269436 showed each histogram bank's nine block RAMs spread over up to 90 columns (bank 1 from
+x 6 to 89 on seed 2), so every bank's write data and sweep outputs crossed the die. `flow/floorplan.py` now puts
+banks 0 to 3 on block-RAM row 22 and banks 4 to 7 on row 46, in partition-column order (`doc/pins.rst`, Floorplan).
+On the same netlist and seeds:
+
+| | seed 3 before | seed 3 after | seed 2 after |
+| --- | --- | --- | --- |
+| wire after placement | about 790,000 | 696,085 | 733,248 |
+| rx left word estimate | 121.73 MHz | 145.33 MHz | 118.13 MHz |
+| rx right word estimate | 118.16 MHz | 92.41 MHz | 132.33 MHz |
+| tx word estimate | 128.65 MHz | 130.29 MHz | 116.21 MHz |
+| core estimate | 49.51 MHz | 61.84 MHz | 49.35 MHz |
+| reference estimate | 87.66 MHz | 87.80 MHz | 102.08 MHz |
+| router2 overused wires, iterations 3, 5, 7 | 70,162, 60,226, stalled | 57,532, 41,917, 39,122 | not run |
+| router1 arcs left after about 9 minutes | 263,797 | 216,677 | |
+
+Router2 again turned back up after iteration 7 (40,355 and 42,462 at iterations 8 and 9) and was stopped. In its map
+the block-RAM outputs fell from 7,445 to 2,152 and the bank write data from 5,265 to 1,585, and the histogram's
+ranking (`rank.merged`, `entry_sum`, `list`, together 11,491) now carries most of the overuse. On seed 3 the rx right
+estimate fell to 92.41 MHz, because bank 7's block RAMs reach x 120 on row 46, inside the rx right region; keeping
+the rows clear of the receiver regions is the next floorplan step. Router1 on the seed-3 placement left 216,677 of
+306,425 arcs after 539 seconds and 187,407 after 979 seconds, about 66 arcs a second by then and falling, ahead of
+every earlier placement at the same time but on the same course. The run was stopped when the machine was shut
+down.
+
 ## What limits the route
 
 Router2's congestion map of seed 3 at iteration 5 counts overuse per net (a wire that two nets share counts for
