@@ -220,7 +220,10 @@ before the true first bit, can follow the wave for 16 crossings, and the
 downward order with the latest slip reaches the true bit first. A retrain
 restarts one word above the position it lost. If no position is accepted, the
 delay moves by 40 taps (modulo the 128 taps of the DELAYF) and the search
-repeats.
+repeats. The RAM may hold anything after configuration or a reset, so the first
+round after a reset (30 clocks) ignores what it reads and writes the idle search
+state into every pair's word. That write reaches the pair without a delay move,
+because the pair's own reset has already loaded tap 0.
 
 **Centring.** At the accepted position, the engine checks the wave at delay
 taps 0, 8, 16 and so on to 120, dropping a tap at its first wrong crossing and

@@ -39,7 +39,8 @@ Levels
    four-state start-up   no X on 64 control signals and the     ``make fourstate``, outside CI
                          outputs after each domain's reset,
                          in Icarus from yosys's plain-Verilog
-                         RTL
+                         RTL, every RAM but the input and
+                         output slot buffers unknown
    synthesis and         the whole image through yosys and      ``make synth pack``;
    place and route       nextpnr, utilization and timing        ``make pnr`` outside CI
    report checks         the place-and-route summary and the    ``tools/tests`` (pytest), on a

@@ -220,8 +220,10 @@ module tpg_rx_search #(
   logic       check_point_done;
   logic       check_last_point;
 
+  // Work in flight when a reset arrives is dropped here and at the write, so
+  // that a reset of one clock leaves no stale setting in a pair.
   always_ff @(posedge clk) begin
-    check_active <= read_active;
+    check_active <= read_active && !reset;
     if (read_active) begin
       check_state        <= read_state;
       check_pair         <= read_pair;
@@ -270,6 +272,7 @@ module tpg_rx_search #(
     slip_write = 1'b0;
     scan_step  = 1'b0;
 
+    // Clear round: every pair gets the idle state, whatever its word holds
     if (check_initialising)
       next = '0;
     else if (check_retrain) begin
@@ -342,7 +345,7 @@ module tpg_rx_search #(
   logic       decide_forced;
 
   always_ff @(posedge clk) begin
-    decide_active <= check_active;
+    decide_active <= check_active && !reset;
     if (check_active) begin
       decide_next       <= next;
       decide_old_mode     <= check_state.mode;
@@ -361,11 +364,14 @@ module tpg_rx_search #(
   logic [6:0] taps [16];
   logic       move;
 
-  assign move = decide_next.target != decide_old_target;
+  // A forced write sends no move. In the clear round the old target is read
+  // from a word that may hold anything, and the pair's own reset has already
+  // loaded tap 0. A retrain keeps its target.
+  assign move = !decide_forced && decide_next.target != decide_old_target;
 
   always_ff @(posedge clk) begin
     set_enable <= '0;
-    if (decide_active) begin
+    if (decide_active && !reset) begin
       memory[decide_pair] <= decide_next;
       taps[decide_pair]   <= decide_next.target;
       if (decide_forced || move || decide_next.mode != decide_old_mode

@@ -37,6 +37,8 @@ def main():
     parser.add_argument("netlist", help="synthesized netlist (yosys JSON)")
     parser.add_argument("source", help="converted RTL from write_verilog")
     parser.add_argument("output")
+    parser.add_argument("--only", action="append", default=[], metavar="PREFIX",
+                        help="configure only the arrays whose name starts with PREFIX, leave the rest unknown")
     args = parser.parse_args()
 
     arrays, unnamed = ram_arrays(args.netlist)
@@ -44,6 +46,18 @@ def main():
         sys.exit(f"configured_memories: {len(unnamed)} RAM cells carry no array name, first {unnamed[0]}")
     if not arrays:
         sys.exit("configured_memories: no RAM cells in the netlist")
+
+    if args.only:
+        kept = set()
+        for prefix in args.only:
+            matched = {name for name in arrays if name.startswith(prefix)}
+            if not matched:
+                sys.exit(f"configured_memories: no RAM array starts with {prefix}")
+            kept |= matched
+        unknown = arrays - kept
+        arrays = kept
+    else:
+        unknown = set()
 
     lines = open(args.source).read().split("\n")
     found = set()
@@ -82,7 +96,8 @@ def main():
                  f"first {sorted(missing)[0]}")
     with open(args.output, "w") as output:
         output.write("\n".join(result))
-    print(f"configured_memories: {len(found)} RAM arrays start at their configured contents")
+    print(f"configured_memories: {len(found)} RAM arrays start at their configured contents, "
+          f"{len(unknown)} start unknown")
 
 
 if __name__ == "__main__":

@@ -70,13 +70,15 @@ grep -q "assign usb_data = 8'hxx;" "$converted" || fail "the converted RTL does 
 sed -i "s/assign usb_data = 8'hxx;/assign usb_data = 8'hzz;/" "$converted"
 
 # Block and distributed RAM hold their configured contents from the end of
-# configuration, zero unless initialised, and the design relies on that. The
-# synthesized netlist tells which arrays became RAM; arrays built from
-# flip-flops start unknown like every other register.
+# configuration, zero unless initialised, but only the input and output slot
+# buffers rely on that. Their readers take a slot as written when its flag and
+# tag match, and an unknown tag would make the valid flags and tx data unknown.
+# Every other RAM starts unknown, like the registers. The synthesized netlist
+# tells which arrays became RAM.
 if [ "$memories" = configured ]; then
     bash flow/synth.sh build/synth > "$out/synth.txt" 2>&1 || fail "synthesis failed, see $out/synth.txt"
     python3 tb/fourstate/configured_memories.py build/synth/fjord_tpg_top.json "$converted" "$out/fjord_tpg_top_configured.v" \
-        || fail "cannot set the RAM contents"
+        --only input_slots --only output_slots || fail "cannot set the RAM contents"
     converted=$out/fjord_tpg_top_configured.v
 fi
 

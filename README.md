@@ -56,7 +56,8 @@ Met:
   of crossings each, and the first frame after every reset is checked (`tb/top/short.sh`).
 - The synthesized netlist passes the clean case word for word at the RTL's latency (`make netlist-smoke`, with our
   own models of every fabric cell), and the start-up in Icarus shows no unknown value on 64 control signals and the
-  output pins after their domain's reset (`make fourstate`).
+  output pins after their domain's reset, with every RAM but the input and output slot buffers starting unknown
+  (`make fourstate`).
 - `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
   and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
 - Out of context on grade 8, every unit runs a third or more above its clock: the histogram at 78.70 MHz, the
@@ -83,6 +84,5 @@ Open: see the known issues below.
 | The routed delay of the clock-domain crossings is not checked on the image | `tools/cdc_report.py` and `flow/pnr.sh` run it, but no routed image exists yet |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
-| The rx pair search relies on its distributed RAM starting at zero | with every RAM unknown at start, the four-state run shows unknown `pair_locked` and slot writes on both sides, traced to the search's state RAM; the device loads every RAM at configuration, so the image works, but the RTL does not say so |
 | First lock can exceed the 400 crossings that the short cases leave | first lock took up to 488 crossings in the receiver testbench; the committed cases lock in time, but another generator seed or phase could fail the first checked crossings |
 | The model's margins are thin on harder mixes | with busy crossings only the efficiency was 94.6 % and the resolution ratio 1.086 (cap of 4, 2,000 crossings); the bars are met on the stated mix |
