@@ -246,12 +246,32 @@ Only LUT, flip-flop and distributed-RAM cells are constrained in these regions. 
 twice the logic given to it, so the constraint sets where the logic goes without crowding it. The script stops
 nextpnr with an error when a region matches no cell, so a renamed instance cannot silently leave a region empty.
 
-The 72 block RAMs of the histogram banks are placed too, because the placer spread each bank's nine over up to 90
-columns and its write data and sweep outputs then crossed the die. Banks 0 to 3 (tile row 0) take block-RAM row 22
-and banks 4 to 7 take row 46. Along each row the sweep RAMs stand in partition-column order, read from the tile
-origins in ``rtl/tpg_geometry_pkg.sv``, with each bank's fill RAM in the middle of its own eight columns, so the
-two banks that cover one partition column sit one above the other. The other block RAMs and the rest of the core
-are placed freely.
+The core is laid out in three bands, one for each large unit, so that no two of them share a block-RAM or
+multiplier row. The cluster unit takes the upper third with multiplier rows 10 and 34, the lanes (slot readers,
+decoders, sorters and stitching) take the middle with multiplier row 58, and the histogram takes the lower third
+with block-RAM rows 70 and 82. Only the block RAMs and multipliers are placed by the script. The logic follows them.
+
+Each cluster slot and each decoder gets a DSP block of its own, which holds four multipliers:
+
+========== ================= =============================================
+Row        Blocks            Multipliers
+========== ================= =============================================
+10         0 to 11           cluster slots 0 to 11
+34         3 to 6            cluster slots 12 to 15
+34         7, 8 and 9        finalizer, merge lanes 0 to 3, merge lanes 4 to 7
+58         2 to 9            decoders of lanes 0 to 7
+========== ================= =============================================
+
+Left to the placer, a slot's four multipliers landed up to 80 columns and two rows apart. The multipliers are
+bound to their sites, because single-site regions left the static placer with an overlap it never cleared.
+
+The 72 block RAMs of the histogram banks are placed as well, because the placer spread each bank's nine over up
+to 90 columns and its write data and sweep outputs then crossed the die. Banks 0 to 3 (tile row 0) take block-RAM
+row 70 and banks 4 to 7 take row 82, between columns 19 and 107, clear of the receiver regions. Along each row the
+sweep RAMs stand in partition-column order, read from the tile origins in ``rtl/tpg_geometry_pkg.sv``, with each
+bank's fill RAM in the middle of its own eight columns, so the two banks that cover one partition column sit one
+above the other. The other block RAMs are placed freely. The whole-image runs with this layout are recorded in
+``runs/pnr_g8_layout.md``.
 
 
 Simulation models

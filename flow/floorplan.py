@@ -29,11 +29,11 @@ for name, count in counts.items():
     if count == 0:
         raise RuntimeError(f"floorplan: no cell matched region {name}")
 
-# Histogram block RAMs
-# Left to the placer, each bank's nine block RAMs landed up to 90 columns apart, so its write data and the sweep
-# outputs crossed the die. Here the sweep RAM of every tile column sits in partition-column order along one
-# block-RAM row per tile row (banks 0 to 3 on row 22, banks 4 to 7 on row 46), so the two banks that share a
-# partition column are one above the other, and each bank's fill RAM sits in the middle of its own columns.
+# Core layout
+# The cluster unit takes the upper third with the multiplier rows 10 and 34, the lanes take the middle with
+# row 58, and the histogram takes the lower third with block-RAM rows 70 and 82, so no two of the three large
+# units share a block-RAM or multiplier row. Left to the placer, a slot's four multipliers landed up to 80
+# columns and two rows apart, and a bank's nine block RAMs up to 90 columns apart.
 import re
 
 with open("rtl/tpg_geometry_pkg.sv") as geometry:
@@ -42,11 +42,17 @@ if not origins:
     raise RuntimeError("floorplan: no tile origins in rtl/tpg_geometry_pkg.sv")
 tile_col0 = [int(value) for value in origins.group(1).split(",")]
 
-EBR_ROWS = (22, 46)
+# Histogram block RAMs
+# The sweep RAM of every tile column sits in partition-column order along one block-RAM row per tile row, so
+# the two banks that share a partition column are one above the other, and each bank's fill RAM sits in the
+# middle of its own columns. Both rows stop short of the receiver regions.
+EBR_ROWS = (70, 82)
+EBR_COLUMNS = (19, 107)
 sites = {row: [] for row in EBR_ROWS}
 for bel in ctx.getBels():
-    if str(ctx.getBelType(bel)) == "DP16KD" and ctx.getBelLocation(bel).y in sites:
-        sites[ctx.getBelLocation(bel).y].append(ctx.getBelLocation(bel).x)
+    loc = ctx.getBelLocation(bel)
+    if str(ctx.getBelType(bel)) == "DP16KD" and loc.y in sites and EBR_COLUMNS[0] <= loc.x <= EBR_COLUMNS[1]:
+        sites[loc.y].append(loc.x)
 for row in EBR_ROWS:
     sites[row].sort()
 
@@ -60,6 +66,8 @@ for tile_row, row in enumerate(EBR_ROWS):
             rams.append((tile_col0[bank] + group, bank, prefix + f"group[{group}].memory.0.0"))
     rams.sort()
     row_sites = sites[row]
+    if len(row_sites) < len(rams):
+        raise RuntimeError(f"floorplan: {len(row_sites)} block-RAM sites in row {row} for {len(rams)} RAMs")
     for index, (_, _, cell_name) in enumerate(rams):
         x = row_sites[round(index * (len(row_sites) - 1) / (len(rams) - 1))]
         if cell_name not in ctx.cells:
@@ -69,3 +77,40 @@ for tile_row, row in enumerate(EBR_ROWS):
         ctx.constrainCellToRegion(cell_name, region)
         placed += 1
 print(f"floorplan: {placed} histogram block RAMs in rows {EBR_ROWS}")
+
+# Multipliers
+# A DSP block holds four MULT18X18D, at x, x+1, x+4 and x+5 of its row. Every cluster slot and every decoder
+# gets a block of its own. The cells are bound to their sites, because single-site regions left the static
+# placer with an overlap it never cleared.
+DSP_BLOCKS = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
+DSP_PLAN = [(10, block, [f"core.cluster.slot[{block}]."]) for block in range(12)]
+DSP_PLAN += [(34, 3 + index, [f"core.cluster.slot[{slot}]."]) for index, slot in enumerate(range(12, 16))]
+DSP_PLAN += [
+    (34, 7, ["core.cluster.finalizer."]),
+    (34, 8, [f"core.cluster.lane[{lane}]." for lane in range(4)]),
+    (34, 9, [f"core.cluster.lane[{lane}]." for lane in range(4, 8)]),
+]
+DSP_PLAN += [(58, 2 + lane, [f"core.lanes[{lane}].decode."]) for lane in range(8)]
+
+mult_sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "MULT18X18D":
+        loc = ctx.getBelLocation(bel)
+        mult_sites[(loc.x, loc.y)] = str(bel)
+
+multipliers = []
+for cell_name, cell in ctx.cells:
+    if str(cell.type) == "MULT18X18D":
+        multipliers.append(cell_name)
+
+bound = 0
+for row, block, prefixes in DSP_PLAN:
+    names = sorted(name for name in multipliers if name.startswith(tuple(prefixes)))
+    if not names or len(names) > 4:
+        raise RuntimeError(f"floorplan: {len(names)} multipliers under {prefixes[0]} for one block")
+    for cell_name, offset in zip(names, (0, 1, 4, 5)):
+        ctx.cells[cell_name].setAttr("BEL", mult_sites[(DSP_BLOCKS[block] + offset, row)])
+        bound += 1
+if bound != len(multipliers):
+    raise RuntimeError(f"floorplan: {bound} of {len(multipliers)} multipliers bound")
+print(f"floorplan: {bound} multipliers in {len(DSP_PLAN)} blocks")
