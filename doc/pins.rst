@@ -270,7 +270,9 @@ to 90 columns and its write data and sweep outputs then crossed the die. Banks 0
 row 70 and banks 4 to 7 take row 82, between columns 19 and 107, clear of the receiver regions. Along each row the
 sweep RAMs stand in partition-column order, read from the tile origins in ``rtl/tpg_geometry_pkg.sv``, with each
 bank's fill RAM in the middle of its own eight columns, so the two banks that cover one partition column sit one
-above the other. The other block RAMs are placed freely. The whole-image runs with this layout are recorded in
+above the other. The four block RAMs of the output slot buffer are bound to row 46 inside the tx region,
+because the framer reads them at 100 MHz and the placer once put one of them 50 columns away from it. The other
+block RAMs are placed freely. The whole-image runs with this layout are recorded in
 ``runs/pnr_g8_layout.md``.
 
 

@@ -114,3 +114,24 @@ for row, block, prefixes in DSP_PLAN:
 if bound != len(multipliers):
     raise RuntimeError(f"floorplan: {bound} of {len(multipliers)} multipliers bound")
 print(f"floorplan: {bound} multipliers in {len(DSP_PLAN)} blocks")
+
+# Output slot buffer
+# Its four block RAMs are read at 100 MHz by the framer, so they sit on row 46 inside the tx region. Left to
+# the placer, one of them landed 50 columns away from the framer.
+tx_sites = []
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    if str(ctx.getBelType(bel)) == "DP16KD" and loc.y == 46 and 100 <= loc.x <= 125:
+        tx_sites.append((abs(loc.x - 116), loc.x, str(bel)))
+tx_sites.sort()
+
+output_rams = []
+for cell_name, cell in ctx.cells:
+    if str(cell.type) == "DP16KD" and cell_name.startswith("output_slots."):
+        output_rams.append(cell_name)
+if not output_rams or len(output_rams) > len(tx_sites):
+    raise RuntimeError(f"floorplan: {len(output_rams)} output slot RAMs for {len(tx_sites)} sites in the tx region")
+chosen = sorted(tx_sites[:len(output_rams)], key=lambda site: site[1])
+for cell_name, (_, _, site) in zip(sorted(output_rams), chosen):
+    ctx.cells[cell_name].setAttr("BEL", site)
+print(f"floorplan: {len(output_rams)} output slot RAMs in the tx region")
