@@ -263,12 +263,19 @@ a header mismatch: the frame is not written and the mismatch is counted, but
 the module keeps its lock, because a front end that lost its crossing count is
 not a link fault.
 
-**Retrain time.** Measured in the receiver testbench over 8 seeds with edge
-jitter: a first lock takes 91 to 488 crossings (median about 260), a relock after
-a CRC error 96 to 208 (typically about 105), a relock after a dead link 225 to
-529 crossings from its return, and a relock after an rx reset 106 to 385. The
-top-level cases therefore leave 400 crossings for the first lock and 600 for a
-relock.
+**Retrain time.** In the receiver testbench with edge jitter, a first lock
+took 91 to 488 crossings (median about 235) in 40 seeds of its main case, which
+are 160 modules. Over 8 seeds, a relock after a CRC error took 94 to 292
+crossings (typically about 105) and a relock after a dead link 221 to 565
+crossings from its return. A relock after an rx reset took 106 to 385. The long
+locks come from the search. When the delay tap lies between two eyes, all 30
+word phases are rejected before the delay moves. That round costs 65 to 135
+crossings on pair 0 and 155 to 200 on pair 2, whose wave has a period of 8
+crossings and needs about six of them to reject a phase. A centring that fails
+retries 40 taps higher, and that tap can again lie between the eyes. The
+top-level testbench therefore waits until every module is in lock before it
+checks a case, and it allows 600 crossings for the first lock and for a relock
+(see the verification plan).
 
 
 Input slot buffers

@@ -70,16 +70,30 @@ from the generator.
    lost_link       one module's pairs stuck for 200 crossings, then back and relocked
    drift           clean traffic with 0.5 ns of slow input phase drift
    reset_rx_left   clean traffic with a reset of the left receivers alone at crossing
-                   408: modules 0 to 3 zeroed while they retrain, 4 to 7 untouched
+                   608: modules 0 to 3 zeroed while they retrain, 4 to 7 untouched
    reset_rx_right  the same for the right receivers, with the request at reference
                    phase 5
    ==============  ===================================================================
+
+The testbench waits for the receivers before it checks anything. Checking
+starts with the first crossing whose input begins after all eight modules are in
+lock (``module_locked``), and from then on every crossing is checked word for
+word and for its latency. A case fails if its modules are not all in lock when
+the input of crossing ``lock_by`` begins, and it is then checked from that
+crossing on. The generator sets ``lock_by`` to 600 and places every fault and
+reset 8 crossings after it, so a fault always meets modules in lock, and
+``tb/top/case_config.py`` rejects an event that comes earlier. In the committed
+cases the last module locks in crossings 351 to 371. The synthesized netlist
+has no lock flags, so ``make netlist-smoke`` checks from ``lock_by`` on.
 
 The short run also resets the core, the reference and the transmitter alone in
 mid-traffic (``tb/top/short.sh``). A tx reset is placed late in a busy crossing,
 so that the frame in flight is cut off with its clock, and the first frame after
 it must match and leave at the same ``D`` as before. After an rx reset, the first
-frame each module delivers once it relocks is checked the same way.
+frame each module delivers once it relocks is checked the same way. Two runs of
+the clean case must fail: one with a corrupted expected word, and one with the
+lock bound moved to crossing 150 (``--plusarg lock_by=150``), which must fail on
+the bound.
 
 Case format
 -----------
@@ -95,7 +109,9 @@ A case folder holds five files.
    * - ``case.json``
      - ``crossings`` (N), ``bc0_crossing`` (the crossing that gets bx 0; the
        testbench sends the crossing-zero word in crossing ``bc0_crossing - 2``),
-       ``check_from`` (first crossing whose output is checked), ``t_seed``,
+       ``check_from`` (first crossing with expected lines, and the earliest
+       that is checked), ``lock_by`` (the crossing by which every module must
+       be in lock), ``t_seed``,
        ``version``, per module ``phase_ns`` (arrival phase, 0 to 150 ns),
        ``skew_bits`` (extra delay of each pair in bit periods, 0 to 16),
        ``drift_ns`` and ``drift_period`` (crossings), ``events`` (CRC errors and

@@ -85,6 +85,7 @@ files=$out/files.f
     for domain in $domains; do
         echo "+define+RESET_REQUEST_$(echo "$domain" | tr a-z A-Z)=dut.netlist_${domain}_reset_request"
     done
+    echo "+define+NO_LOCK_STATUS"
     echo "$netlist"
     printf '%s\n' "${models[@]}"
 } > "$files"

@@ -17,7 +17,10 @@ from .partition import run_crossing
 CASES = ("clean", "busy", "seams", "worst_window", "crc_error", "lost_link", "drift", "reset_rx_left",
          "reset_rx_right")
 BC0_CROSSING = 40
-CHECK_FROM = 400
+# Checks start at the first crossing after every module is in lock, and a case
+# whose modules are not all in lock by LOCK_BY fails. Faults come after LOCK_BY.
+CHECK_FROM = 100
+LOCK_BY = 600
 CHECKED = 24
 LATENCY = 20
 UNCERTAIN_CROSSINGS = 600
@@ -118,9 +121,9 @@ def build_case(name, seed=1, checked=CHECKED):
 
     events, uncertain = [], []
     invalid = {}
-    crossings = CHECK_FROM + checked
+    crossings = LOCK_BY + checked
     if name == "crc_error":
-        error = CHECK_FROM + 8
+        error = LOCK_BY + 8
         crossings = error + UNCERTAIN_CROSSINGS + 1 + checked
         events.append({"type": "crc_error", "module": EVENT_MODULE, "crossing": error,
                        "pair": FRAME_BIT_FLIPPED % 3, "bit": FRAME_BIT_FLIPPED // 3,
@@ -128,7 +131,7 @@ def build_case(name, seed=1, checked=CHECKED):
         invalid[EVENT_MODULE] = range(error, error + 1)
         uncertain.append({"module": EVENT_MODULE, "from": error + 1, "to": error + UNCERTAIN_CROSSINGS})
     elif name == "lost_link":
-        down = CHECK_FROM + 8
+        down = LOCK_BY + 8
         back = down + LINK_DOWN_CROSSINGS
         crossings = back + UNCERTAIN_CROSSINGS + checked
         events.append({"type": "link_down", "module": EVENT_MODULE, "from": down, "to": back - 1})
@@ -136,7 +139,7 @@ def build_case(name, seed=1, checked=CHECKED):
         uncertain.append({"module": EVENT_MODULE, "from": back, "to": back + UNCERTAIN_CROSSINGS - 1})
     elif name in RX_SIDES:
         domain, side_modules, phase = RX_SIDES[name]
-        reset = CHECK_FROM + 8
+        reset = LOCK_BY + 8
         crossings = reset + UNCERTAIN_CROSSINGS + 1 + checked
         events.append({"type": "reset", "domain": domain, "crossing": reset, "clocks": RESET_CLOCKS,
                        "phase": phase})
@@ -200,6 +203,7 @@ def build_case(name, seed=1, checked=CHECKED):
         "crossings": crossings,
         "bc0_crossing": BC0_CROSSING,
         "check_from": CHECK_FROM,
+        "lock_by": LOCK_BY,
         "t_seed": t_seed,
         "version": 0,
         "modules": module_timing(rng, 0.25 if name == "drift" else 0.0),
@@ -245,10 +249,11 @@ def main(argv=None):
     parser.add_argument("--out", required=True, help="case folder to write")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--checked", type=int, default=CHECKED,
-                        help="checked crossings after the lock period (and after an event)")
+                        help="checked crossings after the lock bound (and after an event)")
     args = parser.parse_args(argv)
     case = write_case(args.case, args.out, args.seed, args.checked)
-    print(f"{args.out}: {case['crossings']} crossings, checked from {case['check_from']}")
+    print(f"{args.out}: {case['crossings']} crossings, checked from {case['check_from']}, in lock by "
+          f"{case['lock_by']}")
     return 0
 
 

@@ -59,7 +59,9 @@ def reset_ranges(domain, crossing, phase, clocks):
     """Allowances for a reset given on the command line, from the latency budget."""
     length = math.ceil((phase + clocks) / 10)
     if domain == "core":
-        return "not_delivered_allowed", (crossing - 10, crossing + length + 1)
+        # Crossing n is written to the output slot buffer in core crossing n + 12,
+        # so a core reset in crossing k can already lose crossing k - 12.
+        return "not_delivered_allowed", (crossing - 12, crossing + length + 1)
     if domain == "tx":
         # The request cuts the frame that leaves in crossing k - 1 (input k - 21).
         # The timer loads at the first strobe after the restart, k + loaded, is
@@ -167,7 +169,7 @@ def build(case_dir, reset_options):
         except json.JSONDecodeError as error:
             raise CaseError(f"case.json: {error}") from None
 
-    for key in ["name", "crossings", "bc0_crossing", "check_from", "latency_crossings", "modules"]:
+    for key in ["name", "crossings", "bc0_crossing", "check_from", "lock_by", "latency_crossings", "modules"]:
         if key not in case:
             raise CaseError(f"case.json has no {key}")
     name = str(case["name"])
@@ -175,7 +177,8 @@ def build(case_dir, reset_options):
         raise CaseError(f"case name {name!r} is empty or has spaces")
     crossings = integer(case["crossings"], "crossings", 1)
     bc0 = integer(case["bc0_crossing"], "bc0_crossing", 2, crossings - 1)
-    integer(case["check_from"], "check_from", bc0, crossings - 1)
+    check_from = integer(case["check_from"], "check_from", bc0, crossings - 1)
+    lock_by = integer(case["lock_by"], "lock_by", check_from, crossings - 1)
     latency = integer(case["latency_crossings"], "latency_crossings", 1)
 
     modules = case["modules"]
@@ -227,6 +230,12 @@ def build(case_dir, reset_options):
             allowed[key].append((max(span[0], 0), min(span[1], crossings - 1)))
         events.append(event)
 
+    # A fault before the lock bound could meet a module that is still training
+    for event in events:
+        where = event.get("crossing", event.get("from"))
+        if event.get("type") in ("reset", "crc_error", "link_down") and isinstance(where, int) and where <= lock_by:
+            raise CaseError(f"{event['type']} at crossing {where} does not come after lock_by {lock_by}")
+
     resets = []
     for event in events:
         kind = event.get("type")
@@ -260,7 +269,7 @@ def build(case_dir, reset_options):
     expected_lines = check_expected(lines, case, windows)
 
     config = [f"name {name}", f"crossings {crossings}", f"bc0_crossing {bc0}",
-              f"check_from {case['check_from']}", f"latency_crossings {latency}"]
+              f"check_from {check_from}", f"lock_by {lock_by}", f"latency_crossings {latency}"]
     config += module_lines
     config.append(f"resets {len(resets)}")
     config += [f"reset {domain} {crossing} {phase} {clocks}" for _, domain, crossing, phase, clocks in resets]

@@ -22,15 +22,15 @@ for domain in ${RESET_DOMAINS:-core ref}; do
   echo "== top reset $domain"
   case $domain in
     rx_left|rx_right) arguments=(tests/cases/top_reset_$domain) ;;
-    tx) arguments=(tests/cases/top_busy --reset tx:422:4:6) ;;
-    *) arguments=(tests/cases/top_clean --reset "$domain:405") ;;
+    tx) arguments=(tests/cases/top_busy --reset tx:622:4:6) ;;
+    *) arguments=(tests/cases/top_clean --reset "$domain:605") ;;
   esac
   if bash tb/top/run.sh "${arguments[@]}"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 
 # a reference reset must not move the schedule that a later core reset reloads from
 echo "== top reset ref, then core"
-if bash tb/top/run.sh tests/cases/top_clean --reset ref:403 --reset core:408; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+if bash tb/top/run.sh tests/cases/top_clean --reset ref:603 --reset core:608; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 
 echo "== top corrupted expectation, must fail"
 if bash tb/top/run.sh tests/cases/top_clean --corrupt; then
@@ -39,6 +39,23 @@ if bash tb/top/run.sh tests/cases/top_clean --corrupt; then
 else
   echo "short.sh: the corrupted word was caught"
   passed=$((passed + 1))
+fi
+
+# a lock bound below the case's own lock time must fail on the bound
+echo "== top lock bound at crossing 150, must fail"
+mkdir -p build/top
+log=build/top/lock_bound.txt
+if bash tb/top/run.sh tests/cases/top_clean --plusarg lock_by=150 > "$log" 2>&1; then
+  echo "short.sh: the run with lock_by=150 passed"
+  failed=$((failed + 1))
+elif grep -q '^FAIL lock: ' "$log"; then
+  grep '^FAIL lock: ' "$log"
+  echo "short.sh: the lock bound was caught"
+  passed=$((passed + 1))
+else
+  tail -n 5 "$log"
+  echo "short.sh: the run failed, but not on the lock bound"
+  failed=$((failed + 1))
 fi
 
 echo "$passed passed, $failed failed"

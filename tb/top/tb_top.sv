@@ -11,6 +11,12 @@
 `define RESET_REQUEST_HOST     dut.clocks.host_reset_request
 `endif
 
+// Lock flags of the eight modules. Synthesis drops them, so a netlist build
+// defines NO_LOCK_STATUS and is checked from lock_by on.
+`ifndef NO_LOCK_STATUS
+`define LOCK_STATUS dut.module_locked
+`endif
+
 module tb_top;
 
   // time base in ps
@@ -85,6 +91,7 @@ module tb_top;
   int          crossings;
   int          bc0_crossing;
   int          check_from;
+  int          lock_by;
   int          latency_crossings;
   longint      phase_ps [8];
   int          skew_bits [8][3];
@@ -116,7 +123,7 @@ module tb_top;
   int uncertain_order [$];
   int uncertain_invalid_by [$];
 
-  longint check_start;
+  longint check_start = 64'h7FFF_FFFF_FFFF_FFFF;
   longint stop_time;
 
   // results
@@ -164,6 +171,7 @@ module tb_top;
     crossings = read_value(fd, "crossings");
     bc0_crossing = read_value(fd, "bc0_crossing");
     check_from = read_value(fd, "check_from");
+    lock_by = read_value(fd, "lock_by");
     latency_crossings = read_value(fd, "latency_crossings");
 
     for (int m = 0; m < 8; m++) begin
@@ -296,7 +304,7 @@ module tb_top;
 
   // Flip one bit of a plain expected frame to show that the checker fails
   task automatic corrupt_expected();
-    for (int n = check_from; n < crossings; n++) begin
+    for (int n = lock_by; n < crossings; n++) begin
       if (alternative_count[n] == 1 && !in_ranges(n, not_delivered_from, not_delivered_to)
           && !in_ranges(n, missing_from, missing_to)) begin
         expected_words[alternative_first[n] * WORDS + 1][63] ^= 1'b1;
@@ -472,6 +480,48 @@ module tb_top;
       #(longint'(reset_clocks[i]) * REF_PERIOD);
       request_reset(reset_domain[i], 1'b0);
     end
+  end
+
+  // lock
+  // Checks start with the first crossing whose input begins after every module
+  // is in lock, but not before check_from. A case that is not in lock when the
+  // input of crossing lock_by begins fails, and is checked from there on.
+  bit     lock_seen = 1'b0;
+  longint lock_time = 0;
+  int     first_checked = -1;
+
+`ifdef LOCK_STATUS
+  always @(`LOCK_STATUS)
+    if (case_ready && !lock_seen && &`LOCK_STATUS) begin
+      lock_seen = 1'b1;
+      lock_time = $time;
+    end
+`endif
+
+  initial begin
+    string unlocked;
+    wait (case_ready);
+    for (int n = check_from; first_checked < 0; n++) begin
+      wait_until(input_time(n));
+      if (lock_seen || n == lock_by)
+        first_checked = n;
+    end
+    check_start = FIRST_CROSSING + (longint'(first_checked) + longint'(latency_crossings)) * CROSSING_PERIOD;
+
+`ifdef LOCK_STATUS
+    if (lock_seen) begin
+      pass_check();
+      $display("tb_top: every module in lock at %0t ps, checked from crossing %0d", lock_time, first_checked);
+    end else begin
+      unlocked = "";
+      for (int m = 0; m < 8; m++)
+        if (!`LOCK_STATUS[m])
+          unlocked = {unlocked, $sformatf(" %0d", m)};
+      fail_check("lock", $sformatf("modules%s not in lock by crossing %0d", unlocked, lock_by));
+    end
+`else
+    $display("tb_top: no lock flags in this build, checked from lock_by, crossing %0d", first_checked);
+`endif
   end
 
   // bridge stays idle
@@ -907,7 +957,7 @@ module tb_top;
     first_missing = new[missing_from.size()];
     last_missing = new[missing_from.size()];
     range_missing = new[missing_from.size()];
-    for (int n = check_from; n < crossings; n++) begin
+    for (int n = first_checked; n < crossings; n++) begin
       int range;
       range = -1;
       foreach (missing_from[i])
@@ -1008,8 +1058,8 @@ module tb_top;
   endtask
 
   task automatic print_summary();
-    $display("tb_top: case %s, %0d crossings, checked from %0d, crossing zero at %0d", case_name, crossings,
-             check_from, bc0_crossing);
+    $display("tb_top: case %s, %0d crossings, checked from %0d (lock bound %0d), crossing zero at %0d", case_name,
+             crossings, first_checked, lock_by, bc0_crossing);
     $display("tb_top: %0d frames decoded, %0d before the check window, %0d outside the checked crossings",
              frames_decoded, frames_early, frames_outside);
     $display("tb_top: %0d crossings checked, %0d of them not delivered, %0d output alignments", crossings_checked,
@@ -1038,6 +1088,8 @@ module tb_top;
     if (!$value$plusargs("expected=%s", path))
       $fatal(1, "tb_top: +expected=FILE is required");
     load_expected(path);
+    if ($value$plusargs("lock_by=%d", lock_by) && (lock_by < check_from || lock_by >= crossings))
+      $fatal(1, "tb_top: +lock_by=%0d lies outside crossings %0d to %0d", lock_by, check_from, crossings - 1);
     if ($test$plusargs("corrupt"))
       corrupt_expected();
 
@@ -1053,7 +1105,6 @@ module tb_top;
     span_first = new[uncertain_module.size()];
     span_last = new[uncertain_module.size()];
     recovery_crossing = new[uncertain_module.size()];
-    check_start = FIRST_CROSSING + (longint'(check_from) + longint'(latency_crossings)) * CROSSING_PERIOD;
     stop_time = FIRST_CROSSING + (longint'(crossings) + longint'(latency_crossings) + 2) * CROSSING_PERIOD;
 
 `ifdef TRACE

@@ -84,5 +84,5 @@ Open: see the known issues below.
 | The routed delay of the clock-domain crossings is not checked on the image | `tools/cdc_report.py` and `flow/pnr.sh` run it, but no routed image exists yet |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
-| First lock can exceed the 400 crossings that the short cases leave | first lock took up to 488 crossings in the receiver testbench; the committed cases lock in time, but another generator seed or phase could fail the first checked crossings |
+| Lock times are measured, not bounded | in the receiver testbench a first lock took up to 488 crossings and a relock after a dead link up to 565 (specification, Retrain time). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault, so the relock window has little margin left |
 | The model's margins are thin on harder mixes | with busy crossings only the efficiency was 94.6 % and the resolution ratio 1.086 (cap of 4, 2,000 crossings); the bars are met on the stated mix |
