@@ -43,14 +43,15 @@ cases). `make release` runs them all.
 
 ## Status
 
-Figures below come from commit 0269436 unless a line names another.
+Figures below come from commit 094d6a5 unless a line names another.
 
 Met:
 - Model: 98.09 % of the floating-point clusters found (bar 97 %) and an effective-RMS ratio of 1.017 (bar 1.05) over
   10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 6c067cf; the model has not changed since).
 - The whole main path at full width (24 receivers, 8 lanes, histogram and seeding, 16 slots and merge, framer on
-  11 pairs) passes the top-level testbench on all seven short cases: every output word equals the model's, and every
-  checked crossing takes 5193 ns from input to output, 20 crossings.
+  11 pairs) passes the top-level testbench on all short cases: every output word equals the model's, and every
+  checked crossing takes 5193 ns from input to output, 20 crossings. Checking starts once every module is in lock,
+  and a case fails if the modules are not in lock by crossing 600.
 - Each domain reset alone in mid-traffic (reference, rx left, rx right, core, tx) and a reference reset followed by
   a core reset keep the latency and the words; after an rx reset only that side's modules are invalid, over one run
   of crossings each, and the first frame after every reset is checked (`tb/top/short.sh`).
@@ -61,10 +62,12 @@ Met:
 - `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
   and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
 - Out of context on grade 8, every unit runs a third or more above its clock: the histogram at 78.70 MHz, the
-  cluster unit at 92.09 MHz and one module sorter at 102.99 MHz against 64 MHz (`runs/ooc_units.md`).
-- The whole image packs to 71,005 of 83,640 LUT cells (84 %), 43,250 flip-flops (51 %), 128 of 208 block RAMs and
-  108 of 156 multipliers, and it places on grade 8 on every seed tried, with the receivers and the transmitter held
-  beside their banks (`runs/pnr_g8_third.md`).
+  cluster unit at 92.09 MHz and one module sorter at 102.99 MHz against 64 MHz (`runs/ooc_units.md`, commit
+  0269436).
+- The whole image packs to 70,989 of 83,640 LUT cells (84 %), 43,250 flip-flops (51 %), 128 of 208 block RAMs and
+  108 of 156 multipliers. It places on grade 8 in three bands (cluster unit, lanes, histogram) with the receivers
+  and the transmitter beside their banks, and every clock passes in the placer's estimate on seeds 1 and 3 (core
+  64.31 and 62.08 MHz against 48 MHz, `runs/pnr_g8_layout.md`).
 - Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 226 unit tests pass, and the
   protocol models pass with their counterexamples reproduced (`doc/protocols.rst`).
 - CI plants the faults of `tests/mutants.csv` (one in the LPF, one in the module sort, one in the seeding) in copies
@@ -76,8 +79,8 @@ Open: see the known issues below.
 
 | issue | reason |
 | --- | --- |
-| The whole image does not route on grade 8, so there are no routed clock, hold or crossing figures and no bitstream | three attempts missed: the area cut (5b3e46a), the cluster queues in distributed RAM with lane copies (3284342), and the sorter with a third fewer flip-flops (0269436); every unit routes alone and every seed places, but router2 stalls (at about 60,000 overused wires on 0269436, the best so far) and router1 slows to a few arcs a second with most of the arcs still to route (183,000 of 322,466 arcs still queued after 81 minutes on the best seed of 3284342, at about 5 arcs a second); the overuse is on the general two- and six-tile wires, spread over the histogram (37 %) and the cluster unit (37 %), which are 20,446 and 22,742 LUT cells against the plan's 12,000 and 14,100 (`runs/pnr_g8_third.md`) |
-| Grade 7 has not been run | it waits for a grade-8 route |
+| The whole image does not route on grade 8, so there are no routed clock, hold or crossing figures and no bitstream | four attempts missed: the area cut (5b3e46a), the cluster queues in distributed RAM with lane copies (3284342), the sorter with a third fewer flip-flops (0269436), and the three-band floorplan with every slot's and decoder's multipliers in one DSP block and the output slot buffer beside the framer (745b4bf). The floorplan cut the placed wire by 13 % and router2's overused wires from about 40,000 to about 20,000, but router2 still stalls and then rises, and router1 slows to a few arcs a second; its best run left 31,769 of 306,604 arcs queued after 133 minutes (0269436's netlist on the three bands, seed 3). The two- and six-tile wires are 71 to 73 % used across the whole die, so the image needs less wire rather than a better placement. The histogram's ranking carries twice its share of the overuse, and the histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100 (`runs/pnr_g8_layout.md`) |
+| Grade 7 has not been routed | it waits for a grade-8 route; a grade-7 placement of 0269436's netlist in the three bands passes every clock in the placer's estimate (core 62.56 MHz, rx 124.97 and 125.93 MHz, tx 104.03 MHz) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
 | Design-review findings R3, R4, R11 and R12 have no RTL test | they belong to the register bus, the bridge and the spies; R3 is covered by the Murphi model only |
 | Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |

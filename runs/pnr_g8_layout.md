@@ -52,12 +52,60 @@ Router2's alternative weights (`--router2-alt-weights`) used fewer wires and kep
 layout (36,403 at iteration 15, 33,866 at 21) but stopped near 35,000 by iteration 30. On seed 1 of the three bands
 they stood at 36,312 after 8 iterations, behind the default weights.
 
+`pnr_g8_layout_s1_placement.png` shows the placement of seed 1 on 745b4bf by unit: the cluster unit (blue) in
+the upper band, the lanes (green) in the middle, the histogram (red) in the lower band with its ranking as an
+island in the cluster's band, and the receivers (orange) and the framer (brown) in their regions beside the banks.
+
+## Output slot buffer and lanes
+
+On the netlist of a28d219 (the pair-search change, 15 LUT cells fewer) the three bands gave tx word estimates of
+98.47 and 89.71 MHz on seeds 1 and 3, below the 100 MHz target. One of the output slot buffer's four block RAMs
+had been placed at x 64, 50 columns from the framer that reads it at 100 MHz. Binding the four inside the tx region
+(745b4bf) fixed it, and the wire fell as well:
+
+| seed | wire before | wire after | tx word before | tx word after | core after | overused wires (router2 iteration) |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1 | 625,045 | 603,267 | 98.47 MHz | 130.84 MHz | 64.31 MHz | 38,401 (4), 21,102 (9), 20,249 (10), 20,761 (12) |
+| 3 | 612,778 | 616,926 | 89.71 MHz | 128.75 MHz | 62.08 MHz | not run |
+
+Router2 on seed 1 rose again after iteration 10 (31,066 at iteration 17) and was stopped.
+
+Three more floorplans were placed on seed 1 and dropped: the sixteen slots' blocks as two rows of eight with the
+merge lanes at the ends (wire 641,678 against 613,247), a keep-out box of 50 by 26 tiles for the ranking
+(strict legalisation again unfinished after 20 minutes), and every lane's block RAMs bound on row 46 above its
+decoder block (wire 643,445 and 655,931 on seeds 1 and 3, with the tx word estimate down to 69.29 MHz because the
+lanes took the row-46 sites of the output slot buffer).
+
+A grade-7 placement of 0269436's netlist with the three bands (seed 1) passed every clock in the placer's
+estimate: tx word 104.03, rx right 124.97, rx left 125.93, core 62.56 and reference 86.68 MHz. It was not routed.
+
+## Router1
+
+Router1 was run on the best placements of each layout, three threads each.
+
+Arcs still queued, out of 306,604 on 0269436 and 306,452 on a28d219:
+
+| netlist, floorplan | seed | 10 min | 20 min | 30 min | 40 min | 60 min | 80 min | 100 min | 120 min | 140 min | 160 min | 180 min |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 0269436, three bands (a43cc52) | 3 | 197,024 | 145,546 | 132,909 | 133,225 | 123,902 | 89,420 | 56,333 | 35,829 |  |  |  |
+| a28d219, output slot RAMs bound (745b4bf) | 3 | 214,882 | 194,191 | 194,638 |  |  |  |  |  |  |  |  |
+| a28d219, output slot RAMs bound (745b4bf) | 1 | 256,070 | 227,264 | 223,293 | 207,280 |  |  |  |  |  |  |  |
+
+Router1 moves in bursts. On the first run it stalled from the 23rd to the 54th minute, then routed about 20 arcs a
+second for an hour, and then slowed to a few arcs a second again with about 32,000 arcs queued. None of the runs
+finished inside the session, and they were stopped there.
+
 ## Still limiting
 
-On the three bands router2 stalls near 27,000 overused wires. The map of seed 1 at iteration 7 puts 19 % of the
-overuse on the histogram's ranking (`rank.merged` 3,921, `rank.entry_sum` 2,436, `rank.list` 1,699), 13 % on the
-histogram maxima (the candidate selection, `candidate_energy` 1,519 and `candidate_col` 1,359), 12 % on the lanes
-and 8 % each on the cluster slots and merge lanes. The placement put the ranking in the cluster's band, between
-the histogram and the slots, where it is the densest spot left.
+On 745b4bf router2 stalls near 20,000 overused wires (seed 1). Its map at iteration 10 puts 17 % of the overuse on
+the histogram's ranking (`rank.merged` 2,052, `rank.entry_sum` 1,498, `rank.list` 1,039), 15 % on the maxima (the
+candidate selection, `candidate_col` 1,149 and `candidate_energy` 1,055), 15 % on the lanes and 7 % and 6 % on
+the cluster slots and merge lanes. The ranking is about 8 % of the image's LUT cells, so it carries twice its
+share. The placement puts it in the cluster's band, between the histogram and the slots.
 
-Not run yet: a completed route on this layout.
+In the same iteration three quarters of the two-tile wires (H02 146,006 of 191,008, V02 143,314 of 192,000) and
+two thirds of the six-tile wires are in use across the whole die, so the overuse is not a local spot that a
+floorplan could move. A route needs less wire: the histogram's ranking and candidate selection first, then the
+cluster unit towards its planned size.
+
+Not run: a completed route, hence no routed clock, hold or crossing figures and no bitstream, and no grade-7 route.

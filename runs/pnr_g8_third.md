@@ -78,9 +78,9 @@ Router1, out of 306,425 arcs:
 
 After 17 minutes the four seeds are where seeds 2 and 3 of 3284342 were, about a fifth of the arcs routed.
 
-`pnr_g8_third_s2_placement.png` shows the seed-2 placement by unit: the histogram (red) in the upper right, the
-cluster unit (blue) down the left side and in bands across the middle, the lanes (green) between them and in the
-lower half, and the receivers (orange) and the framer (brown) in their regions beside the banks.
+The seed-2 placement had the histogram in the upper right, the cluster unit down the left side and in bands
+across the middle, the lanes between them and in the lower half, and the receivers and the framer in their regions
+beside the banks. Its picture was replaced by that of the three-band layout (`pnr_g8_layout.md`).
 
 ## 0269436 with the histogram block RAMs placed
 
