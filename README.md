@@ -79,7 +79,7 @@ Open: see the known issues below.
 
 | issue | reason |
 | --- | --- |
-| The whole image does not route on grade 8, so there are no routed clock, hold or crossing figures and no bitstream | four attempts missed: the area cut (5b3e46a), the cluster queues in distributed RAM with lane copies (3284342), the sorter with a third fewer flip-flops (0269436), and the three-band floorplan with every slot's and decoder's multipliers in one DSP block and the output slot buffer beside the framer (745b4bf). The floorplan cut the placed wire by 13 % and router2's overused wires from about 40,000 to about 20,000, but router2 still stalls and then rises, and router1 slows to a few arcs a second; its best run left 17,119 of 306,604 arcs queued after 187 minutes (0269436's netlist on the three bands, seed 3), and seed 3 on 745b4bf had 63,319 of 306,452 left after 86 minutes when the runs were stopped. About three quarters of the two-tile wires and two thirds of the six-tile wires are in use across the whole die, so the image needs less wire rather than a better placement. The histogram's ranking carries twice its share of the overuse, and the histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100 (`runs/pnr_g8_layout.md`) |
+| The whole image does not route on grade 8, so there are no routed clock, hold or crossing figures and no bitstream | four attempts missed: the area cut (5b3e46a), the cluster queues in distributed RAM with lane copies (3284342), the sorter with a third fewer flip-flops (0269436), and the three-band floorplan with every slot's and decoder's multipliers in one DSP block and the output slot buffer beside the framer (745b4bf). The floorplan cut the placed wire by 13 % and router2's overused wires from about 40,000 to about 20,000, but router2 still stalls and then rises, and router1 slows to a few arcs a second; its best run left 6,846 of 306,604 arcs queued after 198 minutes (0269436's netlist on the three bands, seed 3), and seed 3 on 745b4bf had 44,781 of 306,452 left after 114 minutes when the runs were stopped. About three quarters of the two-tile wires and two thirds of the six-tile wires are in use across the whole die, so the image needs less wire rather than a better placement. The histogram's ranking carries twice its share of the overuse, and the histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100 (`runs/pnr_g8_layout.md`) |
 | Grade 7 has not been routed | it waits for a grade-8 route; a grade-7 placement of 0269436's netlist in the three bands passes every clock in the placer's estimate (core 62.56 MHz, rx 124.97 and 125.93 MHz, tx 104.03 MHz) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
 | Design-review findings R3, R4, R11 and R12 have no RTL test | they belong to the register bus, the bridge and the spies; R3 is covered by the Murphi model only |

@@ -87,14 +87,15 @@ Arcs still queued, out of 306,604 on 0269436 and 306,452 on a28d219:
 
 | netlist, floorplan | seed | 10 min | 20 min | 40 min | 60 min | 80 min | 100 min | 120 min | 140 min | 160 min | 180 min | last figure |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| 0269436, three bands (a43cc52) | 3 | 197,024 | 145,546 | 133,225 | 123,902 | 89,420 | 56,333 | 35,829 | 31,686 | 24,555 | 19,090 | 17,119 at 187 min |
-| a28d219, output slot RAMs bound (745b4bf) | 3 | 214,882 | 194,191 | 170,416 | 117,757 | 74,065 |  |  |  |  |  | 63,319 at 86 min |
-| a28d219, output slot RAMs bound (745b4bf) | 1 | 256,070 | 227,264 | 207,280 | 171,121 | 113,203 |  |  |  |  |  | 77,586 at 94 min |
+| 0269436, three bands (a43cc52) | 3 | 197,024 | 145,546 | 133,225 | 123,902 | 89,420 | 56,333 | 35,829 | 31,686 | 24,555 | 19,090 | 6,846 at 198 min |
+| a28d219, output slot RAMs bound (745b4bf) | 3 | 214,882 | 194,191 | 170,416 | 117,757 | 74,065 | 51,527 |  |  |  |  | 44,781 at 114 min |
+| a28d219, output slot RAMs bound (745b4bf) | 1 | 256,070 | 227,264 | 207,280 | 171,121 | 113,203 | 64,054 | 53,887 |  |  |  | 50,803 at 122 min |
 
 Router1 moves in bursts. On the first run it stalled from the 23rd to the 54th minute, then routed about 20 arcs a
-second for an hour, and then slowed to a few arcs a second with about 20,000 arcs queued. The seed-3 run on
-745b4bf kept ahead of it from the 60th minute (63,319 arcs queued after 86 minutes against 89,420 after 80). None
-of the runs finished inside the session, and they were stopped there.
+second for an hour, slowed to a few arcs a second with about 20,000 arcs queued, cleared 10,000 more between the
+188th and the 198th minute, and then stalled again with 6,846 queued. The seed-3 run on 745b4bf was
+ahead of it from the 60th to the 100th minute (51,527 arcs queued against 56,333) and level with it after that. None of the runs
+finished inside the session, and they were stopped there.
 
 ## Still limiting
 
