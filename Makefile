@@ -1,7 +1,7 @@
 # fjord-tpg build and test targets
 PYTHON  ?= python3
 BUILD   ?= build
-SEED    ?= 1
+SEED    ?= 5
 SPEED   ?= 8
 export PYTHONPATH := $(CURDIR)/model
 

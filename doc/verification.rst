@@ -42,7 +42,9 @@ Levels
                          RTL, every RAM but the input and
                          output slot buffers unknown
    synthesis and         the whole image through yosys and      ``make synth pack``;
-   place and route       nextpnr, utilization and timing        ``make pnr`` outside CI
+   place and route       nextpnr, utilization, and timing       ``make pnr`` outside CI
+                         signed off with every clock at its
+                         target
    report checks         the place-and-route summary and the    ``tools/tests`` (pytest), on a
                          routed clock-domain crossings, each    small two-clock design routed at
                          bad input seen to fail                 test time and on edited reports

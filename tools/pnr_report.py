@@ -15,6 +15,11 @@ UTIL = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSS = re.compile(r"Max delay (.+?) -> (.+?):\s+([\d.]+) ns")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
+# Clocks of the image and their frequencies in MHz, from the specification's clock table. A routed run must
+# constrain each to at least this figure, because a netlist routed without packing keeps no PLL-derived
+# constraint and nextpnr then checks the clock against its default of 12 MHz.
+TARGETS = {"core_clk": 48.0, "ref_clk": 40.0, "rx_left_sclk": 120.0, "rx_right_sclk": 120.0, "tx_sclk": 100.0}
+OPTIONAL = {"usb_clk": 60.0}
 BUDGET = {"TRELLIS_COMB": "LUT4 and carry", "TRELLIS_FF": "flip-flops", "TRELLIS_RAMW": "distributed RAM write",
           "DP16KD": "block RAM", "MULT18X18D": "multipliers", "EHXPLLL": "PLLs", "TRELLIS_IO": "I/O"}
 
@@ -63,6 +68,22 @@ def timing_of(lines):
     return clocks, cross, hold
 
 
+def check_targets(clocks):
+    """The target nextpnr used for each clock must be the specified one; returns a list of faults"""
+    faults = []
+    known = dict(TARGETS, **OPTIONAL)
+    for name, (_, _, target) in clocks.items():
+        keys = [key for key in known if key in name]
+        if len(keys) != 1:
+            faults.append(f"clock {name} is none of the image's clocks")
+        elif target < known[keys[0]] * (1 - 1e-4):
+            faults.append(f"clock {name} checked at {target:.2f} MHz, below its {known[keys[0]]:.2f} MHz")
+    for key in TARGETS:
+        if not any(key in name for name in clocks):
+            faults.append(f"no routed figure for {key}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
@@ -76,6 +97,10 @@ def main():
             clocks, cross, hold = timing_of(lines)
     except (OSError, ValueError) as error:
         print(f"pnr_report: FAIL, {error}")
+        return 1
+    faults = [] if args.pack_only else check_targets(clocks)
+    if faults:
+        print(f"pnr_report: FAIL, {'; '.join(faults)}")
         return 1
 
     print("resource          used    available  use")
@@ -94,7 +119,8 @@ def main():
         missed += result != "PASS"
     for (source, sink), delay in sorted(cross.items()):
         print(f"cross-clock {source} -> {sink}: {delay:.2f} ns")
-    print(f"hold: {hold} violation(s) reported" if hold else "hold: no violation reported after routing")
+    print(f"hold: {hold} violation(s) reported" if hold
+          else "hold: no violation reported after routing (nextpnr gives the ECP5 global clock nets no delay, so skew is not in it)")
     if args.report:
         try:
             report = json.loads(Path(args.report).read_text())

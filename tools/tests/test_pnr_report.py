@@ -17,6 +17,9 @@ ESTIMATE = "Info: Max frequency for clock '$glbnet$core_clk': 58.06 MHz (PASS at
 ROUTED = """Info: Routing complete.
 Info: Max frequency for clock '$glbnet$core_clk': 52.10 MHz (PASS at 48.00 MHz)
 Info: Max frequency for clock '$glbnet$tx_sclk': 101.50 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$rx_left_sclk': 131.10 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock '$glbnet$rx_right_sclk': 128.40 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock '$glbnet$ref_clk_p$TRELLIS_IO_IN': 140.00 MHz (PASS at 40.00 MHz)
 Info: Max delay posedge $glbnet$core_clk -> posedge $glbnet$tx_sclk: 6.20 ns
 Info: Program finished normally.
 """
@@ -73,3 +76,24 @@ def test_missed_clock_as_error_line(tmp_path):
     code, output = run(tmp_path, UTIL + failed + "0 warnings, 1 error\n")
     assert code == 2, output
     assert "91.50" in output
+
+
+def test_default_target(tmp_path):
+    # a netlist routed without packing checks its PLL clocks at nextpnr's default of 12 MHz
+    code, output = run(tmp_path, UTIL + ROUTED.replace("(PASS at 48.00 MHz)", "(PASS at 12.00 MHz)"))
+    assert code == 1, output
+    assert "core_clk checked at 12.00 MHz" in output
+
+
+def test_missing_clock(tmp_path):
+    lines = [line for line in ROUTED.splitlines(keepends=True) if "rx_right_sclk" not in line]
+    code, output = run(tmp_path, UTIL + "".join(lines))
+    assert code == 1, output
+    assert "no routed figure for rx_right_sclk" in output
+
+
+def test_unknown_clock(tmp_path):
+    extra = "Info: Max frequency for clock '$glbnet$spare_clk': 90.00 MHz (PASS at 12.00 MHz)\n"
+    code, output = run(tmp_path, UTIL + ROUTED.replace("Info: Max delay", extra + "Info: Max delay"))
+    assert code == 1, output
+    assert "spare_clk is none" in output

@@ -22,7 +22,7 @@ make -j6 test
 It lints the RTL, runs the model's unit tests, the unit testbenches and the top-level testbench on the short cases,
 synthesizes the whole image with yosys and packs it with nextpnr-ecp5. `.ci/run` installs what it needs and calls it.
 Full-size runs are separate targets: `make figures` (model figures over 10,000 crossings), `make pnr` (place and
-route, grade 8, seed 1), `make pnr SPEED=7`, `make pnr-seeds` (the committed seed and three others side by side),
+route, grade 8, seed 5), `make pnr SPEED=7`, `make pnr-seeds` (the committed seed and three others side by side),
 `make netlist-smoke` (the clean case on the synthesized netlist), `make fourstate` (start-up in Icarus with unknown
 registers), `make model` (Murphi models, needs the `rumur` package) and `make cases` (regenerates the top-level
 cases). `make release` runs them all.
@@ -59,16 +59,21 @@ Met:
   netlist keeps no lock flags (`make netlist-smoke`, with our own models of every fabric cell), and the start-up in Icarus shows no unknown value on 64 control signals and the
   output pins after their domain's reset, with every RAM but the input and output slot buffers starting unknown
   (`make fourstate`).
+- The whole image routes on grade 8 with the committed seed 5 and meets every clock in the timing sign-off on the
+  routed netlist: core 74.21 MHz (48), rx word 132.93 and 127.98 MHz (120), tx word 120.69 MHz (100), reference
+  145.24 MHz (40). nextpnr reports no hold violation, every clock-domain crossing passes its bound in
+  `tools/cdc_report.py`, and ecppack packs the configuration (`runs/pnr_g8_routed.md`, netlist of a28d219, the RTL
+  unchanged since). Router1 took 102 minutes.
 - `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
   and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
+  `tools/pnr_report.py` fails a routed clock checked below its specified frequency.
 - Out of context on grade 8, every unit runs a third or more above its clock: the histogram at 78.70 MHz, the
   cluster unit at 92.09 MHz and one module sorter at 102.99 MHz against 64 MHz (`runs/ooc_units.md`, commit
   0269436).
 - The whole image packs to 70,989 of 83,640 LUT cells (84 %), 43,250 flip-flops (51 %), 128 of 208 block RAMs and
   108 of 156 multipliers. It places on grade 8 in three bands (cluster unit, lanes, histogram) with the receivers
-  and the transmitter beside their banks, and every clock passes in the placer's estimate on seeds 1 and 3 (core
-  64.31 and 62.08 MHz against 48 MHz, `runs/pnr_g8_layout.md`).
-- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 226 unit tests pass, and the
+  and the transmitter beside their banks (`doc/pins.rst`, Floorplan).
+- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 229 unit tests pass, and the
   protocol models pass with their counterexamples reproduced (`doc/protocols.rst`).
 - CI plants the faults of `tests/mutants.csv` (one in the LPF, one in the module sort, one in the seeding) in copies
   of the tree, and each is caught by its check.
@@ -79,12 +84,13 @@ Open: see the known issues below.
 
 | issue | reason |
 | --- | --- |
-| The whole image does not route on grade 8, so there are no routed clock, hold or crossing figures and no bitstream | four attempts missed: the area cut (5b3e46a), the cluster queues in distributed RAM with lane copies (3284342), the sorter with a third fewer flip-flops (0269436), and the three-band floorplan with every slot's and decoder's multipliers in one DSP block and the output slot buffer beside the framer (745b4bf). The floorplan cut the placed wire by 13 % and router2's overused wires from about 40,000 to about 20,000, but router2 still stalls and then rises, and router1 slows to a few arcs a second; its best run left 6,846 of 306,604 arcs queued after 198 minutes (0269436's netlist on the three bands, seed 3), and seed 3 on 745b4bf had 44,781 of 306,452 left after 114 minutes when the runs were stopped. About three quarters of the two-tile wires and two thirds of the six-tile wires are in use across the whole die, so the image needs less wire rather than a better placement. The histogram's ranking carries twice its share of the overuse, and the histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100 (`runs/pnr_g8_layout.md`) |
+| Routing the whole image is slow and depends on the seed | with 85 % of the LUT cells in use, router1 needs one to several hours, and of eight seeds on the three-band floorplan only seed 5 finished (102 minutes); the others had 11,000 to 142,000 arcs of 306,452 queued after 110 to 126 minutes (`runs/pnr_g8_routed.md`). About three quarters of the two-tile wires are in use across the die. The histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100, and the histogram's ranking carries twice its share of the congestion and the core's critical path |
+| The router runs without the PLL-derived clock targets | a placed netlist read with `--no-pack` keeps no derived constraint, so router1 weighs every arc at nextpnr's default 12 MHz; timing is signed off afterwards with every clock at its target and passes, but a timing-driven route of the same placement has not been shown to finish |
+| Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
 | Grade 7 has not been routed | it waits for a grade-8 route; a grade-7 placement of 0269436's netlist in the three bands passes every clock in the placer's estimate (core 62.56 MHz, rx 124.97 and 125.93 MHz, tx 104.03 MHz) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
 | Design-review findings R3, R4, R11 and R12 have no RTL test | they belong to the register bus, the bridge and the spies; R3 is covered by the Murphi model only |
 | Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |
-| The routed delay of the clock-domain crossings is not checked on the image | `tools/cdc_report.py` and `flow/pnr.sh` run it, but no routed image exists yet |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
 | Lock times are measured, not bounded | in the receiver testbench a first lock took up to 488 crossings and a relock after a dead link up to 565 (specification, Retrain time). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault, so the relock window has little margin left |

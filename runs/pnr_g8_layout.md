@@ -52,9 +52,10 @@ Router2's alternative weights (`--router2-alt-weights`) used fewer wires and kep
 layout (36,403 at iteration 15, 33,866 at 21) but stopped near 35,000 by iteration 30. On seed 1 of the three bands
 they stood at 36,312 after 8 iterations, behind the default weights.
 
-`pnr_g8_layout_s1_placement.png` shows the placement of seed 1 on 745b4bf by unit: the cluster unit (blue) in
-the upper band, the lanes (green) in the middle, the histogram (red) in the lower band with its ranking as an
-island in the cluster's band, and the receivers (orange) and the framer (brown) in their regions beside the banks.
+The placement picture of seed 1 on 745b4bf that stood here gave the same arrangement by unit: the cluster unit
+in the upper band, the lanes in the middle, the histogram in the lower band with its ranking as an island in the
+cluster's band, and the receivers and the framer in their regions beside the banks. It was replaced by the
+picture of the routed placement in `pnr_g8_routed.md`.
 
 ## Output slot buffer and lanes
 

@@ -1,0 +1,101 @@
+# First complete route, grade 8
+
+The netlist of a28d219 (the RTL has not changed since) was placed on eight seeds with the three-band floorplan of
+745b4bf and routed with router1, one core per run, all side by side. Seed 5 routed completely after 102 minutes
+of router1, and every clock meets its target in the timing sign-off on the routed netlist. No hold violation is
+reported, the clock-domain crossings pass their bounds, and ecppack packs the configuration. The committed seed
+is now 5 (`make pnr`, `flow/pnr_seeds.sh`).
+
+## Router progress
+
+Arcs still queued, out of 306,452:
+
+| seed | wire after placement | core estimate | 20 min | 40 min | 60 min | 80 min | 100 min | last figure |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | 603,267 | 64.31 MHz | 227,327 | 199,041 | 140,512 | 83,316 | 55,278 | 24,975 at 126 min |
+| 2 | 624,562 | 60.23 MHz | 177,123 | 115,208 | 78,357 | 57,613 | 45,395 | 43,936 at 111 min |
+| 3 | 616,926 | 62.08 MHz | 194,191 | 166,263 | 100,148 | 62,957 | 43,772 | 24,549 at 126 min |
+| 4 | 641,264 | 66.73 MHz | 191,482 | 129,780 | 105,410 | 83,237 | 67,057 | 59,722 at 109 min, stopped |
+| 5 | 603,944 | 56.43 MHz | 152,017 | 83,362 | 44,100 | 20,270 | 1,815 | routed at 102 min |
+| 6 | 633,439 | 63.55 MHz | 194,047 | 179,703 | 138,019 | 141,072 | 141,900 | 141,998 at 107 min, stopped |
+| 7 | 604,160 | 70.49 MHz | 163,969 | 83,541 | 44,833 | 24,539 | 16,750 | 15,865 at 109 min |
+| 8 | 610,339 | 66.73 MHz | 132,247 | 76,788 | 52,742 | 25,216 | 18,970 | 11,392 at 111 min |
+
+Seeds 1 and 3 repeat the runs of `pnr_g8_layout.md` on the same placements and follow them closely. Seeds 4 and 6
+were stopped to free their cores. The seeds that had routed least after 20 minutes finished last, and the spread
+is wide, so a route of a changed netlist should start several seeds at once.
+
+## The route runs without the derived clock targets
+
+The route step reads the placed netlist with `--no-pack`, and nextpnr then keeps only the LPF's port constraints
+(the 40 MHz reference and the bridge clock). The PLL-derived targets are made while packing, so router1 saw every
+global clock at nextpnr's default of 12 MHz and weighed arcs for routability alone:
+
+```
+Info: Max frequency for clock                '$glbnet$core_clk': 74.21 MHz (PASS at 12.00 MHz)
+```
+
+The placement run itself had every target. `tools/pnr_report.py` took nextpnr's targets on trust and would have
+passed a clock at 12 MHz, so it now checks each routed clock against the specification's frequency and fails on
+a lower target, an unknown clock or a missing one; this route log is its bad input and it fails there. `flow/pnr.sh`
+keeps the route step as it ran and adds a sign-off pass on the routed netlist with
+`constraints/fjord_tpg_routed.lpf`, which puts each global clock net at its target. A route of the same placement
+with the targets given to router1 was started to see whether the timing-driven route still finishes.
+
+## Timing sign-off
+
+| clock | target | achieved | slack |
+| --- | --- | --- | --- |
+| core | 48 MHz | 74.21 MHz | 7.36 ns |
+| rx left word | 120 MHz | 132.93 MHz | 0.81 ns |
+| rx right word | 120 MHz | 127.98 MHz | 0.52 ns |
+| tx word | 100 MHz | 120.69 MHz | 1.71 ns |
+| reference | 40 MHz | 145.24 MHz | 18.11 ns |
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.histogram.rank.entry_sum[1]_TRELLIS_FF_Q_15.Q
+Info:                          Sink core.histogram.rank.list_TRELLIS_FF_Q_286.DI
+Info: 3.72 ns logic, 9.76 ns routing
+```
+
+The core path is the ranking's merge, from an entry's sum to the list, with three quarters of it in routing. The
+rx paths are the pair search and the aligner's CRC check, the tx path is the output slot buffer's block-RAM read
+into the framer (4.10 ns of clock-to-out).
+
+Hold: nextpnr reports no hold violation. Note that nextpnr gives the ECP5 global clock nets no delay, so clock skew
+is not part of that check.
+
+```
+crossing strobe        ref, all           4      4.55      8.33    3.78  PASS
+tag and bx             ref, all         252      5.61     15.67   10.06  PASS
+fast commands          ref, all           2      5.33      8.33    3.00  PASS
+gearing start-up       ref, rx, tx       42      4.56    100.00   95.44  PASS
+unlisted crossings: none
+result: PASS, tx ECLKSYNCB STOP not checked
+```
+
+## Utilization
+
+| resource | used | available | use |
+| --- | --- | --- | --- |
+| LUT4 and carry (TRELLIS_COMB) | 70,989 | 83,640 | 84.9 % |
+| flip-flops | 43,250 | 83,640 | 51.7 % |
+| distributed RAM write | 1,284 | 10,455 | 12.3 % |
+| block RAM | 128 | 208 | 61.5 % |
+| multipliers | 108 | 156 | 69.2 % |
+| PLLs | 3 | 4 | 75.0 % |
+| I/O | 53 | 365 | 14.5 % |
+
+`pnr_g8_routed_s5_placement.png` shows the routed placement by unit: the cluster unit (blue) in the upper band, the
+lanes (green) in the middle, the histogram (red) in the lower band with its ranking as an island in the cluster's
+band, and the receivers (orange) and the framer (brown) in their regions beside the banks.
+
+## How it was run
+
+Placement and route were run with the commands of `flow/pnr.sh` (static placer, floorplan, then router1 on the
+placed netlist), the sign-off with the command that `flow/pnr.sh` now runs, and the reports with
+`tools/pnr_report.py`, `tools/cdc_report.py`, `tools/placement_png.py` and ecppack. Router1 took 6,105 s and
+ended with checksum 0x364e2143.
+
+Not run: a grade-7 route, and a check of hold with clock skew. The STOP path of the tx edge clock is not checked,
+as before.
