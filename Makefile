@@ -4,6 +4,8 @@ BUILD   ?= build
 SEED    ?= 5
 SPEED   ?= 8
 export PYTHONPATH := $(CURDIR)/model
+# every script writes under $(BUILD), build/ when it is not set
+export BUILD
 
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
@@ -27,7 +29,7 @@ lint:
 model-test:
 	@$(call RUN_LOGGED,$(PYTHON) -m pytest -q model/tests tools/tests)
 
-# each stage logs to build/logs and prints its closing lines, so parallel runs stay readable
+# each stage logs to $(BUILD)/logs and prints its closing lines, so parallel runs stay readable
 LOGS := $(BUILD)/logs
 RUN_LOGGED = mkdir -p $(LOGS); log=$(LOGS)/$@.log; \
   if $(1) > $$log 2>&1; then echo "$@: passed ($$(tail -n 1 $$log))"; \

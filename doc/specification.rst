@@ -219,21 +219,28 @@ In a quiet module the last CRC bits of the previous frame, two or three bits
 before the true first bit, can follow the wave for 16 crossings, and the
 downward order with the latest slip reaches the true bit first. A retrain
 restarts one word above the position it lost. If no position is accepted, the
-delay moves by 40 taps (modulo the 128 taps of the DELAYF) and the search
-repeats. The RAM may hold anything after configuration or a reset, so the first
-round after a reset (30 clocks) ignores what it reads and writes the idle search
-state into every pair's word. That write reaches the pair without a delay move,
-because the pair's own reset has already loaded tap 0.
+delay moves up by 40 taps, about half a bit, and the search repeats. From tap 88
+on it moves by 80 taps instead, modulo the 128 taps of the DELAYF. A bit is
+about 83 taps, so a step of 40 across tap 127 would come back only 5 taps below
+the phase it left, which lies between the same eyes again, while a step of 80
+lands about half a bit away (tap 96 goes to 48). Starting from tap 0, the search
+visits taps 0, 40, 80, 120, 72, 112, 64 and so on, which reaches every phase in
+steps of 8 taps. The RAM may hold anything after configuration or a reset, so
+the first round after a reset (30 clocks) ignores what it reads and writes the
+idle search state into every pair's word. That write reaches the pair without a
+delay move, because the pair's own reset has already loaded tap 0.
 
 **Centring.** At the accepted position, the engine checks the wave at delay
 taps 0, 8, 16 and so on to 120, dropping a tap at its first wrong crossing and
 keeping it after four good ones, and takes the longest run of passing taps. If
 that run is at least 24 taps wide it sets the delay to the run's centre, or,
 when the run touches tap 0 or tap 120 and so may be cut short, 24 taps inside
-its far edge. Otherwise it goes back to the search with the delay moved by 40
-taps. Every delay change goes upward: a scan step adds 8 taps, and any other
-move reloads tap 0 and steps up, so DIRECTION is always 0. A pair that has been
-centred is locked.
+its far edge. Otherwise the search starts again one bit further in, 80 taps
+above the tap it searched at when that tap is below 64 and 80 taps below it
+otherwise. A short run most often means that the eye lies mostly beyond one end
+of the scan, and one bit further in the same phase fits. Every delay change goes
+upward: a scan step adds 8 taps, and any other move reloads tap 0 and steps up,
+so DIRECTION is always 0. A pair that has been centred is locked.
 
 **Module lock.** When all three pairs of a module are locked, the aligner
 delays the earlier pairs so that the three frame boundaries coincide. The
@@ -263,19 +270,40 @@ a header mismatch: the frame is not written and the mismatch is counted, but
 the module keeps its lock, because a front end that lost its crossing count is
 not a link fault.
 
-**Retrain time.** In the receiver testbench with edge jitter, a first lock
-took 91 to 488 crossings (median about 235) in 40 seeds of its main case, which
-are 160 modules. Over 8 seeds, a relock after a CRC error took 94 to 292
-crossings (typically about 105) and a relock after a dead link 221 to 565
-crossings from its return. A relock after an rx reset took 106 to 385. The long
-locks come from the search. When the delay tap lies between two eyes, all 30
-word phases are rejected before the delay moves. That round costs 65 to 135
-crossings on pair 0 and 155 to 200 on pair 2, whose wave has a period of 8
-crossings and needs about six of them to reject a phase. A centring that fails
-retries 40 taps higher, and that tap can again lie between the eyes. The
-top-level testbench therefore waits until every module is in lock before it
-checks a case, and it allows 600 crossings for the first lock and for a relock
-(see the verification plan).
+**Retrain time.** Lock times are measured in the receiver testbench, with
+400 ps of edge jitter, by ``tb/rx/lock_times.py`` over seeds 1 to 40 of its main
+case (160 modules) and seeds 1 to 8 of its reset case. The percentile is taken
+by nearest rank, and relocks count from the crossing in which the module lost
+lock, or from the return of a dead link.
+
+.. table:: Lock times in crossings
+   :widths: 40 12 12 12 12 12
+
+   ==============================  =====  =====  ======  =====  =====
+   event                           count  min    median  95 %   max
+   ==============================  =====  =====  ======  =====  =====
+   first lock                      160    91     224     378    476
+   relock after a CRC error        48     94     104.5   184    415
+   relock after a dead link        40     217    332.5   359    366
+   relock after a link reset       24     94     102.5   178    184
+   relock after an rx reset        32     106    250.5   369    385
+   ==============================  =====  =====  ======  =====  =====
+
+The long locks come from the search. When the delay tap lies between two eyes,
+all 30 word phases are rejected before the delay moves. That round costs 65 to
+135 crossings on pair 0 and 155 to 200 on pair 2, whose wave has a period of 8
+crossings and needs about six of them to reject a phase. The longest first locks
+are two rounds on pair 2, one between the eyes at tap 0 and one at tap 40 that
+finds the right word near its end, followed by the centring and the module
+check. A relock after a CRC error usually finds the pair at its old tap in about
+105 crossings. The longest one followed a lock at tap 16 from a run that touched
+tap 0, where the pair lay between the eyes, so the module check failed and the
+pair had to search again. The same weakness shows in seed 8 of the reset case,
+where module 0 relocked after the rx reset with one pair at tap 0 and took a CRC
+error 250 crossings later with no fault in its stream. The top-level testbench
+therefore waits until every module is in lock before it checks a case, and it
+allows 600 crossings for the first lock and for a relock (see the verification
+plan).
 
 
 Input slot buffers

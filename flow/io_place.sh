@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=${IO_PLACE_DIR:-build/io/place}
+out=${IO_PLACE_DIR:-${BUILD:-build}/io/place}
 lpf=${LPF:-constraints/fjord_tpg.lpf}
 speed=${SPEED:-8}
 mkdir -p "$out"

@@ -29,12 +29,13 @@ for tool in yosys verilator python3; do
 done
 [ -f "$case_dir/case.json" ] || fail "no case in $case_dir"
 
-out=build/netlist
+build=${BUILD:-build}
+out=$build/netlist
 mkdir -p "$out"
 
 # Netlist, rebuilt only when the sources changed
-bash flow/synth.sh build/synth > "$out/synth.txt" 2>&1 || fail "synthesis failed, see $out/synth.txt"
-json=build/synth/fjord_tpg_top.json
+bash flow/synth.sh "$build/synth" > "$out/synth.txt" 2>&1 || fail "synthesis failed, see $out/synth.txt"
+json=$build/synth/fjord_tpg_top.json
 [ -f "$json" ] || fail "no $json"
 
 # The reset requests are tied low in the image, so synthesis leaves them as

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=${OUT:-build/ooc_cluster}
+out=${OUT:-${BUILD:-build}/ooc_cluster}
 mkdir -p "$out"
 
 sources=(rtl/tpg_pkg.sv rtl/tpg_geometry_pkg.sv rtl/tpg_cluster_pkg.sv rtl/tpg_cluster_recip.sv

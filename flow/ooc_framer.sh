@@ -2,7 +2,7 @@
 # Out-of-context synthesis, placement and routing of the output framer
 set -e
 cd "$(dirname "$0")/.."
-out=build/ooc_framer
+out=${BUILD:-build}/ooc_framer
 speed=${SPEED:-8}
 mkdir -p "$out"
 

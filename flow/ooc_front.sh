@@ -3,7 +3,7 @@
 # (slot buffer read side, slot reader, decode, sort and stitching)
 set -e
 cd "$(dirname "$0")/.."
-out=build/ooc_front
+out=${BUILD:-build}/ooc_front
 speed=${SPEED:-8}
 mkdir -p "$out"
 

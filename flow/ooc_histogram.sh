@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/ooc_histogram
+out=${BUILD:-build}/ooc_histogram
 mkdir -p "$out"
 
 sources="rtl/tpg_pkg.sv rtl/tpg_geometry_pkg.sv rtl/tpg_histogram_bank.sv \

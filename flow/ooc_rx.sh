@@ -2,7 +2,7 @@
 # Out-of-context run of one receiver side without its pin layer, grade 8
 set -e
 cd "$(dirname "$0")/.."
-out=build/ooc_rx
+out=${BUILD:-build}/ooc_rx
 mkdir -p "$out"
 
 rtl="rtl/tpg_pkg.sv rtl/tpg_crossing_timer.sv rtl/tpg_rx_pair.sv rtl/tpg_rx_search.sv

@@ -2,7 +2,7 @@
 # Out-of-context synthesis, placement and routing of one module sorter
 set -e
 cd "$(dirname "$0")/.."
-out=build/ooc_sort
+out=${BUILD:-build}/ooc_sort
 speed=${SPEED:-8}
 freq=${FREQ:-64}
 mkdir -p "$out"

@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 speed=8
 seed=1
 router=router1
-netlist=build/synth/fjord_tpg_top.json
-out=build/pnr
+netlist=${BUILD:-build}/synth/fjord_tpg_top.json
+out=${BUILD:-build}/pnr
 mode=full
 while [ $# -gt 0 ]; do
   case "$1" in

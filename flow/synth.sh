@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=${1:-build/synth}
+out=${1:-${BUILD:-build}/synth}
 mkdir -p "$out"
 sources=$(sed -e 's/#.*//' rtl/files.f | xargs)
 stamp="$out/synth.stamp"

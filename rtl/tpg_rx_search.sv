@@ -31,7 +31,6 @@ module tpg_rx_search #(
   localparam int         SLOTS       = 15;
   localparam int         FOLLOW      = 16;
   localparam int         PHASES      = 30;
-  localparam logic [6:0] SEARCH_STEP = 7'd40;
   localparam logic [6:0] SCAN_STEP   = 7'd8;
   localparam int         SCAN_POINTS = 16;
   localparam int         SCAN_CHECKS = 4;
@@ -250,12 +249,25 @@ module tpg_rx_search #(
   logic [1:0] accepted_slip;
   logic [4:0] word_above;
   logic [4:0] word_below;
+  logic [6:0] search_retry;
+  logic [6:0] centre_retry;
   state_t     next;
   logic       slip_write;
   logic       scan_step;
 
   assign word_above = check_state.boundary == 5'(PHASES - 1) ? '0 : check_state.boundary + 5'd1;
   assign word_below = check_state.boundary == 5'd0 ? 5'(PHASES - 1) : check_state.boundary - 5'd1;
+
+  // Retry taps
+  // A bit is about 83 taps, so 40 taps past tap 127 would wrap to within 5 taps
+  // of the phase that just failed. From tap 88 up we step 80 instead, about half
+  // a bit the other way. A failed centring most often had its eye cut off at one
+  // end of the scan, so it retries one bit (80 taps) further in. The steps are
+  // added in units of 8 and 16 taps, which keeps them to a few LUTs.
+  assign search_retry = {check_state.target[6:3] + (check_state.target[6:3] > 4'd10 ? 4'd10 : 4'd5),
+                         check_state.target[2:0]};
+  assign centre_retry = {check_state.search_tap[6:4] + (check_state.search_tap[6] ? 3'd3 : 3'd5),
+                         check_state.search_tap[3:0]};
 
   always_comb begin
     best_start = check_centre.best_end - 4'(check_centre.best_length - 5'd1);
@@ -301,7 +313,7 @@ module tpg_rx_search #(
                                       tried: check_search.tried == 5'(PHASES - 1) ? '0
                                                                                 : check_search.tried + 5'd1};
             if (check_search.tried == 5'(PHASES - 1))
-              next.target = check_state.target + SEARCH_STEP;
+              next.target = search_retry;
           end else
             next.work = check_search;
 
@@ -317,7 +329,7 @@ module tpg_rx_search #(
             end else begin
               next.mode     = SEARCH;
               next.boundary = word_above;
-              next.target   = check_state.search_tap + SEARCH_STEP;
+              next.target   = centre_retry;
               next.work     = '0;
             end
           end

@@ -9,6 +9,7 @@ and a row marked equivalent stays listed. The run fails when a planted fault is 
 """
 import argparse
 import csv
+import os
 import random
 import re
 import shutil
@@ -113,16 +114,18 @@ def run(only):
     if not rows:
         sys.exit("mutate: the table is empty")
     failures = 0
+    # the copies go under BUILD, and each copy's check writes to its own build/
+    build = ROOT / os.environ.get("BUILD", "build")
     for row in rows:
         if only and row["id"] != only:
             continue
         if row["note"].startswith(("equivalent", "line gone")):
             print(f"mutant {row['id']}: listed as {row['note']}, not run")
             continue
-        copy = ROOT / "build" / "mutants" / row["id"]
+        copy = build / "mutants" / row["id"]
         if copy.exists():
             shutil.rmtree(copy)
-        ignore = shutil.ignore_patterns("build", ".git", "__pycache__")
+        ignore = shutil.ignore_patterns("build", build.name, ".git", "__pycache__")
         shutil.copytree(ROOT, copy, ignore=ignore, symlinks=True)
         (copy / "build").mkdir()
         target = copy / row["file"]
@@ -136,7 +139,8 @@ def run(only):
         indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
         lines[index] = indent + row["mutated"] + ending
         target.write_text("".join(lines))
-        result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True, timeout=1800)
+        result = subprocess.run(row["check"], shell=True, cwd=copy, env=dict(os.environ, BUILD="build"),
+                                capture_output=True, text=True, timeout=1800)
         log = copy / "build" / "mutant.log"
         log.write_text(result.stdout + result.stderr)
         if result.returncode == 0:

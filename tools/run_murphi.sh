@@ -8,7 +8,7 @@ if ! command -v rumur >/dev/null; then
   exit 1
 fi
 
-out=build/murphi
+out=${BUILD:-build}/murphi
 limit=${MURPHI_TIME_LIMIT:-300}
 mkdir -p "$out"
 failed=0

@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=${OUT:-build/cluster}
+out=${OUT:-${BUILD:-build}/cluster}
 mkdir -p "$out"
 export PYTHONPATH="$PWD/model"
 

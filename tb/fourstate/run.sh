@@ -6,7 +6,8 @@ cd "$(dirname "$0")/../.."
 
 file_list=rtl/files.f
 crossings=100
-out=build/fourstate
+build=${BUILD:-build}
+out=$build/fourstate
 planted=0
 memories=configured
 while [ $# -gt 0 ]; do
@@ -76,8 +77,8 @@ sed -i "s/assign usb_data = 8'hxx;/assign usb_data = 8'hzz;/" "$converted"
 # Every other RAM starts unknown, like the registers. The synthesized netlist
 # tells which arrays became RAM.
 if [ "$memories" = configured ]; then
-    bash flow/synth.sh build/synth > "$out/synth.txt" 2>&1 || fail "synthesis failed, see $out/synth.txt"
-    python3 tb/fourstate/configured_memories.py build/synth/fjord_tpg_top.json "$converted" "$out/fjord_tpg_top_configured.v" \
+    bash flow/synth.sh "$build/synth" > "$out/synth.txt" 2>&1 || fail "synthesis failed, see $out/synth.txt"
+    python3 tb/fourstate/configured_memories.py "$build/synth/fjord_tpg_top.json" "$converted" "$out/fjord_tpg_top_configured.v" \
         --only input_slots --only output_slots || fail "cannot set the RAM contents"
     converted=$out/fjord_tpg_top_configured.v
 fi

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Framer testbench, built and run in build/framer/
+# Framer testbench, built and run in $BUILD/framer/
 set -e
 cd "$(dirname "$0")/../.."
-out=build/framer
+out=${BUILD:-build}/framer
 mkdir -p "$out"
 export PYTHONPATH="$PWD/model"
 

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Core front testbenches (slot reader, decode, sort, stitching, tables), built and run in build/front/
+# Core front testbenches (slot reader, decode, sort, stitching, tables), built and run in $BUILD/front/
 set -e
 cd "$(dirname "$0")/../.."
-out=build/front
+out=${BUILD:-build}/front
 mkdir -p "$out"
 export PYTHONPATH="$PWD/model"
 

@@ -3,7 +3,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${OUT:-$root/build/histogram}
+cd "$root"
+build=${OUT:-${BUILD:-build}/histogram}
 mkdir -p "$build"
 export PYTHONPATH=$root/model
 

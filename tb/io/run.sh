@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=${IO_TB_DIR:-build/io/sim}
+out=${IO_TB_DIR:-${BUILD:-build}/io/sim}
 mkdir -p "$out"
 sources="sim/ecp5/CLKDIVF.v sim/ecp5/DELAYF.v sim/ecp5/ECLKSYNCB.v sim/ecp5/EHXPLLL.v
          sim/ecp5/IDDRX2F.v sim/ecp5/ODDRX2F.v

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/cells
+out=${BUILD:-build}/cells
 mkdir -p "$out"
 passed=0
 failed=0

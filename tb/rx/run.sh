@@ -1,8 +1,8 @@
 #!/bin/sh
-# Timing block and receiver testbenches, built and run in build/rx/
+# Timing block and receiver testbenches, built and run in $BUILD/rx/
 set -e
 cd "$(dirname "$0")/../.."
-out=build/rx
+out=${BUILD:-build}/rx
 mkdir -p "$out"
 
 rtl="rtl/tpg_pkg.sv rtl/tpg_crossing_timer.sv rtl/tpg_timing.sv rtl/tpg_rx_pins.sv rtl/tpg_rx_pair.sv

@@ -426,10 +426,11 @@ module tb_rx;
         ever_locked[m] = 1'b1;
       else if (module_locked[m] && !locked_before[m]) begin
         if (relock_from[m] >= 0)
-          $display("module %0d relocked %0d crossings after its link came back", m,
-                   int'(ref_tag) - relock_from[m]);
+          $display("module %0d relocked %0d crossings after its link came back in crossing %0d", m,
+                   int'(ref_tag) - relock_from[m], relock_from[m]);
         else
-          $display("module %0d relocked %0d crossings after losing lock", m, int'(ref_tag) - lost_at[m]);
+          $display("module %0d relocked %0d crossings after losing lock in crossing %0d", m,
+                   int'(ref_tag) - lost_at[m], lost_at[m]);
         relock_from[m] = -1;
       end
     end

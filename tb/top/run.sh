@@ -107,7 +107,7 @@ if [ "$trace" = 1 ]; then
     variant=${variant}_trace
     defines=(--trace-fst -DTRACE)
 fi
-obj=build/top/obj_$variant
+obj=${BUILD:-build}/top/obj_$variant
 mkdir -p "$obj"
 (
     flock 9
@@ -128,7 +128,7 @@ name=$(basename "$case_dir")
 [ "$corrupt" = 1 ] && name=$name-corrupt
 [ ${#resets[@]} -gt 0 ] && name=$name-reset
 [ ${#extra[@]} -gt 0 ] && name=$name-plusargs
-run=$root/build/top/run/$name
+run=$(realpath -m "${BUILD:-build}/top/run/$name")
 mkdir -p "$run"
 python3 tb/top/case_config.py "$case_dir" "$run/case.cfg" "${resets[@]}" || exit 1
 crossings=$(awk '$1 == "crossings" { print $2 }' "$run/case.cfg")

@@ -43,8 +43,8 @@ fi
 
 # a lock bound below the case's own lock time must fail on the bound
 echo "== top lock bound at crossing 150, must fail"
-mkdir -p build/top
-log=build/top/lock_bound.txt
+mkdir -p "${BUILD:-build}/top"
+log=${BUILD:-build}/top/lock_bound.txt
 if bash tb/top/run.sh tests/cases/top_clean --plusarg lock_by=150 > "$log" 2>&1; then
   echo "short.sh: the run with lock_by=150 passed"
   failed=$((failed + 1))

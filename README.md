@@ -21,6 +21,7 @@ make -j6 test
 
 It lints the RTL, runs the model's unit tests, the unit testbenches and the top-level testbench on the short cases,
 synthesizes the whole image with yosys and packs it with nextpnr-ecp5. `.ci/run` installs what it needs and calls it.
+Every stage and script writes under `build/`, or under the folder given as `BUILD` (`make -j6 test BUILD=/tmp/tpg`).
 Full-size runs are separate targets: `make figures` (model figures over 10,000 crossings), `make pnr` (place and
 route, grade 8, seed 5), `make pnr SPEED=7`, `make pnr-seeds` (the committed seed and three others side by side),
 `make netlist-smoke` (the clean case on the synthesized netlist), `make fourstate` (start-up in Icarus with unknown
@@ -62,8 +63,9 @@ Met:
 - The whole image routes on grade 8 with the committed seed 5 and meets every clock in the timing sign-off on the
   routed netlist: core 74.21 MHz (48), rx word 132.93 and 127.98 MHz (120), tx word 120.69 MHz (100), reference
   145.24 MHz (40). nextpnr reports no hold violation, every clock-domain crossing passes its bound in
-  `tools/cdc_report.py`, and ecppack packs the configuration (`runs/pnr_g8_routed.md`, netlist of a28d219, the RTL
-  unchanged since). Router1 took 102 minutes.
+  `tools/cdc_report.py`, and ecppack packs the configuration (`runs/pnr_g8_routed.md`, netlist of a28d219).
+  Router1 took 102 minutes. The retry taps of the pair search changed after that netlist (about 15 LUTs,
+  `runs/rx_lock_time.md`) and have not been through place and route.
 - `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
   and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
   `tools/pnr_report.py` fails a routed clock checked below its specified frequency.
@@ -93,5 +95,6 @@ Open: see the known issues below.
 | Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
-| Lock times are measured, not bounded | in the receiver testbench a first lock took up to 488 crossings and a relock after a dead link up to 565 (specification, Retrain time). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault, so the relock window has little margin left |
+| Lock times are measured, not bounded | in the receiver testbench over 40 seeds a first lock took up to 476 crossings and a relock up to 415 (specification, Retrain time, `tb/rx/lock_times.py`). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault |
+| A pair can lock close to the edge of its eye | when the centring's longest run touches tap 0 or tap 120, the run can include taps at the eye's far edge that passed their four crossings by chance, and the delay is set 24 taps inside that edge. In seed 8 of the receiver testbench's reset case a module locked that way took a CRC error 250 crossings later with no fault in its stream, so `tb/rx/lock_times.py` fails on that seed. Such a lock can fail with no drift at all, so the drift allowance of the specification (Phase drift) does not hold for it |
 | The model's margins are thin on harder mixes | with busy crossings only the efficiency was 94.6 % and the resolution ratio 1.086 (cap of 4, 2,000 crossings); the bars are met on the stated mix |

@@ -31,6 +31,8 @@ the sources of commit 19b445d unless noted.
 | module sort, one lane, crossing held once in distributed RAM | `ooc_sort.sh` | 1,264 | 499 | 60 | 0 | 0 | 102.99 MHz (88.40 on grade 7) |
 | histogram, sweep groups by tile column, grade 7 | `ooc_histogram.sh`, `SPEED=7` | 20,580 | 10,969 | 144 | 72 | 0 | 68.4 MHz |
 | cluster, distributed-RAM queues and lane copies, grade 7 | `ooc_cluster.sh`, `SPEED=7` | 22,746 | 18,269 | 592 | 17 | 76 | 78.68 MHz |
+| receivers, one side, before the retry-tap change (commit 3ec3937) | `ooc_rx.sh` | 3,017 | 1,928 | 35 | 0 | 0 | 176.77 MHz (164.9 to 183.8 on seeds 1 to 7) |
+| receivers, one side, retry taps of the pair search | `ooc_rx.sh` | 2,999 | 1,928 | 35 | 0 | 0 | 174.19 MHz (165.3 to 184.2 on seeds 1 to 7, `rx_lock_time.md`) |
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
