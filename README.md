@@ -64,7 +64,7 @@ Met:
   routed netlist: core 74.21 MHz (48), rx word 132.93 and 127.98 MHz (120), tx word 120.69 MHz (100), reference
   145.24 MHz (40). nextpnr reports no hold violation, every clock-domain crossing passes its bound in
   `tools/cdc_report.py`, and ecppack packs the configuration (`runs/pnr_g8_routed.md`, netlist of a28d219).
-  Router1 took 102 minutes. The retry taps of the pair search changed after that netlist (about 15 LUTs,
+  Router1 took 102 minutes. Seeds 7 and 8 route as well and meet every clock, the rx left word clock of seed 8 by 0.1 ns. The retry taps of the pair search changed after that netlist (about 15 LUTs,
   `runs/rx_lock_time.md`) and have not been through place and route.
 - `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
   and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
@@ -86,7 +86,7 @@ Open: see the known issues below.
 
 | issue | reason |
 | --- | --- |
-| Routing the whole image is slow and depends on the seed | with 85 % of the LUT cells in use, router1 needs one to several hours, and of eight seeds on the three-band floorplan only seed 5 finished (102 minutes); the others had 11,000 to 142,000 arcs of 306,452 queued after 110 to 126 minutes (`runs/pnr_g8_routed.md`). About three quarters of the two-tile wires are in use across the die. The histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100, and the histogram's ranking carries twice its share of the congestion and the core's critical path |
+| Routing the whole image is slow and depends on the seed | with 85 % of the LUT cells in use, router1 needs one to several hours, and of eight seeds on the three-band floorplan seeds 5, 7 and 8 finished (102 to 119 minutes) while the other five still had 24,000 to 142,000 arcs of 306,452 queued after 107 to 127 minutes (`runs/pnr_g8_routed.md`). Seeds 1, 2 and 3, the other three of `make pnr-seeds`, were among those. About three quarters of the two-tile wires are in use across the die. The histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100, and the histogram's ranking carries twice its share of the congestion and the core's critical path |
 | The router runs without the PLL-derived clock targets | a placed netlist read with `--no-pack` keeps no derived constraint, so router1 weighs every arc at nextpnr's default 12 MHz; timing is signed off afterwards with every clock at its target and passes, but a timing-driven route of the same placement has not been shown to finish |
 | Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
 | Grade 7 has not been routed | it waits for a grade-8 route; a grade-7 placement of 0269436's netlist in the three bands passes every clock in the placer's estimate (core 62.56 MHz, rx 124.97 and 125.93 MHz, tx 104.03 MHz) |

@@ -1,10 +1,12 @@
 # First complete route, grade 8
 
 The netlist of a28d219 (the RTL has not changed since) was placed on eight seeds with the three-band floorplan of
-745b4bf and routed with router1, one core per run, all side by side. Seed 5 routed completely after 102 minutes
-of router1, and every clock meets its target in the timing sign-off on the routed netlist. No hold violation is
+745b4bf and routed with router1, one core per run, all side by side. Seeds 5, 7 and 8 routed completely, after
+102, 115 and 119 minutes of router1, and every clock meets its target in the timing sign-off on each routed
+netlist. The figures below are those of seed 5. No hold violation is
 reported, the clock-domain crossings pass their bounds, and ecppack packs the configuration. The committed seed
-is now 5 (`make pnr`, `flow/pnr_seeds.sh`).
+is now 5 (`make pnr`, `flow/pnr_seeds.sh`), the first to finish. The three other seeds of `flow/pnr_seeds.sh`
+stay 1, 2 and 3, which had not finished after 112 to 127 minutes.
 
 ## Router progress
 
@@ -12,18 +14,18 @@ Arcs still queued, out of 306,452:
 
 | seed | wire after placement | core estimate | 20 min | 40 min | 60 min | 80 min | 100 min | last figure |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1 | 603,267 | 64.31 MHz | 227,327 | 199,041 | 140,512 | 83,316 | 55,278 | 24,975 at 126 min |
-| 2 | 624,562 | 60.23 MHz | 177,123 | 115,208 | 78,357 | 57,613 | 45,395 | 43,936 at 111 min |
-| 3 | 616,926 | 62.08 MHz | 194,191 | 166,263 | 100,148 | 62,957 | 43,772 | 24,549 at 126 min |
+| 1 | 603,267 | 64.31 MHz | 227,327 | 199,041 | 140,512 | 83,316 | 55,278 | 24,642 at 127 min, stopped |
+| 2 | 624,562 | 60.23 MHz | 177,123 | 115,208 | 78,357 | 57,613 | 45,395 | 43,860 at 112 min, stopped |
+| 3 | 616,926 | 62.08 MHz | 194,191 | 166,263 | 100,148 | 62,957 | 43,772 | 24,711 at 127 min, stopped |
 | 4 | 641,264 | 66.73 MHz | 191,482 | 129,780 | 105,410 | 83,237 | 67,057 | 59,722 at 109 min, stopped |
 | 5 | 603,944 | 56.43 MHz | 152,017 | 83,362 | 44,100 | 20,270 | 1,815 | routed at 102 min |
 | 6 | 633,439 | 63.55 MHz | 194,047 | 179,703 | 138,019 | 141,072 | 141,900 | 141,998 at 107 min, stopped |
-| 7 | 604,160 | 70.49 MHz | 163,969 | 83,541 | 44,833 | 24,539 | 16,750 | 15,865 at 109 min |
-| 8 | 610,339 | 66.73 MHz | 132,247 | 76,788 | 52,742 | 25,216 | 18,970 | 11,392 at 111 min |
+| 7 | 604,160 | 70.49 MHz | 163,969 | 83,541 | 44,833 | 24,539 | 16,750 | routed at 115 min |
+| 8 | 610,339 | 66.73 MHz | 132,247 | 76,788 | 52,742 | 25,216 | 18,970 | routed at 119 min |
 
-Seeds 1 and 3 repeat the runs of `pnr_g8_layout.md` on the same placements and follow them closely. Seeds 4 and 6
-were stopped to free their cores. The seeds that had routed least after 20 minutes finished last, and the spread
-is wide, so a route of a changed netlist should start several seeds at once.
+Seeds 1 and 3 repeat the runs of `pnr_g8_layout.md` on the same placements and follow them closely. The runs that
+were stopped made room for routes of a newer netlist. The three seeds that routed were the three furthest ahead
+after 40 minutes, and the spread is wide, so a route of a changed netlist should start several seeds at once.
 
 ## The route runs without the derived clock targets
 
@@ -44,13 +46,16 @@ with the targets given to router1 was started to see whether the timing-driven r
 
 ## Timing sign-off
 
-| clock | target | achieved | slack |
-| --- | --- | --- | --- |
-| core | 48 MHz | 74.21 MHz | 7.36 ns |
-| rx left word | 120 MHz | 132.93 MHz | 0.81 ns |
-| rx right word | 120 MHz | 127.98 MHz | 0.52 ns |
-| tx word | 100 MHz | 120.69 MHz | 1.71 ns |
-| reference | 40 MHz | 145.24 MHz | 18.11 ns |
+| clock | target | seed 5 | slack | seed 7 | seed 8 |
+| --- | --- | --- | --- | --- | --- |
+| core | 48 MHz | 74.21 MHz | 7.36 ns | 79.67 MHz | 79.30 MHz |
+| rx left word | 120 MHz | 132.93 MHz | 0.81 ns | 128.62 MHz | 121.52 MHz |
+| rx right word | 120 MHz | 127.98 MHz | 0.52 ns | 123.03 MHz | 136.15 MHz |
+| tx word | 100 MHz | 120.69 MHz | 1.71 ns | 121.46 MHz | 119.66 MHz |
+| reference | 40 MHz | 145.24 MHz | 18.11 ns | 124.92 MHz | 132.28 MHz |
+
+The receivers' word clocks have the least margin, 0.1 ns on the left side of seed 8. Seeds 7 and 8 also pass
+the crossing check and pack.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source core.histogram.rank.entry_sum[1]_TRELLIS_FF_Q_15.Q
