@@ -206,6 +206,21 @@ def directed(rng, t_seed):
     return cases
 
 
+def ranking_grid(rng, name, coarse_values, presence):
+    """Six isolated peaks in every row pair, with sums drawn from a few values.
+
+    Equal sums between the list and a new row pair, full lists and keys pushed
+    past the sixteenth place come up on most crossings.
+    """
+    bins = {}
+    for pair in range(GRID_ROWS // 2):
+        for col in range(1 + 3 * (pair % 2), GRID_COLS, 6):
+            if rng.random() < presence:
+                row = 2 * pair + int(rng.integers(2))
+                bins[(row, col)] = 8 * int(rng.choice(coarse_values))
+    return from_bins(name, bins, rng)
+
+
 def random_records(rng, name, density):
     """Uniform records in every tile; dense crossings crowd a small region."""
     lanes = []
@@ -276,6 +291,11 @@ def main(argv=None):
         crossings += model_crossings(rng, args.crossings, ["ordinary", "busy", "seams"])
         crossings += [random_records(rng, "random dense", "dense") for _ in range(40)]
         crossings += [random_records(rng, "random sparse", "sparse") for _ in range(20)]
+        low = max(t_seed >> 3, 1)
+        for values, presence in (([low + 40], 1.0), ([low + 40, low + 41], 0.9),
+                                 ([low + 40, low + 41, low + 43], 0.7), ([low, low + 1], 0.4),
+                                 (list(range(low, low + 60)), 1.0), (list(range(low, low + 8)), 0.8)):
+            crossings += [ranking_grid(rng, "ranking grid", values, presence) for _ in range(8)]
         crossings += directed(rng, t_seed)
     elif args.suite == "low":
         t_seed = 0
