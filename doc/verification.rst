@@ -37,6 +37,10 @@ Levels
                          RTL, seven planted model faults
    top level             pins to pins, every output word and    ``tb/top`` with the cases in
                          every crossing's latency               ``tests/cases/top_*``
+   line coverage         lines of ``rtl/`` reached by the       ``make coverage``, outside CI
+                         passing runs of the short top-level
+                         run, at least 90 % (Verilator line
+                         points)
    netlist               the clean case on the synthesized      ``make netlist-smoke``, outside CI
                          image, word for word, same latency
    four-state start-up   no X on 64 control signals and the     ``make fourstate``, outside CI

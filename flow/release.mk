@@ -1,6 +1,6 @@
-# Release checks on the synthesized netlist and in four-state simulation, included by the Makefile
+# Release checks on the synthesized netlist, in four-state simulation and of line coverage, included by the Makefile
 
-.PHONY: netlist-smoke fourstate cells release-checks
+.PHONY: netlist-smoke fourstate cells coverage release-checks
 
 # top_clean on the synthesized netlist, then a corrupted expectation that must fail
 netlist-smoke: synth
@@ -14,4 +14,8 @@ fourstate: synth
 cells:
 	@$(call RUN_LOGGED,bash tb/netlist/run.sh)
 
-release-checks: cells netlist-smoke fourstate
+# line coverage of the top-level short run, bar 90 %, then a truncated run that must be refused
+coverage:
+	@$(call RUN_LOGGED,RESET_DOMAINS="$(RESET_DOMAINS)" bash tb/top/coverage.sh)
+
+release-checks: cells netlist-smoke fourstate coverage

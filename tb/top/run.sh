@@ -19,6 +19,8 @@
 # event needs a BAB window for each module of its side.
 # --reset adds a ref, core, tx or host reset event with allowances from the latency budget.
 # --files replaces rtl/files.f and the sim/ecp5 models with another file list.
+# With COVERAGE_DIR set, a separate model is built with line coverage, and the data of every
+# passing run is kept in that folder.
 
 set -u
 
@@ -107,6 +109,10 @@ if [ "$trace" = 1 ]; then
     variant=${variant}_trace
     defines=(--trace-fst -DTRACE)
 fi
+if [ -n "${COVERAGE_DIR:-}" ]; then
+    variant=${variant}_coverage
+    defines+=(--coverage-line)
+fi
 obj=${BUILD:-build}/top/obj_$variant
 mkdir -p "$obj"
 (
@@ -138,6 +144,10 @@ plusargs=(+verilator+quiet +config="$run/case.cfg" +stream="$case_dir/stream.txt
 [ "$corrupt" = 1 ] && plusargs+=(+corrupt)
 [ "$trace" = 1 ] && plusargs+=(+trace="$run/tb_top.fst")
 plusargs+=("${extra[@]}")
+if [ -n "${COVERAGE_DIR:-}" ]; then
+    rm -f "$run/coverage.dat"
+    plusargs+=(+verilator+coverage+file+"$run/coverage.dat")
+fi
 start=$(date +%s.%N)
 timeout "$timeout_seconds" "$obj/Vtb_top" "${plusargs[@]}" > "$run/sim.log" 2>&1
 status=$?
@@ -149,6 +159,18 @@ awk -v n="$crossings" -v a="$start" -v b="$finish" \
 
 result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$run/sim.log" | tail -1)
 if [ $status -eq 0 ] && [ -n "$result" ] && [ "${result#* passed, }" = "0 failed" ] && [ "${result%% *}" != 0 ]; then
+    if [ -n "${COVERAGE_DIR:-}" ]; then
+        if [ ! -s "$run/coverage.dat" ]; then
+            echo "run.sh: the coverage build wrote no data to $run/coverage.dat"
+            echo "0 passed, 1 failed"
+            exit 1
+        fi
+        if ! { mkdir -p "$COVERAGE_DIR" && mv "$run/coverage.dat" "$(mktemp -p "$COVERAGE_DIR" --suffix=.dat "$name.XXXXXX")"; }; then
+            echo "run.sh: cannot keep the coverage data in $COVERAGE_DIR"
+            echo "0 passed, 1 failed"
+            exit 1
+        fi
+    fi
     echo "$result"
     exit 0
 fi

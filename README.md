@@ -25,8 +25,8 @@ Every stage and script writes under `build/`, or under the folder given as `BUIL
 Full-size runs are separate targets: `make figures` (model figures over 10,000 crossings), `make pnr` (place and
 route, grade 8, seed 5), `make pnr SPEED=7`, `make pnr-seeds` (the committed seed and three others side by side),
 `make netlist-smoke` (the clean case on the synthesized netlist), `make fourstate` (start-up in Icarus with unknown
-registers), `make model` (Murphi models, needs the `rumur` package) and `make cases` (regenerates the top-level
-cases). `make release` runs them all.
+registers), `make coverage` (line coverage of the RTL by the short top-level run, bar 90 %), `make model` (Murphi
+models, needs the `rumur` package) and `make cases` (regenerates the top-level cases). `make release` runs them all.
 
 ## Layout
 
@@ -75,8 +75,10 @@ Met:
 - The whole image packs to 70,989 of 83,640 LUT cells (84 %), 43,250 flip-flops (51 %), 128 of 208 block RAMs and
   108 of 156 multipliers. It places on grade 8 in three bands (cluster unit, lanes, histogram) with the receivers
   and the transmitter beside their banks (`doc/pins.rst`, Floorplan).
-- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 229 unit tests pass, and the
+- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 238 unit tests pass, and the
   protocol models pass with their counterexamples reproduced (`doc/protocols.rst`).
+- The short top-level run covers 97.26 % of the RTL's lines (1777 of 1827 Verilator line points, bar 90 %) over its
+  13 passing runs (`make coverage`, `runs/coverage.md`).
 - CI plants the faults of `tests/mutants.csv` (one in the LPF, one in the module sort, one in the seeding) in copies
   of the tree, and each is caught by its check.
 
@@ -97,4 +99,6 @@ Open: see the known issues below.
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
 | Lock times are measured, not bounded | in the receiver testbench over 40 seeds a first lock took up to 476 crossings and a relock up to 415 (specification, Retrain time, `tb/rx/lock_times.py`). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault |
 | A pair can lock close to the edge of its eye | when the centring's longest run touches tap 0 or tap 120, the run can include taps at the eye's far edge that passed their four crossings by chance, and the delay is set 24 taps inside that edge. In seed 8 of the receiver testbench's reset case a module locked that way took a CRC error 250 crossings later with no fault in its stream, so `tb/rx/lock_times.py` fails on that seed. Such a lock can fail with no drift at all, so the drift allowance of the specification (Phase drift) does not hold for it |
+| The receiver's retrain paths are not simulated | 11 lines of `tpg_rx_module.sv` (a link reset or retrain request while a module trains, a missed marker at deskew, a failed check frame) are reached by no testbench, unit or top level; the coverage bar is met without them (`runs/coverage.md`) |
+| Line coverage counts Verilator's line points only | plain continuous assignments, declarations and instances carry no line point, so 1,827 of the 6,041 lines of `rtl/` are measured; the unit testbenches are not merged into the figure, and toggle and branch coverage are not measured |
 | The model's margins are thin on harder mixes | with busy crossings only the efficiency was 94.6 % and the resolution ratio 1.086 (cap of 4, 2,000 crossings); the bars are met on the stated mix |
