@@ -230,17 +230,37 @@ the first round after a reset (30 clocks) ignores what it reads and writes the
 idle search state into every pair's word. That write reaches the pair without a
 delay move, because the pair's own reset has already loaded tap 0.
 
-**Centring.** At the accepted position, the engine checks the wave at delay
-taps 0, 8, 16 and so on to 120, dropping a tap at its first wrong crossing and
-keeping it after four good ones, and takes the longest run of passing taps. If
-that run is at least 24 taps wide it sets the delay to the run's centre, or,
-when the run touches tap 0 or tap 120 and so may be cut short, 24 taps inside
-its far edge. Otherwise the search starts again one bit further in, 80 taps
-above the tap it searched at when that tap is below 64 and 80 taps below it
+**Centring.** At the accepted position, the engine checks the wave at delay taps
+0, 8, 16 and so on to 120, dropping a tap at its first wrong crossing and
+keeping it after four good ones, and takes the longest run of passing taps. A
+run of at least four points sets the delay to its centre, unless it touches tap
+0 or tap 120 but not both. Such a cut run may go on beyond the scan, so the
+delay is set 32 taps inside its far edge, and it needs at least five points. The
+32 taps are half the narrowest passing range (24 taps) and one scan step more,
+because a tap just past the edge of the eye, which the jitter reaches only now
+and then, usually passes its four crossings by chance. In the receiver testbench
+a run went on past the error-free range by one point at 43 % of its edges, by
+two at 27 %, by three at 8 % and by four at 0.7 %. For a run inside the scan
+these extra points at its two ends roughly cancel, but a cut run shows only its
+far edge. With the delay set 24 taps inside that edge, one pair in seed 8 of the
+reset case passed taps 0 to 24 where only tap 0 lay in its eye, was set to tap 0
+at the very reach of the jitter, and its module took a CRC error 250 crossings
+later.
+
+A shorter run makes the search start again one bit further in, 80 taps above
+the tap it searched at when that tap is below 64 and 80 taps below it
 otherwise. A short run most often means that the eye lies mostly beyond one end
 of the scan, and one bit further in the same phase fits. Every delay change goes
 upward: a scan step adds 8 taps, and any other move reloads tap 0 and steps up,
 so DIRECTION is always 0. A pair that has been centred is locked.
+
+The centring knows each edge only to within a scan step and the chance passes,
+so it does not always keep the 0.6 ns on either side that the phase drift
+allowance of `Input frame`_ counts on. The receiver testbench, whose passing
+range is 1.28 ns, checks at every lock that each pair samples outside the reach
+of its jitter. Over seeds 1 to 60 of its main case and 1 to 8 of its reset
+case, the smallest margin at lock was 22 ps, and 31 % of the pairs locked less
+than 500 ps inside the range.
 
 **Module lock.** When all three pairs of a module are locked, the aligner
 delays the earlier pairs so that the three frame boundaries coincide. The
@@ -282,11 +302,11 @@ lock, or from the return of a dead link.
    ==============================  =====  =====  ======  =====  =====
    event                           count  min    median  95 %   max
    ==============================  =====  =====  ======  =====  =====
-   first lock                      160    91     224     378    476
-   relock after a CRC error        48     94     104.5   184    415
-   relock after a dead link        40     217    332.5   359    366
-   relock after a link reset       24     94     102.5   178    184
-   relock after an rx reset        32     106    250.5   369    385
+   first lock                      160    92     234     358    476
+   relock after a CRC error        48     93     106     181    196
+   relock after a dead link        40     232    345.5   364    432
+   relock after a link reset       24     93     104     172    193
+   relock after an rx reset        32     105    259.5   370    385
    ==============================  =====  =====  ======  =====  =====
 
 The long locks come from the search. When the delay tap lies between two eyes,
@@ -296,14 +316,12 @@ crossings and needs about six of them to reject a phase. The longest first locks
 are two rounds on pair 2, one between the eyes at tap 0 and one at tap 40 that
 finds the right word near its end, followed by the centring and the module
 check. A relock after a CRC error usually finds the pair at its old tap in about
-105 crossings. The longest one followed a lock at tap 16 from a run that touched
-tap 0, where the pair lay between the eyes, so the module check failed and the
-pair had to search again. The same weakness shows in seed 8 of the reset case,
-where module 0 relocked after the rx reset with one pair at tap 0 and took a CRC
-error 250 crossings later with no fault in its stream. The top-level testbench
-therefore waits until every module is in lock before it checks a case, and it
-allows 600 crossings for the first lock and for a relock (see the verification
-plan).
+105 crossings. A cut run of only four points is retried one bit further in (see
+Centring above), which adds about 90 crossings, and one such retry made the
+longest relock after a dead link (seed 32 of the main case). The top-level
+testbench therefore waits until every module is in lock before it checks a case,
+and it allows 600 crossings for the first lock and for a relock (see the
+verification plan).
 
 
 Input slot buffers

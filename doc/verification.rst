@@ -31,7 +31,8 @@ Levels
                          framer
    receiver lock times   first lock and relocks of ``tb/rx``    ``tb/rx/lock_times.py`` after
                          over 48 seeds, each at most 600        ``tb/rx/run.sh``, outside CI
-                         crossings
+                         crossings, and every pair at every
+                         lock outside the reach of its jitter
    fabric cell models    our LUT4, CCU2C, TRELLIS_FF, DPR16X4,  ``tb/netlist`` (``make cells``)
                          DP16KD and MULT18X18D models against
                          RTL, seven planted model faults

@@ -3,8 +3,9 @@
 // crossings, and the search follows it at one word phase at a time on all four
 // slips until one slip has kept to it for 16 crossings. Centring then scans the
 // delay from tap 0 to 120 in steps of 8 and settles in the middle of the longest
-// passing run. Each pair's state lives in distributed RAM and comes round
-// through a four-stage pipeline once per crossing, one pair every two clocks.
+// passing run, or 32 taps inside its far edge when an end of the scan cuts it.
+// Each pair's state lives in distributed RAM and comes round through a
+// four-stage pipeline once per crossing, one pair every two clocks.
 module tpg_rx_search #(
   parameter int PAIRS = 12
 ) (
@@ -35,7 +36,7 @@ module tpg_rx_search #(
   localparam int         SCAN_POINTS = 16;
   localparam int         SCAN_CHECKS = 4;
   localparam int         MIN_POINTS  = 4;
-  localparam int         HALF_RANGE  = 24;
+  localparam int         EDGE_RANGE  = 32;
 
   typedef enum logic [1:0] {
     SEARCH,
@@ -241,10 +242,16 @@ module tpg_rx_search #(
   end
 
   // Decide the next state
-  // Centres are counted in units of four taps. A run that reaches either end
-  // of the scan may go on beyond it, so we keep half the narrowest passing
-  // range (24 taps, six units) from its far edge instead of taking its middle.
+  // Centres are counted in units of four taps. A run that reaches one end of
+  // the scan may go on beyond it, so we set the delay 32 taps inside its far
+  // edge instead of at its middle. That is half the narrowest passing range
+  // (24 taps) and one scan step more, because the point just past the edge of
+  // the eye passes its four crossings by chance more often than not. Such a
+  // cut run needs five points to keep the delay inside the scan, and a shorter
+  // one is retried like a failed centring.
   logic [3:0] best_start;
+  logic       cut_low;
+  logic       cut_high;
   logic [4:0] centre_units;
   logic [1:0] accepted_slip;
   logic [4:0] word_above;
@@ -271,10 +278,12 @@ module tpg_rx_search #(
 
   always_comb begin
     best_start = check_centre.best_end - 4'(check_centre.best_length - 5'd1);
-    if (best_start == 4'd0 && check_centre.best_end != 4'(SCAN_POINTS - 1))
-      centre_units = {check_centre.best_end, 1'b0} - 5'(HALF_RANGE / 4);
-    else if (check_centre.best_end == 4'(SCAN_POINTS - 1) && best_start != 4'd0)
-      centre_units = {best_start, 1'b0} + 5'(HALF_RANGE / 4);
+    cut_low    = best_start == 4'd0 && check_centre.best_end != 4'(SCAN_POINTS - 1);
+    cut_high   = check_centre.best_end == 4'(SCAN_POINTS - 1) && best_start != 4'd0;
+    if (cut_low)
+      centre_units = {check_centre.best_end, 1'b0} - 5'(EDGE_RANGE / 4);
+    else if (cut_high)
+      centre_units = {best_start, 1'b0} + 5'(EDGE_RANGE / 4);
     else
       centre_units = 5'(best_start) + 5'(check_centre.best_end);
 
@@ -323,7 +332,13 @@ module tpg_rx_search #(
             if (!check_last_point) begin
               next.target = check_state.target + SCAN_STEP;
               scan_step   = 1'b1;
-            end else if (check_centre.best_length >= 5'(MIN_POINTS)) begin
+            // A cut run of exactly four points ends at point 3 or 15. We test
+            // that rather than cut_low and cut_high, whose subtractor would
+            // otherwise sit in front of the mode and most of the state.
+            end else if (check_centre.best_length > 5'(MIN_POINTS)
+                         || (check_centre.best_length == 5'(MIN_POINTS)
+                             && check_centre.best_end != 4'(MIN_POINTS - 1)
+                             && check_centre.best_end != 4'(SCAN_POINTS - 1))) begin
               next.mode   = CENTRE_SET;
               next.target = {centre_units, 2'b00};
             end else begin

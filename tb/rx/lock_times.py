@@ -14,6 +14,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 FIRST = re.compile(r"^module (\d) locked after (\d+) crossings")
 RELOCK = re.compile(r"^module (\d) relocked (\d+) crossings after (losing lock|its link came back) in crossing (\d+)")
 RESULT = re.compile(r"^\d+ passed, (\d+) failed$")
+MARGINS = re.compile(r"margins (-?\d+) (-?\d+) (-?\d+) ps")
 
 # A module drops its lock within a few crossings of the fault that causes it
 LOSS_WINDOW = 3
@@ -44,13 +45,16 @@ def run_one(binary, build, case, seed):
     return case, seed, folder, result.returncode, result.stdout.splitlines()
 
 
-def classify(case, seed, folder, status, lines, times, problems):
+def classify(case, seed, folder, status, lines, times, problems, margins):
     faults = read_case(folder)
     clean = any((match := RESULT.match(line)) and match.group(1) == "0" for line in lines)
     if status != 0 or not clean:
         problems.append(f"{case} seed {seed}: testbench failed, see {folder}/sim.log")
     locked = set()
     for line in lines:
+        match = MARGINS.search(line)
+        if match:
+            margins.extend(int(value) for value in match.groups())
         match = FIRST.match(line)
         if match:
             locked.add(int(match.group(1)))
@@ -85,6 +89,7 @@ def summary(values):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--main-seeds", type=int, default=40, help="seeds 1 to N of the main case")
+    parser.add_argument("--main-first", type=int, default=1, help="first seed of the main case")
     parser.add_argument("--reset-seeds", type=int, default=8, help="seeds 1 to N of the reset case")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--limit", type=int, default=600, help="longest lock or relock allowed, in crossings")
@@ -94,18 +99,21 @@ def main():
     binary = os.path.join(build, "tb_rx", "tb_rx")
     if not os.access(binary, os.X_OK):
         sys.exit(f"lock_times: no {binary}, run tb/rx/run.sh first")
-    runs = [("main", seed) for seed in range(1, args.main_seeds + 1)]
+    runs = [("main", seed) for seed in range(args.main_first, args.main_seeds + 1)]
     runs += [("reset", seed) for seed in range(1, args.reset_seeds + 1)]
 
-    labels = ["first lock", "relock after a CRC error", "relock after a dead link", "relock after a link reset",
-              "relock after an rx reset"]
+    labels = ["first lock", "relock after a CRC error", "relock after a dead link"]
+    if args.reset_seeds:
+        labels += ["relock after a link reset", "relock after an rx reset"]
     times = {label: [] for label in labels}
     problems = []
+    margins = []
     with ThreadPoolExecutor(args.jobs) as pool:
         for outcome in pool.map(lambda run: run_one(binary, os.path.join(build, "lock_times"), *run), runs):
-            classify(*outcome, times, problems)
+            classify(*outcome, times, problems, margins)
 
-    print(f"{args.main_seeds} seeds of the main case, {args.reset_seeds} of the reset case, in crossings")
+    reset_cases = f"1 to {args.reset_seeds}" if args.reset_seeds else "none"
+    print(f"seeds {args.main_first} to {args.main_seeds} of the main case, {reset_cases} of the reset case, in crossings")
     print(f"{'':28s} {'count':>5s} {'min':>5s} {'median':>7s} {'p95':>5s} {'max':>5s}")
     for label in labels:
         if not times[label]:
@@ -115,6 +123,14 @@ def main():
         print(f"{label:28s} {count:5d} {low:5d} {median:7.1f} {p95:5d} {high:5d}")
         if high > args.limit:
             problems.append(f"{label}: {high} crossings, more than the limit of {args.limit}")
+    # Sampling margin of every pair at every lock, 500 ps being the drift allowance
+    if margins:
+        ordered = sorted(margins)
+        print(f"sampling margin of {len(ordered)} pairs at lock: min {ordered[0]} ps,"
+              f" 5 % {ordered[math.ceil(0.05 * len(ordered)) - 1]} ps, median {statistics.median(ordered):.0f} ps,"
+              f" {sum(margin < 500 for margin in ordered)} below 500 ps")
+    else:
+        problems.append("no sampling margin was seen")
     for problem in problems:
         print(f"FAIL {problem}")
     print("lock times: " + ("all runs passed" if not problems else f"{len(problems)} problems"))

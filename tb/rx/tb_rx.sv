@@ -11,6 +11,7 @@ module tb_rx;
   localparam int CROSSING_PS   = 250_000;
   localparam int LINE_DELAY_PS = 3_000;
   localparam int RELOCK_LIMIT  = 1_000;
+  localparam int TAP_PS        = 25;
 
   // Case files
   string       case_dir;
@@ -398,6 +399,35 @@ module tb_rx;
           commit(m, slot_write_address[m][8:4]);
       end
 
+  // Sampling margin at lock
+  // Every edge of a module's streams lies at its arrival phase plus the delay,
+  // modulo a bit, after a sampling edge of eclk, and the jitter moves it either
+  // way. The margin is the distance from the sampling point to the nearest
+  // place that an edge can reach. We work in units of 1/120 ps, in which a bit
+  // is exactly CROSSING_PS long.
+  function automatic int sampling_margin(int module_index, int tap);
+    longint edge_offset = ((longint'(phase_ps[module_index]) + longint'(TAP_PS) * tap) * 120) % CROSSING_PS;
+    longint reach       = longint'(jitter_ps) * 120;
+    longint margin_next = edge_offset - reach;
+    longint margin_last = CROSSING_PS - edge_offset - reach;
+    return int'((margin_next < margin_last ? margin_next : margin_last) / 120);
+  endfunction
+
+  // A pair must never lock where a jittered edge can reach its sampling point
+  function automatic string lock_margins(int module_index);
+    string text = "margins";
+    int    tap;
+    int    margin;
+    for (int i = 0; i < 3; i++) begin
+      tap    = int'(side.links.search.taps[3 * module_index + i]);
+      margin = sampling_margin(module_index, tap);
+      text   = {text, $sformatf(" %0d", margin)};
+      check(margin > 0, $sformatf("module %0d: pair %0d locked at tap %0d, %0d ps from the reach of the jitter",
+                                  module_index, i, tap, margin));
+    end
+    return {text, " ps"};
+  endfunction
+
   // Lock times in crossings from the first bit sent
   int relock_from [SIDE_MODULES];
 
@@ -409,9 +439,9 @@ module tb_rx;
     for (int m = 0; m < SIDE_MODULES; m++)
       if (module_locked[m] && lock_crossing[m] < 0) begin
         lock_crossing[m] = int'(ref_tag);
-        $display("module %0d locked after %0d crossings (taps %0d %0d %0d)", m,
+        $display("module %0d locked after %0d crossings (taps %0d %0d %0d, %s)", m,
                  int'(ref_tag) - stream_start, side.links.search.taps[3 * m], side.links.search.taps[3 * m + 1],
-                 side.links.search.taps[3 * m + 2]);
+                 side.links.search.taps[3 * m + 2], lock_margins(m));
       end
 
   logic [SIDE_MODULES-1:0] locked_before = '0;
@@ -426,11 +456,11 @@ module tb_rx;
         ever_locked[m] = 1'b1;
       else if (module_locked[m] && !locked_before[m]) begin
         if (relock_from[m] >= 0)
-          $display("module %0d relocked %0d crossings after its link came back in crossing %0d", m,
-                   int'(ref_tag) - relock_from[m], relock_from[m]);
+          $display("module %0d relocked %0d crossings after its link came back in crossing %0d (%s)", m,
+                   int'(ref_tag) - relock_from[m], relock_from[m], lock_margins(m));
         else
-          $display("module %0d relocked %0d crossings after losing lock in crossing %0d", m,
-                   int'(ref_tag) - lost_at[m], lost_at[m]);
+          $display("module %0d relocked %0d crossings after losing lock in crossing %0d (%s)", m,
+                   int'(ref_tag) - lost_at[m], lost_at[m], lock_margins(m));
         relock_from[m] = -1;
       end
     end

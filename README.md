@@ -64,8 +64,8 @@ Met:
   routed netlist: core 74.21 MHz (48), rx word 132.93 and 127.98 MHz (120), tx word 120.69 MHz (100), reference
   145.24 MHz (40). nextpnr reports no hold violation, every clock-domain crossing passes its bound in
   `tools/cdc_report.py`, and ecppack packs the configuration (`runs/pnr_g8_routed.md`, netlist of a28d219).
-  Router1 took 102 minutes. Seeds 7 and 8 route as well and meet every clock, the rx left word clock of seed 8 by 0.1 ns. The retry taps of the pair search changed after that netlist (about 15 LUTs,
-  `runs/rx_lock_time.md`) and have not been through place and route.
+  Router1 took 102 minutes. Seeds 7 and 8 route as well and meet every clock, the rx left word clock of seed 8 by 0.1 ns. The retry taps and the centring rule of the pair search changed after that
+  netlist (about 20 LUTs, `runs/rx_lock_time.md`), and the latest RTL has not been through place and route.
 - `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
   and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
   `tools/pnr_report.py` fails a routed clock checked below its specified frequency.
@@ -97,8 +97,8 @@ Open: see the known issues below.
 | Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
-| Lock times are measured, not bounded | in the receiver testbench over 40 seeds a first lock took up to 476 crossings and a relock up to 415 (specification, Retrain time, `tb/rx/lock_times.py`). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault |
-| A pair can lock close to the edge of its eye | when the centring's longest run touches tap 0 or tap 120, the run can include taps at the eye's far edge that passed their four crossings by chance, and the delay is set 24 taps inside that edge. In seed 8 of the receiver testbench's reset case a module locked that way took a CRC error 250 crossings later with no fault in its stream, so `tb/rx/lock_times.py` fails on that seed. Such a lock can fail with no drift at all, so the drift allowance of the specification (Phase drift) does not hold for it |
+| Lock times are measured, not bounded | in the receiver testbench over 48 seeds a first lock took up to 476 crossings and a relock up to 432 (specification, Retrain time, `tb/rx/lock_times.py`). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault |
+| The centring does not keep the whole drift allowance | the centring finds each edge of the eye only to within a scan step (200 ps) and the taps past it that pass their four crossings by chance, so it cannot hold the sampling point within 0.1 ns of the centre that the drift allowance of the specification (Input frame, Phase drift) needs. A cut run is set 32 taps inside its far edge, and the receiver testbench checks that every pair locks outside the reach of its jitter (smallest margin 22 ps over 68 seeds), but 31 % of the pairs lock less than 500 ps inside their passing range (specification, Centring) |
 | The receiver's retrain paths are not simulated | 11 lines of `tpg_rx_module.sv` (a link reset or retrain request while a module trains, a missed marker at deskew, a failed check frame) are reached by no testbench, unit or top level; the coverage bar is met without them (`runs/coverage.md`) |
 | Line coverage counts Verilator's line points only | plain continuous assignments, declarations and instances carry no line point, so 1,827 of the 6,041 lines of `rtl/` are measured; the unit testbenches are not merged into the figure, and toggle and branch coverage are not measured |
 | The model's margins are thin on harder mixes | with busy crossings only the efficiency was 94.6 % and the resolution ratio 1.086 (cap of 4, 2,000 crossings); the bars are met on the stated mix |
