@@ -1,4 +1,4 @@
-# fjord-tpg clock targets on the global nets, for runs on a placed or routed netlist
+# fjord-tpg clock targets on the global nets, for the route of a placed netlist
 # A netlist read with --no-pack keeps no PLL-derived constraint, so every PLL clock
 # would be checked at nextpnr's default of 12 MHz. The frequencies are the
 # specification's clock table.

@@ -277,12 +277,11 @@ block RAMs are placed freely. The whole-image runs with this layout are recorded
 
 ``flow/pnr.sh`` places with the static placer and this floorplan, then routes the placed netlist with router1
 in a run of its own, so that a placement can be routed again without placing it anew. A netlist read with
-``--no-pack`` keeps no PLL-derived clock constraint, so the router sees the PLL clocks at nextpnr's default of
-12 MHz and works for routability alone. Timing is therefore signed off in a third run on the routed netlist, with
-``constraints/fjord_tpg_routed.lpf`` putting every global clock net at its target, and ``tools/pnr_report.py``
-fails any routed clock that was checked below the frequency of the specification's clock table. The committed seed
-is 5. On the netlist of a28d219 it routed in 102 minutes of router1, the first of eight seeds to finish
-(``runs/pnr_g8_routed.md``).
+``--no-pack`` keeps no PLL-derived clock constraint, and nextpnr would then check every PLL clock at its default
+of 12 MHz. The route therefore also reads ``constraints/fjord_tpg_routed.lpf``, which puts every global clock net
+at its target, and ``tools/pnr_report.py`` fails any routed clock that was checked below the frequency of the
+specification's clock table. The committed seed is 5. On the netlist of a28d219 it routed in 110 minutes of
+router1 and met every clock, the first of eight seeds to finish (``runs/pnr_g8_routed.md``).
 
 
 Simulation models

@@ -43,7 +43,7 @@ if python3 tools/stamp.py check "$stamp" -e "$speed $seed $router $(nextpnr-ecp5
   cat "$out/summary.txt"
   exit 0
 fi
-rm -f "$stamp" "$out/placed.json" "$out/routed.json" "$out/route.log" "$out/report.json" "$out/fjord_tpg_top.config"
+rm -f "$stamp" "$out/placed.json" "$out/routed.json" "$out/report.json" "$out/fjord_tpg_top.config"
 
 # --placer static placed 45k LUTs faster than the default here, with less wire.
 # The placement is written first, so that it can be routed again on its own.
@@ -52,25 +52,16 @@ nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --json "$n
   --placed-svg "$out/placement.svg" --log "$out/place.log" --quiet || echo "pnr: placement exited with $?"
 
 # A placed netlist keeps the router of the placement run in its settings, and
-# that setting wins over --router, so it is rewritten here. The route runs
-# without the PLL-derived clock targets, which --no-pack drops, so router1
-# weighs every arc at nextpnr's default 12 MHz and works for routability alone.
-# Timing is then signed off on the routed netlist with every clock at its target.
+# that setting wins over --router, so it is rewritten here. A netlist read with
+# --no-pack keeps no PLL-derived clock constraint, so the routed LPF puts every
+# global clock net at its target again.
 if [ -f "$out/placed.json" ]; then
   sed "s/\"router\": \"router1\"/\"router\": \"$router\"/" "$out/placed.json" > "$out/placed_route.json"
-  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$out/placed_route.json" --lpf "$lpf" \
-    --no-pack --no-place --router "$router" --threads 3 --write "$out/routed.json" \
-    --log "$out/route.log" --quiet || echo "pnr: routing exited with $?"
+  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$out/placed_route.json" --lpf "$lpf" --lpf "$routed_lpf" \
+    --no-pack --no-place --router "$router" --threads 3 --report "$out/report.json" --detailed-timing-report \
+    --textcfg "$out/fjord_tpg_top.config" --write "$out/routed.json" \
+    --log "$out/nextpnr.log" --quiet || echo "pnr: routing exited with $?"
   rm -f "$out/placed_route.json"
-fi
-
-# timing sign-off
-if [ -f "$out/routed.json" ]; then
-  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$out/routed.json" --lpf "$lpf" --lpf "$routed_lpf" \
-    --no-pack --no-place --report "$out/report.json" --detailed-timing-report \
-    --textcfg "$out/fjord_tpg_top.config" --log "$out/nextpnr.log" --quiet || echo "pnr: sign-off exited with $?"
-elif [ -f "$out/route.log" ]; then
-  cp "$out/route.log" "$out/nextpnr.log"
 else
   cp "$out/place.log" "$out/nextpnr.log"
 fi

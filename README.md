@@ -60,12 +60,12 @@ Met:
   netlist keeps no lock flags (`make netlist-smoke`, with our own models of every fabric cell), and the start-up in Icarus shows no unknown value on 64 control signals and the
   output pins after their domain's reset, with every RAM but the input and output slot buffers starting unknown
   (`make fourstate`).
-- The whole image routes on grade 8 with the committed seed 5 and meets every clock in the timing sign-off on the
-  routed netlist: core 74.21 MHz (48), rx word 132.93 and 127.98 MHz (120), tx word 120.69 MHz (100), reference
-  145.24 MHz (40). nextpnr reports no hold violation, every clock-domain crossing passes its bound in
-  `tools/cdc_report.py`, and ecppack packs the configuration (`runs/pnr_g8_routed.md`, netlist of a28d219).
-  Router1 took 102 minutes. Seeds 7 and 8 route as well and meet every clock, the rx left word clock of seed 8 by 0.1 ns. The retry taps and the centring rule of the pair search changed after that
-  netlist (about 20 LUTs, `runs/rx_lock_time.md`), and the latest RTL has not been through place and route.
+- The whole image routes on grade 8 with the committed seed 5, the route weighing every arc against its clock's
+  target, and meets every clock: core 72.25 MHz (48), rx word 134.54 and 125.87 MHz (120), tx word 121.77 MHz
+  (100), reference 145.24 MHz (40). nextpnr reports no hold violation, every clock-domain crossing passes its bound
+  in `tools/cdc_report.py`, and ecppack packs the configuration. Router1 took 110 minutes. Seeds 5, 7 and 8 also
+  routed without the derived targets and meet every clock in a sign-off with them, the rx left word clock of seed 8
+  by 0.1 ns (`runs/pnr_g8_routed.md`, netlist of a28d219).
 - `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
   and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
   `tools/pnr_report.py` fails a routed clock checked below its specified frequency.
@@ -89,9 +89,9 @@ Open: see the known issues below.
 | issue | reason |
 | --- | --- |
 | Routing the whole image is slow and depends on the seed | with 85 % of the LUT cells in use, router1 needs one to several hours, and of eight seeds on the three-band floorplan seeds 5, 7 and 8 finished (102 to 119 minutes) while the other five still had 24,000 to 142,000 arcs of 306,452 queued after 107 to 127 minutes (`runs/pnr_g8_routed.md`). Seeds 1, 2 and 3, the other three of `make pnr-seeds`, were among those. About three quarters of the two-tile wires are in use across the die. The histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100, and the histogram's ranking carries twice its share of the congestion and the core's critical path |
-| The router runs without the PLL-derived clock targets | a placed netlist read with `--no-pack` keeps no derived constraint, so router1 weighs every arc at nextpnr's default 12 MHz; timing is signed off afterwards with every clock at its target and passes, but a timing-driven route of the same placement has not been shown to finish |
 | Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
-| Grade 7 has not been routed | it waits for a grade-8 route; a grade-7 placement of 0269436's netlist in the three bands passes every clock in the placer's estimate (core 62.56 MHz, rx 124.97 and 125.93 MHz, tx 104.03 MHz) |
+| The latest RTL has not been placed and routed | the routed figures come from the netlist of a28d219, and the pair search's retry taps and centring rule changed after it (about 20 LUTs, `runs/rx_lock_time.md`) |
+| Grade 7 misses on the receivers' word clocks | the first grade-7 route (seed 1, netlist of a28d219, routed in 207 minutes without the derived targets) reaches rx left 116.09 and rx right 106.02 MHz against 120 MHz, on the aligner's CRC check with three quarters of the path in routing; tx word passes by 0.03 ns (100.28 MHz) and the core has room (70.47 MHz). A timing-driven grade-7 route has not been run (`runs/pnr_g7_first.md`) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
 | Design-review findings R3, R4, R11 and R12 have no RTL test | they belong to the register bus, the bridge and the spies; R3 is covered by the Murphi model only |
 | Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |

@@ -1,10 +1,11 @@
 # First complete route, grade 8
 
-The netlist of a28d219 (the RTL has not changed since) was placed on eight seeds with the three-band floorplan of
-745b4bf and routed with router1, one core per run, all side by side. Seeds 5, 7 and 8 routed completely, after
-102, 115 and 119 minutes of router1, and every clock meets its target in the timing sign-off on each routed
-netlist. The figures below are those of seed 5. No hold violation is
-reported, the clock-domain crossings pass their bounds, and ecppack packs the configuration. The committed seed
+The netlist of a28d219 was placed on eight seeds with the three-band floorplan of 745b4bf and routed with router1,
+one core per run, all side by side. Seeds 5, 7 and 8 routed completely, after 102, 115 and 119 minutes of
+router1, and every clock meets its target in the timing sign-off on each routed netlist. These routes ran without
+the PLL-derived clock targets (see below). Seed 5 was then routed again with every target, as `flow/pnr.sh` now
+does, and finished after 110 minutes with every clock met. No hold violation is reported, the clock-domain
+crossings pass their bounds, and ecppack packs the configuration. The committed seed
 is now 5 (`make pnr`, `flow/pnr_seeds.sh`), the first to finish. The three other seeds of `flow/pnr_seeds.sh`
 stay 1, 2 and 3, which had not finished after 112 to 127 minutes.
 
@@ -27,7 +28,7 @@ Seeds 1 and 3 repeat the runs of `pnr_g8_layout.md` on the same placements and f
 were stopped made room for routes of a newer netlist. The three seeds that routed were the three furthest ahead
 after 40 minutes, and the spread is wide, so a route of a changed netlist should start several seeds at once.
 
-## The route runs without the derived clock targets
+## The first routes ran without the derived clock targets
 
 The route step reads the placed netlist with `--no-pack`, and nextpnr then keeps only the LPF's port constraints
 (the 40 MHz reference and the bridge clock). The PLL-derived targets are made while packing, so router1 saw every
@@ -39,31 +40,34 @@ Info: Max frequency for clock                '$glbnet$core_clk': 74.21 MHz (PASS
 
 The placement run itself had every target. `tools/pnr_report.py` took nextpnr's targets on trust and would have
 passed a clock at 12 MHz, so it now checks each routed clock against the specification's frequency and fails on
-a lower target, an unknown clock or a missing one; this route log is its bad input and it fails there. `flow/pnr.sh`
-keeps the route step as it ran and adds a sign-off pass on the routed netlist with
-`constraints/fjord_tpg_routed.lpf`, which puts each global clock net at its target. A route of the same placement
-with the targets given to router1 was started to see whether the timing-driven route still finishes.
+a lower target, an unknown clock or a missing one; this route log is its bad input and it fails there. The timing
+of these three routes was signed off in a separate run on the routed netlist with
+`constraints/fjord_tpg_routed.lpf`, which puts each global clock net at its target.
+
+The same placement of seed 5 was then routed with that file as well, so that router1 weighs the arcs against the
+real targets. It finished after 110 minutes (6,630 s, checksum 0x99f6dce7) against 102, so the timing-driven
+route costs little, and `flow/pnr.sh` now routes that way. Its figures are in the first column below.
 
 ## Timing sign-off
 
-| clock | target | seed 5 | slack | seed 7 | seed 8 |
-| --- | --- | --- | --- | --- | --- |
-| core | 48 MHz | 74.21 MHz | 7.36 ns | 79.67 MHz | 79.30 MHz |
-| rx left word | 120 MHz | 132.93 MHz | 0.81 ns | 128.62 MHz | 121.52 MHz |
-| rx right word | 120 MHz | 127.98 MHz | 0.52 ns | 123.03 MHz | 136.15 MHz |
-| tx word | 100 MHz | 120.69 MHz | 1.71 ns | 121.46 MHz | 119.66 MHz |
-| reference | 40 MHz | 145.24 MHz | 18.11 ns | 124.92 MHz | 132.28 MHz |
+| clock | target | seed 5, with targets | slack | seed 5, 12 MHz route | seed 7, 12 MHz route | seed 8, 12 MHz route |
+| --- | --- | --- | --- | --- | --- | --- |
+| core | 48 MHz | 72.25 MHz | 6.99 ns | 74.21 MHz | 79.67 MHz | 79.30 MHz |
+| rx left word | 120 MHz | 134.54 MHz | 0.90 ns | 132.93 MHz | 128.62 MHz | 121.52 MHz |
+| rx right word | 120 MHz | 125.87 MHz | 0.39 ns | 127.98 MHz | 123.03 MHz | 136.15 MHz |
+| tx word | 100 MHz | 121.77 MHz | 1.79 ns | 120.69 MHz | 121.46 MHz | 119.66 MHz |
+| reference | 40 MHz | 145.24 MHz | 18.11 ns | 145.24 MHz | 124.92 MHz | 132.28 MHz |
 
-The receivers' word clocks have the least margin, 0.1 ns on the left side of seed 8. Seeds 7 and 8 also pass
-the crossing check and pack.
+The receivers' word clocks have the least margin, 0.1 ns on the left side of seed 8. Every one of the four routes
+passes the crossing check and packs. The lines below are from the timing-driven route of seed 5.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source core.histogram.rank.entry_sum[1]_TRELLIS_FF_Q_15.Q
-Info:                          Sink core.histogram.rank.list_TRELLIS_FF_Q_286.DI
-Info: 3.72 ns logic, 9.76 ns routing
+Info:   clk-to-q  0.40  0.40 Source core.histogram.rank.list_TRELLIS_FF_Q_55.Q
+Info:                          Sink core.histogram.rank.list_TRELLIS_FF_Q_144.DI
+Info: 3.48 ns logic, 10.36 ns routing
 ```
 
-The core path is the ranking's merge, from an entry's sum to the list, with three quarters of it in routing. The
+The core path is the ranking's merge, from the list back to the list (from an entry's sum in the 12 MHz route), with three quarters of it in routing. The
 rx paths are the pair search and the aligner's CRC check, the tx path is the output slot buffer's block-RAM read
 into the framer (4.10 ns of clock-to-out).
 
@@ -71,10 +75,10 @@ Hold: nextpnr reports no hold violation. Note that nextpnr gives the ECP5 global
 is not part of that check.
 
 ```
-crossing strobe        ref, all           4      4.55      8.33    3.78  PASS
-tag and bx             ref, all         252      5.61     15.67   10.06  PASS
-fast commands          ref, all           2      5.33      8.33    3.00  PASS
-gearing start-up       ref, rx, tx       42      4.56    100.00   95.44  PASS
+crossing strobe        ref, all           4      4.24      8.33    4.09  PASS
+tag and bx             ref, all         252      5.67     15.67    9.99  PASS
+fast commands          ref, all           2      5.18      8.33    3.15  PASS
+gearing start-up       ref, rx, tx       42      4.79    100.00   95.21  PASS
 unlisted crossings: none
 result: PASS, tx ECLKSYNCB STOP not checked
 ```
@@ -97,10 +101,10 @@ band, and the receivers (orange) and the framer (brown) in their regions beside 
 
 ## How it was run
 
-Placement and route were run with the commands of `flow/pnr.sh` (static placer, floorplan, then router1 on the
-placed netlist), the sign-off with the command that `flow/pnr.sh` now runs, and the reports with
-`tools/pnr_report.py`, `tools/cdc_report.py`, `tools/placement_png.py` and ecppack. Router1 took 6,105 s and
-ended with checksum 0x364e2143.
+Placement and route were run with the nextpnr commands of `flow/pnr.sh` (static placer and floorplan, then
+router1 on the placed netlist, with the routed LPF for the timing-driven route), the sign-offs with the same
+command on the routed netlist, and the reports with `tools/pnr_report.py`, `tools/cdc_report.py`,
+`tools/placement_png.py` and ecppack.
 
-Not run: a grade-7 route, and a check of hold with clock skew. The STOP path of the tx edge clock is not checked,
+Not run: a check of hold with clock skew. The STOP path of the tx edge clock is not checked,
 as before.
