@@ -77,7 +77,7 @@ Met:
   and the transmitter beside their banks (`doc/pins.rst`, Floorplan).
 - Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 238 unit tests pass, and the
   protocol models pass with their counterexamples reproduced (`doc/protocols.rst`).
-- The short top-level run covers 97.26 % of the RTL's lines (1777 of 1827 Verilator line points, bar 90 %) over its
+- The short top-level run covers 97.27 % of the RTL's lines (1780 of 1830 Verilator line points, bar 90 %) over its
   13 passing runs (`make coverage`, `runs/coverage.md`).
 - CI plants the faults of `tests/mutants.csv` (one in the LPF, one in the module sort, one in the seeding) in copies
   of the tree, and each is caught by its check.
@@ -100,5 +100,5 @@ Open: see the known issues below.
 | Lock times are measured, not bounded | in the receiver testbench over 48 seeds a first lock took up to 476 crossings and a relock up to 432 (specification, Retrain time, `tb/rx/lock_times.py`). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault |
 | The centring does not keep the whole drift allowance | the centring finds each edge of the eye only to within a scan step (200 ps) and the taps past it that pass their four crossings by chance, so it cannot hold the sampling point within 0.1 ns of the centre that the drift allowance of the specification (Input frame, Phase drift) needs. A cut run is set 32 taps inside its far edge, and the receiver testbench checks that every pair locks outside the reach of its jitter (smallest margin 22 ps over 68 seeds), but 31 % of the pairs lock less than 500 ps inside their passing range (specification, Centring) |
 | The receiver's retrain paths are not simulated | 11 lines of `tpg_rx_module.sv` (a link reset or retrain request while a module trains, a missed marker at deskew, a failed check frame) are reached by no testbench, unit or top level; the coverage bar is met without them (`runs/coverage.md`) |
-| Line coverage counts Verilator's line points only | plain continuous assignments, declarations and instances carry no line point, so 1,827 of the 6,041 lines of `rtl/` are measured; the unit testbenches are not merged into the figure, and toggle and branch coverage are not measured |
+| Line coverage counts Verilator's line points only | plain continuous assignments, declarations and instances carry no line point, so about 1,830 of the 6,041 lines of `rtl/` are measured; the unit testbenches are not merged into the figure, and toggle and branch coverage are not measured |
 | The model's margins are thin on harder mixes | with busy crossings only the efficiency was 94.6 % and the resolution ratio 1.086 (cap of 4, 2,000 crossings); the bars are met on the stated mix |
