@@ -127,4 +127,4 @@ synthesized netlist is not measured.
 ## Rerun after the centring change
 
 `make coverage` was run again on the RTL of 2521fb9, whose pair search has three more line points. It gives
-97.27 % (1780 of 1830 lines over 13 runs), with `tpg_rx_search.sv` at 175 of 175 and the same 50 lines uncovered.
+97.27 % (1780 of 1830 lines over 13 runs), with `tpg_rx_search.sv` at 175 of 175 and every other file as in the table above.
