@@ -44,7 +44,7 @@ models, needs the `rumur` package) and `make cases` (regenerates the top-level c
 
 ## Status
 
-Figures below come from commit 094d6a5 unless a line names another.
+Figures below come from commit b06f5a4 unless a line names another.
 
 Met:
 - Model: 98.09 % of the floating-point clusters found (bar 97 %) and an effective-RMS ratio of 1.017 (bar 1.05) over

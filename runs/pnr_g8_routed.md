@@ -123,5 +123,13 @@ router1 on the placed netlist, with the routed LPF for the timing-driven route),
 command on the routed netlist, and the reports with `tools/pnr_report.py`, `tools/cdc_report.py`,
 `tools/placement_png.py` and ecppack.
 
+`make pnr SEED=5` was also run end to end with `flow/pnr.sh` as of a2d487a, whose route step still ran without
+the targets and was followed by the sign-off run. Its placement equals that of the runs above (wire 603,944 and
+the same estimates), but its placed netlist lacks the allow-fail setting that the experiment scripts stored in
+theirs, which renumbers the nets, so router1 took another course: it finished after 8,056 s on a busier machine
+(checksum 0xf942dcb3) and the sign-off met every clock (core 74.20, rx left 134.54, rx right 131.56, tx 120.63,
+reference 145.33 MHz), with the crossing check passing and the bitstream packed. The current `flow/pnr.sh`, with
+the targets in the route run, has been run as the single nextpnr command above, not through the script.
+
 Not run: a check of hold with clock skew. The STOP path of the tx edge clock is not checked,
 as before.
