@@ -90,7 +90,7 @@ Open: see the known issues below.
 | --- | --- |
 | Routing the whole image is slow and depends on the seed | with 85 % of the LUT cells in use, router1 needs one to several hours, and of eight seeds on the three-band floorplan seeds 5, 7 and 8 finished (102 to 119 minutes) while the other five still had 24,000 to 142,000 arcs of 306,452 queued after 107 to 127 minutes (`runs/pnr_g8_routed.md`). Seeds 1, 2 and 3, the other three of `make pnr-seeds`, were among those. About three quarters of the two-tile wires are in use across the die. The histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100, and the histogram's ranking carries twice its share of the congestion and the core's critical path |
 | Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
-| The latest RTL has not been placed and routed | the routed figures come from the netlist of a28d219. The netlist of 72df23c (the pair search's retry taps) routed on seed 8 in 104 minutes and meets every clock in the sign-off (core 79.85 MHz), while seed 5 still had 32,053 arcs queued after 110 minutes. The centring rule of 2521fb9 (about 5 LUTs) has not been through place and route. `flow/pnr.sh` with the targets in its route run was run as its nextpnr command on an equal placement, and end to end only in its earlier form, which routed without the targets and signed off afterwards (`runs/pnr_g8_routed.md`) |
+| The latest RTL has not been placed and routed | the routed figures come from the netlist of a28d219. The netlist of 72df23c (the pair search's retry taps) routed on seed 8 in 104 minutes and on the committed seed 5 in 163 minutes, and both meet every clock in the sign-off (core 79.85 and 80.41 MHz). The centring rule of 2521fb9 (about 5 LUTs) has not been through place and route. `flow/pnr.sh` with the targets in its route run was run as its nextpnr command on an equal placement, and end to end only in its earlier form, which routed without the targets and signed off afterwards (`runs/pnr_g8_routed.md`) |
 | Grade 7 misses on the receivers' word clocks | the first grade-7 route (seed 1, netlist of a28d219, routed in 207 minutes without the derived targets) reaches rx left 116.09 and rx right 106.02 MHz against 120 MHz, on the aligner's CRC check with three quarters of the path in routing; tx word passes by 0.03 ns (100.28 MHz) and the core has room (70.47 MHz). A timing-driven grade-7 route has not been run (`runs/pnr_g7_first.md`) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
 | Design-review findings R3, R4, R11 and R12 have no RTL test | they belong to the register bus, the bridge and the spies; R3 is covered by the Murphi model only |

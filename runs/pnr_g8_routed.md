@@ -104,17 +104,19 @@ band, and the receivers (orange) and the framer (brown) in their regions beside 
 The pair search's retry taps (72df23c, 5 LUT cells more) changed the netlist, so it was placed again on seeds 1,
 5, 7 and 8 and routed without the derived targets, as the first routes were. Seed 8 routed after 104 minutes
 (checksum 0x47811c3f) and meets every clock in the sign-off: core 79.85, rx left 131.01, rx right 128.12, tx
-117.12 and reference 160.90 MHz, with 70,994 LUT cells. It passes the crossing check and packs.
+117.12 and reference 160.90 MHz, with 70,994 LUT cells. Seed 5, the committed one, routed after 163 minutes
+(checksum 0x3918b45f) and meets every clock as well: core 80.41, rx left 125.36, rx right 131.89, tx 120.05 and
+reference 140.94 MHz. Both pass the crossing check and pack.
 
 | seed | wire after placement | core estimate | 40 min | 60 min | 80 min | 100 min | last figure |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1 | 638,519 | 62.83 MHz | 140,049 | 106,960 | 77,742 | 57,151 | 44,349 at 111 min |
-| 5 | 610,618 | 70.19 MHz | 160,103 | 123,772 | 79,457 | 46,551 | 32,053 at 110 min |
+| 1 | 638,519 | 62.83 MHz | 140,049 | 106,960 | 77,742 | 57,151 | 16,495 at 167 min, stopped |
+| 5 | 610,618 | 70.19 MHz | 160,103 | 123,772 | 79,457 | 46,551 | routed at 163 min |
 | 7 | 606,999 | 70.92 MHz | 154,892 | 139,919 | 133,448 | | 129,399 at 88 min, stopped |
 | 8 | 591,115 | 64.28 MHz | 83,076 | 49,112 | 24,761 | 12,722 | routed at 104 min |
 
-With a changed netlist the committed seed 5 no longer routes first, which again shows that one seed alone is not
-enough. The centring change that came after (2521fb9, about 5 LUTs) has not been placed and routed.
+With a changed netlist the committed seed 5 took 60 minutes longer than seed 8, which again shows that one seed
+alone is not enough. The centring change that came after (2521fb9, about 5 LUTs) has not been placed and routed.
 
 ## How it was run
 
