@@ -8,10 +8,11 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .floatref import cluster_energies, float_energies
-from .generator import (DEFAULT_T_SEED, LSB_GEV, CrossingGenerator, default_calibration_table,
+from .generator import (DEFAULT_T_SEED, KINDS, LSB_GEV, CrossingGenerator, default_calibration_table,
                         default_gain_map, shower_deposits)
 from .geometry import GRID_COLS, PITCH_CM, default_geometry, default_geometry_table
-from .partition import SLOTS, local_maxima, run_crossing
+from .partition import SLOTS
+from .trials import MODEL, local_maxima, run_crossing, shared_records
 
 MATCH_CM = PITCH_CM
 CORE_FRACTION = 0.6827
@@ -61,10 +62,10 @@ def shower_points(crossing):
     return [(s.x, s.y, s.true_energy) for s in crossing.showers]
 
 
-def miss_reason(float_cluster, fixed, t_seed, geometry):
+def miss_reason(float_cluster, fixed, t_seed, geometry, rule=MODEL):
     """Best guess at why the partition lost a float cluster."""
     row, col = float_cluster["seed_row"], float_cluster["seed_col"]
-    mask, _ = local_maxima(fixed.histogram, t_seed)
+    mask, _ = local_maxima(rule, fixed.histogram, t_seed)
     taken = {(m.row, m.col) for m in fixed.maxima}
     kept = {(s.row, s.col) for s in fixed.seeds}
     rows, cols = geometry.bins[..., 0], geometry.bins[..., 1]
@@ -115,7 +116,12 @@ class Summary:
     ratios_uncompressed: list = field(default_factory=list)
     ratios_common: list = field(default_factory=list)
     ratios_isolated: list = field(default_factory=list)
+    shared_records: int = 0
+    shared_one_saturated: int = 0
+    shared_two_saturated: int = 0
+    seed_bin_max: int = 0
     seconds: float = 0.0
+    parts: dict = field(default_factory=dict)
 
     @property
     def efficiency(self):
@@ -126,27 +132,35 @@ class Summary:
                 for name in ("fixed", "float", "uncompressed")}
 
 
-def evaluate(crossings, seed, t_seed=DEFAULT_T_SEED, mix=None, progress=None):
+def evaluate(crossings, seed, t_seed=DEFAULT_T_SEED, mix=None, progress=None, rule=MODEL):
+    """Figures over the whole mix, with one Summary per crossing kind in its parts."""
     geometry = default_geometry()
     gains = default_gain_map()
     cal = default_calibration_table()
     geo = default_geometry_table()
     thresholds = cal & 0xFF
     generator = CrossingGenerator(seed, mix, gains)
-    summary = Summary()
+    total = Summary(parts={kind: Summary() for kind in KINDS})
     start = time.time()
 
     for n in range(crossings):
         crossing = generator.crossing()
-        summary.crossings += 1
-        summary.kinds[crossing.kind] += 1
-        summary.showers += len(crossing.showers)
-        if len(crossing.showers) > SLOTS:
-            summary.busy_crossings += 1
+        words, fixed = run_crossing(rule, crossing.codes, [1] * 8, cal, geo, t_seed, bx=n & 0xFFFF)
+        shared = shared_records(rule, fixed)
+        seed_bin_max = max((int(fixed.histogram[s.row, s.col]) for s in fixed.seeds), default=0)
+        for summary in (total, total.parts[crossing.kind]):
+            summary.crossings += 1
+            summary.kinds[crossing.kind] += 1
+            summary.showers += len(crossing.showers)
+            summary.busy_crossings += len(crossing.showers) > SLOTS
+            summary.overflow_crossings += fixed.overflow
+            summary.cap_crossings += fixed.cap
+            summary.shared_records += shared[0]
+            summary.shared_one_saturated += shared[1]
+            summary.shared_two_saturated += shared[2]
+            summary.seed_bin_max = max(summary.seed_bin_max, seed_bin_max)
+        part = total.parts[crossing.kind]
 
-        words, fixed = run_crossing(crossing.codes, [1] * 8, cal, geo, t_seed, bx=n & 0xFFFF)
-        summary.overflow_crossings += fixed.overflow
-        summary.cap_crossings += fixed.cap
         reference = cluster_energies(float_energies(crossing.codes, [1] * 8, gains, thresholds),
                                      t_seed, geometry)
 
@@ -154,40 +168,44 @@ def evaluate(crossings, seed, t_seed=DEFAULT_T_SEED, mix=None, progress=None):
         float_clusters = sorted(reference.clusters, key=lambda c: -c["energy"])[:SLOTS]
         fixed_found = fixed_points(fixed)
         pairs = greedy_match([(c["x"], c["y"], c["energy"]) for c in float_clusters], fixed_found)
-        summary.counted += len(float_clusters)
-        summary.found += len(pairs)
+        for summary in (total, part):
+            summary.counted += len(float_clusters)
+            summary.found += len(pairs)
         for i, cluster in enumerate(float_clusters):
             if i not in pairs:
-                summary.misses.append((n, crossing.kind, cluster["x"], cluster["y"],
-                                       cluster["energy"] * LSB_GEV,
-                                       miss_reason(cluster, fixed, t_seed, geometry)))
+                miss = (n, crossing.kind, cluster["x"], cluster["y"], cluster["energy"] * LSB_GEV,
+                        miss_reason(cluster, fixed, t_seed, geometry, rule))
+                total.misses.append(miss)
+                part.misses.append(miss)
 
         # resolution against true shower energies
         showers = shower_points(crossing)
         fixed_pairs = greedy_match(showers, fixed_found)
         float_found = float_points(reference)
         float_pairs = greedy_match(showers, float_found)
-        for i, j in fixed_pairs.items():
-            summary.ratios_fixed.append(fixed_found[j][2] / showers[i][2])
-        for i, j in float_pairs.items():
-            summary.ratios_float.append(float_found[j][2] / showers[i][2])
-            if i in fixed_pairs:
-                pair = (fixed_found[fixed_pairs[i]][2] / showers[i][2], float_found[j][2] / showers[i][2])
-                summary.ratios_common.append(pair)
-                if showers[i][2] >= ISOLATED_MIN_LSB and isolated(showers, i):
-                    summary.ratios_isolated.append(pair)
+        for summary in (total, part):
+            for i, j in fixed_pairs.items():
+                summary.ratios_fixed.append(fixed_found[j][2] / showers[i][2])
+            for i, j in float_pairs.items():
+                summary.ratios_float.append(float_found[j][2] / showers[i][2])
+                if i in fixed_pairs:
+                    pair = (fixed_found[fixed_pairs[i]][2] / showers[i][2], float_found[j][2] / showers[i][2])
+                    summary.ratios_common.append(pair)
+                    if showers[i][2] >= ISOLATED_MIN_LSB and isolated(showers, i):
+                        summary.ratios_isolated.append(pair)
 
         # float clustering of the energies before compression, for information
         before = np.where(crossing.cells < thresholds, 0.0, crossing.cells)
         uncompressed = float_points(cluster_energies(before, t_seed, geometry))
         for i, j in greedy_match(showers, uncompressed).items():
-            summary.ratios_uncompressed.append(uncompressed[j][2] / showers[i][2])
+            for summary in (total, part):
+                summary.ratios_uncompressed.append(uncompressed[j][2] / showers[i][2])
 
         if progress and (n + 1) % progress == 0:
             print(f"  {n + 1} crossings, {time.time() - start:.0f} s", flush=True)
 
-    summary.seconds = time.time() - start
-    return summary
+    total.seconds = time.time() - start
+    return total
 
 
 # Directed seed-ranking case
@@ -234,7 +252,7 @@ def _filler_positions(occupied, count, geometry, rng):
     raise RuntimeError("no room for the filler showers")
 
 
-def ranking_case(t_seed=DEFAULT_T_SEED, seed=7):
+def ranking_case(t_seed=DEFAULT_T_SEED, seed=7, rule=MODEL):
     """Seventeen showers: a large one on a bin corner next to a smaller one on a bin centre.
 
     Fifteen fillers have more seed-bin energy than the large shower and a smaller
@@ -250,7 +268,7 @@ def ranking_case(t_seed=DEFAULT_T_SEED, seed=7):
 
     generator = CrossingGenerator(seed)
     crossing = generator.crossing("busy", showers, with_noise=False, spots=RANKING_SPOTS)
-    words, result = run_crossing(crossing.codes, [1] * 8, default_calibration_table(),
+    words, result = run_crossing(rule, crossing.codes, [1] * 8, default_calibration_table(),
                                  default_geometry_table(), t_seed)
 
     by_sum = {(s.row, s.col) for s in result.seeds}
