@@ -1,6 +1,72 @@
 # Model figures
 
-Command: `make figures` (`python3 -m tpgmodel.figures --crossings 10000 --seed 1`), about 70 s on one core.
+Command: `make figures` (`python3 -m tpgmodel.figures --crossings 10000 --seed 1`), about 60 s on one core.
+
+## Per part of the mix, commit 429b972
+
+`make figures` now gives both figures for each part of the mix (ordinary, busy and seam crossings) as well as over
+all of it, and fails with a list of every part or whole that is below a bar. The model is unchanged since 6c067cf
+(coarse seeding, cap of 6 maxima per row pair), and the figures over the whole mix and the list of 1,460 misses are
+the same as in that record. The whole mix, the ordinary part and the seam part meet both bars. The busy part misses
+both, so `make figures` fails (and with it `make release`), and the busy part stays a listed miss.
+
+| part | crossings | clusters found | efficiency | effective RMS, fixed | floating point | ratio | bars |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| ordinary | 6,066 | 37,037 of 37,391 | 99.05 % | 0.0827 | 0.0825 | 1.003 | met |
+| busy | 1,944 | 26,513 of 27,549 | 96.24 % | 0.1420 | 0.1314 | 1.081 | both missed |
+| seams | 1,990 | 11,242 of 11,312 | 99.38 % | 0.1243 | 0.1317 | 0.944 | met |
+| all | 10,000 | 74,792 of 76,252 | 98.09 % | 0.1108 | 0.1089 | 1.017 | met |
+
+```
+bars missed: 2
+  busy: efficiency 96.24% (26513 of 27549), bar 97%
+  busy: resolution ratio 1.081, bar 1.05
+FAILED
+```
+
+The run prints a best guess at the cause of each miss. In the busy part 887 of the 1,036 misses lost the float
+seed bin's cell in the module sort, which keeps twelve of each module's 48 cells. A busy crossing has 17 to 24
+showers, so about two and a half a module, and the smaller ones lose cells to the larger ones. The ranking by 3x3
+sum (102 misses) and the row-pair cap (14) come far behind. No miss in the whole run was below the seed threshold,
+and merged showers (float seed bin not a maximum) account for 3. Most busy misses are small showers, and 23 lie
+above 20 GeV.
+
+| cause of miss | ordinary | busy | seams | all |
+| --- | --- | --- | --- | --- |
+| module sort, seed-bin cell dropped | 330 | 887 | 55 | 1,272 |
+| module sort, a window cell dropped | 21 | 33 | 14 | 68 |
+| rank by 3x3 sum | 0 | 102 | 0 | 102 |
+| row-pair cap | 0 | 14 | 0 | 14 |
+| not a maximum (merged showers) | 2 | 0 | 1 | 3 |
+| position | 1 | 0 | 0 | 1 |
+| below seed threshold | 0 | 0 | 0 | 0 |
+
+Probes on the same run (the model changed in memory by a script outside the repository, not committed) confirm
+the module sort as the limit. With all 48 cells of each module kept, the busy part reaches 99.59 % and a ratio of
+1.009. Without a cap (36 maxima per row pair) and with the twelve cells kept, it reaches 96.28 % and 1.081. The
+twelve kept cells are fixed by the requirements, so the busy part stays below the efficiency bar with the
+specified rules, and its energy resolution suffers in the same way, because the dropped cells are taken from the
+clusters that remain.
+
+| busy part, 1,944 crossings | found | ratio |
+| --- | --- | --- |
+| specified rules (twelve cells kept, cap 6) | 96.24 % | 1.081 |
+| no cap | 96.28 % | 1.081 |
+| all 48 cells kept, cap 6 | 99.59 % | 1.009 |
+| all 48 cells kept, no cap | 99.66 % | 1.009 |
+
+The busy-only mix of the earlier record was rerun on the current model (`--mix busy=1 --crossings 2000 --seed 1`).
+The cap of 4 is a probe, the cap of 6 the specified rule.
+
+| busy only, 2,000 crossings | found | ratio |
+| --- | --- | --- |
+| cap 4 | 26,704 of 28,244, 94.55 % | 1.094 |
+| cap 6 | 27,182 of 28,244, 96.24 % | 1.086 |
+
+The ratio of the seam part is below 1 because the floating-point clustering has the wider spread there (0.1317
+against the partition's 0.1243). We did not look into why. The cause of a miss is a guess from the fixed
+histogram and the kept cells, and it names the module sort whenever a cell near the float seed bin was dropped, even
+where another cause also applies.
 
 ## Coarse seeding, commit 6c067cf
 
