@@ -48,7 +48,8 @@ Figures below come from commit b06f5a4 unless a line names another.
 
 Met:
 - Model: 98.09 % of the floating-point clusters found (bar 97 %) and an effective-RMS ratio of 1.017 (bar 1.05) over
-  10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 6c067cf; the model has not changed since).
+  10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 429b972, model unchanged since 6c067cf).
+  The ordinary and seam crossings meet both bars alone, and the busy crossings do not (known issues).
 - The whole main path at full width (24 receivers, 8 lanes, histogram and seeding, 16 slots and merge, framer on
   11 pairs) passes the top-level testbench on all short cases: every output word equals the model's, and every
   checked crossing takes 5193 ns from input to output, 20 crossings. Checking starts once every module is in lock,
@@ -101,4 +102,4 @@ Open: see the known issues below.
 | The centring does not keep the whole drift allowance | the centring finds each edge of the eye only to within a scan step (200 ps) and the taps past it that pass their four crossings by chance, so it cannot hold the sampling point within 0.1 ns of the centre that the drift allowance of the specification (Input frame, Phase drift) needs. A cut run is set 32 taps inside its far edge, and the receiver testbench checks that every pair locks outside the reach of its jitter (smallest margin 22 ps over 68 seeds), but 31 % of the pairs lock less than 500 ps inside their passing range (specification, Centring) |
 | The receiver's retrain paths are not simulated | 11 lines of `tpg_rx_module.sv` (a link reset or retrain request while a module trains, a missed marker at deskew, a failed check frame) are reached by no testbench, unit or top level; the coverage bar is met without them (`runs/coverage.md`) |
 | Line coverage counts Verilator's line points only | plain continuous assignments, declarations and instances carry no line point, so about 1,830 of the 6,041 lines of `rtl/` are measured; the unit testbenches are not merged into the figure, and toggle and branch coverage are not measured |
-| The model's margins are thin on harder mixes | with busy crossings only the efficiency was 94.6 % and the resolution ratio 1.086 (cap of 4, 2,000 crossings); the bars are met on the stated mix |
+| Busy crossings miss both model bars | the 1,944 crossings of 17 to 24 showers in the figure run give 96.24 % (bar 97 %) and a resolution ratio of 1.081 (bar 1.05), so `make figures` fails. The module sort's twelve cells per module, which the requirements fix, is the limit: with all 48 kept the same crossings give 99.59 % and 1.009 (`runs/model_figures.md`) |
