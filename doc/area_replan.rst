@@ -16,8 +16,9 @@ as today.
 
 Costs are in LUT cells: a LUT4 counts once, a carry cell (CCU2C) twice and a
 distributed RAM (TRELLIS_DPR16X4) six times, as in the specification (section
-Resources). The two tables under `Measured baseline`_ are measured. Every other
-figure is an estimate, with its arithmetic.
+Resources). The two tables under `Measured baseline`_ and the engine prototype
+under `Histogram: ranking by tournament`_ are measured. Every other figure is
+an estimate, with its arithmetic.
 
 Budget
 ------
@@ -37,15 +38,15 @@ specification section Resources), so the netlist must lose about 10,900.
                                                   saving       (estimate)   83,640
    =============================================  ===========  ===========  ========
    today, with 3,500 added for the register bus                74,489       89.1 %
-   1. tournament ranking                          2,970        71,279       85.2 %
-   2. coarse seed-bin energy                      3,710        67,274       80.4 %
-   3. 10-bit coarse bins (go or no-go)            2,030        65,082       77.8 %
-   4. moment accumulators in ALU54B (trial)       1,980        62,944       75.3 %
+   1. tournament ranking                          2,900        71,361       85.3 %
+   2. coarse seed-bin energy                      3,710        67,356       80.5 %
+   3. 10-bit coarse bins (go or no-go)            2,030        65,164       77.9 %
+   4. moment accumulators in ALU54B (trial)       1,980        63,026       75.4 %
    =============================================  ===========  ===========  ========
 
 Steps 1 and 2 are the base plan. Steps 3 and 4 are needed to come near 75 %,
-and with all four the estimate still sits about 240 cells above 62,700, well
-inside the error of the estimates. If step 3 or 4 fails its check, the image
+and with all four the estimate still sits about 330 cells above 62,700, inside
+the error of the estimates. If step 3 or 4 fails its check, the image
 stays between 78 % and 80 %, and the rest must come from a structure that this
 plan examined and did not take (see `Structures not taken`_) or from another
 unit.
@@ -200,20 +201,31 @@ ranks one seed every clock.
                                                              2 selects of 19 bits)
    half queues, final, control, per engine       220         queue selects 100, final 40,
                                                              pointers and counts 80
-   two engines                                   2,120       2 x (8 x 82 + 184 + 220)
+   two engines                                   2,196       measured on the prototype below
+                                                             (estimate 2 x (8 x 82 + 184 + 220)
+                                                             = 2,120)
    payload store and read                        275         30 DPR16X4 (180), 6:1 of 19 bits
    seed banks and write enables                  40          flip-flops with decoded enables
    bank select                                   640         16 seeds x 40 bits, a LUT a bit
    flags                                         60
-   **total**                                     **3,429**   **today 6,599**
+   **total**                                     **3,505**   **today 6,599**
    ============================================  ==========  ==================================
 
 The table assumes the 12-bit seed-bin energy of step 2. With full energies the
 payload store needs 42 DPR16X4 and a 25-bit select (377 cells) and the bank
-select 46 bits (736 cells), so step 1 alone takes the ranking to 3,627 cells
-and saves 2,972. The engines hold 2 x 8 x 6 x 22 = 2,112 flip-flops of runs
-and 2 x 16 x 40 = 1,280 of seed banks, about 2,500 more flip-flops than the
-ranking has today, with the device's flip-flops at 51.7 %.
+select 46 bits (736 cells), so step 1 alone takes the ranking to 3,703 cells
+and saves 2,896. The engines and seed banks add about 2,500 flip-flops to the
+ranking's 1,439, with the device's flip-flops at 51.7 %.
+
+**Prototype.** The two engines alone (runs, head selects, half trees, queues,
+final and control, without payload store, banks and select) were written as a
+throwaway module and synthesized as above: 1,960 LUT4, 118 CCU2C and 2,486
+flip-flops, 2,196 cells. A Verilator bench loaded 3,000 random crossings of
+eight runs, half of them with sums drawn from four values, and compared the
+sixteen seeds with a sorted reference. It found no difference and no gap in
+the one-seed-per-clock stream, and it reported 21,684 wrong seeds with the tie
+rule of the comparisons reversed. The prototype and its bench are not part of
+the repository.
 
 
 Seed-bin energy on coarse bins
@@ -445,7 +457,7 @@ Risks and open points
 ---------------------
 
 * The savings are estimates scaled from the measured parts, good to a few per
-  cent, and with all four steps they end about 240 cells above 62,700. Steps 1
+  cent, and with all four steps they end about 330 cells above 62,700. Steps 1
   and 2 are measured out of context before steps 3 and 4 start, and a step
   that falls short stays a listed miss.
 * Step 3 thins the efficiency margin from 1.09 to 0.83 points on the figure
