@@ -47,7 +47,7 @@ specification section Resources), so the netlist must lose about 10,900.
 Steps 1 and 2 are the base plan. Steps 3 and 4 are needed to come near 75 %,
 and with all four the estimate still sits about 330 cells above 62,700, inside
 the error of the estimates. If step 3 or 4 fails its check, the image
-stays between 78 % and 80 %, and the rest must come from a structure that this
+stays between 78 % and 80.5 %, and the rest must come from a structure that this
 plan examined and did not take (see `Structures not taken`_) or from another
 unit.
 
@@ -214,8 +214,9 @@ ranks one seed every clock.
 The table assumes the 12-bit seed-bin energy of step 2. With full energies the
 payload store needs 42 DPR16X4 and a 25-bit select (377 cells) and the bank
 select 46 bits (736 cells), so step 1 alone takes the ranking to 3,703 cells
-and saves 2,896. The engines and seed banks add about 2,500 flip-flops to the
-ranking's 1,439, with the device's flip-flops at 51.7 %.
+and saves 2,896. The engines (2,486 flip-flops in the prototype below), the
+seed banks (1,280) and the output select (640) hold about 3,000 flip-flops more
+than the ranking's 1,439 today, with the device's flip-flops at 51.7 %.
 
 **Prototype.** The two engines alone (runs, head selects, half trees, queues,
 final and control, without payload store, banks and select) were written as a
@@ -224,8 +225,11 @@ flip-flops, 2,196 cells. A Verilator bench loaded 3,000 random crossings of
 eight runs, half of them with sums drawn from four values, and compared the
 sixteen seeds with a sorted reference. It found no difference and no gap in
 the one-seed-per-clock stream, and it reported 21,684 wrong seeds with the tie
-rule of the comparisons reversed. The prototype and its bench are not part of
-the repository.
+rule of the comparisons reversed. Placed and routed alone
+(``nextpnr-ecp5 --out-of-context --placer static --router router1 --seed 1
+--freq 64``), it reached 89.88 MHz on grade 8 and 74.87 MHz on grade 7, on a
+path through a half tree. The prototype and its bench are not part of the
+repository.
 
 
 Seed-bin energy on coarse bins
@@ -466,9 +470,9 @@ Risks and open points
 * Step 4 depends on nextpnr's placement and timing of the ALU54B, which the
   project has not used, and on a simulation model that we must write.
 * The final comparison reads the payload store in its own clock, a path of one
-  comparator, one select and a distributed RAM read. If it misses 64 MHz, the
-  read moves a clock later, the latency becomes 51 and the payload writes of
-  crossing n + 2 must move a clock later with it.
+  comparator, one select and a distributed RAM read that the prototype did not
+  have. If it misses 64 MHz, the read moves a clock later, the latency becomes
+  51 and the payload writes of crossing n + 2 must move a clock later with it.
 * The payload store has no spare clock between the last read of crossing n and
   the first write of crossing n + 2, and the runs have one.
 * The rule changes need the specification (sections Seeding, Cluster slots and
