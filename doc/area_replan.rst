@@ -44,6 +44,20 @@ specification section Resources), so the netlist must lose about 10,900.
    4. moment accumulators in ALU54B (trial)       1,980        63,026       75.4 %
    =============================================  ===========  ===========  ========
 
+.. table:: The two units out of context, netlist LUT cells (estimates after the steps)
+   :widths: 28 18 18 18 18
+
+   ==================  ==========  ==========  ==========  ==============
+   unit                today       steps 1, 2  steps 1-4   block RAMs,
+                                                           multipliers
+   ==================  ==========  ==========  ==========  ==============
+   histogram, seeding  20,580      16,794      15,162      72, none
+   cluster, merge      22,746      19,928      17,548      17, 76 (108
+                                                           and 32 ALU54B
+                                                           with step 4)
+   both                43,326      36,722      32,710
+   ==================  ==========  ==========  ==========  ==============
+
 Steps 1 and 2 are the base plan. Steps 3 and 4 are needed to come near 75 %,
 and with all four the estimate still sits about 330 cells above 62,700, inside
 the error of the estimates. If step 3 or 4 fails its check, the image
@@ -120,10 +134,10 @@ clocks per crossing whatever the crossing tags are.
 order. The entry stage gives each its rank within the row pair with the
 fifteen comparisons it makes today, the lower place first on equal sums. Run
 ``p`` of the engine stores the six entries in place order, each as its sum
-``S`` (16 bits), place (3 bits) and rank (3 bits), with the count of
-candidates. Only row pairs 1 to 8 have runs. Row pair 0 (grid rows 0 and 1)
-lies outside every tile and never holds a maximum, and an elaboration check
-fails the build if ``ROW_PAIR_BANKS[0]`` is not zero.
+``S`` (16 bits) and rank (3 bits), with the count of candidates. Only row
+pairs 1 to 8 have runs. Row pair 0 (grid rows 0 and 1) lies outside every tile
+and never holds a maximum, and an elaboration check fails the build if
+``ROW_PAIR_BANKS[0]`` is not zero.
 
 **Payload store.** Column (6 bits), lower-row bit and seed-bin energy (12
 bits) of each candidate go into six distributed RAMs, one per place, addressed
@@ -186,9 +200,10 @@ most 48 candidates. A half queue holds two entries. A half writes at most one
 entry per clock and stops when both entries wait and the final takes neither,
 so the queue never overflows. It writes whenever it has room, so after its
 first write the queue is never empty while its half has entries, and the final
-ranks one seed every clock.
+ranks one seed every clock. The payload store holds 16 words, eight row pairs
+for each engine, and each seed bank the sixteen seeds of one crossing.
 
-.. table:: Ranking resources, estimates
+.. table:: Ranking resources
    :widths: 46 14 40
 
    ============================================  ==========  ==================================
@@ -324,9 +339,8 @@ at most 1.03. Otherwise it is dropped and its figures are recorded.
 Latency
 -------
 
-The histogram's latency grows by 15 clocks, and the output slot buffer pads
-the difference, so the output frame leaves the pins at the same time as
-today.
+The histogram's latency grows by 15 clocks, which the output slot buffer
+pads, so the output frame leaves the pins at the same time as today.
 
 .. table:: Latency of crossing n, clocks from the start of core crossing n + 3
    :widths: 40 15 15 30
@@ -375,21 +389,20 @@ of slots 7 and 15, stay its check.
 
 **Reset in mid-crossing.** A core reset clears the crossing schedule of both
 units, the engine bit, the run counts, pointers, queue states and bank-full
-flags of both engines, and the tap chain of the cluster. The crossings in
-flight are dropped and no ``first_out`` leaves for them. The run registers,
-the payload store and the seed banks are not cleared, because a run is read
-only below its count, the store only for a seed of a run, and every bank place
-is written before it is read. The first crossing after the reset goes to
-engine 0 with empty runs.
+flags, and the tap chain of the cluster. The crossings in flight are dropped
+and no ``first_out`` leaves for them. Runs, payload store and seed banks keep
+their contents, because a run is read only below its count, the store only for
+a seed of a run, and every bank place is written before it is read. The first
+crossing after the reset goes to engine 0 with empty runs.
 
 
 Placement and wiring
 --------------------
 
-On the routed seed 5 the histogram sits in the lower band beside the
-block-RAM rows 70 and 82, and the ranking as an island in the cluster's band
-(``runs/pnr_g8_routed.md``). The ranking merge took about 17 % of the router's
-overuse, and its list-to-list loop is the core's critical path. In the engines
+On the routed seed 5 the histogram sits beside the block-RAM rows 70 and 82,
+with its ranking as an island in the cluster's band (``runs/pnr_g8_routed.md``).
+The ranking merge took about 17 % of the router's overuse, and its loop is the
+core's critical path. In the engines
 every run register feeds only its own head select and every head one
 comparator of its half, so the wiring is local and the engines can sit beside
 stage D between the histogram's block-RAM rows. Stage D's outputs (six
@@ -413,13 +426,11 @@ Structures not taken
    ===================================  =====================================================
    structure                            reason
    ===================================  =====================================================
-   2x2 leader test                      Eight comparisons a block instead of about sixteen,
-                                        but each compared neighbour needs a 4:1 select of 12
-                                        bits, which costs what the comparators save.
-   sweep of 54 bins a clock             Uses all twelve clocks and saves a quarter of the
-                                        maxima, but a row pair then spans two clocks in a
-                                        three-clock pattern whose selects (about 1,300
-                                        cells) take half the saving.
+   2x2 leader test                      Half the comparisons, but each compared neighbour
+                                        needs a 4:1 select of 12 bits, which costs as much.
+   sweep of 54 bins a clock             Saves a quarter of the maxima, but row pairs then
+                                        span clocks in a three-clock pattern whose selects
+                                        (about 1,300 cells) take half the saving.
    seeding only at bins with records    At most 96 bins are nonzero, but each candidate needs
                                         its own 3x3 window of the summed grid, 72 random
                                         reads a clock from copies of the grid.
@@ -435,9 +446,8 @@ Structures not taken
                                         claim a clock.
    engines per slot and port            Three claims a clock at four multipliers each is 192
                                         multipliers, and the device has 156.
-   shares summed before the multiply    A rule that multiplies ``H_s`` once per slot frees the
-                                        slot multipliers, but each claim then carries ``f``,
-                                        ``f x`` and ``f y`` (78 bits) on the claim buses.
+   shares summed before the multiply    Frees the slot multipliers, but each claim then
+                                        carries ``f``, ``f x`` and ``f y`` (78 bits).
    ===================================  =====================================================
 
 
@@ -448,8 +458,9 @@ The histogram unit testbench (``tb/histogram``) must pass all its suites with
 the latency taken from the package. Two cases are added: a crossing whose
 sixteenth seed comes from row pair 1, which reads runs and payload in the last
 clocks before the same engine's next crossing writes them, and crossings back
-to back with full lists in both engines. A testbench assertion checks that no run or payload
-word is written while a seed of the older crossing still needs it. The cluster
+to back with full lists in both engines. A testbench assertion checks that no
+run or payload word is written while a seed of the older crossing still needs
+it. The cluster
 testbench and the top-level short run must pass with the new model. For step 4
 the ALU54B model needs its own test against the fabric adder it replaces and
 a four-state run that shows its outputs known after reset. Both units must
