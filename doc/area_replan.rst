@@ -428,24 +428,16 @@ Structures not taken
    ===================================  =====================================================
    2x2 leader test                      Half the comparisons, but each compared neighbour
                                         needs a 4:1 select of 12 bits, which costs as much.
-   sweep of 54 bins a clock             Saves a quarter of the maxima, but row pairs then
-                                        span clocks in a three-clock pattern whose selects
-                                        (about 1,300 cells) take half the saving.
-   seeding only at bins with records    At most 96 bins are nonzero, but each candidate needs
-                                        its own 3x3 window of the summed grid, 72 random
-                                        reads a clock from copies of the grid.
-   rank by counting                     1,128 comparisons a crossing for 48 candidates, about
-                                        94 comparators a clock, as many as the present merge.
-   insertion chains (systolic)          Four chains of 16 cells for 48 candidates in 12
-                                        clocks, about 2,750 cells, and their lists still
-                                        need a merge.
-   slot queues in block RAM             Four block RAMs a slot (144-bit rows), 64 in all,
-                                        with 51 free; the earlier version did not route.
-   replay order without collisions      A record has up to four claimants, so no fixed order
-                                        of 96 records in 12 clocks keeps each slot at one
-                                        claim a clock.
-   engines per slot and port            Three claims a clock at four multipliers each is 192
-                                        multipliers, and the device has 156.
+   sweep of 54 bins a clock             Saves a quarter of the maxima, but its row-pair
+                                        selects (about 1,300 cells) take half of that.
+   seeding only at bins with records    Each of up to 96 candidates needs its own 3x3 window,
+                                        72 random reads a clock from copies of the grid.
+   rank by counting, insertion chains   About 94 comparators a clock, or four chains of 16
+                                        cells (2,750 cells) whose lists still need a merge.
+   slot queues in block RAM             64 block RAMs (144-bit rows) with 51 free; the
+                                        earlier version did not route.
+   engines per slot and port            Three claims a clock at four multipliers each is
+                                        192 multipliers, and the device has 156.
    shares summed before the multiply    Frees the slot multipliers, but each claim then
                                         carries ``f``, ``f x`` and ``f y`` (78 bits).
    ===================================  =====================================================
