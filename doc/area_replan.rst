@@ -60,10 +60,9 @@ specification section Resources), so the netlist must lose about 10,900.
 
 Steps 1 and 2 are the base plan. Steps 3 and 4 are needed to come near 75 %,
 and with all four the estimate still sits about 330 cells above 62,700, inside
-the error of the estimates. If step 3 or 4 fails its check, the image
-stays between 78 % and 80.5 %, and the rest must come from a structure that this
-plan examined and did not take (see `Structures not taken`_) or from another
-unit.
+the error of the estimates. If step 3 or 4 fails its check, the image stays
+between 78 % and 80.5 %, and the rest must come from a structure that this plan
+examined and did not take (see `Structures not taken`_) or from another unit.
 
 
 Measured baseline
