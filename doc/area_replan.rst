@@ -20,6 +20,7 @@ Resources). The two tables under `Measured baseline`_ and the engine prototype
 under `Histogram: ranking by tournament`_ are measured. Every other figure is
 an estimate, with its arithmetic.
 
+
 Budget
 ------
 
