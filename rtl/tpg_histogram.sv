@@ -5,7 +5,7 @@
 // for the sweep. The sweep reads one row pair from all eight banks per clock,
 // adds the banks that cover each column and hands the row pairs to the seeder,
 // which finds the maxima on 12-bit coarse bins and ranks the sixteen seeds.
-// LATENCY is 35 clocks from first_in to first_out.
+// LATENCY, from first_in to first_out, is HISTOGRAM_LATENCY (50 clocks).
 module tpg_histogram
   import tpg_pkg::*;
   import tpg_geometry_pkg::*;
@@ -29,7 +29,7 @@ module tpg_histogram
   output logic [MODULES-1:0]  valid_out
 );
 
-  localparam int LATENCY = 35;
+  localparam int LATENCY = HISTOGRAM_LATENCY;
 
   // The last fill write of a crossing lands two clocks after beat 11
   localparam int SWEEP_START = CORE_CLOCKS + 2;
@@ -60,25 +60,28 @@ module tpg_histogram
   end
 
   // Crossing identity, handed on in steps shorter than a crossing
-  crossing_t          crossing_fill, crossing_sweep, crossing_rank;
-  logic [MODULES-1:0] valid_fill, valid_sweep, valid_rank;
+  localparam int HOLDS = (LATENCY - 2) / CORE_CLOCKS + 1;
+
+  if ((LATENCY - 2) % CORE_CLOCKS == CORE_CLOCKS - 1) begin : check_holds
+    $error("latency %0d leaves no clock to hand the crossing identity out", LATENCY);
+  end
+
+  crossing_t          crossing_hold [HOLDS];
+  logic [MODULES-1:0] valid_hold [HOLDS];
 
   always_ff @(posedge clk) begin
     if (first_in) begin
-      crossing_fill <= crossing_in;
-      valid_fill    <= valid_in;
+      crossing_hold[0] <= crossing_in;
+      valid_hold[0]    <= valid_in;
     end
-    if (first_delay[CORE_CLOCKS - 1]) begin
-      crossing_sweep <= crossing_fill;
-      valid_sweep    <= valid_fill;
-    end
-    if (first_delay[2 * CORE_CLOCKS - 1]) begin
-      crossing_rank <= crossing_sweep;
-      valid_rank    <= valid_sweep;
-    end
+    for (int s = 1; s < HOLDS; s++)
+      if (first_delay[s * CORE_CLOCKS - 1]) begin
+        crossing_hold[s] <= crossing_hold[s - 1];
+        valid_hold[s]    <= valid_hold[s - 1];
+      end
     if (first_delay[LATENCY - 1]) begin
-      crossing_out <= crossing_rank;
-      valid_out    <= valid_rank;
+      crossing_out <= crossing_hold[HOLDS - 1];
+      valid_out    <= valid_hold[HOLDS - 1];
     end
   end
 

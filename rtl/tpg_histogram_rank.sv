@@ -1,14 +1,15 @@
-// Seed ranking: merges each row pair's maxima into a sorted list of sixteen
+// Seed ranking by tournament, in two engines that take turns by crossing
 //
-// The list holds only a narrow key per seed, its 3x3 sum, its candidate
-// number (row pair, then place in the row pair) and its row within the pair,
-// kept sorted by sum and then by that number. Every clock the maxima that one
-// row pair keeps under the cap are merged in, and their column and seed-bin
-// energy go to a small candidate store. After row pair 8 the list stays as it
-// is while its sixteen keys read their seed data back from the store, four per
-// clock, and the next crossing's row pair 0 merges into an empty list.
+// The maxima of each row pair are ranked among themselves as they arrive and
+// kept as a sorted run, and their column and seed-bin energy go to a payload
+// store. Once row pair 8 is in, the engine merges its eight runs, one seed per
+// clock: runs 1 to 4 and runs 5 to 8 each feed a two-entry queue through a
+// two-level tree, and a final comparison of the two queue heads gives the
+// seed. Sixteen seeds take sixteen clocks, more than a crossing, so crossings
+// alternate between two engines, each with its own runs, store and seed bank.
 module tpg_histogram_rank
   import tpg_pkg::*;
+  import tpg_geometry_pkg::*;
 (
   input  logic                clk,
   input  logic                reset,
@@ -30,23 +31,43 @@ module tpg_histogram_rank
   localparam int NEW     = MAXIMA_PER_PAIR;
   localparam int PLACE_W = $clog2(NEW);
   localparam int COUNT_W = $clog2(NEW + 1);
-  localparam int LANES   = 4;
-  localparam int STEPS   = SLOTS / LANES;
-  localparam int STEP_W  = $clog2(STEPS);
+  localparam int RUNS    = ROW_PAIRS - 1;
+  localparam int RUN_W   = $clog2(RUNS);
+  localparam int HALF    = RUNS / 2;
+  localparam int ENGINES = 2;
+  localparam int INDEX_W = $clog2(SLOTS);
+
+  // Only row pairs 1 to 8 have a run
+  if (ROW_PAIR_BANKS[0] != '0) begin : check_row_pair_0
+    $error("row pair 0 is covered by a bank, but the ranking has no run for it");
+  end
 
   typedef struct packed {
     logic               valid;
     logic [SUM_W-1:0]   sum;
-    logic [3:0]         pair;
+    logic [PLACE_W-1:0] place;
+    logic               lower;
+  } entry_t;
+
+  typedef struct packed {
+    logic               valid;
+    logic [SUM_W-1:0]   sum;
+    logic [RUN_W-1:0]   run;
     logic [PLACE_W-1:0] place;
     logic               lower;
   } key_t;
 
-  // The row bit rides in the key so that the payload fills six LUT RAM words
   typedef struct packed {
     logic [COL_W-1:0]    col;
     logic [ENERGY_W-1:0] energy;
   } payload_t;
+
+  // Every comparison lets its left input win a tie, and the left input always
+  // comes from the lower row pair.
+  function automatic logic left_wins(logic left_valid, logic [SUM_W-1:0] left_sum,
+                                     logic right_valid, logic [SUM_W-1:0] right_sum);
+    return left_valid && (!right_valid || left_sum >= right_sum);
+  endfunction
 
   // Order among the new maxima
   // Candidates arrive in column order, so a tie between two of them goes to
@@ -62,7 +83,6 @@ module tpg_histogram_rank
   logic               entry_first;
   logic               entry_capped;
 
-  // Each pair of candidates is compared once, the earlier one ahead on a tie
   logic ahead_of [NEW][NEW];
 
   always_comb
@@ -80,11 +100,11 @@ module tpg_histogram_rank
       for (int i = 0; i < NEW; i++)
         if (i != j && candidate_found[i] && ahead_of[i][j])
           ahead++;
-      entry_rank[j]      <= ahead;
-      entry_found[j] <= candidate_found[j];
-      entry_sum[j]       <= candidate_sum[j];
-      entry_lower[j]     <= candidate_lower[j];
-      entry_payload[j]   <= '{col: candidate_col[j], energy: candidate_energy[j]};
+      entry_rank[j]    <= ahead;
+      entry_found[j]   <= candidate_found[j];
+      entry_sum[j]     <= candidate_sum[j];
+      entry_lower[j]   <= candidate_lower[j];
+      entry_payload[j] <= '{col: candidate_col[j], energy: candidate_energy[j]};
     end
     entry_pair   <= candidates_pair;
     entry_valid  <= candidates_valid;
@@ -95,117 +115,28 @@ module tpg_histogram_rank
       entry_valid <= 1'b0;
   end
 
-  // Candidate store
-  // One memory per place, addressed by row pair. The write is taken from the
-  // entry registers, one clock after the candidates, so that the next
-  // crossing's row pair 0 lands only after the last read step of this one.
-  key_t              list [SLOTS];
-  logic [STEP_W-1:0] step;
-  payload_t          stored [LANES][NEW];
+  // Run in rank order
+  entry_t sorted [NEW];
 
-  for (genvar j = 0; j < NEW; j++) begin : place
-    payload_t memory [16];
-
-    always_ff @(posedge clk)
-      if (entry_valid)
-        memory[entry_pair] <= entry_payload[j];
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : lane_read
-      assign stored[lane][j] = memory[list[LANES * int'(step) + lane].pair];
+  always_comb
+    for (int r = 0; r < NEW; r++) begin
+      sorted[r] = '0;
+      for (int j = 0; j < NEW; j++)
+        if (entry_found[j] && entry_rank[j] == PLACE_W'(r)) begin
+          sorted[r].valid  = 1'b1;
+          sorted[r].sum   |= entry_sum[j];
+          sorted[r].place |= PLACE_W'(j);
+          sorted[r].lower |= entry_lower[j];
+        end
     end
-  end
 
-  // Merge
-  // The previous crossing's list is still held for its read-back when row
-  // pair 0 arrives, so it counts as empty then.
-  logic               present [SLOTS];
-  logic               wins [SLOTS][NEW];
-  logic               placed [NEW][SLOTS + 1];
-  logic [COUNT_W-1:0] shift [SLOTS];
-  logic               from_entry [SLOTS][NEW];
-  key_t               merged [SLOTS];
+  // Crossing totals
   logic [COUNT_W-1:0] new_count;
-
-  always_comb
-    for (int i = 0; i < SLOTS; i++)
-      present[i] = list[i].valid && !entry_first;
-
-  // A list entry comes from an earlier row pair, so it wins a tie
-  always_comb
-    for (int i = 0; i < SLOTS; i++)
-      for (int j = 0; j < NEW; j++)
-        wins[i][j] = present[i] && list[i].sum >= entry_sum[j];
-
-  // Entry j follows exactly m list entries where wins switches off at m
-  always_comb
-    for (int j = 0; j < NEW; j++)
-      for (int m = 0; m <= SLOTS; m++)
-        placed[j][m] = (m == 0 || wins[m - 1][j]) && (m == SLOTS || !wins[m][j]);
-
-  always_comb
-    for (int i = 0; i < SLOTS; i++) begin
-      shift[i] = '0;
-      for (int j = 0; j < NEW; j++)
-        shift[i] += COUNT_W'(entry_found[j] && !wins[i][j]);
-    end
-
-  always_comb
-    for (int k = 0; k < SLOTS; k++)
-      for (int j = 0; j < NEW; j++) begin
-        from_entry[k][j] = 1'b0;
-        for (int r = 0; r < NEW; r++)
-          if (k >= r && entry_rank[j] == PLACE_W'(r) && placed[j][k - r])
-            from_entry[k][j] = entry_found[j];
-      end
-
-  // List entries move down by their shift in steps of 4, 2 and 1 places.
-  // Shifts never fall along the sorted list, so no two entries meet at any
-  // step, and a place is either kept, taken from above or left empty.
-  localparam int MOVES = COUNT_W;
-
-  key_t               moving  [MOVES + 1][SLOTS];
-  logic               filled  [MOVES + 1][SLOTS];
-  logic [COUNT_W-1:0] to_move [MOVES + 1][SLOTS];
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      moving[0][i]  = list[i];
-      filled[0][i]  = present[i];
-      to_move[0][i] = shift[i];
-    end
-    for (int s = 0; s < MOVES; s++) begin
-      automatic int b        = MOVES - 1 - s;
-      automatic int distance = 1 << b;
-      for (int i = 0; i < SLOTS; i++) begin
-        automatic logic arriving = 1'b0;
-        automatic logic staying  = filled[s][i] && !to_move[s][i][b];
-        if (i >= distance)
-          arriving = filled[s][i - distance] && to_move[s][i - distance][b];
-        if (arriving) begin
-          moving[s + 1][i]  = moving[s][i - distance];
-          to_move[s + 1][i] = to_move[s][i - distance];
-        end else begin
-          moving[s + 1][i]  = moving[s][i];
-          to_move[s + 1][i] = to_move[s][i];
-        end
-        filled[s + 1][i] = arriving || staying;
-      end
-    end
-  end
-
-  always_comb
-    for (int k = 0; k < SLOTS; k++) begin
-      merged[k] = filled[MOVES][k] ? moving[MOVES][k] : '0;
-      merged[k].valid = filled[MOVES][k];
-      for (int j = 0; j < NEW; j++)
-        if (from_entry[k][j]) begin
-          merged[k].valid  = 1'b1;
-          merged[k].sum   |= entry_sum[j];
-          merged[k].pair  |= entry_pair;
-          merged[k].place |= PLACE_W'(j);
-          merged[k].lower |= entry_lower[j];
-        end
-    end
+  logic [5:0]         taken;
+  logic               capped_any;
+  logic [5:0]         taken_next;
+  logic               capped_next;
+  seed_flags_t        crossing_flags;
 
   always_comb begin
     new_count = '0;
@@ -213,84 +144,256 @@ module tpg_histogram_rank
       new_count += COUNT_W'(entry_found[j]);
   end
 
-  // Crossing totals
-  logic [5:0] taken;
-  logic       capped_any;
-  logic [5:0] taken_next;
-  logic       capped_next;
-
   assign taken_next  = (entry_first ? 6'd0 : taken) + 6'(new_count);
   assign capped_next = (!entry_first && capped_any) || entry_capped;
 
-  seed_flags_t ranked_flags;
-  logic        reading;
+  always_comb begin
+    crossing_flags.count    = taken_next > 6'(SLOTS) ? 5'(SLOTS) : 5'(taken_next);
+    crossing_flags.overflow = taken_next > 6'(SLOTS);
+    crossing_flags.cap      = capped_next;
+  end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (entry_valid) begin
-      list       <= merged;
       taken      <= taken_next;
       capped_any <= capped_next;
-      if (entry_last) begin
-        ranked_flags.count    <= taken_next > 6'(SLOTS) ? 5'(SLOTS) : 5'(taken_next);
-        ranked_flags.overflow <= taken_next > 6'(SLOTS);
-        ranked_flags.cap      <= capped_next;
+    end
+
+  // Engine of the crossing
+  // A crossing writes its runs into the engine named by write_engine, which
+  // toggles once its row pair 8 has entered. The engine starts in the next
+  // clock, so the first crossing after a reset goes to engine 0.
+  logic               write_engine;
+  logic [ENGINES-1:0] load;
+  logic [RUN_W-1:0]   write_run;
+
+  assign write_run = RUN_W'(entry_pair - 4'd1);
+
+  always_ff @(posedge clk) begin
+    load <= '0;
+    if (entry_valid && entry_last) begin
+      write_engine       <= !write_engine;
+      load[write_engine] <= 1'b1;
+    end
+    if (reset) begin
+      write_engine <= 1'b0;
+      load         <= '0;
+    end
+  end
+
+  // Engines
+  seed_t              bank [ENGINES][SLOTS];
+  seed_flags_t        bank_flags [ENGINES];
+  logic [ENGINES-1:0] full;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : engine
+    logic writing;
+
+    assign writing = entry_valid && !entry_first && write_engine == 1'(e);
+
+    always_ff @(posedge clk)
+      if (entry_valid && entry_last && write_engine == 1'(e))
+        bank_flags[e] <= crossing_flags;
+
+    // Runs
+    entry_t run [RUNS][NEW];
+
+    always_ff @(posedge clk)
+      for (int p = 0; p < RUNS; p++)
+        if (writing && write_run == RUN_W'(p))
+          run[p] <= sorted;
+
+    // Payload store
+    // Each engine keeps two crossings, one being written and one being read,
+    // selected by a bit that toggles when the engine starts.
+    logic     buffer;
+    key_t     seed_key;
+    payload_t stored [NEW];
+
+    always_ff @(posedge clk) begin
+      if (load[e])
+        buffer <= !buffer;
+      if (reset)
+        buffer <= 1'b0;
+    end
+
+    for (genvar j = 0; j < NEW; j++) begin : place
+      payload_t memory [2 * RUNS];
+
+      always_ff @(posedge clk)
+        if (writing)
+          memory[{buffer, write_run}] <= entry_payload[j];
+
+      assign stored[j] = memory[{!buffer, seed_key.run}];
+    end
+
+    // Heads
+    // A head holds the entry of its run that is next in rank, and pointer the
+    // rank after it, so the next entry is selected in parallel with the
+    // tournament and loaded when the head wins.
+    key_t               head [RUNS];
+    key_t               next [RUNS];
+    logic [COUNT_W-1:0] pointer [RUNS];
+    logic [RUNS-1:0]    pop;
+
+    always_comb
+      for (int p = 0; p < RUNS; p++) begin
+        next[p] = '0;
+        for (int r = 1; r < NEW; r++)
+          if (pointer[p] == COUNT_W'(r))
+            next[p] = '{valid: run[p][r].valid, sum: run[p][r].sum, run: RUN_W'(p),
+                        place: run[p][r].place, lower: run[p][r].lower};
+      end
+
+    always_ff @(posedge clk)
+      for (int p = 0; p < RUNS; p++)
+        if (load[e]) begin
+          head[p]    <= '{valid: run[p][0].valid, sum: run[p][0].sum, run: RUN_W'(p),
+                          place: run[p][0].place, lower: run[p][0].lower};
+          pointer[p] <= COUNT_W'(1);
+        end else if (pop[p]) begin
+          head[p]    <= next[p];
+          pointer[p] <= pointer[p] + COUNT_W'(1);
+        end
+
+    // Halves
+    // A half writes its winner whenever its queue had room at the start of
+    // the clock. The final takes at most one entry per clock, so after the
+    // first write a queue is never empty while its half still has entries.
+    logic       ranking;
+    logic       finishing;
+    logic [1:0] take;
+    key_t       queue [2][2];
+    logic [1:0] queued [2];
+
+    for (genvar h = 0; h < 2; h++) begin : half
+      key_t pair_winner [2];
+      key_t winner;
+      logic pair_left [2];
+      logic top_left;
+      logic push;
+
+      always_comb begin
+        for (int s = 0; s < 2; s++) begin
+          pair_left[s]   = left_wins(head[HALF * h + 2 * s].valid, head[HALF * h + 2 * s].sum,
+                                     head[HALF * h + 2 * s + 1].valid, head[HALF * h + 2 * s + 1].sum);
+          pair_winner[s] = pair_left[s] ? head[HALF * h + 2 * s] : head[HALF * h + 2 * s + 1];
+        end
+        top_left = left_wins(pair_winner[0].valid, pair_winner[0].sum,
+                             pair_winner[1].valid, pair_winner[1].sum);
+        winner   = top_left ? pair_winner[0] : pair_winner[1];
+      end
+
+      assign push = ranking && queued[h] != 2'd2 && winner.valid;
+
+      assign pop[HALF * h]     = push && top_left && pair_left[0];
+      assign pop[HALF * h + 1] = push && top_left && !pair_left[0];
+      assign pop[HALF * h + 2] = push && !top_left && pair_left[1];
+      assign pop[HALF * h + 3] = push && !top_left && !pair_left[1];
+
+      always_ff @(posedge clk) begin
+        if (take[h])
+          queue[h][0] <= queue[h][1];
+        if (push) begin
+          if (queued[h] == 2'd0 || (queued[h] == 2'd1 && take[h]))
+            queue[h][0] <= winner;
+          else
+            queue[h][1] <= winner;
+        end
+        queued[h] <= queued[h] + 2'(push) - 2'(take[h]);
+        if (reset || load[e])
+          queued[h] <= '0;
       end
     end
-    if (reset)
-      for (int i = 0; i < SLOTS; i++)
-        list[i].valid <= 1'b0;
-  end
 
-  // Seed data read back
-  always_ff @(posedge clk) begin
-    if (entry_valid && entry_last) begin
-      reading <= 1'b1;
-      step    <= '0;
-    end else if (reading) begin
-      step <= step + STEP_W'(1);
-      if (step == STEP_W'(STEPS - 1))
-        reading <= 1'b0;
+    // Final
+    key_t left_head, right_head;
+
+    always_comb begin
+      left_head        = queue[0][0];
+      left_head.valid  = queued[0] != '0;
+      right_head       = queue[1][0];
+      right_head.valid = queued[1] != '0;
+      take[0]  = finishing && left_wins(left_head.valid, left_head.sum, right_head.valid, right_head.sum);
+      take[1]  = finishing && !take[0] && right_head.valid;
+      seed_key = take[0] ? left_head : right_head;
     end
-    if (reset)
-      reading <= 1'b0;
-  end
 
-  // Only the column and the energy come from the store. The rest of each
-  // seed is taken from the list itself, which holds still until the next
-  // crossing's row pair 0 is merged at the end of the last read step. An
-  // empty list entry is all zeros, so only the stored data needs gating.
-  payload_t lane_data [LANES];
-  payload_t staged [SLOTS - LANES];
+    // Seed bank
+    logic [INDEX_W-1:0] seed_index;
+    logic               starting;
+    payload_t           payload;
+    seed_t              seed;
 
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) begin
-      automatic logic               filled_slot = list[LANES * int'(step) + lane].valid;
-      automatic logic [PLACE_W-1:0] slot_place  = list[LANES * int'(step) + lane].place;
-      lane_data[lane] = '0;
+    always_comb begin
+      payload = '0;
       for (int j = 0; j < NEW; j++)
-        if (filled_slot && slot_place == PLACE_W'(j))
-          lane_data[lane] |= stored[lane][j];
+        if (seed_key.place == PLACE_W'(j))
+          payload = stored[j];
+      seed = '0;
+      if (seed_key.valid)
+        seed = '{valid:       1'b1,
+                 row:         {4'(seed_key.run) + 4'd1, seed_key.lower},
+                 col:         payload.col,
+                 seed_energy: payload.energy,
+                 sum:         seed_key.sum};
     end
 
+    always_ff @(posedge clk) begin
+      if (finishing)
+        bank[e][seed_index] <= seed;
+    end
+
+    // Schedule
+    // The halves start in the clock after the load and the final a clock
+    // later. The engine writes all sixteen places and stops after the last.
+    always_ff @(posedge clk) begin
+      full[e]  <= 1'b0;
+      starting <= load[e];
+      if (load[e])
+        ranking <= 1'b1;
+      if (starting) begin
+        finishing  <= 1'b1;
+        seed_index <= '0;
+      end else if (finishing) begin
+        seed_index <= seed_index + INDEX_W'(1);
+        if (seed_index == INDEX_W'(SLOTS - 1)) begin
+          ranking   <= 1'b0;
+          finishing <= 1'b0;
+          full[e]   <= 1'b1;
+        end
+      end
+      if (reset) begin
+        full[e]   <= 1'b0;
+        starting  <= 1'b0;
+        ranking   <= 1'b0;
+        finishing <= 1'b0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // A run written at the end of clock t can reach a seed from clock t + 3 on,
+  // so the engine must be idle or have given its fourteenth seed by then.
+  // The testbench reads run_hazard.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ENGINES-1:0] run_hazard;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar e = 0; e < ENGINES; e++) begin : hazard
+    always_ff @(posedge clk)
+      run_hazard[e] <= !reset && engine[e].writing && engine[e].ranking
+                       && !(engine[e].finishing && engine[e].seed_index >= INDEX_W'(SLOTS - 3));
+  end
+`endif
+
+  // Hand-over
   always_ff @(posedge clk) begin
     done <= 1'b0;
-    if (reading) begin
-      for (int lane = 0; lane < LANES; lane++)
-        if (LANES * int'(step) + lane < SLOTS - LANES)
-          staged[LANES * int'(step) + lane] <= lane_data[lane];
-      if (step == STEP_W'(STEPS - 1)) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          automatic payload_t data = s < SLOTS - LANES ? staged[s % (SLOTS - LANES)]
-                                                       : lane_data[s % LANES];
-          seeds[s] <= '{valid:       list[s].valid,
-                        row:         {list[s].pair, list[s].lower},
-                        col:         data.col,
-                        seed_energy: data.energy,
-                        sum:         list[s].sum};
-        end
-        flags <= ranked_flags;
-        done  <= 1'b1;
-      end
+    if (full != '0) begin
+      seeds <= full[1] ? bank[1] : bank[0];
+      flags <= full[1] ? bank_flags[1] : bank_flags[0];
+      done  <= 1'b1;
     end
     if (reset)
       done <= 1'b0;

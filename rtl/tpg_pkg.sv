@@ -45,7 +45,7 @@ package tpg_pkg;
   localparam logic [ENERGY_W-1:0] ENERGY_MAX = '1;
 
   // fixed unit latencies in core clocks, first in to first out
-  localparam int HISTOGRAM_LATENCY = 35;
+  localparam int HISTOGRAM_LATENCY = 50;
 
   // crossing identity carried down the pipeline
   typedef struct packed {

@@ -221,6 +221,57 @@ def ranking_grid(rng, name, coarse_values, presence):
     return from_bins(name, bins, rng)
 
 
+def spaced_peaks(rng, name, pairs, peaks, low, high):
+    """Isolated peaks in the listed row pairs, so every peak is a maximum whose sum is its coarse value.
+
+    Peaks of a row pair are four columns apart, and those of neighbouring row
+    pairs two columns off, so no two peaks touch. The full value is drawn
+    within the coarse step, so the seed-bin energies differ from crossing to
+    crossing.
+    """
+    bins = {}
+    for pair in pairs:
+        first = 6 if pair % 2 else 8
+        count = peaks if isinstance(peaks, int) else peaks[pair]
+        for i in range(count):
+            row = 2 * pair + int(rng.integers(2))
+            bins[(row, first + 4 * i)] = 8 * int(rng.integers(low, high)) + int(rng.integers(8))
+    return from_bins(name, bins, rng)
+
+
+def engine_sequences(rng):
+    """Back-to-back crossings that load both ranking engines in turn.
+
+    Crossings n and n + 2 always share an engine. A full list ranks 48
+    candidates and reads the payload in every clock of its final. A sparse
+    crossing after a full one on the same engine has seeds below every
+    candidate the full one left unranked. The sixteenth seed from row pair 1
+    is read in the last clock before the same engine's next crossing writes
+    its runs.
+    """
+    rows = range(1, GRID_ROWS // 2)
+    crossings = []
+    for _ in range(3):
+        crossings.append(spaced_peaks(rng, "full list", rows, 6, 2000, 4000))
+        crossings.append(spaced_peaks(rng, "seeds after a full list", (2, 5, 8), 2, 100, 3000))
+        crossings.append(spaced_peaks(rng, "full list after seeds", rows, 6, 100, 4000))
+        crossings.append(spaced_peaks(rng, "full list after a full list", rows, 6, 1000, 2000))
+    for _ in range(3):
+        crossings.append(spaced_peaks(rng, "full list", rows, 6, 2000, 4000))
+        crossings.append(spaced_peaks(rng, "full list", rows, 6, 1000, 4000))
+        crossings.append(spaced_peaks(rng, "sparse after a full list", (1, 4, 8), 1, 20, 200))
+        crossings.append(spaced_peaks(rng, "sparse after a full list", (3, 6), 1, 20, 200))
+    for _ in range(3):
+        counts = {pair: 2 for pair in rows}
+        last = spaced_peaks(rng, "sixteenth seed from row pair 1", range(2, 9), counts, 1000, 4000)
+        low = spaced_peaks(rng, "", (1,), 2, 20, 900)
+        last.records = [a + b for a, b in zip(last.records, low.records)]
+        crossings.append(last)
+        crossings.append(spaced_peaks(rng, "full list", rows, 6, 20, 4000))
+        crossings.append(spaced_peaks(rng, "row pair 1 rewritten", rows, 6, 20, 4000))
+    return crossings
+
+
 def random_records(rng, name, density):
     """Uniform records in every tile; dense crossings crowd a small region."""
     lanes = []
@@ -296,6 +347,7 @@ def main(argv=None):
                                  ([low + 40, low + 41, low + 43], 0.7), ([low, low + 1], 0.4),
                                  (list(range(low, low + 60)), 1.0), (list(range(low, low + 8)), 0.8)):
             crossings += [ranking_grid(rng, "ranking grid", values, presence) for _ in range(8)]
+        crossings += engine_sequences(rng)
         crossings += directed(rng, t_seed)
     elif args.suite == "low":
         t_seed = 0

@@ -73,6 +73,11 @@ module tb_histogram;
       pending.push_back(entry);
     end
 
+    if (dut.rank.run_hazard != '0) begin
+      $display("FAIL cycle %0d: a run was written while its engine still needed it", cycle);
+      failed++;
+    end
+
     if (first_out && !reset) begin
       if (pending.size() == 0) begin
         $display("FAIL cycle %0d: first_out with no crossing in flight", cycle);
