@@ -11,7 +11,7 @@ module tpg_cluster
   import tpg_geometry_pkg::*;
   import tpg_cluster_pkg::*;
 #(
-  parameter int SEED_DELAY = 36
+  parameter int SEED_DELAY = HISTOGRAM_LATENCY
 ) (
   input  logic          clk,
   input  logic          reset,

@@ -2,7 +2,7 @@
 module tb_cluster;
   import tpg_pkg::*;
 
-  localparam int SEED_DELAY    = 36;
+  localparam int SEED_DELAY    = HISTOGRAM_LATENCY;
   localparam int MAX_CROSSINGS = 512;
   localparam int START         = 20;
 
