@@ -1,8 +1,7 @@
 // Seed ranking by tournament, in two engines that take turns by crossing
 //
 // The maxima of each row pair are ranked among themselves as they arrive and
-// kept as a sorted run, and their column and seed-bin energy go to a payload
-// store. Once row pair 8 is in, the engine merges its eight runs, one seed per
+// kept as a run, and their column and seed-bin energy go to a payload store. Once row pair 8 is in, the engine merges its eight runs, one seed per
 // clock: runs 1 to 4 and runs 5 to 8 each feed a two-entry queue through a
 // two-level tree, and a final comparison of the two queue heads gives the
 // seed. Sixteen seeds take sixteen clocks, more than a crossing, so crossings
@@ -43,10 +42,10 @@ module tpg_histogram_rank
   end
 
   typedef struct packed {
-    logic               valid;
+    logic               found;
     logic [SUM_W-1:0]   sum;
-    logic [PLACE_W-1:0] place;
     logic               lower;
+    logic [PLACE_W-1:0] rank;
   } entry_t;
 
   typedef struct packed {
@@ -115,20 +114,12 @@ module tpg_histogram_rank
       entry_valid <= 1'b0;
   end
 
-  // Run in rank order
-  entry_t sorted [NEW];
+  entry_t entries [NEW];
 
   always_comb
-    for (int r = 0; r < NEW; r++) begin
-      sorted[r] = '0;
-      for (int j = 0; j < NEW; j++)
-        if (entry_found[j] && entry_rank[j] == PLACE_W'(r)) begin
-          sorted[r].valid  = 1'b1;
-          sorted[r].sum   |= entry_sum[j];
-          sorted[r].place |= PLACE_W'(j);
-          sorted[r].lower |= entry_lower[j];
-        end
-    end
+    for (int j = 0; j < NEW; j++)
+      entries[j] = '{found: entry_found[j], sum: entry_sum[j], lower: entry_lower[j],
+                     rank: entry_rank[j]};
 
   // Crossing totals
   logic [COUNT_W-1:0] new_count;
@@ -195,13 +186,13 @@ module tpg_histogram_rank
       if (entry_valid && entry_last && write_engine == 1'(e))
         bank_flags[e] <= crossing_flags;
 
-    // Runs
+    // Runs, in place order with each entry's rank
     entry_t run [RUNS][NEW];
 
     always_ff @(posedge clk)
       for (int p = 0; p < RUNS; p++)
         if (writing && write_run == RUN_W'(p))
-          run[p] <= sorted;
+          run[p] <= entries;
 
     // Payload store
     // Each engine keeps two crossings, one being written and one being read,
@@ -230,7 +221,8 @@ module tpg_histogram_rank
     // Heads
     // A head holds the entry of its run that is next in rank, and pointer the
     // rank after it, so the next entry is selected in parallel with the
-    // tournament and loaded when the head wins.
+    // tournament. The pointer clears when the run is written, so the same
+    // select gives rank 0 at the load.
     key_t               head [RUNS];
     key_t               next [RUNS];
     logic [COUNT_W-1:0] pointer [RUNS];
@@ -239,22 +231,25 @@ module tpg_histogram_rank
     always_comb
       for (int p = 0; p < RUNS; p++) begin
         next[p] = '0;
-        for (int r = 1; r < NEW; r++)
-          if (pointer[p] == COUNT_W'(r))
-            next[p] = '{valid: run[p][r].valid, sum: run[p][r].sum, run: RUN_W'(p),
-                        place: run[p][r].place, lower: run[p][r].lower};
+        next[p].run = RUN_W'(p);
+        for (int j = 0; j < NEW; j++)
+          if (run[p][j].found && COUNT_W'(run[p][j].rank) == pointer[p]) begin
+            next[p].valid  = 1'b1;
+            next[p].sum   |= run[p][j].sum;
+            next[p].place |= PLACE_W'(j);
+            next[p].lower |= run[p][j].lower;
+          end
       end
 
     always_ff @(posedge clk)
-      for (int p = 0; p < RUNS; p++)
-        if (load[e]) begin
-          head[p]    <= '{valid: run[p][0].valid, sum: run[p][0].sum, run: RUN_W'(p),
-                          place: run[p][0].place, lower: run[p][0].lower};
-          pointer[p] <= COUNT_W'(1);
-        end else if (pop[p]) begin
+      for (int p = 0; p < RUNS; p++) begin
+        if (load[e] || pop[p]) begin
           head[p]    <= next[p];
           pointer[p] <= pointer[p] + COUNT_W'(1);
         end
+        if (writing && write_run == RUN_W'(p))
+          pointer[p] <= '0;
+      end
 
     // Halves
     // A half writes its winner whenever its queue had room at the start of
@@ -346,7 +341,10 @@ module tpg_histogram_rank
 
     // Schedule
     // The halves start in the clock after the load and the final a clock
-    // later. The engine writes all sixteen places and stops after the last.
+    // later. An entry that a half writes in the final's last clock can never
+    // become a seed, so the halves stop a clock before the final, and the
+    // next crossing's write of run 1 in that clock is the last to touch a
+    // pointer. The engine writes all sixteen places.
     always_ff @(posedge clk) begin
       full[e]  <= 1'b0;
       starting <= load[e];
@@ -357,8 +355,9 @@ module tpg_histogram_rank
         seed_index <= '0;
       end else if (finishing) begin
         seed_index <= seed_index + INDEX_W'(1);
+        if (seed_index == INDEX_W'(SLOTS - 2))
+          ranking <= 1'b0;
         if (seed_index == INDEX_W'(SLOTS - 1)) begin
-          ranking   <= 1'b0;
           finishing <= 1'b0;
           full[e]   <= 1'b1;
         end
@@ -373,9 +372,10 @@ module tpg_histogram_rank
   end
 
 `ifndef SYNTHESIS
-  // A run written at the end of clock t can reach a seed from clock t + 3 on,
-  // so the engine must be idle or have given its fourteenth seed by then.
-  // The testbench reads run_hazard.
+  // A run written at the end of clock t must see no pop of the older
+  // crossing in clock t + 1, which would move its pointer and load its head,
+  // so the halves must be idle or in their last clock. The testbench reads
+  // run_hazard.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ENGINES-1:0] run_hazard;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -383,7 +383,7 @@ module tpg_histogram_rank
   for (genvar e = 0; e < ENGINES; e++) begin : hazard
     always_ff @(posedge clk)
       run_hazard[e] <= !reset && engine[e].writing && engine[e].ranking
-                       && !(engine[e].finishing && engine[e].seed_index >= INDEX_W'(SLOTS - 3));
+                       && !(engine[e].finishing && engine[e].seed_index == INDEX_W'(SLOTS - 2));
   end
 `endif
 
