@@ -12,13 +12,14 @@ the merge lanes and the slots. Two further steps, 10-bit coarse bins and slot
 moment accumulators in the DSP blocks, each pass a go or no-go before they are
 kept. Every output word stays bit-exact with the model once the model carries
 the rule changes given here, and the output leaves the pins at the same time
-as today.
+as today. Step 1, the tournament ranking, is built and measured, and it
+changes no rule of the model.
 
 Costs are in LUT cells: a LUT4 counts once, a carry cell (CCU2C) twice and a
 distributed RAM (TRELLIS_DPR16X4) six times, as in the specification (section
-Resources). The two tables under `Measured baseline`_ and the engine prototype
-under `Histogram: ranking by tournament`_ are measured. Every other figure is
-an estimate, with its arithmetic.
+Resources). The two tables under `Measured baseline`_ and the figures of the
+built ranking under `Histogram: ranking by tournament`_ are measured. Every
+other figure is an estimate, with its arithmetic.
 
 
 Budget
@@ -26,10 +27,12 @@ Budget
 
 The image without the register bus, bridge and spy buffers packs to 70,989 of
 83,640 LUT cells on the routed seed 5 (``runs/pnr_g8_routed.md``). That unit is
-estimated at 3,500 LUTs, so the full image would pack to about 74,500 cells
-(89 %), and 75 % (62,700 cells) needs about 11,800 fewer. nextpnr packs about
-8 % more cells than the netlist count (72,340 packed for 66,934 counted,
-specification section Resources), so the netlist must lose about 10,900.
+estimated at 3,500 LUTs in the netlist. nextpnr packs about 8 % more cells
+than the netlist count (72,340 packed for 66,934 counted, specification
+section Resources), so the unit adds about 3,780 packed cells and the full
+image would pack to about 74,770 (89.4 %). 75 % is 62,730 cells, so the image
+must lose about 12,040 packed cells, or about 11,150 in the netlist. Every
+netlist saving below is multiplied by 1.08 to give its packed saving.
 
 .. table:: Packed LUT cells of the whole image with the register bus unit
    :widths: 46 18 18 18
@@ -38,32 +41,39 @@ specification section Resources), so the netlist must lose about 10,900.
    step                                           netlist      packed       share of
                                                   saving       (estimate)   83,640
    =============================================  ===========  ===========  ========
-   today, with 3,500 added for the register bus                74,489       89.1 %
-   1. tournament ranking                          2,900        71,361       85.3 %
-   2. coarse seed-bin energy                      3,710        67,356       80.5 %
-   3. 10-bit coarse bins (go or no-go)            2,030        65,164       77.9 %
-   4. moment accumulators in ALU54B (trial)       1,980        63,026       75.4 %
+   today, with 3,500 added for the register bus                74,769       89.4 %
+   1. tournament ranking (built)                  2,626        71,933       86.0 %
+   2. coarse seed-bin energy                      3,640        68,002       81.3 %
+   3. 10-bit coarse bins (go or no-go)            2,030        65,810       78.7 %
+   4. moment accumulators in ALU54B (trial)       1,980        63,672       76.1 %
    =============================================  ===========  ===========  ========
 
-.. table:: The two units out of context, netlist LUT cells (estimates after the steps)
-   :widths: 28 18 18 18 18
+The saving of step 1 is measured on the unit out of context (20,580 to 17,954
+LUT cells). The earlier estimate of 2,896 had one payload store for both
+engines, which cannot serve two reads in the same clock (see `Histogram:
+ranking by tournament`_). The saving of step 2 counts LUT cells only, and its
+flip-flops are left out.
 
-   ==================  ==========  ==========  ==========  ==============
-   unit                today       steps 1, 2  steps 1-4   block RAMs,
-                                                           multipliers
-   ==================  ==========  ==========  ==========  ==============
-   histogram, seeding  20,580      16,794      15,162      72, none
-   cluster, merge      22,746      19,928      17,548      17, 76 (108
-                                                           and 32 ALU54B
-                                                           with step 4)
-   both                43,326      36,722      32,710
-   ==================  ==========  ==========  ==========  ==============
+.. table:: The two units out of context, netlist LUT cells (step 1 measured, the rest estimates)
+   :widths: 24 14 14 14 14 20
 
-Steps 1 and 2 are the base plan. Steps 3 and 4 are needed to come near 75 %,
-and with all four the estimate still sits about 330 cells above 62,700, inside
-the error of the estimates. If step 3 or 4 fails its check, the image stays
-between 78 % and 80.5 %, and the rest must come from a structure that this plan
-examined and did not take (see `Structures not taken`_) or from another unit.
+   ==================  ========  ========  ==========  ==========  ==============
+   unit                today     step 1    steps 1, 2  steps 1-4   block RAMs,
+                                                                   multipliers
+   ==================  ========  ========  ==========  ==========  ==============
+   histogram, seeding  20,580    17,954    17,134      15,504      72, none
+   cluster, merge      22,746    22,746    19,926      17,546      17, 76 (108
+                                                                   and 32 ALU54B
+                                                                   with step 4)
+   both                43,326    40,700    37,060      33,050
+   ==================  ========  ========  ==========  ==========  ==============
+
+On these figures the four steps do not reach 75 %. They end at about 63,670
+packed cells (76.1 %), about 940 cells or 1.1 points above 62,730, so a further
+netlist saving of about 870 cells is needed. We know of none in these two
+units beyond the four steps, so 75 % is a listed miss until it is found in
+another unit. Steps 1 and 2 are the base plan. If step 3 or 4 fails its check,
+the image stays between 78.7 % and 81.3 %.
 
 
 Measured baseline
@@ -123,49 +133,81 @@ Histogram: ranking by tournament
 The fill, the bank copies, the sweep, the seam sums and the maxima stages A to
 D stay as they are. Their edges cost about four comparisons per bin, the count
 of a full 3x3 test with every edge shared, so they are close to their floor.
-The new ranking keeps each row pair's taken maxima as a sorted run and merges
-the runs of a crossing with a tournament, one seed per clock in rank order.
-Sixteen seeds take sixteen clocks, more than the twelve of a crossing, so two
-engines take turns. An engine bit toggles at every ``first_in``, as the fill
-buffer bit does today, and travels with its crossing, so each engine has 24
-clocks per crossing whatever the crossing tags are.
+The ranking (``rtl/tpg_histogram_rank.sv``) keeps each row pair's taken maxima
+as a run and merges the runs of a crossing with a tournament, one seed per
+clock in rank order. Sixteen seeds take sixteen clocks, more than the twelve of
+a crossing, so two engines take turns. Each engine has its own runs, payload
+store, queues and seed bank.
+
+**Engine of a crossing.** A crossing writes its runs into the engine named by
+the engine bit. The bit toggles at the end of the clock in which the crossing's
+row pair 8 enters the ranking (clock 30), after the crossing has used it, and
+that engine starts in the next clock. The next crossing's row pair 1 enters 12
+clocks or more later and sees the new value. A reset clears the bit, so the
+first crossing after a reset goes to engine 0. Each engine therefore has 24
+clocks or more per crossing, whatever the crossing tags and gaps are.
 
 **Runs.** Stage D still delivers, per row pair, up to six candidates in column
 order. The entry stage gives each its rank within the row pair with the
-fifteen comparisons it makes today, the lower place first on equal sums. Run
-``p`` of the engine stores the six entries in place order, each as its sum
-``S`` (16 bits) and rank (3 bits), with the count of candidates. Only row
-pairs 1 to 8 have runs. Row pair 0 (grid rows 0 and 1) lies outside every tile
-and never holds a maximum, and an elaboration check fails the build if
+fifteen comparisons it made before, the lower place first on equal sums. Run
+``p`` of the engine stores the six entries in place order, each as its found
+bit, sum ``S`` (16 bits), lower-row bit and rank (3 bits). Only row pairs 1 to
+8 have runs. Row pair 0 (grid rows 0 and 1) lies outside every tile and never
+holds a maximum, and an elaboration check fails the build if
 ``ROW_PAIR_BANKS[0]`` is not zero.
 
-**Payload store.** Column (6 bits), lower-row bit and seed-bin energy (12
-bits) of each candidate go into six distributed RAMs, one per place, addressed
-by engine bit and row pair (16 words of 19 bits, 5 DPR16X4 each). The write
-comes one register stage after the run's. A seed reads its payload back by
-(row pair, place) in the clock it is ranked.
+**Payload store.** Column (6 bits) and seed-bin energy (18 bits, 12 with step
+2) of each candidate go into six distributed RAMs per engine, one per place,
+each 16 words of 24 bits (6 DPR16X4). Row pair ``p`` goes to word ``p - 1`` or
+``p + 7``, chosen by a buffer bit of the engine that toggles when the engine
+starts, so a crossing is read from one half while the engine's next crossing
+writes the other. The write is taken from the entry-stage registers in the
+clock the run is written. A seed reads its payload back by (row pair, place)
+in the clock it is ranked.
 
-**Tournament.** Each run has a head register that holds its entry of rank
-``pointer`` and loads the next rank when the run gives a seed. Runs 1 to 4 and
-runs 5 to 8 each go through a two-level tree, and each tree writes its winner
-into a two-entry queue. A final comparison of the two queue heads ranks one
-seed per clock. A half advances when its queue has room or gives a seed in
-that clock. The loop of a half therefore holds two comparisons and that of the
-final one, against the present list-to-list loop that limits the core clock.
+A store per engine is needed because a DPR16X4 has one read address. With one
+store for both engines, crossing ``n`` reads it in its clocks 33 to 48 and
+crossing ``n + 1`` in clocks 45 to 60 of the same count, so with 48 candidates
+in ``n`` and a seed in ``n + 1`` the two would need different words in clocks
+45 to 48, and seeds 12 to 15 of one or 0 to 3 of the other would get the
+wrong column and energy.
+
+**Tournament.** Each run has a head register, which holds the run's entry that
+is next in rank, and a pointer to the rank after it. One select per run, on
+found bit and rank equal to the pointer, gives the next entry while the
+tournament runs. The pointer clears when the run is written, so the same
+select gives rank 0 when the engine starts, and the head loads it then and
+whenever the run gives a seed. Runs 1 to 4 and runs 5 to 8 each go through a
+two-level tree, and each tree writes its winner into a two-entry queue
+whenever the queue held fewer than two entries at the start of the clock. A
+final comparison of the two queue heads ranks one seed per clock. The final
+takes at most one entry per clock, so after the first write a queue is never
+empty while its half has entries. The loop of a half holds two comparisons
+and a select and that of the final one comparison, against the former
+list-to-list loop that limited the core clock.
 
 Every comparison lets its left input win on equal sums, and the left input
 always comes from the lower row pair. Seeds therefore leave in the order ``S``
 descending, row pair ascending, place ascending, which is the candidate number
 order of the specification (section Seeding). An empty or used-up run loses
 every comparison. Once both halves are used up, the remaining seed places are
-written invalid, so an engine writes all sixteen places every crossing.
+written as zeros (invalid), so an engine writes all sixteen places every
+crossing.
+
+**Clearing.** When the engine starts (clock 31), both queues are emptied and
+the seed count clears. A full list leaves candidates of rank 16 and below in
+the queues, and without the clearing the final would compare those stale
+heads in the engine's next crossing. An entry that a half writes in the
+final's last clock can never become a seed, so the halves stop after the
+final's fifteenth seed and the final after its sixteenth.
 
 **Hand-over.** Each engine writes its seeds one per clock into its own bank of
-sixteen seed registers. When the bank is full, a registered 2:1 select by the
-engine bit puts it on ``seeds_out`` with ``first_out``. One bank would not do,
-because a crossing's seeds take sixteen clocks and the next crossing starts
-writing twelve clocks after it. The crossing's tag, valid mask and flags are
-held per engine as well and leave with its seeds.
+sixteen seed registers. When the bank is full, a registered 2:1 select puts it
+on ``seeds_out`` with ``first_out``. One bank would not do, because a
+crossing's seeds take sixteen clocks and the next crossing starts writing
+twelve clocks after it. The crossing's flags are held per engine, and its tag
+and valid mask move through five holding registers of the histogram, one per
+crossing period, to leave with ``first_out``.
 
 .. table:: Schedule of crossing n in its engine, clocks after the histogram's first_in
    :widths: 22 78
@@ -176,75 +218,71 @@ held per engine as well and leave with its seeds.
    0 to 11         fill, unchanged
    14 to 22        sweep of row pairs 0 to 8, unchanged
    21 + p          stage D gives row pair p's candidates, unchanged
-   22 + p          entry stage ranks them within the row pair
-   23 + p          run p holds them (p = 1 to 8), payload p is written at the end
-   31              run 8 complete, head registers load rank 0 of every run
+   22 + p          entry stage ranks them, run p and payload p are written at the
+                   end of the clock (p = 1 to 8)
+   30              row pair 8 enters, the engine bit toggles at the end
+   31              engine start: heads load rank 0, queues empty, seed count and
+                   buffer bit change
    32              half trees give their first winners
    33 + k          the final ranks seed k (k = 0 to 15) and reads its payload
    34 + k          seed k is in the engine's bank
-   50              ``first_out`` with all sixteen seeds (LATENCY 50, today 35)
+   47              last clock of the halves
+   49              bank full, registered select
+   50              ``first_out`` with all sixteen seeds (LATENCY 50, formerly 35)
    ==============  ==================================================================
 
-The same engine takes crossing n + 2 24 clocks later. Its run p is written at
-the end of clock 46 + p, and crossing n last reads a run for a seed it needs in
-clock 46, because the head that becomes seed 15 is loaded at the latest in the
-clock before it enters its queue. Its payload p is written at the end of clock
-47 + p, and the last payload read of crossing n is in clock 48, before the
-first of those writes takes effect. The bank of crossing n is read in clock 49
-and written again at the end of clock 57. Crossing n + 1 uses the other engine
-and touches none of these registers.
+The same engine takes crossing ``n + 2`` 24 clocks later or more. Its run
+``p`` is written at the end of clock ``46 + p``, which also clears that run's
+pointer. The head that can still become seed 15 of crossing ``n`` is loaded at
+the latest in clock 46, and the halves stop after clock 47, so the write of
+run 1 at the end of clock 47 is the earliest that crossing ``n + 2`` makes and
+no pop of crossing ``n`` follows it. A testbench check fails when a run is
+written while the older crossing's halves can still pop in the next clock.
+The payload of crossing ``n + 2`` goes to the other half of the store, which
+crossing ``n + 4`` writes again from the end of clock 71. The queues are
+emptied at clock 55, and the bank of crossing ``n`` is read in clock 49 and
+written again from the end of clock 57. Crossing ``n + 1`` uses the other
+engine and touches none of these registers.
 
 **Depths.** A run holds six entries because stage D gives at most six. An
 engine holds eight runs because eight row pairs can hold maxima, so it ranks at
 most 48 candidates. A half queue holds two entries. A half writes at most one
-entry per clock and stops when both entries wait and the final takes neither,
-so the queue never overflows. It writes whenever it has room, so after its
-first write the queue is never empty while its half has entries, and the final
-ranks one seed every clock. The payload store holds 16 words, eight row pairs
-for each engine, and each seed bank the sixteen seeds of one crossing.
+entry per clock and only into a queue that held fewer than two, so the queue
+never overflows. The payload store of an engine holds 16 words, eight row
+pairs for each of two crossings, and each seed bank the sixteen seeds of one
+crossing.
 
-.. table:: Ranking resources
+.. table:: Ranking resources, measured out of context (full seed-bin energies)
    :widths: 46 14 40
 
    ============================================  ==========  ==================================
-   part                                          LUT cells   arithmetic
+   part                                          LUT cells   contents
    ============================================  ==========  ==================================
-   entry stage ranks                             294         measured today, kept
-   head select, per run                          82          six 3-bit rank compares and a
-                                                             one-hot 6:1 of 19 bits (19 x 4)
-   half trees, per engine                        184         2 x (3 comparators of 18 cells and
-                                                             2 selects of 19 bits)
-   half queues, final, control, per engine       220         queue selects 100, final 40,
-                                                             pointers and counts 80
-   two engines                                   2,196       measured on the prototype below
-                                                             (estimate 2 x (8 x 82 + 184 + 220)
-                                                             = 2,120)
-   payload store and read                        275         30 DPR16X4 (180), 6:1 of 19 bits
-   seed banks and write enables                  40          flip-flops with decoded enables
-   bank select                                   640         16 seeds x 40 bits, a LUT a bit
-   flags                                         60
-   **total**                                     **3,505**   **today 6,599**
+   entry stage ranks                             294         15 comparators, as before
+   next-entry selects, 16 runs                   1,352       six rank compares and a one-hot
+                                                             6:1 of 21 bits, 85 a run
+   heads and pointers                            142
+   half trees, queues and finals                 664         7 comparators an engine
+   payload stores, read selects, seed words      686         72 DPR16X4 (432), two 6:1 of
+                                                             24 bits
+   bank select                                   782         16 seeds x 46 bits, a LUT a bit
+   control and flags                             80
+   **total**                                     **4,000**   **formerly 6,599**
    ============================================  ==========  ==================================
 
-The table assumes the 12-bit seed-bin energy of step 2. With full energies the
-payload store needs 42 DPR16X4 and a 25-bit select (377 cells) and the bank
-select 46 bits (736 cells), so step 1 alone takes the ranking to 3,703 cells
-and saves 2,896. The engines (2,486 flip-flops in the prototype below), the
-seed banks (1,280) and the output select (640) hold about 3,000 flip-flops more
-than the ranking's 1,439 today, with the device's flip-flops at 51.7 %.
+The unit as a whole went from 20,580 to 17,954 LUT cells (11,390 to 10,512
+LUT4, 4,163 to 3,505 CCU2C, 144 to 72 DPR16X4) and from 10,969 to 14,520
+flip-flops, most of the increase in the runs, the seed banks and the output
+register (``runs/ooc_histogram_tournament.md``). With the 12-bit seed-bin
+energy of step 2 the stores need 60 DPR16X4 and the bank select 40 bits a
+seed.
 
-**Prototype.** The two engines alone (runs, head selects, half trees, queues,
-final and control, without payload store, banks and select) were written as a
-throwaway module and synthesized as above: 1,960 LUT4, 118 CCU2C and 2,486
-flip-flops, 2,196 cells. A Verilator bench loaded 3,000 random crossings of
-eight runs, half of them with sums drawn from four values, and compared the
-sixteen seeds with a sorted reference. It found no difference and no gap in
-the one-seed-per-clock stream, and it reported 21,684 wrong seeds with the tie
-rule of the comparisons reversed. Placed and routed alone
-(``nextpnr-ecp5 --out-of-context --placer static --router router1 --seed 1
---freq 64``), it reached 89.88 MHz on grade 8 and 74.87 MHz on grade 7, on a
-path through a half tree. The prototype and its bench are not part of the
-repository.
+**Prototype.** Before the build, the two engines alone (runs, head selects,
+half trees, queues, final and control) were written as a throwaway module with
+the final's decision in the loop of the halves: 2,196 cells, and 89.88 MHz on
+grade 8 and 74.87 MHz on grade 7 placed and routed alone. A Verilator bench
+compared its seeds with a sorted reference over 3,000 random crossings without
+a difference. The prototype and its bench are not part of the repository.
 
 
 Seed-bin energy on coarse bins
@@ -256,15 +294,21 @@ This is a rule change of the model (specification section Cluster slots and
 merge, where ``H_s`` becomes ``Hc_s``). Every seed is at least one coarse step,
 so ``W`` is never zero. The seeds, the claims and every unshared record stay
 exactly as they are, and only the split of a shared record moves, by less than
-8 / ``H_s`` of its energy for the smallest claiming seed. The normalization
+8 / ``H_s`` of its energy for the smallest claiming seed. That bound holds only
+below saturation: two seeds with ``H`` of 40,000 and 33,000 both carry 4,095
+(1,023 with step 3), so a record they share splits 50/50 instead of 54.8/45.2,
+4.8 % of the record. The cluster testbench gets a case of two saturated seeds
+sharing records, and the figure run counts the shared records with a
+saturated claimant. The normalization
 ``Wn = (W << (19 - p)) >> 10``, the reciprocal table, ``F``, the share, the
 accumulators and the cluster word stay as they are.
 
 In the histogram the seeding then needs no full bin value. The leading select
 carries 12 bits instead of 18 (900 to 600 cells), stage D selects 12 bits of
-energy instead of 18 (960 to 640), its registers shrink (216 to 144), and the
-payload store and the bank select shrink as given above (102 and 96 cells).
-The histogram saves about 890 cells.
+energy instead of 18 (960 to 640), and the payload stores and the bank select
+shrink as given above (about 100 and 96 cells). The registers of stage D
+shrink as well (216 to 144 flip-flops), which saves no LUT cells. The
+histogram saves about 820 cells.
 
 In the cluster ``W`` is at most 4 x 4,095, which is 14 bits, so ``p`` runs from
 1 to 13. The pair selects, quarter sums and normalizer of every merge lane
@@ -274,7 +318,7 @@ narrow from 20 to 14 bits, about 180 cells a lane (the measured 500 scaled by
 shift and the right shift for ``p`` of 18 and 19 (83 cells a slot) goes. A
 share can still reach ``E (1 + 2^-9)``, so the top bit of the moments stays.
 The cluster saves about 8 x 180 + 16 x 83 + 50 = 2,820 cells, and both units
-together about 3,710.
+together about 3,640.
 
 **Expected figures.** A trial run of the model with this rule (not committed)
 on the figure run of ``make figures`` (10,000 crossings, seed 1) found 74,792
@@ -289,8 +333,11 @@ Cluster slots and merge
 
 The slots, queues, ports, window schedule, lane copies and finalizer stay as
 the specification describes them (section Cluster slots and merge), and the
-unit's latency stays at 46 clocks. The record delay grows from 36 to 51 clocks
-with the histogram's latency, which its 64-word block RAM holds. We found no
+unit's latency stays at 46 clocks. The record delay is ``SEED_DELAY + REPLAY``
+of ``tpg_cluster``, where the core sets ``SEED_DELAY`` to the package constant
+``HISTOGRAM_LATENCY`` and ``REPLAY`` is 1, so it grows from 36 to 51 clocks
+with step 1. Its 64-word block RAM holds up to 63, and an elaboration check
+of the delay buffer fails beyond that. We found no
 structure without the slot queues that fits the device (see `Structures not
 taken`_): a slot can get a claim from each of three ports in one clock, and it
 needs four multipliers to take one claim per clock.
@@ -302,7 +349,14 @@ ALU54B, which can add both products to its own 54-bit result every clock. For
 (e[18] 2^17)``, which is the top-bit term ``x << 18``, and the ALU adds both to
 the running sum. ``SY`` uses a second slice the same way. In the clock the
 slot's window opens, the opcode input loads instead of adding, which replaces
-the clear at the capture. A slot then uses six multipliers and two ALU54B, 96
+the clear at the capture. The ALU adds its inputs every clock, so on a clock
+without a claim the slot drives ``e`` to zero, because the multiplier inputs
+still hold the last claim and its products would be added again. The register
+options of the MULT18X18D and ALU54B (input, pipeline and output registers) are
+fixed in the RTL, and the load and the capture are both delayed by the number
+of registered DSP stages. That moves the capture by the same count, and the
+step restates the unit's latency (46 clocks today) with it. The cluster
+testbench gets a window with clocks without a claim between claims. A slot then uses six multipliers and two ALU54B, 96
 multipliers and 32 ALU54B for the slots (the device has 156 and 78) and 140
 multipliers in the image. The accumulators and moment adds (124 cells a slot)
 leave the fabric, 1,980 cells in all.
@@ -322,6 +376,12 @@ change of the model (section Seeding), in the shift and the saturation value
 only. The seed-bin energy of step 2 becomes 10 bits and ``W`` 12 bits. A
 ``T_seed`` of 32,768 or more still stops all seeding.
 
+The step changes what the threshold register means. ``T_seed`` then acts in
+steps of 32 units (320 MeV) instead of 8, so a value between two steps acts as
+the step below it. The interface document must say so, and the figure runs
+give their ``T_seed``. The default of 100 gives a threshold of 96 units in
+both cases (12 steps of 8, or 3 of 32).
+
 Every comparator of the maxima loses two bits (392 comparators, about 2 cells
 each, 780 cells). The sums and ``S`` lose two bits (about 12 % of the 2,729
 cells of the sums, 105 in stage D and 210 in the engines), the seed-bin energy
@@ -333,20 +393,25 @@ found 74,600 of 76,252 clusters (97.83 %, bar 97 %) and a ratio of 1.016 (bar
 1.05) on the same run, with 192 more misses than today. The step is kept if
 the rerun of ``make figures`` on the committed model gives at least 97.5 %,
 which keeps half a point over the requirement for harder mixes, and a ratio of
-at most 1.03. Otherwise it is dropped and its figures are recorded.
+at most 1.03. The decision also takes the busy mix (busy crossings only),
+which stood at 94.6 % before the cap of six, with a cap of 4. It is rerun on
+today's model and on the step-3 model, and a result below 97 % on either is
+listed as a miss whatever the decision. If the step fails, it is dropped and
+its figures are recorded.
 
 
 Latency
 -------
 
-The histogram's latency grows by 15 clocks, which the output slot buffer
-pads, so the output frame leaves the pins at the same time as today.
+The histogram's latency grows by 15 clocks (``HISTOGRAM_LATENCY`` from 35 to 50
+in the package), which the output slot buffer pads, so the output frame leaves
+the pins at the same time as before.
 
 .. table:: Latency of crossing n, clocks from the start of core crossing n + 3
    :widths: 40 15 15 30
 
    ================================  ========  ========  ===========================
-   stage                             today     planned   ends (planned)
+   stage                             before    step 1    ends (step 1)
    ================================  ========  ========  ===========================
    slot read, decode, sort, stitch   28        28        first record at clock 28
    histogram and seeding             35        50        seeds at clock 78
@@ -354,13 +419,24 @@ pads, so the output frame leaves the pins at the same time as today.
    output slot write                 9         9         done at clock 133
    ================================  ========  ========  ===========================
 
-Clock 133 lies in core crossing n + 14 (11 x 12 + 1), where today's clock 118
-lies in n + 12. The tx domain checks the tag in its crossing n + 19, so four
-crossings of padding remain instead of six, and the framer and the slot times
-do not change. The constants that move are ``HISTOGRAM_LATENCY`` and with it
-``SEED_DELAY``. The core holds about 11 crossings in flight instead of 10, so
-the top-level testbench's allowance of twelve crossings lost around a core
-reset must be checked again.
+Clock 133 lies in core crossing n + 14 (11 x 12 + 1), where clock 118 lay in
+n + 12. The tx domain checks the tag in its crossing n + 19, so four crossings
+of padding remain instead of six, and the framer and the slot times do not
+change. The constants that move are ``HISTOGRAM_LATENCY`` and with it the seed
+delay and the record delay of the cluster unit.
+
+**Crossings lost to a core reset.** Crossing n is in the core from clock 0 of
+core crossing n + 3, when its slots are read, to clock 133, when its last
+output word is written. At the start of core crossing k the crossings k - 14
+to k - 3 are therefore in flight, twelve of them (ten before step 1, k - 12 to
+k - 3). A core reset of L clocks from the start of crossing k drops those
+twelve and the crossings that would start during it, 12 + floor((L - 1) / 12)
+in all, for example 13 for 13 to 24 clocks, and then those that start before
+the core has reloaded its tag at the next strobe. The oldest crossing lost is
+k - 14 when the reset comes in clock 0 or 1 of core crossing k, and k - 13
+later in the crossing. The top-level testbench therefore allows not-delivered
+frames from crossing k - 14 on for a core reset requested in crossing k
+(``tb/top/case_config.py``), where it allowed them from k - 12 before.
 
 
 Special cases
@@ -388,12 +464,14 @@ worst-window crossings of the cluster testbench, which fill all sixteen rows
 of slots 7 and 15, stay its check.
 
 **Reset in mid-crossing.** A core reset clears the crossing schedule of both
-units, the engine bit, the run counts, pointers, queue states and bank-full
-flags, and the tap chain of the cluster. The crossings in flight are dropped
-and no ``first_out`` leaves for them. Runs, payload store and seed banks keep
-their contents, because a run is read only below its count, the store only for
-a seed of a run, and every bank place is written before it is read. The first
-crossing after the reset goes to engine 0 with empty runs.
+units, the engine bit, the engine starts, the half and final enables and the
+bank-full flags, and the tap chain of the cluster. The crossings in flight are
+dropped and no ``first_out`` leaves for them. Runs, pointers, queues, payload
+stores and seed banks keep their contents. Every crossing writes all eight
+runs of its engine, which clears their pointers, before that engine starts,
+the start empties the queues, the store is read only for a seed of a run, and
+every bank place is written before it is read. The first crossing after the
+reset goes to engine 0.
 
 
 Placement and wiring
@@ -407,8 +485,9 @@ every run register feeds only its own head select and every head one
 comparator of its half, so the wiring is local and the engines can sit beside
 stage D between the histogram's block-RAM rows. Stage D's outputs (six
 candidates of 41 bits today, 35 bits with 12-bit energies) feed the entry
-stage alone, and the entry stage the sixteen runs. The seeds leave on one
-40-bit bus into the banks and then on ``seeds_out`` as today.
+stage alone, and the entry stage the sixteen runs. The seeds of each engine
+leave on one 46-bit bus (40 bits with step 2) into its bank and then through
+the bank select on ``seeds_out``.
 
 No step adds a block RAM, so 51 stay unused beside the register bus unit's
 29. The narrower seed energies take 144 wires off the inputs of every merge

@@ -613,6 +613,39 @@ hits the bin.
 A seed carries its bin (r, c), its full seed-bin energy ``H_s = H(r, c)`` and
 its sum ``S``.
 
+**Ranking structure.** The maxima of a row pair are ranked among themselves
+as they leave the sweep (fifteen comparisons, the lower place first on equal
+sums) and kept as a run of up to six. Runs of row pairs 1 to 8 exist, because
+row pair 0 lies outside every tile. Once row pair 8 is in, a tournament merges
+the eight runs and gives one seed per clock: runs 1 to 4 and runs 5 to 8 each
+feed a two-entry queue through a two-level tree, and a final comparison of the
+two queue heads ranks the seed. Every comparison lets the lower row pair win
+on equal sums, so the seeds leave in the order given above. Sixteen seeds take
+sixteen clocks, so crossings alternate between two engines, engine 0 first
+after a reset, and each engine has its own runs, queues, payload store and
+bank of sixteen seeds.
+
+.. table:: Schedule of a crossing in its engine, clocks after the histogram's first_in
+   :widths: 22 78
+
+   ==========  ==============================================================
+   clock       step
+   ==========  ==============================================================
+   22 + p      row pair p is ranked, its run and payload are written
+   31          engine start: heads take rank 0, queues empty, count clears
+   33 + k      seed k is ranked and reads its column and seed-bin energy
+   49          bank full, registered select to the output
+   50          ``first_out`` with all sixteen seeds
+   ==========  ==============================================================
+
+The payload store of an engine is six distributed RAMs (one per place in the
+row pair) of 16 words, row pairs 1 to 8 of two crossings, so an engine reads
+one crossing while its next one is written. The queues empty when the engine
+starts and the tree halves stop after the fifteenth seed, so no entry of one
+crossing reaches the engine's next. The same engine's next crossing writes its
+first run at the end of clock 47, the last clock of the halves, and a check in
+the histogram testbench fails on any earlier write.
+
 Because the threshold is compared after the shift, a ``T_seed`` of 32,768 or more
 stops all seeding.
 
@@ -823,10 +856,10 @@ range.
    =================================  ==========  =========================================
    arrival, receive, slot write       (3 cr.)     written before core crossing n + 3
    slot read, decode, sort, stitch    28          first record at clock 28 of n + 3
-   histogram and seeding              35          seeds at clock 63
-   slots, merge, finalizer            46          clusters at clock 109
-   output slot write                  9           done at clock 118, crossing n + 12
-   padding in the output slot         (6 cr.)     tx checks the slot tag in tx crossing n + 19
+   histogram and seeding              50          seeds at clock 78
+   slots, merge, finalizer            46          clusters at clock 124
+   output slot write                  9           done at clock 133, crossing n + 14
+   padding in the output slot         (4 cr.)     tx checks the slot tag in tx crossing n + 19
    framer and gearing                 (1 cr.)     first bit leaves at n + 20 and D
    **total**                          **20 cr.**
    =================================  ==========  =========================================
@@ -835,9 +868,21 @@ Core clocks count from the start of core crossing ``n + 3`` (12 clocks per
 crossing). Each unit's latency is a fixed build constant, so the schedule never
 depends on data.
 
-The core's own pipeline takes about 10 crossings, and the output slot buffer
-pads the rest. Later stages (grade-7 pipelining, the energy sum) are absorbed in
-the padding, and the output does not move.
+The core's own pipeline takes 134 clocks, about 11 crossings, and the output
+slot buffer pads the rest. Later stages (grade-7 pipelining, the energy sum) are
+absorbed in the padding, and the output does not move.
+
+**Crossings lost to a core reset.** Crossing ``n`` is in the core from clock 0
+of core crossing ``n + 3``, when its slots are read, to clock 133, when its
+last output word is written. At the start of core crossing ``k`` the twelve
+crossings ``k - 14`` to ``k - 3`` are in flight. A core reset of ``L`` clocks
+from that start drops them and the crossings that would start during it,
+``12 + floor((L - 1) / 12)`` in all (13 for 13 to 24 clocks), and then those
+that start before the core reloads its tag at the next strobe. The oldest
+crossing lost is ``k - 14`` for a reset in clock 0 or 1 of core crossing
+``k``, and ``k - 13`` later in it, so the top-level testbench accepts
+not-delivered frames from crossing ``k - 14`` on for a core reset requested in
+crossing ``k``.
 
 
 Clocks and resets

@@ -59,9 +59,10 @@ def reset_ranges(domain, crossing, phase, clocks):
     """Allowances for a reset given on the command line, from the latency budget."""
     length = math.ceil((phase + clocks) / 10)
     if domain == "core":
-        # Crossing n is written to the output slot buffer in core crossing n + 12,
-        # so a core reset in crossing k can already lose crossing k - 12.
-        return "not_delivered_allowed", (crossing - 12, crossing + length + 1)
+        # Crossing n is in the core until clock 133 after the start of core
+        # crossing n + 3, which is clock 1 of core crossing n + 14, so a core
+        # reset in crossing k can already lose crossing k - 14.
+        return "not_delivered_allowed", (crossing - 14, crossing + length + 1)
     if domain == "tx":
         # The request cuts the frame that leaves in crossing k - 1 (input k - 21).
         # The timer loads at the first strobe after the restart, k + loaded, is
