@@ -525,38 +525,60 @@ Structures not taken
 Verification
 ------------
 
-The histogram unit testbench (``tb/histogram``) must pass all its suites with
-the latency taken from the package. Two cases are added: a crossing whose
-sixteenth seed comes from row pair 1, which reads runs and payload in the last
-clocks before the same engine's next crossing writes them, and crossings back
-to back with full lists in both engines. A testbench assertion checks that no
-run or payload word is written while a seed of the older crossing still needs
-it. The cluster
-testbench and the top-level short run must pass with the new model. For step 4
-the ALU54B model needs its own test against the fabric adder it replaces and
-a four-state run that shows its outputs known after reset. Both units must
-stay above 64 MHz out of context (``flow/ooc_histogram.sh`` and
-``flow/ooc_cluster.sh``, grades 8 and 7) before the whole image is placed.
+The histogram unit testbench (``tb/histogram``) passes all its suites with the
+latency taken from the package. Its main suite gained 33 crossings that load
+both engines in turn:
+
+* full lists of 48 candidates back to back with crossings of a few seeds, in
+  both orders, and with each other,
+* a full list followed two crossings later, on the same engine, by a sparse
+  crossing whose seeds rank below every candidate the full list left unranked,
+* crossings whose sixteenth seed comes from row pair 1, followed two crossings
+  later by one that rewrites row pair 1.
+
+The testbench compares every field of every seed, the
+column, lower-row bit and seed-bin energy included, and it reads a check in
+the ranking that fails when a run is written while the older crossing's
+halves can still pop in the next clock.
+
+Each of these was seen to fail on a copy of the RTL with a planted fault.
+Without the queue clearing at the engine start, 23 of the 33 crossings failed,
+all six sparse ones among them. With engine 1 reading engine 0's store
+whenever engine 0 ranks, which is what one shared store does, 17 failed. With
+the halves running one clock longer, the check fired 381 times in the main
+suite, where only four crossings gave wrong seeds.
+
+The cluster testbench now runs at the core's seed delay, so it checks the
+51-clock record delay, and the top-level short run passes with the core reset
+allowance derived under `Latency`_. For step 4 the ALU54B model needs its own
+test against the fabric adder it replaces and a four-state run that shows its
+outputs known after reset. Both units must stay above 64 MHz out of context
+(``flow/ooc_histogram.sh`` and ``flow/ooc_cluster.sh``, grades 8 and 7) before
+the whole image is placed.
 
 
 Risks and open points
 ---------------------
 
-* The savings are estimates scaled from the measured parts, good to a few per
-  cent, and with all four steps they end about 330 cells above 62,700. Steps 1
-  and 2 are measured out of context before steps 3 and 4 start, and a step
-  that falls short stays a listed miss.
+* The savings of steps 2 to 4 are estimates scaled from the measured parts,
+  good to a few per cent, and with all four steps the image ends about 940
+  packed cells above 75 %. Unless a further saving of about 870 netlist cells
+  is found, 75 % is a listed miss. Step 2 is measured out of context before
+  steps 3 and 4 start, and a step that falls short stays a listed miss.
+* The requirement names about 51,000 LUTs for the design. After all four steps
+  the two units take about 33,050 netlist cells against 20,100 in the
+  customer's estimates, and the image about 60,160 (66,934 counted, plus 3,500
+  for the register bus unit, less 10,276 from the steps), 18 % above that
+  figure. This goes into the known issues with this arithmetic.
 * Step 3 thins the efficiency margin from 1.09 to 0.83 points on the figure
-  run. The harder mixes (busy crossings only) were at 94.6 % before the cap of
-  six and have not been rerun.
+  run, and the busy mix has not been rerun since the cap of six.
 * Step 4 depends on nextpnr's placement and timing of the ALU54B, which the
   project has not used, and on a simulation model that we must write.
 * The final comparison reads the payload store in its own clock, a path of one
-  comparator, one select and a distributed RAM read that the prototype did not
-  have. If it misses 64 MHz, the read moves a clock later, the latency becomes
-  51 and the payload writes of crossing n + 2 must move a clock later with it.
-* The payload store has no spare clock between the last read of crossing n and
-  the first write of crossing n + 2, and the runs have one.
-* The rule changes need the specification (sections Seeding, Cluster slots and
-  merge, Latency and Resources) and the model updated together with the RTL,
-  and the figures rerun.
+  comparator, one select, a distributed RAM read and a 6:1 select. TIMING_NOTE
+* The ranking adds about 3,550 flip-flops to the unit (10,969 to 14,520), in
+  the runs, the seed banks and the output register, with the device's
+  flip-flops at 51.7 % before it.
+* The rule changes of steps 2 and 3 need the specification (sections Seeding,
+  Cluster slots and merge, Latency and Resources) and the model updated
+  together with the RTL, and the figures rerun.

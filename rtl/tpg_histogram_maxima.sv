@@ -238,20 +238,34 @@ module tpg_histogram_maxima
   end
 
   // Stage C: 3x3 sum, place of each maximum under the cap
-  // The count runs over groups of three blocks to keep the carry path short.
+  // The count runs over groups of three blocks, and the counts ahead of the
+  // groups are summed as a balanced tree, so no count waits for more than
+  // three adds. A serial chain of the six group totals missed 64 MHz on
+  // grade 7 out of context.
   localparam int COUNT_W = $clog2(BLOCKS + 1);
   localparam int GROUPS  = BLOCKS / 3;
 
+  if (GROUPS != 6) begin : check_groups
+    $error("the count tree is written for six groups, not %0d", GROUPS);
+  end
+
   logic [1:0]          group_total [GROUPS];
   logic [COUNT_W-1:0]  group_ahead [GROUPS];
+  logic [COUNT_W-1:0]  first_two, first_four, found_total;
 
   always_comb begin
     for (int q = 0; q < GROUPS; q++)
       group_total[q] = 2'(block_found[3 * q]) + 2'(block_found[3 * q + 1])
                      + 2'(block_found[3 * q + 2]);
+    first_two      = COUNT_W'(group_total[0]) + COUNT_W'(group_total[1]);
+    first_four     = first_two + (COUNT_W'(group_total[2]) + COUNT_W'(group_total[3]));
+    found_total    = first_four + (COUNT_W'(group_total[4]) + COUNT_W'(group_total[5]));
     group_ahead[0] = '0;
-    for (int q = 1; q < GROUPS; q++)
-      group_ahead[q] = group_ahead[q - 1] + COUNT_W'(group_total[q - 1]);
+    group_ahead[1] = COUNT_W'(group_total[0]);
+    group_ahead[2] = first_two;
+    group_ahead[3] = first_two + COUNT_W'(group_total[2]);
+    group_ahead[4] = first_four;
+    group_ahead[5] = first_four + COUNT_W'(group_total[4]);
   end
 
   logic                final_lower  [BLOCKS];
@@ -265,9 +279,11 @@ module tpg_histogram_maxima
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < BLOCKS; g++) begin
-      automatic logic [COUNT_W-1:0] ahead = group_ahead[g / 3];
+      automatic logic [1:0]         in_group = '0;
+      automatic logic [COUNT_W-1:0] ahead;
       for (int i = 3 * (g / 3); i < g; i++)
-        ahead += COUNT_W'(block_found[i]);
+        in_group += 2'(block_found[i]);
+      ahead = group_ahead[g / 3] + COUNT_W'(in_group);
 
       final_lower[g]  <= block_lower[g];
       final_right[g]  <= block_right[g];
@@ -276,8 +292,7 @@ module tpg_histogram_maxima
       for (int k = 0; k < MAXIMA_PER_PAIR; k++)
         final_take[k][g] <= g >= k && block_found[g] && ahead == COUNT_W'(k);
     end
-    final_capped <= group_ahead[GROUPS - 1] + COUNT_W'(group_total[GROUPS - 1])
-                    > COUNT_W'(MAXIMA_PER_PAIR);
+    final_capped <= found_total > COUNT_W'(MAXIMA_PER_PAIR);
     final_valid  <= block_valid;
     final_pair   <= block_pair;
     if (reset)

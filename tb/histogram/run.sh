@@ -14,8 +14,7 @@ for suite in "${suites[@]}"; do
 done
 
 # Where a short reset meets the pipeline depends on the gaps drawn, so the
-# gaps suite runs at several generator seeds. Seed 4 puts one reset on the
-# last ranking read and another on a first_out.
+# gaps suite runs at several generator seeds.
 for seed in 1 2 3 4 5 6 7 8; do
   python3 "$root/tb/histogram/gen_vectors.py" --suite gaps --seed "$seed" --out "$build/gaps_$seed.txt"
   suites+=("gaps_$seed")
