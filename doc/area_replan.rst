@@ -25,55 +25,59 @@ other figure is an estimate, with its arithmetic.
 Budget
 ------
 
-The image without the register bus, bridge and spy buffers packs to 70,989 of
-83,640 LUT cells on the routed seed 5 (``runs/pnr_g8_routed.md``). That unit is
-estimated at 3,500 LUTs in the netlist. nextpnr packs about 8 % more cells
-than the netlist count (72,340 packed for 66,934 counted, specification
-section Resources), so the unit adds about 3,780 packed cells and the full
-image would pack to about 74,770 (89.4 %). 75 % is 62,730 cells, so the image
-must lose about 12,040 packed cells, or about 11,150 in the netlist. Every
-netlist saving below is multiplied by 1.08 to give its packed saving.
+The image without the register bus, bridge and spy buffers packs to 70,962 of
+83,640 LUT cells before step 1 (``make pack`` on the sources of commit 0d359bc,
+70,989 on the routed seed 5 of ``runs/pnr_g8_routed.md``) and to 67,830 with
+it (commit cae9dd9, ``runs/ooc_histogram_tournament.md``). The register bus
+unit is estimated at 3,500 LUTs in the netlist. nextpnr packs about 8 % more
+cells than the netlist count (70,962 packed for 65,556 counted), so the unit
+adds about 3,780 packed cells. 75 % is 62,730 cells. Every netlist saving of
+steps 2 to 4 is multiplied by 1.08 to give its packed saving.
 
 .. table:: Packed LUT cells of the whole image with the register bus unit
    :widths: 46 18 18 18
 
    =============================================  ===========  ===========  ========
    step                                           netlist      packed       share of
-                                                  saving       (estimate)   83,640
+                                                  saving                    83,640
    =============================================  ===========  ===========  ========
-   today, with 3,500 added for the register bus                74,769       89.4 %
-   1. tournament ranking (built)                  2,626        71,933       86.0 %
-   2. coarse seed-bin energy                      3,640        68,002       81.3 %
-   3. 10-bit coarse bins (go or no-go)            2,030        65,810       78.7 %
-   4. moment accumulators in ALU54B (trial)       1,980        63,672       76.1 %
+   before step 1, register bus unit added                      74,742       89.4 %
+   1. tournament ranking (built, measured)        2,792        71,610       85.6 %
+   2. coarse seed-bin energy                      3,640        67,679       80.9 %
+   3. 10-bit coarse bins (go or no-go)            2,030        65,487       78.3 %
+   4. moment accumulators in ALU54B (trial)       1,980        63,349       75.7 %
    =============================================  ===========  ===========  ========
 
-The saving of step 1 is measured on the unit out of context (20,580 to 17,954
-LUT cells). The earlier estimate of 2,896 had one payload store for both
-engines, which cannot serve two reads in the same clock (see `Histogram:
-ranking by tournament`_). The saving of step 2 counts LUT cells only, and its
-flip-flops are left out.
+The four steps do not reach 75 %. On the plan's own figures before step 1 was
+built (2,900 for step 1 with one payload store for both engines, 2,030 and
+1,980 for steps 3 and 4, 3,640 for step 2 once its flip-flops are left out,
+and the register bus unit packed like the rest) they end at about 63,680
+packed cells (76.1 %), about 950 cells above 62,730. With step 1 measured in
+the whole image they end at about 63,350 (75.7 %), about 620 packed cells or
+570 netlist cells above. We know of no further saving in these two units, so
+75 % is a listed miss until one is found in another unit. Steps 1 and 2 are
+the base plan. If step 3 or 4 fails its check, the image stays between 78.3 %
+and 80.9 %.
 
 .. table:: The two units out of context, netlist LUT cells (step 1 measured, the rest estimates)
    :widths: 24 14 14 14 14 20
 
    ==================  ========  ========  ==========  ==========  ==============
-   unit                today     step 1    steps 1, 2  steps 1-4   block RAMs,
+   unit                before    step 1    steps 1, 2  steps 1-4   block RAMs,
                                                                    multipliers
    ==================  ========  ========  ==========  ==========  ==============
-   histogram, seeding  20,580    17,954    17,134      15,504      72, none
+   histogram, seeding  20,580    18,012    17,192      15,562      72, none
    cluster, merge      22,746    22,746    19,926      17,546      17, 76 (108
                                                                    and 32 ALU54B
                                                                    with step 4)
-   both                43,326    40,700    37,060      33,050
+   both                43,326    40,758    37,118      33,108
    ==================  ========  ========  ==========  ==========  ==============
 
-On these figures the four steps do not reach 75 %. They end at about 63,670
-packed cells (76.1 %), about 940 cells or 1.1 points above 62,730, so a further
-netlist saving of about 870 cells is needed. We know of none in these two
-units beyond the four steps, so 75 % is a listed miss until it is found in
-another unit. Steps 1 and 2 are the base plan. If step 3 or 4 fails its check,
-the image stays between 78.7 % and 81.3 %.
+Out of context step 1 saves 2,568 cells, and in the whole image the histogram
+goes from 20,420 to 17,613 (2,807), because abc maps the unit a little
+differently there. The earlier estimate of 2,896 assumed one payload store for
+both engines, which cannot serve two reads in the same clock (see `Histogram:
+ranking by tournament`_).
 
 
 Measured baseline
@@ -259,21 +263,26 @@ crossing.
    part                                          LUT cells   contents
    ============================================  ==========  ==================================
    entry stage ranks                             294         15 comparators, as before
-   next-entry selects, 16 runs                   1,352       six rank compares and a one-hot
+   next-entry selects, 16 runs                   1,358       six rank compares and a one-hot
                                                              6:1 of 21 bits, 85 a run
-   heads and pointers                            142
+   heads and pointers                            146
    half trees, queues and finals                 664         7 comparators an engine
    payload stores, read selects, seed words      686         72 DPR16X4 (432), two 6:1 of
                                                              24 bits
    bank select                                   782         16 seeds x 46 bits, a LUT a bit
-   control and flags                             80
-   **total**                                     **4,000**   **formerly 6,599**
+   control and flags                             102
+   **total**                                     **4,032**   **formerly 6,599**
    ============================================  ==========  ==================================
 
-The unit as a whole went from 20,580 to 17,954 LUT cells (11,390 to 10,512
-LUT4, 4,163 to 3,505 CCU2C, 144 to 72 DPR16X4) and from 10,969 to 14,520
+The unit as a whole went from 20,580 to 18,012 LUT cells (11,390 to 10,580
+LUT4, 4,163 to 3,500 CCU2C, 144 to 72 DPR16X4) and from 10,969 to 14,520
 flip-flops, most of the increase in the runs, the seed banks and the output
-register (``runs/ooc_histogram_tournament.md``). With the 12-bit seed-bin
+register. It routes alone at 80.39 MHz on grade 8 and 71.63 MHz on grade 7
+(before 78.70 and 68.43), with a half's loop the worst path on grade 8 and the
+bank's fill copy on grade 7 (``runs/ooc_histogram_tournament.md``). The first
+build missed 64 MHz on grade 7 by 0.07 MHz on the maxima's serial count of
+blocks under the cap, which now sums the six group counts as a balanced tree
+(58 cells). With the 12-bit seed-bin
 energy of step 2 the stores need 60 DPR16X4 and the bank select 40 bits a
 seed.
 
@@ -561,24 +570,28 @@ Risks and open points
 ---------------------
 
 * The savings of steps 2 to 4 are estimates scaled from the measured parts,
-  good to a few per cent, and with all four steps the image ends about 940
-  packed cells above 75 %. Unless a further saving of about 870 netlist cells
+  good to a few per cent, and with all four steps the image ends about 620
+  packed cells above 75 %. Unless a further saving of about 570 netlist cells
   is found, 75 % is a listed miss. Step 2 is measured out of context before
   steps 3 and 4 start, and a step that falls short stays a listed miss.
 * The requirement names about 51,000 LUTs for the design. After all four steps
-  the two units take about 33,050 netlist cells against 20,100 in the
-  customer's estimates, and the image about 60,160 (66,934 counted, plus 3,500
-  for the register bus unit, less 10,276 from the steps), 18 % above that
-  figure. This goes into the known issues with this arithmetic.
+  the two units take about 33,110 netlist cells out of context against 20,100
+  in the customer's estimates, and the image about 58,610 (62,764 counted with
+  step 1, plus 3,500 for the register bus unit, less 7,650 from steps 2 to 4),
+  15 % above that figure. This goes into the known issues with this
+  arithmetic.
 * Step 3 thins the efficiency margin from 1.09 to 0.83 points on the figure
   run, and the busy mix has not been rerun since the cap of six.
 * Step 4 depends on nextpnr's placement and timing of the ALU54B, which the
   project has not used, and on a simulation model that we must write.
 * The final comparison reads the payload store in its own clock, a path of one
-  comparator, one select, a distributed RAM read and a 6:1 select. TIMING_NOTE
+  comparator, one select, a distributed RAM read and a 6:1 select. It was not
+  the worst path out of context on either grade, but nextpnr reports only the
+  worst path, so its own margin is not known. If it misses in the whole image,
+  the read moves a clock later and the latency becomes 51.
 * The ranking adds about 3,550 flip-flops to the unit (10,969 to 14,520), in
-  the runs, the seed banks and the output register, with the device's
-  flip-flops at 51.7 % before it.
+  the runs, the seed banks and the output register. The image packs to 46,289
+  flip-flops (55.3 %) against 43,250 (51.7 %) before.
 * The rule changes of steps 2 and 3 need the specification (sections Seeding,
   Cluster slots and merge, Latency and Resources) and the model updated
   together with the RTL, and the figures rerun.

@@ -1101,26 +1101,29 @@ Resources
    unit                                  customer's   planned     image         block    multi-   note
                                          LUTs         LUTs        LUT cells     RAMs     pliers
    ====================================  ===========  ==========  ============  =======  =======  ========
-   receivers, 24 pairs                   5,300        5,300       5,065         8                 (1)
+   receivers, 24 pairs                   5,300        5,300       5,092         8                 (1)
    register bus, bridge, commands, spy   3,500        3,500       not built     29
    table controller                                   200         81            3
-   decode and calibration, 8             5,600        5,600       3,027         16       32
-   slot readers, 8                                                2,117
-   module sort, 8                        12,000       12,000      10,136
+   decode and calibration, 8             5,600        5,600       3,030         16       32
+   slot readers, 8                                                2,110
+   module sort, 8                        12,000       12,000      10,132
    seam stitching                        3,000        3,000       58            8
-   histogram banks and seeding           6,000        12,000      17,587        72                (2)
-   cluster slots, merge, finalizer       14,100       11,500      22,709        17       76       (3)
-   output framer and slot buffer         1,400        1,400       1,399         4
-   total                                 50,900       56,900      62,681        128      108
+   histogram banks and seeding           6,000        12,000      17,613        72                (2)
+   cluster slots, merge, finalizer       14,100       11,500      22,746        17       76       (3)
+   output framer and slot buffer         1,400        1,400       1,402         4
+   total                                 50,900       56,900      62,764        128      108
    ====================================  ===========  ==========  ============  =======  =======  ========
 
 The image figures come from the whole-image netlist of ``flow/synth.sh`` (yosys
-``synth_ecp5 -nowidelut``, ``make synth``) on the sources of commit 632a817,
+``synth_ecp5 -nowidelut``, ``make synth``) on the sources of commit cae9dd9,
 counted by instance name: LUT4 cells, two per carry cell (CCU2C) and six per
 distributed RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total
 includes about 500 cells of clocking, timing and crossing logic outside the
 units. Abc moves some logic across unit borders, so a unit's figure is good to
-a few per cent. PACK_SENTENCE The whole-image runs are recorded in ``runs/``.
+a few per cent. nextpnr packs this netlist to 67,830 of 83,640 LUT cells (81 %)
+and 46,289 flip-flops (55 %) (``make pack``, pack only), where the netlist of
+commit 0d359bc, before the tournament ranking, packed to 70,962 (85 %) and
+43,250 (52 %). The whole-image runs are recorded in ``runs/``.
 
 (1) The receivers share one search engine per side, which took the cost per
 pair from about 330 to about 65 LUTs; the aligners, with their tag selects, CRC
@@ -1136,7 +1139,7 @@ distributed RAM to block RAM (eight per bank, cleared by the read reset, about
 full energy, and the ranking list moves by shifts instead of a 13-way select per
 place. The ranking merge (6,599 out of context) then gave way to two
 tournament engines that take turns by crossing, which brought the unit to
-17,954 out of context and the ranking to 4,000 (section Seeding, Ranking
+18,012 out of context and the ranking to 4,032 (section Seeding, Ranking
 structure, and ``runs/ooc_histogram_tournament.md``). The 282 edge comparators
 (about 3,900 carry cells) are what is left of the maxima, close to the floor
 of this structure.

@@ -33,6 +33,9 @@ the sources of commit 19b445d unless noted.
 | cluster, distributed-RAM queues and lane copies, grade 7 | `ooc_cluster.sh`, `SPEED=7` | 22,746 | 18,269 | 592 | 17 | 76 | 78.68 MHz |
 | receivers, one side, before the retry-tap change (commit 3ec3937) | `ooc_rx.sh` | 3,017 | 1,928 | 35 | 0 | 0 | 176.77 MHz (164.9 to 183.8 on seeds 1 to 7) |
 | receivers, one side, retry taps of the pair search | `ooc_rx.sh` | 2,999 | 1,928 | 35 | 0 | 0 | 174.19 MHz (165.3 to 184.2 on seeds 1 to 7, `rx_lock_time.md`) |
+| histogram before the tournament ranking (commit 0d359bc) | `ooc_histogram.sh` | 20,580 | 10,969 | 144 | 72 | 0 | 78.70 MHz (68.43 on grade 7) |
+| histogram, tournament ranking in two engines, first build (commit 632a817) | `ooc_histogram.sh` | 17,954 | 14,520 | 72 | 72 | 0 | 75.51 MHz (63.93 on grade 7, missed) |
+| histogram, tournament ranking and balanced count of maxima (commit cae9dd9) | `ooc_histogram.sh` | 18,012 | 14,520 | 72 | 72 | 0 | 80.39 MHz (71.63 on grade 7) |
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
@@ -68,3 +71,7 @@ rank order, instead of twice in flip-flops, and it registers one tree level inst
 
 On grade 7 the histogram routes alone at 68.4 MHz and the cluster unit at 78.68 MHz (sources of commit 0269436),
 both above the 64 MHz that leaves a third in hand over the 48 MHz core clock, the histogram by 7 %.
+
+The last three histogram rows come from the tournament ranking (`ooc_histogram_tournament.md`). Its first build
+missed 64 MHz on grade 7 by 0.07 MHz on the maxima's serial count of blocks under the cap, and a balanced sum of
+that count brought the unit to 71.63 MHz.
