@@ -1,19 +1,19 @@
 Area re-plan of the histogram, seeding and cluster units
 ========================================================
 
-The histogram and seeding unit and the cluster unit take 43,326 LUT cells
-between them out of context, against 20,100 in the customer's estimates, and
-they fill the die. This plan cuts them so that the whole image, with the
-register bus and spy buffers added, comes near 75 % of the LUT cells. We keep
-the fill, the sweep and the maxima of the histogram and replace its ranking
-merge by two tournament engines that take turns by crossing. Seeds carry the
-coarse value of their bin instead of the full one, which narrows the seeding,
-the merge lanes and the slots. Two further steps, 10-bit coarse bins and slot
-moment accumulators in the DSP blocks, each pass a go or no-go before they are
-kept. Every output word stays bit-exact with the model once the model carries
-the rule changes given here, and the output leaves the pins at the same time
-as today. Step 1, the tournament ranking, is built and measured, and it
-changes no rule of the model.
+The histogram and seeding unit and the cluster unit took 43,326 LUT cells
+between them out of context before step 1, against 20,100 in the customer's
+estimates, and they fill the die. This plan cuts them so that the whole image,
+with the register bus and spy buffers added, comes near 75 % of the LUT cells.
+We keep the fill, the sweep and the maxima of the histogram and replace its
+ranking merge by two tournament engines that take turns by crossing. Seeds
+carry the coarse value of their bin instead of the full one, which narrows the
+seeding, the merge lanes and the slots. Two further steps, 10-bit coarse bins
+and slot moment accumulators in the DSP blocks, each pass a go or no-go before
+they are kept. Every output word stays bit-exact with the model once the model
+carries the rule changes given here, and the output leaves the pins at the
+same time as today. Step 1, the tournament ranking, is built and measured, and
+it changes no rule of the model.
 
 Costs are in LUT cells: a LUT4 counts once, a carry cell (CCU2C) twice and a
 distributed RAM (TRELLIS_DPR16X4) six times, as in the specification (section
@@ -49,10 +49,11 @@ steps 2 to 4 is multiplied by 1.08 to give its packed saving.
    =============================================  ===========  ===========  ========
 
 The four steps do not reach 75 %. On the plan's own figures before step 1 was
-built (2,900 for step 1 with one payload store for both engines, 2,030 and
-1,980 for steps 3 and 4, 3,640 for step 2 once its flip-flops are left out,
-and the register bus unit packed like the rest) they end at about 63,680
-packed cells (76.1 %), about 950 cells above 62,730. With step 1 measured in
+built, from the routed 70,989, they end at about 63,670 packed cells (76.1 %),
+about 940 cells above 62,730. That count takes step 1 at 2,900 less 275 for a
+payload store per engine, step 2 at 3,640 once its flip-flops are left out,
+steps 3 and 4 at 2,030 and 1,980, and the register bus unit packed like the
+rest. With step 1 measured in
 the whole image they end at about 63,350 (75.7 %), about 620 packed cells or
 570 netlist cells above. We know of no further saving in these two units, so
 75 % is a listed miss until one is found in another unit. Steps 1 and 2 are
@@ -135,7 +136,8 @@ Histogram: ranking by tournament
 --------------------------------
 
 The fill, the bank copies, the sweep, the seam sums and the maxima stages A to
-D stay as they are. Their edges cost about four comparisons per bin, the count
+D stay as they are, except for the count in stage C given below. Their edges
+cost about four comparisons per bin, the count
 of a full 3x3 test with every edge shared, so they are close to their floor.
 The ranking (``rtl/tpg_histogram_rank.sv``) keeps each row pair's taken maxima
 as a run and merges the runs of a crossing with a tournament, one seed per
@@ -281,10 +283,9 @@ register. It routes alone at 80.39 MHz on grade 8 and 71.63 MHz on grade 7
 (before 78.70 and 68.43), with a half's loop the worst path on grade 8 and the
 bank's fill copy on grade 7 (``runs/ooc_histogram_tournament.md``). The first
 build missed 64 MHz on grade 7 by 0.07 MHz on the maxima's serial count of
-blocks under the cap, which now sums the six group counts as a balanced tree
-(58 cells). With the 12-bit seed-bin
-energy of step 2 the stores need 60 DPR16X4 and the bank select 40 bits a
-seed.
+blocks under the cap in stage C, which now sums the six group counts as a
+balanced tree (58 cells). With the 12-bit seed-bin energy of step 2 the stores
+need 60 DPR16X4 and the bank select 40 bits a seed.
 
 **Prototype.** Before the build, the two engines alone (runs, head selects,
 half trees, queues, final and control) were written as a throwaway module with
@@ -345,30 +346,31 @@ the specification describes them (section Cluster slots and merge), and the
 unit's latency stays at 46 clocks. The record delay is ``SEED_DELAY + REPLAY``
 of ``tpg_cluster``, where the core sets ``SEED_DELAY`` to the package constant
 ``HISTOGRAM_LATENCY`` and ``REPLAY`` is 1, so it grows from 36 to 51 clocks
-with step 1. Its 64-word block RAM holds up to 63, and an elaboration check
-of the delay buffer fails beyond that. We found no
-structure without the slot queues that fits the device (see `Structures not
-taken`_): a slot can get a claim from each of three ports in one clock, and it
-needs four multipliers to take one claim per clock.
+with step 1. Its 64-word block RAM holds up to 63, and an elaboration check of
+the delay buffer fails beyond that. We found no structure without the slot
+queues that fits the device (see `Structures not taken`_): a slot can get a
+claim from each of three ports in one clock, and it needs four multipliers to
+take one claim per clock.
 
 **Moment accumulators in ALU54B (step 4).** Each slot adds ``e x`` and ``e y``
 into 36-bit fabric adders. An ECP5 DSP slice pairs two MULT18X18D with one
 ALU54B, which can add both products to its own 54-bit result every clock. For
-``SX`` the first multiplier forms ``e[17:0] x`` and the second ``(2 x)
-(e[18] 2^17)``, which is the top-bit term ``x << 18``, and the ALU adds both to
-the running sum. ``SY`` uses a second slice the same way. In the clock the
-slot's window opens, the opcode input loads instead of adding, which replaces
-the clear at the capture. The ALU adds its inputs every clock, so on a clock
+``SX`` the first multiplier forms ``e[17:0] x`` and the second ``(2 x) (e[18]
+2^17)``, which is the top-bit term ``x << 18``, and the ALU adds both to the
+running sum. ``SY`` uses a second slice the same way. In the clock the slot's
+window opens, the opcode input loads instead of adding, which replaces the
+clear at the capture. The ALU adds its inputs every clock, so on a clock
 without a claim the slot drives ``e`` to zero, because the multiplier inputs
 still hold the last claim and its products would be added again. The register
-options of the MULT18X18D and ALU54B (input, pipeline and output registers) are
-fixed in the RTL, and the load and the capture are both delayed by the number
-of registered DSP stages. That moves the capture by the same count, and the
-step restates the unit's latency (46 clocks today) with it. The cluster
-testbench gets a window with clocks without a claim between claims. A slot then uses six multipliers and two ALU54B, 96
-multipliers and 32 ALU54B for the slots (the device has 156 and 78) and 140
-multipliers in the image. The accumulators and moment adds (124 cells a slot)
-leave the fabric, 1,980 cells in all.
+options of the MULT18X18D and ALU54B (input, pipeline and output registers)
+are fixed in the RTL, and the load and the capture are both delayed by the
+number of registered DSP stages. That moves the capture by the same count, and
+the step restates the unit's latency (46 clocks today) with it. The cluster
+testbench gets a window with clocks without a claim between claims. A slot
+then uses six multipliers and two ALU54B, 96 multipliers and 32 ALU54B for the
+slots (the device has 156 and 78) and 140 multipliers in the image. The
+accumulators and moment adds (124 cells a slot) leave the fabric, 1,980 cells
+in all.
 
 The step needs our own simulation model of the ALU54B in ``sim/ecp5``, a
 synthesis flow that keeps the instantiated DSP cells, and evidence that

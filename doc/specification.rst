@@ -613,6 +613,9 @@ hits the bin.
 A seed carries its bin (r, c), its full seed-bin energy ``H_s = H(r, c)`` and
 its sum ``S``.
 
+Because the threshold is compared after the shift, a ``T_seed`` of 32,768 or more
+stops all seeding.
+
 **Ranking structure.** The maxima of a row pair are ranked among themselves
 as they leave the sweep (fifteen comparisons, the lower place first on equal
 sums) and kept as a run of up to six. Runs of row pairs 1 to 8 exist, because
@@ -644,10 +647,7 @@ one crossing while its next one is written. The queues empty when the engine
 starts and the tree halves stop after the fifteenth seed, so no entry of one
 crossing reaches the engine's next. The same engine's next crossing writes its
 first run at the end of clock 47, the last clock of the halves, and a check in
-the histogram testbench fails on any earlier write.
-
-Because the threshold is compared after the shift, a ``T_seed`` of 32,768 or more
-stops all seeding.
+the histogram testbench fails on a run write while the halves can still pop.
 
 
 Cluster slots and merge
