@@ -152,8 +152,9 @@ module tpg_histogram_rank
 
   // Engine of the crossing
   // A crossing writes its runs into the engine named by write_engine, which
-  // toggles once its row pair 8 has entered. The engine starts in the next
-  // clock, so the first crossing after a reset goes to engine 0.
+  // toggles once its row pair 8 has entered, and that engine starts in the
+  // next clock. A reset clears the bit, so the first crossing after a reset
+  // goes to engine 0.
   logic               write_engine;
   logic [ENGINES-1:0] load;
   logic [RUN_W-1:0]   write_run;
