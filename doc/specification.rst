@@ -616,6 +616,39 @@ its sum ``S``.
 Because the threshold is compared after the shift, a ``T_seed`` of 32,768 or more
 stops all seeding.
 
+**Ranking structure.** The maxima of a row pair are ranked among themselves
+as they leave the sweep (fifteen comparisons, the lower place first on equal
+sums) and kept as a run of up to six. Runs of row pairs 1 to 8 exist, because
+row pair 0 lies outside every tile. Once row pair 8 is in, a tournament merges
+the eight runs and gives one seed per clock: runs 1 to 4 and runs 5 to 8 each
+feed a two-entry queue through a two-level tree, and a final comparison of the
+two queue heads ranks the seed. Every comparison lets the lower row pair win
+on equal sums, so the seeds leave in the order given above. Sixteen seeds take
+sixteen clocks, so crossings alternate between two engines, engine 0 first
+after a reset, and each engine has its own runs, queues, payload store and
+bank of sixteen seeds.
+
+.. table:: Schedule of a crossing in its engine, clocks after the histogram's first_in
+   :widths: 22 78
+
+   ==========  ==============================================================
+   clock       step
+   ==========  ==============================================================
+   22 + p      row pair p is ranked, its run and payload are written
+   31          engine start: heads take rank 0, queues empty, count clears
+   33 + k      seed k is ranked and reads its column and seed-bin energy
+   49          bank full, registered select to the output
+   50          ``first_out`` with all sixteen seeds
+   ==========  ==============================================================
+
+The payload store of an engine is six distributed RAMs (one per place in the
+row pair) of 16 words, row pairs 1 to 8 of two crossings, so an engine reads
+one crossing while its next one is written. The queues empty when the engine
+starts and the tree halves stop after the fifteenth seed, so no entry of one
+crossing reaches the engine's next. The same engine's next crossing writes its
+first run at the end of clock 47, the last clock of the halves, and a check in
+the histogram testbench fails on a run write while the halves can still pop.
+
 
 Cluster slots and merge
 -----------------------
@@ -823,10 +856,10 @@ range.
    =================================  ==========  =========================================
    arrival, receive, slot write       (3 cr.)     written before core crossing n + 3
    slot read, decode, sort, stitch    28          first record at clock 28 of n + 3
-   histogram and seeding              35          seeds at clock 63
-   slots, merge, finalizer            46          clusters at clock 109
-   output slot write                  9           done at clock 118, crossing n + 12
-   padding in the output slot         (6 cr.)     tx checks the slot tag in tx crossing n + 19
+   histogram and seeding              50          seeds at clock 78
+   slots, merge, finalizer            46          clusters at clock 124
+   output slot write                  9           done at clock 133, crossing n + 14
+   padding in the output slot         (4 cr.)     tx checks the slot tag in tx crossing n + 19
    framer and gearing                 (1 cr.)     first bit leaves at n + 20 and D
    **total**                          **20 cr.**
    =================================  ==========  =========================================
@@ -835,9 +868,21 @@ Core clocks count from the start of core crossing ``n + 3`` (12 clocks per
 crossing). Each unit's latency is a fixed build constant, so the schedule never
 depends on data.
 
-The core's own pipeline takes about 10 crossings, and the output slot buffer
-pads the rest. Later stages (grade-7 pipelining, the energy sum) are absorbed in
-the padding, and the output does not move.
+The core's own pipeline takes 134 clocks, about 11 crossings, and the output
+slot buffer pads the rest. Later stages (grade-7 pipelining, the energy sum) are
+absorbed in the padding, and the output does not move.
+
+**Crossings lost to a core reset.** Crossing ``n`` is in the core from clock 0
+of core crossing ``n + 3``, when its slots are read, to clock 133, when its
+last output word is written. At the start of core crossing ``k`` the twelve
+crossings ``k - 14`` to ``k - 3`` are in flight. A core reset of ``L`` clocks
+from that start drops them and the crossings that would start during it,
+``12 + floor((L - 1) / 12)`` in all (13 for 13 to 24 clocks), and then those
+that start before the core reloads its tag at the next strobe. The oldest
+crossing lost is ``k - 14`` for a reset in clock 0 or 1 of core crossing
+``k``, and ``k - 13`` later in it, so the top-level testbench accepts
+not-delivered frames from crossing ``k - 14`` on for a core reset requested in
+crossing ``k``.
 
 
 Clocks and resets
@@ -1056,27 +1101,29 @@ Resources
    unit                                  customer's   planned     image         block    multi-   note
                                          LUTs         LUTs        LUT cells     RAMs     pliers
    ====================================  ===========  ==========  ============  =======  =======  ========
-   receivers, 24 pairs                   5,300        5,300       5,040         8                 (1)
+   receivers, 24 pairs                   5,300        5,300       5,092         8                 (1)
    register bus, bridge, commands, spy   3,500        3,500       not built     29
    table controller                                   200         81            3
-   decode and calibration, 8             5,600        5,600       3,063         16       32
+   decode and calibration, 8             5,600        5,600       3,030         16       32
    slot readers, 8                                                2,110
-   module sort, 8                        12,000       12,000      11,475
+   module sort, 8                        12,000       12,000      10,132
    seam stitching                        3,000        3,000       58            8
-   histogram banks and seeding           6,000        12,000      20,446        72                (2)
-   cluster slots, merge, finalizer       14,100       11,500      22,742        17       76       (3)
-   output framer and slot buffer         1,400        1,400       1,484         4
-   total                                 50,900       56,900      66,934        128      108
+   histogram banks and seeding           6,000        12,000      17,613        72                (2)
+   cluster slots, merge, finalizer       14,100       11,500      22,746        17       76       (3)
+   output framer and slot buffer         1,400        1,400       1,402         4
+   total                                 50,900       56,900      62,764        128      108
    ====================================  ===========  ==========  ============  =======  =======  ========
 
 The image figures come from the whole-image netlist of ``flow/synth.sh`` (yosys
-``synth_ecp5 -nowidelut``) on the sources of commit 3284342, counted by
-instance name: LUT4 cells, two per carry cell (CCU2C) and six per distributed
-RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total includes
-about 450 cells of clocking, timing and crossing logic outside the units.
-Abc moves some logic across unit borders, so a unit's figure is good to a few
-per cent. nextpnr packs this netlist to 72,340 of 83,640 LUT cells (86 %) and
-57,250 flip-flops (68 %). The whole-image runs are recorded in ``runs/``.
+``synth_ecp5 -nowidelut``, ``make synth``) on the sources of commit cae9dd9,
+counted by instance name: LUT4 cells, two per carry cell (CCU2C) and six per
+distributed RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total
+includes about 500 cells of clocking, timing and crossing logic outside the
+units. Abc moves some logic across unit borders, so a unit's figure is good to
+a few per cent. nextpnr packs this netlist to 67,830 of 83,640 LUT cells (81 %)
+and 46,289 flip-flops (55 %) (``make pack``, pack only), where the netlist of
+commit 0d359bc, before the tournament ranking, packed to 70,962 (85 %) and
+43,250 (52 %). The whole-image runs are recorded in ``runs/``.
 
 (1) The receivers share one search engine per side, which took the cost per
 pair from about 330 to about 65 LUTs; the aligners, with their tag selects, CRC
@@ -1090,8 +1137,12 @@ Three further steps took it to about 20,400: the sweep copy moved from
 distributed RAM to block RAM (eight per bank, cleared by the read reset, about
 4,970 cells for 64 block RAMs), only the leading bin of each 2x2 block keeps its
 full energy, and the ranking list moves by shifts instead of a 13-way select per
-place. The 282 edge comparators (about 3,900 carry cells) and the ranking merge
-(about 5,000) are what is left, close to the floor of this structure.
+place. The ranking merge (6,599 out of context) then gave way to two
+tournament engines that take turns by crossing, which brought the unit to
+18,012 out of context and the ranking to 4,032 (section Seeding, Ranking
+structure, and ``runs/ooc_histogram_tournament.md``). The 282 edge comparators
+(about 3,900 carry cells) are what is left of the maxima, close to the floor
+of this structure.
 
 (3) Each slot needs a queue that takes up to three 47-bit claims per clock,
 which the plan did not count. Its data sit in distributed RAM (37 DPR16X4 per
