@@ -150,3 +150,91 @@ cover marked *open* does not exist yet, and the README's known issues list it.
        the power-on reset clears them); top-level reference reset followed by a
        core reset five crossings later, every later word and latency checked
        (``tb/top/short.sh``)
+
+The area re-plan of the histogram, seeding and cluster units
+(``doc/area_replan.rst``) got the same review before its RTL was written, with
+only the requirements and the plan. Its findings are A1 to A10.
+
+.. list-table:: Findings on the area re-plan
+   :header-rows: 1
+   :widths: 5 28 9 29 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - A1
+     - The two ranking engines share one payload store with one read address.
+       In clocks 45 to 48 of crossing ``n`` both engines read it, so with 48
+       maxima in ``n`` and a seed in ``n + 1`` four seeds get the other
+       crossing's column, row bit and energy.
+     - serious
+     - A payload store per engine.
+     - ``tb/histogram``: full candidate lists back to back with sparse crossings, in both
+       orders, every seed's payload checked
+   * - A2
+     - The engines' two-entry queues keep the candidates ranked 16 and up of a
+       full crossing, and the same engine's next crossing compares those stale
+       heads first.
+     - moderate
+     - The queues empty and the seed count clears when the heads load rank 0;
+       the halves stop at sixteen seeds.
+     - ``tb/histogram``: a full list followed two crossings later by a sparse crossing
+       on the same engine
+   * - A3
+     - A crossing stays 133 clocks in the core, so 12 crossings are in flight
+       and a core reset of 13 to 24 clocks drops 13, more than the top-level
+       testbench allows.
+     - moderate
+     - Derive the number of crossings a core reset drops and set the
+       testbench's allowance from it.
+     - specification, Latency (crossings lost to a core reset); the top-level core
+       reset runs of ``tb/top/short.sh`` with the allowance of
+       ``tb/top/case_config.py``
+   * - A4
+     - Slot moments in ALU54B blocks add a held product again on clocks without
+       a claim, and registered DSP stages shift the load and the capture.
+     - moderate
+     - Zero the share on clocks without a claim, fix the register options and
+       delay load and capture alike.
+     - *open*, step 4 is not built
+   * - A5
+     - On the plan's own figures the four steps reach about 76.1 % of LUT cells
+       (63,680 packed), not 75 %.
+     - moderate
+     - The shortfall is stated in the plan and the known issues.
+     - README known issues
+   * - A6
+     - The go or no-go of 10-bit coarse bins ignores the busy mix, which is
+       already below 97 %.
+     - moderate
+     - Figures per part of the mix, busy included, in the go or no-go.
+     - ``make figures`` gives each part of the mix; the step-3 trial per part is in
+       ``runs/model_rule_trials.md``
+   * - A7
+     - With coarse seed-bin values, two seeds of 40,000 and 33,000 both saturate
+       and split a shared record 50/50 instead of 54.8/45.2.
+     - moderate
+     - Bound stated below saturation only; a two-saturated-seeds case in the
+       cluster testbench; the figure run counts such records.
+     - the figure run counts shared records with a saturated claimant (none in the
+       mix, ``runs/model_rule_trials.md``); the cluster testbench case is *open*,
+       step 2 is not built
+   * - A8
+     - 10-bit coarse bins change the threshold register's step to 32 units.
+     - minor
+     - Stated in the interface with the threshold of the figure runs.
+     - *open*, step 3 is not built
+   * - A9
+     - The two units stay well above the customer's 20,100 LUTs after every
+       step.
+     - minor
+     - Known-issues entry with the arithmetic.
+     - README known issues
+   * - A10
+     - The record delay's constant, the store's row-pair map and the engine
+       bit's timing are not given.
+     - minor
+     - Given in the plan.
+     - ``doc/area_replan.rst``
