@@ -44,6 +44,24 @@ package tpg_pkg;
 
   localparam logic [ENERGY_W-1:0] ENERGY_MAX = '1;
 
+  // register transfer status as the host sees it; codes 5 and 6 are packet
+  // answers and come from the packet engine alone
+  localparam logic [2:0] REG_OK           = 3'd0;
+  localparam logic [2:0] REG_TARGET_RESET = 3'd1;
+  localparam logic [2:0] REG_TIMEOUT      = 3'd2;
+  localparam logic [2:0] REG_REFUSED      = 3'd3;
+  localparam logic [2:0] REG_BAD_ADDRESS  = 3'd4;
+  localparam logic [2:0] REG_READ_ONLY    = 3'd7;
+
+  // register targets behind a four-phase handshake
+  localparam int REG_TARGETS     = 5;
+  localparam int TARGET_REF      = 0;
+  localparam int TARGET_RX_LEFT  = 1;
+  localparam int TARGET_RX_RIGHT = 2;
+  localparam int TARGET_CORE     = 3;
+  localparam int TARGET_TX       = 4;
+
+
   // fixed unit latencies in core clocks, first in to first out
   localparam int HISTOGRAM_LATENCY = 35;
 
