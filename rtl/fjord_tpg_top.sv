@@ -60,6 +60,9 @@ module fjord_tpg_top
     .reset (ref_reset),
     .command_line (fast_cmd_p),
     .sample_rising (1'b0),
+    .issue_valid (1'b0),
+    .issue_code (6'd0),
+    .unknown_clear (1'b0),
     .phase (),
     .strobe (ref_strobe),
     .tag (ref_tag),
@@ -100,8 +103,12 @@ module fjord_tpg_top
       .pair_locked (),
       .tap_address (4'd0),
       .tap (),
+      .tap_slip (),
+      .tap_word_phase (),
       .counter_address (4'd0),
-      .counter_data ()
+      .counter_data (),
+      .counter_clear_one (1'b0),
+      .counter_clear_done ()
     );
   end
 

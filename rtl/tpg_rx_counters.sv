@@ -1,4 +1,4 @@
-// Saturating 16-bit event counters of one side, kept in distributed RAM
+// Saturating 32-bit event counters of one side, kept in distributed RAM
 module tpg_rx_counters #(
   parameter int COUNTERS = 16
 ) (
@@ -7,21 +7,29 @@ module tpg_rx_counters #(
 
   input  logic [COUNTERS-1:0] count_event,
 
+  input  logic                clear_one,
+  input  logic [3:0]          clear_address,
+  output logic                clear_done,
+
   input  logic [3:0]          read_address,
-  output logic [15:0]         read_data
+  output logic [31:0]         read_data
 );
 
   // One incrementer visits the pending counters in turn, one per clock. Two
   // events of one counter less than 16 clocks apart count once, which the
-  // receivers never produce, and a second RAM copy serves the read port.
-  logic [15:0]         counts [16];
-  logic [15:0]         copy [16];
+  // receivers never produce, and a second RAM copy serves the read port. A
+  // single clear waits for its counter's visit, at most 16 clocks, and drops an
+  // event pending then, so a clear during an increment leaves 0 or 1.
+  logic [31:0]         counts [16];
+  logic [31:0]         copy [16];
   logic [COUNTERS-1:0] pending;
   logic [3:0]          index;
   logic                clearing;
-  logic [15:0]         value;
+  logic                clear_hit;
+  logic [31:0]         value;
 
-  assign value = clearing ? 16'd0 : counts[index] == 16'hFFFF ? 16'hFFFF : counts[index] + 16'd1;
+  assign clear_hit = clear_one && index == clear_address;
+  assign value     = clearing || clear_hit ? 32'd0 : &counts[index] ? counts[index] : counts[index] + 32'd1;
 
   always_ff @(posedge clk) begin
     index <= index + 4'd1;
@@ -31,7 +39,7 @@ module tpg_rx_counters #(
     end else if (index == 4'd15)
       clearing <= 1'b0;
 
-    if (clearing || pending[index]) begin
+    if (clearing || clear_hit || pending[index]) begin
       counts[index] <= value;
       copy[index]   <= value;
     end
@@ -44,7 +52,8 @@ module tpg_rx_counters #(
       else if (index == 4'(n))
         pending[n] <= 1'b0;
 
-    read_data <= copy[read_address];
+    clear_done <= clear_hit;
+    read_data  <= copy[read_address];
   end
 
 endmodule

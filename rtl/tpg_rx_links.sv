@@ -35,8 +35,12 @@ module tpg_rx_links
   output logic [PAIRS-1:0]                 pair_locked,
   input  logic [3:0]                       tap_address,
   output logic [6:0]                       tap,
+  output logic [1:0]                       tap_slip,
+  output logic [4:0]                       tap_word_phase,
   input  logic [3:0]                       counter_address,
-  output logic [15:0]                      counter_data
+  output logic [31:0]                      counter_data,
+  input  logic                             counter_clear_one,
+  output logic                             counter_clear_done
 );
 
   // Local crossing
@@ -109,6 +113,28 @@ module tpg_rx_links
     .tap             (tap)
   );
 
+  // Settings of the pairs for the registers
+  // These copies follow the pairs' own slip and boundary flops, which the
+  // engine writes through set_enable, and are read at the tap address.
+  logic [PAIRS-1:0][1:0] slip_copy;
+  logic [PAIRS-1:0][4:0] boundary_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slip_copy     <= '0;
+      boundary_copy <= '0;
+    end else
+      for (int n = 0; n < PAIRS; n++)
+        if (set_enable[n]) begin
+          boundary_copy[n] <= set_boundary;
+          if (set_slip_enable)
+            slip_copy[n] <= set_slip;
+        end
+
+    tap_slip       <= slip_copy[tap_address];
+    tap_word_phase <= boundary_copy[tap_address];
+  end
+
   // Modules and their pairs
   logic [4 * SIDE_MODULES - 1:0] count_event;
 
@@ -177,11 +203,14 @@ module tpg_rx_links
   tpg_rx_counters #(
     .COUNTERS (4 * SIDE_MODULES)
   ) counters (
-    .clk          (clk),
-    .clear        (counter_clear),
-    .count_event  (count_event),
-    .read_address (counter_address),
-    .read_data    (counter_data)
+    .clk           (clk),
+    .clear         (counter_clear),
+    .count_event   (count_event),
+    .clear_one     (counter_clear_one),
+    .clear_address (counter_address),
+    .clear_done    (counter_clear_done),
+    .read_address  (counter_address),
+    .read_data     (counter_data)
   );
 
 endmodule

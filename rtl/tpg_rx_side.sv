@@ -34,8 +34,12 @@ module tpg_rx_side
   output logic [PAIRS-1:0]                 pair_locked,
   input  logic [3:0]                       tap_address,
   output logic [6:0]                       tap,
+  output logic [1:0]                       tap_slip,
+  output logic [4:0]                       tap_word_phase,
   input  logic [3:0]                       counter_address,
-  output logic [15:0]                      counter_data
+  output logic [31:0]                      counter_data,
+  input  logic                             counter_clear_one,
+  output logic                             counter_clear_done
 );
 
   logic [4*PAIRS-1:0] pair_data;
@@ -89,8 +93,12 @@ module tpg_rx_side
     .pair_locked        (pair_locked),
     .tap_address        (tap_address),
     .tap                (tap),
+    .tap_slip           (tap_slip),
+    .tap_word_phase     (tap_word_phase),
     .counter_address    (counter_address),
-    .counter_data       (counter_data)
+    .counter_data       (counter_data),
+    .counter_clear_one  (counter_clear_one),
+    .counter_clear_done (counter_clear_done)
   );
 
 endmodule

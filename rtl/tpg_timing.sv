@@ -13,6 +13,9 @@ module tpg_timing
 
   input  logic             command_line,
   input  logic             sample_rising,
+  input  logic             issue_valid,
+  input  logic [5:0]       issue_code,
+  input  logic             unknown_clear,
 
   output logic [3:0]       phase,
   output logic             strobe,
@@ -26,7 +29,7 @@ module tpg_timing
   output logic             spy_playback,
 
   output logic             aligned,
-  output logic [15:0]      unknown_count,
+  output logic [31:0]      unknown_count,
   output logic [15:0]      alignment_loss_count
 );
 
@@ -77,10 +80,22 @@ module tpg_timing
   logic [3:0] zero_timer;
   logic       zero_due;
   logic [3:0] pending;
+  logic       issued_zero;
   logic       decode;
 
   assign decode   = word_done && aligned && marker_seen;
   assign zero_due = zero_timer == 4'd1;
+
+  // Unknown codes, from the line and from the register in one clock
+  logic [1:0]  unknown_step;
+  logic [32:0] unknown_sum;
+
+  function automatic logic known(logic [5:0] value);
+    return value <= CODE_SPY_PLAYBACK;
+  endfunction
+
+  assign unknown_step = 2'(decode && !known(code)) + 2'(issue_valid && !known(issue_code));
+  assign unknown_sum  = {1'b0, unknown_count} + 33'(unknown_step);
 
   always_ff @(posedge clk) begin
     if (reset || power_on_reset) begin
@@ -90,6 +105,7 @@ module tpg_timing
       aligned              <= 1'b0;
       zero_timer           <= '0;
       pending              <= '0;
+      issued_zero          <= 1'b0;
       unknown_count        <= '0;
       alignment_loss_count <= '0;
     end else begin
@@ -126,22 +142,42 @@ module tpg_timing
           bad_words <= bad_words + 2'd1;
       end
 
-      if (phase == 4'd9 || zero_due)
-        pending <= '0;
+      if (phase == 4'd9 || zero_due) begin
+        pending     <= '0;
+        issued_zero <= 1'b0;
+      end
 
       if (decode) begin
         case (code)
-          CODE_IDLE: ;
           CODE_ZERO:         zero_timer <= ZERO_DELAY;
           CODE_RESYNC:       pending    <= 4'b0001;
           CODE_LINK_RESET:   pending    <= 4'b0010;
           CODE_SPY_FREEZE:   pending    <= 4'b0100;
           CODE_SPY_PLAYBACK: pending    <= 4'b1000;
-          default:
-            if (unknown_count != 16'hFFFF)
-              unknown_count <= unknown_count + 16'd1;
+          default: ;
         endcase
       end
+
+      // A command from FC_ISSUE joins the line's command of the crossing. Its
+      // crossing zero clears bx at the next crossing start and leaves the
+      // phase where it is, because the register has no word timing to align to.
+      if (issue_valid) begin
+        case (issue_code)
+          CODE_ZERO:         issued_zero <= 1'b1;
+          CODE_RESYNC:       pending[0]  <= 1'b1;
+          CODE_LINK_RESET:   pending[1]  <= 1'b1;
+          CODE_SPY_FREEZE:   pending[2]  <= 1'b1;
+          CODE_SPY_PLAYBACK: pending[3]  <= 1'b1;
+          default: ;
+        endcase
+      end
+
+      if (unknown_clear)
+        unknown_count <= '0;
+      else if (unknown_sum[32])
+        unknown_count <= '1;
+      else
+        unknown_count <= unknown_sum[31:0];
     end
   end
 
@@ -159,7 +195,7 @@ module tpg_timing
     end else if (crossing_start) begin
       phase  <= '0;
       tag    <= tag + 1'b1;
-      bx     <= zero_due ? '0 : bx + 1'b1;
+      bx     <= zero_due || issued_zero ? '0 : bx + 1'b1;
       strobe <= ~strobe;
     end else
       phase <= phase + 4'd1;
@@ -176,7 +212,7 @@ module tpg_timing
       spy_freeze   <= 1'b0;
       spy_playback <= 1'b0;
     end else if (crossing_start) begin
-      zero         <= zero_due && !reset;
+      zero         <= (zero_due || issued_zero) && !reset;
       resync       <= pending[0] && !reset;
       link_reset   <= pending[1] && !reset;
       spy_freeze   <= pending[2] && !reset;
