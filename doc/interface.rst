@@ -112,8 +112,15 @@ Register map
 
 Every register is 32 bits. Fields not listed read as zero and ignore writes.
 Counters are 32 bits, saturate at all ones, and are cleared by a write of any
-value. Each block lives in one clock domain, and an access to it is a register
-transfer into that domain (see `Collisions and ordering`_).
+value. A write to a read-only (R) register is answered with status 7 and changes
+nothing. A write-only (W) register reads as zero with status 0. An address
+inside a block with no register behind it is answered with status 4. Each block
+lives in one clock domain, and an access to it is a register transfer into that
+domain (see `Collisions and ordering`_).
+
+A reset of a block's domain returns its registers to their reset values and
+clears its counters. The rx link counters are the exception: they sit in
+distributed RAM without a reset and keep their values across an rx reset.
 
 .. table:: Host domain (0x0000)
    :widths: 12 20 8 60
@@ -148,6 +155,8 @@ transfer into that domain (see `Collisions and ordering`_).
    0x0105   FC_CONTROL          RW      [0] sample on the rising edge (reset 0)
    0x0106   FC_ISSUE            W       [5:0] command code, acted on at the next
                                         crossing as if it had arrived on the line
+                                        (crossing zero clears ``bx`` there and leaves
+                                        the phase as it is)
    =======  ==================  ======  ================================================
 
 .. table:: rx domains, modules 0 to 3 at 0x0200 + 16m, modules 4 to 7 at 0x0300 + 16(m - 4)
@@ -162,7 +171,7 @@ transfer into that domain (see `Collisions and ordering`_).
    +4       FRAMES              RW      counter of frames written
    +5       LINK_CONTROL        W       [0] retrain now
    +6 .. 8  PAIR_SETTING        R       pair 0, 1, 2: [6:0] delay tap, [9:8] bit slip,
-                                        [20:16] word phase
+                                        [20:16] word phase of the pair's frame start
    =======  ==================  ======  ================================================
 
 .. table:: Core domain (0x0400)
@@ -208,9 +217,9 @@ transfer into that domain (see `Collisions and ordering`_).
    addresses         content
    ================  ============================================================
    0x1000 + 64m + c  calibration entry of module m, cell c (18 bits), inactive
-                     version
+                     version; c from 48 to 63 answers status 4
    0x1200 + 64m + c  geometry entry of module m, cell c (31 bits), inactive
-                     version
+                     version; c from 48 to 63 answers status 4
    0x8000 + 128i +   input spy, crossing index i (0 to 127), module m, word w
    16m + w           (0 to 11): ``f[32w + b]`` in bit b for w < 11, and in word
                      11 ``f[352 + b]`` in bits [7:0] and the valid bit in bit 31

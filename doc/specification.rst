@@ -861,7 +861,7 @@ by a register or by the testbench.
    rx left   the side's modules (0 to 3 or 4 to 7) write   each domain reloads tag and bx at the next
    or right  nothing; their slots age and the core         strobe, then the pairs retrain from scratch;
              zeroes and counts them; link counters keep    each module writes again once in lock
-             their values (they live in the host domain)
+             their values (their RAM has no reset)
    core      no slot is read; the output slot buffer is    the core reloads tag and bx at the next
              not written, so tx sends not-delivered        strobe and starts with crossing ``t - 3``'s
              frames; the table versions are kept           slots; the first crossings it delivers are
