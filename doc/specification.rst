@@ -920,6 +920,7 @@ Clock-domain crossings
    spy buffers                 core, host  block RAM, frozen before read        written before the freeze
                                                                                 flag is seen
    link counters, status       rx, host    through the register bus             as the register bus
+   module enable               core, rx    2 flip-flops per bit (static level)  none (setting)
    ==========================  ==========  ===================================  ==============================
 
 nextpnr has no max-delay constraint and ignores false paths, so

@@ -1,6 +1,10 @@
 `verilator_config
-// Status and lock signals wait for the register bus and host bridge, which are not built yet
-lint_off -rule UNUSEDSIGNAL -file "*rtl/fjord_tpg_top.sv"
+// Each domain's registers decode only their own address and data fields; the master decodes the rest
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tpg_regs_*.sv" -match "*access_address*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tpg_regs_*.sv" -match "*access_data*"
+
+// The core has no table port yet, so the table request lines end in the top level
+lint_off -rule UNUSEDSIGNAL -file "*rtl/fjord_tpg_top.sv" -match "*table_request_*"
 
 // The power-on flag is an initialised flip-flop on purpose
 lint_off -rule PROCASSINIT -file "*rtl/fjord_tpg_top.sv" -match "*core_power_on*"

@@ -33,4 +33,15 @@ rtl/tpg_core_carry.sv
 rtl/tpg_core.sv
 rtl/tpg_output_slots.sv
 rtl/tpg_framer.sv
+rtl/tpg_event_counter.sv
+rtl/tpg_host_fifo.sv
+rtl/tpg_host_packets.sv
+rtl/tpg_reg_master.sv
+rtl/tpg_reg_target.sv
+rtl/tpg_host_regs.sv
+rtl/tpg_reset_stretch.sv
+rtl/tpg_regs_ref.sv
+rtl/tpg_regs_rx.sv
+rtl/tpg_regs_core.sv
+rtl/tpg_regs_tx.sv
 rtl/fjord_tpg_top.sv

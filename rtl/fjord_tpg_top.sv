@@ -1,7 +1,9 @@
-// Partition image: pins, clocks, receivers, core and framer
+// Partition image: pins, clocks, receivers, core, framer, host bridge and registers
 module fjord_tpg_top
   import tpg_pkg::*;
-(
+#(
+  parameter logic [31:0] BUILD_NUMBER = 32'd0
+) (
   input  logic        ref_clk_p,
   input  logic        fast_cmd_p,
   input  logic [23:0] rx_data_p,
@@ -27,14 +29,16 @@ module fjord_tpg_top
   logic ref_power_on_reset, ref_reset, rx_left_reset, rx_right_reset;
   logic core_reset, tx_reset, host_reset;
 
+  logic [REG_TARGETS-1:0] reset_request;
+
   tpg_clocks clocks (
     .ref_clk_pad (ref_clk_p),
     .host_clk_pad (usb_clk),
-    .ref_reset_request (1'b0),
-    .rx_left_reset_request (1'b0),
-    .rx_right_reset_request (1'b0),
-    .core_reset_request (1'b0),
-    .tx_reset_request (1'b0),
+    .ref_reset_request (reset_request[TARGET_REF]),
+    .rx_left_reset_request (reset_request[TARGET_RX_LEFT]),
+    .rx_right_reset_request (reset_request[TARGET_RX_RIGHT]),
+    .core_reset_request (reset_request[TARGET_CORE]),
+    .tx_reset_request (reset_request[TARGET_TX]),
     .host_reset_request (1'b0),
     .rx_left_gearing_restart (1'b0),
     .rx_right_gearing_restart (1'b0),
@@ -48,22 +52,40 @@ module fjord_tpg_top
     .core_reset, .tx_reset, .host_reset
   );
 
+  // register bus lines, shared by every target
+  logic                               ref_present;
+  logic                               ref_target_reset;
+  logic [15:0]                        target_address;
+  logic                               target_write;
+  logic [31:0]                        target_data;
+  logic [REG_TARGETS-1:0]             target_request;
+  logic [REG_TARGETS-1:0]             target_acknowledge;
+  logic [REG_TARGETS-1:0][31:0]       target_read_data;
+  logic [REG_TARGETS-1:0][2:0]        target_status;
+
   // timing block
   logic             ref_strobe;
   logic [TAG_W-1:0] ref_tag;
   logic [BX_W-1:0]  ref_bx;
   logic             ref_zero, ref_resync, ref_link_reset, ref_spy_freeze, ref_spy_playback;
+  logic [3:0]       ref_phase;
+  logic             ref_aligned;
+  logic             ref_sample_rising;
+  logic             ref_issue_valid;
+  logic [5:0]       ref_issue_code;
+  logic [31:0]      ref_unknown_count;
+  logic             ref_unknown_clear;
 
   tpg_timing timing (
     .clk (ref_clk),
     .power_on_reset (ref_power_on_reset),
     .reset (ref_reset),
     .command_line (fast_cmd_p),
-    .sample_rising (1'b0),
-    .issue_valid (1'b0),
-    .issue_code (6'd0),
-    .unknown_clear (1'b0),
-    .phase (),
+    .sample_rising (ref_sample_rising),
+    .issue_valid (ref_issue_valid),
+    .issue_code (ref_issue_code),
+    .unknown_clear (ref_unknown_clear),
+    .phase (ref_phase),
     .strobe (ref_strobe),
     .tag (ref_tag),
     .bx (ref_bx),
@@ -72,43 +94,109 @@ module fjord_tpg_top
     .link_reset (ref_link_reset),
     .spy_freeze (ref_spy_freeze),
     .spy_playback (ref_spy_playback),
-    .aligned (),
-    .unknown_count (),
+    .aligned (ref_aligned),
+    .unknown_count (ref_unknown_count),
     .alignment_loss_count ()
   );
 
-  // receivers
+  tpg_regs_ref ref_registers (
+    .clk (ref_clk),
+    .reset (ref_target_reset),
+    .request (target_request[TARGET_REF]),
+    .address (target_address),
+    .write (target_write),
+    .data (target_data),
+    .acknowledge (target_acknowledge[TARGET_REF]),
+    .read_data (target_read_data[TARGET_REF]),
+    .status (target_status[TARGET_REF]),
+    .aligned (ref_aligned),
+    .phase (ref_phase),
+    .bx (ref_bx),
+    .tag (ref_tag),
+    .unknown_count (ref_unknown_count),
+    .unknown_clear (ref_unknown_clear),
+    .sample_rising (ref_sample_rising),
+    .issue_valid (ref_issue_valid),
+    .issue_code (ref_issue_code)
+  );
+
+  // receivers and their registers
   logic [MODULES-1:0]       slot_write_enable;
   logic [MODULES-1:0][8:0]  slot_write_address;
   logic [MODULES-1:0][35:0] slot_write_data;
   logic [MODULES-1:0]       module_locked;
+  logic [MODULES-1:0]       module_enable;
 
   for (genvar side = 0; side < 2; side++) begin : rx
+    localparam int TARGET = side == 0 ? TARGET_RX_LEFT : TARGET_RX_RIGHT;
+
+    logic        clk;
+    logic        reset;
+    logic [3:0]  enable;
+    logic [3:0]  retrain_request;
+    logic [11:0] pair_locked;
+    logic [3:0]  tap_address;
+    logic [6:0]  tap;
+    logic [1:0]  tap_slip;
+    logic [4:0]  tap_word_phase;
+    logic [3:0]  counter_address;
+    logic [31:0] counter_data;
+    logic        counter_clear_one;
+    logic        counter_clear_done;
+
+    assign clk   = side == 0 ? rx_left_sclk : rx_right_sclk;
+    assign reset = side == 0 ? rx_left_reset : rx_right_reset;
+
     tpg_rx_side #(.SIDE_MODULES(4)) receivers (
       .eclk (side == 0 ? rx_left_eclk : rx_right_eclk),
-      .clk (side == 0 ? rx_left_sclk : rx_right_sclk),
+      .clk,
       .gearing_reset (side == 0 ? rx_left_gearing_reset : rx_right_gearing_reset),
-      .reset (side == 0 ? rx_left_reset : rx_right_reset),
+      .reset,
       .pad (rx_data_p[12 * side +: 12]),
       .ref_strobe, .ref_tag, .ref_bx, .ref_zero, .ref_resync, .ref_link_reset,
       .ref_spy_freeze, .ref_spy_playback,
-      .module_enable (4'hF),
-      .retrain_request (4'h0),
+      .module_enable (enable),
+      .retrain_request,
       .counter_clear (1'b0),
       .slot_write_enable (slot_write_enable[4 * side +: 4]),
       .slot_write_address (slot_write_address[4 * side +: 4]),
       .slot_write_data (slot_write_data[4 * side +: 4]),
       .synced (),
       .module_locked (module_locked[4 * side +: 4]),
-      .pair_locked (),
-      .tap_address (4'd0),
-      .tap (),
-      .tap_slip (),
-      .tap_word_phase (),
-      .counter_address (4'd0),
-      .counter_data (),
-      .counter_clear_one (1'b0),
-      .counter_clear_done ()
+      .pair_locked,
+      .tap_address,
+      .tap,
+      .tap_slip,
+      .tap_word_phase,
+      .counter_address,
+      .counter_data,
+      .counter_clear_one,
+      .counter_clear_done
+    );
+
+    tpg_regs_rx registers (
+      .clk,
+      .reset,
+      .request (target_request[TARGET]),
+      .address (target_address),
+      .write (target_write),
+      .data (target_data),
+      .acknowledge (target_acknowledge[TARGET]),
+      .read_data (target_read_data[TARGET]),
+      .status (target_status[TARGET]),
+      .module_enable_async (module_enable[4 * side +: 4]),
+      .module_enable (enable),
+      .retrain_request,
+      .module_locked (module_locked[4 * side +: 4]),
+      .pair_locked,
+      .tap_address,
+      .tap,
+      .tap_slip,
+      .tap_word_phase,
+      .counter_address,
+      .counter_data,
+      .counter_clear_one,
+      .counter_clear_done
     );
   end
 
@@ -140,10 +228,25 @@ module fjord_tpg_top
     if (!core_reset)
       core_power_on <= 1'b0;
 
-  // core
+  // core and its registers
   logic         out_write_enable;
   logic [8:0]   out_write_address;
   logic [127:0] out_write_data;
+  logic [ENERGY_W-1:0] seed_threshold;
+  logic                core_synced;
+  logic                active_version;
+  logic                tables_ready;
+  logic [MODULES-1:0]  last_valid;
+  logic [MODULES-1:0]  mismatch_pulse;
+  logic                overflow_pulse;
+  logic                cap_pulse;
+  logic [MODULES-1:0]  dropped_pulse;
+  logic                table_request_valid, table_request_commit, table_request_table;
+  logic [2:0]          table_request_module;
+  logic [5:0]          table_request_cell;
+  logic [30:0]         table_request_data;
+  logic                table_request_done, table_request_refused;
+  logic [GEO_W-1:0]    table_read_data;
 
   tpg_core core (
     .clk (core_clk),
@@ -152,16 +255,54 @@ module fjord_tpg_top
     .ref_strobe, .ref_tag, .ref_bx, .ref_zero, .ref_resync,
     .slot_read_enable, .slot_read_address, .slot_read_data,
     .out_write_enable, .out_write_address, .out_write_data,
-    .module_enable ('1),
-    .seed_threshold (ENERGY_W'(100)),
-    .synced (),
-    .active_version (),
-    .tables_ready (),
-    .last_valid (),
-    .mismatch_pulse (),
-    .overflow_pulse (),
-    .cap_pulse (),
-    .dropped_pulse ()
+    .module_enable,
+    .seed_threshold,
+    .synced (core_synced),
+    .active_version,
+    .tables_ready,
+    .last_valid,
+    .mismatch_pulse,
+    .overflow_pulse,
+    .cap_pulse,
+    .dropped_pulse
+  );
+
+  // The core has no table port yet, so table writes and commits are refused
+  always_ff @(posedge core_clk) begin
+    table_request_done    <= 1'b0;
+    table_request_refused <= table_request_valid;
+  end
+
+  assign table_read_data = '0;
+
+  tpg_regs_core core_registers (
+    .clk (core_clk),
+    .reset (core_reset),
+    .request (target_request[TARGET_CORE]),
+    .address (target_address),
+    .write (target_write),
+    .data (target_data),
+    .acknowledge (target_acknowledge[TARGET_CORE]),
+    .read_data (target_read_data[TARGET_CORE]),
+    .status (target_status[TARGET_CORE]),
+    .synced (core_synced),
+    .active_version,
+    .tables_ready,
+    .module_enable,
+    .seed_threshold,
+    .overflow_pulse,
+    .cap_pulse,
+    .dropped_pulse,
+    .mismatch_pulse,
+    .table_request_valid,
+    .table_request_commit,
+    .table_request_table,
+    .table_request_module,
+    .table_request_cell,
+    .table_request_data,
+    .table_request_done,
+    .table_request_refused,
+    .table_read_data
   );
 
   // output slot buffer
@@ -197,6 +338,7 @@ module fjord_tpg_top
 
   logic [3:0] pair_bits [11];
   logic [43:0] tx_words;
+  logic        not_delivered_pulse;
 
   tpg_framer framer (
     .clk (tx_sclk),
@@ -209,7 +351,21 @@ module fjord_tpg_top
     .read_address (out_read_address),
     .read_data (out_read_data),
     .pair_bits,
-    .not_delivered_pulse ()
+    .not_delivered_pulse
+  );
+
+  tpg_regs_tx tx_registers (
+    .clk (tx_sclk),
+    .reset (tx_reset),
+    .request (target_request[TARGET_TX]),
+    .address (target_address),
+    .write (target_write),
+    .data (target_data),
+    .acknowledge (target_acknowledge[TARGET_TX]),
+    .read_data (target_read_data[TARGET_TX]),
+    .status (target_status[TARGET_TX]),
+    .synced (tx_synced),
+    .not_delivered_pulse
   );
 
   always_comb
@@ -225,11 +381,118 @@ module fjord_tpg_top
     .clock_pad (tx_clk_p)
   );
 
-  // host bridge, not built yet: outputs idle, data lines released
-  assign usb_rd_n   = 1'b1;
-  assign usb_wr_n   = 1'b1;
-  assign usb_oe_n   = 1'b1;
+  // host bridge pins
+  logic [7:0] usb_data_out;
+  logic       usb_data_drive;
+
+  assign usb_data   = usb_data_drive ? usb_data_out : 8'bz;
   assign usb_siwu_n = 1'b1;
-  assign usb_data   = 8'bz;
+
+  logic       rx_valid, rx_ready, tx_valid, tx_ready;
+  logic [7:0] rx_byte, tx_byte;
+
+  tpg_host_fifo fifo (
+    .clk (host_clk),
+    .reset (host_reset),
+    .data_in (usb_data),
+    .data_out (usb_data_out),
+    .data_drive (usb_data_drive),
+    .rxf_n (usb_rxf_n),
+    .txe_n (usb_txe_n),
+    .rd_n (usb_rd_n),
+    .wr_n (usb_wr_n),
+    .oe_n (usb_oe_n),
+    .rx_valid, .rx_byte, .rx_ready,
+    .tx_valid, .tx_byte, .tx_ready
+  );
+
+  // packets and register master
+  logic        access_valid, access_write, access_done;
+  logic [15:0] access_address;
+  logic [31:0] access_data, access_read_data;
+  logic [2:0]  access_status;
+  logic        bridge_error_pulse;
+
+  tpg_host_packets packets (
+    .clk (host_clk),
+    .reset (host_reset),
+    .rx_valid, .rx_byte, .rx_ready,
+    .tx_valid, .tx_byte, .tx_ready,
+    .access_valid, .access_address, .access_write, .access_data,
+    .access_done, .access_status, .access_read_data,
+    .bridge_error_pulse
+  );
+
+  logic        local_valid, local_write, local_done;
+  logic [15:0] local_address;
+  logic [31:0] local_data, local_read_data;
+  logic [2:0]  local_status;
+  logic [REG_TARGETS-1:0] target_reset;
+
+  assign target_reset = {tx_reset, core_reset, rx_right_reset, rx_left_reset, ref_target_reset};
+
+  tpg_reg_master master (
+    .clk (host_clk),
+    .reset (host_reset),
+    .access_valid, .access_address, .access_write, .access_data,
+    .access_done, .access_status, .access_read_data,
+    .local_valid, .local_address, .local_write, .local_data,
+    .local_done, .local_status, .local_read_data,
+    .target_address, .target_write, .target_data,
+    .target_request, .target_acknowledge, .target_read_data, .target_status,
+    .target_reset
+  );
+
+  // host-local port: registers at 0x00xx, spy control and windows above
+  logic        host_regs_select;
+  logic        host_regs_done, spy_done;
+  logic [2:0]  host_regs_status, spy_status;
+  logic [31:0] host_regs_read_data, spy_read_data;
+
+  assign host_regs_select = local_address[15:8] == 8'h00;
+  assign local_done       = host_regs_select ? host_regs_done : spy_done;
+  assign local_status     = host_regs_select ? host_regs_status : spy_status;
+  assign local_read_data  = host_regs_select ? host_regs_read_data : spy_read_data;
+
+  // The spy buffers are not in the image yet, so their addresses answer status 4
+  always_ff @(posedge host_clk)
+    spy_done <= local_valid && !host_regs_select && !spy_done;
+
+  assign spy_status    = REG_BAD_ADDRESS;
+  assign spy_read_data = '0;
+
+  logic [REG_TARGETS-1:0] reset_toggle;
+
+  tpg_host_regs #(.BUILD_NUMBER (BUILD_NUMBER)) host_registers (
+    .clk (host_clk),
+    .reset (host_reset),
+    .local_valid (local_valid && host_regs_select),
+    .local_address (local_address[7:0]),
+    .local_write,
+    .local_data,
+    .local_done (host_regs_done),
+    .local_status (host_regs_status),
+    .local_read_data (host_regs_read_data),
+    .pll_locked_async ({tx_pll_locked, left_pll_locked, right_pll_locked, left_pll_locked, 1'b1}),
+    .domain_reset_async ({tx_reset, core_reset, rx_right_reset, rx_left_reset, ref_reset}),
+    .gearing_ready_async ({tx_gearing_ready, rx_right_gearing_ready, rx_left_gearing_ready}),
+    .module_locked_async (module_locked),
+    .module_valid_async (last_valid),
+    .reset_request (reset_toggle),
+    .bridge_error_pulse,
+    .ref_clk,
+    .ref_present
+  );
+
+  // reset requests, carried into the reference domain and held there for 16 cycles
+  tpg_reset_stretch reset_stretch (
+    .ref_clk,
+    .power_on_reset (ref_power_on_reset),
+    .request_toggle (reset_toggle),
+    .reset_request,
+    .ref_reset,
+    .ref_present,
+    .target_reset (ref_target_reset)
+  );
 
 endmodule

@@ -65,6 +65,7 @@ module tpg_regs_rx
   );
 
   // address fields
+  logic       access_taken;
   logic [1:0] module_index;
   logic [3:0] word;
   logic       present;
@@ -82,7 +83,6 @@ module tpg_regs_rx
   assign counter_clear_one = access_valid && !access_taken && access_write && present && counter;
 
   // access sequencing
-  logic access_taken;
   logic read_ready;
   logic answer;
 
