@@ -216,10 +216,10 @@ distributed RAM without a reset and keep their values across an rx reset.
    ================  ============================================================
    addresses         content
    ================  ============================================================
-   0x1000 + 64m + c  calibration entry of module m, cell c (18 bits), inactive
-                     version; c from 48 to 63 answers status 4
-   0x1200 + 64m + c  geometry entry of module m, cell c (31 bits), inactive
-                     version; c from 48 to 63 answers status 4
+   0x1000 + 64m + c  calibration entry of module m, cell c (0 to 47), 18 bits,
+                     inactive version; a higher c answers status 4
+   0x1200 + 64m + c  geometry entry of module m, cell c (0 to 47), 31 bits,
+                     inactive version; a higher c answers status 4
    0x8000 + 128i +   input spy, crossing index i (0 to 127), module m, word w
    16m + w           (0 to 11): ``f[32w + b]`` in bit b for w < 11, and in word
                      11 ``f[352 + b]`` in bits [7:0] and the valid bit in bit 31
@@ -248,10 +248,10 @@ activity or a reset.
                                         new version, every later crossing too, and
                                         every earlier crossing uses the old one to the
                                         end of its sweep
-   table write or commit during the     refused with status 3, nothing changes, and
-   drain and refresh after a commit     ``CORE_STATUS`` bit 2 reads 0 until the refresh
-   (about 36 crossings), or during the  is complete
-   load after configuration
+   table write, read or commit during   refused with status 3, nothing changes, and
+   the drain and refresh after a        ``CORE_STATUS`` bit 2 reads 0 until the refresh
+   commit (about 36 crossings), or      is complete; a refused read is not counted in
+   during the load after configuration  ``TABLE_REFUSED``
    spy read while armed                 the order is free: the words may belong to a
                                         crossing written after the read began, so a
                                         host freezes first

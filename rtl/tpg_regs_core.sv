@@ -173,8 +173,11 @@ module tpg_regs_core
     read_value    = '0;
     answer_status = REG_OK;
     if (table_entry) begin
+      // The controller's copy serves host reads only while no refresh runs
       if (!entry_present)
         answer_status = REG_BAD_ADDRESS;
+      else if (!access_write && !tables_ready)
+        answer_status = REG_REFUSED;
       else if (!access_write)
         read_value = access_address[9] ? 32'(table_read_data) : 32'(table_read_data[CAL_W-1:0]);
       else if (table_request_refused)
