@@ -33,6 +33,12 @@ the sources of commit 19b445d unless noted.
 | cluster, distributed-RAM queues and lane copies, grade 7 | `ooc_cluster.sh`, `SPEED=7` | 22,746 | 18,269 | 592 | 17 | 76 | 78.68 MHz |
 | receivers, one side, before the retry-tap change (commit 3ec3937) | `ooc_rx.sh` | 3,017 | 1,928 | 35 | 0 | 0 | 176.77 MHz (164.9 to 183.8 on seeds 1 to 7) |
 | receivers, one side, retry taps of the pair search | `ooc_rx.sh` | 2,999 | 1,928 | 35 | 0 | 0 | 174.19 MHz (165.3 to 184.2 on seeds 1 to 7, `rx_lock_time.md`) |
+| host FIFO pins (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 46 | 36 | 2 | 0 | 0 | 160.5 MHz on grade 7 |
+| host packet engine (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 499 | 273 | 0 | 0 | 0 | 129.8 MHz on grade 7 |
+| register bus master (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 270 | 134 | 0 | 0 | 0 | 169.4 MHz on grade 7 |
+| host registers and reference detector (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 210 | 177 | 0 | 0 | 0 | 211.4 MHz on grade 7 |
+| register bus target, one domain (commit 3086019) | `ooc_host.sh`, grade 7, 160 MHz | 8 | 88 | 0 | 0 | 0 | 484.5 MHz on grade 7 |
+| reset request stretcher (commit 3086019) | `ooc_host.sh`, grade 7, 53 MHz | 42 | 42 | 0 | 0 | 0 | 352.5 MHz on grade 7 |
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
@@ -68,3 +74,11 @@ rank order, instead of twice in flip-flops, and it registers one tree level inst
 
 On grade 7 the histogram routes alone at 68.4 MHz and the cluster unit at 78.68 MHz (sources of commit 0269436),
 both above the 64 MHz that leaves a third in hand over the 48 MHz core clock, the histogram by 7 %.
+
+The host bridge and register bus modules were run on grade 7 only, each alone, against 80 MHz for the 60 MHz host
+clock, 160 MHz for a target on the 120 MHz rx word clock and 53 MHz for the stretcher on the reference. The package
+for these runs carried the register status codes and target indices that the bus shares with the domain registers.
+The slowest is the packet engine, whose worst path runs from the field register through the carry chain of the
+block's last address into the enables of the execute step. The FIFO's worst path is the half period from a
+falling-edge sample (`rxf_sample`) into the read strobe, 3.12 ns against 6.25 ns at 80 MHz. These runs time no pin,
+and the bridge's pin budget is derived in the pin document.
