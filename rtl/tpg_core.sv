@@ -18,6 +18,8 @@ module tpg_core
   input  logic [BX_W-1:0]           ref_bx,
   input  logic                      ref_zero,
   input  logic                      ref_resync,
+  input  logic                      ref_spy_freeze,
+  input  logic                      ref_spy_playback,
 
   output logic [MODULES-1:0]        slot_read_enable,
   output logic [MODULES-1:0][8:0]   slot_read_address,
@@ -26,6 +28,32 @@ module tpg_core
   output logic                      out_write_enable,
   output logic [8:0]                out_write_address,
   output logic [127:0]              out_write_data,
+
+  // spy taps and playback
+  output logic                      read_start,
+  output logic [TAG_W-1:0]          crossing_tag,
+  output logic [BX_W-1:0]           crossing_bx,
+  output logic                      spy_freeze,
+  output logic                      spy_playback,
+  output logic                      frame_valid_strobe,
+  output logic [MODULES-1:0]        frame_valid,
+  input  logic                      playback_active,
+  input  logic [MODULES-1:0][35:0]  playback_data,
+  output logic [63:0]               out_last_word,
+  output logic [6:0]                out_write_index,
+
+  // table requests
+  input  logic                      table_request_valid,
+  input  logic                      table_request_commit,
+  input  logic                      table_request_table,
+  input  logic [2:0]                table_request_module,
+  input  logic [5:0]                table_request_cell,
+  input  logic [GEO_W-1:0]          table_request_data,
+  output logic                      table_request_done,
+  output logic                      table_request_refused,
+  input  logic                      table_clear_refused,
+  output logic [15:0]               table_refused_count,
+  output logic [GEO_W-1:0]          table_read_data,
 
   input  logic [MODULES-1:0]        module_enable,
   input  logic [ENERGY_W-1:0]       seed_threshold,
@@ -55,9 +83,9 @@ module tpg_core
   tpg_crossing_timer #(.CLOCKS(CORE_CLOCKS)) timer (
     .clk, .reset,
     .ref_strobe, .ref_tag, .ref_bx, .ref_zero, .ref_resync,
-    .ref_link_reset (1'b0), .ref_spy_freeze (1'b0), .ref_spy_playback (1'b0),
+    .ref_link_reset (1'b0), .ref_spy_freeze, .ref_spy_playback,
     .crossing_start, .phase (), .tag, .bx, .tag_previous (), .bx_previous (), .synced,
-    .zero (), .resync (), .link_reset (), .spy_freeze (), .spy_playback ()
+    .zero (), .resync (), .link_reset (), .spy_freeze, .spy_playback
   );
 
   // tables
@@ -70,14 +98,18 @@ module tpg_core
   tpg_tables #(.CAL_INIT_FILE (CAL_INIT_FILE), .GEO_INIT_FILE (GEO_INIT_FILE)) tables (
     .clk, .power_on_reset, .reset,
     .crossing_start (crossing_start && synced),
-    .request_valid (1'b0), .request_commit (1'b0), .request_table (1'b0),
-    .request_module (3'd0), .request_cell (6'd0), .request_data (31'd0),
-    .request_done (), .request_refused (),
-    .active_version, .ready (tables_ready), .loaded (tables_loaded), .clear_refused (1'b0), .refused_count (),
+    .request_valid (table_request_valid), .request_commit (table_request_commit),
+    .request_table (table_request_table), .request_module (table_request_module),
+    .request_cell (table_request_cell), .request_data (table_request_data),
+    .request_done (table_request_done), .request_refused (table_request_refused),
+    .active_version, .ready (tables_ready), .loaded (tables_loaded),
+    .clear_refused (table_clear_refused), .refused_count (table_refused_count),
+    .read_data (table_read_data),
     .cal_write, .geo_write, .table_address, .cal_write_data, .geo_write_data
   );
 
   assign run_crossing = crossing_start && synced && tables_loaded;
+  assign read_start   = run_crossing;
 
   // crossing to read
   crossing_t read_crossing;
@@ -87,6 +119,14 @@ module tpg_core
     read_crossing.bx      = bx - BX_W'(SLOT_LAG);
     read_crossing.version = active_version;
   end
+
+  assign crossing_tag = read_crossing.tag;
+  assign crossing_bx  = read_crossing.bx;
+
+  // In playback the spy answers the slot reads, with the same timing.
+  logic [MODULES-1:0][35:0] read_data;
+
+  assign read_data = playback_active ? playback_data : slot_read_data;
 
   // lanes
   logic                          decode_first [MODULES];
@@ -113,7 +153,7 @@ module tpg_core
       .module_enable (module_enable[lane]),
       .read_enable (slot_read_enable[lane]),
       .read_address (slot_read_address[lane]),
-      .read_data (slot_read_data[lane]),
+      .read_data (read_data[lane]),
       .first_out (reader_first[lane]),
       .codes_out (codes[lane]),
       .lane_valid_out (reader_valid[lane]),
@@ -166,6 +206,10 @@ module tpg_core
   );
 
   assign stitch_version = stitch_crossing.version;
+
+  // valid mask of the crossing read, in the clock the readers deliver it
+  assign frame_valid_strobe = reader_first[0];
+  assign frame_valid        = reader_valid;
 
   // histogram and seeding
   logic               seeds_first;
@@ -250,6 +294,9 @@ module tpg_core
       writing <= entry != 4'd8;
     end
   end
+
+  assign out_last_word   = words[16];
+  assign out_write_index = write_tag[6:0];
 
   always_comb begin
     out_write_enable  = writing;

@@ -32,6 +32,7 @@ module tpg_tables
   output logic               loaded,
   input  logic               clear_refused,
   output logic [15:0]        refused_count,
+  output logic [GEO_W-1:0]   read_data,
 
   output logic [MODULES-1:0] cal_write,
   output logic [MODULES-1:0] geo_write,
@@ -135,13 +136,21 @@ module tpg_tables
   logic [CAL_W-1:0] calibration_read;
   logic [GEO_W-1:0] geometry_read;
 
-  assign source_version = loading ? copy_pass : active_version;
-  assign source_address = {source_version, copy_module, copy_cell};
+  // Outside a copy the read port serves the host, at the inactive version of
+  // the entry on the request lines.
+  logic read_table;
+
+  assign source_version = copy_read ? (loading ? copy_pass : active_version) : !active_version;
+  assign source_address = copy_read ? {source_version, copy_module, copy_cell}
+                                    : {source_version, request_module, request_cell};
 
   always_ff @(posedge clk) begin
     calibration_read <= calibration_copy[source_address];
     geometry_read    <= geometry_copy[source_address];
+    read_table       <= request_table;
   end
+
+  assign read_data = read_table ? geometry_read : GEO_W'(calibration_read);
 
   always_ff @(posedge clk) begin
     // A core reset must not drop the copy write already in flight, or the
