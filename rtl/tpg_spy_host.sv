@@ -79,6 +79,7 @@ module tpg_spy_host
   logic [2:0]         requests;
   logic [MODULES-1:0] previous_valid;
   logic               play_pending;
+  logic               play_busy;
   logic               playing;
   logic               play_crossing;
   logic [6:0]         play_left;
@@ -98,7 +99,7 @@ module tpg_spy_host
     freeze_ack_sync   <= freeze_ack_meta;
     playback_ack_meta <= playback_request_last;
     playback_ack_sync <= playback_ack_meta;
-    playing_meta      <= playing || play_pending;
+    playing_meta      <= play_busy;
     playing_sync      <= playing_meta;
     status_meta       <= status_toggle;
     status_sync       <= status_meta;
@@ -248,13 +249,18 @@ module tpg_spy_host
   assign play_next       = play_starting || (playing && play_left != '0);
   assign play_index_next = play_starting ? newest_index + 7'd1 : play_index;
 
+  // The busy level crosses to the host from a flip-flop of its own, so the
+  // synchronizer never sees the OR of two flops changing in one clock.
   always_ff @(posedge core_clk)
     if (core_reset) begin
       play_pending  <= 1'b0;
+      play_busy     <= 1'b0;
       playing       <= 1'b0;
       play_crossing <= 1'b0;
       play_left     <= '0;
+      play_index    <= '0;
     end else begin
+      play_busy <= playing || play_pending;
       if (read_start) begin
         playing       <= play_next;
         play_crossing <= play_next;
@@ -274,6 +280,7 @@ module tpg_spy_host
     if (core_power_on_reset) begin
       status_load   <= 1'b0;
       status_toggle <= 1'b0;
+      status_word   <= '0;
     end else begin
       status_load <= read_start;
       if (status_load) begin

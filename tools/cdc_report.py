@@ -54,7 +54,7 @@ class Crossing:
 
 
 # Crossing classes of the specification's table and the RTL flops that end each one
-# (tpg_crossing_timer, tpg_clocks_reset and tpg_clocks_edge). A class without a flop
+# (tpg_crossing_timer, tpg_clocks_reset, tpg_clocks_edge and tpg_spy_host). A class without a flop
 # pattern has no register path by design, so any path between its domains is unlisted.
 CLASSES = [
     Crossing("crossing strobe", "ref", "all", "toggle, 2 flip-flops, edge detect",
@@ -72,6 +72,14 @@ CLASSES = [
     Crossing("output slot buffer", "core", "tx", "block RAM, no path timed"),
     Crossing("register bus", "host", "all", "four-phase handshake"),
     Crossing("spy buffers, status", "any", "host", "block RAM or register bus"),
+    Crossing("spy requests", "host", "core", "level, 2 flip-flops, echoed back",
+             endpoint=r"(^|\.)(armed|freeze_request|playback_request)_meta$", periods=1),
+    Crossing("spy echoes, busy", "core", "host", "level, 2 flip-flops",
+             endpoint=r"(^|\.)(freeze_ack|playback_ack|playing)_meta$", periods=1),
+    Crossing("spy status toggle", "core", "host", "toggle, 2 flip-flops, edge detect",
+             endpoint=r"(^|\.)status_meta$", periods=1),
+    Crossing("spy status", "core", "host", "held a crossing, sampled 1 clock after the toggle",
+             endpoint=r"(^|\.)status_sample$", periods=2, margin_ns=1.0),
 ]
 
 # The STOP input of the tx edge clock (tpg_clocks, tx_edge)
