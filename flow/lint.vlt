@@ -3,8 +3,8 @@
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tpg_regs_*.sv" -match "*access_address*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tpg_regs_*.sv" -match "*access_data*"
 
-// The core has no table port yet, so the table request lines end in the top level
-lint_off -rule UNUSEDSIGNAL -file "*rtl/fjord_tpg_top.sv" -match "*table_request_*"
+// The host reset is released synchronously in host_clk, so the bridge may clear its flops asynchronously and the spy control synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/fjord_tpg_top.sv" -match "*host_reset*"
 
 // The power-on flag is an initialised flip-flop on purpose
 lint_off -rule PROCASSINIT -file "*rtl/fjord_tpg_top.sv" -match "*core_power_on*"

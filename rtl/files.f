@@ -44,4 +44,7 @@ rtl/tpg_regs_ref.sv
 rtl/tpg_regs_rx.sv
 rtl/tpg_regs_core.sv
 rtl/tpg_regs_tx.sv
+rtl/tpg_spy_input.sv
+rtl/tpg_spy_output.sv
+rtl/tpg_spy_host.sv
 rtl/fjord_tpg_top.sv

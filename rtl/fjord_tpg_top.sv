@@ -247,14 +247,33 @@ module fjord_tpg_top
   logic [30:0]         table_request_data;
   logic                table_request_done, table_request_refused;
   logic [GEO_W-1:0]    table_read_data;
+  logic                read_start;
+  logic [TAG_W-1:0]    crossing_tag;
+  logic [BX_W-1:0]     crossing_bx;
+  logic                spy_freeze, spy_playback;
+  logic                frame_valid_strobe;
+  logic [MODULES-1:0]  frame_valid;
+  logic                playback_active;
+  logic [MODULES-1:0][35:0] playback_data;
+  logic [63:0]         out_last_word;
+  logic [6:0]          out_write_index;
 
   tpg_core core (
     .clk (core_clk),
     .power_on_reset (core_power_on),
     .reset (core_reset),
-    .ref_strobe, .ref_tag, .ref_bx, .ref_zero, .ref_resync,
+    .ref_strobe, .ref_tag, .ref_bx, .ref_zero, .ref_resync, .ref_spy_freeze, .ref_spy_playback,
     .slot_read_enable, .slot_read_address, .slot_read_data,
     .out_write_enable, .out_write_address, .out_write_data,
+    .read_start, .crossing_tag, .crossing_bx, .spy_freeze, .spy_playback,
+    .frame_valid_strobe, .frame_valid, .playback_active, .playback_data,
+    .out_last_word, .out_write_index,
+    .table_request_valid, .table_request_commit, .table_request_table,
+    .table_request_module, .table_request_cell, .table_request_data,
+    .table_request_done, .table_request_refused,
+    .table_clear_refused (1'b0),
+    .table_refused_count (),
+    .table_read_data,
     .module_enable,
     .seed_threshold,
     .synced (core_synced),
@@ -266,14 +285,6 @@ module fjord_tpg_top
     .cap_pulse,
     .dropped_pulse
   );
-
-  // The core has no table port yet, so table writes and commits are refused
-  always_ff @(posedge core_clk) begin
-    table_request_done    <= 1'b0;
-    table_request_refused <= table_request_valid;
-  end
-
-  assign table_read_data = '0;
 
   tpg_regs_core core_registers (
     .clk (core_clk),
@@ -454,12 +465,40 @@ module fjord_tpg_top
   assign local_status     = host_regs_select ? host_regs_status : spy_status;
   assign local_read_data  = host_regs_select ? host_regs_read_data : spy_read_data;
 
-  // The spy buffers are not in the image yet, so their addresses answer status 4
-  always_ff @(posedge host_clk)
-    spy_done <= local_valid && !host_regs_select && !spy_done;
-
-  assign spy_status    = REG_BAD_ADDRESS;
-  assign spy_read_data = '0;
+  // spy buffers
+  // Every lane reads its slot word in step, so lane 0's read stands for all.
+  tpg_spy_host spy (
+    .host_clk,
+    .host_reset,
+    .local_valid (local_valid && !host_regs_select),
+    .local_address,
+    .local_write,
+    .local_data,
+    .local_done (spy_done),
+    .local_status (spy_status),
+    .local_read_data (spy_read_data),
+    .core_clk,
+    .core_power_on_reset (core_power_on),
+    .core_reset,
+    .read_start,
+    .crossing_tag,
+    .crossing_bx,
+    .spy_freeze,
+    .spy_playback,
+    .module_enable,
+    .slot_read_enable (slot_read_enable[0]),
+    .slot_read_word (slot_read_address[0][3:0]),
+    .slot_read_data,
+    .frame_valid_strobe,
+    .frame_valid,
+    .playback_active,
+    .playback_data,
+    .out_write_enable,
+    .out_write_entry (out_write_address[3:0]),
+    .out_write_data,
+    .out_last_word,
+    .out_write_index
+  );
 
   logic [REG_TARGETS-1:0] reset_toggle;
 
