@@ -39,6 +39,12 @@ the sources of commit 19b445d unless noted.
 | host registers and reference detector (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 210 | 177 | 0 | 0 | 0 | 211.4 MHz on grade 7 |
 | register bus target, one domain (commit 3086019) | `ooc_host.sh`, grade 7, 160 MHz | 8 | 88 | 0 | 0 | 0 | 484.5 MHz on grade 7 |
 | reset request stretcher (commit 3086019) | `ooc_host.sh`, grade 7, 53 MHz | 42 | 42 | 0 | 0 | 0 | 352.5 MHz on grade 7 |
+| receivers, one side, before the register counters (commit 3a59961, rerun) | `ooc_rx.sh`; grade 7 by hand | 2,926 | 1,928 | 35 | 0 | 0 | 180.83 MHz (144.63 on grade 7) |
+| receivers, one side, 32-bit counters with single clears, pair settings for the registers (commit 77d516a) | `ooc_rx.sh`; grade 7 by hand | 3,171 | 1,952 | 43 | 0 | 0 | 173.19 MHz (149.01 on grade 7) |
+
+On grade 7 a receiver side misses its 160 MHz target at seed 1, both before the 32-bit register counters
+(144.63 MHz) and after them (149.01 MHz), though both stay above the 120 MHz clock. After the change the worst path
+runs from the counter index through the counter RAM and the saturation check to the RAM write, 6.71 ns.
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
