@@ -25,31 +25,34 @@ direction lines are shared and change only when the bridge raises a request.
    signal          from, to   changes                             target's reset
    ==============  =========  ==================================  ==============================
    request         bridge,    raised with address, data and       clears the bridge flop
-                   target     direction, dropped with the answer  asynchronously, and the
-                                                                  target's synchronizer
+                   target     direction, dropped with the answer  asynchronously through the
+                                                                  reset flag, and the target's
+                                                                  synchronizer at its next clock
    acknowledge     target,    raised in the clock the transfer    held
                    bridge     is carried out, dropped when the
                               target sees the request low
    read data       target,    taken with the acknowledge, held    held
                    bridge     while it is high
-   target reset    target,    the domain reset                    
-                   bridge
+   target reset    target,    the domain reset, which sets the    sets the flag
+                   bridge     bridge's reset flag
    ==============  =========  ==================================  ==============================
 
-Every signal crosses through two flip-flops. In normal operation the bridge
-raises the request once the target's synchronized reset is clear and the
+Every signal crosses through two flip-flops, and the target's reset crosses as a
+flag of the bridge that the reset sets asynchronously. In normal operation the
+bridge raises the request once the target's synchronized reset is clear and the
 acknowledge of the previous access to that target has dropped. The target
 carries out the transfer and raises the acknowledge with the read data in the
 same clock. The bridge answers status 0 with the data in the clock the
 acknowledge comes through, and drops the request. The target then drops the
 acknowledge.
 
-If the bridge sees the target's reset before it raises the request, it answers
-status 1 at once. If it sees the reset while it waits for the acknowledge, it
-waits two more clocks and then answers status 0 if the acknowledge has come
-through and status 1 if not. The 256-clock timeout runs from the start of the
-access, so it also covers the wait for the previous acknowledge to drop, and it
-answers status 2.
+The flag holds the request flop cleared, and the bridge clears the flag once the
+reset has ended and no access to that target is open. If the bridge sees the
+flag before it raises the request, it answers status 1 at once. If it sees the
+flag while it waits for the acknowledge, it waits two more clocks and then
+answers status 0 if the acknowledge has come through and status 1 if not. The
+256-clock timeout runs from the start of the access, so it also covers the wait
+for the previous acknowledge to drop, and it answers status 2.
 
 **Model.** The model has one bridge and two symmetric target domains, reads and
 writes, and a tag of two values standing for the address and data of a
@@ -58,7 +61,8 @@ synchronizer is a step of its own that can come at any time after its input
 changed, so two synchronizers can deliver in either order. A target's reset can
 assert at any step, and its clock can stop at any step, for a while or for good.
 A target that never steps again models a domain held in reset or left without a
-clock. The run explores 224,186 states in about 3 s.
+clock. A reset may end at any step after it began, so it can come and go before
+the bridge has taken it. The run explores 455,075 states in about 4 s.
 
 .. table:: Properties of the register transfer model
    :widths: 40 60
@@ -90,9 +94,15 @@ has the target's reset clear its side of the handshake.
 * The target's reset clears the request (both the bridge flop and the target's
   synchronizer) but holds the acknowledge and the read data. A reset that
   cleared the acknowledge could hide a write that had just been carried out.
-  The model also passes without the asynchronous clear of the bridge flop,
-  because the bridge drops the request when it answers, before the reset can
-  end, so that clear is a second guard only.
+* The bridge keeps a flag per target that the target's reset sets
+  asynchronously, synchronizes the flag instead of the reset, and holds the
+  request flop cleared while the flag is set. It clears the flag only when the
+  reset has ended and no access to that target is open. Every reset is then
+  seen, however short, and answered with status 1 (a reset that the bridge
+  missed would leave a write to time out with status 2). A request raised just
+  after a short reset that the bridge had not yet seen would be answered with
+  status 1 and withdrawn while the target carries it out, which the run
+  ``transfer_flag_open_request`` finds when the flag does not hold the request.
 * The bridge waits two clocks after it sees the reset before it answers with
   status 1. Two synchronizers that sample levels changing close together can
   deliver them a clock apart in either order.
@@ -102,20 +112,40 @@ has the target's reset clear its side of the handshake.
   on the 40 MHz reference, takes the request and carries it out in four of its
   clocks (100 ns), and the acknowledge needs three bridge clocks.
 * The target carries out a transfer and raises its acknowledge from one enable
-  in one clock. In the core the acknowledge comes from ``request_done`` or
+  in one clock (``access_valid`` and ``access_done``), and the reset does not
+  gate that enable. In the core the acknowledge comes from ``request_done`` or
   ``request_refused`` of ``tpg_tables``, which the core reset does not clear.
+* The target's reset clears the synchronizer of the request on a clock edge and
+  gates the drop of the acknowledge, rather than clearing the synchronizer
+  asynchronously. The assertion of a domain reset is asynchronous, and an
+  asynchronous clear there could change the acknowledge's next state in the
+  clock edge where the reset arrives. A clock that returns inside a reset runs
+  for at least three clocks before the release, so the synchronizer is clear by
+  then.
 
 The model relies on two facts about the rest of the image, and each breaks the
 protocol when it is dropped (see the counterexamples below). A target's clock
 comes back only while its reset is asserted, which holds for the PLL domains
 because their resets follow the raw lock. The reference domain runs on the pin
 clock and has no such reset, so its register target must be held in reset while
-the reference is absent (``CLOCK_STATUS`` bit 0 low). Every target reset also
-lasts at least 4 bridge clocks (67 ns). ``RESET_REQUEST`` gives 16 reference
-clocks, but ``tpg_clocks_reset`` holds a reset only three domain clocks past its
-cause, which is 25 ns in an rx domain after a short loss of lock. Either that
-stretcher is lengthened, or the bridge keeps a flag that the target's reset sets
-asynchronously.
+the reference is absent (``CLOCK_STATUS`` bit 0 low). The second fact is that
+an acknowledge stays high long enough for the bridge synchronizer to take it.
+The acknowledge drops only in the first target clock after the reset ends, and
+``tpg_clocks_reset`` holds a reset for more than two domain clocks, so an
+acknowledge raised before a reset stays high for more than three clocks of its
+domain, 25 ns at the fastest (rx, 120 MHz). That is longer than a bridge clock
+(16.7 ns), so one sample of the first synchronizer flip-flop finds it high.
+
+We chose the flag over a longer stretcher of the domain resets. A target reset
+can be shorter than 4 bridge clocks, because ``tpg_clocks_reset`` holds a reset
+only three domain clocks past its cause. The flag covers every domain and any
+reset length without changing when a domain leaves its reset, whereas a
+stretcher would need nine clocks in the rx domains and a length chosen per
+domain clock. With the flag the model runs with resets of any length, and the
+fact that the earlier version needed (every reset at least 4 bridge clocks)
+becomes the acknowledge length above. Note that the model also passes without
+the flag when the acknowledge outlasts the synchronizer, because a missed reset
+then ends in a timeout, which the model does not tell from status 1.
 
 .. table:: Counterexamples of the register transfer
    :widths: 24 50 26
@@ -143,10 +173,16 @@ asynchronously.
                            returns and the target sees a request that      the reference is absent
                            was withdrawn (it could carry out the
                            timed-out write)
-   reset shorter than the  a write is acknowledged, a short reset comes    every reset held at least
-   bridge can see          and goes, the target drops the acknowledge      4 bridge clocks
-                           before the bridge took it, and the bridge
-                           answers status 1 or times out
+   reset shorter than the  a write is acknowledged, a short reset comes    a reset flag in the bridge,
+   bridge can see          and goes, the target drops the acknowledge      and an acknowledge that
+                           before the bridge took it, and the bridge       outlasts the bridge
+                           answers status 1 or times out                   synchronizer
+   acknowledge shorter     as above with the flag, but the acknowledge     the acknowledge drops only
+   than the synchronizer   drops before the bridge synchronizer took it    after the reset ends
+   flag that does not      a short reset comes and goes before the bridge  the flag holds the request
+   hold the request        raises the request, the bridge then sees the    cleared until the answer
+                           flag and answers status 1 while the target
+                           carries the transfer out
    ======================  ==============================================  ===========================
 
 **Left out.** The packet layer (bytes, the 1 ms packet timeout, block transfers
@@ -288,7 +324,7 @@ missing.
    ==============================  ====================================  ==========  ============
    run                             configuration                         expected    states, time
    ==============================  ====================================  ==========  ============
-   register_transfer               as designed above                     pass        224,186, 3 s
+   register_transfer               as designed above                     pass        455,075, 4 s
    table_versions                  as the RTL stands                     pass        430,464, 36 s
    table_versions_moves            phase moves, one cell per table       pass        395,904, 26 s
    table_versions_load             power-on load, 24 cells               pass        29,484, 2 s

@@ -97,7 +97,11 @@ check transfer_no_wait_for_drop register_transfer "answered ok but not carried o
 check transfer_clock_returns register_transfer "request withdrawn before its acknowledge" \
   CLOCK_RETURNS_WITHOUT_RESET=true
 check transfer_short_reset register_transfer "answered with an error was carried out" \
-  SHORT_RESETS=true
+  RESET_FLAG=false ACK_OUTLASTS_SYNC=false
+check transfer_flag_open_request register_transfer "request withdrawn before its acknowledge" \
+  FLAG_HOLDS_REQUEST=false
+check transfer_short_acknowledge register_transfer "answered with an error was carried out" \
+  ACK_OUTLASTS_SYNC=false
 check table_versions_drain_3 table_versions "table write reached a version in use" \
   DRAIN_CROSSINGS=3 LAST_USE=SWEEP_LAST
 

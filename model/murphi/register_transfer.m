@@ -6,10 +6,13 @@ const
   SETTLE_AFTER_RESET: true;
   TIMEOUT_COVERS_WAIT: true;
   WAIT_FOR_ACK_DROP: true;
+  RESET_FLAG: true;
+  FLAG_HOLDS_REQUEST: true;
 
   -- environment
   CLOCK_RETURNS_WITHOUT_RESET: false;
-  SHORT_RESETS: false;
+  SHORT_RESETS: true;
+  ACK_OUTLASTS_SYNC: true;
 
 type
   Target: scalarset(2);
@@ -31,6 +34,7 @@ var
   request: array [Target] of boolean;
   seen_ack: array [Target] of boolean;
   seen_reset: array [Target] of boolean;
+  flag: array [Target] of boolean;
 
   -- target side, in each target clock
   reset: array [Target] of boolean;
@@ -43,6 +47,13 @@ var
   carried: array [Tag] of 0..2;
   status: array [Tag] of Status;
 
+
+-- What the bridge synchronizes as the target's reset: the flag that the reset
+-- sets, or the reset itself.
+function ResetLevel(t: Target): boolean;
+begin
+  return (RESET_FLAG & flag[t]) | reset[t];
+end;
 
 procedure Answer(result: Status);
 begin
@@ -97,6 +108,7 @@ startstate "power-up"
     request[t] := false;
     seen_ack[t] := false;
     seen_reset[t] := false;
+    flag[t] := false;
     reset[t] := false;
     clock[t] := RUNNING;
     seen_request[t] := false;
@@ -127,14 +139,14 @@ ruleset t: Target; d: Direction do
   end;
 end;
 
--- The request flop is cleared asynchronously by the target's reset, so it
--- cannot rise while that reset is asserted.
+-- The request flop is cleared asynchronously by the target's reset, and by
+-- the flag, so it cannot rise while either is set.
 rule "bridge raises the request"
   host = WAIT_DROP & !seen_reset[target] & (!seen_ack[target] | !WAIT_FOR_ACK_DROP)
 ==>
   bus_tag := tag;
   bus_direction := direction;
-  request[target] := !reset[target];
+  request[target] := !reset[target] & !(RESET_FLAG & FLAG_HOLDS_REQUEST & flag[target]);
   host := WAIT_ACK;
   BridgeReacts();
 end;
@@ -145,9 +157,18 @@ end;
 rule "bridge times out"
   (host = WAIT_ACK | (host = WAIT_DROP & TIMEOUT_COVERS_WAIT))
   & clock[target] != RUNNING
-  & seen_reset[target] = reset[target] & seen_ack[target] = ack[target]
+  & seen_reset[target] = ResetLevel(target) & seen_ack[target] = ack[target]
 ==>
   Answer(TARGET_TIMEOUT);
+end;
+
+-- The flag clears once the reset is over, unless an access to its target is open.
+ruleset t: Target do
+  rule "bridge releases the reset flag"
+    RESET_FLAG & flag[t] & !reset[t] & !(host != IDLE & target = t)
+  ==>
+    flag[t] := false;
+  end;
 end;
 
 ruleset t: Target do
@@ -164,9 +185,9 @@ ruleset t: Target do
   end;
 
   rule "bridge synchronizer takes the reset"
-    seen_reset[t] != reset[t]
+    seen_reset[t] != ResetLevel(t)
   ==>
-    seen_reset[t] := reset[t];
+    seen_reset[t] := ResetLevel(t);
     BridgeReacts();
   end;
 end;
@@ -199,8 +220,12 @@ ruleset t: Target do
     end;
   end;
 
+  -- An acknowledge stays high for at least a reset and a clock of its
+  -- target, three clocks of the fastest target, longer than the bridge
+  -- synchronizer needs to take it.
   rule "target drops the acknowledge"
     clock[t] = RUNNING & !reset[t] & !seen_request[t] & ack[t]
+    & (seen_ack[t] | !ACK_OUTLASTS_SYNC)
   ==>
     ack[t] := false;
     undefine read_data[t];
@@ -215,6 +240,7 @@ ruleset t: Target do
     !reset[t] & clock[t] != DEAD
   ==>
     reset[t] := true;
+    flag[t] := true;
     seen_request[t] := false;
     request[t] := false;
     if !ACK_HELD_IN_RESET then
@@ -222,8 +248,8 @@ ruleset t: Target do
     end;
   end;
 
-  -- A reset is held until the bridge has taken it and every level that changed
-  -- before it, which needs at least 4 bridge clocks.
+  -- Without SHORT_RESETS a reset is held until the bridge has taken it and
+  -- every level that changed before it, which needs at least 4 bridge clocks.
   rule "target reset releases"
     reset[t] & clock[t] = RUNNING
     & (SHORT_RESETS | (seen_reset[t] & seen_ack[t] = ack[t]))
