@@ -52,15 +52,28 @@ around the selected edge at the pins (an assumed figure for the board).
 Host bridge
 -----------
 
-The bridge is a 245-style synchronous FIFO on ``usb_clk``. The image reads a
-byte when ``usb_rxf_n`` is low, by asserting ``usb_oe_n`` for one cycle and then
-``usb_rd_n``, and writes a byte when ``usb_txe_n`` is low, by asserting
-``usb_wr_n`` with the data. Inputs are captured on the falling edge of
-``usb_clk`` and outputs are launched on its rising edge, because the clock
-reaches the fabric through general routing with 1 to 5 ns of insertion delay
-that no PLL removes. The bridge's own figures (data valid 1 to 7.15 ns after its
-clock, 8 ns setup at its inputs) are assumed, and the timing budget that uses
-them is in ``doc/pins.rst``.
+The bridge is a 245-style synchronous FIFO on ``usb_clk``. A byte moves at a
+rising edge of ``usb_clk`` where the bridge's flag (``usb_rxf_n`` or
+``usb_txe_n``) and the image's strobe (``usb_rd_n`` or ``usb_wr_n``) are both
+low. Inputs are captured on the falling edge of ``usb_clk`` and outputs are
+launched on its rising edge, because the clock reaches the fabric through
+general routing with 1 to 5 ns of insertion delay that no PLL removes. The
+bridge's own figures (data valid 1 to 7.15 ns after its clock, 8 ns setup at its
+inputs) are assumed, and the timing budget that uses them is in
+``doc/pins.rst``.
+
+To read, the image asserts ``usb_oe_n`` and, one cycle later, ``usb_rd_n``, and
+keeps both low through a burst. ``usb_rd_n`` is low in a cycle when
+``usb_rxf_n`` was low at the last falling edge and the image has room for one
+more byte, and the image keeps the byte on the bus at every rising edge where
+both were low. A byte is therefore neither lost nor read twice when
+``usb_rxf_n`` rises while ``usb_rd_n`` is low. To write, the image drives the
+byte onto ``usb_data`` and asserts ``usb_wr_n`` in a cycle when ``usb_txe_n``
+was low at the last falling edge, and it holds the byte until an edge where
+both were low, so a byte is sent again when ``usb_txe_n`` rises just after a
+write. The bus turns around through one cycle in which neither side drives it
+(``usb_oe_n`` high and ``usb_data`` released). Writing has priority, and the
+image returns to reading after three cycles with nothing to send.
 
 **Packets.** The host sends packets of bytes and the image answers every packet
 except a no-op. Addresses are 16-bit word addresses of 32-bit registers, and
@@ -82,10 +95,20 @@ multi-byte fields are sent most significant byte first.
    ======  ============  ====================================  ================================
 
 A block read or write takes 1 to 4,096 words from consecutive addresses, and is
-allowed only inside a spy window. An unknown code is answered with 0xFF and
-status 0x05, and the image then drops bytes until the line has been idle for
-1 ms. A packet whose bytes stop arriving for 1 ms is dropped and answered with
-0xFE and status 0x06.
+allowed only when its first and last address lie in the same spy window. A block
+with a count of 0 or above 4,096, or outside a window, is answered with status 4.
+The words of such a block write are still received and dropped, so the host
+sends ``count`` words in every block write whose count is not 0. A block write
+stops writing at the first word that fails, drops the rest of its words, and
+answers with that word's status. The status of a block read is that of its first
+word, and the spy windows answer every read with status 0.
+
+An unknown code is answered with 0xFF and status 0x05, and the image then drops
+bytes until the line has been idle for 1 ms. A packet whose bytes stop arriving
+for 1 ms is dropped and answered with 0xFE and status 0x06, and the words of a
+block write received before that are written. The image counts the idle time as
+clocks in which it waits for a byte and none arrives (60,000 ``usb_clk``
+cycles). Every answer leaves before the next packet is taken.
 
 .. table:: Status codes
    :widths: 10 30 60
@@ -135,6 +158,15 @@ transfer into that domain (see `Collisions and ordering`_).
                                         [3] core, [4] tx
    0x0006   BRIDGE_ERRORS       RW      counter of packets answered with status 5 or 6
    =======  ==================  ======  ================================================
+
+The reference counts as present (``CLOCK_STATUS`` bit 0) after 256 ``usb_clk``
+cycles with a reference edge at least every 8 cycles, and as absent after 8
+cycles without one. While it is absent the reference-domain registers answer
+status 1 and a write to ``RESET_REQUEST`` starts no reset, because every request
+passes through the reference domain. The fields of ``CLOCK_STATUS`` and
+``LINK_SUMMARY`` come through two flip-flops each, bit by bit, so a read while a
+field changes can show some bits old and some new. ``RESET_REQUEST`` reads as
+zero.
 
 .. table:: Reference domain (0x0100)
    :widths: 12 20 8 60
@@ -285,9 +317,11 @@ were settled by model checking (``doc/protocols.rst``):
   acknowledge raised cannot hang the bridge.
 * A later access to a target waits until the acknowledge of the earlier one has
   dropped.
-* A target reset lasts at least four ``usb_clk`` cycles, and a domain whose
-  clock can stop (the reference domain, when the reference is absent) is held in
-  reset while it has no clock.
+* The target's reset sets a flag in the host side asynchronously, so a reset of
+  any length is seen and answered with status 1. The flag holds the request low
+  until the access has been answered.
+* A domain whose clock can stop (the reference domain, when the reference is
+  absent) is held in reset while it has no clock.
 
 
 Reset values and power-up

@@ -225,6 +225,47 @@ k. The forwarded clock comes from a twelfth ODDRX2F with the fixed word D0 to D3
 therefore leave with bits 0 and 2 of every word and its falling edges with bits 1 and 3, which makes it edge aligned
 to the data at 200 MHz.
 
+Host bridge timing
+------------------
+
+The bridge launches its outputs on the rising edge of its clock. The image samples them on the falling edge, half a
+period later, and launches its own outputs on the rising edge, where the bridge takes them a full period later. The
+clock reaches the image's flip-flops through fabric routing, so each of the image's edges comes ``t_clk`` after the
+bridge's. We take the board traces of clock and data as equal, so they cancel. The figures marked assumed are not
+measured on this board.
+
+=============================================================== ============ ===================
+Figure                                                          Value        Source
+=============================================================== ============ ===================
+``usb_clk`` period                                              16.67 ns     60 MHz
+bridge output valid after its clock (data, RXF#, TXE#)          1 to 7.15 ns assumed
+bridge output valid after its OE# falls                         1 to 7.15 ns assumed
+bridge input setup before its clock (data, RD#, WR#, OE#)       8 ns         assumed
+bridge input hold after its clock                               0 ns         assumed
+clock insertion to the image's flip-flops, ``t_clk``            1 to 5 ns    assumed
+=============================================================== ============ ===================
+
+In the table below, ``t_in`` is the image's delay from a pin to its sampling flip-flop with that flip-flop's setup
+time, and ``t_co`` is its delay from a launching flip-flop to a pin. The input budget is worst at the smallest clock
+insertion, and the output budget at the largest.
+
+=========================== ================================================= ============================
+Path                        Condition                                         Left for the image
+=========================== ================================================= ============================
+input setup                 7.15 + ``t_in`` < 8.33 + 1                        ``t_in`` < 2.18 ns
+input hold                  16.67 + 1 > 8.33 + 5                              4.33 ns, met for any delay
+output setup                5 + ``t_co`` < 16.67 − 8                          ``t_co`` < 3.67 ns
+output hold                 1 + ``t_co`` > 0                                  met for any delay
+first byte after OE#        5 + ``t_co`` + 7.15 + ``t_in`` < 16.67 + 8.33 + 1 ``t_co`` + ``t_in`` < 13.85 ns
+=========================== ================================================= ============================
+
+The image keeps its first byte of a burst at the falling edge of the cycle in which ``usb_rd_n`` is first low, one
+cycle after ``usb_oe_n`` falls, which gives the last row its full cycle. Each turn of the bus
+leaves one cycle in which neither side drives it, so a driver has 16.67 ns to release the bus. The two tight figures
+(``t_in`` below 2.18 ns and ``t_co`` below 3.67 ns) are not checked by the flow yet, because the out-of-context runs
+time no pin and the whole-image report gives no pin delays against ``usb_clk``. If the routed design misses them,
+the sampling and launching flip-flops go into the I/O cells, which takes the fabric routing out of both.
+
 Floorplan
 ---------
 

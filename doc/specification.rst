@@ -914,9 +914,18 @@ Clock-domain crossings
                                            crossing, held 10 ref clocks
    gearing ready, resets       ref, rx,    2 flip-flops (release only)          none (asynchronous assert)
                                tx
-   PLL lock                    any, host   2 flip-flops                         none (status)
+   PLL lock, domain resets,    any, host   2 flip-flops per bit                 none (status)
+   gearing ready, link status
    register bus                host, all   four-phase handshake, 2 flip-flops   data held by handshake, under
                                            each way                             2 destination periods
+   target reset into the bus   all, host   flag set asynchronously, cleared     none (asynchronous set)
+                                           by the master, 2 flip-flops
+   reset requests              host, ref   toggle per domain, 2 flip-flops,     none (one toggle per write,
+                                           edge detect                          at least 7 host clocks apart)
+   reference present           ref, host   reference divided by 2, 2            none (status)
+                                           flip-flops, gap count
+   ref target reset            host, ref   asynchronous assert by reference     none (asynchronous assert)
+                                           absent, released by 2 flip-flops
    spy buffers                 core, host  block RAM, frozen before read        written before the freeze
                                                                                 flag is seen
    link counters, status       rx, host    through the register bus             as the register bus
