@@ -1,12 +1,11 @@
 // Host bridge pins: the 245-style synchronous FIFO turned into two byte streams
 //
-// The bridge moves a byte on a rising edge of its clock where its flag (rxf_n
+// The bridge moves a byte at a rising edge of its clock where its flag (rxf_n
 // or txe_n) and our strobe (rd_n or wr_n) are both low. We sample its outputs
-// on the falling edge and launch ours on the rising edge, so in every rising
-// edge we know exactly whether the bridge took or gave a byte at that edge:
-// strobes are asserted ahead of the flags, a byte read is kept whenever both
-// were low, and a byte written is held on the pins until it was taken. The bus
-// turns around through an idle clock each way, and writing has priority.
+// on the falling edge and launch ours on the rising edge, so at every rising
+// edge we know whether a byte moved at that edge: a byte read is kept whenever
+// both were low, and a byte written stays on the pins until it was taken. The
+// bus turns around through an idle clock each way, and writing has priority.
 module tpg_host_fifo (
   input  logic       clk,
   input  logic       reset,
