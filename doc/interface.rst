@@ -201,6 +201,13 @@ transfer into that domain (see `Collisions and ordering`_).
                                         crossing; [31:16] its crossing number
    =======  ==================  ======  ================================================
 
+A crossing is stored at the index of its tag modulo 128 in both spies, so an
+input crossing and its output frame share an index. The output is written 9
+crossings after the input is read, so at a freeze the newest output frame is at
+index ``newest - 9`` (modulo 128), and the nine indices after it still hold
+frames 128 crossings older, which the header's bx tells apart. ``SPY_STATUS``
+is refreshed once per core crossing, so it can lag the core by one crossing.
+
 .. table:: Tables and spy windows
    :widths: 22 78
 
@@ -214,8 +221,8 @@ transfer into that domain (see `Collisions and ordering`_).
    0x8000 + 128i +   input spy, crossing index i (0 to 127), module m, word w
    16m + w           (0 to 11): ``f[32w + b]`` in bit b for w < 11, and in word
                      11 ``f[352 + b]`` in bits [7:0] and the valid bit in bit 31
-   0xC000 + 32i + j  output spy, crossing index i, word j: output word ``j >> 1``,
-                     upper half for even j (j from 0 to 33)
+   0xC000 + 64i + j  output spy, crossing index i, word j: output word ``j >> 1``,
+                     upper half for even j (j from 0 to 33); read only
    ================  ============================================================
 
 
@@ -252,11 +259,19 @@ activity or a reset.
    error in the same crossing           which the first request came; the cause field
                                         names the lowest cause number among them
    block write to the input spy         refused with status 3 during playback, and
-                                        carried out when frozen or disarmed
+                                        carried out when frozen or disarmed; while
+                                        the spy captures it is carried out too, and
+                                        the capture overwrites it within 128 crossings
+   write to the output spy              status 7, nothing written
    playback                             starts at the next crossing, plays the 128
-                                        stored crossings once from the oldest, then
-                                        the core takes the links again; the output spy
-                                        captures as usual
+                                        stored crossings once from the oldest (index
+                                        ``newest + 1``), then the core takes the links
+                                        again; the input spy neither captures nor
+                                        sees link errors meanwhile, and the output spy
+                                        captures as usual; a module plays as valid
+                                        when its stored valid bit is set and it is
+                                        enabled; a playback request during a playback
+                                        is ignored, and a core reset ends a playback
    register access to a domain in       status 1, nothing carried out
    reset or without its clock
    reset of the target during a         status 1, and the transfer is never carried out

@@ -919,6 +919,12 @@ Clock-domain crossings
                                            each way                             2 destination periods
    spy buffers                 core, host  block RAM, frozen before read        written before the freeze
                                                                                 flag is seen
+   spy requests                host, core  level, 2 flip-flops, echoed back     under 1 destination period
+   spy echoes, busy            core, host  2 flip-flops                         under 1 destination period
+   spy status                  core, host  toggle, 2 flip-flops, edge detect;   toggle under 1 destination
+                                           register set held a crossing,        period; register set under 2
+                                           sampled 1 clock after the            destination periods minus
+                                           synchronized toggle                  1 ns
    link counters, status       rx, host    through the register bus             as the register bus
    ==========================  ==========  ===================================  ==============================
 
@@ -928,7 +934,8 @@ from the JSON report of nextpnr (``--report`` with ``--detailed-timing-report``)
 and checks it against these bounds. A domain is the clock net of the flip-flop
 at each end of a path, named by the frequency that nextpnr constrains on that
 net. The tool sorts the paths by the flop that ends them, using the register
-names of ``tpg_crossing_timer``, ``tpg_clocks_reset`` and ``tpg_clocks_edge``,
+names of ``tpg_crossing_timer``, ``tpg_clocks_reset``, ``tpg_clocks_edge`` and
+``tpg_spy_host``,
 and prints the worst delay of each class with its bound. The delay is
 nextpnr's arrival at the endpoint, from the launching clock edge and without
 clock insertion delay. A path between two domains that fits no class is an
@@ -956,8 +963,16 @@ and charges the endpoint's worst arrival to the crossing.
                        every domain
    gearing start-up    gearing reset, divider reset and ECLKSYNCB    100 ns, one sequencer step
                        STOP, from the sequencers                     (``doc/pins.rst``)
+   spy requests        ``armed_meta``, ``freeze_request_meta`` and   1 destination period
+                       ``playback_request_meta`` of the spy control
+   spy echoes, busy    ``freeze_ack_meta``, ``playback_ack_meta``    1 destination period
+                       and ``playing_meta`` of the spy control
+   spy status toggle   ``status_meta`` of the spy control            1 destination period
+   spy status          ``status_sample`` of the spy control          2 destination periods minus
+                                                                     1 ns
    slot buffers,       none                                          no register path may exist
    register bus, spy
+   buffers
    ==================  ============================================  ==============================
 
 The STOP path into the tx ECLKSYNCB is printed but not checked against the
@@ -1044,6 +1059,72 @@ write or a link error asks for it. A link error freezes the spies only when an
 enabled module goes from valid to invalid, so a stand with unconnected modules
 still captures. The input spy can be loaded by block writes from the host and
 played into the core in place of the slot buffers.
+
+Both spies are true dual-port block RAMs, written and played in the core clock
+and reached by the host through their second port in the host clock. The
+register map and the window layout are in the interface document.
+
+**Capture.** The input spy takes frame words 0 to 9 of every module as the core
+reads them from the slot buffers, and the valid mask in the clock the slot
+readers deliver it. The output spy takes entries 0 to 7 as the core writes them
+to the output slot buffer, and word 16 from the core's output register. A
+crossing of tag ``t`` goes to index ``t mod 128`` in both spies, so a crossing's
+input frames and its output frame share an index, the output arriving 9
+crossings later.
+
+**Input spy layout.** The core reads one 36-bit word of every module in each
+clock, so the eight words of a clock must go to eight different block-RAM
+pairs. Each module has a main bank of two block RAMs (1,024 words of 36 bits),
+and every four modules share one more bank. Module ``4q + r`` keeps frame words
+``2r`` and ``2r + 1`` in shared bank ``q``, and words 8 and 9 in the places they
+leave free in its main bank. In the clock of word ``j`` only module ``4q + j/2``
+uses shared bank ``q``, and every other module its own main bank.
+
+.. table:: Input spy banks, index i
+   :widths: 22 20 58
+
+   ===============  ================  ==================================================
+   bank             address           content
+   ===============  ================  ==================================================
+   main, module m   8i + p            frame word p, or word ``8 + p - 2r`` for p = 2r
+                                      and 2r + 1 (``r = m mod 4``)
+   shared, q        8i + 2r + b       frame word 2r + b of module 4q + r
+   valid            i                 valid mask, bit m for module m
+   ===============  ================  ==================================================
+
+The host window gives 32-bit slices of the frame, which do not line up with the
+36-bit words. The host side therefore moves one 4-bit nibble per clock between
+a bank word and the window word, and writes the bank word back for a block
+write. A window word takes about 16 host clocks, and an output spy word about
+6.
+
+**Freeze.** Freeze requests are gathered from one core crossing start to the
+next, and the start that ends the crossing acts on them, so the crossing that
+asked is the last one both spies capture. The cause is the lowest number among
+the requests of that crossing. A link error is an enabled module that was valid
+in the previous crossing read from the links and is invalid in this one. A
+request while frozen or disarmed is ignored, and setting ``armed`` again clears
+the frozen flag and the cause. A core reset keeps the frozen flag and the
+contents, and only configuration clears them.
+
+**Playback.** A playback starts at the first crossing start after the command's
+crossing or the register request, and plays indices ``newest + 1`` to
+``newest`` once, one per crossing. The spy answers the slot readers' reads with
+the stored words, in the clock a slot buffer would, and makes the tag words
+itself: word 10 is the tag the reader expects, and word 11 its upper bits with
+the written flag equal to the stored valid bit. The slot reader's own compare
+then makes a module valid exactly when its stored valid bit is set and it is
+enabled. During a playback the input spy does not capture and link errors are
+not looked for. A core reset ends a playback.
+
+**Status.** One clock after every crossing start the core copies the frozen
+flag, the cause, the newest index and its crossing number into a register set
+and flips a toggle. The host samples the set one clock after it sees the
+toggle change through two flip-flops, so ``SPY_STATUS`` lags the core by at
+most one crossing and four host clocks. The arm level and the freeze and
+playback requests cross to the core through two flip-flops each, and the core
+echoes each request back, so a request stays set until its echo arrives and a
+host reset cannot make a false edge.
 
 
 Resources

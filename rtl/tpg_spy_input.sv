@@ -158,13 +158,18 @@ module tpg_spy_input
         host_read_data[bank] <= memory[host_address];
   end
 
-  // valid bits, one byte per crossing
-  (* ram_style = "block" *) logic [MODULES-1:0] valid_memory [128];
+  // valid bits, a byte per crossing and two crossings per word
+  // The pairs keep the block RAM at 18 bits with byte enables, the one width
+  // with a sync reset and a write on both ports that sim/ecp5 models.
+  (* ram_style = "block" *) logic [1:0][MODULES-1:0] valid_memory [64];
   /* verilator lint_on MULTIDRIVEN */
   logic [MODULES-1:0] play_valid;
+  logic [1:0][MODULES-1:0] play_valid_pair;
+  logic               play_odd;
   logic               valid_host_write;
   logic [6:0]         valid_host_address;
   logic [MODULES-1:0] valid_host_write_data;
+  logic [1:0][MODULES-1:0] valid_host_pair;
   logic [MODULES-1:0] valid_host_read_data;
 
   logic       valid_core_write;
@@ -175,16 +180,20 @@ module tpg_spy_input
 
   always_ff @(posedge core_clk) begin
     if (valid_core_write)
-      valid_memory[valid_core_address] <= frame_valid;
+      valid_memory[valid_core_address[6:1]][valid_core_address[0]] <= frame_valid;
     else if (read_start && play_next)
-      play_valid <= valid_memory[valid_core_address];
+      play_valid_pair <= valid_memory[valid_core_address[6:1]];
+    if (read_start)
+      play_odd <= play_index_next[0];
   end
+
+  assign play_valid = play_valid_pair[play_odd];
 
   always_ff @(posedge host_clk) begin
     if (valid_host_write)
-      valid_memory[valid_host_address] <= valid_host_write_data;
+      valid_memory[valid_host_address[6:1]][valid_host_address[0]] <= valid_host_write_data;
     else if (host_read)
-      valid_host_read_data <= valid_memory[valid_host_address];
+      valid_host_pair <= valid_memory[valid_host_address[6:1]];
   end
 
   // playback words
@@ -270,6 +279,7 @@ module tpg_spy_input
 
     valid_host_address    = host_crossing;
     valid_host_write      = host_state == HOST_STORE && host_finished && host_window_word == 4'd11;
+    valid_host_read_data  = valid_host_pair[host_crossing[0]];
     valid_host_write_data = valid_host_read_data;
     valid_host_write_data[host_module] = host_valid_bit;
   end
