@@ -68,3 +68,38 @@ rank order, instead of twice in flip-flops, and it registers one tree level inst
 
 On grade 7 the histogram routes alone at 68.4 MHz and the cluster unit at 78.68 MHz (sources of commit 0269436),
 both above the 64 MHz that leaves a third in hand over the 48 MHz core clock, the histogram by 7 %.
+
+## Spy buffers
+
+The spies and their control were synthesized with `synth_ecp5 -nowidelut`, each spy alone for its own figures, and
+the whole spy (`tpg_spy_host`, which holds both spies) was placed and routed out of context with the core clock at
+64 MHz and the host clock at 80 MHz, each a third above its clock (`flow/ooc_spy.sh`, sources of commit b524ff0).
+LUT cells count two per carry cell, as in the specification's Resources table.
+
+| unit | script | LUT cells | flip-flops | DP16KD | Fmax core, host |
+| --- | --- | --- | --- | --- | --- |
+| input spy | `ooc_spy.sh` (synthesis) | 1,019 (965 LUT4, 27 CCU2C) | 167 | 21 | |
+| output spy | `ooc_spy.sh` (synthesis) | 214 (208 LUT4, 3 CCU2C) | 35 | 8 | |
+| spies with control, grade 7 | `ooc_spy.sh` | 1,335 (1,253 LUT4, 41 CCU2C) | 332 | 29 | 99.35 and 111.72 MHz |
+| spies with control, grade 8 | `ooc_spy.sh`, `SPEED=8` | 1,335 | 332 | 29 | 113.2 and 125.9 MHz |
+
+On grade 7 the core clock's longest path runs from the playback counter through the playback decision to the
+output reset of a main bank (10.06 ns, 7.01 ns of it routing), and the host clock's from the host valid-bit merge
+into the valid block RAM (8.95 ns). The input spy's LUTs are mostly the playback select (296, one per played bit),
+the shared banks' write select (216) and the host nibble path. The core's select between the slot buffers and the
+playback words, one LUT per bit of the eight lanes (288), sits in `tpg_core` and is not in these figures; it has
+not been measured on its own.
+
+The crossing report (`tools/cdc_report.py`) was run on a route of the same netlist with the clocks at 48 and
+60 MHz and the detailed timing report. Every register path between the two clocks falls in one of the four spy
+classes, with at most 1.31 ns against bounds of 16.67 to 32.33 ns:
+
+```
+spy requests           host, core         3      1.09     20.83   19.74  PASS at freeze_request_meta_TRELLIS_FF_Q.M (core)
+spy echoes, busy       core, host         3      1.06     16.67   15.60  PASS at playback_ack_meta_TRELLIS_FF_Q.M (host)
+spy status toggle      core, host         1      1.09     16.67   15.57  PASS at status_meta_TRELLIS_FF_Q.M (host)
+spy status             core, host        26      1.31     32.33   31.03  PASS at status_sample_TRELLIS_FF_Q_17.M (host)
+```
+
+With the `spy status` class taken out of a copy of the script, the same report fails with 26 unlisted crossings
+(exit status 2). The classes are not in the tool's own tests, whose two-clock design has no spy.
