@@ -92,13 +92,13 @@ not been measured on its own.
 
 The crossing report (`tools/cdc_report.py`) was run on a route of the same netlist with the clocks at 48 and
 60 MHz and the detailed timing report. Every register path between the two clocks falls in one of the four spy
-classes, with at most 1.31 ns against bounds of 16.67 to 32.33 ns:
+classes, with at most 1.29 ns against bounds of 16.67 to 32.33 ns:
 
 ```
-spy requests           host, core         3      1.09     20.83   19.74  PASS at freeze_request_meta_TRELLIS_FF_Q.M (core)
-spy echoes, busy       core, host         3      1.06     16.67   15.60  PASS at playback_ack_meta_TRELLIS_FF_Q.M (host)
-spy status toggle      core, host         1      1.09     16.67   15.57  PASS at status_meta_TRELLIS_FF_Q.M (host)
-spy status             core, host        26      1.31     32.33   31.03  PASS at status_sample_TRELLIS_FF_Q_17.M (host)
+spy requests           host, core         3      1.10     20.83   19.74  PASS at armed_meta_TRELLIS_FF_Q.M (core)
+spy echoes, busy       core, host         3      1.06     16.67   15.61  PASS at freeze_ack_meta_TRELLIS_FF_Q.M (host)
+spy status toggle      core, host         1      1.08     16.67   15.58  PASS at status_meta_TRELLIS_FF_Q.M (host)
+spy status             core, host        26      1.29     32.33   31.04  PASS at status_sample_TRELLIS_FF_Q_2.M (host)
 ```
 
 With the `spy status` class taken out of a copy of the script, the same report fails with 26 unlisted crossings
