@@ -1,10 +1,8 @@
-// Spy buffers with their control. The core-domain half decides at every
-// crossing start whether the crossing is captured or played, and freezes both
+// Spy buffers with their control. At every crossing start the core-domain
+// half decides whether the crossing is captured or played, and it freezes both
 // spies at the end of a crossing in which a command, a register write or a
 // link error asked for it. The host-domain half holds SPY_CONTROL and
-// SPY_STATUS and passes window accesses to the two spies. Requests cross to the
-// core as levels that the core echoes back, and the status crosses as a
-// register set sampled after a toggle, held for a whole crossing.
+// SPY_STATUS and passes window accesses on to the two spies.
 module tpg_spy_host
   import tpg_pkg::*;
 (
@@ -94,6 +92,8 @@ module tpg_spy_host
   logic [26:0]        status_word;
 
   // host side
+  // Requests cross to the core as levels that the core echoes back, and the
+  // status as a register set held for a crossing and sampled after a toggle.
   always_ff @(posedge host_clk) begin
     freeze_ack_meta   <= freeze_request_last;
     freeze_ack_sync   <= freeze_ack_meta;

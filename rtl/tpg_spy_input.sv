@@ -1,13 +1,9 @@
 // Input spy: the last 128 crossings of the eight raw frames as the core read
-// them from the slot buffers, with their valid bits. Each module has a main
-// bank of 36-bit words (two block RAMs), and every four modules share one more
-// bank, so that a clock never needs two words from one bank: module 4q + r keeps
-// frame words 2r and 2r + 1 in shared bank q and words 8 and 9 in their place in
-// its main bank. The core side writes the words as they leave the slot buffers
-// and, in playback, reads them back in place of the slots with made-up tag
-// words. The host side reaches the same banks through their second port, a
-// nibble per clock, because the window's 32-bit words do not line up with the
-// 36-bit words of the banks.
+// them from the slot buffers, with their valid bits. The core side writes the
+// words as they leave the slots and, in playback, answers the slot reads with
+// them and with made-up tag words. The host side reaches the same block RAMs
+// through their second port, one nibble per clock, because the window's 32-bit
+// words do not line up with the 36-bit frame words.
 module tpg_spy_input
   import tpg_pkg::*;
 (
@@ -43,6 +39,9 @@ module tpg_spy_input
   output logic [31:0]               access_read_data
 );
 
+  // Each module has a main bank of 36-bit words, and every four modules share
+  // one more, so no clock needs two words from one bank. Module 4q + r keeps
+  // frame words 2r and 2r + 1 in shared bank q and words 8 and 9 in their place.
   localparam int BANKS  = MODULES + MODULES / 4;
   localparam int SHARED = MODULES;
 
