@@ -1089,7 +1089,7 @@ uses shared bank ``q``, and every other module its own main bank.
    main, module m   8i + p            frame word p, or word ``8 + p - 2r`` for p = 2r
                                       and 2r + 1 (``r = m mod 4``)
    shared, q        8i + 2r + b       frame word 2r + b of module 4q + r
-   valid            i                 valid mask, bit m for module m
+   valid            i / 2             valid mask in byte ``i mod 2``, bit m for module m
    ===============  ================  ==================================================
 
 The host window gives 32-bit slices of the frame, which do not line up with the
