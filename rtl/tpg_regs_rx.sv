@@ -79,7 +79,7 @@ module tpg_regs_rx
   // The counter and tap RAMs answer a clock after the address, which the
   // target holds from the first clock of the access
   assign counter_address   = {module_index, 2'(word - CRC_ERRORS)};
-  assign tap_address       = 4'(3 * module_index) + 4'(word - PAIR_SETTING);
+  assign tap_address       = {1'b0, module_index, 1'b0} + 4'(module_index) + 4'(word - PAIR_SETTING);
   assign counter_clear_one = access_valid && !access_taken && access_write && present && counter;
 
   // access sequencing
@@ -103,9 +103,9 @@ module tpg_regs_rx
   // read data and status
   logic [31:0] read_value;
   logic [2:0]  answer_status;
-  logic [2:0]  module_pairs;
+  logic [3:0][2:0] pairs_by_module;
 
-  assign module_pairs = pair_locked[3 * module_index +: 3];
+  assign pairs_by_module = pair_locked;
 
   always_comb begin
     read_value    = '0;
@@ -113,7 +113,7 @@ module tpg_regs_rx
     if (!present)
       answer_status = REG_BAD_ADDRESS;
     else if (word == LINK_STATUS) begin
-      read_value = {28'd0, module_pairs, module_locked[module_index]};
+      read_value = {28'd0, pairs_by_module[module_index], module_locked[module_index]};
       if (access_write)
         answer_status = REG_READ_ONLY;
     end else if (counter)
