@@ -6,13 +6,15 @@ out=${BUILD:-build}/ooc_host
 speed=${SPEED:-7}
 mkdir -p "$out"
 
-# module, clock it runs on in MHz with a third more
+# module, clock it runs on in MHz with a third more; out of context there is
+# no I/O cell to take a flip-flop
 run() {
   module=$1
   freq=$2
   mkdir -p "$out/$module"
   yosys -q -l "$out/$module/yosys.log" -p "
     read_slang rtl/tpg_pkg.sv rtl/$module.sv --top $module
+    attrmap -remove syn_useioff
     synth_ecp5 -top $module -nowidelut -json $out/$module/$module.json
     tee -q -o $out/$module/synth_stat.txt stat"
   nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context \

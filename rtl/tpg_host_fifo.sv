@@ -4,8 +4,10 @@
 // or txe_n) and our strobe (rd_n or wr_n) are both low. We sample its outputs
 // on the falling edge and launch ours on the rising edge, so at every rising
 // edge we know whether a byte moved at that edge: a byte read is kept whenever
-// both were low, and a byte written stays on the pins until it was taken. The
-// bus turns around through an idle clock each way, and writing has priority.
+// both were low, and a byte written stays on the pins until it was taken. A
+// byte to write is on the pins a clock before its strobe, so the data path out
+// of the fabric has two clocks. The bus turns around through an idle clock
+// each way, and writing has priority.
 module tpg_host_fifo (
   input  logic       clk,
   input  logic       reset,
@@ -15,9 +17,9 @@ module tpg_host_fifo (
   output logic       data_drive,
   input  logic       rxf_n,
   input  logic       txe_n,
-  output logic       rd_n,
-  output logic       wr_n,
-  output logic       oe_n,
+  (* syn_useioff *) output logic rd_n,
+  (* syn_useioff *) output logic wr_n,
+  (* syn_useioff *) output logic oe_n,
 
   output logic       rx_valid,
   output logic [7:0] rx_byte,
@@ -30,7 +32,10 @@ module tpg_host_fifo (
 
   localparam int RX_DEPTH = 4;
 
-  // falling-edge capture
+  // The strobes sit in their I/O cells, and the samples stay in the fabric.
+  // nextpnr 0.11.1 places an inverted-clock input flop in an I/O cell but
+  // times it as a rising-edge flop, so the half period into our logic would
+  // go unchecked.
   logic [7:0] data_sample;
   logic       rxf_sample, txe_sample;
 
@@ -49,14 +54,15 @@ module tpg_host_fifo (
   } mode_t;
 
   mode_t mode, mode_next;
+  logic  reading, writing, enabled;
   logic  write_pending;
   logic  [1:0] write_idle;
 
   // bytes that changed hands at this edge
   logic byte_read, byte_written;
 
-  assign byte_read    = !rd_n && !rxf_sample;
-  assign byte_written = !wr_n && !txe_sample;
+  assign byte_read    = reading && !rxf_sample;
+  assign byte_written = writing && !txe_sample;
 
   // receive buffer
   logic [7:0] rx_store [RX_DEPTH];
@@ -96,12 +102,20 @@ module tpg_host_fifo (
     endcase
   end
 
+  logic read_next, write_next;
+
+  assign read_next  = mode_next == READ && enabled && !rxf_sample && rx_count_next < 3'(RX_DEPTH);
+  assign write_next = mode_next == WRITE && data_drive && tx_full_next && !tx_accept && !txe_sample;
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       mode          <= TURN_READ;
       rd_n          <= 1'b1;
       wr_n          <= 1'b1;
       oe_n          <= 1'b1;
+      reading       <= 1'b0;
+      writing       <= 1'b0;
+      enabled       <= 1'b0;
       data_drive    <= 1'b0;
       write_pending <= 1'b0;
       write_idle    <= 2'd0;
@@ -112,9 +126,12 @@ module tpg_host_fifo (
       mode <= mode_next;
 
       // read strobe one clock after the output enable, and only with room
-      // for the byte that a low strobe can bring at the next edge
-      oe_n <= mode_next != READ;
-      rd_n <= !(mode_next == READ && !oe_n && !rxf_sample && rx_count_next < 3'(RX_DEPTH));
+      // for the byte that a low strobe can bring at the next edge; the pins
+      // get copies of their own
+      enabled <= mode_next == READ;
+      oe_n    <= mode_next != READ;
+      reading <= read_next;
+      rd_n    <= !read_next;
 
       if (byte_read)
         rx_tail <= rx_tail + 2'd1;
@@ -122,10 +139,12 @@ module tpg_host_fifo (
         rx_head <= rx_head + 2'd1;
       rx_count <= rx_count_next;
 
-      // write strobe only while the bridge last showed room
+      // write strobe only while the bridge last showed room, and a clock
+      // after the byte and the drive went onto the pins
       data_drive    <= mode_next == WRITE;
       write_pending <= tx_full_next;
-      wr_n <= !(mode_next == WRITE && tx_full_next && !txe_sample);
+      writing       <= write_next;
+      wr_n          <= !write_next;
 
       if (mode != WRITE || tx_full_next)
         write_idle <= 2'd0;
