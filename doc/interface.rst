@@ -64,15 +64,18 @@ inputs) are assumed, and the timing budget that uses them is in
 
 To read, the image holds ``usb_oe_n`` low, and from one cycle later ``usb_rd_n``
 is low in every cycle when ``usb_rxf_n`` was low at the last falling edge and
-the image has room for one more byte, and the image keeps the byte on the bus at
-every rising edge where both were low. A byte is therefore neither lost nor read
-twice when ``usb_rxf_n`` rises while ``usb_rd_n`` is low. To write, the image
-drives the byte onto ``usb_data`` and asserts ``usb_wr_n`` in a cycle when
-``usb_txe_n`` was low at the last falling edge, and it holds the byte until an
-edge where both were low, so a byte is sent again when ``usb_txe_n`` rises just
-after a write. The bus turns around through one cycle in which neither side
-drives it (``usb_oe_n`` high and ``usb_data`` released). Writing has priority,
-and the image returns to reading after three cycles with nothing to send.
+the image has room for one more byte. The image keeps the byte on the bus at
+every rising edge where both were low, so a byte is neither lost nor read twice
+when ``usb_rxf_n`` rises while ``usb_rd_n`` is low, and it can read a byte in
+every cycle. To write, the image drives a byte onto ``usb_data`` one cycle
+before it asserts ``usb_wr_n``, and asserts ``usb_wr_n`` in a cycle when
+``usb_txe_n`` was low at the last falling edge. It holds the byte until an edge
+where both were low, so a byte is sent again when ``usb_txe_n`` rises just after
+a write. It writes at most one byte every two cycles (30 MB/s), because the data
+leave from the fabric and need the second cycle (see ``doc/pins.rst``). The bus
+turns around through one cycle in which neither side drives it (``usb_oe_n``
+high and ``usb_data`` released). Writing has priority, and the image returns to
+reading after three cycles with nothing to send.
 
 **Packets.** The host sends packets of bytes and the image answers every packet
 except a no-op. Addresses are 16-bit word addresses of 32-bit registers, and

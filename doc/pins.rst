@@ -245,26 +245,40 @@ bridge input hold after its clock                               0 ns         ass
 clock insertion to the image's flip-flops, ``t_clk``            1 to 5 ns    assumed
 =============================================================== ============ ===================
 
-In the table below, ``t_in`` is the image's delay from a pin to its sampling flip-flop with that flip-flop's setup
-time, and ``t_co`` is its delay from a launching flip-flop to a pin. The input budget is worst at the smallest clock
-insertion, and the output budget at the largest.
+The strobes (``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``) leave from flip-flops in their I/O cells. The data and
+their output enable leave from fabric flip-flops one cycle before the strobe that makes the bridge take them, so they
+have two cycles. The samples are taken by fabric flip-flops on the falling edge. An I/O cell has one clock polarity
+for its flip-flops, so a data pin cannot sample on the falling edge and launch on the rising edge from its cell.
+nextpnr 0.11.1 also places an input flip-flop on the falling edge in an I/O cell (it sets the cell's clock inversion)
+but times it as a rising-edge flip-flop, so the half period from the sample into the image's logic would go
+unchecked.
+
+In the table below, ``t_in`` is the delay from a pin to the sampling flip-flop with that flip-flop's setup time,
+``t_io`` the delay from an I/O-cell flip-flop to its pin, and ``t_co`` the delay from a fabric flip-flop to a pin.
+The input budget is worst at the smallest clock insertion, and the output budgets at the largest.
 
 =========================== ================================================= ============================
 Path                        Condition                                         Left for the image
 =========================== ================================================= ============================
 input setup                 7.15 + ``t_in`` < 8.33 + 1                        ``t_in`` < 2.18 ns
 input hold                  16.67 + 1 > 8.33 + 5                              4.33 ns, met for any delay
-output setup                5 + ``t_co`` < 16.67 − 8                          ``t_co`` < 3.67 ns
-output hold                 1 + ``t_co`` > 0                                  met for any delay
-first byte after OE#        5 + ``t_co`` + 7.15 + ``t_in`` < 16.67 + 8.33 + 1 ``t_co`` + ``t_in`` < 13.85 ns
+strobe setup                5 + ``t_io`` < 16.67 − 8                          ``t_io`` < 3.67 ns
+data and enable setup       5 + ``t_co`` < 2 × 16.67 − 8                      ``t_co`` < 20.33 ns
+output hold                 1 + ``t_io`` > 0                                  met for any delay
+first byte after OE#        5 + ``t_io`` + 7.15 + ``t_in`` < 16.67 + 8.33 + 1 ``t_io`` + ``t_in`` < 13.85 ns
 =========================== ================================================= ============================
 
 The image keeps its first byte of a burst at the falling edge of the cycle in which ``usb_rd_n`` is first low, one
-cycle after ``usb_oe_n`` falls, which gives the last row its full cycle. Each turn of the bus
-leaves one cycle in which neither side drives it, so a driver has 16.67 ns to release the bus. The two tight figures
-(``t_in`` below 2.18 ns and ``t_co`` below 3.67 ns) are not checked by the flow yet, because the out-of-context runs
-time no pin and the whole-image report gives no pin delays against ``usb_clk``. If the routed design misses them,
-the sampling and launching flip-flops go into the I/O cells, which takes the fabric routing out of both.
+cycle after ``usb_oe_n`` falls, which gives the last row its full cycle. Each turn of the bus leaves one cycle in
+which neither side drives it, so a driver has 16.67 ns to release the bus.
+
+``flow/io_bridge.sh`` places the FIFO module alone on the bridge pins of the LPF and fails unless the three strobes
+sit in their I/O cells. On grade 7 (seed 1) nextpnr gives 1.26 ns of routing from the pins to the sampling
+flip-flops and 2.77 ns from the launching flip-flops to the data pins and their enables (1.20 and 2.41 ns on
+grade 8). Its timing model has no delay for the I/O buffers, so ``t_in`` and ``t_io`` are larger than these by the
+buffer delays, which we have no figure for. The input setup is therefore the tight path, and it holds only if the
+input buffer takes less than about 0.9 ns at the smallest clock insertion. The flow does not check the pin paths of
+the whole image or the routed clock insertion yet.
 
 Floorplan
 ---------

@@ -34,6 +34,7 @@ the sources of commit 19b445d unless noted.
 | receivers, one side, before the retry-tap change (commit 3ec3937) | `ooc_rx.sh` | 3,017 | 1,928 | 35 | 0 | 0 | 176.77 MHz (164.9 to 183.8 on seeds 1 to 7) |
 | receivers, one side, retry taps of the pair search | `ooc_rx.sh` | 2,999 | 1,928 | 35 | 0 | 0 | 174.19 MHz (165.3 to 184.2 on seeds 1 to 7, `rx_lock_time.md`) |
 | host FIFO pins (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 46 | 36 | 2 | 0 | 0 | 160.5 MHz on grade 7 |
+| host FIFO pins, strobes in I/O cells, data a clock ahead (commit 5c3f767) | `ooc_host.sh`, grade 7, 80 MHz | 48 | 39 | 2 | 0 | 0 | 135.9 MHz on grade 7 |
 | host packet engine (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 499 | 273 | 0 | 0 | 0 | 129.8 MHz on grade 7 |
 | register bus master (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 270 | 134 | 0 | 0 | 0 | 169.4 MHz on grade 7 |
 | host registers and reference detector (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 210 | 177 | 0 | 0 | 0 | 211.4 MHz on grade 7 |
@@ -82,3 +83,17 @@ The slowest is the packet engine, whose worst path runs from the field register 
 block's last address into the enables of the execute step. The FIFO's worst path is the half period from a
 falling-edge sample (`rxf_sample`) into the read strobe, 3.12 ns against 6.25 ns at 80 MHz. These runs time no pin,
 and the bridge's pin budget is derived in the pin document.
+
+A first placement of the FIFO on the bridge pins, made by hand with the same loopback, gave 2.59 ns of routing from
+the pins to the sampling flip-flops and 3.97 ns from the launching flip-flops to the pins, before any I/O buffer
+delay, against 2.18 and 3.67 ns in the budget. The strobes therefore moved into their I/O cells, and a byte to write
+now goes onto the pins a clock before its strobe. `flow/io_bridge.sh` then gives 1.26 ns to the samples and 2.77 ns
+to the data pins and enables on grade 7, the latter against two cycles. Sampling in the I/O cells was tried as well:
+nextpnr packed the falling-edge flip-flops and set the cells' clock inversion, but reported their paths into the
+logic as rising edge to rising edge, a full period where the design has half, so the samples stayed in the fabric.
+The out-of-context FIFO run strips the I/O flip-flop attribute, because there are no I/O cells out of context.
+
+| FIFO on the bridge pins, grade 7, seed 1 | pins to samples | launch to data pins | strobes in I/O cells |
+| --- | --- | --- | --- |
+| fabric flip-flops throughout (commit 3086019) | 2.59 ns | 3.97 ns | no |
+| strobes in I/O cells, data a clock ahead (commit 5c3f767) | 1.26 ns | 2.77 ns, two cycles | yes |
