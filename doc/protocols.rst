@@ -128,9 +128,12 @@ protocol when it is dropped (see the counterexamples below). A target's clock
 comes back only while its reset is asserted, which holds for the PLL domains
 because their resets follow the raw lock. The reference domain runs on the pin
 clock and has no such reset, so its register target must be held in reset while
-the reference is absent (``CLOCK_STATUS`` bit 0 low). The second fact is that
-an acknowledge stays high long enough for the bridge synchronizer to take it.
-The acknowledge drops only in the first target clock after the reset ends, and
+the reference is absent (``CLOCK_STATUS`` bit 0 low). The detector calls the
+reference absent after 8 bridge clocks without an edge, so a shorter stop
+returns without a reset but only delays the target, far inside the 256-clock
+timeout that the counterexample needs. The second fact is that an acknowledge
+stays high long enough for the bridge synchronizer to take it. The acknowledge
+drops only in the first target clock after the reset ends, and
 ``tpg_clocks_reset`` holds a reset for more than two domain clocks, so an
 acknowledge raised before a reset stays high for more than three clocks of its
 domain, 25 ns at the fastest (rx, 120 MHz). That is longer than a bridge clock
