@@ -916,13 +916,14 @@ Clock-domain crossings
                                tx
    PLL lock, domain resets,    any, host   2 flip-flops per bit                 none (status)
    gearing ready, link status
-   register bus                host, all   four-phase handshake, 2 flip-flops   data held by handshake, under
-                                           each way                             2 destination periods
+   register bus                host, all   four-phase handshake, 2 flip-flops   request and acknowledge under
+                                           each way, lines and answer held by   1 destination period, lines and
+                                           the handshake                        answer under 2
    target reset into the bus   all, host   flag set asynchronously, cleared     none (asynchronous set)
                                            by the master, 2 flip-flops
-   reset requests              host, ref   toggle per domain, 2 flip-flops,     none (one toggle per write,
-                                           edge detect                          at least 7 host clocks apart)
-   reference present           ref, host   reference divided by 2, 2            none (status)
+   reset requests              host, ref   toggle per domain, 2 flip-flops,     under 2 destination periods
+                                           edge detect
+   reference present           ref, host   reference divided by 2, 2            under 1 destination period
                                            flip-flops, gap count
    ref target reset            host, ref   asynchronous assert by reference     none (asynchronous assert)
                                            absent, released by 2 flip-flops
@@ -937,8 +938,8 @@ from the JSON report of nextpnr (``--report`` with ``--detailed-timing-report``)
 and checks it against these bounds. A domain is the clock net of the flip-flop
 at each end of a path, named by the frequency that nextpnr constrains on that
 net. The tool sorts the paths by the flop that ends them, using the register
-names of ``tpg_crossing_timer``, ``tpg_clocks_reset`` and ``tpg_clocks_edge``,
-and prints the worst delay of each class with its bound. The delay is
+names of ``tpg_crossing_timer``, ``tpg_clocks_reset``, ``tpg_clocks_edge`` and
+the register bus modules, and prints the worst delay of each class with its bound. The delay is
 nextpnr's arrival at the endpoint, from the launching clock edge and without
 clock insertion delay. A path between two domains that fits no class is an
 unlisted crossing and fails the check (exit status 2). A report that lacks a
@@ -965,8 +966,19 @@ and charges the endpoint's worst arrival to the crossing.
                        every domain
    gearing start-up    gearing reset, divider reset and ECLKSYNCB    100 ns, one sequencer step
                        STOP, from the sequencers                     (``doc/pins.rst``)
-   slot buffers,       none                                          no register path may exist
-   register bus, spy
+   bus request         ``request_meta`` of every register target     1 destination period
+   bus lines           ``access_address``, ``access_write`` and      2 destination periods
+                       ``access_data`` of every register target
+   bus acknowledge     ``acknowledge_meta`` of the bus master        1 destination period
+   bus answer          ``access_status`` and ``access_read_data``    2 destination periods
+                       of the bus master
+   bus reset flags     set input of the master's reset flags         none, listed only
+   reset requests      ``toggle_meta`` of the reset stretcher        2 destination periods
+   reference present   ``divided_sync`` of the host registers        1 destination period
+   ref target reset    set input of the ref target's reset flops     none, listed only
+   host status         the status synchronizers of the host          none, listed only
+                       registers
+   slot buffers, spy   none                                          no register path may exist
    ==================  ============================================  ==============================
 
 The STOP path into the tx ECLKSYNCB is printed but not checked against the

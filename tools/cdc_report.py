@@ -54,7 +54,7 @@ class Crossing:
 
 
 # Crossing classes of the specification's table and the RTL flops that end each one
-# (tpg_crossing_timer, tpg_clocks_reset and tpg_clocks_edge). A class without a flop
+# (tpg_crossing_timer, tpg_clocks_reset, tpg_clocks_edge and the register bus). A class without a flop
 # pattern has no register path by design, so any path between its domains is unlisted.
 CLASSES = [
     Crossing("crossing strobe", "ref", "all", "toggle, 2 flip-flops, edge detect",
@@ -70,7 +70,24 @@ CLASSES = [
              fixed_ns=SEQUENCER_STEP_NS),
     Crossing("input slot buffers", "rx", "core", "block RAM, no path timed"),
     Crossing("output slot buffer", "core", "tx", "block RAM, no path timed"),
-    Crossing("register bus", "host", "all", "four-phase handshake"),
+    Crossing("bus request", "host", "all", "four-phase handshake, 2 flip-flops",
+             endpoint=r"(^|\.)request_meta$", periods=1),
+    Crossing("bus lines", "host", "all", "held by the handshake, taken after the request",
+             endpoint=r"(^|\.)access_(address|write|data)$", periods=2),
+    Crossing("bus acknowledge", "any", "host", "four-phase handshake, 2 flip-flops",
+             endpoint=r"(^|\.)acknowledge_meta$", periods=1),
+    Crossing("bus answer", "any", "host", "held with the acknowledge, taken after it",
+             endpoint=r"(^|\.)access_(status|read_data)$", periods=2),
+    Crossing("bus reset flags", "any", "host", "flag set asynchronously, 2 flip-flops",
+             endpoint=r"(^|\.)targets\[\d+\]\.flag$", ports=("LSR",)),
+    Crossing("reset requests", "host", "ref", "toggle, 2 flip-flops, edge detect",
+             endpoint=r"(^|\.)toggle_meta$", periods=2),
+    Crossing("reference present", "ref", "host", "divided by 2, 2 flip-flops",
+             endpoint=r"(^|\.)divided_sync$", periods=1),
+    Crossing("ref target reset", "host", "ref", "asynchronous assert, 2 flip-flops",
+             endpoint=r"(^|\.)(target_stages|reset)$", ports=("LSR",)),
+    Crossing("host status", "any", "host", "2 flip-flops per bit",
+             endpoint=r"(^|\.)(locked|in_reset|gearing|module_locked|module_valid)_meta$"),
     Crossing("spy buffers, status", "any", "host", "block RAM or register bus"),
 ]
 
