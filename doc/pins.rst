@@ -276,9 +276,11 @@ which neither side drives it, so a driver has 16.67 ns to release the bus.
 sit in their I/O cells. On grade 7 (seed 1) nextpnr gives 1.26 ns of routing from the pins to the sampling
 flip-flops and 2.77 ns from the launching flip-flops to the data pins and their enables (1.20 and 2.41 ns on
 grade 8). Its timing model has no delay for the I/O buffers, so ``t_in`` and ``t_io`` are larger than these by the
-buffer delays, which we have no figure for. The input setup is therefore the tight path, and it holds only if the
-input buffer takes less than about 0.9 ns at the smallest clock insertion. The flow does not check the pin paths of
-the whole image or the routed clock insertion yet.
+buffer delays, which we have no figure for. The input setup is therefore the tight path. Note that ``usb_clk`` enters
+through the same kind of input buffer as the data before its own routing to the global network, so the two buffer
+delays cancel in that path, and it holds when the clock's routing from its buffer to the flip-flops is longer than
+the data's 1.26 ns less 1.18 ns. The flow does not check the pin paths of the whole image or the routed clock
+insertion yet.
 
 Floorplan
 ---------
