@@ -1095,8 +1095,8 @@ uses shared bank ``q``, and every other module its own main bank.
 The host window gives 32-bit slices of the frame, which do not line up with the
 36-bit words. The host side therefore moves one 4-bit nibble per clock between
 a bank word and the window word, and writes the bank word back for a block
-write. A window word takes about 16 host clocks, and an output spy word about
-6.
+write. An input window word is answered at most 15 host clocks after its
+request for a read and 17 for a write, and an output window word 5.
 
 **Freeze.** Freeze requests are gathered from one core crossing start to the
 next, and the start that ends the crossing acts on them, so the crossing that
