@@ -291,7 +291,7 @@ module tpg_spy_host
 
   // spies
   tpg_spy_input spy_input (
-    .core_clk,
+    .core_clk, .core_reset,
     .read_start, .crossing_tag,
     .slot_read_enable, .slot_read_word, .slot_read_data,
     .frame_valid_strobe, .frame_valid,

@@ -8,6 +8,7 @@ module tpg_spy_input
   import tpg_pkg::*;
 (
   input  logic                      core_clk,
+  input  logic                      core_reset,
 
   // crossing read by the core
   input  logic                      read_start,
@@ -67,9 +68,16 @@ module tpg_spy_input
   logic       play_now;
 
   always_ff @(posedge core_clk)
+    if (core_reset) begin
+      capturing <= 1'b0;
+      playing   <= 1'b0;
+    end else if (read_start) begin
+      capturing <= capture_next;
+      playing   <= play_next;
+    end
+
+  always_ff @(posedge core_clk)
     if (read_start) begin
-      capturing     <= capture_next;
-      playing       <= play_next;
       capture_index <= crossing_tag[6:0];
       play_index    <= play_index_next;
     end
