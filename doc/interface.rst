@@ -263,6 +263,9 @@ activity or a reset.
                                         the spy captures it is carried out too, and
                                         the capture overwrites it within 128 crossings
    write to the output spy              status 7, nothing written
+   host-domain reset                    ``SPY_CONTROL`` returns to armed, so a spy
+                                        that was disarmed starts a new capture, and
+                                        an armed spy keeps its frozen state
    playback                             starts at the next crossing, plays the 128
                                         stored crossings once from the oldest (index
                                         ``newest + 1``), then the core takes the links
