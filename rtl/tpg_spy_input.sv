@@ -287,8 +287,8 @@ module tpg_spy_input
     valid_host_address    = host_crossing;
     valid_host_write      = host_state == HOST_STORE && host_finished && host_window_word == 4'd11;
     valid_host_read_data  = valid_host_pair[host_crossing[0]];
-    valid_host_write_data = valid_host_read_data;
-    valid_host_write_data[host_module] = host_valid_bit;
+    for (int m = 0; m < MODULES; m++)
+      valid_host_write_data[m] = host_module == 3'(m) ? host_valid_bit : valid_host_read_data[m];
   end
 
   always_ff @(posedge host_clk)
