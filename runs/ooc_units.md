@@ -73,32 +73,32 @@ both above the 64 MHz that leaves a third in hand over the 48 MHz core clock, th
 
 The spies and their control were synthesized with `synth_ecp5 -nowidelut`, each spy alone for its own figures, and
 the whole spy (`tpg_spy_host`, which holds both spies) was placed and routed out of context with the core clock at
-64 MHz and the host clock at 80 MHz, each a third above its clock (`flow/ooc_spy.sh`, sources of commit b524ff0).
+64 MHz and the host clock at 80 MHz, each a third above its clock (`flow/ooc_spy.sh`, sources of commit 6599fb4).
 LUT cells count two per carry cell, as in the specification's Resources table.
 
 | unit | script | LUT cells | flip-flops | DP16KD | Fmax core, host |
 | --- | --- | --- | --- | --- | --- |
 | input spy | `ooc_spy.sh` (synthesis) | 1,019 (965 LUT4, 27 CCU2C) | 167 | 21 | |
 | output spy | `ooc_spy.sh` (synthesis) | 214 (208 LUT4, 3 CCU2C) | 35 | 8 | |
-| spies with control, grade 7 | `ooc_spy.sh` | 1,335 (1,253 LUT4, 41 CCU2C) | 332 | 29 | 99.35 and 111.72 MHz |
-| spies with control, grade 8 | `ooc_spy.sh`, `SPEED=8` | 1,335 | 332 | 29 | 113.2 and 125.9 MHz |
+| spies with control, grade 7 | `ooc_spy.sh` | 1,331 (1,249 LUT4, 41 CCU2C) | 332 | 29 | 112.3 and 115.0 MHz |
+| spies with control, grade 8 | `ooc_spy.sh`, `SPEED=8` | 1,331 | 332 | 29 | 122.4 and 141.3 MHz |
 
 On grade 7 the core clock's longest path runs from the playback counter through the playback decision to the
-output reset of a main bank (10.06 ns, 7.01 ns of it routing), and the host clock's from the host valid-bit merge
-into the valid block RAM (8.95 ns). The input spy's LUTs are mostly the playback select (296, one per played bit),
-the shared banks' write select (216) and the host nibble path. The core's select between the slot buffers and the
-playback words, one LUT per bit of the eight lanes (288), sits in `tpg_core` and is not in these figures; it has
-not been measured on its own.
+output reset of a main bank (8.90 ns, 6.06 ns of it routing), and the host clock's from a bank's output through
+the word select into the hold register (8.69 ns, 5.05 ns of it the block RAM's clock to output). The input spy's
+LUTs are mostly the playback select (296, one per played bit), the shared banks' write select (216) and the host
+nibble path. The core's select between the slot buffers and the playback words, one LUT per bit of the eight lanes
+(288), sits in `tpg_core` and is not in these figures; it has not been measured on its own.
 
 The crossing report (`tools/cdc_report.py`) was run on a route of the same netlist with the clocks at 48 and
 60 MHz and the detailed timing report. Every register path between the two clocks falls in one of the four spy
-classes, with at most 1.29 ns against bounds of 16.67 to 32.33 ns:
+classes, with at most 1.30 ns against bounds of 16.67 to 32.33 ns:
 
 ```
-spy requests           host, core         3      1.10     20.83   19.74  PASS at armed_meta_TRELLIS_FF_Q.M (core)
-spy echoes, busy       core, host         3      1.06     16.67   15.61  PASS at freeze_ack_meta_TRELLIS_FF_Q.M (host)
-spy status toggle      core, host         1      1.08     16.67   15.58  PASS at status_meta_TRELLIS_FF_Q.M (host)
-spy status             core, host        26      1.29     32.33   31.04  PASS at status_sample_TRELLIS_FF_Q_2.M (host)
+spy requests           host, core         3      1.05     20.83   19.78  PASS at freeze_request_meta_TRELLIS_FF_Q.M (core)
+spy echoes, busy       core, host         3      1.12     16.67   15.55  PASS at playing_meta_TRELLIS_FF_Q.M (host)
+spy status toggle      core, host         1      1.05     16.67   15.61  PASS at status_meta_TRELLIS_FF_Q.M (host)
+spy status             core, host        26      1.30     32.33   31.03  PASS at status_sample_TRELLIS_FF_Q_4.M (host)
 ```
 
 With the `spy status` class taken out of a copy of the script, the same report fails with 26 unlisted crossings
