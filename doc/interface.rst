@@ -193,6 +193,10 @@ zero.
                                         the phase as it is)
    =======  ==================  ======  ================================================
 
+``TAG_LOW`` and ``TAG_HIGH`` are separate reads, and a crossing can start
+between them. A host that needs the whole tag reads ``TAG_HIGH``, ``TAG_LOW``
+and ``TAG_HIGH`` again, and repeats while the two ``TAG_HIGH`` values differ.
+
 .. table:: rx domains, modules 0 to 3 at 0x0200 + 16m, modules 4 to 7 at 0x0300 + 16(m - 4)
    :widths: 12 20 8 60
 
