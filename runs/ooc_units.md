@@ -102,4 +102,5 @@ spy status             core, host        26      1.30     32.33   31.03  PASS at
 ```
 
 With the `spy status` class taken out of a copy of the script, the same report fails with 26 unlisted crossings
-(exit status 2). The classes are not in the tool's own tests, whose two-clock design has no spy.
+(exit status 2). `tools/tests/test_cdc_spy.py` checks the classes on a small report with the core and host
+clocks, including a path over each kind of bound and an unlisted spy register.
