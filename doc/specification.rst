@@ -1160,7 +1160,7 @@ Resources
                                          LUTs         LUTs        LUT cells     RAMs     pliers
    ====================================  ===========  ==========  ============  =======  =======  ========
    receivers, 24 pairs                   5,300        5,300       5,040         8                 (1)
-   register bus, bridge, commands, spy   3,500        3,500       2,847         29                (4)
+   register bus, bridge, commands, spy   3,500        3,500       2,791         29                (4)
    table controller                                   200         81            3
    decode and calibration, 8             5,600        5,600       3,063         16       32
    slot readers, 8                                                2,110
@@ -1174,7 +1174,7 @@ Resources
 
 The image figures come from the whole-image netlist of ``flow/synth.sh`` (yosys
 ``synth_ecp5 -nowidelut``) on the sources of commit 3284342 (the register bus
-row from commit 21bc433, see note 4), counted by
+row from commit bd21395, see note 4), counted by
 instance name: LUT4 cells, two per carry cell (CCU2C) and six per distributed
 RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total includes
 about 450 cells of clocking, timing and crossing logic outside the units.
@@ -1232,17 +1232,18 @@ register master (``master``), the domain register blocks with their targets
 (``ref_registers``, ``rx[0].registers``, ``rx[1].registers``,
 ``core_registers``, ``tx_registers``), the host registers and the reset
 stretcher, the timing block with the fast-command decoder (``timing``) and the
-spies (``spy``) in the netlist of commit 21bc433. Together they take 2,847 LUT
-cells, 2,031 flip-flops and 29 block RAMs. The core domain's twelve counters are
-plain registers and make up most of ``core_registers`` (362 cells, 522
+spies (``spy``) in the netlist of commit bd21395. Together they take 2,791 LUT
+cells, 2,016 flip-flops and 29 block RAMs. The core domain's twelve counters are
+plain registers and make up most of ``core_registers`` (344 cells, 522
 flip-flops). The select between slot data and playback (one LUT per bit, 288
 cells, not measured alone) sits in ``tpg_core`` and is counted with the core.
 The host-local decode of the top level is counted wherever abc placed its
-cells, and only four LUT4 cells keep a top-level name. In the same netlist the
-receivers take 5,742 LUT cells, of which about 250 come from the 32-bit link
+cells, and only four LUT4 cells keep a top-level name. The split between units
+moves by up to 100 cells from one synthesis to the next for that reason. In the same netlist the
+receivers take 5,760 LUT cells, of which about 250 come from the 32-bit link
 counters and the pair settings that the registers read (``runs/ooc_units.md``).
-The whole netlist of 21bc433 holds 70,769 LUT cells, and nextpnr packs it
-(``make pack``) to 76,323 of 83,640 LUT cells (91.3 %), 45,544 flip-flops
+The whole netlist of bd21395 holds 70,842 LUT cells, and nextpnr packs it
+(``make pack``) to 76,396 of 83,640 LUT cells (91.3 %), 45,544 flip-flops
 (54.5 %), 157 block RAMs and 108 multipliers.
 
 
