@@ -1239,7 +1239,7 @@ flip-flops). The select between slot data and playback (one LUT per bit, 288
 cells, not measured alone) sits in ``tpg_core`` and is counted with the core.
 The host-local decode of the top level is counted wherever abc placed its
 cells, and only four LUT4 cells keep a top-level name. The split between units
-moves by up to 100 cells from one synthesis to the next for that reason. In the same netlist the
+moves by about 100 cells from one synthesis to the next for that reason. In the same netlist the
 receivers take 5,760 LUT cells, of which about 250 come from the 32-bit link
 counters and the pair settings that the registers read (``runs/ooc_units.md``).
 The whole netlist of bd21395 holds 70,842 LUT cells, and nextpnr packs it
