@@ -52,15 +52,30 @@ around the selected edge at the pins (an assumed figure for the board).
 Host bridge
 -----------
 
-The bridge is a 245-style synchronous FIFO on ``usb_clk``. The image reads a
-byte when ``usb_rxf_n`` is low, by asserting ``usb_oe_n`` for one cycle and then
-``usb_rd_n``, and writes a byte when ``usb_txe_n`` is low, by asserting
-``usb_wr_n`` with the data. Inputs are captured on the falling edge of
-``usb_clk`` and outputs are launched on its rising edge, because the clock
-reaches the fabric through general routing with 1 to 5 ns of insertion delay
-that no PLL removes. The bridge's own figures (data valid 1 to 7.15 ns after its
-clock, 8 ns setup at its inputs) are assumed, and the timing budget that uses
-them is in ``doc/pins.rst``.
+The bridge is a 245-style synchronous FIFO on ``usb_clk``. A byte moves at a
+rising edge of ``usb_clk`` where the bridge's flag (``usb_rxf_n`` or
+``usb_txe_n``) and the image's strobe (``usb_rd_n`` or ``usb_wr_n``) are both
+low. Inputs are captured on the falling edge of ``usb_clk`` and outputs are
+launched on its rising edge, because the clock reaches the fabric through
+general routing with 1 to 5 ns of insertion delay that no PLL removes. The
+bridge's own figures (data valid 1 to 7.15 ns after its clock, 8 ns setup at its
+inputs) are assumed, and the timing budget that uses them is in
+``doc/pins.rst``.
+
+To read, the image holds ``usb_oe_n`` low, and from one cycle later ``usb_rd_n``
+is low in every cycle when ``usb_rxf_n`` was low at the last falling edge and
+the image has room for one more byte. The image keeps the byte on the bus at
+every rising edge where both were low, so a byte is neither lost nor read twice
+when ``usb_rxf_n`` rises while ``usb_rd_n`` is low, and it can read a byte in
+every cycle. To write, the image drives a byte onto ``usb_data`` one cycle
+before it asserts ``usb_wr_n``, and asserts ``usb_wr_n`` in a cycle when
+``usb_txe_n`` was low at the last falling edge. It holds the byte until an edge
+where both were low, so a byte is sent again when ``usb_txe_n`` rises just after
+a write. It writes at most one byte every two cycles (30 MB/s), because the data
+leave from the fabric and need the second cycle (see ``doc/pins.rst``). The bus
+turns around through one cycle in which neither side drives it (``usb_oe_n``
+high and ``usb_data`` released). Writing has priority, and the image returns to
+reading after three cycles with nothing to send.
 
 **Packets.** The host sends packets of bytes and the image answers every packet
 except a no-op. Addresses are 16-bit word addresses of 32-bit registers, and
@@ -82,10 +97,20 @@ multi-byte fields are sent most significant byte first.
    ======  ============  ====================================  ================================
 
 A block read or write takes 1 to 4,096 words from consecutive addresses, and is
-allowed only inside a spy window. An unknown code is answered with 0xFF and
-status 0x05, and the image then drops bytes until the line has been idle for
-1 ms. A packet whose bytes stop arriving for 1 ms is dropped and answered with
-0xFE and status 0x06.
+allowed only when its first and last address lie in the same spy window. A block
+with a count of 0 or above 4,096, or outside a window, is answered with status 4.
+The words of such a block write are still received and dropped, so the host
+sends ``count`` words in every block write whose count is not 0. A block write
+stops writing at the first word that fails, drops the rest of its words, and
+answers with that word's status. The status of a block read is that of its first
+word, and the spy windows answer every read with status 0.
+
+An unknown code is answered with 0xFF and status 0x05, and the image then drops
+bytes until the line has been idle for 1 ms. A packet whose bytes stop arriving
+for 1 ms is dropped and answered with 0xFE and status 0x06, and the words of a
+block write received before that are written. The image counts the idle time as
+clocks in which it waits for a byte and none arrives (60,000 ``usb_clk``
+cycles). Every answer leaves before the next packet is taken.
 
 .. table:: Status codes
    :widths: 10 30 60
@@ -112,8 +137,15 @@ Register map
 
 Every register is 32 bits. Fields not listed read as zero and ignore writes.
 Counters are 32 bits, saturate at all ones, and are cleared by a write of any
-value. Each block lives in one clock domain, and an access to it is a register
-transfer into that domain (see `Collisions and ordering`_).
+value. A write to a read-only (R) register is answered with status 7 and changes
+nothing. A write-only (W) register reads as zero with status 0. An address
+inside a block with no register behind it is answered with status 4. Each block
+lives in one clock domain, and an access to it is a register transfer into that
+domain (see `Collisions and ordering`_).
+
+A reset of a block's domain returns its registers to their reset values and
+clears its counters. The rx link counters are the exception: they sit in
+distributed RAM without a reset and keep their values across an rx reset.
 
 .. table:: Host domain (0x0000)
    :widths: 12 20 8 60
@@ -136,6 +168,15 @@ transfer into that domain (see `Collisions and ordering`_).
    0x0006   BRIDGE_ERRORS       RW      counter of packets answered with status 5 or 6
    =======  ==================  ======  ================================================
 
+The reference counts as present (``CLOCK_STATUS`` bit 0) after 256 ``usb_clk``
+cycles with a reference edge at least every 8 cycles, and as absent after 8
+cycles without one. While it is absent the reference-domain registers answer
+status 1 and a write to ``RESET_REQUEST`` starts no reset, because every request
+passes through the reference domain. The fields of ``CLOCK_STATUS`` and
+``LINK_SUMMARY`` come through two flip-flops each, bit by bit, so a read while a
+field changes can show some bits old and some new. ``RESET_REQUEST`` reads as
+zero.
+
 .. table:: Reference domain (0x0100)
    :widths: 12 20 8 60
 
@@ -148,7 +189,13 @@ transfer into that domain (see `Collisions and ordering`_).
    0x0105   FC_CONTROL          RW      [0] sample on the rising edge (reset 0)
    0x0106   FC_ISSUE            W       [5:0] command code, acted on at the next
                                         crossing as if it had arrived on the line
+                                        (crossing zero clears ``bx`` there and leaves
+                                        the phase as it is)
    =======  ==================  ======  ================================================
+
+``TAG_LOW`` and ``TAG_HIGH`` are separate reads, and a crossing can start
+between them. A host that needs the whole tag reads ``TAG_HIGH``, ``TAG_LOW``
+and ``TAG_HIGH`` again, and repeats while the two ``TAG_HIGH`` values differ.
 
 .. table:: rx domains, modules 0 to 3 at 0x0200 + 16m, modules 4 to 7 at 0x0300 + 16(m - 4)
    :widths: 12 20 8 60
@@ -162,7 +209,7 @@ transfer into that domain (see `Collisions and ordering`_).
    +4       FRAMES              RW      counter of frames written
    +5       LINK_CONTROL        W       [0] retrain now
    +6 .. 8  PAIR_SETTING        R       pair 0, 1, 2: [6:0] delay tap, [9:8] bit slip,
-                                        [20:16] word phase
+                                        [20:16] word phase of the pair's frame start
    =======  ==================  ======  ================================================
 
 .. table:: Core domain (0x0400)
@@ -201,21 +248,28 @@ transfer into that domain (see `Collisions and ordering`_).
                                         crossing; [31:16] its crossing number
    =======  ==================  ======  ================================================
 
+A crossing is stored at the index of its tag modulo 128 in both spies, so an
+input crossing and its output frame share an index. The output is written 9
+crossings after the input is read, so at a freeze the newest output frame is at
+index ``newest - 9`` (modulo 128), and the nine indices after it still hold
+frames 128 crossings older, which the header's bx tells apart. ``SPY_STATUS``
+is refreshed once per core crossing, so it can lag the core by one crossing.
+
 .. table:: Tables and spy windows
    :widths: 22 78
 
    ================  ============================================================
    addresses         content
    ================  ============================================================
-   0x1000 + 64m + c  calibration entry of module m, cell c (18 bits), inactive
-                     version
-   0x1200 + 64m + c  geometry entry of module m, cell c (31 bits), inactive
-                     version
+   0x1000 + 64m + c  calibration entry of module m, cell c (0 to 47), 18 bits,
+                     inactive version; a higher c answers status 4
+   0x1200 + 64m + c  geometry entry of module m, cell c (0 to 47), 31 bits,
+                     inactive version; a higher c answers status 4
    0x8000 + 128i +   input spy, crossing index i (0 to 127), module m, word w
    16m + w           (0 to 11): ``f[32w + b]`` in bit b for w < 11, and in word
                      11 ``f[352 + b]`` in bits [7:0] and the valid bit in bit 31
-   0xC000 + 32i + j  output spy, crossing index i, word j: output word ``j >> 1``,
-                     upper half for even j (j from 0 to 33)
+   0xC000 + 64i + j  output spy, crossing index i, word j: output word ``j >> 1``,
+                     upper half for even j (j from 0 to 33); read only
    ================  ============================================================
 
 
@@ -239,10 +293,10 @@ activity or a reset.
                                         new version, every later crossing too, and
                                         every earlier crossing uses the old one to the
                                         end of its sweep
-   table write or commit during the     refused with status 3, nothing changes, and
-   drain and refresh after a commit     ``CORE_STATUS`` bit 2 reads 0 until the refresh
-   (about 36 crossings), or during the  is complete
-   load after configuration
+   table write, read or commit during   refused with status 3, nothing changes, and
+   the drain and refresh after a        ``CORE_STATUS`` bit 2 reads 0 until the refresh
+   commit (about 36 crossings), or      is complete; a refused read is not counted in
+   during the load after configuration  ``TABLE_REFUSED``
    spy read while armed                 the order is free: the words may belong to a
                                         crossing written after the read began, so a
                                         host freezes first
@@ -252,11 +306,22 @@ activity or a reset.
    error in the same crossing           which the first request came; the cause field
                                         names the lowest cause number among them
    block write to the input spy         refused with status 3 during playback, and
-                                        carried out when frozen or disarmed
+                                        carried out when frozen or disarmed; while
+                                        the spy captures it is carried out too, and
+                                        the capture overwrites it within 128 crossings
+   write to the output spy              status 7, nothing written
+   host-domain reset                    ``SPY_CONTROL`` returns to armed, so a spy
+                                        that was disarmed starts a new capture, and
+                                        an armed spy keeps its frozen state
    playback                             starts at the next crossing, plays the 128
-                                        stored crossings once from the oldest, then
-                                        the core takes the links again; the output spy
-                                        captures as usual
+                                        stored crossings once from the oldest (index
+                                        ``newest + 1``), then the core takes the links
+                                        again; the input spy neither captures nor
+                                        sees link errors meanwhile, and the output spy
+                                        captures as usual; a module plays as valid
+                                        when its stored valid bit is set and it is
+                                        enabled; a playback request during a playback
+                                        is ignored, and a core reset ends a playback
    register access to a domain in       status 1, nothing carried out
    reset or without its clock
    reset of the target during a         status 1, and the transfer is never carried out
@@ -285,9 +350,11 @@ were settled by model checking (``doc/protocols.rst``):
   acknowledge raised cannot hang the bridge.
 * A later access to a target waits until the acknowledge of the earlier one has
   dropped.
-* A target reset lasts at least four ``usb_clk`` cycles, and a domain whose
-  clock can stop (the reference domain, when the reference is absent) is held in
-  reset while it has no clock.
+* The target's reset sets a flag in the host side asynchronously, so a reset of
+  any length is seen and answered with status 1. The flag holds the request low
+  until the access has been answered.
+* A domain whose clock can stop (the reference domain, when the reference is
+  absent) is held in reset while it has no clock.
 
 
 Reset values and power-up

@@ -36,6 +36,19 @@ the sources of commit 19b445d unless noted.
 | histogram before the tournament ranking (commit 0d359bc) | `ooc_histogram.sh` | 20,580 | 10,969 | 144 | 72 | 0 | 78.70 MHz (68.43 on grade 7) |
 | histogram, tournament ranking in two engines, first build (commit 632a817) | `ooc_histogram.sh` | 17,954 | 14,520 | 72 | 72 | 0 | 75.51 MHz (63.93 on grade 7, missed) |
 | histogram, tournament ranking and balanced count of maxima (commit cae9dd9) | `ooc_histogram.sh` | 18,012 | 14,520 | 72 | 72 | 0 | 80.39 MHz (71.63 on grade 7) |
+| host FIFO pins (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 46 | 36 | 2 | 0 | 0 | 160.5 MHz on grade 7 |
+| host FIFO pins, strobes in I/O cells, data a clock ahead (commit 5c3f767) | `ooc_host.sh`, grade 7, 80 MHz | 48 | 39 | 2 | 0 | 0 | 135.9 MHz on grade 7 |
+| host packet engine (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 499 | 273 | 0 | 0 | 0 | 129.8 MHz on grade 7 |
+| register bus master (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 270 | 134 | 0 | 0 | 0 | 169.4 MHz on grade 7 |
+| host registers and reference detector (commit 3086019) | `ooc_host.sh`, grade 7, 80 MHz | 210 | 177 | 0 | 0 | 0 | 211.4 MHz on grade 7 |
+| register bus target, one domain (commit 3086019) | `ooc_host.sh`, grade 7, 160 MHz | 8 | 88 | 0 | 0 | 0 | 484.5 MHz on grade 7 |
+| reset request stretcher (commit 3086019) | `ooc_host.sh`, grade 7, 53 MHz | 42 | 42 | 0 | 0 | 0 | 352.5 MHz on grade 7 |
+| receivers, one side, before the register counters (commit 3a59961, rerun) | `ooc_rx.sh`; grade 7 by hand | 2,926 | 1,928 | 35 | 0 | 0 | 180.83 MHz (144.63 on grade 7) |
+| receivers, one side, 32-bit counters with single clears, pair settings for the registers (commit 77d516a) | `ooc_rx.sh`; grade 7 by hand | 3,171 | 1,952 | 43 | 0 | 0 | 173.19 MHz (149.01 on grade 7) |
+
+On grade 7 a receiver side misses its 160 MHz target at seed 1, both before the 32-bit register counters
+(144.63 MHz) and after them (149.01 MHz), though both stay above the 120 MHz clock. After the change the worst path
+runs from the counter index through the counter RAM and the saturation check to the RAM write, 6.71 ns.
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
@@ -75,3 +88,61 @@ both above the 64 MHz that leaves a third in hand over the 48 MHz core clock, th
 The last three histogram rows come from the tournament ranking (`ooc_histogram_tournament.md`). Its first build
 missed 64 MHz on grade 7 by 0.07 MHz on the maxima's serial count of blocks under the cap, and a balanced sum of
 that count brought the unit to 71.63 MHz.
+
+The host bridge and register bus modules were run on grade 7 only, each alone, against 80 MHz for the 60 MHz host
+clock, 160 MHz for a target on the 120 MHz rx word clock and 53 MHz for the stretcher on the reference. The package
+for these runs carried the register status codes and target indices that the bus shares with the domain registers.
+The slowest is the packet engine, whose worst path runs from the field register through the carry chain of the
+block's last address into the enables of the execute step. The FIFO's worst path is the half period from a
+falling-edge sample (`rxf_sample`) into the read strobe, 3.12 ns against 6.25 ns at 80 MHz. These runs time no pin,
+and the bridge's pin budget is derived in the pin document.
+
+A first placement of the FIFO on the bridge pins, made by hand with the same loopback, gave 2.59 ns of routing from
+the pins to the sampling flip-flops and 3.97 ns from the launching flip-flops to the pins, before any I/O buffer
+delay, against 2.18 and 3.67 ns in the budget. The strobes therefore moved into their I/O cells, and a byte to write
+now goes onto the pins a clock before its strobe. `flow/io_bridge.sh` then gives 1.26 ns to the samples and 2.77 ns
+to the data pins and enables on grade 7, the latter against two cycles. Sampling in the I/O cells was tried as well:
+nextpnr packed the falling-edge flip-flops and set the cells' clock inversion, but reported their paths into the
+logic as rising edge to rising edge, a full period where the design has half, so the samples stayed in the fabric.
+The out-of-context FIFO run strips the I/O flip-flop attribute, because there are no I/O cells out of context.
+
+| FIFO on the bridge pins, grade 7, seed 1 | pins to samples | launch to data pins | strobes in I/O cells |
+| --- | --- | --- | --- |
+| fabric flip-flops throughout (commit 3086019) | 2.59 ns | 3.97 ns | no |
+| strobes in I/O cells, data a clock ahead (commit 5c3f767) | 1.26 ns | 2.77 ns, two cycles | yes |
+
+## Spy buffers
+
+The spies and their control were synthesized with `synth_ecp5 -nowidelut`, each spy alone for its own figures, and
+the whole spy (`tpg_spy_host`, which holds both spies) was placed and routed out of context with the core clock at
+64 MHz and the host clock at 80 MHz, each a third above its clock (`flow/ooc_spy.sh`, sources of commit 6599fb4).
+LUT cells count two per carry cell, as in the specification's Resources table.
+
+| unit | script | LUT cells | flip-flops | DP16KD | Fmax core, host |
+| --- | --- | --- | --- | --- | --- |
+| input spy | `ooc_spy.sh` (synthesis) | 1,019 (965 LUT4, 27 CCU2C) | 167 | 21 | |
+| output spy | `ooc_spy.sh` (synthesis) | 214 (208 LUT4, 3 CCU2C) | 35 | 8 | |
+| spies with control, grade 7 | `ooc_spy.sh` | 1,331 (1,249 LUT4, 41 CCU2C) | 332 | 29 | 112.3 and 115.0 MHz |
+| spies with control, grade 8 | `ooc_spy.sh`, `SPEED=8` | 1,331 | 332 | 29 | 122.4 and 141.3 MHz |
+
+On grade 7 the core clock's longest path runs from the playback counter through the playback decision to the
+output reset of a main bank (8.90 ns, 6.06 ns of it routing), and the host clock's from a bank's output through
+the word select into the hold register (8.69 ns, 5.05 ns of it the block RAM's clock to output). The input spy's
+LUTs are mostly the playback select (296, one per played bit), the shared banks' write select (216) and the host
+nibble path. The core's select between the slot buffers and the playback words, one LUT per bit of the eight lanes
+(288), sits in `tpg_core` and is not in these figures; it has not been measured on its own.
+
+The crossing report (`tools/cdc_report.py`) was run on a route of the same netlist with the clocks at 48 and
+60 MHz and the detailed timing report. Every register path between the two clocks falls in one of the four spy
+classes, with at most 1.30 ns against bounds of 16.67 to 32.33 ns:
+
+```
+spy requests           host, core         3      1.05     20.83   19.78  PASS at freeze_request_meta_TRELLIS_FF_Q.M (core)
+spy echoes, busy       core, host         3      1.12     16.67   15.55  PASS at playing_meta_TRELLIS_FF_Q.M (host)
+spy status toggle      core, host         1      1.05     16.67   15.61  PASS at status_meta_TRELLIS_FF_Q.M (host)
+spy status             core, host        26      1.30     32.33   31.03  PASS at status_sample_TRELLIS_FF_Q_4.M (host)
+```
+
+With the `spy status` class taken out of a copy of the script, the same report fails with 26 unlisted crossings
+(exit status 2). `tools/tests/test_cdc_spy.py` checks the classes on a small report with the core and host
+clocks, including a path over each kind of bound and an unlisted spy register.
