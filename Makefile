@@ -27,7 +27,7 @@ lint:
 	  && echo "lint clean"; })
 
 model-test:
-	@$(call RUN_LOGGED,$(PYTHON) -m pytest -q model/tests tools/tests)
+	@$(call RUN_LOGGED,$(PYTHON) -m pytest -q model/tests tools/tests host/tests)
 
 # each stage logs to $(BUILD)/logs and prints its closing lines, so parallel runs stay readable
 LOGS := $(BUILD)/logs

@@ -204,19 +204,20 @@ transfer into that domain (see `Collisions and ordering`_).
 .. table:: Tables and spy windows
    :widths: 22 78
 
-   ================  ============================================================
-   addresses         content
-   ================  ============================================================
-   0x1000 + 64m + c  calibration entry of module m, cell c (18 bits), inactive
-                     version
-   0x1200 + 64m + c  geometry entry of module m, cell c (31 bits), inactive
-                     version
-   0x8000 + 128i +   input spy, crossing index i (0 to 127), module m, word w
-   16m + w           (0 to 11): ``f[32w + b]`` in bit b for w < 11, and in word
-                     11 ``f[352 + b]`` in bits [7:0] and the valid bit in bit 31
-   0xC000 + 32i + j  output spy, crossing index i, word j: output word ``j >> 1``,
-                     upper half for even j (j from 0 to 33)
-   ================  ============================================================
+   =======================  =====================================================
+   addresses                content
+   =======================  =====================================================
+   0x1000 + 64m + c         calibration entry of module m, cell c (18 bits),
+                            inactive version
+   0x1200 + 64m + c         geometry entry of module m, cell c (31 bits), inactive
+                            version
+   0x8000 + 128i + 16m + w  input spy, crossing index i (0 to 127), module m, word
+                            w (0 to 11): ``f[32w + b]`` in bit b for w < 11, and
+                            in word 11 ``f[352 + b]`` in bits [7:0] and the valid
+                            bit in bit 31
+   0xC000 + 64i + j         output spy, crossing index i (0 to 127), word j (0 to
+                            33): output word ``j >> 1``, upper half for even j
+   =======================  =====================================================
 
 
 Collisions and ordering
