@@ -525,10 +525,10 @@ def build(out):
     add(case_basic(1), "short")
     add(case_traffic("stalls", 2, {}, stalls=(50, 50)), "short")
     add(case_traffic("drift", 3, {"drift_ppm": 3000, "drift_period": 40000000}, stalls=(20, 20)), "short",
-        timing="nominal")
+        timing="nominal", late_sync=1)
     add(case_traffic("early", 4, {"drift_ppm": 500}, count=120, stalls=(40, 40)), "short", timing="early")
     add(case_traffic("late", 5, {"drift_ppm": 500}, count=120, stalls=(40, 40)), "short", timing="late")
-    add(case_resets(6), "short")
+    add(case_resets(6), "short", late_sync=1)
     add(case_idle_default(7), "default")
     # outside the budget the pins must fail: launch too late for the bridge's setup, data valid too late
     add(case_small("late_launch", 8), "short", timing="late", expect_fail="setup", insertion=6000)

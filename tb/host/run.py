@@ -16,7 +16,10 @@ def simulate(out, run):
     log = folder / "host.log"
     arguments = [str(binary), f"+stimulus={folder / 'stimulus.txt'}", f"+log={log}"]
     arguments += [f"+{key}={value}" for key, value in run["plusargs"].items()]
-    result = subprocess.run(arguments, capture_output=True, text=True, timeout=600)
+    try:
+        result = subprocess.run(arguments, capture_output=True, text=True, timeout=600)
+    except subprocess.TimeoutExpired:
+        return run, "timeout", 1, "simulation did not end within 600 s"
     (folder / "sim.txt").write_text(result.stdout + result.stderr)
     check = subprocess.run([sys.executable, str(HERE / "check.py"), str(folder), str(log), "--outcomes"],
                            capture_output=True, text=True)

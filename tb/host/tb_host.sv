@@ -274,7 +274,7 @@ module tb_host #(
     .local_valid, .local_address, .local_write, .local_data,
     .local_done, .local_status, .local_read_data,
     .target_address, .target_write, .target_data,
-    .target_request, .target_acknowledge, .target_read_data, .target_status,
+    .target_request, .target_acknowledge(acknowledge_late), .target_read_data, .target_status,
     .target_reset
   );
 
@@ -398,10 +398,29 @@ module tb_host #(
   int request_falls [TARGETS] = '{default: 0};
   int acknowledge_rises [TARGETS] = '{default: 0};
 
+  // A synchronizer may take one clock more when its first flop resolves late. With +late_sync every change of
+  // a request and an acknowledge reaches its synchronizer up to one destination clock later, at random, and a
+  // level shorter than that delay can be missed.
+  logic [TARGETS-1:0] request_late = '0, acknowledge_late = '0;
+  int late_sync = 0;
+
+  for (genvar d = 0; d < TARGETS; d++) begin : late
+    initial forever begin
+      wait (request_late[d] != target_request[d]);
+      if (late_sync != 0) #(longint'($urandom_range(int'(period[d]))));
+      request_late[d] = target_request[d];
+    end
+    initial forever begin
+      wait (acknowledge_late[d] != target_acknowledge[d]);
+      if (late_sync != 0) #(longint'($urandom_range(int'(period[HOST]))));
+      acknowledge_late[d] = target_acknowledge[d];
+    end
+  end
+
   for (genvar d = 0; d < TARGETS; d++) begin : domain
     tpg_reg_target target (
       .clk(clk[d]), .reset(target_reset[d]),
-      .request(target_request[d]), .address(target_address), .write(target_write), .data(target_data),
+      .request(request_late[d]), .address(target_address), .write(target_write), .data(target_data),
       .acknowledge(target_acknowledge[d]), .read_data(target_read_data[d]), .status(target_status[d]),
       .access_valid(block_valid[d]), .access_address(block_address[d]), .access_write(block_write[d]),
       .access_data(block_data[d]), .access_done(block_done[d]), .access_status(block_status[d]),
@@ -551,12 +570,19 @@ module tb_host #(
         code = $sscanf(line, "%s %d %d", command, count, timeout);
         deadline = $time + timeout;
         while (answered < count && $time < deadline) @(posedge usb_clk);
-        if (answered < count) $fdisplay(log_file, "late %0t %0d %0d", $time, count, answered);
+        // a missing answer fails the run, so it stops here
+        if (answered < count) begin
+          $fdisplay(log_file, "late %0t %0d %0d", $time, count, answered);
+          finish_run();
+        end
       end else if (command == "wait_delivered") begin
         code = $sscanf(line, "%s %d %d", command, count, timeout);
         deadline = $time + timeout;
         while (delivered < count && $time < deadline) @(posedge usb_clk);
-        if (delivered < count) $fdisplay(log_file, "undelivered %0t %0d %0d", $time, count, delivered);
+        if (delivered < count) begin
+          $fdisplay(log_file, "undelivered %0t %0d %0d", $time, count, delivered);
+          finish_run();
+        end
       end else if (command == "stall") begin
         code = $sscanf(line, "%s %s %d", command, name, value);
         if (name == "rx") stall_rx = value;
@@ -603,6 +629,13 @@ module tb_host #(
     $fclose(file);
   endtask
 
+  task automatic finish_run();
+    $fdisplay(log_file, "done %0t sent %0d delivered %0d answered %0d errors %0d", $time, host_bytes.size(),
+              delivered, answered, errors);
+    $fclose(log_file);
+    $finish;
+  endtask
+
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_path)) stimulus_path = "stimulus.txt";
     if (!$value$plusargs("log=%s", log_path)) log_path = "host.log";
@@ -614,6 +647,7 @@ module tb_host #(
     void'($value$plusargs("drift_ppm=%f", drift_ppm));
     void'($value$plusargs("drift_period=%d", drift_period));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("late_sync=%d", late_sync));
     void'($urandom(seed));
     log_file = $fopen(log_path, "w");
     $fdisplay(log_file, "start insertion %0d valid %0d %0d pad %0d %0d idle %0d", insertion, valid_min, valid_max,
@@ -625,9 +659,6 @@ module tb_host #(
     #200000;
     run_script();
     #2000000;
-    $fdisplay(log_file, "done %0t sent %0d delivered %0d answered %0d errors %0d", $time, host_bytes.size(),
-              delivered, answered, errors);
-    $fclose(log_file);
-    $finish;
+    finish_run();
   end
 endmodule
