@@ -34,6 +34,8 @@ OPERATORS = {
     "lpf-io-type": (r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
     "lpf-site": (r'SITE "([A-Z]+)(\d+)"', None),
     "lpf-frequency": (r"FREQUENCY PORT \"(\w+)\" (\d+) MHZ", None),
+    "negedge-to-posedge": (r"\bnegedge\b", "posedge"),
+    "drop-last-and-term": (r" && ![\w\[\]]+;$", ";"),
 }
 
 # the check that must catch a fault in each file, by prefix
@@ -46,6 +48,9 @@ CHECKS = [
     ("rtl/tpg_rx_", "bash tb/rx/run.sh"),
     ("rtl/tpg_timing", "bash tb/rx/run.sh"),
     ("rtl/tpg_clocks", "bash tb/io/run.sh"),
+    ("rtl/tpg_host_", "bash tb/host/run.sh"),
+    ("rtl/tpg_reg_", "bash tb/host/run.sh"),
+    ("rtl/tpg_reset_stretch", "bash tb/host/run.sh"),
 ]
 
 

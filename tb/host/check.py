@@ -227,7 +227,9 @@ class Checker:
                 self.fail(expect, f"the block gave {taken[0]['read_data']:08x}, the host got {answer.data:08x}")
         elif code == packets.BLOCK_READ:
             wanted = [self.local_value(expect, address + k) for k in range(expect["count"])]
-            if answer.words != wanted:
+            if len(answer.words) != len(wanted):
+                self.fail(expect, f"block read returned {len(answer.words)} words, expected {len(wanted)}")
+            elif answer.words != wanted:
                 first = next(k for k in range(len(wanted)) if answer.words[k] != wanted[k])
                 self.fail(expect, f"block word {first} at 0x{address + first:04X} is "
                                   f"{answer.words[first]:08x}, expected {wanted[first]:08x}")
