@@ -278,11 +278,11 @@ def reset_after(case, domain):
 
 
 def access_at_release(case, domain):
-    """Accesses sent so that they meet the end of a reset, swept over about ten host clocks."""
-    for step in range(30):
+    """Accesses sent so that they meet the end of a reset, swept over fifteen host clocks."""
+    for step in range(45):
         case.mark(f"{domain}: access at the end of a reset, step {step}")
         case.reset(domain, length_ns=300)
-        case.wait_ns(240 + step * HOST_PERIOD_NS / 3)
+        case.wait_ns(150 + step * HOST_PERIOD_NS / 3)
         case.write(SPARE[domain], case.unique(), status=[packets.OK, packets.TARGET_RESET],
                    note="write as the reset ends")
         case.wait_ns(300)
