@@ -42,15 +42,25 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - serious
      - Four-phase handshake cleared by the target's reset; host-side error from
        a synchronized reset and a timeout.
-     - Murphi model ``register_transfer`` (``doc/protocols.rst``); RTL tests
-       *open*, the register bus is not built
+     - Murphi model ``register_transfer`` (``doc/protocols.rst``); bridge
+       testbench ``tb/host`` (case ``resets``): a reset of each target before,
+       during and right after a transfer, after its acknowledge, shorter than
+       four host clocks and as an access arrives, a stopped clock before and
+       inside a transfer and with the acknowledge high, the reference lost, a
+       host reset in mid packet and in a transfer. Left: the testbench's own
+       register blocks stand in for the domain registers, and a synchronizer
+       delivers at most one clock late, so the second clock of the bridge's
+       wait before status 1 is not exercised
    * - R4
      - The bridge clock reaches the fabric late and no PLL can cancel it, so
        rising-edge capture fails.
      - serious
      - Capture on the falling edge, launch on the rising edge, check the routed
        insertion delay against 1 to 5 ns.
-     - *open*, the bridge is not built
+     - simulated capture and launch in ``tb/host`` at 1 and 5 ns of insertion
+       with the bridge's assumed figures (cases ``early`` and ``late``), and
+       two runs outside the budget that must fail; the routed insertion delay
+       on every seed and both grades is *open*
    * - R5
      - Seeds ranked by seed-bin energy drop a large shower on a bin corner in
        busy crossings.

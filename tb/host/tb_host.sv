@@ -479,6 +479,10 @@ module tb_host #(
       if (target_acknowledge[d]) fail($sformatf("request to target %0d rose over a high acknowledge", d));
   end
 
+  // the shared lines hold still while any request is high
+  always @(target_address or target_write or target_data)
+    if (target_request != '0 && $time > 0) fail("shared target lines changed under a high request");
+
   always @(domain_reset[HOST]) $fdisplay(log_file, "reset %0t %0d %0d", $time, HOST, domain_reset[HOST]);
 
   // ---------------------------------------------------------------- script
