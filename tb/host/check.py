@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from bench import HOST_PERIOD_NS, ID_VALUE, TARGETS, initial_value, register_kinds  # noqa: E402
-from fjord_host import packets, regmap  # noqa: E402
+from fjord_host import Client, StatusError, packets, regmap  # noqa: E402
 
 HOST = 5
 ERROR_STATUSES = (packets.UNKNOWN_CODE, packets.PACKET_TIMEOUT)
@@ -78,6 +78,9 @@ class Checker:
         self.reset_index = 0
         self.event_index = 0
         self.outcomes = {}
+        self.status_by_index = {}
+        self.data_by_index = {}
+        self.outcomes_by_index = {}
 
     def fail(self, expect, text):
         where = f"packet {expect['index']} ({expect['note'] or 'code ' + str(expect['code'])})" if expect else "run"
@@ -280,6 +283,11 @@ class Checker:
                     if answer.code != wanted_code:
                         self.fail(expect, f"answer code 0x{answer.code:02X}, expected 0x{wanted_code:02X}")
             if answer is not None:
+                self.status_by_index[expect["index"]] = answer.status
+                self.data_by_index[expect["index"]] = answer.words if expect["code"] == packets.BLOCK_READ \
+                    else answer.data
+                self.outcomes_by_index[expect["index"]] = packets.answer_length(answer.code, answer.status,
+                                                                                expect["count"])
                 if answer.status not in expect["status"]:
                     self.fail(expect, f"status {answer.status} ({answer.name}), expected one of {expect['status']}")
                 self.outcomes.setdefault(expect["note"], []).append(answer.status)
@@ -314,6 +322,76 @@ class Checker:
             self.fail(None, f"reset requests carried out per domain {seen}, expected {wanted}")
 
 
+class Replay:
+    """A byte stream over a finished run: writes must be the bytes the host sent, reads give the logged answers."""
+
+    def __init__(self, sent, answers):
+        self.sent = sent
+        self.answers = answers
+        self.sent_offset = 0
+        self.answer_offset = 0
+
+    def write(self, data):
+        expected = self.sent[self.sent_offset:self.sent_offset + len(data)]
+        if bytes(data) != expected:
+            raise AssertionError(f"client sent {bytes(data).hex(' ')}, the run sent {expected.hex(' ')}")
+        self.sent_offset += len(data)
+
+    def read(self, count):
+        data = self.answers[self.answer_offset:self.answer_offset + count]
+        self.answer_offset += len(data)
+        return data
+
+
+def sent_bytes(folder):
+    data = bytearray()
+    for line in (Path(folder) / "stimulus.txt").read_text().splitlines():
+        if line.startswith("send "):
+            data += bytes.fromhex(line[5:])
+    return bytes(data)
+
+
+def replay_client(case, log, folder, checker):
+    """Take the run's answers again through fjord_host.Client, as a test stand would."""
+    stream = Replay(sent_bytes(folder), bytes(value for _, value in log.answers))
+    client = Client(stream)
+    for expect in case["expects"]:
+        code, address = expect["code"], expect["address"]
+        status = data = None
+        length = expect["last"] - expect["first"] + 1
+        if expect["route"] in ("none", "block_prefix") or expect.get("optional_answer"):
+            # bytes that are no packet of the client's, and their answer if one came
+            stream.sent_offset += length
+            answered = checker.outcomes_by_index.get(expect["index"])
+            if answered is not None:
+                stream.answer_offset += answered
+            continue
+        try:
+            if code == packets.NOOP:
+                client.noop()
+                continue
+            if code == packets.READ:
+                data = client.read(address)
+            elif code == packets.WRITE:
+                client.write(address, expect["data"])
+            elif code == packets.BLOCK_READ:
+                data = client.block_read(address, expect["count"])
+            elif code == packets.BLOCK_WRITE:
+                client.block_write(address, expect["words"])
+            status = packets.OK
+        except StatusError as error:
+            status = error.status
+        except (IOError, packets.PacketError, AssertionError) as error:
+            checker.fail(expect, f"client: {error}")
+            return
+        if status != checker.status_by_index.get(expect["index"]):
+            checker.fail(expect, f"client saw status {status}, the checker {checker.status_by_index.get(expect['index'])}")
+        if data is not None and data != checker.data_by_index.get(expect["index"]):
+            checker.fail(expect, "client read other data than the checker")
+    if stream.answer_offset != len(stream.answers):
+        checker.fail(None, f"client left {len(stream.answers) - stream.answer_offset} answer bytes")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", help="case folder with case.json")
@@ -324,6 +402,8 @@ def main():
     case = json.loads((Path(args.case) / "case.json").read_text())
     checker = Checker(case, Log(args.log), args.corrupt)
     checker.run()
+    if not checker.failures:
+        replay_client(case, checker.log, args.case, checker)
     if args.outcomes:
         for note, statuses in sorted(checker.outcomes.items()):
             counts = {s: statuses.count(s) for s in sorted(set(statuses))}
@@ -334,7 +414,8 @@ def main():
         print(f"{case['name']}: FAIL, {len(checker.failures)} failures")
         return 1
     answered = sum(1 for e in case["expects"] if e["answered"])
-    print(f"{case['name']}: passed, {answered} answers and {len(checker.log.events)} accesses checked")
+    print(f"{case['name']}: passed, {answered} answers and {len(checker.log.events)} accesses checked, "
+          f"and every answer taken again through fjord_host.Client")
     return 0
 
 
