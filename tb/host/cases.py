@@ -58,6 +58,12 @@ def host_registers(case):
     case.read(0x0005, note="RESET_REQUEST reads zero")
     case.write(0x0005, 0, note="RESET_REQUEST of no domain")
     case.read(0x0006, note="BRIDGE_ERRORS")
+    for pll, gearing, locked, valid in ((0x14, 0b010, 0x5A, 0xC3), (0x0A, 0b101, 0x01, 0x80), (0x1E, 0b111, 0xA5, 0x3C)):
+        for name, value in (("pll", pll), ("gearing", gearing), ("locked", locked), ("valid", valid)):
+            case.command(f"status {name} {value:x}")
+        case.wait_ns(100)
+        case.read(0x0003, note="CLOCK_STATUS with other inputs", read_data=pll | 1 | gearing << 16)
+        case.read(0x0004, note="LINK_SUMMARY with other inputs", read_data=locked | valid << 8)
     for address in (0x0000, 0x0001, 0x0003, 0x0004):
         case.write(address, case.unique(), note="host read-only write")
     for address in (0x0007, 0x0080, 0x00FF):

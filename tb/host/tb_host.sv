@@ -616,9 +616,15 @@ module tb_host #(
       end else if (command == "playback") begin
         code = $sscanf(line, "%s %d", command, value);
         playback = value[0];
-      end else if (command == "pll_locked") begin
-        code = $sscanf(line, "%s %h", command, value);
-        pll_locked_async = value[4:0];
+      end else if (command == "status") begin
+        code = $sscanf(line, "%s %s %h", command, name, value);
+        case (name)
+          "pll": pll_locked_others = value[4:1];
+          "gearing": gearing_ready_async = value[2:0];
+          "locked": module_locked_async = value[7:0];
+          "valid": module_valid_async = value[7:0];
+          default: fail($sformatf("unknown status input %s", name));
+        endcase
       end else if (command == "kind") begin
         code = $sscanf(line, "%s %h %d", command, address, value);
         kind[int'(address)] = value;
