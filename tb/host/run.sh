@@ -11,7 +11,12 @@ flags="--binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-styl
 
 python3 tb/host/cases.py --out "$out/cases"
 
-verilator $flags -GIDLE_CLOCKS=2000 -Mdir "$out/tb_short" -o tb_host $rtl tb/host/tb_host.sv > "$out/build_short.log" 2>&1
-verilator $flags -Mdir "$out/tb_default" -o tb_host $rtl tb/host/tb_host.sv > "$out/build_default.log" 2>&1
+# the short build lowers the idle time of the packet engine, the other keeps the image's 60,000 clocks
+for build in short default; do
+  idle=""
+  [ "$build" = short ] && idle="-GIDLE_CLOCKS=2000"
+  verilator $flags $idle -Mdir "$out/tb_$build" -o tb_host $rtl tb/host/tb_host.sv > "$out/build_$build.log" 2>&1 ||
+    { grep -m 20 "%Error" "$out/build_$build.log"; echo "tb_host ($build) did not build"; exit 1; }
+done
 
 python3 tb/host/run.py --out "$out" --jobs 3
