@@ -193,20 +193,21 @@ traffic is written by ``tb/host/cases.py`` with the encoders of
 ``host/fjord_host``, which reads the register map from the tables of
 ``doc/interface.rst``, and ``tb/host/check.py`` checks the run's log.
 
-The pins go through a model of the 245-style FIFO. The bridge's outputs
-(data, ``usb_rxf_n``, ``usb_txe_n``) carry random values from 1 ns to 7.15 ns
-after its clock edge and the new value after that, and ``usb_clk`` reaches the
+The pins go through a model of the 245-style FIFO. The bridge's outputs (data,
+``usb_rxf_n``, ``usb_txe_n``) carry random values from 1 ns to 7.15 ns after
+its clock edge and the new value after that, and ``usb_clk`` reaches the
 image's flops after the insertion delay. The model samples the image's outputs
-on its own edge and fails a run when one of them changed less than 8 ns
-before, when an output changes away from the rising host clock edge, when both
-sides drive the bus, or when a read strobe comes without the output enable a
-cycle ahead. The testbench also fails a run when an acknowledge rises with no
+on its own edge and fails a run when one of them changed less than 8 ns before,
+when an output changes away from the rising host clock edge, when both sides
+drive the bus, or when a read strobe comes without the output enable a cycle
+ahead. The testbench also fails a run when an acknowledge rises with no
 request, a request rises over a high acknowledge, or the shared address, data
-and direction lines change while a request is high. In the stall cases ``usb_rxf_n`` and ``usb_txe_n`` go high at
-random in a given share of the bridge clocks. All clocks drift slowly against
-each other, and in the cases ``drift`` and ``resets`` every change of a request
-or an acknowledge reaches its synchronizer up to one destination clock late, at
-random, as a synchronizer that resolves late would deliver it.
+and direction lines change while a request is high. In the stall cases
+``usb_rxf_n`` and ``usb_txe_n`` go high at random in a given share of the
+bridge clocks. All clocks drift slowly against each other, and in the cases
+``drift`` and ``resets`` every change of a request or an acknowledge reaches
+its synchronizer up to one destination clock late, at random, as a synchronizer
+that resolves late would deliver it.
 
 The checker takes the answers in packet order and requires the status that the
 interface gives. Where a reset races a transfer, it accepts status 0 or 1 (or 2
@@ -259,18 +260,19 @@ the whole stimulus is written before the simulation starts.
                      the run must fail
    ================  ==========================================================
 
-The image's own pad delays are not given in the documents, so the cases
-assume 0 to 1 ns on the inputs and 0.1 to 3 ns on the outputs. With 5 ns of
-insertion the outputs then arrive 8 ns after the bridge's edge, 0.67 ns inside
-its setup. On commit 67efcbf with the package constants of the register bus
-(``REG_OK`` and the target indices in ``rtl/tpg_pkg.sv``), every case ran as
-expected in 79 s from an empty build folder, both builds included. The resets
-case gave 50 writes carried out and 110 answered
-with status 1 over the sweep from the request, every write answered ok after
-the acknowledge, and 189 ok and 36 status 1 for the accesses swept over the end
-of a reset. Planted faults 6 and 7 of ``tests/mutants.csv`` (capture on the
-rising edge, and a request raised before the previous acknowledge dropped) are
-both caught, and the checker fails on a corrupted expected value.
+The image's own pad delays are not given in the documents, so the cases assume
+0 to 1 ns on the inputs and 0.1 to 3 ns on the outputs. With 5 ns of insertion
+the outputs then arrive 8 ns after the bridge's edge, 0.67 ns inside its setup.
+On commit 67efcbf with the package constants of the register bus (``REG_OK``
+and the target indices in ``rtl/tpg_pkg.sv``), every case ran as expected in 79
+s from an empty build folder, both builds included. The resets case gave 50
+writes carried out and 110 answered with status 1 over the sweep from the
+request, every write answered ok after the acknowledge, and 189 ok and 36
+status 1 for the accesses swept over the end of a reset. The checker fails on a
+corrupted expected value, and planted faults 6 and 7 of ``tests/mutants.csv``
+(capture on the rising edge, and a request raised before the previous
+acknowledge dropped) are both caught when ``tools/mutate.py run`` applies them
+to the same tree.
 
 Where the interface is silent, the testbench takes the following reading:
 
@@ -280,12 +282,12 @@ Where the interface is silent, the testbench takes the following reading:
 * A host reset while a transfer is in flight may answer with an error status or
   not at all, and the transfer is carried out at most once.
 * The reference-present detector's delay is not specified, so the cases wait
-  20 µs for it. The image takes about 4 µs.
+  20 µs for it. In these runs it took about 4 µs.
 
 The testbench does not cover the following. Block counts of 0 and above 4,096
 are not sent, because the interface gives no answer for them. A synchronizer
 delivers at most one clock late, so the second clock that the bridge waits
-before status 1 is not exercised, and a planted one-clock wait passes. The
+before status 1 is not exercised, and a one-clock wait planted by hand passes. The
 ``BRIDGE_ERRORS`` saturation, answers stalled by ``usb_txe_n`` for longer than
 ``IDLE_CLOCKS``, the image's top-level wiring with the real domain registers
 and ``tpg_clocks``, and the routed timing of the bridge pins are outside it.
