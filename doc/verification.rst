@@ -238,8 +238,8 @@ the whole stimulus is written before the simulation starts.
                      60 packets back to back, ``RESET_REQUEST`` of each domain
    ``stalls``        random traffic and 4,096-word blocks with ``usb_rxf_n``
                      and ``usb_txe_n`` high in 30 to 70 % of the clocks
-   ``drift``         as ``stalls``, with every clock wandering by 0.3 % and
-                     late synchronizers
+   ``drift``         as ``stalls``, with every clock off by up to 0.2 % and
+                     wandering by 0.3 %, and late synchronizers
    ``early``         random traffic at 1 ns insertion delay
    ``late``          random traffic at 5 ns insertion delay, with 1 ns input
                      and 3 ns output pad delay in the image

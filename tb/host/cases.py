@@ -445,8 +445,10 @@ def case_basic(seed):
     return case
 
 
-def case_traffic(name, seed, plusargs, count=150, stalls=(0, 0)):
+def case_traffic(name, seed, plusargs, count=150, stalls=(0, 0), offsets=None):
     case = Case(name, seed)
+    for domain, ppm in (offsets or {}).items():
+        case.command(f"offset {domain} {ppm}")
     startup(case)
     case.plusargs = plusargs
     case.stall(*stalls)
@@ -530,8 +532,9 @@ def build(out):
 
     add(case_basic(1), "short")
     add(case_traffic("stalls", 2, {}, stalls=(50, 50)), "short")
-    add(case_traffic("drift", 3, {"drift_ppm": 3000, "drift_period": 40000000}, stalls=(20, 20)), "short",
-        timing="nominal", late_sync=1)
+    offsets = {"ref": 800, "rx_left": -1500, "rx_right": 1200, "core": -600, "tx": 2000, "host": -1000}
+    add(case_traffic("drift", 3, {"drift_ppm": 3000, "drift_period": 40000000}, stalls=(20, 20), offsets=offsets),
+        "short", timing="nominal", late_sync=1)
     add(case_traffic("early", 4, {"drift_ppm": 500}, count=120, stalls=(40, 40)), "short", timing="early")
     add(case_traffic("late", 5, {"drift_ppm": 500}, count=120, stalls=(40, 40)), "short", timing="late")
     add(case_resets(6), "short", late_sync=1)

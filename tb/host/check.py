@@ -7,7 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from bench import HOST_PERIOD_NS, ID_VALUE, TARGETS, initial_value, register_kinds  # noqa: E402
+from bench import ID_VALUE, TARGETS, initial_value, register_kinds  # noqa: E402
 from fjord_host import Client, StatusError, packets, regmap  # noqa: E402
 
 HOST = 5

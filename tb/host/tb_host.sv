@@ -111,7 +111,6 @@ module tb_host #(
   logic [7:0] pin_data_out;
   logic       pin_data_drive, pin_rd_n, pin_wr_n, pin_oe_n;
   // pins as the image sees them
-  logic [7:0] bridge_data;
   logic       bridge_drive;
   logic       pin_rxf_n = 1'b1, pin_txe_n = 1'b1;
   logic [7:0] image_data_in;
@@ -169,7 +168,6 @@ module tb_host #(
   endtask
 
   initial begin
-    bridge_data = 8'h00;
     bridge_drive = 1'b0;
     image_data_in = 8'h00;
     image_rxf_n = 1'b1;
@@ -555,7 +553,6 @@ module tb_host #(
       if (code == 0 || line.len() < 2) continue;
       code = $sscanf(line, "%s", command);
       if (command == "send") begin
-        string rest;
         int position;
         position = 5;
         while (position + 1 < line.len()) begin
