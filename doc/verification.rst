@@ -263,8 +263,8 @@ the whole stimulus is written before the simulation starts.
 The image's own pad delays are not given in the documents, so the cases assume
 0 to 1 ns on the inputs and 0.1 to 3 ns on the outputs. With 5 ns of insertion
 the outputs then arrive 8 ns after the bridge's edge, 0.67 ns inside its setup.
-On commit 67efcbf with the package constants of the register bus (``REG_OK``
-and the target indices in ``rtl/tpg_pkg.sv``), every case ran as expected in 79
+On commit 3e0c273 with the package constants of the register bus (``REG_OK``
+and the target indices in ``rtl/tpg_pkg.sv``), every case ran as expected in 64
 s from an empty build folder, both builds included. The resets case gave 50
 writes carried out and 110 answered with status 1 over the sweep from the
 request, every write answered ok after the acknowledge, and 189 ok and 36
