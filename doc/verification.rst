@@ -214,14 +214,15 @@ interface gives. Where a reset races a transfer, it accepts status 0 or 1 (or 2
 where a clock stops), but a status 0 must come with exactly one access carried
 out by the block and an error status with none, then or later. Read data must
 match a model of the blocks' registers, and every byte the host sent must be
-read once. Status 2 must come 256 host clocks after the access starts, status 6
-``IDLE_CLOCKS`` after the last byte (both within 1 %), status 1 for a domain
-already in reset within 40 clocks, and every ``RESET_REQUEST`` must give one
-reset of exactly 16 reference cycles. A passing run's answers are then taken
-again through ``fjord_host.Client`` over a stream that replays the log, and
-the client must send the same bytes and see the same statuses and data. The
-cases themselves are written with the encoders rather than the client, because
-the whole stimulus is written before the simulation starts.
+read once. Status 2 must come 256 host clocks after the packet's last byte,
+status 6 ``IDLE_CLOCKS`` after the last byte (both within 1 % and 40 clocks),
+status 1 for a domain already in reset within 40 clocks, and every
+``RESET_REQUEST`` must give one reset of exactly 16 reference cycles. A passing
+run's answers are then taken again through ``fjord_host.Client`` over a stream
+that replays the log, and the client must send the same bytes and see the same
+statuses and data. The cases themselves are written with the encoders rather
+than the client, because the whole stimulus is written before the simulation
+starts.
 
 .. table:: Bridge testbench cases
    :widths: 16 84
