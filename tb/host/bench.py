@@ -189,6 +189,19 @@ class Case:
         words = list(words)
         return self.packet(Packet(packets.BLOCK_WRITE, address, count=len(words), words=words), **options)
 
+    def block_outside_limits(self, code, address, count, note):
+        """A block whose count the encoder refuses: the image answers status 4 and drops any words."""
+        words = [self.unique() for _ in range(count)] if code == packets.BLOCK_WRITE else []
+        body = bytes([code]) + address.to_bytes(2, "big") + count.to_bytes(2, "big")
+        body += b"".join(word.to_bytes(4, "big") for word in words)
+        expect = Expect(len(self.expects), code, address, count=count, words=words, first=self.sent,
+                        last=self.sent + len(body) - 1, status=[packets.BAD_ADDRESS], route="block", note=note)
+        self.send(body)
+        self.expects.append(expect)
+        self.answer_bytes += 2
+        self.wait_answers()
+        return expect
+
     def noop(self, **options):
         options.setdefault("wait", False)
         return self.packet(Packet(packets.NOOP), **options)

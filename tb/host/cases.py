@@ -104,6 +104,9 @@ def windows(case):
                            (0x0600, 2), (0xE000, 1)):
         case.block_read(address, count, note="block outside a spy window")
         case.block_write(address, [case.unique() for _ in range(count)], note="block outside a spy window")
+    for code in (packets.BLOCK_READ, packets.BLOCK_WRITE):
+        for count in (0, 4097):
+            case.block_outside_limits(code, 0x8000, count, f"block of {count} words")
     case.block_read(0x8000, 16, note="input spy unchanged by refused blocks")
 
 
@@ -120,6 +123,14 @@ def refusals(case):
     case.block_write(0xC100, [case.unique() for _ in range(8)], note="output spy block write in playback")
     case.set_playback(False)
     case.block_read(0x8100, 8, note="input spy after refused writes")
+    # playback starts in the middle of a block write, which stops at the first refused word
+    words = [case.unique() for _ in range(64)]
+    case.block_write(0x8200, words, status=[packets.REFUSED], note="block write meeting playback", wait=False)
+    case.command(f"wait_delivered {case.sent - 4 * 54} 100000000")
+    case.set_playback(True)
+    case.wait_answers()
+    case.set_playback(False)
+    case.block_read(0x8200, 64, note="input spy after a block write met playback")
     case.block_read(0xC100, 8, note="output spy written in playback")
 
 
@@ -369,26 +380,33 @@ def slow_target(case, domain):
 
 
 def reference_loss(case):
-    # the detector's delay is not specified, so every wait is long against the 4 us it takes here
+    """The reference is absent 8 host clocks after its last edge and present 256 clocks after it returns."""
     case.mark("ref: reference stops")
     value = case.unique()
     case.clock("ref", False)
-    case.wait_ns(10000)
-    case.read(0x0003, note="CLOCK_STATUS without the reference", read_data=CLOCK_STATUS_IDLE & ~1)
+    case.wait_ns(300)
+    case.read(0x0003, note="CLOCK_STATUS 300 ns after the reference stops", read_data=CLOCK_STATUS_IDLE & ~1)
     case.write(SPARE["ref"], value, status=[packets.TARGET_RESET], note="write without the reference",
                max_ns=QUICK_NS)
+    case.write(0x0005, 1 << TARGETS.index("core"), note="RESET_REQUEST without the reference")
+    case.read(SPARE["core"], note="core not reset by a request without the reference")
     case.clock("ref", True)
+    # the reads below take about 0.2 us each
+    case.wait_ns(3300)
+    case.read(0x0003, note="CLOCK_STATUS 200 clocks after the reference returns", read_data=CLOCK_STATUS_IDLE & ~1)
+    case.wait_ns(1600)
+    case.read(0x0003, note="CLOCK_STATUS 320 clocks after the reference returns", read_data=CLOCK_STATUS_IDLE)
     case.wait_ns(20000)
-    case.read(0x0003, note="CLOCK_STATUS with the reference back", read_data=CLOCK_STATUS_IDLE)
+    case.read(SPARE["core"], note="core still not reset after the reference returns")
     case.read(SPARE["ref"], note="read with the reference back")
     case.mark("ref: reference stops in a transfer")
     for step in range(4):
         case.clock("ref", False, "request", (1 + step) * PERIOD_NS["ref"] / 2)
         case.write(SPARE["ref"], case.unique(), status=[packets.OK, packets.TARGET_RESET, packets.TARGET_TIMEOUT],
                    note="write with the reference stopping in the transfer", timeout_ns=8000)
-        case.wait_ns(10000)
+        case.wait_ns(2000)
         case.clock("ref", True)
-        case.wait_ns(20000)
+        case.wait_ns(6000)
         case.read(SPARE["ref"], note="read with the reference back")
 
 
@@ -509,10 +527,10 @@ def case_small(name, seed):
 
 
 TIMING = {
-    # insertion, bridge valid window, image input and output pad delays, all in ps
-    "nominal": dict(insertion=3000, valid_min=1000, valid_max=7150, pad_in=0, pad_out=100),
-    "early": dict(insertion=1000, valid_min=1000, valid_max=7150, pad_in=0, pad_out=100),
-    "late": dict(insertion=5000, valid_min=1000, valid_max=7150, pad_in=1000, pad_out=3000),
+    # clock insertion, bridge output window, and the image's t_in, t_io and t_co of the bridge timing budget, in ps
+    "nominal": dict(insertion=3000, valid_min=1000, valid_max=7150, pad_in=0, pad_strobe=100, pad_data=100),
+    "early": dict(insertion=1000, valid_min=1000, valid_max=7150, pad_in=2000, pad_strobe=100, pad_data=100),
+    "late": dict(insertion=5000, valid_min=1000, valid_max=7150, pad_in=0, pad_strobe=3500, pad_data=20000),
 }
 
 
@@ -539,9 +557,10 @@ def build(out):
     add(case_traffic("late", 5, {"drift_ppm": 500}, count=120, stalls=(40, 40)), "short", timing="late")
     add(case_resets(6), "short", late_sync=1)
     add(case_idle_default(7), "default")
-    # outside the budget the pins must fail: launch too late for the bridge's setup, data valid too late
-    add(case_small("late_launch", 8), "short", timing="late", expect_fail="setup", insertion=6000)
-    add(case_small("late_data", 9), "short", timing="early", expect_fail="capture", valid_max=9500)
+    # just outside each bound of the budget the pins must fail
+    add(case_small("late_strobe", 8), "short", timing="late", expect_fail="setup", pad_strobe=3800)
+    add(case_small("late_data", 9), "short", timing="late", expect_fail="setup", pad_data=21000)
+    add(case_small("late_capture", 10), "short", timing="early", expect_fail="capture", pad_in=2300)
     (out / "runs.json").write_text(json.dumps(runs, indent=1))
     print(f"wrote {len(runs)} cases in {out}")
 

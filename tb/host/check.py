@@ -196,17 +196,22 @@ class Checker:
                 taken.append(self.next_event())
                 self.event_index += 1
         elif route == "block" and status is not None and status in (packets.OK, packets.REFUSED):
+            # a block write stops at the first word that fails and answers with its status
             for k in range(expect["count"]):
                 event = self.next_event()
                 data = expect["words"][k] if write else None
                 if not matches(event, HOST, expect["address"] + k, write, data):
-                    if status == packets.OK or k == 0:
-                        self.fail(expect, f"word {k} of the block was not accessed in order")
+                    self.fail(expect, f"word {k} of the block was not accessed in order")
                     break
                 taken.append(event)
                 self.event_index += 1
-            if status == packets.REFUSED and any(event["status"] != packets.REFUSED for event in taken):
-                self.fail(expect, "a refused block changed some words")
+                if event["status"] != packets.OK:
+                    break
+            failed = [event["status"] for event in taken if event["status"] != packets.OK]
+            if failed and (failed[-1] != status or len(failed) > 1 or taken[-1]["status"] == packets.OK):
+                self.fail(expect, f"block answered status {status} after word statuses {failed}")
+            if status != packets.OK and not failed:
+                self.fail(expect, f"block answered status {status} but no word failed")
         return taken
 
     def check_data(self, expect, answer, taken):
@@ -359,7 +364,8 @@ def replay_client(case, log, folder, checker):
         code, address = expect["code"], expect["address"]
         status = data = None
         length = expect["last"] - expect["first"] + 1
-        if expect["route"] in ("none", "block_prefix") or expect.get("optional_answer"):
+        outside = expect["code"] in (packets.BLOCK_READ, packets.BLOCK_WRITE) and not 1 <= expect["count"] <= 4096
+        if expect["route"] in ("none", "block_prefix") or expect.get("optional_answer") or outside:
             # bytes that are no packet of the client's, and their answer if one came
             stream.sent_offset += length
             answered = checker.outcomes_by_index.get(expect["index"])

@@ -14,8 +14,9 @@ module tb_host #(
   longint valid_min = 1000;          // bridge outputs change this long after its clock
   longint valid_max = 7150;          // and are valid from here
   longint setup = 8000;              // bridge input setup
-  longint pad_in = 0;                // image input pad to capture flop
-  longint pad_out = 100;             // image launch flop to pin
+  longint pad_in = 0;                // image pin to sampling flop, with its setup (t_in)
+  longint pad_strobe = 100;          // strobe I/O-cell flop to pin (t_io)
+  longint pad_data = 100;            // data and enable fabric flop to pin (t_co)
   real    drift_ppm = 0.0;           // slow wander of every clock, peak
   longint drift_period = 200000000;  // one wander cycle
   int     seed = 1;
@@ -107,34 +108,57 @@ module tb_host #(
   assign host_reset = domain_reset[HOST];
 
   // ---------------------------------------------------------------- bridge pins
-  // pins as the bridge sees them
-  logic [7:0] pin_data_out;
-  logic       pin_data_drive, pin_rd_n, pin_wr_n, pin_oe_n;
-  // pins as the image sees them
-  logic       bridge_drive;
-  logic       pin_rxf_n = 1'b1, pin_txe_n = 1'b1;
-  logic [7:0] image_data_in;
-  logic       image_rxf_n, image_txe_n;
-
   // image outputs
   logic [7:0] data_out;
   logic       data_drive, rd_n, wr_n, oe_n;
 
-  // launch: outputs leave the image pad_out after the host clock edge
-  longint change_rd = 0, change_wr = 0, change_oe = 0, change_data = 0, change_drive = 0;
+  // image outputs at the pins
+  logic [7:0] pin_data_out = 8'h00;
+  logic       pin_data_drive = 1'b0, pin_rd_n = 1'b1, pin_wr_n = 1'b1, pin_oe_n = 1'b1;
+  longint     change_rd = 0, change_wr = 0, change_oe = 0, change_data = 0, change_drive = 0;
 
+  // bridge outputs at the pins, and as the image sees them pad_in later
+  logic       pin_rxf_n = 1'b1, pin_txe_n = 1'b1;
+  logic       bridge_drive = 1'b0;
+  logic [7:0] image_data_in = 8'h00;
+  logic       image_rxf_n = 1'b1, image_txe_n = 1'b1;
+
+  // the strobes leave from I/O cells
   always @(posedge host_clk) begin
-    #(pad_out);
+    #(pad_strobe);
     if (pin_rd_n !== rd_n) change_rd = $time;
     if (pin_wr_n !== wr_n) change_wr = $time;
     if (pin_oe_n !== oe_n) change_oe = $time;
-    if (pin_data_out !== data_out) change_data = $time;
-    if (pin_data_drive !== data_drive) change_drive = $time;
-    pin_data_out = data_out;
-    pin_data_drive = data_drive;
     pin_rd_n = rd_n;
     pin_wr_n = wr_n;
     pin_oe_n = oe_n;
+  end
+
+  // Data and their enable leave from fabric flops and may take longer than a clock, so every launch is queued
+  // and reaches the pins pad_data after its edge.
+  longint     data_due [$];
+  logic [8:0] data_launched [$];
+  int         launches = 0, landed = 0;
+
+  // the flops are read 1 ps after the edge, when they hold their new values
+  always @(posedge host_clk) begin
+    #1;
+    data_due.push_back($time - 1 + pad_data);
+    data_launched.push_back({data_drive, data_out});
+    launches++;
+  end
+
+  initial forever begin
+    logic [8:0] value;
+    wait (landed < launches);
+    if (data_due[0] > $time) #(data_due[0] - $time);
+    value = data_launched.pop_front();
+    void'(data_due.pop_front());
+    landed++;
+    if (pin_data_out !== value[7:0]) change_data = $time;
+    if (pin_data_drive !== value[8]) change_drive = $time;
+    pin_data_out = value[7:0];
+    pin_data_drive = value[8];
     contention_check();
   end
 
@@ -151,7 +175,7 @@ module tb_host #(
   longint delivered = 0;             // bytes the image has read
   longint answered = 0;              // bytes the image has written
   int     stall_rx = 0, stall_tx = 0;  // percent of bridge clocks with the flag held high
-  logic   bus_driven = 1'b0;         // the bridge drove the bus through the last cycle
+  logic   bus_driven = 1'b0;         // usb_oe_n was low at the last bridge edge
 
   // checked wherever either side changes its drive
   function automatic void contention_check();
@@ -167,14 +191,15 @@ module tb_host #(
       fail($sformatf("%s changed %0d ps before the bridge clock, setup is %0d ps", name, $time - changed, setup));
   endtask
 
-  initial begin
-    bridge_drive = 1'b0;
-    image_data_in = 8'h00;
-    image_rxf_n = 1'b1;
-    image_txe_n = 1'b1;
-  end
+  // what the image samples: the bridge's byte only while it drives and neither window makes it unknown
+  logic view_drive = 1'b0, unknown_clock = 1'b0, unknown_enable = 1'b0;
+  byte  bus_byte = 8'h00;
 
-  logic next_rxf = 1'b0, next_txe = 1'b0, next_drive = 1'b0;
+  function automatic void update_view();
+    image_data_in = view_drive && !unknown_clock && !unknown_enable ? bus_byte : garbage();
+  endfunction
+
+  logic next_rxf = 1'b0, next_txe = 1'b0;
   byte  next_data = 8'h00;
 
   always @(posedge usb_clk) begin
@@ -190,7 +215,7 @@ module tb_host #(
 
     // a byte moves to the image on an edge with rd low while rxf was low
     if (rd && rxf_now) begin
-      if (!bus_driven) fail("read strobe without the bus driven by the bridge (oe_n one cycle ahead)");
+      if (!bus_driven) fail("read strobe without usb_oe_n low a cycle ahead");
       $fdisplay(log_file, "delivered %0t %0d", $time, delivered);
       delivered++;
     end
@@ -198,37 +223,63 @@ module tb_host #(
     // a byte moves to the bridge on an edge with wr low while txe was low
     if (wr && txe_now) begin
       setup_check("usb_data", change_data);
-      setup_check("image data drive", change_drive);
+      setup_check("image data enable", change_drive);
       if (!pin_data_drive) fail("write strobe without the image driving the bus");
-      if (bus_driven) fail("write strobe while the bridge drives the bus");
+      if (bridge_drive) fail("write strobe while the bridge drives the bus");
       $fdisplay(log_file, "answer %0t %02x", $time, pin_data_out);
       answered++;
     end
 
     next_rxf = delivered < host_bytes.size() && ($urandom_range(99) >= stall_rx);
     next_txe = $urandom_range(99) >= stall_tx;
-    next_drive = oe;
-    next_data = next_rxf && oe ? host_bytes[delivered] : garbage();
+    next_data = next_rxf ? host_bytes[delivered] : garbage();
     pin_rxf_n = !next_rxf;
     pin_txe_n = !next_txe;
     bus_driven = oe;
   end
 
-  // bridge outputs are unknown from valid_min to valid_max after its clock
+  // flags and data are unknown from valid_min to valid_max after the bridge's clock
   initial forever begin
     @(posedge usb_clk);
     #(pad_in + valid_min);
     image_rxf_n = 1'($urandom_range(1));
     image_txe_n = 1'($urandom_range(1));
-    image_data_in = garbage();
-    bridge_drive = next_drive;
-    contention_check();
+    unknown_clock = 1'b1;
+    update_view();
     #(valid_max - valid_min);
     image_rxf_n = !next_rxf;
     image_txe_n = !next_txe;
-    image_data_in = next_data;
+    bus_byte = next_data;
+    unknown_clock = 1'b0;
+    update_view();
   end
 
+  // The bridge drives the bus from valid_min after usb_oe_n falls at its pin, with valid data from valid_max,
+  // and releases it valid_max after usb_oe_n rises (an assumed figure).
+  logic enable_state = 1'b1;
+
+  initial forever begin
+    wait (pin_oe_n != enable_state);
+    enable_state = pin_oe_n;
+    if (!enable_state) begin
+      #(valid_min);
+      bridge_drive = 1'b1;
+      contention_check();
+      #(pad_in);
+      view_drive = 1'b1;
+      unknown_enable = 1'b1;
+      update_view();
+      #(valid_max - valid_min);
+      unknown_enable = 1'b0;
+      update_view();
+    end else begin
+      #(valid_max);
+      bridge_drive = 1'b0;
+      #(pad_in);
+      view_drive = 1'b0;
+      update_view();
+    end
+  end
 
   // ---------------------------------------------------------------- host side
   logic        rx_valid, rx_ready, tx_valid, tx_ready;
@@ -402,7 +453,18 @@ module tb_host #(
   logic [TARGETS-1:0] request_late = '0, acknowledge_late = '0;
   int late_sync = 0;
 
+  // the shared lines of each target arrive up to two of its clocks late, the bound of the crossing table
+  logic [TARGETS-1:0][48:0] lines_late = '0;
+  logic [48:0] lines;
+
+  assign lines = {target_address, target_write, target_data};
+
   for (genvar d = 0; d < TARGETS; d++) begin : late
+    initial forever begin
+      wait (lines_late[d] != lines);
+      if (late_sync != 0) #(longint'($urandom_range(int'(2.0 * period[d]) - 1)));
+      lines_late[d] = lines;
+    end
     initial forever begin
       wait (request_late[d] != target_request[d]);
       if (late_sync != 0) #(longint'($urandom_range(int'(period[d]))));
@@ -418,7 +480,8 @@ module tb_host #(
   for (genvar d = 0; d < TARGETS; d++) begin : domain
     tpg_reg_target target (
       .clk(clk[d]), .reset(target_reset[d]),
-      .request(request_late[d]), .address(target_address), .write(target_write), .data(target_data),
+      .request(request_late[d]), .address(lines_late[d][48:33]), .write(lines_late[d][32]),
+      .data(lines_late[d][31:0]),
       .acknowledge(target_acknowledge[d]), .read_data(target_read_data[d]), .status(target_status[d]),
       .access_valid(block_valid[d]), .access_address(block_address[d]), .access_write(block_write[d]),
       .access_data(block_data[d]), .access_done(block_done[d]), .access_status(block_status[d]),
@@ -650,15 +713,16 @@ module tb_host #(
     void'($value$plusargs("valid_min=%d", valid_min));
     void'($value$plusargs("valid_max=%d", valid_max));
     void'($value$plusargs("pad_in=%d", pad_in));
-    void'($value$plusargs("pad_out=%d", pad_out));
+    void'($value$plusargs("pad_strobe=%d", pad_strobe));
+    void'($value$plusargs("pad_data=%d", pad_data));
     void'($value$plusargs("drift_ppm=%f", drift_ppm));
     void'($value$plusargs("drift_period=%d", drift_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("late_sync=%d", late_sync));
     void'($urandom(seed));
     log_file = $fopen(log_path, "w");
-    $fdisplay(log_file, "start insertion %0d valid %0d %0d pad %0d %0d idle %0d", insertion, valid_min, valid_max,
-              pad_in, pad_out, IDLE_CLOCKS);
+    $fdisplay(log_file, "start insertion %0d valid %0d %0d pad %0d %0d %0d idle %0d", insertion, valid_min,
+              valid_max, pad_in, pad_strobe, pad_data, IDLE_CLOCKS);
     cause_script = '1;
     #200000;
     power_on_reset = 1'b0;
