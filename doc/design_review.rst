@@ -57,10 +57,11 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - serious
      - Capture on the falling edge, launch on the rising edge, check the routed
        insertion delay against 1 to 5 ns.
-     - simulated capture and launch in ``tb/host`` at 1 and 5 ns of insertion
-       with the bridge's assumed figures (cases ``early`` and ``late``), and
-       two runs outside the budget that must fail; the routed insertion delay
-       on every seed and both grades is *open*
+     - simulated capture and launch in ``tb/host`` with the bridge timing
+       budget of ``doc/pins.rst`` at both ends of its ranges (cases ``early``
+       and ``late``), and one step past each of its three bounds, which must
+       fail; the routed insertion delay and pin paths of the whole image on
+       every seed and both grades are *open*
    * - R5
      - Seeds ranked by seed-bin energy drop a large shower on a bin corner in
        busy crossings.

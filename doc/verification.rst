@@ -193,21 +193,26 @@ traffic is written by ``tb/host/cases.py`` with the encoders of
 ``host/fjord_host``, which reads the register map from the tables of
 ``doc/interface.rst``, and ``tb/host/check.py`` checks the run's log.
 
-The pins go through a model of the 245-style FIFO. The bridge's outputs (data,
+The pins go through a model of the 245-style FIFO with the figures of the
+bridge timing budget in ``doc/pins.rst``. The bridge's outputs (data,
 ``usb_rxf_n``, ``usb_txe_n``) carry random values from 1 ns to 7.15 ns after
-its clock edge and the new value after that, and ``usb_clk`` reaches the
-image's flops after the insertion delay. The model samples the image's outputs
-on its own edge and fails a run when one of them changed less than 8 ns before,
-when an output changes away from the rising host clock edge, when both sides
-drive the bus, or when a read strobe comes without the output enable a cycle
-ahead. The testbench also fails a run when an acknowledge rises with no
-request, a request rises over a high acknowledge, or the shared address, data
-and direction lines change while a request is high. In the stall cases
+its clock edge and after ``usb_oe_n`` falls at its pin, and the new value after
+that. ``usb_clk`` reaches the image's flops ``t_clk`` later, a pin reaches the
+sampling flop ``t_in`` later, the strobes reach their pins ``t_io`` after the
+launching edge, and the data and their enable reach theirs ``t_co`` after it,
+which can be more than a clock. The model samples the image's outputs on its
+own edge and fails a run when one of them changed less than 8 ns before, when
+an output changes away from the rising host clock edge, when both sides drive
+the bus, or when a read strobe comes without the output enable a cycle ahead.
+The testbench also fails a run when an acknowledge rises with no request, a
+request rises over a high acknowledge, or the shared address, data and
+direction lines change while a request is high. In the stall cases
 ``usb_rxf_n`` and ``usb_txe_n`` go high at random in a given share of the
-bridge clocks. All clocks drift slowly against each other, and in the cases
+bridge clocks. All clocks drift slowly against each other. In the cases
 ``drift`` and ``resets`` every change of a request or an acknowledge reaches
 its synchronizer up to one destination clock late, at random, as a synchronizer
-that resolves late would deliver it.
+that resolves late would deliver it, and the shared lines reach each target up
+to two of its clocks late, the bound of the specification's crossing table.
 
 The checker takes the answers in packet order and requires the status that the
 interface gives. Where a reset races a transfer, it accepts status 0 or 1 (or 2
@@ -233,42 +238,46 @@ starts.
    ``basic``         every register of the map read, written and read back,
                      read-only writes (7), bad addresses in every page and
                      outside the decode (4), refused writes in every domain and
-                     input-spy writes in playback (3), blocks of 1 to 4,096
-                     words and blocks outside a spy window, unknown codes and
-                     the drop after them (5), packets cut at every field (6),
-                     60 packets back to back, ``RESET_REQUEST`` of each domain
+                     input-spy writes in playback (3), a block write that meets
+                     the start of playback, blocks of 1 to 4,096 words, blocks
+                     of 0 and 4,097 words and blocks outside a spy window (4),
+                     unknown codes and the drop after them (5), packets cut at
+                     every field (6), 60 packets back to back,
+                     ``RESET_REQUEST`` of each domain, ``CLOCK_STATUS`` and
+                     ``LINK_SUMMARY`` with several input values
    ``stalls``        random traffic and 4,096-word blocks with ``usb_rxf_n``
                      and ``usb_txe_n`` high in 30 to 70 % of the clocks
    ``drift``         as ``stalls``, with every clock off by up to 0.2 % and
                      wandering by 0.3 %, and late synchronizers
-   ``early``         random traffic at 1 ns insertion delay
-   ``late``          random traffic at 5 ns insertion delay, with 1 ns input
-                     and 3 ns output pad delay in the image
+   ``early``         random traffic at ``t_clk`` 1 ns and ``t_in`` 2 ns, the
+                     tight end of the input setup
+   ``late``          random traffic at ``t_clk`` 5 ns, ``t_io`` 3.5 ns and
+                     ``t_co`` 20 ns, the tight end of the output setups
    ``resets``        for each target: access during a reset (1), reset swept
                      over the transfer from the request and from the
                      acknowledge, reset right after a transfer, access swept
                      over the end of a reset, resets shorter than four host
                      clocks, back-to-back accesses to a slow target, a stopped
                      clock before and inside a transfer and with the
-                     acknowledge high (2); loss of the reference; a host reset
-                     in mid packet and in a transfer
+                     acknowledge high (2); the reference lost and back, with
+                     ``CLOCK_STATUS`` read about 24 clocks after it stops and
+                     200 and 320 after it returns, and a reset request while it
+                     is absent; a host reset in mid packet and in a transfer
    ``idle_default``  unknown code and packet timeout at the image's
                      ``IDLE_CLOCKS`` of 60,000 (1 ms); the other cases use 2,000
-   ``late_launch``   6 ns insertion with 3 ns output pad delay, which misses the
-                     bridge's setup and must fail
-   ``late_data``     bridge data valid 9.5 ns after its clock at 1 ns
-                     insertion, which the falling edge captures too early, so
-                     the run must fail
+   ``late_strobe``   ``t_io`` 3.8 ns at ``t_clk`` 5 ns, past its 3.67 ns bound,
+                     which must fail on the bridge's setup
+   ``late_data``     ``t_co`` 21 ns at ``t_clk`` 5 ns, past its 20.33 ns bound,
+                     which must fail on the bridge's setup
+   ``late_capture``  ``t_in`` 2.3 ns at ``t_clk`` 1 ns, past its 2.18 ns bound,
+                     which samples the data too early and must fail
    ================  ==========================================================
 
-The image's own pad delays are not given in the documents, so the cases assume
-0 to 1 ns on the inputs and 0.1 to 3 ns on the outputs. With 5 ns of insertion
-the outputs then arrive 8 ns after the bridge's edge, 0.67 ns inside its setup.
-On commit 3e0c273 with the package constants of the register bus (``REG_OK``
-and the target indices in ``rtl/tpg_pkg.sv``), every case ran as expected in 64
-s from an empty build folder, both builds included. The resets case gave 50
-writes carried out and 110 answered with status 1 over the sweep from the
-request, every write answered ok after the acknowledge, and 189 ok and 36
+On commit 7b41dbd with the package constants of the register bus (``REG_OK``
+and the target indices in ``rtl/tpg_pkg.sv``), every case ran as expected in
+116 s from an empty build folder, both builds included. The resets case gave 45
+writes carried out and 115 answered with status 1 over the sweep from the
+request, every write answered ok after the acknowledge, and 191 ok and 34
 status 1 for the accesses swept over the end of a reset. The checker fails on a
 corrupted expected value, and planted faults 6 and 7 of ``tests/mutants.csv``
 (capture on the rising edge, and a request raised before the previous
@@ -277,20 +286,16 @@ to the same tree.
 
 Where the interface is silent, the testbench takes the following reading:
 
-* A block write cut by a packet timeout may have written the words that arrived
-  in full, in order, and never the one cut short.
-* A read of a write-only register answers status 0 and reads zero.
 * A host reset while a transfer is in flight may answer with an error status or
   not at all, and the transfer is carried out at most once.
-* The reference-present detector's delay is not specified, so the cases wait
-  20 µs for it. In these runs it took about 4 µs.
+* The bridge releases the bus 7.15 ns after ``usb_oe_n`` rises at its pin.
+* The register blocks of the testbench read zero from a write-only register.
 
-The testbench does not cover the following. Block counts of 0 and above 4,096
-are not sent, because the interface gives no answer for them. A synchronizer
-delivers at most one clock late, so the second clock that the bridge waits
-before status 1 is not exercised, and a one-clock wait planted by hand passes. The
-``BRIDGE_ERRORS`` saturation, answers stalled by ``usb_txe_n`` for longer than
-``IDLE_CLOCKS``, the image's top-level wiring with the real domain registers
-and ``tpg_clocks``, and the routed timing of the bridge pins are outside it.
-The bridge model releases the bus 1 ns after it sees ``usb_oe_n`` high, which
-is an assumed figure.
+The testbench does not cover the following. A synchronizer delivers at most one
+clock late, so the second clock that the bridge waits before status 1 is not
+exercised, and a one-clock wait planted by hand passes. The ``BRIDGE_ERRORS``
+saturation, answers stalled by ``usb_txe_n`` for longer than ``IDLE_CLOCKS``,
+the image's top-level wiring with the real domain registers and ``tpg_clocks``,
+and the routed timing of the bridge pins are outside it. Whether an answer has
+left the image before the next packet is taken is not checked, because the
+bridge model sees only the order of the bytes.
