@@ -279,10 +279,10 @@ and the target indices in ``rtl/tpg_pkg.sv``), every case ran as expected in
 writes carried out and 115 answered with status 1 over the sweep from the
 request, every write answered ok after the acknowledge, and 191 ok and 34
 status 1 for the accesses swept over the end of a reset. The checker fails on a
-corrupted expected value, and planted faults 6 and 7 of ``tests/mutants.csv``
-(capture on the rising edge, and a request raised before the previous
-acknowledge dropped) are both caught when ``tools/mutate.py run`` applies them
-to the same tree.
+corrupted expected value, and planted faults 7 and 8 of ``tests/mutants.csv``
+(a request raised before the previous acknowledge dropped, and capture on the
+rising edge) are both caught when ``tools/mutate.py run`` applies them to
+commit 2d3c0b0.
 
 Where the interface is silent, the testbench takes the following reading:
 
