@@ -282,7 +282,7 @@ status 1 for the accesses swept over the end of a reset. The checker fails on a
 corrupted expected value, and planted faults 7 and 8 of ``tests/mutants.csv``
 (a request raised before the previous acknowledge dropped, and capture on the
 rising edge) are both caught when ``tools/mutate.py run`` applies them to
-commit 2d3c0b0.
+commit 389082b.
 
 Where the interface is silent, the testbench takes the following reading:
 
