@@ -9,7 +9,7 @@ export BUILD
 
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
-UNIT_TESTS := io front framer histogram cluster rx
+UNIT_TESTS := io front framer histogram cluster rx host
 # single-domain resets in mid-traffic that the short run covers
 RESET_DOMAINS := core ref tx rx_left rx_right
 
@@ -27,7 +27,7 @@ lint:
 	  && echo "lint clean"; })
 
 model-test:
-	@$(call RUN_LOGGED,$(PYTHON) -m pytest -q model/tests tools/tests)
+	@$(call RUN_LOGGED,$(PYTHON) -m pytest -q model/tests tools/tests host/tests)
 
 # each stage logs to $(BUILD)/logs and prints its closing lines, so parallel runs stay readable
 LOGS := $(BUILD)/logs

@@ -177,3 +177,125 @@ Cases from the second review of the plan
    reference reset losing the master       timing block unit test; top-level reset of
    count                                   the reference domain followed by a core reset
    ======================================  =============================================
+
+
+Bridge testbench
+----------------
+
+``tb/host`` (``make unit-host``) runs the host side of the image, that is
+``tpg_host_fifo``, ``tpg_host_packets``, ``tpg_reg_master``, ``tpg_host_regs``
+and ``tpg_reset_stretch``, with one ``tpg_reg_target`` in each of the five
+target clocks. Behind every target sits a register block of the testbench that
+holds its domain's registers as the register map gives them, answers in zero to
+three of its clocks and refuses writes on command. The spy page and both spy
+windows are answered by a similar block on the host-local port. The host
+traffic is written by ``tb/host/cases.py`` with the encoders of
+``host/fjord_host``, which reads the register map from the tables of
+``doc/interface.rst``, and ``tb/host/check.py`` checks the run's log.
+
+The pins go through a model of the 245-style FIFO with the figures of the
+bridge timing budget in ``doc/pins.rst``. The bridge's outputs (data,
+``usb_rxf_n``, ``usb_txe_n``) carry random values from 1 ns to 7.15 ns after
+its clock edge and after ``usb_oe_n`` falls at its pin, and the new value after
+that. ``usb_clk`` reaches the image's flops ``t_clk`` later, a pin reaches the
+sampling flop ``t_in`` later, the strobes reach their pins ``t_io`` after the
+launching edge, and the data and their enable reach theirs ``t_co`` after it,
+which can be more than a clock. The model samples the image's outputs on its
+own edge and fails a run when one of them changed less than 8 ns before, when
+an output changes away from the rising host clock edge, when both sides drive
+the bus, or when a read strobe comes without the output enable a cycle ahead.
+The testbench also fails a run when an acknowledge rises with no request, a
+request rises over a high acknowledge, or the shared address, data and
+direction lines change while a request is high. In the stall cases
+``usb_rxf_n`` and ``usb_txe_n`` go high at random in a given share of the
+bridge clocks. All clocks drift slowly against each other. In the cases
+``drift`` and ``resets`` every change of a request or an acknowledge reaches
+its synchronizer up to one destination clock late, at random, as a synchronizer
+that resolves late would deliver it, and the shared lines reach each target up
+to two of its clocks late, the bound of the specification's crossing table.
+
+The checker takes the answers in packet order and requires the status that the
+interface gives. Where a reset races a transfer, it accepts status 0 or 1 (or 2
+where a clock stops), but a status 0 must come with exactly one access carried
+out by the block and an error status with none, then or later. Read data must
+match a model of the blocks' registers, and every byte the host sent must be
+read once. Status 2 must come 256 host clocks after the packet's last byte,
+status 6 ``IDLE_CLOCKS`` after the last byte (both within 1 % and 40 clocks),
+status 1 for a domain already in reset within 40 clocks, and every
+``RESET_REQUEST`` must give one reset of exactly 16 reference cycles. A passing
+run's answers are then taken again through ``fjord_host.Client`` over a stream
+that replays the log, and the client must send the same bytes and see the same
+statuses and data. The cases themselves are written with the encoders rather
+than the client, because the whole stimulus is written before the simulation
+starts.
+
+.. table:: Bridge testbench cases
+   :widths: 16 84
+
+   ================  ==========================================================
+   case              content
+   ================  ==========================================================
+   ``basic``         every register of the map read, written and read back,
+                     read-only writes (7), bad addresses in every page and
+                     outside the decode (4), refused writes in every domain and
+                     input-spy writes in playback (3), a block write that meets
+                     the start of playback, blocks of 1 to 4,096 words, blocks
+                     of 0 and 4,097 words and blocks outside a spy window (4),
+                     unknown codes and the drop after them (5), packets cut at
+                     every field (6), 60 packets back to back,
+                     ``RESET_REQUEST`` of each domain, ``CLOCK_STATUS`` and
+                     ``LINK_SUMMARY`` with several input values
+   ``stalls``        random traffic and 4,096-word blocks with ``usb_rxf_n``
+                     and ``usb_txe_n`` high in 30 to 70 % of the clocks
+   ``drift``         as ``stalls``, with every clock off by up to 0.2 % and
+                     wandering by 0.3 %, and late synchronizers
+   ``early``         random traffic at ``t_clk`` 1 ns and ``t_in`` 2 ns, the
+                     tight end of the input setup
+   ``late``          random traffic at ``t_clk`` 5 ns, ``t_io`` 3.5 ns and
+                     ``t_co`` 20 ns, the tight end of the output setups
+   ``resets``        for each target: access during a reset (1), reset swept
+                     over the transfer from the request and from the
+                     acknowledge, reset right after a transfer, access swept
+                     over the end of a reset, resets shorter than four host
+                     clocks, back-to-back accesses to a slow target, a stopped
+                     clock before and inside a transfer and with the
+                     acknowledge high (2); the reference lost and back, with
+                     ``CLOCK_STATUS`` read about 24 clocks after it stops and
+                     200 and 320 after it returns, and a reset request while it
+                     is absent; a host reset in mid packet and in a transfer
+   ``idle_default``  unknown code and packet timeout at the image's
+                     ``IDLE_CLOCKS`` of 60,000 (1 ms); the other cases use 2,000
+   ``late_strobe``   ``t_io`` 3.8 ns at ``t_clk`` 5 ns, past its 3.67 ns bound,
+                     which must fail on the bridge's setup
+   ``late_data``     ``t_co`` 21 ns at ``t_clk`` 5 ns, past its 20.33 ns bound,
+                     which must fail on the bridge's setup
+   ``late_capture``  ``t_in`` 2.3 ns at ``t_clk`` 1 ns, past its 2.18 ns bound,
+                     which samples the data too early and must fail
+   ================  ==========================================================
+
+On commit 7b41dbd with the package constants of the register bus (``REG_OK``
+and the target indices in ``rtl/tpg_pkg.sv``), every case ran as expected in
+116 s from an empty build folder, both builds included. The resets case gave 45
+writes carried out and 115 answered with status 1 over the sweep from the
+request, every write answered ok after the acknowledge, and 191 ok and 34
+status 1 for the accesses swept over the end of a reset. The checker fails on a
+corrupted expected value, and planted faults 7 and 8 of ``tests/mutants.csv``
+(a request raised before the previous acknowledge dropped, and capture on the
+rising edge) are both caught when ``tools/mutate.py run`` applies them to
+commit 389082b.
+
+Where the interface is silent, the testbench takes the following reading:
+
+* A host reset while a transfer is in flight may answer with an error status or
+  not at all, and the transfer is carried out at most once.
+* The bridge releases the bus 7.15 ns after ``usb_oe_n`` rises at its pin.
+* The register blocks of the testbench read zero from a write-only register.
+
+The testbench does not cover the following. A synchronizer delivers at most one
+clock late, so the second clock that the bridge waits before status 1 is not
+exercised, and a one-clock wait planted by hand passes. The ``BRIDGE_ERRORS``
+saturation, answers stalled by ``usb_txe_n`` for longer than ``IDLE_CLOCKS``,
+the image's top-level wiring with the real domain registers and ``tpg_clocks``,
+and the routed timing of the bridge pins are outside it. Whether an answer has
+left the image before the next packet is taken is not checked, because the
+bridge model sees only the order of the bytes.
