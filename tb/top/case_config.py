@@ -9,6 +9,15 @@ import sys
 
 DOMAINS = ["ref", "rx_left", "rx_right", "core", "tx", "host"]
 CASE_FILES = ["case.json", "stream.txt", "expected.txt", "calib.hex", "geometry.hex"]
+HOST_FILE = "host.json"
+
+# The bridge runs on its own crystal: 40 ppm off and drifting by 1 ns, with
+# the clock 3 ns late inside the image and 2 ns from its flops to the pins.
+HOST_CLOCK = {"ppm": 40.0, "drift_ns": 1.0, "drift_period": 64, "drift_shape": "sine", "insertion_ns": 3.0,
+              "output_ns": 2.0, "input_ns": 0.0}
+HOST_STALL = {"rx_per_mille": 0, "rx_longest": 1, "tx_per_mille": 0, "tx_longest": 1, "seed": 1}
+FIRST_CROSSING_PS = 112500
+CROSSING_PS = 250000
 BC0_COMMAND = 0x281
 ORDERS = {"AB": 0, "BA": 1, "BAB": 2}
 RX_SIDE_MODULES = {"rx_left": range(0, 4), "rx_right": range(4, 8)}
@@ -136,8 +145,9 @@ def read_expected(path, crossings):
 
 
 def check_expected(lines, case, windows):
-    for crossing in range(case["check_from"], case["crossings"]):
-        if crossing not in lines:
+    deferred = ranges(case, "deferred", case["crossings"])
+    for crossing in range(case["check_from"], case.get("check_to", case["crossings"] - 1) + 1):
+        if crossing not in lines and not any(first <= crossing <= last for first, last in deferred):
             raise CaseError(f"expected.txt has no line for crossing {crossing}")
     for crossing, alternatives in lines.items():
         masks = [(words[0] >> 33) & 0xFF for _, words in alternatives]
@@ -180,6 +190,11 @@ def build(case_dir, reset_options):
     check_from = integer(case["check_from"], "check_from", bc0, crossings - 1)
     lock_by = integer(case["lock_by"], "lock_by", check_from, crossings - 1)
     latency = integer(case["latency_crossings"], "latency_crossings", 1)
+    # check_to -1 leaves the output unchecked, for cases that look at registers only
+    check_to = integer(case.get("check_to", crossings - 1), "check_to", -1, crossings - 1)
+    if 0 <= check_to < lock_by:
+        raise CaseError(f"check_to {check_to} comes before lock_by {lock_by}")
+    case["check_to"] = check_to
 
     modules = case["modules"]
     if not isinstance(modules, list) or len(modules) != 8:
@@ -233,7 +248,8 @@ def build(case_dir, reset_options):
     # A fault before the lock bound could meet a module that is still training
     for event in events:
         where = event.get("crossing", event.get("from"))
-        if event.get("type") in ("reset", "crc_error", "link_down") and isinstance(where, int) and where <= lock_by:
+        if (event.get("type") in ("reset", "crc_error", "link_down") and isinstance(where, int) and where <= lock_by
+                and check_to >= 0):
             raise CaseError(f"{event['type']} at crossing {where} does not come after lock_by {lock_by}")
 
     resets = []
@@ -250,8 +266,8 @@ def build(case_dir, reset_options):
         phase = integer(event.get("phase", 0), "reset phase", 0, 9)
         resets.append((crossing * 10 + phase, DOMAINS.index(event["domain"]), crossing, phase, clocks))
 
-        # every module of the side needs its valid, invalid, valid window
-        for module in RX_SIDE_MODULES.get(event["domain"], []):
+        # every module of the side needs its valid, invalid, valid window, where the output is checked
+        for module in RX_SIDE_MODULES.get(event["domain"], []) if check_to >= 0 else []:
             if not any(m == module and order == ORDERS["BAB"] and first <= crossing <= last
                        for m, first, last, order, _ in windows):
                 raise CaseError(f"{event['domain']} reset at crossing {crossing} has no BAB window "
@@ -279,8 +295,83 @@ def build(case_dir, reset_options):
     config.append(f"uncertain {len(windows)}")
     config += [f"window {module} {first} {last} {order} {invalid_by}"
                for module, first, last, order, invalid_by in windows]
+    config.append(f"check_to {check_to}")
+    deferred = ranges(case, "deferred", crossings)
+    config.append(f"deferred {len(deferred)}")
+    config += [f"range {first} {last}" for first, last in deferred]
+    config += host_lines(case)
     config.append("end 0")
     return case, config, expected_lines
+
+
+def host_lines(case):
+    clock = dict(HOST_CLOCK, **case.get("host_clock", {}))
+    stall = dict(HOST_STALL, **case.get("host_stall", {}))
+    unknown = set(clock) - set(HOST_CLOCK) | set(stall) - set(HOST_STALL)
+    if unknown:
+        raise CaseError(f"host_clock or host_stall has unknown fields {sorted(unknown)}")
+    if clock["drift_shape"] not in ("sine", "triangle"):
+        raise CaseError(f"host_clock drift_shape {clock['drift_shape']!r} is neither sine nor triangle")
+    for key in ("insertion_ns", "output_ns", "input_ns", "drift_ns"):
+        if number(clock[key], f"host_clock {key}") < 0:
+            raise CaseError(f"host_clock {key} is negative")
+    ppm = number(clock["ppm"], "host_clock ppm")
+    if abs(ppm) > 1000:
+        raise CaseError(f"host_clock ppm {ppm} is not a crystal's offset")
+    for key in ("rx_per_mille", "tx_per_mille"):
+        integer(stall[key], f"host_stall {key}", 0, 1000)
+    for key in ("rx_longest", "tx_longest"):
+        integer(stall[key], f"host_stall {key}", 1)
+    integer(stall["seed"], "host_stall seed", 1)
+    return [f"host_clock {round(ppm * 1000)} {round(clock['drift_ns'] * 1000)} "
+            f"{integer(clock['drift_period'], 'host_clock drift_period', 0)} "
+            f"{0 if clock['drift_shape'] == 'sine' else 1} {round(clock['insertion_ns'] * 1000)} "
+            f"{round(clock['output_ns'] * 1000)} {round(clock['input_ns'] * 1000)}",
+            f"host_stall {stall['rx_per_mille']} {stall['rx_longest']} {stall['tx_per_mille']} "
+            f"{stall['tx_longest']} {stall['seed']}"]
+
+
+def host_packets(case_dir, crossings):
+    """Packets of host.json as the testbench reads them, due times in ps."""
+    with open(os.path.join(case_dir, HOST_FILE)) as handle:
+        try:
+            host = json.load(handle)
+        except json.JSONDecodeError as error:
+            raise CaseError(f"{HOST_FILE}: {error}") from None
+    packets = host.get("packets")
+    if not isinstance(packets, list) or not packets:
+        raise CaseError(f"{HOST_FILE} has no packets")
+    lines = [f"packets {len(packets)}"]
+    last = 0
+    for index, packet in enumerate(packets):
+        crossing = integer(packet.get("crossing"), f"packet {index} crossing", 0, crossings - 1)
+        offset = integer(packet.get("offset_ps", 0), f"packet {index} offset_ps")
+        due = FIRST_CROSSING_PS + crossing * CROSSING_PS + offset
+        if due < last:
+            raise CaseError(f"packet {index} is due at {due} ps, before the packet ahead of it")
+        last = due
+        try:
+            data = bytes.fromhex(packet.get("bytes", ""))
+        except ValueError:
+            raise CaseError(f"packet {index} bytes are not hex") from None
+        if not data:
+            raise CaseError(f"packet {index} has no bytes")
+        steady = 1 if packet.get("steady", False) else 0
+        patch = packet.get("address_from")
+        if patch is None:
+            fields = "-1 0 0 0 0 0"
+        else:
+            source = integer(patch.get("packet"), f"packet {index} address_from packet", 0, index - 1)
+            if len(data) < 3 or data[0] == 0:
+                raise CaseError(f"packet {index} has no address to take from packet {source}")
+            mask = integer(patch.get("mask"), f"packet {index} address_from mask", 1, 0xFFFF)
+            if mask & (mask + 1):
+                raise CaseError(f"packet {index} address_from mask {mask:#x} is not a run of low ones")
+            fields = " ".join(str(integer(patch.get(key, 0), f"packet {index} address_from {key}"))
+                              for key in ("packet", "shift", "mask", "offset", "scale"))
+            fields += f" {integer(patch.get('base'), f'packet {index} address_from base', 0, 0xFFFF):x}"
+        lines.append(f"packet {index} {due} {steady} {len(data)} {fields} " + " ".join(f"{b:02x}" for b in data))
+    return lines
 
 
 def main():
@@ -288,14 +379,20 @@ def main():
     parser.add_argument("case_dir")
     parser.add_argument("output")
     parser.add_argument("--reset", action="append", default=[], metavar="DOMAIN:CROSSING[:CLOCKS[:PHASE]]")
+    parser.add_argument("--host", metavar="FILE", help="write the host packets of host.json here")
     arguments = parser.parse_args()
     try:
         case, config, expected_lines = build(arguments.case_dir, arguments.reset)
+        packets = host_packets(arguments.case_dir, case["crossings"]) if arguments.host else None
     except (CaseError, OSError, ValueError) as error:
         print(f"case_config: {error}", file=sys.stderr)
         return 1
     with open(arguments.output, "w") as output:
         output.write("\n".join(config) + "\n")
+    if packets:
+        with open(arguments.host, "w") as output:
+            output.write("\n".join(packets) + "\n")
+        print(f"case_config: {len(packets) - 1} host packets")
     print(f"case_config: {case['name']}, {case['crossings']} crossings, {expected_lines} expected lines")
     return 0
 

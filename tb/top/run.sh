@@ -1,6 +1,6 @@
 #!/bin/bash
-# Usage: tb/top/run.sh CASE_DIR [--corrupt] [--reset DOMAIN:CROSSING[:CLOCKS[:PHASE]]]... [--files LIST]
-#        [--trace] [--timeout SECONDS] [--plusarg NAME[=VALUE]]...
+# Usage: tb/top/run.sh CASE_DIR [--corrupt] [--corrupt-host KIND] [--reset DOMAIN:CROSSING[:CLOCKS[:PHASE]]]...
+#        [--files LIST] [--trace] [--timeout SECONDS] [--plusarg NAME[=VALUE]]...
 #
 # Besides the model's case fields, case.json may carry these testbench fields:
 #   modules[m].drift_shape       "sine" (default) or "triangle"
@@ -17,6 +17,17 @@
 # Inside uncertain windows expected.txt may hold any number of lines per crossing, one per valid
 # mask, and the line whose header valid mask matches the received header is checked. An rx reset
 # event needs a BAB window for each module of its side.
+#   check_to                     last crossing whose output is checked (default the last one)
+#   deferred                     [[k1, k2], ...] crossings whose words tb/top/host_check.py compares
+#                                after the run, from the frame log
+#   host_clock                   {"ppm", "drift_ns", "drift_period", "drift_shape", "insertion_ns",
+#                                 "output_ns", "input_ns"} usb_clk against the reference, and the
+#                                image's clock insertion, output and input delays
+#   host_stall                   {"rx_per_mille", "rx_longest", "tx_per_mille", "tx_longest", "seed"}
+#                                chance per CLKOUT edge that the host stalls a FIFO direction, and the
+#                                longest stall in clocks
+# A case with host.json sends its packets through the bridge model, and tb/top/host_check.py checks
+# every answer after the run. --corrupt-host KIND spoils one expectation of that kind, which must fail.
 # --reset adds a ref, core, tx or host reset event with allowances from the latency budget.
 # --files replaces rtl/files.f and the sim/ecp5 models with another file list.
 # With COVERAGE_DIR set, a separate model is built with line coverage, and the data of every
@@ -33,6 +44,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 
 case_dir=""
 corrupt=0
+corrupt_host=""
 trace=0
 timeout_seconds=900
 file_list=""
@@ -41,6 +53,7 @@ extra=()
 while [ $# -gt 0 ]; do
     case "$1" in
         --corrupt) corrupt=1 ;;
+        --corrupt-host) [ $# -ge 2 ] || usage; corrupt_host=$2; shift ;;
         --trace) trace=1 ;;
         --reset) [ $# -ge 2 ] || usage; resets+=(--reset "$2"); shift ;;
         --files) [ $# -ge 2 ] || usage; file_list=$2; shift ;;
@@ -132,16 +145,27 @@ fi
 # Case
 name=$(basename "$case_dir")
 [ "$corrupt" = 1 ] && name=$name-corrupt
+[ -n "$corrupt_host" ] && name=$name-corrupt-$corrupt_host
 [ ${#resets[@]} -gt 0 ] && name=$name-reset
 [ ${#extra[@]} -gt 0 ] && name=$name-plusargs
 run=$(realpath -m "${BUILD:-build}/top/run/$name")
 mkdir -p "$run"
-python3 tb/top/case_config.py "$case_dir" "$run/case.cfg" "${resets[@]}" || exit 1
+host=()
+if [ -f "$case_dir/host.json" ]; then
+    host=(--host "$run/host.cfg")
+elif [ -n "$corrupt_host" ]; then
+    echo "run.sh: $case_dir has no host.json to corrupt" >&2
+    exit 1
+fi
+rm -f "$run/answers.txt" "$run/frames.txt"
+python3 tb/top/case_config.py "$case_dir" "$run/case.cfg" "${resets[@]}" "${host[@]}" || exit 1
 crossings=$(awk '$1 == "crossings" { print $2 }' "$run/case.cfg")
 
 # Run
 plusargs=(+verilator+quiet +config="$run/case.cfg" +stream="$case_dir/stream.txt" +expected="$case_dir/expected.txt")
 [ "$corrupt" = 1 ] && plusargs+=(+corrupt)
+plusargs+=(+frames="$run/frames.txt")
+[ ${#host[@]} -gt 0 ] && plusargs+=(+host="$run/host.cfg" +answers="$run/answers.txt")
 [ "$trace" = 1 ] && plusargs+=(+trace="$run/tb_top.fst")
 plusargs+=("${extra[@]}")
 if [ -n "${COVERAGE_DIR:-}" ]; then
@@ -158,6 +182,30 @@ awk -v n="$crossings" -v a="$start" -v b="$finish" \
     'BEGIN { printf "run.sh: %d crossings in %.1f s, %.1f crossings/s\n", n, b - a, n / (b - a) }'
 
 result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$run/sim.log" | tail -1)
+
+# Answers of the bridge and the deferred crossings, checked only after a clean simulation
+if [ ${#host[@]} -gt 0 ] && [ $status -eq 0 ] && [ -n "$result" ]; then
+    check=(python3 tb/top/host_check.py "$case_dir" "$run")
+    [ -n "$corrupt_host" ] && check+=(--corrupt "$corrupt_host")
+    PYTHONPATH="$root/model:$root/host" "${check[@]}" > "$run/host_check.log" 2>&1
+    host_status=$?
+    grep -E '^(FAIL|host_check)' "$run/host_check.log" | head -40
+    host_result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$run/host_check.log" | tail -1)
+    if [ $host_status -ne 0 ] || [ -z "$host_result" ]; then
+        echo "run.sh: host check failed (exit $host_status), log in $run/host_check.log"
+        [ -n "$host_result" ] || tail -n 5 "$run/host_check.log"
+        status=1
+        host_result=${host_result:-0 passed, 1 failed}
+    fi
+    sim_passed=${result%% *}
+    sim_failed=${result#* passed, }
+    sim_failed=${sim_failed%% *}
+    host_passed=${host_result%% *}
+    host_failed=${host_result#* passed, }
+    host_failed=${host_failed%% *}
+    result="$((sim_passed + host_passed)) passed, $((sim_failed + host_failed)) failed"
+fi
+
 if [ $status -eq 0 ] && [ -n "$result" ] && [ "${result#* passed, }" = "0 failed" ] && [ "${result%% *}" != 0 ]; then
     if [ -n "${COVERAGE_DIR:-}" ]; then
         if [ ! -s "$run/coverage.dat" ]; then

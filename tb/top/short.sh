@@ -28,6 +28,10 @@ for domain in ${RESET_DOMAINS:-core ref}; do
   if bash tb/top/run.sh "${arguments[@]}"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 
+# a host reset alone must leave the data path untouched
+echo "== top reset host"
+if bash tb/top/run.sh tests/cases/top_clean --reset host:605; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+
 # a reference reset must not move the schedule that a later core reset reloads from
 echo "== top reset ref, then core"
 if bash tb/top/run.sh tests/cases/top_clean --reset ref:603 --reset core:608; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
@@ -57,6 +61,31 @@ else
   echo "short.sh: the run failed, but not on the lock bound"
   failed=$((failed + 1))
 fi
+
+# Each kind of bridge check must fail on a spoiled expectation. The check runs
+# again on the answers of the passing run, so no simulation is repeated.
+for pair in registers:register register_resets:sweep table_update:deferred spy_freeze:input_spy \
+    spy_freeze:output_spy playback:playback; do
+  name=${pair%%:*}
+  kind=${pair#*:}
+  run=${BUILD:-build}/top/run/top_$name
+  echo "== top_$name with a spoiled $kind expectation, must fail"
+  if [ ! -f "$run/answers.txt" ]; then
+    echo "short.sh: no answers of top_$name to check again"
+    failed=$((failed + 1))
+  elif PYTHONPATH=model:host python3 tb/top/host_check.py "tests/cases/top_$name" "$run" --corrupt "$kind" \
+      > "$run/corrupt_$kind.log" 2>&1; then
+    echo "short.sh: the spoiled $kind expectation of top_$name was not caught"
+    failed=$((failed + 1))
+  elif grep -q "^FAIL $kind: " "$run/corrupt_$kind.log"; then
+    grep -m 1 "^FAIL $kind: " "$run/corrupt_$kind.log"
+    passed=$((passed + 1))
+  else
+    tail -n 3 "$run/corrupt_$kind.log"
+    echo "short.sh: the check failed, but not on the spoiled $kind expectation"
+    failed=$((failed + 1))
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

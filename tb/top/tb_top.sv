@@ -11,6 +11,16 @@
 `define RESET_REQUEST_HOST     dut.clocks.host_reset_request
 `endif
 
+// Domain resets, whose releases the bridge log records
+`ifndef DOMAIN_RESET_REF
+`define DOMAIN_RESET_REF       dut.ref_reset
+`define DOMAIN_RESET_RX_LEFT   dut.rx_left_reset
+`define DOMAIN_RESET_RX_RIGHT  dut.rx_right_reset
+`define DOMAIN_RESET_CORE      dut.core_reset
+`define DOMAIN_RESET_TX        dut.tx_reset
+`define DOMAIN_RESET_HOST      dut.host_reset
+`endif
+
 // Lock flags of the eight modules. Synthesis drops them, so a netlist build
 // defines NO_LOCK_STATUS and is checked from lock_by on.
 `ifndef NO_LOCK_STATUS
@@ -40,6 +50,12 @@ module tb_top;
   // real driver, so a decoder that samples on the rising edge sees no race.
   localparam longint COMMAND_DELAY = 1000;
 
+  // bridge chip timing, the bridge's assumed figures
+  localparam longint CHIP_HOLD = 1000;
+  localparam longint CHIP_VALID = 7150;
+  localparam longint CHIP_SETUP = 8000;
+  localparam longint HOST_CLOCK_START = 1000;
+
   localparam int PAIRS_IN = 24;
   localparam longint PAIR_BITS = 120;
   localparam int WORDS = 17;
@@ -59,8 +75,8 @@ module tb_top;
   wire         tx_clk_p;
   logic        usb_clk = 1'b0;
   wire  [7:0]  usb_data;
-  logic        usb_rxf_n = 1'b1;
-  logic        usb_txe_n = 1'b1;
+  logic        usb_rxf_n;
+  logic        usb_txe_n;
   wire         usb_rd_n;
   wire         usb_wr_n;
   wire         usb_oe_n;
@@ -82,8 +98,10 @@ module tb_top;
     .usb_siwu_n (usb_siwu_n)
   );
 
-  // bridge chip side, driving while OE# is low
-  assign usb_data = usb_oe_n ? 8'hzz : 8'h00;
+  // bridge chip side, driving while OE# is low at its pin
+  logic       chip_drive = 1'b0;
+  logic [7:0] chip_data = 8'h00;
+  assign usb_data = chip_drive ? chip_data : 8'hzz;
 
   // case
   string       case_name;
@@ -122,6 +140,24 @@ module tb_top;
   int uncertain_to [$];
   int uncertain_order [$];
   int uncertain_invalid_by [$];
+
+  int check_to;
+  int deferred_from [$];
+  int deferred_to [$];
+
+  // bridge clock and board timing, in ps
+  longint host_ppm_milli = 0;
+  longint host_drift_ps = 0;
+  int     host_drift_period = 0;
+  int     host_drift_shape = 0;
+  longint insertion_delay = 3000;
+  longint output_delay = 2000;
+  longint input_delay = 0;
+  int     rx_stall_rate = 0;
+  int     rx_stall_longest = 1;
+  int     tx_stall_rate = 0;
+  int     tx_stall_longest = 1;
+  int     random_state = 1;
 
   longint check_start = 64'h7FFF_FFFF_FFFF_FFFF;
   longint stop_time;
@@ -229,6 +265,25 @@ module tb_top;
       uncertain_invalid_by.push_back(invalid_by);
     end
 
+    check_to = read_value(fd, "check_to");
+    count = read_value(fd, "deferred");
+    for (int i = 0; i < count; i++) begin
+      int from, to;
+      if ($fscanf(fd, "%s %d %d", name, from, to) != 3 || name != "range")
+        $fatal(1, "tb_top: deferred range %0d is incomplete", i);
+      deferred_from.push_back(from);
+      deferred_to.push_back(to);
+    end
+
+    host_ppm_milli = read_value(fd, "host_clock");
+    if ($fscanf(fd, "%d %d %d %d %d %d", host_drift_ps, host_drift_period, host_drift_shape, insertion_delay,
+                output_delay, input_delay) != 6)
+      $fatal(1, "tb_top: host clock configuration is incomplete");
+    rx_stall_rate = read_value(fd, "host_stall");
+    if ($fscanf(fd, "%d %d %d %d", rx_stall_longest, tx_stall_rate, tx_stall_longest, random_state) != 4
+        || rx_stall_longest < 1 || tx_stall_longest < 1)
+      $fatal(1, "tb_top: host stall configuration is incomplete");
+
     if (read_value(fd, "end") != 0)
       $fatal(1, "tb_top: configuration does not end cleanly");
     $fclose(fd);
@@ -290,8 +345,8 @@ module tb_top;
     if (!$feof(fd))
       $fatal(1, "tb_top: %s has an unreadable line after %0d lines", path, alternative);
     $fclose(fd);
-    for (int n = check_from; n < crossings; n++)
-      if (alternative_count[n] == 0)
+    for (int n = check_from; n <= check_to; n++)
+      if (alternative_count[n] == 0 && !in_ranges(n, deferred_from, deferred_to))
         $fatal(1, "tb_top: %s has no line for crossing %0d", path, n);
   endtask
 
@@ -304,9 +359,9 @@ module tb_top;
 
   // Flip one bit of a plain expected frame to show that the checker fails
   task automatic corrupt_expected();
-    for (int n = lock_by; n < crossings; n++) begin
+    for (int n = lock_by; n <= check_to; n++) begin
       if (alternative_count[n] == 1 && !in_ranges(n, not_delivered_from, not_delivered_to)
-          && !in_ranges(n, missing_from, missing_to)) begin
+          && !in_ranges(n, missing_from, missing_to) && !in_ranges(n, deferred_from, deferred_to)) begin
         expected_words[alternative_first[n] * WORDS + 1][63] ^= 1'b1;
         $display("tb_top: corruption self-test, expected crossing %0d word 1 bit 63 flipped", n);
         return;
@@ -388,12 +443,49 @@ module tb_top;
     ref_clk_p = ~ref_clk_p;
   end
 
+  // The bridge runs on its own crystal, so usb_clk has a frequency offset
+  // against the reference and drifts like the input pairs. The image sees
+  // the clock behind its insertion delay.
+  function automatic longint host_edge_time(input longint edge_index);
+    real nominal;
+    real cycles;
+    real fraction;
+    real shape;
+    nominal = real'(edge_index) * 25000.0 / 3.0 * (1.0 + real'(host_ppm_milli) * 1.0e-9);
+    shape = 0.0;
+    if (host_drift_period > 0 && host_drift_ps != 0) begin
+      cycles = nominal / (real'(host_drift_period) * real'(CROSSING_PERIOD));
+      fraction = cycles - $floor(cycles);
+      if (host_drift_shape == 0)
+        shape = $sin(2.0 * 3.14159265358979 * fraction);
+      else if (fraction < 0.25)
+        shape = 4.0 * fraction;
+      else if (fraction < 0.75)
+        shape = 2.0 - 4.0 * fraction;
+      else
+        shape = 4.0 * fraction - 4.0;
+    end
+    return longint'($floor(nominal + real'(host_drift_ps) * shape + 0.5)) + HOST_CLOCK_START;
+  endfunction
+
   initial begin
-    longint edge_count;
-    edge_count = 0;
+    longint edge_index;
+    wait (case_ready);
+    edge_index = 0;
     forever begin
-      edge_count++;
-      wait_until((edge_count * 25000 + 1) / 3);
+      edge_index++;
+      wait_until(host_edge_time(edge_index));
+      chip_clk = ~chip_clk;
+    end
+  end
+
+  initial begin
+    longint edge_index;
+    wait (case_ready);
+    edge_index = 0;
+    forever begin
+      edge_index++;
+      wait_until(host_edge_time(edge_index) + insertion_delay);
       usb_clk = ~usb_clk;
     end
   end
@@ -499,14 +591,23 @@ module tb_top;
 `endif
 
   initial begin
-    string unlocked;
     wait (case_ready);
-    for (int n = check_from; first_checked < 0; n++) begin
-      wait_until(input_time(n));
-      if (lock_seen || n == lock_by)
-        first_checked = n;
+    if (check_to < 0) begin
+      first_checked = crossings;
+      $display("tb_top: output not checked in this case");
+    end else begin
+      for (int n = check_from; first_checked < 0; n++) begin
+        wait_until(input_time(n));
+        if (lock_seen || n == lock_by)
+          first_checked = n;
+      end
+      check_start = FIRST_CROSSING + (longint'(first_checked) + longint'(latency_crossings)) * CROSSING_PERIOD;
+      report_lock();
     end
-    check_start = FIRST_CROSSING + (longint'(first_checked) + longint'(latency_crossings)) * CROSSING_PERIOD;
+  end
+
+  task automatic report_lock();
+    string unlocked;
 
 `ifdef LOCK_STATUS
     if (lock_seen) begin
@@ -522,14 +623,391 @@ module tb_top;
 `else
     $display("tb_top: no lock flags in this build, checked from lock_by, crossing %0d", first_checked);
 `endif
+  endtask
+
+  // host bridge chip: a 245-style synchronous FIFO on its own clock
+  logic        chip_clk = 1'b0;
+  logic        chip_oe_n = 1'b1;
+  logic        chip_rd_n = 1'b1;
+  logic        chip_wr_n = 1'b1;
+  logic [7:0]  chip_write_data = 8'h00;
+  longint      oe_changed = 0;
+  longint      rd_changed = 0;
+  longint      wr_changed = 0;
+  longint      data_changed = 0;
+
+  // host traffic
+  int          host_fd = 0;
+  int          packet_count = 0;
+  longint      packet_time [$];
+  bit          packet_steady [$];
+  int          packet_first [$];
+  int          packet_length [$];
+  logic [7:0]  host_bytes [$];
+  int          next_packet = 0;
+  int          loaded_bytes = 0;
+  int          next_byte = 0;
+  int          byte_packet [$];
+
+  // Answers are parsed as they arrive, so that a later packet can take its
+  // address from an earlier read (a spy index, for example).
+  int          packet_code [$];
+  int          packet_words [$];
+  int          patch_source [$];
+  int          patch_shift [$];
+  int          patch_mask [$];
+  int          patch_offset [$];
+  int          patch_scale [$];
+  int          patch_base [$];
+  logic [31:0] answer_data [$];
+  bit          answer_seen [$];
+  int          answer_packet = 0;
+  int          answer_position = 0;
+  int          answer_length = 2;
+  int          patch_failures = 0;
+
+  // chip state, each level as driven since the last CLKOUT edge
+  bit          rx_ready_level = 1'b0;
+  bit          tx_room_level = 1'b0;
+  int          rx_stall = 0;
+  int          tx_stall = 0;
+
+  int          bridge_violations = 0;
+  int          setup_violations = 0;
+  int          strobe_violations = 0;
+  int          writes_ignored = 0;
+  int          answer_bytes = 0;
+
+  // The image launches on its clock behind the insertion delay, and its
+  // outputs reach the chip one output delay later.
+  initial forever begin
+    @(usb_oe_n);
+    fork
+      begin
+        automatic logic level = usb_oe_n;
+        #(output_delay);
+        chip_oe_n = level;
+      end
+    join_none
+  end
+  initial forever begin
+    @(usb_rd_n);
+    fork
+      begin
+        automatic logic level = usb_rd_n;
+        #(output_delay);
+        chip_rd_n = level;
+      end
+    join_none
+  end
+  initial forever begin
+    @(usb_wr_n);
+    fork
+      begin
+        automatic logic level = usb_wr_n;
+        #(output_delay);
+        chip_wr_n = level;
+      end
+    join_none
+  end
+  always @(chip_oe_n) oe_changed = $time;
+  always @(chip_rd_n) rd_changed = $time;
+  always @(chip_wr_n) wr_changed = $time;
+
+  initial forever begin
+    @(usb_data);
+    if (!chip_drive)
+      fork
+        begin
+          automatic logic [7:0] value = usb_data;
+          #(output_delay);
+          chip_write_data = value;
+          data_changed = $time;
+        end
+      join_none
   end
 
-  // bridge stays idle
-  int bridge_violations = 0;
+  function automatic int next_random(input int limit);
+    random_state = random_state * 1103515245 + 12345;
+    return int'((random_state >>> 8) & 32'h7FFFFF) % limit;
+  endfunction
 
-  always @(posedge usb_clk)
-    if (case_ready && $time >= check_start && (!usb_rd_n || !usb_wr_n))
+  // Outputs of the chip hold for 1 ns after CLKOUT and are valid 7.15 ns
+  // after it. A flag moves once at a random time in that window, and the
+  // data lines show a wrong byte in it.
+  task automatic drive_flag(input int which, input bit level);
+    longint delay;
+    delay = CHIP_HOLD + longint'(next_random(int'(CHIP_VALID - CHIP_HOLD) + 1)) + input_delay;
+    fork
+      begin
+        #(delay);
+        if (which == 0)
+          usb_rxf_n = level;
+        else
+          usb_txe_n = level;
+      end
+    join_none
+  endtask
+
+  function automatic logic [7:0] head_byte();
+    return (next_byte < host_bytes.size()) ? host_bytes[next_byte] : 8'h00;
+  endfunction
+
+  task automatic present_byte(input logic [7:0] value, input longint hold);
+    fork
+      begin
+        #(hold + input_delay);
+        if (chip_drive)
+          chip_data = value ^ 8'hA5;
+        #(CHIP_VALID - hold);
+        if (chip_drive)
+          chip_data = value;
+      end
+    join_none
+  endtask
+
+  always @(chip_oe_n)
+    if (!chip_oe_n) begin
+      chip_drive = 1'b1;
+      present_byte(head_byte(), 0);
+    end else begin
+      chip_drive = 1'b0;
+    end
+
+  function automatic bit late_change(input longint changed, input longint now);
+    return changed > 0 && now - changed < CHIP_SETUP;
+  endfunction
+
+  task automatic chip_edge();
+    longint now;
+    bit oe;
+    bit rd;
+    bit wr;
+    bit moved;
+    bit steady;
+    now = $time;
+    oe = !chip_oe_n;
+    rd = !chip_rd_n;
+    wr = !chip_wr_n;
+
+    // image outputs against the chip's setup time
+    if (late_change(oe_changed, now) || late_change(rd_changed, now) || late_change(wr_changed, now)
+        || (wr && late_change(data_changed, now))) begin
+      setup_violations++;
+      if (setup_violations <= DETAIL_LIMIT)
+        $display("tb_top: %0t ps bridge input changed within %0d ps of CLKOUT (OE# %0d, RD# %0d, WR# %0d, data %0d ps before)",
+                 now, CHIP_SETUP, now - oe_changed, now - rd_changed, now - wr_changed, now - data_changed);
+    end
+    if ((rd && !oe) || (wr && oe)) begin
+      strobe_violations++;
+      if (strobe_violations <= DETAIL_LIMIT)
+        $display("tb_top: %0t ps bridge strobes RD# %0b, WR# %0b with OE# %0b", now, !rd, !wr, !oe);
+    end
+    if (packet_count == 0 && case_ready && now >= check_start && (rd || wr))
       bridge_violations++;
+
+    // byte transfers
+    moved = 1'b0;
+    if (oe && rd && rx_ready_level) begin
+      if (host_fd != 0)
+        $fdisplay(host_fd, "read %0d %0d %0d", now, byte_packet[next_byte], next_byte - packet_first[byte_packet[next_byte]]);
+      next_byte++;
+      moved = 1'b1;
+    end
+    if (wr && !oe) begin
+      if (tx_room_level) begin
+        answer_bytes++;
+        if (host_fd != 0)
+          $fdisplay(host_fd, "write %0d %02x", now, chip_write_data);
+        take_answer_byte(chip_write_data);
+      end else begin
+        writes_ignored++;
+      end
+    end
+
+    // packets due by now enter the receive buffer in order
+    while (next_packet < packet_count && packet_time[next_packet] <= now) begin
+      if (patch_source[next_packet] >= 0)
+        patch_address(next_packet);
+      if (loaded_bytes == next_byte)
+        moved = 1'b1;
+      loaded_bytes = packet_first[next_packet] + packet_length[next_packet];
+      next_packet++;
+    end
+
+    // host stalls, none while a steady packet waits at the head
+    steady = next_byte < loaded_bytes && packet_steady[byte_packet[next_byte]];
+    if (steady)
+      rx_stall = 0;
+    else if (rx_stall > 0)
+      rx_stall--;
+    else if (rx_stall_rate > 0 && next_random(1000) < rx_stall_rate)
+      rx_stall = 1 + next_random(rx_stall_longest);
+    if (tx_stall > 0)
+      tx_stall--;
+    else if (tx_stall_rate > 0 && next_random(1000) < tx_stall_rate)
+      tx_stall = 1 + next_random(tx_stall_longest);
+
+    if (rx_ready_level != (next_byte < loaded_bytes && rx_stall == 0)) begin
+      rx_ready_level = !rx_ready_level;
+      drive_flag(0, !rx_ready_level);
+    end
+    if (tx_room_level != (tx_stall == 0)) begin
+      tx_room_level = !tx_room_level;
+      drive_flag(1, !tx_room_level);
+    end
+    if (moved && chip_drive)
+      present_byte(head_byte(), CHIP_HOLD);
+  endtask
+
+  task automatic take_answer_byte(input logic [7:0] value);
+    while (answer_packet < packet_count && packet_code[answer_packet] == 0)
+      answer_packet++;
+    if (answer_packet >= packet_count)
+      return;
+    if (answer_position == 0)
+      answer_length = (value == 8'h81) ? 6 : 2;
+    else if (answer_position == 1 && value == 8'h00 && packet_code[answer_packet] == 3)
+      answer_length = 2 + 4 * packet_words[answer_packet];
+    else if (answer_position >= 2 && answer_position < 6 && packet_code[answer_packet] == 1)
+      answer_data[answer_packet] = {answer_data[answer_packet][23:0], value};
+    answer_position++;
+    if (answer_position >= answer_length) begin
+      answer_seen[answer_packet] = 1'b1;
+      answer_packet++;
+      answer_position = 0;
+    end
+  endtask
+
+  // address = base + scale * ((field + offset) mod (mask + 1)), the field taken from an earlier read
+  task automatic patch_address(input int p);
+    int source;
+    int index;
+    logic [15:0] address;
+    source = patch_source[p];
+    if (!answer_seen[source]) begin
+      patch_failures++;
+      $display("tb_top: packet %0d is due before the answer to packet %0d that gives its address", p, source);
+      return;
+    end
+    index = (int'(answer_data[source] >> patch_shift[p]) & patch_mask[p]) + patch_offset[p];
+    index = index & patch_mask[p];
+    address = 16'(patch_base[p] + patch_scale[p] * index);
+    host_bytes[packet_first[p] + 1] = address[15:8];
+    host_bytes[packet_first[p] + 2] = address[7:0];
+    if (host_fd != 0)
+      $fdisplay(host_fd, "patch %0d %0d", p, address);
+  endtask
+
+  // domain reset releases, for the bridge log
+  localparam string RELEASE_NAMES [6] = '{"ref", "rx_left", "rx_right", "core", "tx", "host"};
+
+  task automatic log_release(input int domain);
+    if (host_fd != 0 && case_ready)
+      $fdisplay(host_fd, "release %0d %s", $time, RELEASE_NAMES[domain]);
+  endtask
+
+  always @(negedge `DOMAIN_RESET_REF) log_release(0);
+  always @(negedge `DOMAIN_RESET_RX_LEFT) log_release(1);
+  always @(negedge `DOMAIN_RESET_RX_RIGHT) log_release(2);
+  always @(negedge `DOMAIN_RESET_CORE) log_release(3);
+  always @(negedge `DOMAIN_RESET_TX) log_release(4);
+  always @(negedge `DOMAIN_RESET_HOST) log_release(5);
+
+  initial begin
+    usb_rxf_n = 1'b1;
+    usb_txe_n = 1'b1;
+    wait (case_ready);
+    forever begin
+      @(posedge chip_clk);
+      chip_edge();
+    end
+  end
+
+  task automatic load_host(input string path);
+    int fd;
+    int count;
+    int id;
+    int steady;
+    int length;
+    int source;
+    int shift;
+    int mask;
+    int offset;
+    int scale;
+    int base;
+    longint t;
+    string name;
+    logic [7:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      $fatal(1, "tb_top: cannot open %s", path);
+    if ($fscanf(fd, "%s %d", name, count) != 2 || name != "packets")
+      $fatal(1, "tb_top: %s does not start with its packet count", path);
+    for (int p = 0; p < count; p++) begin
+      if ($fscanf(fd, "%s %d %d %d %d %d %d %d %d %d %h", name, id, t, steady, length, source, shift, mask, offset,
+                  scale, base) != 11 || name != "packet" || id != p || length < 1 || source >= p)
+        $fatal(1, "tb_top: %s packet %0d is incomplete", path, p);
+      patch_source.push_back(source);
+      patch_shift.push_back(shift);
+      patch_mask.push_back(mask);
+      patch_offset.push_back(offset);
+      patch_scale.push_back(scale);
+      patch_base.push_back(base);
+      answer_data.push_back(32'd0);
+      answer_seen.push_back(1'b0);
+      if (p > 0 && t < packet_time[p - 1])
+        $fatal(1, "tb_top: %s packet %0d is due before packet %0d", path, p, p - 1);
+      packet_time.push_back(t);
+      packet_steady.push_back(steady != 0);
+      packet_first.push_back(host_bytes.size());
+      packet_length.push_back(length);
+      for (int b = 0; b < length; b++) begin
+        if ($fscanf(fd, "%h", value) != 1)
+          $fatal(1, "tb_top: %s packet %0d byte %0d is unreadable", path, p, b);
+        host_bytes.push_back(value);
+        byte_packet.push_back(p);
+      end
+      packet_code.push_back(int'(host_bytes[packet_first[p]]));
+      packet_words.push_back(length >= 5 ? int'({host_bytes[packet_first[p] + 3], host_bytes[packet_first[p] + 4]}) : 0);
+    end
+    if ($fscanf(fd, "%s", name) == 1)
+      $fatal(1, "tb_top: %s has more than %0d packets", path, count);
+    $fclose(fd);
+    packet_count = count;
+  endtask
+
+  task automatic check_host();
+    if (packet_count == 0) begin
+      if (bridge_violations == 0)
+        pass_check();
+      else
+        fail_check("bridge", $sformatf("RD# or WR# asserted on %0d CLKOUT edges with the bridge idle",
+                                       bridge_violations));
+    end else begin
+      if (next_byte == host_bytes.size())
+        pass_check();
+      else
+        fail_check("bridge", $sformatf("%0d of %0d host bytes were never read, the first of packet %0d",
+                                       host_bytes.size() - next_byte, host_bytes.size(), byte_packet[next_byte]));
+      $display("tb_top: %0d packets, %0d host bytes read, %0d answer bytes, %0d writes refused by TXE#",
+               packet_count, next_byte, answer_bytes, writes_ignored);
+    end
+    if (patch_failures == 0)
+      pass_check();
+    else
+      fail_check("bridge", $sformatf("%0d packets could not take their address from an earlier answer",
+                                     patch_failures));
+    if (setup_violations == 0)
+      pass_check();
+    else
+      fail_check("bridge setup", $sformatf("%0d CLKOUT edges with an image output inside the chip's setup time",
+                                           setup_violations));
+    if (strobe_violations == 0)
+      pass_check();
+    else
+      fail_check("bridge strobes", $sformatf("%0d CLKOUT edges with RD# or WR# against OE#", strobe_violations));
+  endtask
 
   // output capture
   logic [10:0] sample_ring [RING];
@@ -554,6 +1032,8 @@ module tb_top;
   int frames_early = 0;
   int frames_outside = 0;
   int frames_not_delivered = 0;
+  int frames_deferred = 0;
+  int frames_fd = 0;
   int alignments = 0;
 
   always @(tx_data_p)
@@ -767,6 +1247,10 @@ module tb_top;
       return;
     end
     n = int'(n_long);
+    if (n > check_to) begin
+      frames_outside++;
+      return;
+    end
 
     if (received[n]) begin
       fail_check("duplicate", $sformatf("crossing %0d arrived again at %0t ps", n, t_out));
@@ -787,6 +1271,19 @@ module tb_top;
       fail_check("latency", $sformatf("crossing %0d: t_out - t_in = %0d ps", n, latency));
     check_output_time(n, t_out);
 
+    if (frames_fd != 0) begin
+      string line;
+      line = $sformatf("frame %0d %0d", n, t_out);
+      for (int j = 0; j < WORDS; j++)
+        line = {line, $sformatf(" %016h", frame_words[j])};
+      $fdisplay(frames_fd, "%s", line);
+    end
+
+    // Deferred crossings are compared after the run, from the frame log
+    if (in_ranges(n, deferred_from, deferred_to)) begin
+      frames_deferred++;
+      return;
+    end
     if (frame_words[0][32])
       check_not_delivered(n, bx);
     else
@@ -957,7 +1454,7 @@ module tb_top;
     first_missing = new[missing_from.size()];
     last_missing = new[missing_from.size()];
     range_missing = new[missing_from.size()];
-    for (int n = first_checked; n < crossings; n++) begin
+    for (int n = first_checked; n <= check_to; n++) begin
       int range;
       range = -1;
       foreach (missing_from[i])
@@ -1034,11 +1531,7 @@ module tb_top;
     else
       fail_check("tx clock alignment", $sformatf("%0d data edges away from tx_clk_p edges", edge_violations));
 
-    if (bridge_violations == 0)
-      pass_check();
-    else
-      fail_check("bridge", $sformatf("RD# or WR# asserted on %0d usb_clk edges with the bridge idle",
-                                     bridge_violations));
+    check_host();
   endtask
 
   // The first frame after a reset or a relock must be complete and on time
@@ -1062,8 +1555,10 @@ module tb_top;
              crossings, first_checked, lock_by, bc0_crossing);
     $display("tb_top: %0d frames decoded, %0d before the check window, %0d outside the checked crossings",
              frames_decoded, frames_early, frames_outside);
-    $display("tb_top: %0d crossings checked, %0d of them not delivered, %0d output alignments", crossings_checked,
-             frames_not_delivered, alignments);
+    $display("tb_top: %0d crossings checked, %0d of them not delivered, %0d deferred, %0d output alignments",
+             crossings_checked, frames_not_delivered, frames_deferred, alignments);
+    if (check_to < crossings - 1)
+      $display("tb_top: output checked up to crossing %0d of %0d", check_to, crossings - 1);
     if (latency_checked > 0)
       $display("tb_top: t_out - t_in from %0.3f to %0.3f ns, %0d crossings required", real'(latency_min) / 1000.0,
                real'(latency_max) / 1000.0, latency_crossings);
@@ -1092,6 +1587,18 @@ module tb_top;
       $fatal(1, "tb_top: +lock_by=%0d lies outside crossings %0d to %0d", lock_by, check_from, crossings - 1);
     if ($test$plusargs("corrupt"))
       corrupt_expected();
+    if ($value$plusargs("host=%s", path))
+      load_host(path);
+    if ($value$plusargs("answers=%s", path)) begin
+      host_fd = $fopen(path, "w");
+      if (host_fd == 0)
+        $fatal(1, "tb_top: cannot write %s", path);
+    end
+    if ($value$plusargs("frames=%s", path)) begin
+      frames_fd = $fopen(path, "w");
+      if (frames_fd == 0)
+        $fatal(1, "tb_top: cannot write %s", path);
+    end
 
     received = new[crossings];
     not_delivered = new[crossings];
@@ -1119,6 +1626,10 @@ module tb_top;
 
     check_arrivals();
     print_summary();
+    if (host_fd != 0)
+      $fclose(host_fd);
+    if (frames_fd != 0)
+      $fclose(frames_fd);
     if (failed != 0 || passed == 0)
       $fatal(1, "tb_top: case %s failed", case_name);
     $finish;

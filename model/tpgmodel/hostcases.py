@@ -1,0 +1,666 @@
+"""Top-level cases with host traffic: python3 -m tpgmodel.hostcases --case NAME --out DIR
+
+Needs host/ on PYTHONPATH for the packet encoders of fjord_host.
+"""
+
+import argparse
+import json
+import pathlib
+import sys
+
+import numpy as np
+
+from fjord_host import packets
+
+from . import toplevel
+from .frame import frame_to_pairs, pack_frames
+from .generator import DEFAULT_T_SEED, CrossingGenerator, default_calibration_table
+from .geometry import MODULES, default_geometry_table, pack_entry, unpack_entry, write_table_hex
+from .vectors import (BC0_CROSSING, CHECK_FROM, FAST_CROSSING_ZERO, FAST_IDLE, LATENCY, LOCK_BY, case_json,
+                      crossing_bx, module_timing, stream_lines)
+
+START = LOCK_BY + 8
+CROSSING_PS = 250000
+REF_PS = 25000
+FAST_MARKER = 0x280
+FAST_SPY_FREEZE = FAST_MARKER | 0x04
+FAST_UNKNOWN = FAST_MARKER | 0x3F
+
+# register map (doc/interface.rst, Register map)
+ID, BUILD, SCRATCH, CLOCK_STATUS, LINK_SUMMARY, RESET_REQUEST, BRIDGE_ERRORS = range(0x0000, 0x0007)
+TIMING_STATUS, BX, TAG_LOW, TAG_HIGH, FC_UNKNOWN, FC_CONTROL, FC_ISSUE = range(0x0100, 0x0107)
+CORE_STATUS, MODULE_ENABLE, SEED_THRESHOLD, TABLE_COMMIT, TABLE_REFUSED, OVERFLOWS, CAPS, DROPPED_CELLS = \
+    range(0x0400, 0x0408)
+SLOT_MISMATCHES = 0x0410
+TX_STATUS, NOT_DELIVERED = 0x0500, 0x0501
+SPY_CONTROL, SPY_STATUS = 0x0600, 0x0601
+LINK_STATUS, CRC_ERRORS, RETRAINS, HEADER_MISMATCHES, FRAMES, LINK_CONTROL, PAIR_SETTING = range(7)
+
+ID_VALUE = 0x464A5450
+ARMED, FREEZE, PLAYBACK = 1, 2, 4
+CAUSE_COMMAND, CAUSE_REGISTER, CAUSE_LINK = 1, 2, 3
+TABLE_BUSY_CROSSINGS = 36
+
+
+def rx_address(module, register):
+    return (0x0200 if module < 4 else 0x0300) + 16 * (module % 4) + register
+
+
+def ok(data=None, mask=0xFFFFFFFF, **extra):
+    expect = {"status": packets.OK}
+    if data is not None:
+        expect["data"] = data
+        if mask != 0xFFFFFFFF:
+            expect["mask"] = mask
+    expect.update(extra)
+    return expect
+
+
+def status(code):
+    return {"status": code}
+
+
+class HostPlan:
+    """Packets with their due times and expected answers, and the checks over several answers."""
+
+    def __init__(self):
+        self.packets = []
+        self.checks = []
+        self.crossing = 0
+        self.offset = 0
+
+    def at(self, crossing, offset_ps=0):
+        if crossing * CROSSING_PS + offset_ps < self.crossing * CROSSING_PS + self.offset:
+            raise ValueError(f"packets must come in time order, crossing {crossing} is too early")
+        self.crossing, self.offset = crossing, offset_ps
+        return self
+
+    def add(self, data, label, expect=None, steady=False, address_from=None):
+        entry = {"crossing": self.crossing, "offset_ps": self.offset, "bytes": data.hex(), "label": label}
+        if expect is not None:
+            entry["expect"] = expect
+        if steady:
+            entry["steady"] = True
+        if address_from is not None:
+            entry["address_from"] = address_from
+        self.packets.append(entry)
+        return len(self.packets) - 1
+
+    def read(self, address, label, expect=None, **options):
+        return self.add(packets.read(address), label, expect, **options)
+
+    def write(self, address, data, label, expect=None, **options):
+        return self.add(packets.write(address, data), label, expect, **options)
+
+    def block_read(self, address, count, label, expect=None, **options):
+        return self.add(packets.block_read(address, count), label, expect, **options)
+
+    def block_write(self, address, words, label, expect=None, **options):
+        return self.add(packets.block_write(address, words), label, expect, **options)
+
+    def json(self):
+        return {"packets": self.packets, "checks": self.checks}
+
+
+class Traffic:
+    """Ordinary crossings on every module, with their frames, commands and valid bits."""
+
+    def __init__(self, crossings, seed, kind="ordinary"):
+        generator = CrossingGenerator(seed + 1000)
+        self.crossings = crossings
+        self.codes = np.array([generator.crossing(kind).codes for _ in range(crossings)])
+        self.valid = np.ones((crossings, MODULES), dtype=bool)
+        self.down = np.zeros((crossings, MODULES), dtype=bool)
+        self.fast = np.full(crossings, FAST_IDLE)
+        self.fast[BC0_CROSSING - 2] = FAST_CROSSING_ZERO
+        self.bx = np.array([crossing_bx(n) for n in range(crossings)])
+        self.events = []
+
+    def link_down(self, module, first):
+        """The module's pairs stop from crossing first to the end of the case."""
+        self.valid[first:, module] = False
+        self.down[first:, module] = True
+        self.events.append({"type": "link_down", "module": module, "from": first, "to": self.crossings - 1})
+
+    def command(self, crossing, word):
+        self.fast[crossing] = word
+
+    def pairs(self):
+        frames = pack_frames(np.repeat(self.bx[:, None], MODULES, axis=1), self.codes)
+        frames[self.down] = 0
+        return frame_to_pairs(frames)
+
+
+def expected_lines(traffic, tables, first, last, t_seed=DEFAULT_T_SEED):
+    return [(n, "A", tables.words(n, traffic.codes[n], traffic.valid[n], t_seed, traffic.bx[n]))
+            for n in range(first, last + 1)]
+
+
+def write_case(out, name, traffic, lines, plan, seed, extra=None, deferred=()):
+    rng = np.random.default_rng(seed)
+    case = {
+        "name": name,
+        "generator": f"PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case {name} --seed {seed} "
+                     f"--out <folder>",
+        "crossings": traffic.crossings,
+        "bc0_crossing": BC0_CROSSING,
+        "check_from": CHECK_FROM,
+        "lock_by": LOCK_BY,
+        "t_seed": DEFAULT_T_SEED,
+        "version": 0,
+        "modules": module_timing(rng, 0.0),
+        "events": traffic.events,
+        "uncertain": [],
+        "latency_crossings": LATENCY,
+    }
+    case.update(extra or {})
+    out = pathlib.Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "case.json").write_text(case_json(case))
+    with open(out / "stream.txt", "w") as stream:
+        stream.writelines(stream_lines(traffic.fast, traffic.pairs()))
+    with open(out / "expected.txt", "w") as file:
+        for n, label, words in lines:
+            file.write(f"{n} {label} " + " ".join(f"{w:016x}" for w in words) + "\n")
+    if deferred:
+        with open(out / "deferred.txt", "w") as file:
+            for n, label, words in deferred:
+                file.write(f"{n} {label} " + " ".join(f"{w:016x}" for w in words) + "\n")
+    cal = default_calibration_table()
+    geo = default_geometry_table()
+    write_table_hex(out / "calib.hex", [cal, cal], 18, command=None)
+    write_table_hex(out / "geometry.hex", [geo, geo], 31, command=None)
+    (out / "host.json").write_text(json.dumps(plan.json(), indent=1) + "\n")
+    return case
+
+
+def default_tables():
+    return toplevel.TableVersions(default_calibration_table(), default_geometry_table())
+
+
+HOST_TIMING = {"host_clock": {"ppm": -45.0, "drift_ns": 2.0, "drift_period": 48, "insertion_ns": 5.0},
+               "host_stall": {"rx_per_mille": 60, "rx_longest": 12, "tx_per_mille": 60, "tx_longest": 12,
+                              "seed": 3}}
+
+
+def registers_case(out, seed=1):
+    """Every register class read and written after lock, with the data path checked throughout."""
+    traffic = Traffic(START + 170, seed)
+    for n in (600, 601, 602):
+        traffic.command(n, FAST_UNKNOWN)
+    tables = default_tables()
+    plan = HostPlan().at(START)
+
+    # host registers
+    plan.read(ID, "ID", ok(ID_VALUE))
+    plan.read(BUILD, "BUILD", ok())
+    plan.read(SCRATCH, "SCRATCH after configuration", ok(0))
+    plan.write(SCRATCH, 0x5A5AA5A5, "SCRATCH write", ok())
+    plan.read(SCRATCH, "SCRATCH read back", ok(0x5A5AA5A5))
+    plan.read(CLOCK_STATUS, "CLOCK_STATUS", ok(0x0007001F))
+    plan.read(LINK_SUMMARY, "LINK_SUMMARY", ok(0x0000FFFF))
+    plan.write(ID, 0, "ID write", status(packets.READ_ONLY))
+    plan.read(BRIDGE_ERRORS, "BRIDGE_ERRORS", ok(0))
+    plan.write(BRIDGE_ERRORS, 0, "BRIDGE_ERRORS clear", ok())
+    plan.write(RESET_REQUEST, 0, "RESET_REQUEST of no domain", ok())
+
+    # reference domain
+    plan.read(TIMING_STATUS, "TIMING_STATUS", ok(1, 0xFFFFFF0F))
+    plan.read(FC_UNKNOWN, "FC_UNKNOWN after three unknown commands", ok(3))
+    plan.write(FC_UNKNOWN, 0, "FC_UNKNOWN clear", ok())
+    plan.read(FC_UNKNOWN, "FC_UNKNOWN cleared", ok(0))
+    plan.read(FC_CONTROL, "FC_CONTROL", ok(0))
+    plan.write(FC_CONTROL, 0xFFFFFFFE, "FC_CONTROL unlisted bits", ok())
+    plan.read(FC_CONTROL, "FC_CONTROL ignores unlisted bits", ok(0))
+    plan.write(TIMING_STATUS, 1, "TIMING_STATUS write", status(packets.READ_ONLY))
+    plan.write(FC_ISSUE, 0x3E, "FC_ISSUE of an unknown code", ok())
+
+    # receivers, one module of each side
+    for module in (1, 6):
+        side = f"module {module}"
+        plan.read(rx_address(module, LINK_STATUS), f"LINK_STATUS {side}", ok(0xF, 0xFFFFFF8F))
+        plan.read(rx_address(module, CRC_ERRORS), f"CRC_ERRORS {side}", ok(0))
+        plan.read(rx_address(module, RETRAINS), f"RETRAINS {side}", ok(0))
+        plan.read(rx_address(module, HEADER_MISMATCHES), f"HEADER_MISMATCHES {side}", ok(0))
+        plan.read(rx_address(module, FRAMES), f"FRAMES {side}", ok(at_least=200))
+        plan.write(rx_address(module, FRAMES), 0, f"FRAMES {side} clear", ok())
+        plan.read(rx_address(module, FRAMES), f"FRAMES {side} after the clear", ok(at_most=40))
+        for pair in range(3):
+            plan.read(rx_address(module, PAIR_SETTING + pair), f"PAIR_SETTING {side} pair {pair}",
+                      ok(0, 0xFFE0FC80))
+        plan.write(rx_address(module, LINK_CONTROL), 0, f"LINK_CONTROL {side} without retrain", ok())
+        plan.write(rx_address(module, LINK_STATUS), 0, f"LINK_STATUS {side} write", status(packets.READ_ONLY))
+
+    # core
+    plan.read(CORE_STATUS, "CORE_STATUS", ok(0x5))
+    plan.read(MODULE_ENABLE, "MODULE_ENABLE", ok(0xFF))
+    plan.write(MODULE_ENABLE, 0xFFFFFFFF, "MODULE_ENABLE unlisted bits", ok())
+    plan.read(MODULE_ENABLE, "MODULE_ENABLE read back", ok(0xFF))
+    plan.read(SEED_THRESHOLD, "SEED_THRESHOLD", ok(100))
+    plan.write(SEED_THRESHOLD, 0xFFFC0064, "SEED_THRESHOLD with unlisted bits", ok())
+    plan.read(SEED_THRESHOLD, "SEED_THRESHOLD read back", ok(100))
+    plan.read(TABLE_REFUSED, "TABLE_REFUSED", ok(0))
+    for address, name in ((OVERFLOWS, "OVERFLOWS"), (CAPS, "CAPS"), (DROPPED_CELLS, "DROPPED_CELLS")):
+        plan.read(address, name, ok())
+        plan.write(address, 0, f"{name} clear", ok())
+    plan.read(SLOT_MISMATCHES + 3, "SLOT_MISMATCHES module 3", ok())
+    plan.write(SLOT_MISMATCHES + 3, 0, "SLOT_MISMATCHES module 3 clear", ok())
+    plan.read(SLOT_MISMATCHES + 3, "SLOT_MISMATCHES module 3 after the clear", ok(0))
+    plan.write(CORE_STATUS, 0, "CORE_STATUS write", status(packets.READ_ONLY))
+
+    # table entries of the inactive version, which traffic never sees
+    cal_address = toplevel.table_address("calibration", 2, 5)
+    geo_address = toplevel.table_address("geometry", 6, 40)
+    row, col, x, y = unpack_entry(int(default_geometry_table()[6, 40]))
+    plan.read(cal_address, "calibration entry", ok(int(default_calibration_table()[2, 5])))
+    plan.write(cal_address, 0xFFFC0000 | 0x2A5A5, "calibration entry write", ok())
+    plan.read(cal_address, "calibration entry read back", ok(0x2A5A5))
+    plan.write(geo_address, 0x80000000 | pack_entry(row, col, x ^ 0x40, y), "geometry entry write", ok())
+    plan.read(geo_address, "geometry entry read back", ok(pack_entry(row, col, x ^ 0x40, y)))
+
+    # transmitter
+    plan.read(TX_STATUS, "TX_STATUS", ok(1))
+    plan.read(NOT_DELIVERED, "NOT_DELIVERED", ok())
+    plan.write(NOT_DELIVERED, 0, "NOT_DELIVERED clear", ok())
+    plan.read(NOT_DELIVERED, "NOT_DELIVERED after the clear", ok(0))
+    plan.write(TX_STATUS, 0, "TX_STATUS write", status(packets.READ_ONLY))
+
+    # spy control and windows
+    plan.read(SPY_CONTROL, "SPY_CONTROL", ok(ARMED))
+    plan.read(SPY_STATUS, "SPY_STATUS not frozen", ok(0, 0x1))
+    plan.block_read(toplevel.INPUT_SPY_BASE, 16, "input spy while armed", ok())
+    plan.block_read(toplevel.OUTPUT_SPY_BASE, 64, "output spy while armed", ok())
+    plan.write(SPY_CONTROL, 0, "disarm", ok())
+    plan.read(SPY_CONTROL, "SPY_CONTROL disarmed", ok(0))
+    spy_words = [0x01234567 * (k + 1) & 0xFFFFFFFF for k in range(11)] + [0xFFFFFFFF] + [0xFFFFFFFF] * 4
+    index, module = 9, 3
+    address = toplevel.input_spy_address(index, module, 0)
+    plan.block_write(address, spy_words, "input spy load while disarmed", ok())
+    plan.block_read(address, 16, "input spy read back", ok(words=spy_words[:11] + [0x800000FF] + [0] * 4))
+    plan.write(SPY_CONTROL, ARMED, "re-arm", ok())
+    plan.read(SPY_CONTROL, "SPY_CONTROL armed again", ok(ARMED))
+
+    # bad addresses and blocks outside the windows
+    for address in (0x0007, 0x0107, 0x0209, 0x0502, 0x0607, 0x0700, 0x1400, 0x2000, 0xE000):
+        plan.read(address, f"read of 0x{address:04X}", status(packets.BAD_ADDRESS))
+    plan.write(0x0700, 1, "write of 0x0700", status(packets.BAD_ADDRESS))
+    plan.block_read(SCRATCH, 2, "block read of host registers", status(packets.BAD_ADDRESS))
+    plan.block_read(0xDFFF, 2, "block read past the output spy", status(packets.BAD_ADDRESS))
+    plan.block_write(0x7FFF, [0, 0], "block write from below the input spy", status(packets.BAD_ADDRESS))
+
+    # registers that follow the crossing, each alone after the queue has drained
+    for crossing in (START + 80, START + 100):
+        plan.at(crossing)
+        plan.read(BX, f"BX at crossing {crossing}",
+                  ok(between=[int(traffic.bx[crossing]), int(traffic.bx[crossing + 3])]))
+        plan.read(TAG_HIGH, "TAG_HIGH", ok(0))
+    plan.at(START + 120)
+    plan.read(FC_UNKNOWN, "FC_UNKNOWN after the issued unknown code", ok(1))
+    plan.read(rx_address(1, FRAMES), "FRAMES module 1 keeps counting", ok(at_least=60))
+
+    lines = expected_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1)
+    extra = dict(HOST_TIMING)
+    return write_case(out, "registers", traffic, lines, plan, seed, extra)
+
+
+def busiest_cells(traffic, first, last, count):
+    """(module, cell) pairs with energy in the most crossings of first to last."""
+    hits = (traffic.codes[first:last + 1] > 0).sum(axis=0)
+    order = np.argsort(-hits, axis=None, kind="stable")[:count]
+    return [tuple(int(v) for v in np.unravel_index(i, hits.shape)) for i in order]
+
+
+def table_update_case(out, seed=1):
+    """New calibration and geometry entries committed in mid-traffic; the switch is checked word for word."""
+    traffic = Traffic(START + 150, seed)
+    tables = default_tables()
+    commit = START + 50
+    window = (commit - 8, commit + 8)
+    plan = HostPlan().at(START)
+    plan.read(CORE_STATUS, "CORE_STATUS ready before the update", ok(0x5))
+
+    # entries of the inactive version
+    cells = busiest_cells(traffic, window[0], window[1], 16)
+    calibration = default_calibration_table()
+    geometry = default_geometry_table()
+    for module, cell in cells:
+        value = int(calibration[module, cell])
+        value = min((value >> 8) * 3 // 2, 0x3FF) << 8 | (value & 0xFF)
+        tables.write_calibration(module, cell, value)
+        plan.write(toplevel.table_address("calibration", module, cell), value,
+                   f"calibration module {module} cell {cell}", ok())
+    for module, cell in cells[:6]:
+        row, col, x, y = unpack_entry(int(geometry[module, cell]))
+        value = pack_entry(row, col, min(x + 40, 0xFFF), max(y - 40, 0))
+        tables.write_geometry(module, cell, value)
+        plan.write(toplevel.table_address("geometry", module, cell), value,
+                   f"geometry module {module} cell {cell}", ok())
+    for module, cell in cells[::5]:
+        address = toplevel.table_address("calibration", module, cell)
+        plan.read(address, f"calibration module {module} cell {cell} read back", ok(tables.read(address)))
+    module, cell = cells[1]
+    address = toplevel.table_address("geometry", module, cell)
+    plan.read(address, f"geometry module {module} cell {cell} read back", ok(tables.read(address)))
+
+    # commit, then a write and a commit straight after it
+    plan.at(commit)
+    plan.write(TABLE_COMMIT, 1, "TABLE_COMMIT", ok(), steady=True)
+    address = toplevel.table_address("calibration", *cells[0])
+    plan.write(address, 0x100, "table write straight after the commit", status(packets.REFUSED), steady=True)
+    plan.write(TABLE_COMMIT, 1, "commit during the drain", status(packets.REFUSED), steady=True)
+    plan.read(CORE_STATUS, "CORE_STATUS during the drain: version 1, not ready", ok(0x3), steady=True)
+    plan.read(TABLE_REFUSED, "TABLE_REFUSED counts the two", ok(2))
+
+    # after the drain and refresh the old version holds the new entries and takes writes again
+    plan.at(commit + TABLE_BUSY_CROSSINGS + 8)
+    plan.read(CORE_STATUS, "CORE_STATUS after the refresh", ok(0x7))
+    tables.commit(window[1] + 1)
+    plan.read(address, "refreshed inactive entry", ok(tables.read(address)))
+    plan.write(address, 0x100, "table write after the refresh", ok())
+    plan.read(address, "table write after the refresh read back", ok(0x100))
+    plan.write(TABLE_REFUSED, 0, "TABLE_REFUSED clear", ok())
+    plan.read(TABLE_REFUSED, "TABLE_REFUSED cleared", ok(0))
+
+    # one line per version in the window
+    _, _, cal_versions, geo_versions = tables.commits[0]
+    deferred = []
+    changed = 0
+    for n in range(window[0], window[1] + 1):
+        old, _ = toplevel.run_crossing(traffic.codes[n], traffic.valid[n], cal_versions, geo_versions,
+                                       DEFAULT_T_SEED, traffic.bx[n], 0)
+        new, _ = toplevel.run_crossing(traffic.codes[n], traffic.valid[n], cal_versions, geo_versions,
+                                       DEFAULT_T_SEED, traffic.bx[n], 1)
+        deferred += [(n, "O", old), (n, "N", new)]
+        changed += old[1:] != new[1:]
+    if changed < (window[1] - window[0] + 1) * 3 // 4:
+        raise ValueError(f"the new tables change only {changed} crossings of the window")
+    lines = [line for line in expected_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1)
+             if not window[0] <= line[0] <= window[1]]
+    plan.checks.append({"kind": "deferred", "label": "table version switch", "from": window[0], "to": window[1],
+                        "order": ["O", "N"]})
+    extra = dict(HOST_TIMING, deferred=[list(window)])
+    return write_case(out, "table_update", traffic, lines, plan, seed, extra, deferred)
+
+
+def spy_reads(plan, source, label, entries=(-2, -1, 0, 1)):
+    """Block reads of input and output spy entries around the newest one of a SPY_STATUS read."""
+    inputs, outputs = [], []
+    for offset in entries:
+        patch = {"packet": source, "shift": 4, "mask": 0x7F, "offset": offset}
+        inputs.append(plan.block_read(toplevel.INPUT_SPY_BASE, 128, f"{label} input spy entry {offset:+d}", ok(),
+                                      address_from=dict(patch, scale=128, base=toplevel.INPUT_SPY_BASE)))
+    for offset in entries:
+        patch = {"packet": source, "shift": 4, "mask": 0x7F, "offset": offset}
+        outputs.append(plan.block_read(toplevel.OUTPUT_SPY_BASE, 64, f"{label} output spy entry {offset:+d}", ok(),
+                                       address_from=dict(patch, scale=64, base=toplevel.OUTPUT_SPY_BASE)))
+    return inputs, outputs
+
+
+def spy_freeze_case(out, seed=1):
+    """A spy-freeze command freezes both spies (cause 1), then a lost link freezes them again (cause 3)."""
+    traffic = Traffic(START + 420, seed)
+    command = START + 2
+    lost = START + 200
+    traffic.command(command, FAST_SPY_FREEZE)
+    traffic.link_down(5, lost)
+    tables = default_tables()
+    plan = HostPlan().at(command + 6)
+
+    # command freeze
+    first = plan.read(SPY_STATUS, "SPY_STATUS after the freeze command", ok(1 | CAUSE_COMMAND << 1, 0xF))
+    plan.read(SPY_CONTROL, "SPY_CONTROL while frozen", ok(ARMED))
+    inputs, outputs = spy_reads(plan, first, "command freeze")
+    plan.read(SPY_STATUS, "SPY_STATUS unchanged after the reads", ok(same_as=first))
+    plan.checks.append({"kind": "input_spy", "label": "command freeze, input spy", "status": first, "reads": inputs,
+                        "cause": CAUSE_COMMAND, "newest": [command - 6, command + 2]})
+    plan.checks.append({"kind": "output_spy", "label": "command freeze, output spy", "status": first,
+                        "reads": outputs, "cause": CAUSE_COMMAND, "newest": [command - 6, command + 2],
+                        "compared": len(outputs)})
+
+    # re-arm, then the link of module 5 stops
+    plan.at(lost - 60)
+    plan.write(SPY_CONTROL, 0, "disarm", ok())
+    plan.write(SPY_CONTROL, ARMED, "re-arm", ok())
+    plan.read(SPY_STATUS, "SPY_STATUS capturing again", ok(0, 0x1))
+    plan.at(lost + 6)
+    second = plan.read(SPY_STATUS, "SPY_STATUS after the lost link", ok(1 | CAUSE_LINK << 1, 0xF))
+    inputs, _ = spy_reads(plan, second, "link freeze", entries=(-2, -1, 0, 1))
+    plan.checks.append({"kind": "input_spy", "label": "link freeze, input spy", "status": second,
+                        "reads": inputs, "cause": CAUSE_LINK, "newest": [lost, lost],
+                        "invalid": [[5, lost, traffic.crossings - 1]]})
+
+    lines = expected_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1)
+    return write_case(out, "spy_freeze", traffic, lines, plan, seed, dict(HOST_TIMING))
+
+
+def playback_case(out, seed=1):
+    """A register freeze, three entries loaded by block writes, and a playback checked word for word."""
+    traffic = Traffic(START + 330, seed)
+    # captured crossings must all come after the lock bound
+    freeze = START + 130
+    play = freeze + 30
+    window = (play - 10, play + 128 + 14)
+    tables = default_tables()
+    plan = HostPlan().at(freeze)
+    plan.write(SPY_CONTROL, ARMED | FREEZE, "freeze by register", ok(), steady=True)
+    plan.at(freeze + 3)
+    frozen = plan.read(SPY_STATUS, "SPY_STATUS after the register freeze", ok(1 | CAUSE_REGISTER << 1, 0xF))
+
+    # three entries: the newest, the one before and the oldest
+    generator = CrossingGenerator(seed + 2000)
+    loads = []
+    for k, offset in enumerate((-1, 0, 1)):
+        codes = generator.crossing("busy").codes
+        valid = [True] * MODULES
+        if k == 1:
+            valid[2] = False
+        if k == 2:
+            valid[0] = valid[7] = False
+        block = toplevel.spy_load(codes[None], [valid], [0x1234 + k])[0]
+        patch = {"packet": frozen, "shift": 4, "mask": 0x7F, "offset": offset, "scale": 128,
+                 "base": toplevel.INPUT_SPY_BASE}
+        loads.append(plan.block_write(toplevel.INPUT_SPY_BASE, block, f"spy load entry {offset:+d}", ok(),
+                                      address_from=patch))
+        if k == 1:
+            plan.block_read(toplevel.INPUT_SPY_BASE, 128, f"spy load entry {offset:+d} read back",
+                            ok(words=block), address_from=patch)
+    status_read = plan.read(SPY_STATUS, "SPY_STATUS before the playback", ok(1 | CAUSE_REGISTER << 1, 0xF))
+
+    plan.at(play)
+    plan.write(SPY_CONTROL, ARMED | PLAYBACK, "playback start", ok(), steady=True)
+    plan.at(play + 4)
+    plan.read(SPY_CONTROL, "SPY_CONTROL during the playback", ok(PLAYBACK, PLAYBACK))
+    plan.block_write(toplevel.INPUT_SPY_BASE, [0], "spy load during the playback", status(packets.REFUSED))
+    plan.at(play + 128 + 20)
+    plan.read(SPY_CONTROL, "SPY_CONTROL after the playback", ok(0, PLAYBACK))
+
+    plan.checks.append({"kind": "input_spy", "label": "register freeze, input spy", "status": frozen, "reads": [],
+                        "cause": CAUSE_REGISTER, "newest": [freeze - 2, freeze + 4]})
+    plan.checks.append({"kind": "playback", "label": "playback", "status": status_read, "loads": loads,
+                        "from": window[0], "to": window[1]})
+    lines = expected_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1)
+    extra = dict(HOST_TIMING, deferred=[list(window)])
+    return write_case(out, "playback", traffic, lines, plan, seed, extra)
+
+
+# Request end to the first due time of a sweep, in ps. The reset request lasts
+# four reference clocks from mid-cycle, and each domain releases its reset a
+# few of its own clocks later (rx and tx after the gearing start-up).
+REQUEST_CLOCKS = 4
+REQUEST_END_PS = REF_PS // 2 + REQUEST_CLOCKS * REF_PS
+HOST_PERIOD_PS = 16667
+SWEEP_STEPS = 12
+SWEEP_SPACING = 8
+SWEEP_START_PS = {"ref": -250000, "core": -250000, "tx": 700000, "rx_left": 700000, "rx_right": 700000,
+                  "host": -100000}
+HOLD_CLOCKS = 60
+
+
+def reset_event(domain, crossing, clocks=REQUEST_CLOCKS):
+    return {"type": "reset", "domain": domain, "crossing": crossing, "clocks": clocks, "phase": 0}
+
+
+class DomainProbe:
+    """A register of one domain whose write is seen in a later read, and what the read returns."""
+
+    def __init__(self, domain):
+        self.domain = domain
+        self.step = 0
+
+    def prepare(self, plan):
+        """Reads that the later expectations refer to; returns a packet or None."""
+        return None
+
+    def write(self, plan, label, expect, **options):
+        raise NotImplementedError
+
+    def read_back(self, plan, label, write, before):
+        raise NotImplementedError
+
+
+class RefProbe(DomainProbe):
+    # FC_CONTROL bit 0; every ref reset clears it again
+    def write(self, plan, label, expect, **options):
+        return plan.write(FC_CONTROL, 1, label, expect, **options)
+
+    def read_back(self, plan, label, write, before):
+        return plan.read(FC_CONTROL, label, {"after": write, "cases": {"0": ok(1), "1": ok(0)}})
+
+
+class CoreProbe(DomainProbe):
+    # a calibration entry of the inactive version, which a core reset keeps
+    address = toplevel.table_address("calibration", 4, 17)
+
+    def __init__(self, domain):
+        super().__init__(domain)
+        self.initial = int(default_calibration_table()[4, 17])
+        self.value = self.initial
+
+    def write(self, plan, label, expect, **options):
+        self.step += 1
+        self.value = (self.initial + 0x100 * self.step) & 0x3FFFF
+        return plan.write(self.address, self.value, label, expect, **options)
+
+    def read_back(self, plan, label, write, before):
+        # outcomes run from refused to carried out, so a refused step still finds the first value
+        return plan.read(self.address, label, {"after": write, "cases": {"0": ok(self.value), "1": ok(self.initial)}})
+
+
+class CounterProbe(DomainProbe):
+    # a counter that only a write clears: NOT_DELIVERED, or FRAMES while the side retrains
+    def __init__(self, domain, address):
+        super().__init__(domain)
+        self.address = address
+
+    def prepare(self, plan):
+        # the first read shows that the counter has counted; a carried-out sweep step clears it later
+        self.step += 1
+        bound = ok(at_least=100 if self.domain.startswith("rx") else 1) if self.step == 1 else ok()
+        return plan.read(self.address, f"{self.domain} counter before", bound)
+
+    def write(self, plan, label, expect, **options):
+        return plan.write(self.address, 0, label, expect, **options)
+
+    def read_back(self, plan, label, write, before):
+        return plan.read(self.address, label, {"after": write, "cases": {"0": ok(at_most=2),
+                                                                          "1": ok(not_below=before)}})
+
+
+class HostProbe(DomainProbe):
+    # SCRATCH; a host reset may clear it
+    def write(self, plan, label, expect, **options):
+        self.step += 1
+        self.previous = getattr(self, "value", 0)
+        self.value = 0x600D0000 + self.step
+        return plan.write(SCRATCH, self.value, label, expect, **options)
+
+    def read_back(self, plan, label, write, before):
+        return plan.read(SCRATCH, label, {"after": write, "cases": {
+            "0": ok(self.value), "1": {"any": [ok(0), ok(self.previous)]}}})
+
+
+def probe_for(domain):
+    if domain == "ref":
+        return RefProbe(domain)
+    if domain == "core":
+        return CoreProbe(domain)
+    if domain == "tx":
+        return CounterProbe(domain, NOT_DELIVERED)
+    if domain in ("rx_left", "rx_right"):
+        return CounterProbe(domain, rx_address(0 if domain == "rx_left" else 5, FRAMES))
+    return HostProbe(domain)
+
+
+def register_resets_case(out, seed=1):
+    """Accesses to every domain held in reset, and sweeps of accesses across the end of its reset."""
+    order = [("ref", 100), ("core", 100 + 1 * 120), ("tx", 100 + 2 * 120), ("host", 100 + 3 * 120),
+             ("rx_left", START), ("rx_right", START + 120)]
+    traffic = Traffic(START + 250, seed)
+    plan = HostPlan()
+    for domain, start in order:
+        probe = probe_for(domain)
+        plan.at(start - 4)
+        before = probe.prepare(plan)
+
+        # held in reset: refused, and never carried out later
+        traffic.events.append(reset_event(domain, start, HOLD_CLOCKS))
+        plan.at(start, REQUEST_END_PS - REQUEST_CLOCKS * REF_PS + 300000)
+        if domain == "host":
+            # the bridge itself is in reset, so the packet waits in the chip and is read after the release
+            plan.write(SCRATCH, 0x0BAD0001, "SCRATCH sent while the host domain is in reset",
+                       ok(read_after_release="host"), steady=True)
+            plan.at(start + 12)
+            plan.read(SCRATCH, "SCRATCH after the host reset", ok(0x0BAD0001))
+            probe.value = 0x0BAD0001
+        else:
+            write = probe.write(plan, f"{domain} write in reset", status(packets.TARGET_RESET), steady=True)
+            plan.read(probe.address if hasattr(probe, "address") else FC_CONTROL, f"{domain} read in reset",
+                      status(packets.TARGET_RESET), steady=True)
+            plan.at(start + 14)
+            probe.read_back(plan, f"{domain} after the reset", write, before)
+            if isinstance(probe, CoreProbe):
+                probe.value = probe.initial
+                probe.step = 0
+
+        # sweep: one reset per step, the write due one bridge clock later each time
+        writes = []
+        for step in range(SWEEP_STEPS):
+            crossing = start + 20 + SWEEP_SPACING * step
+            traffic.events.append(reset_event(domain, crossing))
+            plan.at(crossing - 3)
+            before = probe.prepare(plan)
+            plan.at(crossing, REQUEST_END_PS + SWEEP_START_PS[domain] + step * HOST_PERIOD_PS)
+            write = probe.write(plan, f"{domain} sweep step {step}", {"any": [status(packets.TARGET_RESET), ok()]},
+                                steady=True)
+            writes.append(write)
+            plan.at(crossing + 5)
+            probe.read_back(plan, f"{domain} sweep step {step} read back", write, before)
+        if domain != "host":
+            plan.checks.append({"kind": "sweep", "label": f"{domain} reset release", "domain": domain,
+                                "packets": writes})
+        else:
+            plan.checks.append({"kind": "sweep", "label": "host reset release", "domain": domain,
+                                "packets": writes, "switch": False})
+
+    traffic.events.sort(key=lambda event: event["crossing"])
+    extra = dict(HOST_TIMING, check_to=-1)
+    return write_case(out, "register_resets", traffic, [], plan, seed, extra)
+
+
+BUILDERS = {"registers": registers_case, "register_resets": register_resets_case, "table_update": table_update_case, "spy_freeze": spy_freeze_case,
+            "playback": playback_case}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write a top-level case with host traffic")
+    parser.add_argument("--case", required=True, choices=sorted(BUILDERS))
+    parser.add_argument("--out", required=True, help="case folder to write")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args(argv)
+    case = BUILDERS[args.case](args.out, args.seed)
+    print(f"{args.out}: {case['crossings']} crossings, host traffic from crossing {START}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

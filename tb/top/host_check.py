@@ -1,0 +1,562 @@
+#!/usr/bin/env python3
+"""Checks the bridge answers and the deferred crossings of a top-level run."""
+
+import argparse
+import json
+import os
+import sys
+
+import numpy as np
+
+from fjord_host import packets
+from tpgmodel import toplevel
+from tpgmodel.frame import pairs_to_frame
+from tpgmodel.geometry import read_table_hex
+
+DETAIL_LIMIT = 10
+FIRST_CROSSING_PS = 112500
+CROSSING_PS = 250000
+CORRUPT_KINDS = ("register", "sweep", "input_spy", "output_spy", "deferred", "playback")
+PACKET_CODES = {packets.READ, packets.WRITE, packets.BLOCK_READ, packets.BLOCK_WRITE}
+
+
+class CheckError(Exception):
+    pass
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+        self.by_kind = {}
+
+    def check(self, condition, kind, message):
+        if condition:
+            self.passed += 1
+            return True
+        self.failed += 1
+        self.by_kind[kind] = self.by_kind.get(kind, 0) + 1
+        if self.by_kind[kind] <= DETAIL_LIMIT:
+            print(f"FAIL {kind}: {message}")
+        elif self.by_kind[kind] == DETAIL_LIMIT + 1:
+            print(f"FAIL {kind}: further failures of this kind are counted only")
+        return False
+
+
+# run outputs
+
+class BridgeLog:
+    """Bytes the image read and wrote, patched addresses and domain reset releases, times in ps."""
+
+    def __init__(self, path):
+        self.reads, self.writes, self.patches, self.releases = [], [], {}, []
+        with open(path) as log:
+            for number, line in enumerate(log, 1):
+                tokens = line.split()
+                if not tokens:
+                    continue
+                if tokens[0] == "read" and len(tokens) == 4:
+                    self.reads.append((int(tokens[1]), int(tokens[2]), int(tokens[3])))
+                elif tokens[0] == "write" and len(tokens) == 3:
+                    self.writes.append((int(tokens[1]), int(tokens[2], 16)))
+                elif tokens[0] == "patch" and len(tokens) == 3:
+                    self.patches[int(tokens[1])] = int(tokens[2])
+                elif tokens[0] == "release" and len(tokens) == 3:
+                    self.releases.append((int(tokens[1]), tokens[2]))
+                else:
+                    raise CheckError(f"{path} line {number} is not a bridge log line: {line.strip()}")
+
+    def last_read(self, packet):
+        times = [t for t, p, _ in self.reads if p == packet]
+        return times[-1] if times else None
+
+
+def read_frames(path):
+    frames = {}
+    with open(path) as log:
+        for number, line in enumerate(log, 1):
+            tokens = line.split()
+            if len(tokens) != 20 or tokens[0] != "frame":
+                raise CheckError(f"{path} line {number} is not a frame")
+            frames[int(tokens[1])] = [int(word, 16) for word in tokens[3:]]
+    return frames
+
+
+def read_expected(path):
+    lines = {}
+    with open(path) as expected:
+        for number, line in enumerate(expected, 1):
+            tokens = line.split()
+            if not tokens:
+                continue
+            if len(tokens) != 19:
+                raise CheckError(f"{path} line {number} has {len(tokens)} fields, not 19")
+            lines.setdefault(int(tokens[0]), []).append((tokens[1], [int(word, 16) for word in tokens[2:]]))
+    return lines
+
+
+def read_stream_frames(path, crossings):
+    """Frame bits f[0..359] of every module and crossing, from the serial fields."""
+    frames = np.zeros((crossings, 8, 360), dtype=np.uint8)
+    with open(path) as stream:
+        for line in stream:
+            tokens = line.split()
+            if not tokens:
+                continue
+            n = int(tokens[0])
+            if n >= crossings:
+                raise CheckError(f"stream.txt has crossing {n}, beyond {crossings - 1}")
+            bits = np.array([[(int(field, 16) >> (119 - k)) & 1 for k in range(120)] for field in tokens[2:]],
+                            dtype=np.uint8).reshape(8, 3, 120)
+            frames[n] = pairs_to_frame(bits)
+    return frames
+
+
+def decode_answers(plan, writes, results):
+    """Answers in packet order; None for a no-op or an answer that never came."""
+    data = bytes(byte for _, byte in writes)
+    times = [t for t, _ in writes]
+    answers = []
+    offset = 0
+    for index, packet in enumerate(plan):
+        code = packet["request"].code
+        if code == packets.NOOP:
+            answers.append(None)
+            continue
+        if offset >= len(data):
+            results.check(False, "answer", f"packet {index} ({packet['label']}) has no answer")
+            answers.append(None)
+            continue
+        try:
+            answer, length = packets.decode_answer(data, offset, packet["request"].count)
+        except packets.PacketError as error:
+            results.check(False, "answer", f"packet {index} ({packet['label']}): {error}")
+            return answers + [None] * (len(plan) - len(answers))
+        expected_code = packets.ANSWER | code
+        if answer.code != expected_code:
+            results.check(False, "answer", f"packet {index} ({packet['label']}) answered with code "
+                                           f"0x{answer.code:02X}, status {answer.status}")
+        answer.time = times[offset + length - 1]
+        answers.append(answer)
+        offset += length
+    results.check(offset == len(data), "answer", f"{len(data) - offset} answer bytes after the last expected answer")
+    return answers
+
+
+# expectations
+
+def matches(expect, answer, answers, corrupt):
+    """(match, what was expected) for one answer."""
+    if "any" in expect:
+        outcomes = [matches(e, answer, answers, corrupt) for e in expect["any"]]
+        return any(ok for ok, _ in outcomes), " or ".join(text for _, text in outcomes)
+    if "after" in expect:
+        earlier = answers[expect["after"]]
+        if earlier is None:
+            return False, f"an answer to packet {expect['after']} first"
+        chosen = expect["cases"].get(str(earlier.status))
+        if chosen is None:
+            return False, f"packet {expect['after']} to end with status {' or '.join(expect['cases'])}"
+        return matches(chosen, answer, answers, corrupt)
+    statuses = expect.get("status", 0)
+    statuses = statuses if isinstance(statuses, list) else [statuses]
+    text = f"status {' or '.join(str(s) for s in statuses)}"
+    if answer is None or answer.status not in statuses:
+        return False, text
+    if answer.status == packets.OK and "data" in expect:
+        mask = expect.get("mask", 0xFFFFFFFF)
+        value = expect["data"] ^ (1 if corrupt else 0)
+        text += f" with data 0x{value & mask:08X} under mask 0x{mask:08X}"
+        if answer.data & mask != value & mask:
+            return False, text
+    if answer.status == packets.OK and "at_least" in expect:
+        text += f" with data at least {expect['at_least']}"
+        if answer.data < expect["at_least"]:
+            return False, text
+    if answer.status == packets.OK and "at_most" in expect:
+        text += f" with data at most {expect['at_most']}"
+        if answer.data > expect["at_most"]:
+            return False, text
+    if answer.status == packets.OK and "between" in expect:
+        low, high = expect["between"]
+        text += f" with data from {low} to {high}"
+        if not low <= answer.data <= high:
+            return False, text
+    if answer.status == packets.OK and "same_as" in expect:
+        earlier = answers[expect["same_as"]]
+        text += f" with the data of packet {expect['same_as']}"
+        if earlier is None or answer.data != earlier.data:
+            return False, text
+    if answer.status == packets.OK and "not_below" in expect:
+        earlier = answers[expect["not_below"]]
+        floor = earlier.data if earlier is not None else 1 << 32
+        text += f" with data at least that of packet {expect['not_below']} ({floor})"
+        if answer.data < floor:
+            return False, text
+    if answer.status == packets.OK and "words" in expect:
+        words = list(expect["words"])
+        if corrupt and words:
+            words[0] ^= 1
+        text += f" with {len(words)} given words"
+        if answer.words != words:
+            return False, text
+    return True, text
+
+
+def describe(answer):
+    if answer is None:
+        return "no answer"
+    text = f"status {answer.status}"
+    if answer.code == packets.ANSWER | packets.READ and answer.status == packets.OK:
+        text += f", data 0x{answer.data:08X}"
+    return text
+
+
+def check_packets(plan, answers, log, results, corrupt):
+    spoiled = False
+    for index, packet in enumerate(plan):
+        expect = packet.get("expect")
+        if expect is None or packet["request"].code == packets.NOOP:
+            continue
+        domain = expect.get("read_after_release")
+        if domain:
+            releases = [t for t, name in log.releases if name == domain and t > packet["due"]]
+            first_read = min((t for t, p, _ in log.reads if p == index), default=None)
+            results.check(releases and first_read is not None and first_read >= releases[0], "register",
+                          f"packet {index} ({packet['label']}): first byte read at {first_read} ps, before the "
+                          f"{domain} reset ended ({releases[:1]})")
+        spoil = corrupt == "register" and not spoiled and "data" in expect
+        spoiled |= spoil
+        ok, text = matches(expect, answers[index], answers, spoil)
+        results.check(ok, "register", f"packet {index} ({packet['label']}): {describe(answers[index])}, "
+                                      f"expected {text}")
+    if corrupt == "register" and not spoiled:
+        raise CheckError("no register expectation with data to corrupt")
+
+
+def check_sweep(check, plan, answers, log, results, corrupt):
+    """Outcomes of a sweep across a reset release: every access first refused, then carried out."""
+    statuses = [answers[p].status if answers[p] is not None else None for p in check["packets"]]
+
+    # last request byte of each step against the release of the domain's reset before its answer
+    offsets = []
+    for p in check["packets"]:
+        taken = log.last_read(p)
+        answer = answers[p]
+        releases = [t for t, domain in log.releases
+                    if domain == check["domain"] and answer is not None and t <= answer.time]
+        offsets.append(None if taken is None or not releases else (taken - releases[-1]) / 1000)
+    print(f"host_check: {check['label']}: last request byte after the release (ns) "
+          + " ".join("-" if o is None else f"{o:.1f}" for o in offsets))
+    before, after = check.get("before", packets.TARGET_RESET), check.get("after", packets.OK)
+    if corrupt == "sweep":
+        before, after = after, before
+    if not check.get("switch", True):
+        # the bridge cannot read a packet while it is in reset itself, so no step is refused
+        ok = all(s in (before, after) for s in statuses)
+        results.check(ok, "sweep", f"{check['label']}: statuses {statuses}, expected {before} or {after}")
+        return
+    switch = next((i for i, s in enumerate(statuses) if s != before), len(statuses))
+    ok = (0 < switch < len(statuses) and all(s == after for s in statuses[switch:]))
+    results.check(ok, "sweep", f"{check['label']}: statuses {statuses}, expected a run of {before} and then "
+                               f"a run of {after}")
+    if ok:
+        print(f"host_check: {check['label']}: status {before} for steps 0 to {switch - 1}, {after} from step "
+              f"{switch} of {len(statuses)}")
+
+
+def spy_status(answers, packet):
+    answer = answers[packet]
+    if answer is None or answer.status != packets.OK:
+        raise CheckError(f"SPY_STATUS read, packet {packet}, has no data")
+    return {"frozen": answer.data & 1, "cause": answer.data >> 1 & 7, "newest": answer.data >> 4 & 0x7F,
+            "bx": answer.data >> 16 & 0xFFFF}
+
+
+def entries_read(answers, plan, pids, base, size, label, kind, results):
+    """{index: words} of the spy entries that the block reads cover whole."""
+    words = {}
+    for p in pids:
+        answer = answers[p]
+        if not results.check(answer is not None and answer.status == packets.OK, kind,
+                             f"{label}: block read packet {p} failed ({describe(answer)})"):
+            continue
+        start = plan[p]["request"].address
+        for k, word in enumerate(answer.words):
+            words[start + k] = word
+    entries = {}
+    for address in sorted(words):
+        index, offset = divmod(address - base, size)
+        if offset == 0 and all(address + k in words for k in range(size)):
+            entries[index] = [words[address + k] for k in range(size)]
+    return entries
+
+
+def check_freeze(check, status, case, results):
+    label = check["label"]
+    results.check(status["frozen"] == 1, check["kind"], f"{label}: SPY_STATUS says not frozen")
+    results.check(status["cause"] == check["cause"], check["kind"],
+                  f"{label}: freeze cause {status['cause']}, expected {check['cause']}")
+    newest = case["bc0_crossing"] + status["bx"]
+    first, last = check["newest"]
+    results.check(first <= newest <= last, check["kind"],
+                  f"{label}: newest crossing {newest} (bx {status['bx']}), expected {first} to {last}")
+    return newest
+
+
+def spy_crossing(newest, status, index):
+    return newest - (status["newest"] - index) % 128
+
+
+def check_input_spy(check, plan, answers, case, frames, results, corrupt):
+    status = spy_status(answers, check["status"])
+    newest = check_freeze(check, status, case, results)
+    entries = entries_read(answers, plan, check["reads"], toplevel.INPUT_SPY_BASE, 128, check["label"],
+                           "input_spy", results)
+    results.check(len(entries) == len(check["reads"]), "input_spy",
+                  f"{check['label']}: {len(entries)} whole entries from {len(check['reads'])} block reads")
+    invalid = check.get("invalid", [])
+    mismatches = 0
+    spoil = corrupt == "input_spy"
+    for index, block in sorted(entries.items()):
+        n = spy_crossing(newest, status, index)
+        for m in range(8):
+            valid = not any(module == m and first <= n <= last for module, first, last in invalid)
+            expected = toplevel.input_spy_words(frames[n, m], valid) + [0] * 4
+            got = list(block[16 * m:16 * m + 16])
+            if spoil:
+                expected[0] ^= 1
+                spoil = False
+            if not valid:
+                # only the valid bit and the empty words of an invalid module are specified
+                expected = [None] * 11 + [expected[11] & 1 << 31] + [0] * 4
+                got[11] &= 1 << 31
+            bad = [w for w in range(16) if expected[w] is not None and got[w] != expected[w]]
+            if bad:
+                mismatches += 1
+                results.check(False, "input_spy", f"{check['label']}: index {index} (crossing {n}) module {m} "
+                                                  f"differs in words {bad}")
+    results.check(mismatches == 0, "input_spy", f"{check['label']}: {mismatches} module frames differ")
+    if mismatches == 0 and entries:
+        print(f"host_check: {check['label']}: entries {sorted(entries)} match crossings "
+              f"{[spy_crossing(newest, status, i) for i in sorted(entries)]}, newest {newest}, cause "
+              f"{status['cause']}")
+
+
+def check_output_spy(check, plan, answers, case, expected, results, corrupt):
+    status = spy_status(answers, check["status"])
+    check_freeze(check, status, case, results)
+    entries = entries_read(answers, plan, check["reads"], toplevel.OUTPUT_SPY_BASE, 64, check["label"],
+                           "output_spy", results)
+    crossings = {}
+    compared = mismatches = 0
+    spoil = corrupt == "output_spy"
+    for index, entry in sorted(entries.items()):
+        results.check(all(w == 0 for w in entry[34:]), "output_spy",
+                      f"{check['label']}: index {index} has data in halves 34 to 63")
+        frame = toplevel.words_from_output_spy(entry)
+        n = case["bc0_crossing"] + (frame[0] >> 48)
+        crossings[index] = n
+        lines = expected.get(n)
+        if lines is None:
+            continue
+        compared += 1
+        same_mask = [words for _, words in lines if words[0] >> 33 & 0xFF == frame[0] >> 33 & 0xFF]
+        reference = list(same_mask[0] if same_mask else lines[0][1])
+        if spoil:
+            reference[1] ^= 1 << 63
+            spoil = False
+        if frame != reference:
+            mismatches += 1
+            results.check(False, "output_spy", f"{check['label']}: index {index} (crossing {n}) differs from "
+                                               f"the model in words {[j for j in range(17) if frame[j] != reference[j]]}")
+
+    # entries a fixed distance apart in the spy hold crossings the same distance apart
+    steps = [(crossings[b] - crossings[a]) - (b - a) % 128 for a in crossings for b in crossings if a != b
+             and (b - a) % 128 < 64]
+    results.check(not any(steps), "output_spy", f"{check['label']}: entries and crossings {crossings} do not "
+                                                f"advance together")
+    results.check(compared >= check.get("compared", 100), "output_spy",
+                  f"{check['label']}: only {compared} entries had model words")
+    results.check(mismatches == 0, "output_spy", f"{check['label']}: {mismatches} of {compared} frames differ")
+    if mismatches == 0:
+        print(f"host_check: {check['label']}: entries {sorted(crossings)} hold crossings "
+              f"{[crossings[i] for i in sorted(crossings)]}, {compared} compared with the model")
+
+
+def read_deferred(path):
+    lines = {}
+    with open(path) as deferred:
+        for number, line in enumerate(deferred, 1):
+            tokens = line.split()
+            if not tokens:
+                continue
+            if len(tokens) != 19:
+                raise CheckError(f"{path} line {number} has {len(tokens)} fields, not 19")
+            lines.setdefault(int(tokens[0]), {})[tokens[1]] = [int(word, 16) for word in tokens[2:]]
+    return lines
+
+
+def check_deferred(check, frames, deferred, results, corrupt):
+    """Each crossing matches one of its lines, and the labels come in the given order, each in one run."""
+    order = check["order"]
+    labels = []
+    spoil = corrupt == "deferred"
+    for n in range(check["from"], check["to"] + 1):
+        frame = frames.get(n)
+        if frame is None:
+            results.check(False, "deferred", f"{check['label']}: crossing {n} never arrived")
+            labels.append(None)
+            continue
+        found = None
+        for label in order:
+            reference = deferred.get(n, {}).get(label)
+            if reference is None:
+                continue
+            if spoil and label == order[-1]:
+                reference = list(reference)
+                reference[0] ^= 1
+            if frame == reference:
+                found = label
+                break
+        if spoil and found == order[-1]:
+            spoil = False
+        labels.append(found)
+        results.check(found is not None, "deferred", f"{check['label']}: crossing {n} matches none of its lines "
+                                                     f"{sorted(deferred.get(n, {}))}")
+    runs = []
+    for label in labels:
+        if not runs or runs[-1] != label:
+            runs.append(label)
+    ok = runs == order
+    results.check(ok, "deferred", f"{check['label']}: labels run {runs}, expected {order}")
+    if ok:
+        first = check["from"] + labels.index(order[-1])
+        print(f"host_check: {check['label']}: crossing {first} is the first with line {order[-1]}, "
+              f"checked word for word")
+
+
+def check_playback(check, plan, answers, case, frames, stream_frames, expected, results, corrupt, calibration,
+                   geometry):
+    status = spy_status(answers, check["status"])
+    newest = case["bc0_crossing"] + status["bx"]
+
+    # the captured crossings, all modules valid, with the loaded entries over them
+    blocks = [toplevel.input_spy_block(stream_frames[spy_crossing(newest, status, index)], [True] * 8)
+              for index in range(128)]
+    for p in check["loads"]:
+        answer = answers[p]
+        request = plan[p]["request"]
+        results.check(answer is not None and answer.status == packets.OK, "playback",
+                      f"{check['label']}: spy load packet {p} was not carried out")
+        for k, word in enumerate(request.words):
+            offset = request.address + k - toplevel.INPUT_SPY_BASE
+            blocks[offset // 128][offset % 128] = word
+    played = toplevel.playback_words(blocks, status["newest"], 0, calibration, geometry, case["t_seed"])
+    if corrupt == "playback":
+        played[0][0] ^= 1 << 33
+
+    def bx(n):
+        return (n - case["bc0_crossing"]) & 0xFFFF
+
+    def played_words(k, n):
+        return [played[k][0] | bx(n) << 48] + played[k][1:]
+
+    def normal(n):
+        return [words for _, words in expected.get(n, [])]
+
+    first, last = check["from"], check["to"]
+    start = None
+    for n0 in range(first, last - 127 + 1):
+        if all(frames.get(n0 + k) == played_words(k, n0 + k) for k in range(128)):
+            start = n0
+            break
+    if not results.check(start is not None, "playback", f"{check['label']}: no run of 128 crossings in {first} to "
+                                                        f"{last} equals the playback of the loaded spy"):
+        for k in range(3):
+            n = first + k
+            print(f"  crossing {n} received {frames.get(n, [0])[0]:016x}, playback entry 0 "
+                  f"{played_words(0, n)[0]:016x}")
+        return
+    outside = [n for n in range(first, last + 1) if not start <= n < start + 128]
+    bad = [n for n in outside if frames.get(n) not in normal(n)]
+    results.check(not bad, "playback", f"{check['label']}: crossings {bad[:5]} around the playback differ from "
+                                       f"the traffic's words")
+    print(f"host_check: {check['label']}: crossings {start} to {start + 127} carry the playback from index "
+          f"{(status['newest'] + 1) % 128}, {len(outside) - len(bad)} crossings around it match the traffic")
+
+
+def load_plan(host):
+    plan = []
+    for index, entry in enumerate(host["packets"]):
+        data = bytes.fromhex(entry["bytes"])
+        request, length = packets.decode_packet(data)
+        if length != len(data):
+            raise CheckError(f"packet {index} has {len(data) - length} bytes after its end")
+        due = FIRST_CROSSING_PS + entry["crossing"] * CROSSING_PS + entry.get("offset_ps", 0)
+        plan.append({"request": request, "label": entry.get("label", f"packet {index}"),
+                     "expect": entry.get("expect"), "due": due})
+    return plan
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case_dir")
+    parser.add_argument("run_dir")
+    parser.add_argument("--corrupt", choices=CORRUPT_KINDS, help="spoil the first expectation of this kind")
+    arguments = parser.parse_args()
+    results = Results()
+    try:
+        with open(os.path.join(arguments.case_dir, "host.json")) as handle:
+            host = json.load(handle)
+        with open(os.path.join(arguments.case_dir, "case.json")) as handle:
+            case = json.load(handle)
+        plan = load_plan(host)
+        log = BridgeLog(os.path.join(arguments.run_dir, "answers.txt"))
+        for index, address in log.patches.items():
+            plan[index]["request"].address = address
+        frames = read_frames(os.path.join(arguments.run_dir, "frames.txt"))
+        expected = read_expected(os.path.join(arguments.case_dir, "expected.txt"))
+        answers = decode_answers(plan, log.writes, results)
+        check_packets(plan, answers, log, results, arguments.corrupt)
+
+        checks = host.get("checks", [])
+        kinds = {check["kind"] for check in checks}
+        if arguments.corrupt and arguments.corrupt != "register" and arguments.corrupt not in kinds:
+            raise CheckError(f"the case has no {arguments.corrupt} check to corrupt")
+        stream_frames = None
+        if kinds & {"input_spy", "playback"}:
+            stream_frames = read_stream_frames(os.path.join(arguments.case_dir, "stream.txt"), case["crossings"])
+        deferred = None
+        if "deferred" in kinds:
+            deferred = read_deferred(os.path.join(arguments.case_dir, "deferred.txt"))
+        calibration = read_table_hex(os.path.join(arguments.case_dir, "calib.hex"))
+        geometry = read_table_hex(os.path.join(arguments.case_dir, "geometry.hex"))
+        for check in checks:
+            kind = check["kind"]
+            if kind == "sweep":
+                check_sweep(check, plan, answers, log, results, arguments.corrupt)
+            elif kind == "input_spy":
+                check_input_spy(check, plan, answers, case, stream_frames, results, arguments.corrupt)
+            elif kind == "output_spy":
+                check_output_spy(check, plan, answers, case, expected, results, arguments.corrupt)
+            elif kind == "deferred":
+                check_deferred(check, frames, deferred, results, arguments.corrupt)
+            elif kind == "playback":
+                check_playback(check, plan, answers, case, frames, stream_frames, expected, results,
+                               arguments.corrupt, calibration, geometry)
+            else:
+                raise CheckError(f"unknown check kind {kind!r}")
+    except (CheckError, OSError, ValueError, KeyError, packets.PacketError) as error:
+        print(f"host_check: {type(error).__name__}: {error}")
+        print(f"{results.passed} passed, {results.failed + 1} failed")
+        return 1
+    answered = sum(answer is not None for answer in answers)
+    print(f"host_check: {len(plan)} packets, {answered} answers, {len(log.reads)} host bytes read, "
+          f"{len(checks)} further checks")
+    print(f"{results.passed} passed, {results.failed} failed")
+    return 0 if results.failed == 0 and results.passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
