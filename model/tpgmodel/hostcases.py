@@ -185,11 +185,19 @@ HOST_TIMING = {"host_clock": {"ppm": -45.0, "drift_ns": 2.0, "drift_period": 48,
 
 def registers_case(out, seed=1):
     """Every register class read and written after lock, with the data path checked throughout."""
-    traffic = Traffic(START + 170, seed)
+    traffic = Traffic(START + 300, seed)
     for n in (600, 601, 602):
         traffic.command(n, FAST_UNKNOWN)
     tables = default_tables()
-    plan = HostPlan().at(START)
+    plan = HostPlan()
+
+    # registers that follow the crossing, each alone with nothing queued ahead of it
+    for crossing in (START, START + 6):
+        plan.at(crossing)
+        plan.read(BX, f"BX at crossing {crossing}",
+                  ok(between=[int(traffic.bx[crossing]), int(traffic.bx[crossing + 2])]))
+        plan.read(TAG_HIGH, "TAG_HIGH", ok(0))
+    plan.at(START + 12)
 
     # host registers
     plan.read(ID, "ID", ok(ID_VALUE))
@@ -214,6 +222,7 @@ def registers_case(out, seed=1):
     plan.read(FC_CONTROL, "FC_CONTROL ignores unlisted bits", ok(0))
     plan.write(TIMING_STATUS, 1, "TIMING_STATUS write", status(packets.READ_ONLY))
     plan.write(FC_ISSUE, 0x3E, "FC_ISSUE of an unknown code", ok())
+    plan.read(toplevel.table_address("calibration", 0, 48), "calibration cell 48", status(packets.BAD_ADDRESS))
 
     # receivers, one module of each side
     for module in (1, 6):
@@ -288,13 +297,10 @@ def registers_case(out, seed=1):
     plan.block_read(0xDFFF, 2, "block read past the output spy", status(packets.BAD_ADDRESS))
     plan.block_write(0x7FFF, [0, 0], "block write from below the input spy", status(packets.BAD_ADDRESS))
 
-    # registers that follow the crossing, each alone after the queue has drained
-    for crossing in (START + 80, START + 100):
-        plan.at(crossing)
-        plan.read(BX, f"BX at crossing {crossing}",
-                  ok(between=[int(traffic.bx[crossing]), int(traffic.bx[crossing + 3])]))
-        plan.read(TAG_HIGH, "TAG_HIGH", ok(0))
-    plan.at(START + 120)
+    # write-only registers read as zero
+    for address, name in ((RESET_REQUEST, "RESET_REQUEST"), (FC_ISSUE, "FC_ISSUE"), (TABLE_COMMIT, "TABLE_COMMIT"),
+                          (rx_address(1, LINK_CONTROL), "LINK_CONTROL module 1")):
+        plan.read(address, f"{name} read", ok(0))
     plan.read(FC_UNKNOWN, "FC_UNKNOWN after the issued unknown code", ok(1))
     plan.read(rx_address(1, FRAMES), "FRAMES module 1 keeps counting", ok(at_least=60))
 
@@ -312,10 +318,10 @@ def busiest_cells(traffic, first, last, count):
 
 def table_update_case(out, seed=1):
     """New calibration and geometry entries committed in mid-traffic; the switch is checked word for word."""
-    traffic = Traffic(START + 150, seed)
+    traffic = Traffic(START + 160, seed)
     tables = default_tables()
-    commit = START + 50
-    window = (commit - 8, commit + 8)
+    commit = START + 80
+    window = (commit - 10, commit + 10)
     plan = HostPlan().at(START)
     plan.read(CORE_STATUS, "CORE_STATUS ready before the update", ok(0x5))
 
@@ -349,9 +355,14 @@ def table_update_case(out, seed=1):
     plan.write(address, 0x100, "table write straight after the commit", status(packets.REFUSED), steady=True)
     plan.write(TABLE_COMMIT, 1, "commit during the drain", status(packets.REFUSED), steady=True)
     plan.read(CORE_STATUS, "CORE_STATUS during the drain: version 1, not ready", ok(0x3), steady=True)
-    plan.read(TABLE_REFUSED, "TABLE_REFUSED counts the two", ok(2))
+    plan.read(address, "table read during the drain", status(packets.REFUSED), steady=True)
+    plan.read(TABLE_REFUSED, "TABLE_REFUSED counts the write and the commit", ok(2))
 
-    # after the drain and refresh the old version holds the new entries and takes writes again
+    # busy for about 36 crossings, then the old version holds the new entries and takes writes again
+    for delay in range(28, TABLE_BUSY_CROSSINGS + 8, 4):
+        plan.at(commit + delay)
+        plan.read(CORE_STATUS, f"CORE_STATUS {delay} crossings after the commit",
+                  ok(0x3) if delay <= TABLE_BUSY_CROSSINGS - 6 else ok(0x3, 0xFFFFFFFB))
     plan.at(commit + TABLE_BUSY_CROSSINGS + 8)
     plan.read(CORE_STATUS, "CORE_STATUS after the refresh", ok(0x7))
     tables.commit(window[1] + 1)
@@ -489,9 +500,10 @@ def playback_case(out, seed=1):
 REQUEST_CLOCKS = 4
 REQUEST_END_PS = REF_PS // 2 + REQUEST_CLOCKS * REF_PS
 HOST_PERIOD_PS = 16667
-SWEEP_STEPS = 12
-SWEEP_SPACING = 8
-SWEEP_START_PS = {"ref": -250000, "core": -250000, "tx": 700000, "rx_left": 700000, "rx_right": 700000,
+SWEEP_STEP_PS = HOST_PERIOD_PS // 2
+SWEEP_STEPS = {"ref": 16, "core": 16, "tx": 16, "rx_left": 16, "rx_right": 16, "host": 6}
+SWEEP_SPACING = 9
+SWEEP_START_PS = {"ref": -150000, "core": -200000, "tx": 680000, "rx_left": 600000, "rx_right": 600000,
                   "host": -100000}
 HOLD_CLOCKS = 60
 
@@ -510,6 +522,9 @@ class DomainProbe:
     def prepare(self, plan):
         """Reads that the later expectations refer to; returns a packet or None."""
         return None
+
+    def carried_out(self):
+        return ok()
 
     def write(self, plan, label, expect, **options):
         raise NotImplementedError
@@ -542,8 +557,8 @@ class CoreProbe(DomainProbe):
         return plan.write(self.address, self.value, label, expect, **options)
 
     def read_back(self, plan, label, write, before):
-        # outcomes run from refused to carried out, so a refused step still finds the first value
-        return plan.read(self.address, label, {"after": write, "cases": {"0": ok(self.value), "1": ok(self.initial)}})
+        refused = ok(self.initial) if before is None else ok(same_as=before)
+        return plan.read(self.address, label, {"after": write, "cases": {"0": ok(self.value), "1": refused}})
 
 
 class CounterProbe(DomainProbe):
@@ -553,10 +568,8 @@ class CounterProbe(DomainProbe):
         self.address = address
 
     def prepare(self, plan):
-        # the first read shows that the counter has counted; a carried-out sweep step clears it later
-        self.step += 1
-        bound = ok(at_least=100 if self.domain.startswith("rx") else 1) if self.step == 1 else ok()
-        return plan.read(self.address, f"{self.domain} counter before", bound)
+        # the counter has counted, so a clear shows
+        return plan.read(self.address, f"{self.domain} counter before", ok(at_least=100))
 
     def write(self, plan, label, expect, **options):
         return plan.write(self.address, 0, label, expect, **options)
@@ -564,6 +577,21 @@ class CounterProbe(DomainProbe):
     def read_back(self, plan, label, write, before):
         return plan.read(self.address, label, {"after": write, "cases": {"0": ok(at_most=2),
                                                                           "1": ok(not_below=before)}})
+
+
+class TxProbe(DomainProbe):
+    # A tx reset clears every tx register, so a write leaves no trace. A read
+    # straight after the release must find the crossing counts not yet loaded.
+    address = TX_STATUS
+
+    def write(self, plan, label, expect, **options):
+        return plan.read(TX_STATUS, label, expect, **options)
+
+    def carried_out(self):
+        return ok(0, 0xFFFFFFFE)
+
+    def read_back(self, plan, label, write, before):
+        return plan.read(TX_STATUS, label, ok(1))
 
 
 class HostProbe(DomainProbe):
@@ -585,7 +613,7 @@ def probe_for(domain):
     if domain == "core":
         return CoreProbe(domain)
     if domain == "tx":
-        return CounterProbe(domain, NOT_DELIVERED)
+        return TxProbe(domain)
     if domain in ("rx_left", "rx_right"):
         return CounterProbe(domain, rx_address(0 if domain == "rx_left" else 5, FRAMES))
     return HostProbe(domain)
@@ -593,9 +621,15 @@ def probe_for(domain):
 
 def register_resets_case(out, seed=1):
     """Accesses to every domain held in reset, and sweeps of accesses across the end of its reset."""
-    order = [("ref", 100), ("core", 100 + 1 * 120), ("tx", 100 + 2 * 120), ("host", 100 + 3 * 120),
-             ("rx_left", START), ("rx_right", START + 120)]
-    traffic = Traffic(START + 250, seed)
+    # ref, core, tx and host need no lock; rx counters count only in lock
+    order = []
+    start = 100
+    for domain in ("ref", "core", "tx", "host", "rx_left", "rx_right"):
+        if domain.startswith("rx"):
+            start = max(start, START)
+        order.append((domain, start))
+        start += 20 + SWEEP_SPACING * SWEEP_STEPS[domain] + 6
+    traffic = Traffic(start + 6, seed)
     plan = HostPlan()
     for domain, start in order:
         probe = probe_for(domain)
@@ -617,38 +651,33 @@ def register_resets_case(out, seed=1):
             plan.read(probe.address if hasattr(probe, "address") else FC_CONTROL, f"{domain} read in reset",
                       status(packets.TARGET_RESET), steady=True)
             plan.at(start + 14)
-            probe.read_back(plan, f"{domain} after the reset", write, before)
-            if isinstance(probe, CoreProbe):
-                probe.value = probe.initial
-                probe.step = 0
+            after = probe.read_back(plan, f"{domain} after the reset", write, before)
 
-        # sweep: one reset per step, the write due one bridge clock later each time
-        writes = []
-        for step in range(SWEEP_STEPS):
-            crossing = start + 20 + SWEEP_SPACING * step
-            traffic.events.append(reset_event(domain, crossing))
-            plan.at(crossing - 3)
-            before = probe.prepare(plan)
-            plan.at(crossing, REQUEST_END_PS + SWEEP_START_PS[domain] + step * HOST_PERIOD_PS)
-            write = probe.write(plan, f"{domain} sweep step {step}", {"any": [status(packets.TARGET_RESET), ok()]},
-                                steady=True)
-            writes.append(write)
-            plan.at(crossing + 5)
-            probe.read_back(plan, f"{domain} sweep step {step} read back", write, before)
+        # Sweep: one reset per step, the access due half a bridge clock later
+        # each time. Each read-back gives the value the next step starts from.
+        writes, resets = [], []
         if domain != "host":
-            plan.checks.append({"kind": "sweep", "label": f"{domain} reset release", "domain": domain,
-                                "packets": writes})
-        else:
-            plan.checks.append({"kind": "sweep", "label": "host reset release", "domain": domain,
-                                "packets": writes, "switch": False})
+            before = after
+        for step in range(SWEEP_STEPS[domain]):
+            crossing = start + 20 + SWEEP_SPACING * step
+            resets.append(crossing)
+            traffic.events.append(reset_event(domain, crossing))
+            plan.at(crossing, REQUEST_END_PS + SWEEP_START_PS[domain] + step * SWEEP_STEP_PS)
+            write = probe.write(plan, f"{domain} sweep step {step}",
+                                {"any": [status(packets.TARGET_RESET), probe.carried_out()]}, steady=True)
+            writes.append(write)
+            plan.at(crossing + 6)
+            before = probe.read_back(plan, f"{domain} sweep step {step} read back", write, before)
+        plan.checks.append({"kind": "sweep", "label": f"{domain} reset release", "domain": domain,
+                            "packets": writes, "resets": resets, "switch": domain != "host"})
 
     traffic.events.sort(key=lambda event: event["crossing"])
     extra = dict(HOST_TIMING, check_to=-1)
     return write_case(out, "register_resets", traffic, [], plan, seed, extra)
 
 
-BUILDERS = {"registers": registers_case, "register_resets": register_resets_case, "table_update": table_update_case, "spy_freeze": spy_freeze_case,
-            "playback": playback_case}
+BUILDERS = {"registers": registers_case, "register_resets": register_resets_case,
+            "table_update": table_update_case, "spy_freeze": spy_freeze_case, "playback": playback_case}
 
 
 def main(argv=None):

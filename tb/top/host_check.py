@@ -16,6 +16,7 @@ from tpgmodel.geometry import read_table_hex
 DETAIL_LIMIT = 10
 FIRST_CROSSING_PS = 112500
 CROSSING_PS = 250000
+HOST_PERIOD_NS = 1000 / 60
 CORRUPT_KINDS = ("register", "sweep", "input_spy", "output_spy", "deferred", "playback")
 PACKET_CODES = {packets.READ, packets.WRITE, packets.BLOCK_READ, packets.BLOCK_WRITE}
 
@@ -235,34 +236,47 @@ def check_packets(plan, answers, log, results, corrupt):
 
 
 def check_sweep(check, plan, answers, log, results, corrupt):
-    """Outcomes of a sweep across a reset release: every access first refused, then carried out."""
-    statuses = [answers[p].status if answers[p] is not None else None for p in check["packets"]]
+    """A sweep of accesses across the end of a reset, one reset per step.
 
-    # last request byte of each step against the release of the domain's reset before its answer
-    offsets = []
-    for p in check["packets"]:
+    Each step is placed by its last request byte against the release of the
+    reset of that step. In that order the steps must be refused (status 1)
+    and then carried out (status 0), and the two steps either side of the
+    change must lie within one bridge clock, so that an access came in the
+    first bridge cycle after the reset ended.
+    """
+    steps = []
+    for p, crossing in zip(check["packets"], check["resets"]):
+        start = FIRST_CROSSING_PS + crossing * CROSSING_PS
+        releases = [t for t, domain in log.releases if domain == check["domain"] and t > start]
         taken = log.last_read(p)
         answer = answers[p]
-        releases = [t for t, domain in log.releases
-                    if domain == check["domain"] and answer is not None and t <= answer.time]
-        offsets.append(None if taken is None or not releases else (taken - releases[-1]) / 1000)
-    print(f"host_check: {check['label']}: last request byte after the release (ns) "
-          + " ".join("-" if o is None else f"{o:.1f}" for o in offsets))
-    before, after = check.get("before", packets.TARGET_RESET), check.get("after", packets.OK)
+        offset = None if taken is None or not releases else (taken - releases[0]) / 1000
+        steps.append((offset, answer.status if answer is not None else None))
+    label = check["label"]
+    if not results.check(all(o is not None for o, _ in steps), "sweep", f"{label}: a step has no release or "
+                                                                        f"was never read"):
+        return
+    steps.sort()
+    statuses = [s for _, s in steps]
+    print(f"host_check: {label}: last request byte after the release (ns) and status: "
+          + " ".join(f"{o:.1f}:{s}" for o, s in steps))
+    before, after = packets.TARGET_RESET, packets.OK
     if corrupt == "sweep":
         before, after = after, before
     if not check.get("switch", True):
-        # the bridge cannot read a packet while it is in reset itself, so no step is refused
-        ok = all(s in (before, after) for s in statuses)
-        results.check(ok, "sweep", f"{check['label']}: statuses {statuses}, expected {before} or {after}")
+        # the bridge reads no packet while it is in reset itself, so none is refused
+        results.check(all(s in (before, after) for s in statuses), "sweep",
+                      f"{label}: statuses {statuses}, expected {before} or {after}")
         return
     switch = next((i for i, s in enumerate(statuses) if s != before), len(statuses))
-    ok = (0 < switch < len(statuses) and all(s == after for s in statuses[switch:]))
-    results.check(ok, "sweep", f"{check['label']}: statuses {statuses}, expected a run of {before} and then "
-                               f"a run of {after}")
-    if ok:
-        print(f"host_check: {check['label']}: status {before} for steps 0 to {switch - 1}, {after} from step "
-              f"{switch} of {len(statuses)}")
+    ok = 0 < switch < len(statuses) and all(s == after for s in statuses[switch:])
+    if results.check(ok, "sweep", f"{label}: statuses in release order {statuses}, expected a run of {before} "
+                                  f"and then a run of {after}"):
+        gap = steps[switch][0] - steps[switch - 1][0]
+        results.check(gap <= HOST_PERIOD_NS, "sweep", f"{label}: the last refused and the first carried-out "
+                                                      f"step lie {gap:.1f} ns apart, more than a bridge clock")
+        print(f"host_check: {label}: refused up to {steps[switch - 1][0]:.1f} ns, carried out from "
+              f"{steps[switch][0]:.1f} ns")
 
 
 def spy_status(answers, packet):

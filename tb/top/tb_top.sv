@@ -21,6 +21,11 @@
 `define DOMAIN_RESET_HOST      dut.host_reset
 `endif
 
+// The image's drive enable of usb_data, to catch both sides driving
+`ifndef USB_DATA_DRIVE
+`define USB_DATA_DRIVE dut.usb_data_drive
+`endif
+
 // Lock flags of the eight modules. Synthesis drops them, so a netlist build
 // defines NO_LOCK_STATUS and is checked from lock_by on.
 `ifndef NO_LOCK_STATUS
@@ -676,6 +681,7 @@ module tb_top;
   int          setup_violations = 0;
   int          strobe_violations = 0;
   int          writes_ignored = 0;
+  int          contentions = 0;
   int          answer_bytes = 0;
 
   // The image launches on its clock behind the insertion delay, and its
@@ -766,6 +772,13 @@ module tb_top;
     join_none
   endtask
 
+  always @(chip_drive or `USB_DATA_DRIVE)
+    if (chip_drive && `USB_DATA_DRIVE) begin
+      contentions++;
+      if (contentions <= DETAIL_LIMIT)
+        $display("tb_top: %0t ps the image and the bridge chip both drive usb_data", $time);
+    end
+
   always @(chip_oe_n)
     if (!chip_oe_n) begin
       chip_drive = 1'b1;
@@ -826,7 +839,9 @@ module tb_top;
     end
 
     // packets due by now enter the receive buffer in order
-    while (next_packet < packet_count && packet_time[next_packet] <= now) begin
+    // A packet that takes its address from an earlier answer waits for it, as a host would.
+    while (next_packet < packet_count && packet_time[next_packet] <= now
+           && (patch_source[next_packet] < 0 || answer_seen[patch_source[next_packet]])) begin
       if (patch_source[next_packet] >= 0)
         patch_address(next_packet);
       if (loaded_bytes == next_byte)
@@ -998,6 +1013,10 @@ module tb_top;
     else
       fail_check("bridge", $sformatf("%0d packets could not take their address from an earlier answer",
                                      patch_failures));
+    if (contentions == 0)
+      pass_check();
+    else
+      fail_check("bridge contention", $sformatf("%0d times the image drove usb_data against the chip", contentions));
     if (setup_violations == 0)
       pass_check();
     else
