@@ -393,102 +393,115 @@ def table_update_case(out, seed=1):
     return write_case(out, "table_update", traffic, lines, plan, seed, extra, deferred)
 
 
-def spy_reads(plan, source, label, entries=(-2, -1, 0, 1)):
-    """Block reads of input and output spy entries around the newest one of a SPY_STATUS read."""
-    inputs, outputs = [], []
-    for offset in entries:
-        patch = {"packet": source, "shift": 4, "mask": 0x7F, "offset": offset}
-        inputs.append(plan.block_read(toplevel.INPUT_SPY_BASE, 128, f"{label} input spy entry {offset:+d}", ok(),
-                                      address_from=dict(patch, scale=128, base=toplevel.INPUT_SPY_BASE)))
-    for offset in entries:
-        patch = {"packet": source, "shift": 4, "mask": 0x7F, "offset": offset}
-        outputs.append(plan.block_read(toplevel.OUTPUT_SPY_BASE, 64, f"{label} output spy entry {offset:+d}", ok(),
-                                       address_from=dict(patch, scale=64, base=toplevel.OUTPUT_SPY_BASE)))
-    return inputs, outputs
+def spy_reads(plan, source, label, base, stride, reads):
+    """Block reads of spy entries relative to the newest one of a SPY_STATUS read: (entry offset, first word, count)."""
+    packets_read = []
+    for offset, first, count in reads:
+        patch = {"packet": source, "shift": 4, "mask": 0x7F, "offset": offset, "scale": stride, "base": base + first}
+        packets_read.append(plan.block_read(base + first, count, f"{label} entry {offset:+d} words {first} to "
+                                                                  f"{first + count - 1}", ok(), address_from=patch))
+    return packets_read
 
 
 def spy_freeze_case(out, seed=1):
     """A spy-freeze command freezes both spies (cause 1), then a lost link freezes them again (cause 3)."""
     traffic = Traffic(START + 420, seed)
     command = START + 2
-    lost = START + 200
+    rearm = START + 170
+    lost = rearm + 140
     traffic.command(command, FAST_SPY_FREEZE)
     traffic.link_down(5, lost)
     tables = default_tables()
     plan = HostPlan().at(command + 6)
 
-    # command freeze
+    # Command freeze: two output entries, one with its empty halves, and two
+    # modules of the newest input entry. The bridge moves about one byte every
+    # four clocks in a block, so the reads are kept short. Which crossings the
+    # output entries near the newest index hold is not specified, so the two
+    # read lie 20 crossings back, where any capture order has written them.
     first = plan.read(SPY_STATUS, "SPY_STATUS after the freeze command", ok(1 | CAUSE_COMMAND << 1, 0xF))
     plan.read(SPY_CONTROL, "SPY_CONTROL while frozen", ok(ARMED))
-    inputs, outputs = spy_reads(plan, first, "command freeze")
+    outputs = spy_reads(plan, first, "command freeze, output spy", toplevel.OUTPUT_SPY_BASE,
+                        toplevel.OUTPUT_SPY_STRIDE, [(-20, 0, 64), (-19, 0, 34)])
+    inputs = spy_reads(plan, first, "command freeze, input spy", toplevel.INPUT_SPY_BASE,
+                       toplevel.SPY_CROSSING_STRIDE, [(0, 96, 32)])
     plan.read(SPY_STATUS, "SPY_STATUS unchanged after the reads", ok(same_as=first))
-    plan.checks.append({"kind": "input_spy", "label": "command freeze, input spy", "status": first, "reads": inputs,
-                        "cause": CAUSE_COMMAND, "newest": [command - 6, command + 2]})
+    # A command in the word of crossing k reaches the core with the strobe of
+    # crossing k + 1, or of k + 2 as crossing zero does, and the core reads
+    # crossing n in its crossing n + 3.
+    newest = [command - 2, command - 1]
     plan.checks.append({"kind": "output_spy", "label": "command freeze, output spy", "status": first,
-                        "reads": outputs, "cause": CAUSE_COMMAND, "newest": [command - 6, command + 2],
-                        "compared": len(outputs)})
+                        "reads": outputs, "cause": CAUSE_COMMAND, "newest": newest, "entries": 2})
+    plan.checks.append({"kind": "input_spy", "label": "command freeze, input spy", "status": first,
+                        "reads": inputs, "cause": CAUSE_COMMAND, "newest": newest, "modules": 2})
 
-    # re-arm, then the link of module 5 stops
-    plan.at(lost - 60)
+    # re-arm, capture all 128 entries again, then the link of module 5 stops
+    plan.at(rearm)
     plan.write(SPY_CONTROL, 0, "disarm", ok())
     plan.write(SPY_CONTROL, ARMED, "re-arm", ok())
+    plan.at(rearm + 4)
     plan.read(SPY_STATUS, "SPY_STATUS capturing again", ok(0, 0x1))
     plan.at(lost + 6)
     second = plan.read(SPY_STATUS, "SPY_STATUS after the lost link", ok(1 | CAUSE_LINK << 1, 0xF))
-    inputs, _ = spy_reads(plan, second, "link freeze", entries=(-2, -1, 0, 1))
+    module = toplevel.SPY_MODULE_STRIDE * 5
+    inputs = spy_reads(plan, second, "link freeze, input spy", toplevel.INPUT_SPY_BASE, toplevel.SPY_CROSSING_STRIDE,
+                       [(0, 64, 64), (-1, module, 12), (1, module, 12)])
     plan.checks.append({"kind": "input_spy", "label": "link freeze, input spy", "status": second,
-                        "reads": inputs, "cause": CAUSE_LINK, "newest": [lost, lost],
+                        "reads": inputs, "cause": CAUSE_LINK, "newest": [lost, lost], "modules": 6,
                         "invalid": [[5, lost, traffic.crossings - 1]]})
 
     lines = expected_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1)
-    return write_case(out, "spy_freeze", traffic, lines, plan, seed, dict(HOST_TIMING))
+    extra = dict(HOST_TIMING, host_stall=dict(HOST_TIMING["host_stall"], rx_per_mille=20, tx_per_mille=20))
+    return write_case(out, "spy_freeze", traffic, lines, plan, seed, extra)
 
 
 def playback_case(out, seed=1):
-    """A register freeze, three entries loaded by block writes, and a playback checked word for word."""
-    traffic = Traffic(START + 330, seed)
+    """A register freeze, modules of three entries loaded by block writes, and a playback checked word for word."""
+    traffic = Traffic(START + 410, seed)
     # captured crossings must all come after the lock bound
     freeze = START + 130
-    play = freeze + 30
-    window = (play - 10, play + 128 + 14)
+    play = freeze + 100
+    window = (play - 10, play + 128 + 30)
     tables = default_tables()
     plan = HostPlan().at(freeze)
     plan.write(SPY_CONTROL, ARMED | FREEZE, "freeze by register", ok(), steady=True)
     plan.at(freeze + 3)
     frozen = plan.read(SPY_STATUS, "SPY_STATUS after the register freeze", ok(1 | CAUSE_REGISTER << 1, 0xF))
 
-    # three entries: the newest, the one before and the oldest
+    # Loads: module 0 of the oldest entry, modules 2 (invalid) and 3 of the
+    # newest, and module 7 of the one before it, each from a busy crossing.
     generator = CrossingGenerator(seed + 2000)
     loads = []
-    for k, offset in enumerate((-1, 0, 1)):
+    for offset, modules, invalid in ((1, [0], []), (0, [2, 3], [2]), (-1, [7], [])):
         codes = generator.crossing("busy").codes
-        valid = [True] * MODULES
-        if k == 1:
-            valid[2] = False
-        if k == 2:
-            valid[0] = valid[7] = False
-        block = toplevel.spy_load(codes[None], [valid], [0x1234 + k])[0]
+        valid = [m not in invalid for m in range(MODULES)]
+        block = toplevel.spy_load(codes[None], [valid], [0x1234 + offset])[0]
+        first = toplevel.SPY_MODULE_STRIDE * modules[0]
+        words = block[first:toplevel.SPY_MODULE_STRIDE * modules[-1] + toplevel.SPY_WORDS_PER_MODULE]
         patch = {"packet": frozen, "shift": 4, "mask": 0x7F, "offset": offset, "scale": 128,
-                 "base": toplevel.INPUT_SPY_BASE}
-        loads.append(plan.block_write(toplevel.INPUT_SPY_BASE, block, f"spy load entry {offset:+d}", ok(),
-                                      address_from=patch))
-        if k == 1:
-            plan.block_read(toplevel.INPUT_SPY_BASE, 128, f"spy load entry {offset:+d} read back",
-                            ok(words=block), address_from=patch)
-    status_read = plan.read(SPY_STATUS, "SPY_STATUS before the playback", ok(1 | CAUSE_REGISTER << 1, 0xF))
+                 "base": toplevel.INPUT_SPY_BASE + first}
+        loads.append(plan.block_write(toplevel.INPUT_SPY_BASE + first, words,
+                                      f"spy load entry {offset:+d} modules {modules}", ok(), address_from=patch,
+                                      steady=True))
+        if offset == 0:
+            plan.block_read(toplevel.INPUT_SPY_BASE + first, len(words), f"spy load entry {offset:+d} read back",
+                            ok(words=words), address_from=patch)
+    status_read = plan.read(SPY_STATUS, "SPY_STATUS before the playback", ok(same_as=frozen))
 
     plan.at(play)
-    plan.write(SPY_CONTROL, ARMED | PLAYBACK, "playback start", ok(), steady=True)
+    start = plan.write(SPY_CONTROL, ARMED | PLAYBACK, "playback start", ok(), steady=True)
     plan.at(play + 4)
     plan.read(SPY_CONTROL, "SPY_CONTROL during the playback", ok(PLAYBACK, PLAYBACK))
     plan.block_write(toplevel.INPUT_SPY_BASE, [0], "spy load during the playback", status(packets.REFUSED))
-    plan.at(play + 128 + 20)
+    plan.at(window[1] + 1)
     plan.read(SPY_CONTROL, "SPY_CONTROL after the playback", ok(0, PLAYBACK))
+    plan.read(SPY_STATUS, "SPY_STATUS still frozen after the playback", ok(same_as=frozen))
 
+    # the core reads crossing n in its crossing n + 3, and the write takes up to two crossings to arrive
     plan.checks.append({"kind": "input_spy", "label": "register freeze, input spy", "status": frozen, "reads": [],
-                        "cause": CAUSE_REGISTER, "newest": [freeze - 2, freeze + 4]})
+                        "cause": CAUSE_REGISTER, "newest": [freeze - 3, freeze - 1], "modules": 0})
     plan.checks.append({"kind": "playback", "label": "playback", "status": status_read, "loads": loads,
-                        "from": window[0], "to": window[1]})
+                        "start": start, "from": window[0], "to": window[1]})
     lines = expected_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1)
     extra = dict(HOST_TIMING, deferred=[list(window)])
     return write_case(out, "playback", traffic, lines, plan, seed, extra)

@@ -287,8 +287,8 @@ def spy_status(answers, packet):
             "bx": answer.data >> 16 & 0xFFFF}
 
 
-def entries_read(answers, plan, pids, base, size, label, kind, results):
-    """{index: words} of the spy entries that the block reads cover whole."""
+def words_read(answers, plan, pids, label, kind, results):
+    """{address: word} of the block reads."""
     words = {}
     for p in pids:
         answer = answers[p]
@@ -298,12 +298,7 @@ def entries_read(answers, plan, pids, base, size, label, kind, results):
         start = plan[p]["request"].address
         for k, word in enumerate(answer.words):
             words[start + k] = word
-    entries = {}
-    for address in sorted(words):
-        index, offset = divmod(address - base, size)
-        if offset == 0 and all(address + k in words for k in range(size)):
-            entries[index] = [words[address + k] for k in range(size)]
-    return entries
+    return words
 
 
 def check_freeze(check, status, case, results):
@@ -323,21 +318,24 @@ def spy_crossing(newest, status, index):
 
 
 def check_input_spy(check, plan, answers, case, frames, results, corrupt):
+    """Modules read back whole (words 0 to 11) against the frames of their crossings, and any empty word 0."""
     status = spy_status(answers, check["status"])
     newest = check_freeze(check, status, case, results)
-    entries = entries_read(answers, plan, check["reads"], toplevel.INPUT_SPY_BASE, 128, check["label"],
-                           "input_spy", results)
-    results.check(len(entries) == len(check["reads"]), "input_spy",
-                  f"{check['label']}: {len(entries)} whole entries from {len(check['reads'])} block reads")
+    label = check["label"]
+    words = words_read(answers, plan, check["reads"], label, "input_spy", results)
     invalid = check.get("invalid", [])
-    mismatches = 0
+    compared = mismatches = 0
     spoil = corrupt == "input_spy"
-    for index, block in sorted(entries.items()):
+    seen = []
+    for index in range(128):
         n = spy_crossing(newest, status, index)
         for m in range(8):
+            base = toplevel.input_spy_address(index, m, 0)
+            if not all(base + w in words for w in range(12)):
+                continue
             valid = not any(module == m and first <= n <= last for module, first, last in invalid)
             expected = toplevel.input_spy_words(frames[n, m], valid) + [0] * 4
-            got = list(block[16 * m:16 * m + 16])
+            got = [words.get(base + w) for w in range(16)]
             if spoil:
                 expected[0] ^= 1
                 spoil = False
@@ -345,57 +343,64 @@ def check_input_spy(check, plan, answers, case, frames, results, corrupt):
                 # only the valid bit and the empty words of an invalid module are specified
                 expected = [None] * 11 + [expected[11] & 1 << 31] + [0] * 4
                 got[11] &= 1 << 31
-            bad = [w for w in range(16) if expected[w] is not None and got[w] != expected[w]]
+            bad = [w for w in range(16) if expected[w] is not None and got[w] is not None and got[w] != expected[w]]
+            compared += 1
+            seen.append(f"{n}/{m}{'' if valid else ' invalid'}")
             if bad:
                 mismatches += 1
-                results.check(False, "input_spy", f"{check['label']}: index {index} (crossing {n}) module {m} "
-                                                  f"differs in words {bad}")
-    results.check(mismatches == 0, "input_spy", f"{check['label']}: {mismatches} module frames differ")
-    if mismatches == 0 and entries:
-        print(f"host_check: {check['label']}: entries {sorted(entries)} match crossings "
-              f"{[spy_crossing(newest, status, i) for i in sorted(entries)]}, newest {newest}, cause "
-              f"{status['cause']}")
+                results.check(False, "input_spy", f"{label}: index {index} (crossing {n}) module {m} differs in "
+                                                  f"words {bad}")
+    results.check(compared == check.get("modules", compared), "input_spy",
+                  f"{label}: {compared} modules read back whole, expected {check.get('modules')}")
+    results.check(mismatches == 0, "input_spy", f"{label}: {mismatches} of {compared} module frames differ")
+    if mismatches == 0:
+        print(f"host_check: {label}: newest crossing {newest} at index {status['newest']}, cause {status['cause']}, "
+              f"crossing/module matched: {' '.join(seen)}")
 
 
 def check_output_spy(check, plan, answers, case, expected, results, corrupt):
+    """Entries read back whole (halves 0 to 33) against the model's words of the crossing in their header."""
     status = spy_status(answers, check["status"])
     check_freeze(check, status, case, results)
-    entries = entries_read(answers, plan, check["reads"], toplevel.OUTPUT_SPY_BASE, 64, check["label"],
-                           "output_spy", results)
+    label = check["label"]
+    words = words_read(answers, plan, check["reads"], label, "output_spy", results)
     crossings = {}
     compared = mismatches = 0
     spoil = corrupt == "output_spy"
-    for index, entry in sorted(entries.items()):
-        results.check(all(w == 0 for w in entry[34:]), "output_spy",
-                      f"{check['label']}: index {index} has data in halves 34 to 63")
-        frame = toplevel.words_from_output_spy(entry)
+    for index in range(128):
+        base = toplevel.output_spy_address(index, 0)
+        if not all(base + j in words for j in range(34)):
+            continue
+        empty = [words[base + j] for j in range(34, 64) if base + j in words]
+        results.check(not any(empty), "output_spy", f"{label}: index {index} has data in halves 34 to 63")
+        frame = toplevel.words_from_output_spy([words[base + j] for j in range(34)])
         n = case["bc0_crossing"] + (frame[0] >> 48)
         crossings[index] = n
         lines = expected.get(n)
-        if lines is None:
+        if not results.check(lines is not None, "output_spy", f"{label}: index {index} holds crossing {n}, which "
+                                                             f"has no model words"):
             continue
         compared += 1
-        same_mask = [words for _, words in lines if words[0] >> 33 & 0xFF == frame[0] >> 33 & 0xFF]
+        same_mask = [line for _, line in lines if line[0] >> 33 & 0xFF == frame[0] >> 33 & 0xFF]
         reference = list(same_mask[0] if same_mask else lines[0][1])
         if spoil:
             reference[1] ^= 1 << 63
             spoil = False
         if frame != reference:
             mismatches += 1
-            results.check(False, "output_spy", f"{check['label']}: index {index} (crossing {n}) differs from "
-                                               f"the model in words {[j for j in range(17) if frame[j] != reference[j]]}")
+            results.check(False, "output_spy", f"{label}: index {index} (crossing {n}) differs from the model in "
+                                               f"words {[j for j in range(17) if frame[j] != reference[j]]}")
 
     # entries a fixed distance apart in the spy hold crossings the same distance apart
-    steps = [(crossings[b] - crossings[a]) - (b - a) % 128 for a in crossings for b in crossings if a != b
-             and (b - a) % 128 < 64]
-    results.check(not any(steps), "output_spy", f"{check['label']}: entries and crossings {crossings} do not "
-                                                f"advance together")
-    results.check(compared >= check.get("compared", 100), "output_spy",
-                  f"{check['label']}: only {compared} entries had model words")
-    results.check(mismatches == 0, "output_spy", f"{check['label']}: {mismatches} of {compared} frames differ")
+    apart = [(a, b) for a in crossings for b in crossings
+             if a != b and crossings[b] - crossings[a] != (b - a) % 128 and (b - a) % 128 < 64]
+    results.check(not apart, "output_spy", f"{label}: entries and crossings {crossings} do not advance together")
+    results.check(compared == check.get("entries", compared) and compared > 0, "output_spy",
+                  f"{label}: {compared} entries compared, expected {check.get('entries')}")
+    results.check(mismatches == 0, "output_spy", f"{label}: {mismatches} of {compared} frames differ")
     if mismatches == 0:
-        print(f"host_check: {check['label']}: entries {sorted(crossings)} hold crossings "
-              f"{[crossings[i] for i in sorted(crossings)]}, {compared} compared with the model")
+        print(f"host_check: {label}: entries {sorted(crossings)} hold crossings "
+              f"{[crossings[i] for i in sorted(crossings)]}, each equal to the model's words")
 
 
 def read_deferred(path):
@@ -450,7 +455,7 @@ def check_deferred(check, frames, deferred, results, corrupt):
               f"checked word for word")
 
 
-def check_playback(check, plan, answers, case, frames, stream_frames, expected, results, corrupt, calibration,
+def check_playback(check, plan, answers, log, case, frames, stream_frames, expected, results, corrupt, calibration,
                    geometry):
     status = spy_status(answers, check["status"])
     newest = case["bc0_crossing"] + status["bx"]
@@ -474,7 +479,7 @@ def check_playback(check, plan, answers, case, frames, stream_frames, expected, 
         return (n - case["bc0_crossing"]) & 0xFFFF
 
     def played_words(k, n):
-        return [played[k][0] | bx(n) << 48] + played[k][1:]
+        return [played[k][0] & (1 << 48) - 1 | bx(n) << 48] + played[k][1:]
 
     def normal(n):
         return [words for _, words in expected.get(n, [])]
@@ -492,12 +497,20 @@ def check_playback(check, plan, answers, case, frames, stream_frames, expected, 
             print(f"  crossing {n} received {frames.get(n, [0])[0]:016x}, playback entry 0 "
                   f"{played_words(0, n)[0]:016x}")
         return
+    # The playback starts at the crossing after the write arrives, and the core
+    # reads crossing n in its crossing n + 3.
+    written = log.last_read(check["start"])
+    arrival = (written - FIRST_CROSSING_PS) // CROSSING_PS
+    results.check(arrival - 3 <= start <= arrival, "playback", f"{check['label']}: the playback write arrived in "
+                                                               f"crossing {arrival}, and the first played crossing "
+                                                               f"is {start}")
     outside = [n for n in range(first, last + 1) if not start <= n < start + 128]
     bad = [n for n in outside if frames.get(n) not in normal(n)]
     results.check(not bad, "playback", f"{check['label']}: crossings {bad[:5]} around the playback differ from "
                                        f"the traffic's words")
     print(f"host_check: {check['label']}: crossings {start} to {start + 127} carry the playback from index "
-          f"{(status['newest'] + 1) % 128}, {len(outside) - len(bad)} crossings around it match the traffic")
+          f"{(status['newest'] + 1) % 128} (write arrived in crossing {arrival}), {len(outside) - len(bad)} "
+          f"crossings around it match the traffic")
 
 
 def load_plan(host):
@@ -557,7 +570,7 @@ def main():
             elif kind == "deferred":
                 check_deferred(check, frames, deferred, results, arguments.corrupt)
             elif kind == "playback":
-                check_playback(check, plan, answers, case, frames, stream_frames, expected, results,
+                check_playback(check, plan, answers, log, case, frames, stream_frames, expected, results,
                                arguments.corrupt, calibration, geometry)
             else:
                 raise CheckError(f"unknown check kind {kind!r}")
