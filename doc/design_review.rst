@@ -42,15 +42,26 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - serious
      - Four-phase handshake cleared by the target's reset; host-side error from
        a synchronized reset and a timeout.
-     - Murphi model ``register_transfer`` (``doc/protocols.rst``); RTL tests
-       *open*, the register bus is not built
+     - Murphi model ``register_transfer`` (``doc/protocols.rst``); top-level
+       ``register_resets``: an access to each of ref, rx left, rx right, core,
+       tx and host while it is held in reset answers status 1 and is never
+       carried out later, and per domain a sweep of accesses across the end of
+       its reset is refused and then carried out in full, the change within
+       one bridge clock of the release. Left: a reset arriving in each phase
+       of a transfer and an access to a target whose clock has stopped are not
+       run at the top level
    * - R4
      - The bridge clock reaches the fabric late and no PLL can cancel it, so
        rising-edge capture fails.
      - serious
      - Capture on the falling edge, launch on the rising edge, check the routed
        insertion delay against 1 to 5 ns.
-     - *open*, the bridge is not built
+     - top level: every case runs the bridge chip model with its assumed
+       window (valid 1 to 7.15 ns after its clock, 8 ns setup), the host cases
+       at 5 ns of insertion delay and the others at 3 ns, with no setup
+       violation and every answer as expected. Left: the routed insertion
+       delay on every seed and both grades, and delays below 3 ns in
+       simulation
    * - R5
      - Seeds ranked by seed-bin energy drop a large shower on a bin corner in
        busy crossings.
@@ -78,7 +89,10 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - Two versions per table, the version carried with the crossing, commits
        and writes refused until drained and refreshed.
      - table controller testbench in ``tb/front``; Murphi model
-       ``table_versions``; top-level commit under traffic: *open*
+       ``table_versions``; top-level ``table_update``: a commit under traffic,
+       every crossing around it equal to the model with either the old or the
+       new tables, the switch made once, and a write, a read and a commit
+       during the drain refused
    * - R9
      - The histogram's distributed RAM exceeds its LUT estimate.
      - moderate
@@ -101,12 +115,19 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - moderate
      - Module enable mask; freeze only on an enabled module going invalid;
        freeze at crossing end.
-     - *open*, the spies are not built
+     - top-level ``spy_enable`` (modules 5 to 7 disabled, the links of 6 and 7
+       lost without a freeze, module 5 enabled again and its link lost with a
+       freeze, cause 3), ``spy_freeze`` (command and link freezes read back
+       against the frames and output words of their crossings) and
+       ``playback`` (register freeze, partial load, playback checked word for
+       word)
    * - R12
      - The input spy needs one more block RAM than its frame bits.
      - minor
      - 21 block RAMs.
-     - *open*, the spies are not built
+     - top-level ``spy_freeze`` and ``spy_enable`` read back entries around
+       the newest one, with the valid bits. Left: a read-back of all 128
+       crossings, about 4 ms of bridge time, is not run
    * - S1
      - A dead link's frames match again when the 16-bit crossing number repeats
        or after a crossing zero.

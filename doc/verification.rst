@@ -85,6 +85,43 @@ from the generator.
                    phase 5
    ==============  ===================================================================
 
+The cases below also carry host traffic through the bridge (see `Host
+traffic`_). They are written by ``python3 -m tpgmodel.hostcases``, which takes
+its packet encoders from ``host/fjord_host``.
+
+.. table:: Top-level cases with host traffic
+   :widths: 20 80
+
+   ===============  ==================================================================
+   case             content
+   ===============  ==================================================================
+   registers        every register class read and written after lock (host, ref, rx
+                    left, rx right, core, tx, spy control, table entries, both spy
+                    windows), read-only, write-only and unlisted bits, bad addresses
+                    and blocks outside the windows; the data path is checked
+                    throughout, so no access disturbs it
+   register_resets  each of ref, rx left, rx right, core, tx and host held in reset
+                    during an access (status 1, nothing carried out later), then per
+                    domain a sweep of accesses across the end of its reset, one reset
+                    per step, and a sweep of core resets that come during a write;
+                    the output is not checked
+   table_update     16 calibration and 6 geometry entries written, read back and
+                    committed in mid-traffic; the switch to the new version is checked
+                    word for word, a write, a read and a commit straight after the
+                    commit are refused (status 3), ``CORE_STATUS`` ready bit and
+                    ``TABLE_REFUSED`` follow the drain and refresh
+   spy_freeze       a spy-freeze command (cause 1) read back from both spies, a re-arm,
+                    then module 5's link lost for good (cause 3): the newest input
+                    entry holds module 5 invalid and the entries before it the frames
+                    sent
+   spy_enable       modules 5 to 7 disabled, then the links of 6 and 7 lost: the spies
+                    keep capturing; module 5 enabled again and its link lost: both
+                    spies freeze (cause 3)
+   playback         a register freeze (cause 2), three entries partly loaded by block
+                    writes (one module loaded invalid), a playback checked word for
+                    word against the model, and a block write during it refused
+   ===============  ==================================================================
+
 The testbench waits for the receivers before it checks anything. Checking
 starts with the first crossing whose input begins after all eight modules are in
 lock (``module_locked``), and from then on every crossing is checked word for
@@ -96,14 +133,98 @@ reset 8 crossings after it, so a fault always meets modules in lock, and
 cases the last module locks in crossings 351 to 371. The synthesized netlist
 has no lock flags, so ``make netlist-smoke`` checks from ``lock_by`` on.
 
-The short run also resets the core, the reference and the transmitter alone in
-mid-traffic (``tb/top/short.sh``). A tx reset is placed late in a busy crossing,
+The short run also resets the core, the reference, the transmitter and the host
+domain alone in mid-traffic (``tb/top/short.sh``); after the host reset every
+word and latency must stay as before. A tx reset is placed late in a busy crossing,
 so that the frame in flight is cut off with its clock, and the first frame after
 it must match and leave at the same ``D`` as before. After an rx reset, the first
 frame each module delivers once it relocks is checked the same way. Two runs of
 the clean case must fail: one with a corrupted expected word, and one with the
 lock bound moved to crossing 150 (``--plusarg lock_by=150``), which must fail on
 the bound.
+
+Host traffic
+------------
+
+The testbench models the bridge chip as a 245-style synchronous FIFO on its own
+clock. ``usb_clk`` runs at 60 MHz with a frequency offset (40 ppm by default,
+-45 ppm in the host cases) and a slow drift of its phase (1 ns, or 2 ns in the
+host cases), shaped as the input pairs' drift is. The image sees the clock
+behind an insertion delay (3 ns by default, 5 ns in the host cases, the top of
+the range in the interface's Host bridge section), and its outputs reach the chip
+2 ns after its clock edge. Every chip output holds for 1 ns after a chip clock
+edge and is valid 7.15 ns after it: a flag moves once at a random time in that
+window, and the data lines show a wrong byte in it, so an image that sampled at
+the wrong edge would read a wrong byte. At every chip clock edge the model checks
+that ``usb_oe_n``, ``usb_rd_n``, ``usb_wr_n`` and (while writing) ``usb_data``
+have been stable for the 8 ns setup time, that ``usb_rd_n`` is low only with
+``usb_oe_n`` low and ``usb_wr_n`` only with it high, and that the image never
+drives ``usb_data`` while the chip does. A byte moves at an edge where the
+chip's flag and the image's strobe are both low. The host stalls each direction
+at random (``usb_rxf_n`` or ``usb_txe_n`` held high for 1 to 12 clocks, with a
+chance of 6 % per edge in the host cases), except while a packet marked steady
+waits, which keeps the timed accesses of a sweep exact.
+
+The host traffic is ``host.json``: each packet has the crossing and offset at
+which it is due, its bytes and the answer expected. A packet can take its
+address from an earlier read (the newest index of ``SPY_STATUS``, so that spy
+entries around the freeze are read), and it then waits for that answer, as a
+host would. The testbench logs every byte that moves, the release of every
+domain reset and every output frame, and ``tb/top/host_check.py`` decodes the
+answers with ``fjord_host`` after the run and checks each one. Beyond single
+answers it checks:
+
+* a sweep across the end of a reset: the steps are ordered by the time of their
+  last request byte after that step's release, they must be refused (status 1)
+  and then carried out (status 0), with no other outcome, and the last refused
+  and the first carried-out step must lie within one bridge clock of each other,
+  so that one access came in the first bridge cycle after the reset ended. The
+  read after each step shows whether the write was carried out, and it must
+  agree with the status. Which register shows a write depends on the domain:
+  ``FC_CONTROL`` for ref, ``FRAMES`` for the rx sides (the link counters keep
+  their values across an rx reset), a calibration entry for the core (a core
+  reset keeps the tables) and ``SCRATCH`` for the host. A tx reset clears every
+  tx register, so the tx steps read ``TX_STATUS`` instead, which must not show
+  loaded counts straight after the release;
+* a sweep of core resets that come during a write: ordered by the time of the
+  last request byte against the assertion, the writes are carried out (status
+  0) and then refused (status 1), and the kept table entry read afterwards
+  shows each write carried out exactly when it was answered 0;
+* spy read-back: freeze flag and cause, the newest crossing against the window
+  that the crossing's timing allows, every input module read whole against the
+  frame bits sent in that crossing (an invalid module against its valid bit and
+  empty words only, because its frame bits are not specified), every output
+  entry against the model's words of the crossing named in its header, with
+  halves 34 to 63 zero;
+* deferred crossings, which the testbench leaves to the checker: each must equal
+  one of its lines in ``deferred.txt``, and the labels must come in the given
+  order, each in one run (the old, then the new table version);
+* playback: the spy content is rebuilt from the frames sent in the captured
+  crossings and the loaded words, the model runs the 128 entries from the oldest
+  with their valid bits and the core's crossing numbers, and exactly one run of
+  128 crossings in the window must equal it, the first within three crossings of
+  the write's arrival, with the crossings around it equal to the traffic's
+  words.
+
+Each case's expectations come from the interface, the specification and the
+model. Where a window is allowed (a freeze's newest crossing, the first crossing
+on a new table version), it comes from the crossing timing (the core reads
+crossing ``n`` in its crossing ``n + 3``) and the time a transfer needs.
+
+Every kind of check is seen to fail once in ``tb/top/short.sh``: the checker runs
+again on the answers of each passing host case with one expectation of one kind
+spoiled (a register value, a sweep's order, an input spy word, an output spy
+word, a deferred line, a played word), and it must fail on that kind. The
+bridge pin checks fail on planted faults in ``table_update``: a read strobe
+forced low with the output enable high, the image's drive of ``usb_data``
+forced on while the chip drives, an output delay of 5 ns on top of the 5 ns
+insertion delay (setup), and an insertion delay of 12 ns, which makes the image
+sample the chip's data in its invalid window (wrong answers).
+
+The bridge moves about one byte every four clocks inside a block (66 ns a byte
+in ``playback``), so a whole spy read-back would take about 4 ms. The cases
+therefore read a few entries around the newest one, and no case reads all 128
+crossings of either spy.
 
 Case format
 -----------
@@ -143,6 +264,13 @@ A case folder holds five files.
      - the tables, 1024 lines each, address ``version * 512 + module * 64 +
        cell``; they must equal ``rtl/tables``, because the image loads its
        tables from there
+   * - ``host.json``
+     - optional: the host packets, each with ``crossing``, ``offset_ps``,
+       ``bytes``, ``label``, ``expect`` and optionally ``steady`` and
+       ``address_from``, and the ``checks`` over several answers
+   * - ``deferred.txt``
+     - optional: lines as in ``expected.txt`` for the crossings in
+       ``deferred``, one per label
 
 The testbench also reads ``not_delivered_allowed`` and ``missing_allowed``
 (crossing ranges that may arrive as not-delivered frames or not at all after a
@@ -150,7 +278,10 @@ reset), ``drift_shape`` (sine or triangle) and ``order`` of an uncertain window:
 ``AB`` (invalid then valid, the default), ``BA`` (valid then invalid), or
 ``BAB`` with ``invalid_by`` for an rx reset, where the module must be invalid
 over exactly one run of crossings that starts by ``invalid_by`` and ends inside
-the window. ``tb/top/run.sh`` states the options
+the window. ``check_to`` ends the output check early (``-1`` leaves the output
+unchecked), ``deferred`` names crossings that the checker compares after the
+run, and ``host_clock`` and ``host_stall`` set the bridge clock and stalls.
+``tb/top/run.sh`` states the options
 in its first comment.
 
 
@@ -171,7 +302,9 @@ Cases from the second review of the plan
    output pairs two bits apart             pin-layer test of the start-up sequencer;
                                            every top-level case rebuilds the frame
                                            from all eleven pairs
-   table write right after a commit        table controller unit test
+   table write right after a commit        table controller unit test; top-level
+                                           ``table_update`` (status 3, nothing
+                                           changed)
    quiet module false lock                 model test over all pair positions; rx unit
                                            test with a quiet module
    reference reset losing the master       timing block unit test; top-level reset of

@@ -455,6 +455,74 @@ def spy_freeze_case(out, seed=1):
     return write_case(out, "spy_freeze", traffic, lines, plan, seed, extra)
 
 
+def window_lines(traffic, tables, first, last, windows, t_seed=DEFAULT_T_SEED):
+    """Expected lines where modules of uncertain windows may be valid or not, one line per valid mask.
+
+    Bit j of a label's index is the valid bit of the j-th module whose window
+    covers the crossing, as the testbench reads the labels.
+    """
+    lines = []
+    for n in range(first, last + 1):
+        open_modules = [w["module"] for w in windows if w["from"] <= n <= w["to"]]
+        valid = list(traffic.valid[n])
+        for index in range(1 << len(open_modules)):
+            for j, m in enumerate(open_modules):
+                valid[m] = bool(index >> j & 1)
+            lines.append((n, chr(ord("A") + index),
+                          tables.words(n, traffic.codes[n], valid, t_seed, traffic.bx[n])))
+    return lines
+
+
+def spy_enable_case(out, seed=1):
+    """Disabled modules whose links die never freeze the spies; an enabled one does (cause 3)."""
+    traffic = Traffic(START + 190, seed)
+    disable = START
+    dead = START + 20
+    enable = START + 40
+    lost = START + 70
+    tables = default_tables()
+
+    # modules 5 to 7 disabled, 6 and 7 then unconnected, 5 enabled again and its link lost
+    traffic.valid[disable:, 5:8] = False
+    traffic.valid[enable:lost, 5] = True
+    for module in (6, 7):
+        traffic.down[dead:, module] = True
+        traffic.events.append({"type": "link_down", "module": module, "from": dead, "to": traffic.crossings - 1})
+    traffic.link_down(5, lost)
+
+    # A register write reaches the core within a few crossings, so each module's
+    # valid bit may change anywhere in those crossings, once.
+    reach = 6
+    windows = [{"module": m, "from": disable - 3, "to": disable + reach, "order": "BA"} for m in (6, 7)]
+    windows.append({"module": 5, "from": disable - 3, "to": enable + reach, "order": "BAB",
+                    "invalid_by": disable + reach})
+
+    plan = HostPlan().at(disable)
+    plan.write(MODULE_ENABLE, 0x1F, "modules 5 to 7 disabled", ok(), steady=True)
+    plan.read(MODULE_ENABLE, "MODULE_ENABLE", ok(0x1F))
+    for crossing in (dead + 6, dead + 14):
+        plan.at(crossing)
+        plan.read(SPY_STATUS, f"SPY_STATUS at crossing {crossing}, still capturing",
+                  ok(0, 0x1, field_between=[16, 0xFFFF, int(traffic.bx[crossing - 5]), int(traffic.bx[crossing - 1])]),
+                  steady=True)
+    plan.at(enable)
+    plan.write(MODULE_ENABLE, 0x3F, "module 5 enabled again", ok(), steady=True)
+    plan.at(lost - 6)
+    plan.read(SPY_STATUS, "SPY_STATUS before the enabled link is lost", ok(0, 0x1))
+    plan.at(lost + 6)
+    frozen = plan.read(SPY_STATUS, "SPY_STATUS after the enabled link is lost", ok(1 | CAUSE_LINK << 1, 0xF))
+    module = toplevel.SPY_MODULE_STRIDE * 4
+    inputs = spy_reads(plan, frozen, "enabled link lost, input spy", toplevel.INPUT_SPY_BASE,
+                       toplevel.SPY_CROSSING_STRIDE, [(0, module, 32), (-1, module, 32)])
+    plan.checks.append({"kind": "input_spy", "label": "enabled link lost, input spy", "status": frozen,
+                        "reads": inputs, "cause": CAUSE_LINK, "newest": [lost, lost], "modules": 4,
+                        "invalid": [[5, lost, traffic.crossings - 1]]})
+
+    lines = window_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1, windows)
+    extra = dict(HOST_TIMING, uncertain=windows)
+    return write_case(out, "spy_enable", traffic, lines, plan, seed, extra)
+
+
 def playback_case(out, seed=1):
     """A register freeze, modules of three entries loaded by block writes, and a playback checked word for word."""
     traffic = Traffic(START + 410, seed)
@@ -519,6 +587,13 @@ SWEEP_SPACING = 9
 SWEEP_START_PS = {"ref": -150000, "core": -200000, "tx": 680000, "rx_left": 600000, "rx_right": 600000,
                   "host": -100000}
 HOLD_CLOCKS = 60
+
+# Writes whose last byte comes from about 350 ns before to 50 ns after a core
+# reset asserts; the reset lasts 1 us, so every step ends inside it.
+ASSERT_STEPS = 24
+ASSERT_START_PS = -470000
+ASSERT_CLOCKS = 40
+ASSERT_SPACING = 10
 
 
 def reset_event(domain, crossing, clocks=REQUEST_CLOCKS):
@@ -684,13 +759,46 @@ def register_resets_case(out, seed=1):
         plan.checks.append({"kind": "sweep", "label": f"{domain} reset release", "domain": domain,
                             "packets": writes, "resets": resets, "switch": domain != "host"})
 
+    # The host never stalls a request here, so that each step is read at the time it is due.
+    for packet in plan.packets:
+        packet["steady"] = True
     traffic.events.sort(key=lambda event: event["crossing"])
     extra = dict(HOST_TIMING, check_to=-1)
     return write_case(out, "register_resets", traffic, [], plan, seed, extra)
 
 
+def reset_during_write_case(out, seed=1):
+    """Core resets that come during a table write: a write answered 0 was carried out, one answered 1 never is."""
+    start = 100
+    traffic = Traffic(start + ASSERT_SPACING * ASSERT_STEPS + 10, seed)
+    plan = HostPlan().at(start - 10)
+
+    # the core keeps its tables over a reset, so the entry read afterwards shows whether the write was done
+    probe = CoreProbe("core")
+    before = plan.read(probe.address, "core entry before the resets", ok(probe.initial))
+    writes, resets = [], []
+    for step in range(ASSERT_STEPS):
+        crossing = start + ASSERT_SPACING * step
+        resets.append(crossing)
+        traffic.events.append(reset_event("core", crossing, ASSERT_CLOCKS))
+        plan.at(crossing - 1, CROSSING_PS + REF_PS // 2 + ASSERT_START_PS + step * HOST_PERIOD_PS)
+        write = probe.write(plan, f"core write as the reset comes, step {step}",
+                            {"any": [status(packets.TARGET_RESET), ok()]})
+        writes.append(write)
+        plan.at(crossing + 6)
+        before = probe.read_back(plan, f"core write as the reset comes, step {step}, read back", write, before)
+    plan.checks.append({"kind": "sweep", "label": "core reset during a write", "domain": "core", "edge": "assert",
+                        "packets": writes, "resets": resets, "switch": True})
+    for packet in plan.packets:
+        packet["steady"] = True
+    extra = dict(HOST_TIMING, check_to=-1, lock_by=traffic.crossings - 1)
+    return write_case(out, "reset_during_write", traffic, [], plan, seed, extra)
+
+
 BUILDERS = {"registers": registers_case, "register_resets": register_resets_case,
-            "table_update": table_update_case, "spy_freeze": spy_freeze_case, "playback": playback_case}
+            "reset_during_write": reset_during_write_case,
+            "table_update": table_update_case, "spy_freeze": spy_freeze_case, "spy_enable": spy_enable_case,
+            "playback": playback_case}
 
 
 def main(argv=None):

@@ -50,7 +50,7 @@ class BridgeLog:
     """Bytes the image read and wrote, patched addresses and domain reset releases, times in ps."""
 
     def __init__(self, path):
-        self.reads, self.writes, self.patches, self.releases = [], [], {}, []
+        self.reads, self.writes, self.patches, self.releases, self.asserts = [], [], {}, [], []
         with open(path) as log:
             for number, line in enumerate(log, 1):
                 tokens = line.split()
@@ -64,6 +64,8 @@ class BridgeLog:
                     self.patches[int(tokens[1])] = int(tokens[2])
                 elif tokens[0] == "release" and len(tokens) == 3:
                     self.releases.append((int(tokens[1]), tokens[2]))
+                elif tokens[0] == "assert" and len(tokens) == 3:
+                    self.asserts.append((int(tokens[1]), tokens[2]))
                 else:
                     raise CheckError(f"{path} line {number} is not a bridge log line: {line.strip()}")
 
@@ -183,6 +185,11 @@ def matches(expect, answer, answers, corrupt):
         text += f" with data from {low} to {high}"
         if not low <= answer.data <= high:
             return False, text
+    if answer.status == packets.OK and "field_between" in expect:
+        shift, mask, low, high = expect["field_between"]
+        text += f" with bits from {shift} (mask 0x{mask:X}) from {low} to {high}"
+        if not low <= answer.data >> shift & mask <= high:
+            return False, text
     if answer.status == packets.OK and "same_as" in expect:
         earlier = answers[expect["same_as"]]
         text += f" with the data of packet {expect['same_as']}"
@@ -244,23 +251,29 @@ def check_sweep(check, plan, answers, log, results, corrupt):
     change must lie within one bridge clock, so that an access came in the
     first bridge cycle after the reset ended.
     """
+    assertion = check.get("edge") == "assert"
+    edges = log.asserts if assertion else log.releases
     steps = []
     for p, crossing in zip(check["packets"], check["resets"]):
         start = FIRST_CROSSING_PS + crossing * CROSSING_PS
-        releases = [t for t, domain in log.releases if domain == check["domain"] and t > start]
+        times = [t for t, domain in edges if domain == check["domain"] and t > start]
         taken = log.last_read(p)
         answer = answers[p]
-        offset = None if taken is None or not releases else (taken - releases[0]) / 1000
+        offset = None if taken is None or not times else (taken - times[0]) / 1000
         steps.append((offset, answer.status if answer is not None else None))
     label = check["label"]
-    if not results.check(all(o is not None for o, _ in steps), "sweep", f"{label}: a step has no release or "
+    edge = "assertion" if assertion else "release"
+    if not results.check(all(o is not None for o, _ in steps), "sweep", f"{label}: a step has no reset {edge} or "
                                                                         f"was never read"):
         return
     steps.sort()
     statuses = [s for _, s in steps]
-    print(f"host_check: {label}: last request byte after the release (ns) and status: "
+    print(f"host_check: {label}: last request byte after the reset {edge} (ns) and status: "
           + " ".join(f"{o:.1f}:{s}" for o, s in steps))
     before, after = packets.TARGET_RESET, packets.OK
+    if assertion:
+        # carried out while the reset is still ahead, refused once it has come
+        before, after = after, before
     if corrupt == "sweep":
         before, after = after, before
     if not check.get("switch", True):
@@ -270,12 +283,15 @@ def check_sweep(check, plan, answers, log, results, corrupt):
         return
     switch = next((i for i, s in enumerate(statuses) if s != before), len(statuses))
     ok = 0 < switch < len(statuses) and all(s == after for s in statuses[switch:])
-    if results.check(ok, "sweep", f"{label}: statuses in release order {statuses}, expected a run of {before} "
-                                  f"and then a run of {after}"):
+    if results.check(ok, "sweep", f"{label}: statuses in {edge} order {statuses}, expected a run of {before} "
+                                  f"and then a run of {after}") and not assertion:
         gap = steps[switch][0] - steps[switch - 1][0]
         results.check(gap <= HOST_PERIOD_NS, "sweep", f"{label}: the last refused and the first carried-out "
                                                       f"step lie {gap:.1f} ns apart, more than a bridge clock")
         print(f"host_check: {label}: refused up to {steps[switch - 1][0]:.1f} ns, carried out from "
+              f"{steps[switch][0]:.1f} ns")
+    elif ok:
+        print(f"host_check: {label}: carried out up to {steps[switch - 1][0]:.1f} ns, refused from "
               f"{steps[switch][0]:.1f} ns")
 
 

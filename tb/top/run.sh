@@ -28,6 +28,8 @@
 #                                longest stall in clocks
 # A case with host.json sends its packets through the bridge model, and tb/top/host_check.py checks
 # every answer after the run. --corrupt-host KIND spoils one expectation of that kind, which must fail.
+# Plusargs insertion_delay=PS and output_delay=PS override the case's bridge timing, and
+# bridge_fault=strobe or bridge_fault=contention plants a fault on the bridge pins.
 # --reset adds a ref, core, tx or host reset event with allowances from the latency budget.
 # --files replaces rtl/files.f and the sim/ecp5 models with another file list.
 # With COVERAGE_DIR set, a separate model is built with line coverage, and the data of every
@@ -183,8 +185,8 @@ awk -v n="$crossings" -v a="$start" -v b="$finish" \
 
 result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$run/sim.log" | tail -1)
 
-# Answers of the bridge and the deferred crossings, checked only after a clean simulation
-if [ ${#host[@]} -gt 0 ] && [ $status -eq 0 ] && [ -n "$result" ]; then
+# Answers of the bridge and the deferred crossings, once the simulation has run to its end
+if [ ${#host[@]} -gt 0 ] && [ -n "$result" ] && [ -f "$run/answers.txt" ]; then
     check=(python3 tb/top/host_check.py "$case_dir" "$run")
     [ -n "$corrupt_host" ] && check+=(--corrupt "$corrupt_host")
     PYTHONPATH="$root/model:$root/host" "${check[@]}" > "$run/host_check.log" 2>&1

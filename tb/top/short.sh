@@ -87,5 +87,28 @@ for pair in registers:register register_resets:sweep table_update:deferred spy_f
   fi
 done
 
+# Each bridge pin check must fail on a planted fault: a read strobe without
+# output enable, both sides driving usb_data, outputs that reach the chip too
+# late for its 8 ns setup, and a clock so late that the image samples the
+# chip's data in its invalid window.
+for fault in bridge_fault=strobe:"bridge strobes" bridge_fault=contention:"bridge contention" \
+    output_delay=5000:"bridge setup" insertion_delay=12000:"answer|register"; do
+  plusarg=${fault%%:*}
+  kind=${fault#*:}
+  log=${BUILD:-build}/top/fault_${plusarg%%=*}_${plusarg#*=}.txt
+  echo "== top_table_update with $plusarg, must fail"
+  if bash tb/top/run.sh tests/cases/top_table_update --plusarg "$plusarg" > "$log" 2>&1; then
+    echo "short.sh: the run with $plusarg passed"
+    failed=$((failed + 1))
+  elif grep -qE "^FAIL ($kind): " "$log"; then
+    grep -m 1 -E "^FAIL ($kind): " "$log"
+    passed=$((passed + 1))
+  else
+    tail -n 5 "$log"
+    echo "short.sh: the run with $plusarg failed, but not on $kind"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -772,6 +772,26 @@ module tb_top;
     join_none
   endtask
 
+  // Planted faults: a read strobe without output enable, or the image driving
+  // usb_data while the chip drives it, once the first packet has been read.
+  string bridge_fault;
+
+  initial begin
+    wait (case_ready && next_byte > 0);
+    if (bridge_fault == "strobe") begin
+      @(posedge usb_clk iff usb_oe_n);
+      force usb_rd_n = 1'b0;
+      @(posedge usb_clk);
+      release usb_rd_n;
+    end else if (bridge_fault == "contention") begin
+      @(posedge chip_drive);
+      #(1000);
+      force `USB_DATA_DRIVE = 1'b1;
+      #(2000);
+      release `USB_DATA_DRIVE;
+    end
+  end
+
   always @(chip_drive or `USB_DATA_DRIVE)
     if (chip_drive && `USB_DATA_DRIVE) begin
       contentions++;
@@ -914,20 +934,20 @@ module tb_top;
       $fdisplay(host_fd, "patch %0d %0d", p, address);
   endtask
 
-  // domain reset releases, for the bridge log
+  // domain resets, for the bridge log
   localparam string RELEASE_NAMES [6] = '{"ref", "rx_left", "rx_right", "core", "tx", "host"};
 
-  task automatic log_release(input int domain);
+  task automatic log_reset(input int domain, input bit level);
     if (host_fd != 0 && case_ready)
-      $fdisplay(host_fd, "release %0d %s", $time, RELEASE_NAMES[domain]);
+      $fdisplay(host_fd, "%s %0d %s", level ? "assert" : "release", $time, RELEASE_NAMES[domain]);
   endtask
 
-  always @(negedge `DOMAIN_RESET_REF) log_release(0);
-  always @(negedge `DOMAIN_RESET_RX_LEFT) log_release(1);
-  always @(negedge `DOMAIN_RESET_RX_RIGHT) log_release(2);
-  always @(negedge `DOMAIN_RESET_CORE) log_release(3);
-  always @(negedge `DOMAIN_RESET_TX) log_release(4);
-  always @(negedge `DOMAIN_RESET_HOST) log_release(5);
+  always @(`DOMAIN_RESET_REF) log_reset(0, `DOMAIN_RESET_REF);
+  always @(`DOMAIN_RESET_RX_LEFT) log_reset(1, `DOMAIN_RESET_RX_LEFT);
+  always @(`DOMAIN_RESET_RX_RIGHT) log_reset(2, `DOMAIN_RESET_RX_RIGHT);
+  always @(`DOMAIN_RESET_CORE) log_reset(3, `DOMAIN_RESET_CORE);
+  always @(`DOMAIN_RESET_TX) log_reset(4, `DOMAIN_RESET_TX);
+  always @(`DOMAIN_RESET_HOST) log_reset(5, `DOMAIN_RESET_HOST);
 
   initial begin
     usb_rxf_n = 1'b1;
@@ -1408,8 +1428,10 @@ module tb_top;
                      expected_words[chosen * WORDS + j]);
     end
 
+    // After a BAB window the module stays valid, unless its line says it goes invalid again
     foreach (uncertain_module[w])
-      if (n >= uncertain_from[w] && (n <= uncertain_to[w] || uncertain_order[w] == ORDER_BAB))
+      if (n >= uncertain_from[w] && (n <= uncertain_to[w] || (uncertain_order[w] == ORDER_BAB
+                                     && expected_words[chosen * WORDS][33 + uncertain_module[w]])))
         follow_window(w, n, valid[uncertain_module[w]]);
   endtask
 
@@ -1602,6 +1624,11 @@ module tb_top;
     if (!$value$plusargs("expected=%s", path))
       $fatal(1, "tb_top: +expected=FILE is required");
     load_expected(path);
+    // board timing overrides, and faults forced on the bridge pins, to see the bridge checks fail
+    void'($value$plusargs("insertion_delay=%d", insertion_delay));
+    void'($value$plusargs("output_delay=%d", output_delay));
+    if (!$value$plusargs("bridge_fault=%s", bridge_fault))
+      bridge_fault = "";
     if ($value$plusargs("lock_by=%d", lock_by) && (lock_by < check_from || lock_by >= crossings))
       $fatal(1, "tb_top: +lock_by=%0d lies outside crossings %0d to %0d", lock_by, check_from, crossings - 1);
     if ($test$plusargs("corrupt"))
