@@ -47,9 +47,11 @@ cover marked *open* does not exist yet, and the README's known issues list it.
        tx and host while it is held in reset answers status 1 and is never
        carried out later, and per domain a sweep of accesses across the end of
        its reset is refused and then carried out in full, the change within
-       one bridge clock of the release. Left: a reset arriving in each phase
-       of a transfer and an access to a target whose clock has stopped are not
-       run at the top level
+       one bridge clock of the release; ``write_interrupted``: core resets
+       swept across a table write in flight, which fails because two writes
+       answered with status 1 were carried out (``doc/verification.rst``).
+       Left: resets during a transfer to the other targets, and an access to a
+       target whose clock has stopped, are not run at the top level
    * - R4
      - The bridge clock reaches the fabric late and no PLL can cancel it, so
        rising-edge capture fails.

@@ -92,35 +92,37 @@ its packet encoders from ``host/fjord_host``.
 .. table:: Top-level cases with host traffic
    :widths: 20 80
 
-   ===============  ==================================================================
-   case             content
-   ===============  ==================================================================
-   registers        every register class read and written after lock (host, ref, rx
-                    left, rx right, core, tx, spy control, table entries, both spy
-                    windows), read-only, write-only and unlisted bits, bad addresses
-                    and blocks outside the windows; the data path is checked
-                    throughout, so no access disturbs it
-   register_resets  each of ref, rx left, rx right, core, tx and host held in reset
-                    during an access (status 1, nothing carried out later), then per
-                    domain a sweep of accesses across the end of its reset, one reset
-                    per step, and a sweep of core resets that come during a write;
-                    the output is not checked
-   table_update     16 calibration and 6 geometry entries written, read back and
-                    committed in mid-traffic; the switch to the new version is checked
-                    word for word, a write, a read and a commit straight after the
-                    commit are refused (status 3), ``CORE_STATUS`` ready bit and
-                    ``TABLE_REFUSED`` follow the drain and refresh
-   spy_freeze       a spy-freeze command (cause 1) read back from both spies, a re-arm,
-                    then module 5's link lost for good (cause 3): the newest input
-                    entry holds module 5 invalid and the entries before it the frames
-                    sent
-   spy_enable       modules 5 to 7 disabled, then the links of 6 and 7 lost: the spies
-                    keep capturing; module 5 enabled again and its link lost: both
-                    spies freeze (cause 3)
-   playback         a register freeze (cause 2), three entries partly loaded by block
-                    writes (one module loaded invalid), a playback checked word for
-                    word against the model, and a block write during it refused
-   ===============  ==================================================================
+   ==================  ==================================================================
+   case                content
+   ==================  ==================================================================
+   registers           every register class read and written after lock (host, ref, rx
+                       left, rx right, core, tx, spy control, table entries, both spy
+                       windows), read-only, write-only and unlisted bits, bad addresses
+                       and blocks outside the windows; the data path is checked
+                       throughout, so no access disturbs it
+   register_resets     each of ref, rx left, rx right, core, tx and host held in reset
+                       during an access (status 1, nothing carried out later), then per
+                       domain a sweep of accesses across the end of its reset, one reset
+                       per step; the output is not checked
+   write_interrupted   core resets of 1 µs swept in bridge-clock steps across a table
+                       write in flight; each write's status must agree with the entry
+                       read after the reset (fails, see below)
+   table_update        16 calibration and 6 geometry entries written, read back and
+                       committed in mid-traffic; the switch to the new version is checked
+                       word for word, a write, a read and a commit straight after the
+                       commit are refused (status 3), ``CORE_STATUS`` ready bit and
+                       ``TABLE_REFUSED`` follow the drain and refresh
+   spy_freeze          a spy-freeze command (cause 1) read back from both spies, a re-arm,
+                       then module 5's link lost for good (cause 3): the newest input
+                       entry holds module 5 invalid and the entries before it the frames
+                       sent
+   spy_enable          modules 5 to 7 disabled, then the links of 6 and 7 lost: the spies
+                       keep capturing; module 5 enabled again and its link lost: both
+                       spies freeze (cause 3)
+   playback            a register freeze (cause 2), three entries partly loaded by block
+                       writes (one module loaded invalid), a playback checked word for
+                       word against the model, and a block write during it refused
+   ==================  ==================================================================
 
 The testbench waits for the receivers before it checks anything. Checking
 starts with the first crossing whose input begins after all eight modules are in
@@ -186,7 +188,8 @@ answers it checks:
   reset keeps the tables) and ``SCRATCH`` for the host. A tx reset clears every
   tx register, so the tx steps read ``TX_STATUS`` instead, which must not show
   loaded counts straight after the release;
-* a sweep of core resets that come during a write: ordered by the time of the
+* a sweep of core resets that come during a write (``write_interrupted``):
+  ordered by the time of the
   last request byte against the assertion, the writes are carried out (status
   0) and then refused (status 1), and the kept table entry read afterwards
   shows each write carried out exactly when it was answered 0;
@@ -220,6 +223,13 @@ forced low with the output enable high, the image's drive of ``usb_data``
 forced on while the chip drives, an output delay of 5 ns on top of the 5 ns
 insertion delay (setup), and an insertion delay of 12 ns, which makes the image
 sample the chip's data in its invalid window (wrong answers).
+
+``write_interrupted`` fails. Of the 24 writes, the reset came during the
+transfer of two (steps 3 and 10, their last request byte 169 and 166 ns ahead
+of the reset assertion) that were answered with status 1 and still carried out: the entry read afterwards holds the value they wrote.
+The interface allows only status 0 with the write done or status 1 with the
+write never done (Collisions and ordering, reset of the target during a
+transfer). The case stays in CI as a failing case until the image is fixed.
 
 The bridge moves about one byte every four clocks inside a block (66 ns a byte
 in ``playback``), so a whole spy read-back would take about 4 ms. The cases

@@ -767,7 +767,7 @@ def register_resets_case(out, seed=1):
     return write_case(out, "register_resets", traffic, [], plan, seed, extra)
 
 
-def reset_during_write_case(out, seed=1):
+def write_interrupted_case(out, seed=1):
     """Core resets that come during a table write: a write answered 0 was carried out, one answered 1 never is."""
     start = 100
     traffic = Traffic(start + ASSERT_SPACING * ASSERT_STEPS + 10, seed)
@@ -792,11 +792,11 @@ def reset_during_write_case(out, seed=1):
     for packet in plan.packets:
         packet["steady"] = True
     extra = dict(HOST_TIMING, check_to=-1, lock_by=traffic.crossings - 1)
-    return write_case(out, "reset_during_write", traffic, [], plan, seed, extra)
+    return write_case(out, "write_interrupted", traffic, [], plan, seed, extra)
 
 
 BUILDERS = {"registers": registers_case, "register_resets": register_resets_case,
-            "reset_during_write": reset_during_write_case,
+            "write_interrupted": write_interrupted_case,
             "table_update": table_update_case, "spy_freeze": spy_freeze_case, "spy_enable": spy_enable_case,
             "playback": playback_case}
 
