@@ -50,8 +50,10 @@ cover marked *open* does not exist yet, and the README's known issues list it.
        one bridge clock of the release; ``write_interrupted``: core resets
        swept across a table write in flight, which fails because two writes
        answered with status 1 were carried out (``doc/verification.rst``).
-       Left: resets during a transfer to the other targets, and an access to a
-       target whose clock has stopped, are not run at the top level
+       ``clock_stopped``: with the reference stopped, every target but the host
+       answers status 1 and no write is carried out (``CLOCK_STATUS`` bit 8
+       fails). Left: resets during a transfer to the other targets are not run
+       at the top level
    * - R4
      - The bridge clock reaches the fabric late and no PLL can cancel it, so
        rising-edge capture fails.

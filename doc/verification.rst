@@ -107,6 +107,10 @@ its packet encoders from ``host/fjord_host``.
    write_interrupted   core resets of 1 µs swept in bridge-clock steps across a table
                        write in flight; each write's status must agree with the entry
                        read after the reset (fails, see below)
+   clock_stopped       the reference held low for 30 crossings: ref, rx, core and tx
+                       registers answer status 1 (never a timeout), the host registers
+                       keep working, ``CLOCK_STATUS`` shows the loss, and every target
+                       answers again once the PLLs have locked (fails, see below)
    table_update        16 calibration and 6 geometry entries written, read back and
                        committed in mid-traffic; the switch to the new version is checked
                        word for word, a write, a read and a commit straight after the
@@ -230,6 +234,11 @@ of the reset assertion) that were answered with status 1 and still carried out: 
 The interface allows only status 0 with the write done or status 1 with the
 write never done (Collisions and ordering, reset of the target during a
 transfer). The case stays in CI as a failing case until the image is fixed.
+
+``clock_stopped`` fails on one bit. While the reference is absent,
+``CLOCK_STATUS`` bit 8 (ref domain in reset) reads 0, although the interface
+says that the reference domain is held in reset while it has no clock (Register
+transfer). The ref registers do answer status 1 then.
 
 The bridge moves about one byte every four clocks inside a block (66 ns a byte
 in ``playback``), so a whole spy read-back would take about 4 ms. The cases

@@ -795,8 +795,48 @@ def write_interrupted_case(out, seed=1):
     return write_case(out, "write_interrupted", traffic, [], plan, seed, extra)
 
 
+def clock_stopped_case(out, seed=1):
+    """The reference stops for 30 crossings: every target but the host answers status 1, never a timeout."""
+    stop, back = 110, 140
+    traffic = Traffic(back + 40, seed)
+    plan = HostPlan().at(stop - 6)
+    plan.read(CLOCK_STATUS, "CLOCK_STATUS with the reference", ok(0x0007001F))
+    address = toplevel.table_address("calibration", 6, 30)
+    initial = int(default_calibration_table()[6, 30])
+
+    # Every PLL loses lock and every domain but the host is held in reset;
+    # gearing ready is left out, because its sequencer stops with the reference.
+    plan.at(stop + 4)
+    plan.read(CLOCK_STATUS, "CLOCK_STATUS without the reference: PLLs unlocked, rx, core and tx in reset",
+              ok(0x00001E00, 0x00001E1F))
+    plan.read(CLOCK_STATUS, "CLOCK_STATUS without the reference: ref domain held in reset", ok(0x100, 0x100))
+    plan.read(TIMING_STATUS, "ref register without the reference", status(packets.TARGET_RESET))
+    plan.read(rx_address(2, LINK_STATUS), "rx left register without the reference", status(packets.TARGET_RESET))
+    plan.read(rx_address(6, LINK_STATUS), "rx right register without the reference",
+              status(packets.TARGET_RESET))
+    plan.read(CORE_STATUS, "core register without the reference", status(packets.TARGET_RESET))
+    plan.write(address, initial ^ 0x100, "table write without the reference", status(packets.TARGET_RESET))
+    plan.read(TX_STATUS, "tx register without the reference", status(packets.TARGET_RESET))
+    plan.write(SCRATCH, 0xC10C57, "SCRATCH without the reference", ok())
+    plan.read(SCRATCH, "SCRATCH read back", ok(0xC10C57))
+    plan.read(SPY_CONTROL, "SPY_CONTROL without the reference", ok(ARMED))
+
+    # back after the PLLs lock and the gearing starts again
+    plan.at(back + 16)
+    plan.read(CLOCK_STATUS, "CLOCK_STATUS with the reference back", ok(0x0007001F))
+    plan.read(TIMING_STATUS, "ref register with the reference back", ok(0, 0xFFFFFF0E))
+    plan.read(rx_address(2, LINK_STATUS), "rx left register with the reference back", ok(0, 0xFFFFFF80))
+    plan.read(rx_address(6, LINK_STATUS), "rx right register with the reference back", ok(0, 0xFFFFFF80))
+    plan.read(CORE_STATUS, "core register with the reference back", ok(0, 0xFFFFFFF8))
+    plan.read(address, "table entry, the write was never carried out", ok(initial))
+    plan.read(TX_STATUS, "tx register with the reference back", ok(0, 0xFFFFFFFE))
+
+    extra = dict(HOST_TIMING, check_to=-1, lock_by=traffic.crossings - 1, ref_stop=[stop, back - 1])
+    return write_case(out, "clock_stopped", traffic, [], plan, seed, extra)
+
+
 BUILDERS = {"registers": registers_case, "register_resets": register_resets_case,
-            "write_interrupted": write_interrupted_case,
+            "write_interrupted": write_interrupted_case, "clock_stopped": clock_stopped_case,
             "table_update": table_update_case, "spy_freeze": spy_freeze_case, "spy_enable": spy_enable_case,
             "playback": playback_case}
 
@@ -808,7 +848,7 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
     case = BUILDERS[args.case](args.out, args.seed)
-    print(f"{args.out}: {case['crossings']} crossings, host traffic from crossing {START}")
+    print(f"{args.out}: {case['crossings']} crossings")
     return 0
 
 

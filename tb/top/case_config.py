@@ -299,6 +299,17 @@ def build(case_dir, reset_options):
     deferred = ranges(case, "deferred", crossings)
     config.append(f"deferred {len(deferred)}")
     config += [f"range {first} {last}" for first, last in deferred]
+    stop = case.get("ref_stop")
+    if stop is None:
+        config.append("ref_stop -1 -1")
+    else:
+        if not isinstance(stop, list) or len(stop) != 2:
+            raise CaseError("ref_stop must be [first, last] crossings")
+        first = integer(stop[0], "ref_stop first", 1, crossings - 1)
+        last = integer(stop[1], "ref_stop last", first, crossings - 1)
+        if check_to >= 0:
+            raise CaseError("a reference stop needs check_to -1, the output is not checked across it")
+        config.append(f"ref_stop {first} {last + 1}")
     config += host_lines(case)
     config.append("end 0")
     return case, config, expected_lines

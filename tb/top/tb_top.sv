@@ -163,6 +163,8 @@ module tb_top;
   int     tx_stall_rate = 0;
   int     tx_stall_longest = 1;
   int     random_state = 1;
+  longint ref_stop_from = -1;
+  longint ref_stop_to = -1;
 
   longint check_start = 64'h7FFF_FFFF_FFFF_FFFF;
   longint stop_time;
@@ -280,6 +282,9 @@ module tb_top;
       deferred_to.push_back(to);
     end
 
+    ref_stop_from = read_value(fd, "ref_stop");
+    if ($fscanf(fd, "%d", ref_stop_to) != 1)
+      $fatal(1, "tb_top: reference stop configuration is incomplete");
     host_ppm_milli = read_value(fd, "host_clock");
     if ($fscanf(fd, "%d %d %d %d %d %d", host_drift_ps, host_drift_period, host_drift_shape, insertion_delay,
                 output_delay, input_delay) != 6)
@@ -443,9 +448,17 @@ module tb_top;
   endtask
 
   // reference and bridge clocks
-  initial forever begin
-    #(REF_PERIOD / 2);
-    ref_clk_p = ~ref_clk_p;
+  // The reference can be held low over a stretch of crossings, as if its cable
+  // were pulled, and then comes back on the same grid.
+  initial begin
+    longint half_cycles;
+    half_cycles = 0;
+    forever begin
+      #(REF_PERIOD / 2);
+      half_cycles++;
+      ref_clk_p = half_cycles % 2 == 1 && !(ref_stop_from >= 0 && $time >= FIRST_CROSSING + ref_stop_from * CROSSING_PERIOD
+                                           && $time < FIRST_CROSSING + ref_stop_to * CROSSING_PERIOD);
+    end
   end
 
   // The bridge runs on its own crystal, so usb_clk has a frequency offset

@@ -6,6 +6,7 @@ out=${1:-tests/cases}
 for name in clean busy seams worst_window crc_error lost_link drift reset_rx_left reset_rx_right; do
   PYTHONPATH=model python3 -m tpgmodel.vectors --case "$name" --out "$out/top_$name"
 done
-for name in registers register_resets write_interrupted table_update spy_freeze spy_enable playback; do
+for name in registers register_resets write_interrupted clock_stopped table_update spy_freeze spy_enable \
+    playback; do
   PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case "$name" --out "$out/top_$name"
 done
