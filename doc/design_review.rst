@@ -61,11 +61,10 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - Capture on the falling edge, launch on the rising edge, check the routed
        insertion delay against 1 to 5 ns.
      - top level: every case runs the bridge chip model with its assumed
-       window (valid 1 to 7.15 ns after its clock, 8 ns setup), the host cases
-       at 5 ns of insertion delay and the others at 3 ns, with no setup
-       violation and every answer as expected. Left: the routed insertion
-       delay on every seed and both grades, and delays below 3 ns in
-       simulation
+       window (valid 1 to 7.15 ns after its clock, 8 ns setup), at 1, 3 and
+       5 ns of insertion delay, with no setup violation and every answer as
+       expected, and a 12 ns delay is seen to fail. Left: the routed
+       insertion delay on every seed and both grades
    * - R5
      - Seeds ranked by seed-bin energy drop a large shower on a bin corner in
        busy crossings.

@@ -156,9 +156,9 @@ The testbench models the bridge chip as a 245-style synchronous FIFO on its own
 clock. ``usb_clk`` runs at 60 MHz with a frequency offset (40 ppm by default,
 -45 ppm in the host cases) and a slow drift of its phase (1 ns, or 2 ns in the
 host cases), shaped as the input pairs' drift is. The image sees the clock
-behind an insertion delay (3 ns by default, 5 ns in the host cases, the top of
-the range in the interface's Host bridge section), and its outputs reach the chip
-2 ns after its clock edge. Every chip output holds for 1 ns after a chip clock
+behind an insertion delay (3 ns by default, 5 ns in the host cases and 1 ns in
+``spy_enable``, the ends of the range in the interface's Host bridge section),
+and its outputs reach the chip 2 ns after its clock edge. Every chip output holds for 1 ns after a chip clock
 edge and is valid 7.15 ns after it: a flag moves once at a random time in that
 window, and the data lines show a wrong byte in it, so an image that sampled at
 the wrong edge would read a wrong byte. At every chip clock edge the model checks

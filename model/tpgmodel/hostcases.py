@@ -518,8 +518,9 @@ def spy_enable_case(out, seed=1):
                         "reads": inputs, "cause": CAUSE_LINK, "newest": [lost, lost], "modules": 4,
                         "invalid": [[5, lost, traffic.crossings - 1]]})
 
+    # the bridge clock at the short end of its insertion delay (1 ns)
     lines = window_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1, windows)
-    extra = dict(HOST_TIMING, uncertain=windows)
+    extra = dict(HOST_TIMING, uncertain=windows, host_clock=dict(HOST_TIMING["host_clock"], insertion_ns=1.0))
     return write_case(out, "spy_enable", traffic, lines, plan, seed, extra)
 
 
