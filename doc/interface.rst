@@ -64,15 +64,18 @@ inputs) are assumed, and the timing budget that uses them is in
 
 To read, the image holds ``usb_oe_n`` low, and from one cycle later ``usb_rd_n``
 is low in every cycle when ``usb_rxf_n`` was low at the last falling edge and
-the image has room for one more byte, and the image keeps the byte on the bus at
-every rising edge where both were low. A byte is therefore neither lost nor read
-twice when ``usb_rxf_n`` rises while ``usb_rd_n`` is low. To write, the image
-drives the byte onto ``usb_data`` and asserts ``usb_wr_n`` in a cycle when
-``usb_txe_n`` was low at the last falling edge, and it holds the byte until an
-edge where both were low, so a byte is sent again when ``usb_txe_n`` rises just
-after a write. The bus turns around through one cycle in which neither side
-drives it (``usb_oe_n`` high and ``usb_data`` released). Writing has priority,
-and the image returns to reading after three cycles with nothing to send.
+the image has room for one more byte. The image keeps the byte on the bus at
+every rising edge where both were low, so a byte is neither lost nor read twice
+when ``usb_rxf_n`` rises while ``usb_rd_n`` is low, and it can read a byte in
+every cycle. To write, the image drives a byte onto ``usb_data`` one cycle
+before it asserts ``usb_wr_n``, and asserts ``usb_wr_n`` in a cycle when
+``usb_txe_n`` was low at the last falling edge. It holds the byte until an edge
+where both were low, so a byte is sent again when ``usb_txe_n`` rises just after
+a write. It writes at most one byte every two cycles (30 MB/s), because the data
+leave from the fabric and need the second cycle (see ``doc/pins.rst``). The bus
+turns around through one cycle in which neither side drives it (``usb_oe_n``
+high and ``usb_data`` released). Writing has priority, and the image returns to
+reading after three cycles with nothing to send.
 
 **Packets.** The host sends packets of bytes and the image answers every packet
 except a no-op. Addresses are 16-bit word addresses of 32-bit registers, and
@@ -241,6 +244,13 @@ zero.
                                         crossing; [31:16] its crossing number
    =======  ==================  ======  ================================================
 
+A crossing is stored at the index of its tag modulo 128 in both spies, so an
+input crossing and its output frame share an index. The output is written 9
+crossings after the input is read, so at a freeze the newest output frame is at
+index ``newest - 9`` (modulo 128), and the nine indices after it still hold
+frames 128 crossings older, which the header's bx tells apart. ``SPY_STATUS``
+is refreshed once per core crossing, so it can lag the core by one crossing.
+
 .. table:: Tables and spy windows
    :widths: 22 78
 
@@ -256,7 +266,8 @@ zero.
                             in word 11 ``f[352 + b]`` in bits [7:0] and the valid
                             bit in bit 31
    0xC000 + 64i + j         output spy, crossing index i (0 to 127), word j (0 to
-                            33): output word ``j >> 1``, upper half for even j
+                            33): output word ``j >> 1``, upper half for even j;
+                            read only
    =======================  =====================================================
 
 
@@ -293,11 +304,22 @@ activity or a reset.
    error in the same crossing           which the first request came; the cause field
                                         names the lowest cause number among them
    block write to the input spy         refused with status 3 during playback, and
-                                        carried out when frozen or disarmed
+                                        carried out when frozen or disarmed; while
+                                        the spy captures it is carried out too, and
+                                        the capture overwrites it within 128 crossings
+   write to the output spy              status 7, nothing written
+   host-domain reset                    ``SPY_CONTROL`` returns to armed, so a spy
+                                        that was disarmed starts a new capture, and
+                                        an armed spy keeps its frozen state
    playback                             starts at the next crossing, plays the 128
-                                        stored crossings once from the oldest, then
-                                        the core takes the links again; the output spy
-                                        captures as usual
+                                        stored crossings once from the oldest (index
+                                        ``newest + 1``), then the core takes the links
+                                        again; the input spy neither captures nor
+                                        sees link errors meanwhile, and the output spy
+                                        captures as usual; a module plays as valid
+                                        when its stored valid bit is set and it is
+                                        enabled; a playback request during a playback
+                                        is ignored, and a core reset ends a playback
    register access to a domain in       status 1, nothing carried out
    reset or without its clock
    reset of the target during a         status 1, and the transfer is never carried out

@@ -916,18 +916,25 @@ Clock-domain crossings
                                tx
    PLL lock, domain resets,    any, host   2 flip-flops per bit                 none (status)
    gearing ready, link status
-   register bus                host, all   four-phase handshake, 2 flip-flops   data held by handshake, under
-                                           each way                             2 destination periods
+   register bus                host, all   four-phase handshake, 2 flip-flops   request and acknowledge under
+                                           each way, lines and answer held by   1 destination period, lines and
+                                           the handshake                        answer under 2
    target reset into the bus   all, host   flag set asynchronously, cleared     none (asynchronous set)
                                            by the master, 2 flip-flops
-   reset requests              host, ref   toggle per domain, 2 flip-flops,     none (one toggle per write,
-                                           edge detect                          at least 7 host clocks apart)
-   reference present           ref, host   reference divided by 2, 2            none (status)
+   reset requests              host, ref   toggle per domain, 2 flip-flops,     under 2 destination periods
+                                           edge detect
+   reference present           ref, host   reference divided by 2, 2            under 1 destination period
                                            flip-flops, gap count
    ref target reset            host, ref   asynchronous assert by reference     none (asynchronous assert)
                                            absent, released by 2 flip-flops
    spy buffers                 core, host  block RAM, frozen before read        written before the freeze
                                                                                 flag is seen
+   spy requests                host, core  level, 2 flip-flops, echoed back     under 1 destination period
+   spy echoes, busy            core, host  2 flip-flops                         under 1 destination period
+   spy status                  core, host  toggle, 2 flip-flops, edge detect;   toggle under 1 destination
+                                           register set held a crossing,        period; register set under 2
+                                           sampled 1 clock after the            destination periods minus
+                                           synchronized toggle                  1 ns
    link counters, status       rx, host    through the register bus             as the register bus
    module enable               core, rx    2 flip-flops per bit (static level)  none (setting)
    ==========================  ==========  ===================================  ==============================
@@ -938,8 +945,9 @@ from the JSON report of nextpnr (``--report`` with ``--detailed-timing-report``)
 and checks it against these bounds. A domain is the clock net of the flip-flop
 at each end of a path, named by the frequency that nextpnr constrains on that
 net. The tool sorts the paths by the flop that ends them, using the register
-names of ``tpg_crossing_timer``, ``tpg_clocks_reset`` and ``tpg_clocks_edge``,
-and prints the worst delay of each class with its bound. The delay is
+names of ``tpg_crossing_timer``, ``tpg_clocks_reset``, ``tpg_clocks_edge`` and
+``tpg_spy_host`` and the register bus modules, and prints the worst delay of
+each class with its bound. The delay is
 nextpnr's arrival at the endpoint, from the launching clock edge and without
 clock insertion delay. A path between two domains that fits no class is an
 unlisted crossing and fails the check (exit status 2). A report that lacks a
@@ -966,8 +974,27 @@ and charges the endpoint's worst arrival to the crossing.
                        every domain
    gearing start-up    gearing reset, divider reset and ECLKSYNCB    100 ns, one sequencer step
                        STOP, from the sequencers                     (``doc/pins.rst``)
-   slot buffers,       none                                          no register path may exist
-   register bus, spy
+   spy requests        ``armed_meta``, ``freeze_request_meta`` and   1 destination period
+                       ``playback_request_meta`` of the spy control
+   spy echoes, busy    ``freeze_ack_meta``, ``playback_ack_meta``    1 destination period
+                       and ``playing_meta`` of the spy control
+   spy status toggle   ``status_meta`` of the spy control            1 destination period
+   spy status          ``status_sample`` of the spy control          2 destination periods minus
+                                                                     1 ns
+   bus request         ``request_meta`` of every register target     1 destination period
+   bus lines           ``access_address``, ``access_write`` and      2 destination periods
+                       ``access_data`` of every register target
+   bus acknowledge     ``acknowledge_meta`` of the bus master        1 destination period
+   bus answer          ``access_status`` and ``access_read_data``    2 destination periods
+                       of the bus master
+   bus reset flags     set input of the master's reset flags         none, listed only
+   reset requests      ``toggle_meta`` of the reset stretcher        2 destination periods
+   reference present   ``divided_sync`` of the host registers        1 destination period
+   ref target reset    set input of the ref target's reset flops     none, listed only
+   host status         the status synchronizers of the host          none, listed only
+                       registers
+   slot buffers, spy   none                                          no register path may exist
+   buffers
    ==================  ============================================  ==============================
 
 The STOP path into the tx ECLKSYNCB is printed but not checked against the
@@ -1055,6 +1082,72 @@ enabled module goes from valid to invalid, so a stand with unconnected modules
 still captures. The input spy can be loaded by block writes from the host and
 played into the core in place of the slot buffers.
 
+Both spies are true dual-port block RAMs, written and played in the core clock
+and reached by the host through their second port in the host clock. The
+register map and the window layout are in the interface document.
+
+**Capture.** The input spy takes frame words 0 to 9 of every module as the core
+reads them from the slot buffers, and the valid mask in the clock the slot
+readers deliver it. The output spy takes entries 0 to 7 as the core writes them
+to the output slot buffer, and word 16 from the core's output register. A
+crossing of tag ``t`` goes to index ``t mod 128`` in both spies, so a crossing's
+input frames and its output frame share an index, the output arriving 9
+crossings later.
+
+**Input spy layout.** The core reads one 36-bit word of every module in each
+clock, so the eight words of a clock must go to eight different block-RAM
+pairs. Each module has a main bank of two block RAMs (1,024 words of 36 bits),
+and every four modules share one more bank. Module ``4q + r`` keeps frame words
+``2r`` and ``2r + 1`` in shared bank ``q``, and words 8 and 9 in the places they
+leave free in its main bank. In the clock of word ``j`` only module ``4q + j/2``
+uses shared bank ``q``, and every other module its own main bank.
+
+.. table:: Input spy banks, index i
+   :widths: 22 20 58
+
+   ===============  ================  ==================================================
+   bank             address           content
+   ===============  ================  ==================================================
+   main, module m   8i + p            frame word p, or word ``8 + p - 2r`` for p = 2r
+                                      and 2r + 1 (``r = m mod 4``)
+   shared, q        8i + 2r + b       frame word 2r + b of module 4q + r
+   valid            i / 2             valid mask in byte ``i mod 2``, bit m for module m
+   ===============  ================  ==================================================
+
+The host window gives 32-bit slices of the frame, which do not line up with the
+36-bit words. The host side therefore moves one 4-bit nibble per clock between
+a bank word and the window word, and writes the bank word back for a block
+write. An input window word is answered at most 15 host clocks after its
+request for a read and 17 for a write, and an output window word 5.
+
+**Freeze.** Freeze requests are gathered from one core crossing start to the
+next, and the start that ends the crossing acts on them, so the crossing that
+asked is the last one both spies capture. The cause is the lowest number among
+the requests of that crossing. A link error is an enabled module that was valid
+in the previous crossing read from the links and is invalid in this one. A
+request while frozen or disarmed is ignored, and setting ``armed`` again clears
+the frozen flag and the cause. A core reset keeps the frozen flag and the
+contents, and only configuration clears them.
+
+**Playback.** A playback starts at the first crossing start after the command's
+crossing or the register request, and plays indices ``newest + 1`` to
+``newest`` once, one per crossing. The spy answers the slot readers' reads with
+the stored words, in the clock a slot buffer would, and makes the tag words
+itself: word 10 is the tag the reader expects, and word 11 its upper bits with
+the written flag equal to the stored valid bit. The slot reader's own compare
+then makes a module valid exactly when its stored valid bit is set and it is
+enabled. During a playback the input spy does not capture and link errors are
+not looked for. A core reset ends a playback.
+
+**Status.** One clock after every crossing start the core copies the frozen
+flag, the cause, the newest index and its crossing number into a register set
+and flips a toggle. The host samples the set one clock after it sees the
+toggle change through two flip-flops, so ``SPY_STATUS`` lags the core by at
+most one crossing and four host clocks. The arm level and the freeze and
+playback requests cross to the core through two flip-flops each, and the core
+echoes each request back, so a request stays set until its echo arrives and a
+host reset cannot make a false edge.
+
 
 Resources
 ---------
@@ -1067,7 +1160,7 @@ Resources
                                          LUTs         LUTs        LUT cells     RAMs     pliers
    ====================================  ===========  ==========  ============  =======  =======  ========
    receivers, 24 pairs                   5,300        5,300       5,040         8                 (1)
-   register bus, bridge, commands, spy   3,500        3,500       not built     29
+   register bus, bridge, commands, spy   3,500        3,500       2,666         29                (4)
    table controller                                   200         81            3
    decode and calibration, 8             5,600        5,600       3,063         16       32
    slot readers, 8                                                2,110
@@ -1080,7 +1173,8 @@ Resources
    ====================================  ===========  ==========  ============  =======  =======  ========
 
 The image figures come from the whole-image netlist of ``flow/synth.sh`` (yosys
-``synth_ecp5 -nowidelut``) on the sources of commit 3284342, counted by
+``synth_ecp5 -nowidelut``) on the sources of commit 3284342 (the register bus
+row from commit dd1c051, see note 4), counted by
 instance name: LUT4 cells, two per carry cell (CCU2C) and six per distributed
 RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total includes
 about 450 cells of clocking, timing and crossing logic outside the units.
@@ -1132,6 +1226,24 @@ so it was not kept (``runs/pnr_g8_area.md``).
    ============================  ======================  ========================
 
 In a slot, the queue RAM takes 222 of the 834 cells.
+
+(4) The row counts the host FIFO and packet engine (``fifo``, ``packets``), the
+register master (``master``), the domain register blocks with their targets
+(``ref_registers``, ``rx[0].registers``, ``rx[1].registers``,
+``core_registers``, ``tx_registers``), the host registers and the reset
+stretcher, the timing block with the fast-command decoder (``timing``) and the
+spies (``spy``) in the netlist of commit dd1c051. Together they take 2,666 LUT
+cells, 1,972 flip-flops and 29 block RAMs. The core domain's twelve counters are
+plain registers and make up most of ``core_registers`` (373 cells, 522
+flip-flops). The select between slot data and playback (one LUT per bit, 288
+cells, not measured alone) sits in ``tpg_core`` and is counted with the core,
+and about 180 cells of the top level,
+the host-local decode among them, belong to no unit. In the same netlist the
+receivers take 5,739 LUT cells, of which about 250 come from the 32-bit link
+counters and the pair settings that the registers read (``runs/ooc_units.md``).
+The whole netlist of dd1c051 holds 70,740 LUT cells, and nextpnr packs it
+(``make pack``) to 76,294 of 83,640 LUT cells (91.2 %), 45,544 flip-flops
+(54.5 %), 157 block RAMs and 108 multipliers.
 
 
 Deviations from the architecture

@@ -1,17 +1,14 @@
 // Input spy: the last 128 crossings of the eight raw frames as the core read
-// them from the slot buffers, with their valid bits. Each module has a main
-// bank of 36-bit words (two block RAMs), and every four modules share one more
-// bank, so that a clock never needs two words from one bank: module 4q + r keeps
-// frame words 2r and 2r + 1 in shared bank q and words 8 and 9 in their place in
-// its main bank. The core side writes the words as they leave the slot buffers
-// and, in playback, reads them back in place of the slots with made-up tag
-// words. The host side reaches the same banks through their second port, a
-// nibble per clock, because the window's 32-bit words do not line up with the
-// 36-bit words of the banks.
+// them from the slot buffers, with their valid bits. The core side writes the
+// words as they leave the slots and, in playback, answers the slot reads with
+// them and with made-up tag words. The host side reaches the same block RAMs
+// through their second port, one nibble per clock, because the window's 32-bit
+// words do not line up with the 36-bit frame words.
 module tpg_spy_input
   import tpg_pkg::*;
 (
   input  logic                      core_clk,
+  input  logic                      core_reset,
 
   // crossing read by the core
   input  logic                      read_start,
@@ -43,6 +40,9 @@ module tpg_spy_input
   output logic [31:0]               access_read_data
 );
 
+  // Each module has a main bank of 36-bit words, and every four modules share
+  // one more, so no clock needs two words from one bank. Module 4q + r keeps
+  // frame words 2r and 2r + 1 in shared bank q and words 8 and 9 in their place.
   localparam int BANKS  = MODULES + MODULES / 4;
   localparam int SHARED = MODULES;
 
@@ -68,9 +68,16 @@ module tpg_spy_input
   logic       play_now;
 
   always_ff @(posedge core_clk)
+    if (core_reset) begin
+      capturing <= 1'b0;
+      playing   <= 1'b0;
+    end else if (read_start) begin
+      capturing <= capture_next;
+      playing   <= play_next;
+    end
+
+  always_ff @(posedge core_clk)
     if (read_start) begin
-      capturing     <= capture_next;
-      playing       <= play_next;
       capture_index <= crossing_tag[6:0];
       play_index    <= play_index_next;
     end
@@ -158,13 +165,18 @@ module tpg_spy_input
         host_read_data[bank] <= memory[host_address];
   end
 
-  // valid bits, one byte per crossing
-  (* ram_style = "block" *) logic [MODULES-1:0] valid_memory [128];
+  // valid bits, a byte per crossing and two crossings per word
+  // The pairs keep the block RAM at 18 bits with byte enables, the one width
+  // with a sync reset and a write on both ports that sim/ecp5 models.
+  (* ram_style = "block" *) logic [1:0][MODULES-1:0] valid_memory [64];
   /* verilator lint_on MULTIDRIVEN */
   logic [MODULES-1:0] play_valid;
+  logic [1:0][MODULES-1:0] play_valid_pair;
+  logic               play_odd;
   logic               valid_host_write;
   logic [6:0]         valid_host_address;
   logic [MODULES-1:0] valid_host_write_data;
+  logic [1:0][MODULES-1:0] valid_host_pair;
   logic [MODULES-1:0] valid_host_read_data;
 
   logic       valid_core_write;
@@ -175,16 +187,20 @@ module tpg_spy_input
 
   always_ff @(posedge core_clk) begin
     if (valid_core_write)
-      valid_memory[valid_core_address] <= frame_valid;
+      valid_memory[valid_core_address[6:1]][valid_core_address[0]] <= frame_valid;
     else if (read_start && play_next)
-      play_valid <= valid_memory[valid_core_address];
+      play_valid_pair <= valid_memory[valid_core_address[6:1]];
+    if (read_start)
+      play_odd <= play_index_next[0];
   end
+
+  assign play_valid = play_valid_pair[play_odd];
 
   always_ff @(posedge host_clk) begin
     if (valid_host_write)
-      valid_memory[valid_host_address] <= valid_host_write_data;
+      valid_memory[valid_host_address[6:1]][valid_host_address[0]] <= valid_host_write_data;
     else if (host_read)
-      valid_host_read_data <= valid_memory[valid_host_address];
+      valid_host_pair <= valid_memory[valid_host_address[6:1]];
   end
 
   // playback words
@@ -270,6 +286,7 @@ module tpg_spy_input
 
     valid_host_address    = host_crossing;
     valid_host_write      = host_state == HOST_STORE && host_finished && host_window_word == 4'd11;
+    valid_host_read_data  = valid_host_pair[host_crossing[0]];
     valid_host_write_data = valid_host_read_data;
     valid_host_write_data[host_module] = host_valid_bit;
   end
