@@ -42,29 +42,39 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - serious
      - Four-phase handshake cleared by the target's reset; host-side error from
        a synchronized reset and a timeout.
-     - Murphi model ``register_transfer`` (``doc/protocols.rst``); top-level
-       ``register_resets``: an access to each of ref, rx left, rx right, core,
-       tx and host while it is held in reset answers status 1 and is never
-       carried out later, and per domain a sweep of accesses across the end of
-       its reset is refused and then carried out in full, the change within
-       one bridge clock of the release; ``write_interrupted``: core resets
-       swept across a table write in flight, which fails because two writes
-       answered with status 1 were carried out (``doc/verification.rst``).
-       ``clock_stopped``: with the reference stopped, every target but the host
-       answers status 1 and no write is carried out (``CLOCK_STATUS`` bit 8
-       fails). Left: resets during a transfer to the other targets are not run
-       at the top level
+     - Murphi model ``register_transfer`` (``doc/protocols.rst``); bridge
+       testbench ``tb/host`` (case ``resets``): a reset of each target before,
+       during and right after a transfer, after its acknowledge, shorter than
+       four host clocks and as an access arrives, a stopped clock before and
+       inside a transfer and with the acknowledge high, the reference lost, a
+       host reset in mid packet and in a transfer. Top level, with the domain
+       registers: ``register_resets`` (an access to each of ref, rx left, rx
+       right, core, tx and host while it is held in reset answers status 1 and
+       is never carried out later, and per domain a sweep of accesses across
+       the end of its reset is refused and then carried out in full, the
+       change within one bridge clock of the release), ``write_interrupted``
+       (core resets swept across a table write in flight, which fails because
+       two writes answered with status 1 were carried out) and
+       ``clock_stopped`` (with the reference stopped every target but the host
+       answers status 1 and no write is carried out; ``CLOCK_STATUS`` bit 8
+       fails), see ``doc/verification.rst``. Left: in ``tb/host`` a
+       synchronizer delivers at most one clock late, so the second clock of
+       the bridge's wait before status 1 is not exercised, and at the top
+       level resets during a transfer to targets other than the core are not
+       run
    * - R4
      - The bridge clock reaches the fabric late and no PLL can cancel it, so
        rising-edge capture fails.
      - serious
      - Capture on the falling edge, launch on the rising edge, check the routed
        insertion delay against 1 to 5 ns.
-     - top level: every case runs the bridge chip model with its assumed
-       window (valid 1 to 7.15 ns after its clock, 8 ns setup), at 1, 3 and
-       5 ns of insertion delay, with no setup violation and every answer as
-       expected, and a 12 ns delay is seen to fail. Left: the routed
-       insertion delay on every seed and both grades
+     - simulated capture and launch in ``tb/host`` at 1 and 5 ns of insertion
+       with the bridge's assumed figures (cases ``early`` and ``late``), and
+       two runs outside the budget that must fail; at the top level every case
+       runs the bridge chip model with the assumed window (valid 1 to 7.15 ns
+       after its clock, 8 ns setup) at 1, 3 and 5 ns of insertion delay with
+       every answer as expected, and a 12 ns delay is seen to fail. The routed
+       insertion delay on every seed and both grades is *open*
    * - R5
      - Seeds ranked by seed-bin energy drop a large shower on a bin corner in
        busy crossings.

@@ -58,6 +58,12 @@ def host_registers(case):
     case.read(0x0005, note="RESET_REQUEST reads zero")
     case.write(0x0005, 0, note="RESET_REQUEST of no domain")
     case.read(0x0006, note="BRIDGE_ERRORS")
+    for pll, gearing, locked, valid in ((0x14, 0b010, 0x5A, 0xC3), (0x0A, 0b101, 0x01, 0x80), (0x1E, 0b111, 0xA5, 0x3C)):
+        for name, value in (("pll", pll), ("gearing", gearing), ("locked", locked), ("valid", valid)):
+            case.command(f"status {name} {value:x}")
+        case.wait_ns(100)
+        case.read(0x0003, note="CLOCK_STATUS with other inputs", read_data=pll | 1 | gearing << 16)
+        case.read(0x0004, note="LINK_SUMMARY with other inputs", read_data=locked | valid << 8)
     for address in (0x0000, 0x0001, 0x0003, 0x0004):
         case.write(address, case.unique(), note="host read-only write")
     for address in (0x0007, 0x0080, 0x00FF):
@@ -98,6 +104,9 @@ def windows(case):
                            (0x0600, 2), (0xE000, 1)):
         case.block_read(address, count, note="block outside a spy window")
         case.block_write(address, [case.unique() for _ in range(count)], note="block outside a spy window")
+    for code in (packets.BLOCK_READ, packets.BLOCK_WRITE):
+        for count in (0, 4097):
+            case.block_outside_limits(code, 0x8000, count, f"block of {count} words")
     case.block_read(0x8000, 16, note="input spy unchanged by refused blocks")
 
 
@@ -114,6 +123,14 @@ def refusals(case):
     case.block_write(0xC100, [case.unique() for _ in range(8)], note="output spy block write in playback")
     case.set_playback(False)
     case.block_read(0x8100, 8, note="input spy after refused writes")
+    # playback starts in the middle of a block write, which stops at the first refused word
+    words = [case.unique() for _ in range(64)]
+    case.block_write(0x8200, words, status=[packets.REFUSED], note="block write meeting playback", wait=False)
+    case.command(f"wait_delivered {case.sent - 4 * 54} 100000000")
+    case.set_playback(True)
+    case.wait_answers()
+    case.set_playback(False)
+    case.block_read(0x8200, 64, note="input spy after a block write met playback")
     case.block_read(0xC100, 8, note="output spy written in playback")
 
 
@@ -278,11 +295,11 @@ def reset_after(case, domain):
 
 
 def access_at_release(case, domain):
-    """Accesses sent so that they meet the end of a reset, swept over about ten host clocks."""
-    for step in range(30):
+    """Accesses sent so that they meet the end of a reset, swept over fifteen host clocks."""
+    for step in range(45):
         case.mark(f"{domain}: access at the end of a reset, step {step}")
         case.reset(domain, length_ns=300)
-        case.wait_ns(240 + step * HOST_PERIOD_NS / 3)
+        case.wait_ns(150 + step * HOST_PERIOD_NS / 3)
         case.write(SPARE[domain], case.unique(), status=[packets.OK, packets.TARGET_RESET],
                    note="write as the reset ends")
         case.wait_ns(300)
@@ -363,26 +380,33 @@ def slow_target(case, domain):
 
 
 def reference_loss(case):
-    # the detector's delay is not specified, so every wait is long against the 4 us it takes here
+    """The reference is absent 8 host clocks after its last edge and present 256 clocks after it returns."""
     case.mark("ref: reference stops")
     value = case.unique()
     case.clock("ref", False)
-    case.wait_ns(10000)
-    case.read(0x0003, note="CLOCK_STATUS without the reference", read_data=CLOCK_STATUS_IDLE & ~1)
+    case.wait_ns(300)
+    case.read(0x0003, note="CLOCK_STATUS 300 ns after the reference stops", read_data=CLOCK_STATUS_IDLE & ~1)
     case.write(SPARE["ref"], value, status=[packets.TARGET_RESET], note="write without the reference",
                max_ns=QUICK_NS)
+    case.write(0x0005, 1 << TARGETS.index("core"), note="RESET_REQUEST without the reference")
+    case.read(SPARE["core"], note="core not reset by a request without the reference")
     case.clock("ref", True)
+    # the reads below take about 0.2 us each
+    case.wait_ns(3300)
+    case.read(0x0003, note="CLOCK_STATUS 200 clocks after the reference returns", read_data=CLOCK_STATUS_IDLE & ~1)
+    case.wait_ns(1600)
+    case.read(0x0003, note="CLOCK_STATUS 320 clocks after the reference returns", read_data=CLOCK_STATUS_IDLE)
     case.wait_ns(20000)
-    case.read(0x0003, note="CLOCK_STATUS with the reference back", read_data=CLOCK_STATUS_IDLE)
+    case.read(SPARE["core"], note="core still not reset after the reference returns")
     case.read(SPARE["ref"], note="read with the reference back")
     case.mark("ref: reference stops in a transfer")
     for step in range(4):
         case.clock("ref", False, "request", (1 + step) * PERIOD_NS["ref"] / 2)
         case.write(SPARE["ref"], case.unique(), status=[packets.OK, packets.TARGET_RESET, packets.TARGET_TIMEOUT],
                    note="write with the reference stopping in the transfer", timeout_ns=8000)
-        case.wait_ns(10000)
+        case.wait_ns(2000)
         case.clock("ref", True)
-        case.wait_ns(20000)
+        case.wait_ns(6000)
         case.read(SPARE["ref"], note="read with the reference back")
 
 
@@ -439,8 +463,10 @@ def case_basic(seed):
     return case
 
 
-def case_traffic(name, seed, plusargs, count=150, stalls=(0, 0)):
+def case_traffic(name, seed, plusargs, count=150, stalls=(0, 0), offsets=None):
     case = Case(name, seed)
+    for domain, ppm in (offsets or {}).items():
+        case.command(f"offset {domain} {ppm}")
     startup(case)
     case.plusargs = plusargs
     case.stall(*stalls)
@@ -501,10 +527,10 @@ def case_small(name, seed):
 
 
 TIMING = {
-    # insertion, bridge valid window, image input and output pad delays, all in ps
-    "nominal": dict(insertion=3000, valid_min=1000, valid_max=7150, pad_in=0, pad_out=100),
-    "early": dict(insertion=1000, valid_min=1000, valid_max=7150, pad_in=0, pad_out=100),
-    "late": dict(insertion=5000, valid_min=1000, valid_max=7150, pad_in=1000, pad_out=3000),
+    # clock insertion, bridge output window, and the image's t_in, t_io and t_co of the bridge timing budget, in ps
+    "nominal": dict(insertion=3000, valid_min=1000, valid_max=7150, pad_in=0, pad_strobe=100, pad_data=100),
+    "early": dict(insertion=1000, valid_min=1000, valid_max=7150, pad_in=2000, pad_strobe=100, pad_data=100),
+    "late": dict(insertion=5000, valid_min=1000, valid_max=7150, pad_in=0, pad_strobe=3500, pad_data=20000),
 }
 
 
@@ -524,15 +550,17 @@ def build(out):
 
     add(case_basic(1), "short")
     add(case_traffic("stalls", 2, {}, stalls=(50, 50)), "short")
-    add(case_traffic("drift", 3, {"drift_ppm": 3000, "drift_period": 40000000}, stalls=(20, 20)), "short",
-        timing="nominal")
+    offsets = {"ref": 800, "rx_left": -1500, "rx_right": 1200, "core": -600, "tx": 2000, "host": -1000}
+    add(case_traffic("drift", 3, {"drift_ppm": 3000, "drift_period": 40000000}, stalls=(20, 20), offsets=offsets),
+        "short", timing="nominal", late_sync=1)
     add(case_traffic("early", 4, {"drift_ppm": 500}, count=120, stalls=(40, 40)), "short", timing="early")
     add(case_traffic("late", 5, {"drift_ppm": 500}, count=120, stalls=(40, 40)), "short", timing="late")
-    add(case_resets(6), "short")
+    add(case_resets(6), "short", late_sync=1)
     add(case_idle_default(7), "default")
-    # outside the budget the pins must fail: launch too late for the bridge's setup, data valid too late
-    add(case_small("late_launch", 8), "short", timing="late", expect_fail="setup", insertion=6000)
-    add(case_small("late_data", 9), "short", timing="early", expect_fail="capture", valid_max=9500)
+    # just outside each bound of the budget the pins must fail
+    add(case_small("late_strobe", 8), "short", timing="late", expect_fail="setup", pad_strobe=3800)
+    add(case_small("late_data", 9), "short", timing="late", expect_fail="setup", pad_data=21000)
+    add(case_small("late_capture", 10), "short", timing="early", expect_fail="capture", pad_in=2300)
     (out / "runs.json").write_text(json.dumps(runs, indent=1))
     print(f"wrote {len(runs)} cases in {out}")
 
