@@ -582,10 +582,11 @@ def playback_case(out, seed=1):
 REQUEST_CLOCKS = 4
 REQUEST_END_PS = REF_PS // 2 + REQUEST_CLOCKS * REF_PS
 HOST_PERIOD_PS = 16667
-SWEEP_STEP_PS = HOST_PERIOD_PS // 2
-SWEEP_STEPS = {"ref": 16, "core": 16, "tx": 16, "rx_left": 16, "rx_right": 16, "host": 6}
+SWEEP_STEP_PS = HOST_PERIOD_PS // 4
+SWEEP_STEPS = {"ref": 24, "core": 24, "tx": 24, "rx_left": 24, "rx_right": 24, "host": 6}
 SWEEP_SPACING = 9
-SWEEP_START_PS = {"ref": -150000, "core": -200000, "tx": 680000, "rx_left": 600000, "rx_right": 600000,
+# The windows are placed where each domain's release falls, about 100 ns wide.
+SWEEP_START_PS = {"ref": -120000, "core": -167000, "tx": 735000, "rx_left": 645000, "rx_right": 645000,
                   "host": -100000}
 HOLD_CLOCKS = 60
 
@@ -742,8 +743,8 @@ def register_resets_case(out, seed=1):
             plan.at(start + 14)
             after = probe.read_back(plan, f"{domain} after the reset", write, before)
 
-        # Sweep: one reset per step, the access due half a bridge clock later
-        # each time. Each read-back gives the value the next step starts from.
+        # Sweep: one reset per step, the access due a quarter of a bridge clock
+        # later each time. Each read-back gives the value the next step starts from.
         writes, resets = [], []
         if domain != "host":
             before = after
