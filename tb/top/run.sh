@@ -29,7 +29,8 @@
 # A case with host.json sends its packets through the bridge model, and tb/top/host_check.py checks
 # every answer after the run. --corrupt-host KIND spoils one expectation of that kind, which must fail.
 # Plusargs insertion_delay=PS and output_delay=PS override the case's bridge timing, and
-# bridge_fault=strobe or bridge_fault=contention plants a fault on the bridge pins.
+# bridge_fault=strobe or bridge_fault=contention plants a fault on the bridge pins, and
+# tx_edge_offset=PS moves the data edges that the tx alignment check sees.
 # --reset adds a ref, core, tx or host reset event with allowances from the latency budget.
 # --files replaces rtl/files.f and the sim/ecp5 models with another file list.
 # With COVERAGE_DIR set, a separate model is built with line coverage, and the data of every

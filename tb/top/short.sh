@@ -45,6 +45,21 @@ else
   passed=$((passed + 1))
 fi
 
+# data edges seen 0.7 ns off the forwarded clock's edges must fail the alignment check
+echo "== top data edges moved by 0.7 ns, must fail"
+log=${BUILD:-build}/top/tx_edge_offset.txt
+if bash tb/top/run.sh tests/cases/top_clean --plusarg tx_edge_offset=700 > "$log" 2>&1; then
+  echo "short.sh: the run with tx_edge_offset=700 passed"
+  failed=$((failed + 1))
+elif grep -q '^FAIL tx clock alignment: ' "$log"; then
+  grep '^FAIL tx clock alignment: ' "$log"
+  passed=$((passed + 1))
+else
+  tail -n 5 "$log"
+  echo "short.sh: the run failed, but not on the alignment check"
+  failed=$((failed + 1))
+fi
+
 # a lock bound below the case's own lock time must fail on the bound
 echo "== top lock bound at crossing 150, must fail"
 mkdir -p "${BUILD:-build}/top"

@@ -60,6 +60,7 @@ module tb_top;
   localparam longint CHIP_VALID = 7150;
   localparam longint CHIP_SETUP = 8000;
   localparam longint HOST_CLOCK_START = 1000;
+  localparam longint HOST_PERIOD = 16667;
 
   localparam int PAIRS_IN = 24;
   localparam longint PAIR_BITS = 120;
@@ -695,6 +696,7 @@ module tb_top;
   int          strobe_violations = 0;
   int          writes_ignored = 0;
   int          contentions = 0;
+  longint      host_reset_time = 0;
   int          answer_bytes = 0;
 
   // The image launches on its clock behind the insertion delay, and its
@@ -706,6 +708,7 @@ module tb_top;
         automatic logic level = usb_oe_n;
         #(output_delay);
         chip_oe_n = level;
+        oe_changed = $time;
       end
     join_none
   end
@@ -716,6 +719,7 @@ module tb_top;
         automatic logic level = usb_rd_n;
         #(output_delay);
         chip_rd_n = level;
+        rd_changed = $time;
       end
     join_none
   end
@@ -726,12 +730,10 @@ module tb_top;
         automatic logic level = usb_wr_n;
         #(output_delay);
         chip_wr_n = level;
+        wr_changed = $time;
       end
     join_none
   end
-  always @(chip_oe_n) oe_changed = $time;
-  always @(chip_rd_n) rd_changed = $time;
-  always @(chip_wr_n) wr_changed = $time;
 
   initial forever begin
     @(usb_data);
@@ -836,9 +838,13 @@ module tb_top;
     rd = !chip_rd_n;
     wr = !chip_wr_n;
 
-    // image outputs against the chip's setup time
-    if (late_change(oe_changed, now) || late_change(rd_changed, now) || late_change(wr_changed, now)
-        || (wr && late_change(data_changed, now))) begin
+    // Image outputs against the chip's setup time. A host reset sets the
+    // strobes high at once, which is left out here.
+    if (`DOMAIN_RESET_HOST)
+      host_reset_time = now;
+    if (now - host_reset_time > 2 * HOST_PERIOD &&
+        (late_change(oe_changed, now) || late_change(rd_changed, now) || late_change(wr_changed, now)
+         || (wr && late_change(data_changed, now)))) begin
       setup_violations++;
       if (setup_violations <= DETAIL_LIMIT)
         $display("tb_top: %0t ps bridge input changed within %0d ps of CLKOUT (OE# %0d, RD# %0d, WR# %0d, data %0d ps before)",
@@ -1070,6 +1076,7 @@ module tb_top;
   longint      last_edge = -1000000;
   longint      last_sample_time = 0;
   longint      last_data_change = 0;
+  longint      tx_edge_offset = 0;
   int          edge_violations = 0;
 
   bit          aligned = 1'b0;
@@ -1088,8 +1095,12 @@ module tb_top;
   int frames_fd = 0;
   int alignments = 0;
 
-  always @(tx_data_p)
-    last_data_change = $time;
+  // An always block on an event without an edge runs in Verilator only when
+  // its body reads the signal, so a process waits on the pins instead.
+  initial forever begin
+    @(tx_data_p);
+    last_data_change = $time + tx_edge_offset;
+  end
 
   always @(tx_clk_p) begin
     longint edge_time;
@@ -1640,6 +1651,7 @@ module tb_top;
     // board timing overrides, and faults forced on the bridge pins, to see the bridge checks fail
     void'($value$plusargs("insertion_delay=%d", insertion_delay));
     void'($value$plusargs("output_delay=%d", output_delay));
+    void'($value$plusargs("tx_edge_offset=%d", tx_edge_offset));
     if (!$value$plusargs("bridge_fault=%s", bridge_fault))
       bridge_fault = "";
     if ($value$plusargs("lock_by=%d", lock_by) && (lock_by < check_from || lock_by >= crossings))

@@ -93,7 +93,8 @@ Open: see the known issues below.
 | The latest RTL has not been placed and routed | the routed figures come from the netlist of a28d219. The netlist of 72df23c (the pair search's retry taps) routed on seed 8 in 104 minutes and on the committed seed 5 in 163 minutes, and both meet every clock in the sign-off (core 79.85 and 80.41 MHz). The centring rule of 2521fb9 (about 5 LUTs) has not been through place and route. `flow/pnr.sh` with the targets in its route run was run as its nextpnr command on an equal placement, and end to end only in its earlier form, which routed without the targets and signed off afterwards (`runs/pnr_g8_routed.md`) |
 | Grade 7 misses on the receivers' word clocks | the first grade-7 route (seed 1, netlist of a28d219, routed in 207 minutes without the derived targets) reaches rx left 116.09 and rx right 106.02 MHz against 120 MHz, on the aligner's CRC check with three quarters of the path in routing; tx word passes by 0.03 ns (100.28 MHz) and the core has room (70.47 MHz). A timing-driven grade-7 route has not been run (`runs/pnr_g7_first.md`) |
 | Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
-| Design-review findings R11 and R12 have no RTL test, and R4 has no routed check | they belong to the spies; R3 and the simulated capture and launch of R4 are covered by the bridge testbench (`tb/host`), but the routed insertion delay of `usb_clk` is not checked on any seed |
+| R4 has no routed check, and R12 is read back only in part | R3 and the simulated capture and launch of R4 are covered by the bridge testbench (`tb/host`) and the top-level host cases, but the routed insertion delay of `usb_clk` is not checked on any seed; the top-level spy cases read back entries around the newest one, because a whole spy takes about 4 ms of bridge time |
+| Two top-level cases fail | `write_interrupted`: a table write answered with status 1 during a core reset was carried out; `clock_stopped`: `CLOCK_STATUS` bit 8 reads 0 while the reference is absent (`doc/verification.rst`, Host traffic) |
 | Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
