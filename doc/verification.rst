@@ -144,10 +144,11 @@ domain alone in mid-traffic (``tb/top/short.sh``); after the host reset every
 word and latency must stay as before. A tx reset is placed late in a busy crossing,
 so that the frame in flight is cut off with its clock, and the first frame after
 it must match and leave at the same ``D`` as before. After an rx reset, the first
-frame each module delivers once it relocks is checked the same way. Two runs of
-the clean case must fail: one with a corrupted expected word, and one with the
-lock bound moved to crossing 150 (``--plusarg lock_by=150``), which must fail on
-the bound.
+frame each module delivers once it relocks is checked the same way. Three runs of
+the clean case must fail: one with a corrupted expected word, one with the data
+edges that the forwarded-clock check sees moved by 0.7 ns (``--plusarg
+tx_edge_offset=700``), and one with the lock bound moved to crossing 150
+(``--plusarg lock_by=150``), which must fail on the bound.
 
 Host traffic
 ------------

@@ -185,7 +185,7 @@ HOST_TIMING = {"host_clock": {"ppm": -45.0, "drift_ns": 2.0, "drift_period": 48,
 
 def registers_case(out, seed=1):
     """Every register class read and written after lock, with the data path checked throughout."""
-    traffic = Traffic(START + 300, seed)
+    traffic = Traffic(START + 340, seed)
     for n in (600, 601, 602):
         traffic.command(n, FAST_UNKNOWN)
     tables = default_tables()
@@ -286,6 +286,7 @@ def registers_case(out, seed=1):
     address = toplevel.input_spy_address(index, module, 0)
     plan.block_write(address, spy_words, "input spy load while disarmed", ok())
     plan.block_read(address, 16, "input spy read back", ok(words=spy_words[:11] + [0x800000FF] + [0] * 4))
+    plan.block_write(toplevel.OUTPUT_SPY_BASE, [0, 0], "output spy write", status(packets.READ_ONLY))
     plan.write(SPY_CONTROL, ARMED, "re-arm", ok())
     plan.read(SPY_CONTROL, "SPY_CONTROL armed again", ok(ARMED))
 
