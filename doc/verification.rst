@@ -159,8 +159,9 @@ clock. ``usb_clk`` runs at 60 MHz with a frequency offset (40 ppm by default,
 host cases), shaped as the input pairs' drift is. The image sees the clock
 behind an insertion delay (3 ns by default, 5 ns in the host cases and 1 ns in
 ``spy_enable``, the ends of the range in the interface's Host bridge section),
-and its outputs reach the chip 2 ns after its clock edge. Every chip output holds for 1 ns after a chip clock
-edge and is valid 7.15 ns after it: a flag moves once at a random time in that
+and its outputs reach the chip 2 ns after its clock edge. Every chip output
+holds for 1 ns after a chip clock edge and is valid 7.15 ns after it: a flag
+moves once at a random time in that
 window, and the data lines show a wrong byte in it, so an image that sampled at
 the wrong edge would read a wrong byte. At every chip clock edge the model checks
 that ``usb_oe_n``, ``usb_rd_n``, ``usb_wr_n`` and (while writing) ``usb_data``
@@ -194,10 +195,10 @@ answers it checks:
   tx register, so the tx steps read ``TX_STATUS`` instead, which must not show
   loaded counts straight after the release;
 * a sweep of core resets that come during a write (``write_interrupted``):
-  ordered by the time of the
-  last request byte against the assertion, the writes are carried out (status
-  0) and then refused (status 1), and the kept table entry read afterwards
-  shows each write carried out exactly when it was answered 0;
+  ordered by the time of the last request byte against the assertion, the
+  writes are carried out (status 0) and then refused (status 1), and the kept
+  table entry read afterwards shows each write carried out exactly when it was
+  answered 0;
 * spy read-back: freeze flag and cause, the newest crossing against the window
   that the crossing's timing allows, every input module read whole against the
   frame bits sent in that crossing (an invalid module against its valid bit and
@@ -229,12 +230,13 @@ forced on while the chip drives, an output delay of 5 ns on top of the 5 ns
 insertion delay (setup), and an insertion delay of 12 ns, which makes the image
 sample the chip's data in its invalid window (wrong answers).
 
-``write_interrupted`` fails. Of the 24 writes, the reset came during the
-transfer of two (steps 3 and 10, their last request byte 169 and 166 ns ahead
-of the reset assertion) that were answered with status 1 and still carried out: the entry read afterwards holds the value they wrote.
-The interface allows only status 0 with the write done or status 1 with the
-write never done (Collisions and ordering, reset of the target during a
-transfer). The case stays in CI as a failing case until the image is fixed.
+``write_interrupted`` fails. In the run of commit 0012c1f, two of the 24
+writes (steps 7 and 9, their last request byte 168 and 185 ns ahead of the
+reset) were answered with status 1 and still carried out: the entry read
+afterwards holds the value they wrote. The interface allows only status 0 with
+the write done or status 1 with the write never done (Collisions and ordering,
+reset of the target during a transfer). The case stays in CI as a failing case
+until the image is fixed.
 
 ``clock_stopped`` fails on one bit. While the reference is absent,
 ``CLOCK_STATUS`` bit 8 (ref domain in reset) reads 0, although the interface
