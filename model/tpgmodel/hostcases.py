@@ -10,7 +10,7 @@ import sys
 
 import numpy as np
 
-from fjord_host import packets
+from fjord_host import load, packets
 
 from . import toplevel
 from .frame import frame_to_pairs, pack_frames
@@ -26,15 +26,27 @@ FAST_MARKER = 0x280
 FAST_SPY_FREEZE = FAST_MARKER | 0x04
 FAST_UNKNOWN = FAST_MARKER | 0x3F
 
-# register map (doc/interface.rst, Register map)
-ID, BUILD, SCRATCH, CLOCK_STATUS, LINK_SUMMARY, RESET_REQUEST, BRIDGE_ERRORS = range(0x0000, 0x0007)
-TIMING_STATUS, BX, TAG_LOW, TAG_HIGH, FC_UNKNOWN, FC_CONTROL, FC_ISSUE = range(0x0100, 0x0107)
-CORE_STATUS, MODULE_ENABLE, SEED_THRESHOLD, TABLE_COMMIT, TABLE_REFUSED, OVERFLOWS, CAPS, DROPPED_CELLS = \
-    range(0x0400, 0x0408)
-SLOT_MISMATCHES = 0x0410
-TX_STATUS, NOT_DELIVERED = 0x0500, 0x0501
-SPY_CONTROL, SPY_STATUS = 0x0600, 0x0601
+# register addresses from the interface's register map, as fjord_host reads it
+REGISTERS = load()
+ID, BUILD, SCRATCH, CLOCK_STATUS, LINK_SUMMARY, RESET_REQUEST, BRIDGE_ERRORS = (
+    REGISTERS.address(name) for name in ("ID", "BUILD", "SCRATCH", "CLOCK_STATUS", "LINK_SUMMARY", "RESET_REQUEST",
+                                         "BRIDGE_ERRORS"))
+TIMING_STATUS, BX, TAG_LOW, TAG_HIGH, FC_UNKNOWN, FC_CONTROL, FC_ISSUE = (
+    REGISTERS.address(name) for name in ("TIMING_STATUS", "BX", "TAG_LOW", "TAG_HIGH", "FC_UNKNOWN", "FC_CONTROL",
+                                         "FC_ISSUE"))
+CORE_STATUS, MODULE_ENABLE, SEED_THRESHOLD, TABLE_COMMIT, TABLE_REFUSED, OVERFLOWS, CAPS, DROPPED_CELLS = (
+    REGISTERS.address(name) for name in ("CORE_STATUS", "MODULE_ENABLE", "SEED_THRESHOLD", "TABLE_COMMIT",
+                                         "TABLE_REFUSED", "OVERFLOWS", "CAPS", "DROPPED_CELLS"))
+TX_STATUS, NOT_DELIVERED, SPY_CONTROL, SPY_STATUS = (
+    REGISTERS.address(name) for name in ("TX_STATUS", "NOT_DELIVERED", "SPY_CONTROL", "SPY_STATUS"))
+RX_REGISTERS = ("LINK_STATUS", "CRC_ERRORS", "RETRAINS", "HEADER_MISMATCHES", "FRAMES", "LINK_CONTROL",
+                "PAIR_SETTING")
 LINK_STATUS, CRC_ERRORS, RETRAINS, HEADER_MISMATCHES, FRAMES, LINK_CONTROL, PAIR_SETTING = range(7)
+
+# the model's window bases must be the map's
+for base in (toplevel.CALIBRATION_BASE, toplevel.GEOMETRY_BASE, toplevel.INPUT_SPY_BASE, toplevel.OUTPUT_SPY_BASE):
+    if REGISTERS.window(base) is None or REGISTERS.window(base).base != base:
+        raise ImportError(f"the register map has no window at 0x{base:04X}")
 
 ID_VALUE = 0x464A5450
 ARMED, FREEZE, PLAYBACK = 1, 2, 4
@@ -43,7 +55,14 @@ TABLE_BUSY_CROSSINGS = 36
 
 
 def rx_address(module, register):
-    return (0x0200 if module < 4 else 0x0300) + 16 * (module % 4) + register
+    """Address of an rx register of a module; PAIR_SETTING + p is pair p's setting."""
+    if register >= PAIR_SETTING:
+        return REGISTERS.address(f"PAIR_SETTING[{module}][{register - PAIR_SETTING}]")
+    return REGISTERS.address(f"{RX_REGISTERS[register]}[{module}]")
+
+
+def slot_mismatches(module):
+    return REGISTERS.address(f"SLOT_MISMATCHES[{module}]")
 
 
 def ok(data=None, mask=0xFFFFFFFF, **extra):
@@ -252,9 +271,9 @@ def registers_case(out, seed=1):
     for address, name in ((OVERFLOWS, "OVERFLOWS"), (CAPS, "CAPS"), (DROPPED_CELLS, "DROPPED_CELLS")):
         plan.read(address, name, ok())
         plan.write(address, 0, f"{name} clear", ok())
-    plan.read(SLOT_MISMATCHES + 3, "SLOT_MISMATCHES module 3", ok())
-    plan.write(SLOT_MISMATCHES + 3, 0, "SLOT_MISMATCHES module 3 clear", ok())
-    plan.read(SLOT_MISMATCHES + 3, "SLOT_MISMATCHES module 3 after the clear", ok(0))
+    plan.read(slot_mismatches(3), "SLOT_MISMATCHES module 3", ok())
+    plan.write(slot_mismatches(3), 0, "SLOT_MISMATCHES module 3 clear", ok())
+    plan.read(slot_mismatches(3), "SLOT_MISMATCHES module 3 after the clear", ok(0))
     plan.write(CORE_STATUS, 0, "CORE_STATUS write", status(packets.READ_ONLY))
 
     # table entries of the inactive version, which traffic never sees
