@@ -47,10 +47,21 @@ cover marked *open* does not exist yet, and the README's known issues list it.
        during and right after a transfer, after its acknowledge, shorter than
        four host clocks and as an access arrives, a stopped clock before and
        inside a transfer and with the acknowledge high, the reference lost, a
-       host reset in mid packet and in a transfer. Left: the testbench's own
-       register blocks stand in for the domain registers, and a synchronizer
-       delivers at most one clock late, so the second clock of the bridge's
-       wait before status 1 is not exercised
+       host reset in mid packet and in a transfer. Top level, with the domain
+       registers: ``register_resets`` (an access to each of ref, rx left, rx
+       right, core, tx and host while it is held in reset answers status 1 and
+       is never carried out later, and per domain a sweep of accesses across
+       the end of its reset is refused and then carried out in full, the
+       change within one bridge clock of the release), ``write_interrupted``
+       (core resets swept across a table write in flight, which fails because
+       two writes answered with status 1 were carried out) and
+       ``clock_stopped`` (with the reference stopped every target but the host
+       answers status 1 and no write is carried out; ``CLOCK_STATUS`` bit 8
+       fails), see ``doc/verification.rst``. Left: in ``tb/host`` a
+       synchronizer delivers at most one clock late, so the second clock of
+       the bridge's wait before status 1 is not exercised, and at the top
+       level resets during a transfer to targets other than the core are not
+       run
    * - R4
      - The bridge clock reaches the fabric late and no PLL can cancel it, so
        rising-edge capture fails.
@@ -60,8 +71,11 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - simulated capture and launch in ``tb/host`` with the bridge timing
        budget of ``doc/pins.rst`` at both ends of its ranges (cases ``early``
        and ``late``), and one step past each of its three bounds, which must
-       fail; the routed insertion delay and pin paths of the whole image on
-       every seed and both grades are *open*
+       fail; at the top level every case runs the bridge chip model with the
+       assumed window (valid 1 to 7.15 ns after its clock, 8 ns setup) at 1, 3
+       and 5 ns of insertion delay with every answer as expected, and a 12 ns
+       delay is seen to fail. The routed insertion delay and pin paths of the
+       whole image on every seed and both grades are *open*
    * - R5
      - Seeds ranked by seed-bin energy drop a large shower on a bin corner in
        busy crossings.
@@ -89,7 +103,10 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - Two versions per table, the version carried with the crossing, commits
        and writes refused until drained and refreshed.
      - table controller testbench in ``tb/front``; Murphi model
-       ``table_versions``; top-level commit under traffic: *open*
+       ``table_versions``; top-level ``table_update``: a commit under traffic,
+       every crossing around it equal to the model with either the old or the
+       new tables, the switch made once, and a write, a read and a commit
+       during the drain refused
    * - R9
      - The histogram's distributed RAM exceeds its LUT estimate.
      - moderate
@@ -112,12 +129,19 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - moderate
      - Module enable mask; freeze only on an enabled module going invalid;
        freeze at crossing end.
-     - *open*, the spies are not built
+     - top-level ``spy_enable`` (modules 5 to 7 disabled, the links of 6 and 7
+       lost without a freeze, module 5 enabled again and its link lost with a
+       freeze, cause 3), ``spy_freeze`` (command and link freezes read back
+       against the frames and output words of their crossings) and
+       ``playback`` (register freeze, partial load, playback checked word for
+       word)
    * - R12
      - The input spy needs one more block RAM than its frame bits.
      - minor
      - 21 block RAMs.
-     - *open*, the spies are not built
+     - top-level ``spy_freeze`` and ``spy_enable`` read back entries around
+       the newest one, with the valid bits. Left: a read-back of all 128
+       crossings, about 4 ms of bridge time, is not run
    * - S1
      - A dead link's frames match again when the 16-bit crossing number repeats
        or after a crossing zero.
