@@ -53,11 +53,11 @@ cover marked *open* does not exist yet, and the README's known issues list it.
        is never carried out later, and per domain a sweep of accesses across
        the end of its reset is refused and then carried out in full, the
        change within one bridge clock of the release), ``write_interrupted``
-       (core resets swept across a table write in flight, which fails because
-       two writes answered with status 1 were carried out) and
-       ``clock_stopped`` (with the reference stopped every target but the host
-       answers status 1 and no write is carried out; ``CLOCK_STATUS`` bit 8
-       fails), see ``doc/verification.rst``. Left: in ``tb/host`` a
+       (core resets swept across a table write in flight: every write answered
+       0 is carried out, every write answered 1 never) and ``clock_stopped``
+       (with the reference stopped every target but the host answers status 1,
+       no write is carried out and ``CLOCK_STATUS`` shows the reference domain
+       in reset), see ``doc/verification.rst``. Left: in ``tb/host`` a
        synchronizer delivers at most one clock late, so the second clock of
        the bridge's wait before status 1 is not exercised, and at the top
        level resets during a transfer to targets other than the core are not

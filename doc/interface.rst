@@ -170,9 +170,10 @@ distributed RAM without a reset and keep their values across an rx reset.
 
 The reference counts as present (``CLOCK_STATUS`` bit 0) after 256 ``usb_clk``
 cycles with a reference edge at least every 8 cycles, and as absent after 8
-cycles without one. While it is absent the reference-domain registers answer
-status 1 and a write to ``RESET_REQUEST`` starts no reset, because every request
-passes through the reference domain. The fields of ``CLOCK_STATUS`` and
+cycles without one. While it is absent the reference domain counts as in reset
+(``CLOCK_STATUS`` bit 8), its registers answer status 1, and a write to
+``RESET_REQUEST`` starts no reset, because every request passes through the
+reference domain. The fields of ``CLOCK_STATUS`` and
 ``LINK_SUMMARY`` come through two flip-flops each, bit by bit, so a read while a
 field changes can show some bits old and some new. ``RESET_REQUEST`` reads as
 zero.

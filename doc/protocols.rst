@@ -113,8 +113,13 @@ has the target's reset clear its side of the handshake.
   clocks (100 ns), and the acknowledge needs three bridge clocks.
 * The target carries out a transfer and raises its acknowledge from one enable
   in one clock (``access_valid`` and ``access_done``), and the reset does not
-  gate that enable. In the core the acknowledge comes from ``request_done`` or
-  ``request_refused`` of ``tpg_tables``, which the core reset does not clear.
+  gate that enable. Every domain's register block therefore answers
+  (``access_done``) in the clock whose edge carries out the write. A block that
+  answered a clock later let a reset in between clear the open access after the
+  write, and the host got status 1 for a write that was done (top-level case
+  ``top_write_interrupted``). In the core a table write or commit goes to
+  ``tpg_tables`` in the clock of its answer, and the controller's ready level,
+  which the core reset clears, decides between done and refused.
 * The target's reset clears the synchronizer of the request on a clock edge and
   gates the drop of the acknowledge, rather than clearing the synchronizer
   asynchronously. The assertion of a domain reset is asynchronous, and an

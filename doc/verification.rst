@@ -230,18 +230,18 @@ forced on while the chip drives, an output delay of 5 ns on top of the 5 ns
 insertion delay (setup), and an insertion delay of 12 ns, which makes the image
 sample the chip's data in its invalid window (wrong answers).
 
-``write_interrupted`` fails. In the run of commit 0012c1f, two of the 24
-writes (steps 7 and 9, their last request byte 168 and 185 ns ahead of the
-reset) were answered with status 1 and still carried out: the entry read
-afterwards holds the value they wrote. The interface allows only status 0 with
-the write done or status 1 with the write never done (Collisions and ordering,
-reset of the target during a transfer). The case stays in CI as a failing case
-until the image is fixed.
+``write_interrupted`` failed on its first runs (commit 0012c1f): two of the 24
+writes, their last request byte 168 and 185 ns ahead of the reset, were answered
+with status 1 and still carried out. The register blocks answered a clock after
+the write, so a reset in that clock cleared the open access between the write
+and its acknowledge. Every domain's block now answers in the clock of the write
+(``doc/protocols.rst``, Decisions), and the case passes: writes up to 150 ns
+ahead of the reset are carried out and answered 0, later ones are answered 1
+and never carried out.
 
-``clock_stopped`` fails on one bit. While the reference is absent,
-``CLOCK_STATUS`` bit 8 (ref domain in reset) reads 0, although the interface
-says that the reference domain is held in reset while it has no clock (Register
-transfer). The ref registers do answer status 1 then.
+``clock_stopped`` failed on one bit on its first runs: while the reference was
+absent, ``CLOCK_STATUS`` bit 8 (ref domain in reset) read 0. The bit now also
+reads 1 while the reference is absent, and the case passes.
 
 The bridge moves about one byte every four clocks inside a block (66 ns a byte
 in ``playback``), so a whole spy read-back would take about 4 ms. The cases

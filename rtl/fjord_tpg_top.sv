@@ -245,7 +245,7 @@ module fjord_tpg_top
   logic [2:0]          table_request_module;
   logic [5:0]          table_request_cell;
   logic [30:0]         table_request_data;
-  logic                table_request_done, table_request_refused;
+  logic                table_request_refused;
   logic [GEO_W-1:0]    table_read_data;
   logic                read_start;
   logic [TAG_W-1:0]    crossing_tag;
@@ -270,7 +270,7 @@ module fjord_tpg_top
     .out_last_word, .out_write_index,
     .table_request_valid, .table_request_commit, .table_request_table,
     .table_request_module, .table_request_cell, .table_request_data,
-    .table_request_done, .table_request_refused,
+    .table_request_done (), .table_request_refused,
     .table_clear_refused (1'b0),
     .table_refused_count (),
     .table_read_data,
@@ -311,7 +311,6 @@ module fjord_tpg_top
     .table_request_module,
     .table_request_cell,
     .table_request_data,
-    .table_request_done,
     .table_request_refused,
     .table_read_data
   );

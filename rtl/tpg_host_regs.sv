@@ -98,10 +98,13 @@ module tpg_host_regs #(
   end
 
   // Bit 0 of CLOCK_STATUS is the detector above, since the reference has no
-  // lock signal of its own, so pll_locked_async[0] is not read.
+  // lock signal of its own, so pll_locked_async[0] is not read. Without a
+  // reference the reference domain is held in reset, and bit 8 says so.
   logic [31:0] clock_status, link_summary;
+  logic [4:0]  in_reset_status;
 
-  assign clock_status = {13'd0, gearing_seen, 3'd0, in_reset_seen, 3'd0, locked_seen, ref_present};
+  assign in_reset_status = {in_reset_seen[4:1], in_reset_seen[0] || !ref_present};
+  assign clock_status    = {13'd0, gearing_seen, 3'd0, in_reset_status, 3'd0, locked_seen, ref_present};
   assign link_summary = {16'd0, module_valid_seen, module_locked_seen};
 
   // register access, answered one clock after local_valid rises

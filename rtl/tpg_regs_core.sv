@@ -30,7 +30,6 @@ module tpg_regs_core
   output logic [2:0]           table_request_module,
   output logic [5:0]           table_request_cell,
   output logic [30:0]          table_request_data,
-  input  logic                 table_request_done,
   input  logic                 table_request_refused,
   input  logic [GEO_W-1:0]     table_read_data
 );
@@ -122,11 +121,12 @@ module tpg_regs_core
   end
 
   // access sequencing
-  // A table write or commit is answered by the controller's done or refused a
-  // clock after its request, a table read once the copy has been read.
+  // A table write or commit goes to the controller in the clock that answers
+  // it, and the controller's ready level says whether it is taken. The write
+  // and the acknowledge then fall on one clock edge, so a core reset cannot
+  // come between them. A table read is answered once the copy has been read.
   logic       access_taken;
   logic       table_access;
-  logic       table_wait;
   logic [1:0] read_clocks;
   logic       answer;
   logic       answer_ready;
@@ -134,28 +134,21 @@ module tpg_regs_core
   assign table_access = (table_entry && entry_present) || (!table_entry && offset == TABLE_COMMIT);
 
   always_comb
-    if (!table_access || (!access_write && !table_entry))
-      answer_ready = 1'b1;
-    else if (access_write)
-      answer_ready = table_wait && (table_request_done || table_request_refused);
-    else
+    if (table_access && !access_write && table_entry)
       answer_ready = read_clocks == 2'(TABLE_READ_CLOCKS);
+    else
+      answer_ready = 1'b1;
 
-  assign answer    = access_valid && !access_taken && answer_ready;
-  assign write_now = answer && access_write;
+  assign answer              = access_valid && !access_taken && answer_ready;
+  assign write_now           = answer && access_write;
+  assign table_request_valid = write_now && table_access;
 
   always_ff @(posedge clk)
     if (reset) begin
-      access_taken        <= 1'b0;
-      access_done         <= 1'b0;
-      table_wait          <= 1'b0;
-      read_clocks         <= '0;
-      table_request_valid <= 1'b0;
+      access_taken <= 1'b0;
+      read_clocks  <= '0;
     end else begin
-      access_taken        <= access_valid && (access_taken || answer);
-      access_done         <= answer;
-      table_request_valid <= access_valid && !access_taken && table_access && access_write && !table_wait;
-      table_wait          <= access_valid && !access_taken && !answer && table_access && access_write;
+      access_taken <= access_valid && (access_taken || answer);
       if (!access_valid || access_taken)
         read_clocks <= '0;
       else if (read_clocks != 2'(TABLE_READ_CLOCKS))
@@ -180,7 +173,7 @@ module tpg_regs_core
         answer_status = REG_REFUSED;
       else if (!access_write)
         read_value = access_address[9] ? 32'(table_read_data) : 32'(table_read_data[CAL_W-1:0]);
-      else if (table_request_refused)
+      else if (!tables_ready)
         answer_status = REG_REFUSED;
     end else if (mismatch_counter)
       read_value = mismatch_count[offset[2:0]];
@@ -194,7 +187,7 @@ module tpg_regs_core
         MODULE_ENABLE:  read_value = 32'(module_enable);
         SEED_THRESHOLD: read_value = 32'(seed_threshold);
         TABLE_COMMIT:
-          if (access_write && table_request_refused)
+          if (access_write && !tables_ready)
             answer_status = REG_REFUSED;
         TABLE_REFUSED:  read_value = refused_count;
         OVERFLOWS:      read_value = overflow_count;
@@ -204,11 +197,11 @@ module tpg_regs_core
       endcase
   end
 
-  always_ff @(posedge clk)
-    if (answer) begin
-      access_status    <= answer_status;
-      access_read_data <= read_value;
-    end
+  // The target takes the answer in the clock that carries out a write, so a
+  // domain reset can never fall between the write and its acknowledge.
+  assign access_done      = answer;
+  assign access_status    = answer_status;
+  assign access_read_data = read_value;
 
   // settings
   always_ff @(posedge clk)

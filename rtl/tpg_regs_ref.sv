@@ -56,13 +56,10 @@ module tpg_regs_ref
   assign offset = access_address[7:0];
 
   always_ff @(posedge clk)
-    if (reset) begin
+    if (reset)
       access_taken <= 1'b0;
-      access_done  <= 1'b0;
-    end else begin
+    else
       access_taken <= access_valid && (access_taken || answer);
-      access_done  <= answer;
-    end
 
   // read data and status
   logic [31:0] read_value;
@@ -89,11 +86,11 @@ module tpg_regs_ref
     endcase
   end
 
-  always_ff @(posedge clk)
-    if (answer) begin
-      access_status    <= answer_status;
-      access_read_data <= read_value;
-    end
+  // The target takes the answer in the clock that carries out a write, so a
+  // domain reset can never fall between the write and its acknowledge.
+  assign access_done      = answer;
+  assign access_status    = answer_status;
+  assign access_read_data = read_value;
 
   // register writes
   logic write_now;

@@ -92,11 +92,9 @@ module tpg_regs_rx
   always_ff @(posedge clk)
     if (reset) begin
       access_taken <= 1'b0;
-      access_done  <= 1'b0;
       read_ready   <= 1'b0;
     end else begin
       access_taken <= access_valid && (access_taken || answer);
-      access_done  <= answer;
       read_ready   <= access_valid && !access_taken && !answer;
     end
 
@@ -125,11 +123,11 @@ module tpg_regs_rx
     end
   end
 
-  always_ff @(posedge clk)
-    if (answer) begin
-      access_status    <= answer_status;
-      access_read_data <= read_value;
-    end
+  // The target takes the answer in the clock that carries out a write, so a
+  // domain reset can never fall between the write and its acknowledge.
+  assign access_done      = answer;
+  assign access_status    = answer_status;
+  assign access_read_data = read_value;
 
   // retrain requests
   always_ff @(posedge clk)

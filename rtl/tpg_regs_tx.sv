@@ -44,13 +44,10 @@ module tpg_regs_tx
   assign offset = access_address[7:0];
 
   always_ff @(posedge clk)
-    if (reset) begin
+    if (reset)
       access_taken <= 1'b0;
-      access_done  <= 1'b0;
-    end else begin
+    else
       access_taken <= access_valid && (access_taken || answer);
-      access_done  <= answer;
-    end
 
   logic [31:0] not_delivered_count;
 
@@ -61,22 +58,24 @@ module tpg_regs_tx
     .count (not_delivered_count)
   );
 
-  always_ff @(posedge clk)
-    if (answer) begin
-      case (offset)
-        TX_STATUS: begin
-          access_read_data <= {31'd0, synced};
-          access_status    <= access_write ? REG_READ_ONLY : REG_OK;
-        end
-        NOT_DELIVERED: begin
-          access_read_data <= not_delivered_count;
-          access_status    <= REG_OK;
-        end
-        default: begin
-          access_read_data <= '0;
-          access_status    <= REG_BAD_ADDRESS;
-        end
-      endcase
-    end
+  // The target takes the answer in the clock that carries out a write, so a
+  // domain reset can never fall between the write and its acknowledge.
+  assign access_done = answer;
+
+  always_comb
+    case (offset)
+      TX_STATUS: begin
+        access_read_data = {31'd0, synced};
+        access_status    = access_write ? REG_READ_ONLY : REG_OK;
+      end
+      NOT_DELIVERED: begin
+        access_read_data = not_delivered_count;
+        access_status    = REG_OK;
+      end
+      default: begin
+        access_read_data = '0;
+        access_status    = REG_BAD_ADDRESS;
+      end
+    endcase
 
 endmodule

@@ -28,7 +28,10 @@ module tpg_rx_counters #(
   logic                clear_hit;
   logic [31:0]         value;
 
-  assign clear_hit = clear_one && index == clear_address;
+  // The clear is answered in the clock that writes it, so a domain reset
+  // cannot fall between the two.
+  assign clear_hit  = clear_one && index == clear_address;
+  assign clear_done = clear_hit;
   assign value     = clearing || clear_hit ? 32'd0 : &counts[index] ? counts[index] : counts[index] + 32'd1;
 
   always_ff @(posedge clk) begin
@@ -52,7 +55,6 @@ module tpg_rx_counters #(
       else if (index == 4'(n))
         pending[n] <= 1'b0;
 
-    clear_done <= clear_hit;
     read_data  <= copy[read_address];
   end
 
