@@ -42,6 +42,7 @@ def scenario(name):
             "commands": [(798, "link_reset"), (1300, "resync")],
             "enable": 0b1011,
             "rx_reset": (1500, 40),
+            "link_reset_meets": "lock",
         }
     if name == "edges":
         # Earliest and latest arrival, with the largest pair skew either way
@@ -52,6 +53,32 @@ def scenario(name):
             "commands": [(700, "zero")],
             "setup": [(0, [0, 0, 0]), (PHASE_MAX_PS, [0, 0, 0]),
                       (0, [SKEW_MAX_BITS, 0, 8]), (PHASE_MAX_PS, [0, 8, SKEW_MAX_BITS])],
+        }
+    if name == "retrain":
+        # A link reset while the modules train, a retrain request while module 1
+        # trains and another once the modules are in lock, a bad check frame in
+        # modules 0 and 2, and a pair of module 3 six words late, so that its
+        # deskew misses that marker. The testbench places the requests and the
+        # check faults, because it alone sees when a module trains.
+        return {
+            "crossings": 2000,
+            "kinds": ["random", "quiet", "random", "quiet"],
+            "events": [],
+            "commands": [(70, "link_reset")],
+            "link_reset_meets": "training",
+            "skew": {3: [0, 24, 0]},
+            "unlocked": [3],
+            "check_faults": [(0, "crc"), (2, "header")],
+            "retrain_requests": [(1, "training"), (0, "locked")],
+        }
+    if name == "drift":
+        # Phase drift after lock, with the allowance given to the testbench
+        return {
+            "crossings": 2000,
+            "kinds": ["random", "quiet", "random", "random"],
+            "events": [],
+            "commands": [],
+            "drift": (200, 150),
         }
     raise SystemExit(f"unknown case {name}")
 
@@ -94,6 +121,8 @@ def main():
         skew = rng.integers(0, SKEW_MAX_BITS + 1, PAIRS)
         skew -= skew.min()
         setup.append((phase, [int(s) for s in skew]))
+    for module, skew in plan.get("skew", {}).items():
+        setup[module] = (setup[module][0], skew)
 
     with open(os.path.join(args.out, "stream.txt"), "w") as stream, \
          open(os.path.join(args.out, "expect.txt"), "w") as expect:
@@ -146,6 +175,16 @@ def main():
         case.write(f"enable {plan.get('enable', 0b1111)}\n")
         if "rx_reset" in plan:
             case.write(f"rx_reset {plan['rx_reset'][0]} {plan['rx_reset'][1]}\n")
+        if "link_reset_meets" in plan:
+            case.write(f"link_reset_meets {plan['link_reset_meets']}\n")
+        for module in plan.get("unlocked", []):
+            case.write(f"unlocked {module}\n")
+        for module, kind in plan.get("check_faults", []):
+            case.write(f"check_fault {module} {kind}\n")
+        for module, kind in plan.get("retrain_requests", []):
+            case.write(f"retrain_request {module} {kind}\n")
+        if "drift" in plan:
+            case.write(f"drift {plan['drift'][0]} {plan['drift'][1]}\n")
 
 
 if __name__ == "__main__":

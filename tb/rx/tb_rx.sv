@@ -38,6 +38,16 @@ module tb_rx;
   int     rx_reset_crossing = -1;
   int     rx_reset_clocks;
 
+  // Directed retrain faults and phase drift
+  string  link_reset_meets = "";
+  bit     expect_unlocked [SIDE_MODULES];
+  string  check_fault [SIDE_MODULES];
+  string  request_kind [SIDE_MODULES];
+  int     drift_ramp = 0;
+  int     drift_hold = 0;
+  int     drift_ps;
+  bit     case_loaded = 1'b0;
+
   initial begin
     int    file;
     int    crossing;
@@ -52,6 +62,8 @@ module tb_rx;
       $fatal(1, "no +case=<folder>");
     if (!$value$plusargs("jitter=%d", jitter_ps))
       jitter_ps = 400;
+    if (!$value$plusargs("drift_ps=%d", drift_ps))
+      drift_ps = 500;
     corrupt = $test$plusargs("corrupt");
     link_reset_crossing = -1;
 
@@ -79,6 +91,19 @@ module tb_rx;
         module_enable = SIDE_MODULES'(a);
       end else if (key == "rx_reset")
         void'($fscanf(file, "%d %d", rx_reset_crossing, rx_reset_clocks));
+      else if (key == "link_reset_meets")
+        void'($fscanf(file, "%s", link_reset_meets));
+      else if (key == "unlocked") begin
+        void'($fscanf(file, "%d", a));
+        expect_unlocked[a] = 1'b1;
+      end else if (key == "check_fault") begin
+        void'($fscanf(file, "%d %s", a, kind));
+        check_fault[a] = kind;
+      end else if (key == "retrain_request") begin
+        void'($fscanf(file, "%d %s", a, kind));
+        request_kind[a] = kind;
+      end else if (key == "drift")
+        void'($fscanf(file, "%d %d", drift_ramp, drift_hold));
       else
         $fatal(1, "case.txt: unknown key %s", key);
     end
@@ -114,6 +139,7 @@ module tb_rx;
         good[n][m] = flags[m] != 0;
     end
     $fclose(file);
+    case_loaded = 1'b1;
   end
 
   // Clocks locked to the reference: eclk rises with every reference edge
@@ -206,6 +232,7 @@ module tb_rx;
   );
 
   logic [PAIRS-1:0]                    pad = '0;
+  logic [SIDE_MODULES-1:0]             retrain_request = '0;
   logic [SIDE_MODULES-1:0]             slot_write_enable;
   logic [SIDE_MODULES-1:0][8:0]        slot_write_address;
   logic [SIDE_MODULES-1:0][35:0]       slot_write_data;
@@ -232,7 +259,7 @@ module tb_rx;
     .ref_spy_freeze     (ref_spy_freeze),
     .ref_spy_playback   (ref_spy_playback),
     .module_enable      (module_enable),
-    .retrain_request    ('0),
+    .retrain_request    (retrain_request),
     .counter_clear      (counter_clear),
     .slot_write_enable  (slot_write_enable),
     .slot_write_address (slot_write_address),
@@ -274,6 +301,38 @@ module tb_rx;
     stream_start = int'(first_start_tag) + 2;
   end
 
+  // Phase drift after lock
+  // Once every enabled module is in lock, every pair moves by the allowance
+  // one way, holds, moves through zero to the allowance the other way, holds
+  // and comes back, each ramp over drift_ramp crossings.
+  int drift_start = -1;
+  int drift_end   = -1;
+
+  function automatic longint drift_offset(int crossing, int k);
+    real position;
+    real ramp;
+    real hold;
+    real shape;
+    if (drift_start < 0 || crossing < drift_start)
+      return 0;
+    position = real'(crossing - drift_start) + real'(k) / 120.0;
+    ramp     = real'(drift_ramp);
+    hold     = real'(drift_hold);
+    if (position < ramp)
+      shape = position / ramp;
+    else if (position < ramp + hold)
+      shape = 1.0;
+    else if (position < 3.0 * ramp + hold)
+      shape = 1.0 - (position - ramp - hold) / ramp;
+    else if (position < 3.0 * ramp + 2.0 * hold)
+      shape = -1.0;
+    else if (position < 4.0 * ramp + 2.0 * hold)
+      shape = (position - 3.0 * ramp - 2.0 * hold) / ramp - 1.0;
+    else
+      shape = 0.0;
+    return longint'(shape * real'(drift_ps));
+  endfunction
+
   // Serial pairs, each bit edge moved by up to the jitter either way
   for (genvar n = 0; n < PAIRS; n++) begin : gen_driver
     initial begin
@@ -285,7 +344,7 @@ module tb_rx;
       for (int c = stream_start; c < crossings; c++) begin
         start = crossing_time(c) + phase_ps[n / 3];
         for (int k = 0; k < 120; k++) begin
-          at = start + ((longint'(skew_bits[n] + k)) * CROSSING_PS + 60) / 120;
+          at = start + ((longint'(skew_bits[n] + k)) * CROSSING_PS + 60) / 120 + drift_offset(c, k);
           at += longint'($urandom(seed) % (2 * jitter_ps + 1)) - jitter_ps;
           seed = seed * 1103515245 + 12345;
           if (at > $time)
@@ -405,11 +464,17 @@ module tb_rx;
   // way. The margin is the distance from the sampling point to the nearest
   // place that an edge can reach. We work in units of 1/120 ps, in which a bit
   // is exactly CROSSING_PS long.
-  function automatic int sampling_margin(int module_index, int tap);
-    longint edge_offset = ((longint'(phase_ps[module_index]) + longint'(TAP_PS) * tap) * 120) % CROSSING_PS;
-    longint reach       = longint'(jitter_ps) * 120;
-    longint margin_next = edge_offset - reach;
-    longint margin_last = CROSSING_PS - edge_offset - reach;
+  function automatic int sampling_margin(int module_index, int tap, longint drift = 0);
+    longint edge_offset;
+    longint reach;
+    longint margin_next;
+    longint margin_last;
+    edge_offset = ((longint'(phase_ps[module_index]) + drift + longint'(TAP_PS) * tap) * 120) % CROSSING_PS;
+    if (edge_offset < 0)
+      edge_offset += CROSSING_PS;
+    reach       = longint'(jitter_ps) * 120;
+    margin_next = edge_offset - reach;
+    margin_last = CROSSING_PS - edge_offset - reach;
     return int'((margin_next < margin_last ? margin_next : margin_last) / 120);
   endfunction
 
@@ -420,12 +485,45 @@ module tb_rx;
     int    margin;
     for (int i = 0; i < 3; i++) begin
       tap    = int'(side.links.search.taps[3 * module_index + i]);
-      margin = sampling_margin(module_index, tap);
+      margin = sampling_margin(module_index, tap, drift_offset(int'(ref_tag), 0));
       text   = {text, $sformatf(" %0d", margin)};
       check(margin > 0, $sformatf("module %0d: pair %0d locked at tap %0d, %0d ps from the reach of the jitter",
                                   module_index, i, tap, margin));
     end
     return {text, " ps"};
+  endfunction
+
+  // Centring points, printed with +scan_trace for tb/rx/scan_points.py
+  // The delay of each DELAYF is read from the model itself, so a tap that
+  // differs from the search engine's target shows up in the trace.
+  bit scan_trace;
+  int delay_taps [PAIRS];
+
+  initial scan_trace = $test$plusargs("scan_trace");
+
+  for (genvar n = 0; n < PAIRS; n++) begin : gen_delay_tap
+    always @(posedge sclk)
+      delay_taps[n] = side.pins.gen_pair[n].delay.taps;
+  end
+
+  always @(posedge sclk)
+    if (scan_trace && side.links.search.check_active && side.links.search.check_state.mode == 2'd1
+        && side.links.search.check_point_done) begin
+      int pair;
+      int target;
+      pair   = int'(side.links.search.check_pair);
+      target = int'(side.links.search.check_state.target);
+      $display("scan %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", int'(ref_tag), pair / 3, pair % 3, target,
+               delay_taps[pair], side.links.search.check_centre.run_length != 5'd0,
+               sampling_margin(pair / 3, delay_taps[pair]),
+               int'(((longint'(phase_ps[pair / 3]) + longint'(TAP_PS) * delay_taps[pair]) * 120) / CROSSING_PS),
+               int'(side.links.search.check_state.boundary), int'(side.links.search.check_state.slip));
+    end
+
+  function automatic string lock_taps(int module_index);
+    return $sformatf("taps %0d %0d %0d, %s", side.links.search.taps[3 * module_index],
+                     side.links.search.taps[3 * module_index + 1], side.links.search.taps[3 * module_index + 2],
+                     lock_margins(module_index));
   endfunction
 
   // Lock times in crossings from the first bit sent
@@ -439,9 +537,7 @@ module tb_rx;
     for (int m = 0; m < SIDE_MODULES; m++)
       if (module_locked[m] && lock_crossing[m] < 0) begin
         lock_crossing[m] = int'(ref_tag);
-        $display("module %0d locked after %0d crossings (taps %0d %0d %0d, %s)", m,
-                 int'(ref_tag) - stream_start, side.links.search.taps[3 * m], side.links.search.taps[3 * m + 1],
-                 side.links.search.taps[3 * m + 2], lock_margins(m));
+        $display("module %0d locked after %0d crossings (%s)", m, int'(ref_tag) - stream_start, lock_taps(m));
       end
 
   logic [SIDE_MODULES-1:0] locked_before = '0;
@@ -457,10 +553,10 @@ module tb_rx;
       else if (module_locked[m] && !locked_before[m]) begin
         if (relock_from[m] >= 0)
           $display("module %0d relocked %0d crossings after its link came back in crossing %0d (%s)", m,
-                   int'(ref_tag) - relock_from[m], relock_from[m], lock_margins(m));
+                   int'(ref_tag) - relock_from[m], relock_from[m], lock_taps(m));
         else
           $display("module %0d relocked %0d crossings after losing lock in crossing %0d (%s)", m,
-                   int'(ref_tag) - lost_at[m], lost_at[m], lock_margins(m));
+                   int'(ref_tag) - lost_at[m], lost_at[m], lock_taps(m));
         relock_from[m] = -1;
       end
     end
@@ -476,6 +572,235 @@ module tb_rx;
         armed[e] = 1'b1;
         relock_from[events[e].module_index] = events[e].crossing + events[e].length;
       end
+
+  // Drift start, once every enabled module is in lock
+  always @(posedge sclk)
+    if (drift_ramp > 0 && drift_start < 0 && (module_locked & module_enable) == module_enable) begin
+      drift_start = int'(ref_tag) + 2;
+      drift_end   = drift_start + 4 * drift_ramp + 2 * drift_hold;
+      $display("drift of %0d ps either way from crossing %0d to %0d", drift_ps, drift_start, drift_end);
+      for (int m = 0; m < SIDE_MODULES; m++)
+        $display("module %0d: margins at +%0d ps %0d %0d %0d, at -%0d ps %0d %0d %0d", m, drift_ps,
+                 sampling_margin(m, int'(side.links.search.taps[3 * m]), drift_ps),
+                 sampling_margin(m, int'(side.links.search.taps[3 * m + 1]), drift_ps),
+                 sampling_margin(m, int'(side.links.search.taps[3 * m + 2]), drift_ps), drift_ps,
+                 sampling_margin(m, int'(side.links.search.taps[3 * m]), -drift_ps),
+                 sampling_margin(m, int'(side.links.search.taps[3 * m + 1]), -drift_ps),
+                 sampling_margin(m, int'(side.links.search.taps[3 * m + 2]), -drift_ps));
+    end
+
+  // Aligner state and pair retrain of each module
+  localparam logic [2:0] TRAIN = 3'd0;
+  localparam logic [2:0] DESKEW = 3'd2;
+  localparam logic [2:0] CHECK = 3'd3;
+  localparam logic [2:0] LOCK = 3'd4;
+  localparam logic [1:0] SEARCH = 2'd0;
+
+  logic [2:0] aligner_state [SIDE_MODULES];
+  logic       aligner_retrain [SIDE_MODULES];
+  logic [1:0] pair_mode [PAIRS];
+
+  for (genvar m = 0; m < SIDE_MODULES; m++) begin : gen_aligner_probe
+    assign aligner_state[m]   = side.links.gen_module[m].aligner.state;
+    assign aligner_retrain[m] = side.links.gen_module[m].retrain;
+  end
+
+  for (genvar n = 0; n < PAIRS; n++) begin : gen_mode_probe
+    assign pair_mode[n] = side.links.search.memory[n].mode;
+  end
+
+  // A retrain puts all three pairs of the module back into the pair search
+  // (specification, Receivers). The engine serves each pair once per
+  // crossing, so two crossings later every pair must be searching, unlocked.
+  int    restart_due [SIDE_MODULES];
+  string restart_cause [SIDE_MODULES];
+  bit    retrain_pulsed [SIDE_MODULES];
+
+  function automatic void expect_restart(int module_index, string cause);
+    restart_due[module_index]    = 2 * RX_CLOCKS;
+    restart_cause[module_index]  = cause;
+    retrain_pulsed[module_index] = 1'b0;
+  endfunction
+
+  always @(posedge sclk)
+    for (int m = 0; m < SIDE_MODULES; m++) begin
+      if (aligner_retrain[m])
+        retrain_pulsed[m] = 1'b1;
+      if (restart_due[m] > 0) begin
+        restart_due[m]--;
+        if (restart_due[m] == 0) begin
+          check(retrain_pulsed[m], $sformatf("module %0d: no pair retrain after the %s", m, restart_cause[m]));
+          for (int p = 0; p < 3; p++)
+            check(pair_mode[3 * m + p] == SEARCH && !pair_locked[3 * m + p],
+                  $sformatf("module %0d: pair %0d is not back in the search two crossings after the %s", m, p,
+                            restart_cause[m]));
+          check(!module_locked[m], $sformatf("module %0d is in lock two crossings after the %s", m,
+                                             restart_cause[m]));
+        end
+      end
+    end
+
+  // Link reset: every enabled module loses lock and retrains (specification,
+  // Fast commands). Only a module in lock has a lock to lose and counts a
+  // retrain. In the retrain case the command must meet modules that train, at
+  // least one of them with a pair past its search, or it tests nothing.
+  bit locked_at_link_reset [SIDE_MODULES];
+  bit link_reset_seen = 1'b0;
+
+  always @(posedge sclk)
+    if (side.links.link_reset && !link_reset_seen) begin
+      int training = 0;
+      int advanced = 0;
+      link_reset_seen = 1'b1;
+      for (int m = 0; m < SIDE_MODULES; m++) begin
+        locked_at_link_reset[m] = module_locked[m];
+        if (!module_enable[m])
+          continue;
+        expect_restart(m, "link reset");
+        if (!module_locked[m] && aligner_state[m] == TRAIN) begin
+          training++;
+          for (int p = 0; p < 3; p++)
+            if (pair_mode[3 * m + p] != SEARCH)
+              advanced++;
+        end
+        if (link_reset_meets == "lock")
+          check(module_locked[m], $sformatf("module %0d is not in lock at the link reset", m));
+        if (link_reset_meets == "training")
+          check(!module_locked[m], $sformatf("module %0d is already in lock at the link reset", m));
+      end
+      $display("link reset in crossing %0d: %0d modules training, %0d of their pairs past the search",
+               int'(ref_tag), training, advanced);
+      if (link_reset_meets == "training")
+        check(training > 0 && advanced > 0, "the link reset met no training module with a pair past its search");
+    end
+
+  // Retrain request: one clock of retrain_request, while the module trains
+  // with at least one pair locked, or once every module that can lock is in
+  // lock. In lock it loses the lock and counts a retrain, and the other
+  // modules keep theirs (specification, Loss of lock and retrain).
+  int request_crossing [SIDE_MODULES];
+  bit request_in_lock [SIDE_MODULES];
+
+  function automatic bit all_in_lock();
+    for (int m = 0; m < SIDE_MODULES; m++)
+      if (module_enable[m] && !expect_unlocked[m] && !module_locked[m])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  for (genvar m = 0; m < SIDE_MODULES; m++) begin : gen_request
+    initial begin
+      request_crossing[m] = -1;
+      wait (case_loaded);
+      if (request_kind[m] == "training") begin
+        wait (link_reset_crossing < 0 || link_reset_seen);
+        do
+          @(posedge sclk);
+        while (module_locked[m] || aligner_state[m] != TRAIN || pair_locked[3 * m +: 3] == 3'b000);
+      end else if (request_kind[m] == "locked") begin
+        do
+          @(posedge sclk);
+        while (!all_in_lock() || check_faults_pending());
+        repeat (40 * RX_CLOCKS) @(posedge sclk);
+      end
+      if (request_kind[m] != "") begin
+        #100 retrain_request[m] = 1'b1;
+        request_crossing[m] = int'(ref_tag);
+        request_in_lock[m]  = module_locked[m];
+        $display("retrain request to module %0d in crossing %0d, lock %b, pairs locked %b", m,
+                 request_crossing[m], module_locked[m], pair_locked[3 * m +: 3]);
+        if (request_kind[m] == "locked")
+          check(module_locked[m], $sformatf("module %0d is not in lock at its retrain request", m));
+        expect_restart(m, "retrain request");
+        @(posedge sclk);
+        #100 retrain_request[m] = 1'b0;
+      end
+    end
+  end
+
+  // Failed check frame: a module that fails the 8-frame check puts its pairs
+  // back into the search, and counts nothing because it had no lock. A CRC
+  // fault flips frame bit f[100] of the crossing two after the module enters
+  // the check, and a header fault sends the frame of five crossings later in
+  // its place, with a good CRC. A module that leaves the check on its own
+  // before that frame is due gets its fault again at its next check.
+  int  check_fault_crossing [SIDE_MODULES];
+  int  check_fault_tries [SIDE_MODULES];
+  bit  check_fault_done [SIDE_MODULES];
+  logic [2:0] state_before [SIDE_MODULES];
+
+  initial
+    for (int m = 0; m < SIDE_MODULES; m++)
+      check_fault_crossing[m] = -1;
+
+  function automatic bit check_faults_pending();
+    for (int m = 0; m < SIDE_MODULES; m++)
+      if (check_fault[m] != "" && !check_fault_done[m])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic plant_check_fault(int module_index, int crossing);
+    if (check_fault[module_index] == "crc")
+      field[crossing][3 * module_index + 100 % 3][119 - 100 / 3] ^= 1'b1;
+    else
+      for (int p = 0; p < 3; p++)
+        field[crossing][3 * module_index + p] = field[crossing + 5][3 * module_index + p];
+    good[crossing][module_index] = 1'b0;
+  endtask
+
+  always @(posedge sclk) begin
+    for (int m = 0; m < SIDE_MODULES; m++) begin
+      if (check_fault[m] != "" && !check_fault_done[m] && (link_reset_crossing < 0 || link_reset_seen)) begin
+        if (aligner_state[m] == CHECK && state_before[m] != CHECK && check_fault_crossing[m] < 0
+            && int'(ref_tag) + 8 < crossings) begin
+          check_fault_crossing[m] = int'(ref_tag) + 2;
+          check_fault_tries[m]++;
+          plant_check_fault(m, check_fault_crossing[m]);
+        end else if (aligner_state[m] != CHECK && state_before[m] == CHECK && check_fault_crossing[m] >= 0) begin
+          if (aligner_state[m] == LOCK) begin
+            check(1'b0, $sformatf("module %0d locked although check frame %0d had a %s fault", m,
+                                  check_fault_crossing[m], check_fault[m]));
+            check_fault_done[m] = 1'b1;
+          end else if (int'(ref_tag) < check_fault_crossing[m])
+            check_fault_crossing[m] = -1;
+          else begin
+            check(int'(ref_tag) <= check_fault_crossing[m] + 3,
+                  $sformatf("module %0d left its check %0d crossings after the %s fault in crossing %0d", m,
+                            int'(ref_tag) - check_fault_crossing[m], check_fault[m], check_fault_crossing[m]));
+            $display("module %0d failed its check in crossing %0d on the %s fault in crossing %0d (try %0d)", m,
+                     int'(ref_tag), check_fault[m], check_fault_crossing[m], check_fault_tries[m]);
+            expect_restart(m, $sformatf("%s fault in a check frame", check_fault[m]));
+            check_fault_done[m] = 1'b1;
+          end
+        end
+      end
+      state_before[m] = aligner_state[m];
+    end
+  end
+
+  // Skew beyond the aligner's reach: the deskew misses a marker and gives
+  // the pairs back to the search each time all three lock, and the module
+  // never locks (specification, Module lock).
+  int  pairs_given_back [SIDE_MODULES];
+  int  deskew_failures [SIDE_MODULES];
+  bit  all_pairs_locked [SIDE_MODULES];
+  logic [2:0] deskew_state_before [SIDE_MODULES];
+
+  always @(posedge sclk)
+    for (int m = 0; m < SIDE_MODULES; m++) begin
+      if (pair_locked[3 * m +: 3] == 3'b111 && !module_locked[m])
+        all_pairs_locked[m] = 1'b1;
+      else if (pair_locked[3 * m +: 3] == 3'b000 && all_pairs_locked[m]) begin
+        all_pairs_locked[m] = 1'b0;
+        pairs_given_back[m]++;
+      end
+      if (module_locked[m])
+        all_pairs_locked[m] = 1'b0;
+      if (deskew_state_before[m] == DESKEW && aligner_state[m] == TRAIN)
+        deskew_failures[m]++;
+      deskew_state_before[m] = aligner_state[m];
+    end
 
   // Where in the local rx crossing each module takes its header decision
   int decision_first [SIDE_MODULES];
@@ -518,6 +843,13 @@ module tb_rx;
         read_counter(m, k, count[m][k]);
 
     check(command_aligned, "fast-command decoder not aligned");
+    check(link_reset_crossing < 0 || link_reset_seen, "the link reset never reached the receivers");
+    if (drift_ramp > 0) begin
+      check(drift_start >= 0 && drift_end <= last,
+            $sformatf("the drift did not run to its end (crossing %0d) by crossing %0d", drift_end, last));
+      $display("drift of %0d ps: CRC errors %0d %0d %0d %0d, retrains %0d %0d %0d %0d", drift_ps, count[0][0],
+               count[1][0], count[2][0], count[3][0], count[0][1], count[1][1], count[2][1], count[3][1]);
+    end
     check(unknown_count == 16'(count_commands("unknown")),
           $sformatf("unknown command count %0d", unknown_count));
 
@@ -531,9 +863,26 @@ module tb_rx;
       expected_mismatch = 0;
       missed            = 0;
 
+      if (expect_unlocked[m]) begin
+        check(!ever_locked[m] && first_commit[m] < 0,
+              $sformatf("module %0d locked although a pair lies beyond the deskew range", m));
+        check(pairs_given_back[m] > 0, $sformatf("module %0d never had its pairs locked and given back", m));
+        check(count[m][0] == 0 && count[m][1] == 0 && count[m][2] == 0,
+              $sformatf("module %0d without lock counted crc %0d retrain %0d mismatch %0d", m, count[m][0],
+                        count[m][1], count[m][2]));
+        $display("module %0d: never locked, pairs given back %0d times (%0d deskew failures)", m,
+                 pairs_given_back[m], deskew_failures[m]);
+        continue;
+      end
+
       check(first_commit[m] >= 0, $sformatf("module %0d never wrote a frame", m));
       if (first_commit[m] < 0)
         continue;
+      if (check_fault[m] != "")
+        check(check_fault_done[m], $sformatf("module %0d: the %s fault never met a check (%0d tries)", m,
+                                             check_fault[m], check_fault_tries[m]));
+      if (request_kind[m] != "")
+        check(request_crossing[m] >= 0, $sformatf("module %0d never got its retrain request", m));
 
       foreach (events[e]) begin
         if (events[e].module_index != m)
@@ -545,7 +894,9 @@ module tb_rx;
         if (events[e].kind == "header")
           expected_mismatch++;
       end
-      if (link_reset_crossing >= 0 && module_enable[m])
+      if (link_reset_seen && module_enable[m] && locked_at_link_reset[m])
+        expected_retrain++;
+      if (request_crossing[m] >= 0 && request_in_lock[m])
         expected_retrain++;
 
       // Every good frame after the first is written, except from a fault
@@ -562,6 +913,8 @@ module tb_rx;
         if (link_reset_crossing >= 0 && module_enable[m] && relocking(m, link_reset_crossing, c))
           excused = 1'b1;
         if (rx_reset_crossing >= 0 && relocking(m, rx_reset_crossing - 1, c))
+          excused = 1'b1;
+        if (request_crossing[m] >= 0 && request_in_lock[m] && relocking(m, request_crossing[m], c))
           excused = 1'b1;
         if (excused)
           continue;
