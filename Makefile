@@ -13,7 +13,7 @@ UNIT_TESTS := io front framer histogram cluster rx
 # single-domain resets in mid-traffic that the short run covers
 RESET_DOMAINS := core ref tx rx_left rx_right
 
-.PHONY: test lint model-test units top-short mutants synth pack figures cases model pnr pnr-seeds release clean
+.PHONY: test lint model-test units top-short mutants synth pack figures cases model pnr pnr-seeds rx-seeds release clean
 
 # continuous integration
 STAGES := lint model-test $(addprefix unit-,$(UNIT_TESTS)) cells top-short synth pack mutants
@@ -71,6 +71,15 @@ pnr: synth
 
 pnr-seeds: synth
 	bash flow/pnr_seeds.sh $(SPEED)
+
+# receiver sweeps over many seeds and the receiver testbench's bad inputs; the
+# drift sweep runs last, because it fails while seeds miss the 500 ps allowance
+rx-seeds:
+	bash tb/rx/run.sh
+	$(PYTHON) tb/rx/lock_times.py --jobs 3
+	$(PYTHON) tb/rx/scan_points.py --jobs 3
+	bash tb/rx/bad_inputs.sh
+	$(PYTHON) tb/rx/drift_sweep.py --jobs 3 --search
 
 release: test figures release-checks
 	$(MAKE) pnr-seeds SPEED=8
