@@ -29,10 +29,11 @@ Levels
                          tables, histogram and seeding, slots   ``tb/cluster``, ``tb/rx``,
                          and merge, receivers, timing block,    ``tb/framer``
                          framer
-   receiver lock times   first lock and relocks of ``tb/rx``    ``tb/rx/lock_times.py`` after
-                         over 48 seeds, each at most 600        ``tb/rx/run.sh``, outside CI
-                         crossings, and every pair at every
-                         lock outside the reach of its jitter
+   receiver sweeps       first lock and relocks of ``tb/rx``    ``make rx-seeds``, outside CI
+                         over 48 seeds, each at most 600        (see `Receiver testbench`_)
+                         crossings, every pair at every lock
+                         outside the reach of its jitter,
+                         centring points and phase drift
    fabric cell models    our LUT4, CCU2C, TRELLIS_FF, DPR16X4,  ``tb/netlist`` (``make cells``)
                          DP16KD and MULT18X18D models against
                          RTL, seven planted model faults
@@ -153,6 +154,122 @@ over exactly one run of crossings that starts by ``invalid_by`` and ends inside
 the window. ``tb/top/run.sh`` states the options
 in its first comment.
 
+
+Receiver testbench
+------------------
+
+``tb/rx/tb_rx.sv`` drives the receivers of one side (``tpg_rx_side``: four
+modules, twelve pairs) through our DELAYF and IDDRX2F models with serial streams
+that ``tb/rx/make_streams.py`` builds with the model. Every bit edge moves by up
+to 400 ps either way, uniformly, and eclk is locked to the reference, so a pair's
+passing range is 2083 - 800 = 1283 ps. The testbench compares every slot write
+with its frame, checks the four counters of each module, checks that every good
+frame after a module's first is written except between a fault and the module's
+next write, and checks at every lock and relock that each pair samples outside the
+reach of its jitter.
+
+.. table:: Receiver cases
+   :widths: 12 10 78
+
+   ========  ======  =============================================================
+   case      seed    content
+   ========  ======  =============================================================
+   main      1, 2    traffic, a header mismatch, a CRC error, a link dead for 120
+                     crossings, a crossing zero and an unknown command
+   reset     3       a link reset with the modules in lock and one disabled, a
+                     resync, and an rx reset of 40 clocks
+   edges     4       earliest and latest arrival with the largest pair skews
+   retrain   6       retrain paths of the aligner while the modules train (below)
+   drift     5       phase drift of every pair after lock (below)
+   ========  ======  =============================================================
+
+``make unit-rx`` runs these seeds, and ``make rx-seeds`` (outside CI) runs the
+sweeps over many seeds and the testbench's bad inputs.
+
+**Retrain case.** The faults come while the modules train. When a module
+trains depends on the seed, so the testbench places every fault of this case
+itself, watching the aligners. After each retrain it checks, two crossings
+later, that the aligner has sent the pair retrain and that all three pairs of
+the module are back in the pair search, unlocked.
+
+.. table:: Retrain case
+   :widths: 35 65
+
+   ==================================  ==========================================
+   fault                               expected
+   ==================================  ==========================================
+   link reset two crossings after no   every module retrains, and none counts a
+   module checks frames yet and one    retrain, because none had a lock to lose
+   that can lock trains with a pair
+   past its search
+   retrain request to module 1 while   module 1 retrains and counts nothing
+   it trains with a pair locked
+   CRC error (module 0) or header      the module leaves the check without lock,
+   that does not count up (module 2,   retrains and counts nothing; the frame
+   the frame of five crossings later   is two crossings after the module enters
+   with its good CRC) in a check       the check, and a module that leaves the
+   frame                               check on its own first gets it again
+   pair 1 of module 3 24 bits (six     the deskew misses its marker each time the
+   words) behind the others, beyond    three pairs lock and gives them back; the
+   the 4 words of the deskew           module never locks and counts nothing
+   retrain request to module 0 once    module 0 loses lock, counts one retrain
+   modules 0 to 2 are in lock          and relocks; modules 1 and 2 keep theirs
+   ==================================  ==========================================
+
+These cases reach the eleven lines of ``tpg_rx_module.sv`` that no testbench
+reached before (the retrain in training, the failed deskew and the failed check).
+With the six cases of ``make unit-rx`` on a ``--coverage-line`` build of
+``tb_rx``, ``tpg_rx_module.sv`` has 162 of 162 line points covered, and 151 of
+162 without the retrain case (run record ``runs/rx_drift.md``).
+
+**Drift case.** Once every module is in lock, every pair moves by the allowance
+one way over 200 crossings, holds for 150, moves through zero to the allowance
+the other way over 400, holds for 150 and comes back over 200, 1,100 crossings
+in all (2.5 ps per crossing at 500 ps). The three pairs of a module move
+together, and the modules move alike. The case passes with no CRC error, no
+retrain and no missed frame. At the start of the drift the testbench prints the
+margin that each pair will have at either extreme, which is its margin at lock
+less the allowance. ``tb/rx/run.sh --drift PS`` sets the allowance, 75 ps by
+default, the largest that every seed of the sweep takes. The allowance of the
+specification (Input frame, Phase drift) is 500 ps, and ``make rx-seeds`` runs it
+over seeds 1 to 68 with ``tb/rx/drift_sweep.py``, which fails while any seed
+fails.
+
+.. table:: Receiver sweeps, ``make rx-seeds``
+   :widths: 28 36 36
+
+   ==========================  ==================================  ==================================
+   script                      what                                result on the current RTL
+   ==========================  ==================================  ==================================
+   ``tb/rx/lock_times.py``     lock and relock times and margins   as in the specification (Retrain
+                               at lock, main 1 to 40, reset 1 to   time), smallest margin at lock
+                               8, each lock at most 600 crossings  22 ps, all runs pass
+   ``tb/rx/scan_points.py``    every centring point with the bit   8,677 points in the wanted eye
+                               it samples, main 1 to 60, reset 1   outside the reach of the jitter,
+                               to 8; fails on a point in the       none failed
+                               wanted eye outside the reach of
+                               the jitter that fails
+   ``tb/rx/bad_inputs.sh``     planted RTL faults and broken       all caught
+                               cases, each to be caught with its
+                               message
+   ``tb/rx/drift_sweep.py``    drift case at 500 ps, seeds 1 to    1 of 68 seeds passes (a listed
+                               68, and the largest drift that      miss); every seed takes 77 ps,
+                               every seed takes                    seed 17 fails at 81 ps
+   ==========================  ==================================  ==================================
+
+The figures come from the runs in ``runs/rx_drift.md`` and
+``runs/rx_scan_points.md``.
+
+**Bad inputs.** ``tb/rx/run.sh`` must see ``tb_rx`` fail on a corrupted
+expected tag and on a drift of 700 ps, beyond half the passing range.
+``tb/rx/bad_inputs.sh`` builds ``tb_rx`` on six planted faults of the receiver
+RTL (a training module that ignores a link reset or request, an aligner that
+keeps its lock flag on a retrain, a check that never fails, a deskew window of 7
+words, pairs that never lock, retrains counted outside lock) and runs five
+broken cases (the link reset moved into lock and into the first crossings, the
+link reset removed from the stream, and cases cut short before the last retrain
+request and before the end of the drift). Each must fail with the message of the
+check it is aimed at.
 
 Cases from the second review of the plan
 ----------------------------------------

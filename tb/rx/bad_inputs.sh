@@ -116,8 +116,8 @@ fi
 
 # Broken cases
 copy_case link_reset_in_lock retrain_6
-edit_case link_reset_in_lock stream.txt 's/^70 283 /70 280 /; s/^900 280 /900 283 /'
-edit_case link_reset_in_lock case.txt 's/^command 70 link_reset/command 900 link_reset/'
+edit_case link_reset_in_lock stream.txt 's/^900 280 /900 283 /'
+edit_case link_reset_in_lock case.txt 's/^link_reset_placed$/command 900 link_reset/'
 expect link_reset_in_lock "$binary" "$out/link_reset_in_lock" "is already in lock at the link reset"
 expect link_reset_in_lock_training "$binary" "$out/link_reset_in_lock" "met no training module"
 
@@ -128,13 +128,13 @@ expect link_reset_early "$binary" "$out/link_reset_early" "is not in lock at the
 
 # Without its link reset the retrain case plants no check fault and sends no request in training
 copy_case link_reset_lost retrain_6
-edit_case link_reset_lost stream.txt 's/^70 283 /70 280 /'
+edit_case link_reset_lost case.txt '/^link_reset_placed$/d'
 expect link_reset_lost "$binary" "$out/link_reset_lost" "the link reset never reached the receivers"
 expect link_reset_lost_check "$binary" "$out/link_reset_lost" "fault never met a check"
 expect link_reset_lost_request "$binary" "$out/link_reset_lost" "module 1 never got its retrain request"
 
 copy_case short_retrain retrain_6
-edit_case short_retrain case.txt 's/^crossings 2000/crossings 660/'
+edit_case short_retrain case.txt 's/^crossings 2000/crossings 505/'
 expect short_retrain "$binary" "$out/short_retrain" "module 0 never got its retrain request"
 
 copy_case short_drift drift_5

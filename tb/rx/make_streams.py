@@ -58,14 +58,16 @@ def scenario(name):
         # A link reset while the modules train, a retrain request while module 1
         # trains and another once the modules are in lock, a bad check frame in
         # modules 0 and 2, and a pair of module 3 six words late, so that its
-        # deskew misses that marker. The testbench places the requests and the
-        # check faults, because it alone sees when a module trains.
+        # deskew misses that marker. The testbench places the link reset, the
+        # requests and the check faults, because it alone sees when a module
+        # trains.
         return {
             "crossings": 2000,
             "kinds": ["random", "quiet", "random", "quiet"],
             "events": [],
-            "commands": [(70, "link_reset")],
+            "commands": [],
             "link_reset_meets": "training",
+            "link_reset_placed": True,
             "skew": {3: [0, 24, 0]},
             "unlocked": [3],
             "check_faults": [(0, "crc"), (2, "header")],
@@ -177,6 +179,8 @@ def main():
             case.write(f"rx_reset {plan['rx_reset'][0]} {plan['rx_reset'][1]}\n")
         if "link_reset_meets" in plan:
             case.write(f"link_reset_meets {plan['link_reset_meets']}\n")
+        if plan.get("link_reset_placed"):
+            case.write("link_reset_placed\n")
         for module in plan.get("unlocked", []):
             case.write(f"unlocked {module}\n")
         for module, kind in plan.get("check_faults", []):

@@ -40,6 +40,8 @@ module tb_rx;
 
   // Directed retrain faults and phase drift
   string  link_reset_meets = "";
+  bit     link_reset_placed = 1'b0;
+  bit     link_reset_awaited = 1'b0;
   bit     expect_unlocked [SIDE_MODULES];
   string  check_fault [SIDE_MODULES];
   string  request_kind [SIDE_MODULES];
@@ -93,6 +95,8 @@ module tb_rx;
         void'($fscanf(file, "%d %d", rx_reset_crossing, rx_reset_clocks));
       else if (key == "link_reset_meets")
         void'($fscanf(file, "%s", link_reset_meets));
+      else if (key == "link_reset_placed")
+        link_reset_placed = 1'b1;
       else if (key == "unlocked") begin
         void'($fscanf(file, "%d", a));
         expect_unlocked[a] = 1'b1;
@@ -139,6 +143,7 @@ module tb_rx;
         good[n][m] = flags[m] != 0;
     end
     $fclose(file);
+    link_reset_awaited = link_reset_meets == "training";
     case_loaded = 1'b1;
   end
 
@@ -648,6 +653,28 @@ module tb_rx;
   bit locked_at_link_reset [SIDE_MODULES];
   bit link_reset_seen = 1'b0;
 
+  // The retrain case's link reset is sent two crossings after the first one
+  // in which no module checks frames yet and a module that can lock trains
+  // with a pair past its search, because when that happens depends on the
+  // seed.
+  always @(posedge sclk)
+    if (link_reset_placed && link_reset_crossing < 0 && int'(ref_tag) + 8 < crossings) begin
+      bit unchecked  = 1'b1;
+      bit pair_ahead = 1'b0;
+      for (int m = 0; m < SIDE_MODULES; m++) begin
+        if (module_enable[m] && aligner_state[m] inside {CHECK, LOCK})
+          unchecked = 1'b0;
+        if (module_enable[m] && !expect_unlocked[m] && aligner_state[m] == TRAIN)
+          for (int p = 0; p < 3; p++)
+            if (pair_mode[3 * m + p] != SEARCH)
+              pair_ahead = 1'b1;
+      end
+      if (unchecked && pair_ahead) begin
+        link_reset_crossing = int'(ref_tag) + 2;
+        command_word[link_reset_crossing] = 10'h283;
+      end
+    end
+
   always @(posedge sclk)
     if (side.links.link_reset && !link_reset_seen) begin
       int training = 0;
@@ -694,7 +721,7 @@ module tb_rx;
       request_crossing[m] = -1;
       wait (case_loaded);
       if (request_kind[m] == "training") begin
-        wait (link_reset_crossing < 0 || link_reset_seen);
+        wait (!link_reset_awaited || link_reset_seen);
         repeat (4 * RX_CLOCKS) @(posedge sclk);
         do
           @(posedge sclk);
@@ -751,7 +778,7 @@ module tb_rx;
 
   always @(posedge sclk) begin
     for (int m = 0; m < SIDE_MODULES; m++) begin
-      if (check_fault[m] != "" && !check_fault_done[m] && (link_reset_crossing < 0 || link_reset_seen)) begin
+      if (check_fault[m] != "" && !check_fault_done[m] && (!link_reset_awaited || link_reset_seen)) begin
         if (aligner_state[m] == CHECK && state_before[m] != CHECK && check_fault_crossing[m] < 0
             && int'(ref_tag) + 8 < crossings) begin
           check_fault_crossing[m] = int'(ref_tag) + 2;
@@ -840,7 +867,8 @@ module tb_rx;
         read_counter(m, k, count[m][k]);
 
     check(command_aligned, "fast-command decoder not aligned");
-    check(link_reset_crossing < 0 || link_reset_seen, "the link reset never reached the receivers");
+    check((link_reset_crossing < 0 && link_reset_meets == "") || link_reset_seen,
+          "the link reset never reached the receivers");
     if (drift_ramp > 0) begin
       check(drift_start >= 0 && drift_end <= last,
             $sformatf("the drift did not run to its end (crossing %0d) by crossing %0d", drift_end, last));
@@ -911,7 +939,7 @@ module tb_rx;
           excused = 1'b1;
         if (rx_reset_crossing >= 0 && relocking(m, rx_reset_crossing - 1, c))
           excused = 1'b1;
-        if (request_crossing[m] >= 0 && request_in_lock[m] && relocking(m, request_crossing[m], c))
+        if (request_crossing[m] >= 0 && request_in_lock[m] && relocking(m, request_crossing[m] - 1, c))
           excused = 1'b1;
         if (excused)
           continue;
