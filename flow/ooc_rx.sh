@@ -1,9 +1,11 @@
 #!/bin/sh
-# Out-of-context run of one receiver side without its pin layer, grade 8
+# Out-of-context run of one receiver side without its pin layer, grade 8 unless SPEED is set
 set -e
 cd "$(dirname "$0")/.."
 out=${BUILD:-build}/ooc_rx
+speed=${SPEED:-8}
 mkdir -p "$out"
+rm -f "$out/synth_stat.txt" "$out/report.json" "$out/nextpnr.log"
 
 rtl="rtl/tpg_pkg.sv rtl/tpg_crossing_timer.sv rtl/tpg_rx_pair.sv rtl/tpg_rx_search.sv
      rtl/tpg_rx_module.sv rtl/tpg_rx_counters.sv rtl/tpg_rx_links.sv"
@@ -12,9 +14,9 @@ yosys -q -l "$out/yosys.log" -p "read_slang $(echo $rtl) --top tpg_rx_links" \
   -p "tee -o $out/synth_stat.txt stat"
 
 # 120 MHz with a third in hand
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context \
   --json "$out/tpg_rx_links.json" --freq 160 --placer static --seed 1 --threads 2 \
-  --report "$out/report.json" -l "$out/nextpnr.log"
+  --timing-allow-fail --report "$out/report.json" --detailed-timing-report -l "$out/nextpnr.log" -q
 
-grep -A 12 "Device utilisation" "$out/nextpnr.log"
-grep "Max frequency for clock" "$out/nextpnr.log" | tail -1
+echo "receivers out of context, grade $speed, target 160 MHz"
+python3 flow/ooc_summary.py "$out"

@@ -5,6 +5,8 @@
 // link reset or a request drops the lock. In lock the header maps each frame to
 // a tag, the raw words go into slot tag mod 32 as they arrive, and the two tag
 // words follow LATENCY clocks after the frame's last word if its CRC is good.
+// The CRC residue and the header compares are registered before they are used,
+// which costs one rx clock on every slot write.
 module tpg_rx_module
   import tpg_pkg::*;
 (
@@ -37,7 +39,7 @@ module tpg_rx_module
   output logic             written
 );
 
-  localparam int LATENCY      = 3;
+  localparam int LATENCY      = 4;
   localparam int MAX_SKEW     = 4;
   localparam int CHECK_FRAMES = 8;
   localparam int RETRAIN_WAIT = 3;
@@ -92,12 +94,16 @@ module tpg_rx_module
   always_ff @(posedge clk)
     line_write <= line_write + 4'd1;
 
+  // The read address is registered, so it is taken from the write address of
+  // the clock before.
   for (genvar p = 0; p < 3; p++) begin : gen_delay
     logic [3:0] delay_line [16];
+    logic [3:0] line_read;
 
     always_ff @(posedge clk) begin
       delay_line[line_write] <= pair_word[p];
-      aligned_word[p]        <= delay_line[line_write - 4'd1 - 4'(pair_delay[p])];
+      line_read              <= line_write - 4'(pair_delay[p]);
+      aligned_word[p]        <= delay_line[line_read];
     end
   end
 
@@ -116,9 +122,20 @@ module tpg_rx_module
   logic [1:0] frame_pair;
   logic       frame_valid;
   logic       frame_first;
+  logic       frame_start;
+  logic [3:1] frame_step;
 
   always_ff @(posedge clk)
     frame_first <= marker[frame_pair];
+
+  // Early frame clocks as flip-flops
+  // frame_start is exactly frame_clock == 0 and frame_step[k] is exactly
+  // frame_clock == k, so no decode of the count sits in front of the wide
+  // enables.
+  always_ff @(posedge clk) begin
+    frame_start <= frame_first || frame_clock == 5'd31;
+    frame_step  <= frame_first ? '0 : {frame_step[2:1], frame_start};
+  end
 
   always_ff @(posedge clk) begin
     if (frame_first) begin
@@ -134,8 +151,9 @@ module tpg_rx_module
   end
 
   // CRC-8, polynomial 0x07, start 0xFF, most significant bit first
-  // Running it over the received CRC as well leaves zero for a good frame,
-  // which we test on the clock after the frame, away from the data path.
+  // Running it over the received CRC as well leaves zero for a good frame. We
+  // test the residue register on the clock after the frame and act on the
+  // result a clock later, so no compare follows the CRC logic.
   function automatic logic [7:0] crc_step(logic [7:0] crc, logic [11:0] data);
     logic [7:0] next = crc;
     for (int i = 0; i < 12; i++) begin
@@ -148,60 +166,88 @@ module tpg_rx_module
   endfunction
 
   logic [7:0] crc;
-  logic [7:0] crc_next;
+  logic       frame_last;
   logic       frame_done;
   logic       crc_good;
+  logic       crc_bad;
   logic       pairs_locked;
 
-  assign crc_next = crc_step(frame_clock == 5'd0 ? 8'hFF : crc, bits);
-
   always_ff @(posedge clk) begin
-    crc          <= crc_next;
-    crc_good     <= crc_next == 8'd0;
-    frame_done   <= frame_valid && frame_clock == 5'(RX_CLOCKS - 1);
+    crc          <= crc_step(crc | {8{frame_start}}, bits);
+    frame_last   <= frame_valid && frame_clock == 5'(RX_CLOCKS - 1);
+    frame_done   <= frame_last;
+    crc_good     <= crc == 8'd0;
+    crc_bad      <= state == LOCK && frame_last && crc != 8'd0;
     pairs_locked <= pair_locked == 3'b111;
   end
 
   // Header to tag
+  // The compares are taken at the frame's third clock together with the tags
+  // they select from, because the local crossing may move on before the tag is
+  // chosen a clock later.
   logic [15:0]      header;
-  logic [BX_W-1:0]  last_header;
+  logic [BX_W-1:0]  header_expected;
   logic [TAG_W-1:0] frame_tag;
   logic             frame_write;
   logic             frame_mismatch;
   logic             frame_counts;
   logic             header_current;
   logic             header_previous;
-  logic             header_known;
+  logic [TAG_W-1:0] check_tag;
+  logic [TAG_W-1:0] check_tag_previous;
+  logic             check_current;
+  logic             check_known;
+  logic             check_counts;
+  logic             check_synced;
 
   assign header_current  = header == bx;
   assign header_previous = header == bx_previous;
-  assign header_known    = header_current || header_previous;
 
   always_ff @(posedge clk) begin
-    if (frame_clock == 5'd0)
+    if (frame_start)
       header[11:0] <= bits;
-    if (frame_clock == 5'd1)
+    if (frame_step[1])
       header[15:12] <= bits[3:0];
   end
 
   always_ff @(posedge clk)
-    if (frame_valid && frame_clock == 5'd2) begin
-      frame_tag      <= header_current ? tag : tag_previous;
-      frame_write    <= state == LOCK && synced && header_known;
-      frame_mismatch <= synced && !header_known;
+    if (frame_step[2]) begin
+      check_tag          <= tag;
+      check_tag_previous <= tag_previous;
+      check_current      <= header_current;
+      check_known        <= header_current || header_previous;
       // A header of zero counts as well, so a crossing zero during the check
       // does not cost a retrain.
-      frame_counts   <= header == last_header + 1'b1 || header == '0;
-      last_header    <= header;
+      check_counts       <= header == header_expected || header == '0;
+      check_synced       <= synced;
+    end
+
+  always_ff @(posedge clk)
+    if (frame_valid && frame_step[3]) begin
+      frame_tag       <= check_current ? check_tag : check_tag_previous;
+      frame_write     <= state == LOCK && check_synced && check_known;
+      frame_mismatch  <= check_synced && !check_known;
+      frame_counts    <= check_counts;
+      header_expected <= header + 1'b1;
     end
 
   // Lock
   logic [2:0] good_frames;
+  // The outcome of each frame and the requests are registered a clock ahead,
+  // so that the lock state sees flip-flops only. A frame's lock and check
+  // results hold at frame_done because the state and the good-frame count
+  // change only at frame_done or through a loss of lock.
   logic [1:0] retrain_wait;
+  logic       request;
+  logic       check_failed;
   logic       lose_lock;
 
-  assign lose_lock = link_reset || retrain_request || !pairs_locked
-                  || (state == LOCK && frame_done && !crc_good);
+  always_ff @(posedge clk) begin
+    request      <= link_reset || retrain_request;
+    check_failed <= frame_last && (crc != 8'd0 || (good_frames != 3'd0 && !frame_counts));
+  end
+
+  assign lose_lock = request || !pairs_locked || crc_bad;
 
   always_ff @(posedge clk) begin
     pair_retrain <= 1'b0;
@@ -224,7 +270,7 @@ module tpg_rx_module
       case (state)
         // The pairs drop their locked flags a clock after a retrain
         TRAIN:
-          if (link_reset || retrain_request) begin
+          if (request) begin
             pair_retrain <= 1'b1;
             retrain_wait <= 2'(RETRAIN_WAIT);
           end else if (retrain_wait != 2'd0)
@@ -248,7 +294,7 @@ module tpg_rx_module
 
         CHECK:
           if (frame_done) begin
-            if (!crc_good || (good_frames != 3'd0 && !frame_counts)) begin
+            if (check_failed) begin
               state        <= TRAIN;
               frame_valid  <= 1'b0;
               retrain_wait <= 2'(RETRAIN_WAIT);
@@ -297,65 +343,64 @@ module tpg_rx_module
     end
   end
 
-  // Slot writes: raw words a clock after they are complete, then the tag
-  // words of a good frame
+  // Slot writes: raw words two clocks after they are complete, once the
+  // frame's tag is known, then the tag words of a good frame
   logic [23:0] word_low;
-  logic [11:0] word_last;
+  logic [35:0] word_full;
   logic [3:0]  write_index;
   logic        word_ready;
+  logic        word_due;
   logic        finish;
 
   always_ff @(posedge clk) begin
-    word_last  <= bits;
     word_ready <= part == 2'd2;
+    word_due   <= word_ready;
     if (part == 2'd0)
       word_low[11:0] <= bits;
     if (part == 2'd1)
       word_low[23:12] <= bits;
-    if (part == 2'd2)
+    if (part == 2'd2) begin
+      word_full   <= {bits, word_low};
       write_index <= word_index;
+    end
   end
 
   // A write issued on the clock before a reset would land in its first clock,
-  // so the enable is gated by the reset itself.
+  // so the enable is gated by the reset itself. Address and data follow the
+  // schedule alone and matter only with the enable.
   logic write_enable;
+  logic tag_low_due;
+  logic tag_high_due;
 
   assign slot_write_enable = write_enable && !reset;
+  assign tag_low_due       = frame_step[LATENCY - 2];
+  assign tag_high_due      = frame_step[LATENCY - 1];
 
   always_ff @(posedge clk) begin
-    write_enable <= 1'b0;
-
     if (frame_done)
       finish <= frame_write && crc_good;
 
-    if (state == LOCK && frame_write && word_ready) begin
-      write_enable       <= 1'b1;
-      slot_write_address <= {frame_tag[4:0], write_index};
-      slot_write_data    <= {word_last, word_low};
-    end
+    write_enable <= !reset && state == LOCK
+                    && ((frame_write && word_due) || (finish && (tag_low_due || tag_high_due)));
 
-    if (state == LOCK && finish && frame_clock == 5'(LATENCY - 2)) begin
-      write_enable       <= 1'b1;
-      slot_write_address <= {frame_tag[4:0], TAG_LOW_WORD};
-      slot_write_data    <= frame_tag[35:0];
-    end
-
-    if (state == LOCK && finish && frame_clock == 5'(LATENCY - 1)) begin
-      write_enable       <= 1'b1;
+    if (tag_high_due) begin
       slot_write_address <= {frame_tag[4:0], TAG_HIGH_WORD};
       slot_write_data    <= {24'd0, 1'b1, frame_tag[46:36]};
+    end else if (tag_low_due) begin
+      slot_write_address <= {frame_tag[4:0], TAG_LOW_WORD};
+      slot_write_data    <= frame_tag[35:0];
+    end else begin
+      slot_write_address <= {frame_tag[4:0], write_index};
+      slot_write_data    <= word_full;
     end
-
-    if (reset)
-      write_enable <= 1'b0;
   end
 
   // Events for the counters
   always_ff @(posedge clk) begin
-    crc_error <= state == LOCK && frame_done && !crc_good;
+    crc_error <= state == LOCK && crc_bad;
     retrained <= state == LOCK && lose_lock;
     mismatch  <= state == LOCK && frame_done && crc_good && frame_mismatch;
-    written   <= state == LOCK && finish && frame_clock == 5'(LATENCY - 1);
+    written   <= state == LOCK && finish && tag_high_due;
   end
 
 endmodule

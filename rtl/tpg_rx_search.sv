@@ -53,13 +53,15 @@ module tpg_rx_search #(
   } wave_t;
 
   typedef struct packed {
+    logic [1:0]  unused;
     wave_t [3:0] waves;
     logic [3:0]  observed;
     logic [4:0]  tried;
   } search_t;
 
   typedef struct packed {
-    logic [5:0] unused;
+    logic [3:0] run_start;
+    logic [3:0] best_start;
     logic       level;
     logic [1:0] run;
     logic [3:0] point;
@@ -75,7 +77,7 @@ module tpg_rx_search #(
     logic [1:0]  slip;
     logic [6:0]  target;
     logic [6:0]  search_tap;
-    logic [28:0] work;
+    logic [30:0] work;
   } state_t;
 
   // Schedule: pair n is read at slot n, stage 0
@@ -198,8 +200,11 @@ module tpg_rx_search #(
         centre_next.checks     = '0;
         centre_next.point      = centre_view.point + 4'd1;
         centre_next.run_length = point_pass ? length_next : '0;
+        if (!point_pass)
+          centre_next.run_start = centre_view.point + 4'd1;
         if (point_pass && centre_view.run_length >= centre_view.best_length) begin
           centre_next.best_length = length_next;
+          centre_next.best_start  = centre_view.run_start;
           centre_next.best_end    = centre_view.point;
         end
       end
@@ -249,7 +254,6 @@ module tpg_rx_search #(
   // the eye passes its four crossings by chance more often than not. Such a
   // cut run needs five points to keep the delay inside the scan, and a shorter
   // one is retried like a failed centring.
-  logic [3:0] best_start;
   logic       cut_low;
   logic       cut_high;
   logic [4:0] centre_units;
@@ -277,15 +281,14 @@ module tpg_rx_search #(
                          check_state.search_tap[3:0]};
 
   always_comb begin
-    best_start = check_centre.best_end - 4'(check_centre.best_length - 5'd1);
-    cut_low    = best_start == 4'd0 && check_centre.best_end != 4'(SCAN_POINTS - 1);
-    cut_high   = check_centre.best_end == 4'(SCAN_POINTS - 1) && best_start != 4'd0;
+    cut_low  = check_centre.best_start == 4'd0 && check_centre.best_end != 4'(SCAN_POINTS - 1);
+    cut_high = check_centre.best_end == 4'(SCAN_POINTS - 1) && check_centre.best_start != 4'd0;
     if (cut_low)
       centre_units = {check_centre.best_end, 1'b0} - 5'(EDGE_RANGE / 4);
     else if (cut_high)
-      centre_units = {best_start, 1'b0} + 5'(EDGE_RANGE / 4);
+      centre_units = {check_centre.best_start, 1'b0} + 5'(EDGE_RANGE / 4);
     else
-      centre_units = 5'(best_start) + 5'(check_centre.best_end);
+      centre_units = 5'(check_centre.best_start) + 5'(check_centre.best_end);
 
     accepted_slip = check_accepted[3] ? 2'd3 : check_accepted[2] ? 2'd2 : check_accepted[1] ? 2'd1 : 2'd0;
 
@@ -307,7 +310,7 @@ module tpg_rx_search #(
         // two or three bits earlier, can follow the wave for 16 crossings too.
         SEARCH:
           if (!check_valid)
-            next.work = search_t'{waves: check_search.waves, observed: '0, tried: check_search.tried};
+            next.work = search_t'{waves: check_search.waves, observed: '0, tried: check_search.tried, unused: '0};
           else if (check_accepted != 4'd0) begin
             next.mode       = CENTRE;
             next.slip       = accepted_slip;
@@ -318,7 +321,7 @@ module tpg_rx_search #(
             slip_write      = 1'b1;
           end else if (check_dead || check_follow_done) begin
             next.boundary = word_below;
-            next.work     = search_t'{waves: check_search.waves, observed: '0,
+            next.work     = search_t'{waves: check_search.waves, observed: '0, unused: '0,
                                       tried: check_search.tried == 5'(PHASES - 1) ? '0
                                                                                 : check_search.tried + 5'd1};
             if (check_search.tried == 5'(PHASES - 1))
