@@ -7,7 +7,7 @@ REGIONS = [
     # name, x0, y0, x1, y1, instance prefixes
     ("rx_left", 1, 40, 18, 94, ("rx[0].",)),
     ("rx_right", 108, 40, 125, 94, ("rx[1].",)),
-    ("tx", 100, 40, 125, 94, ("framer.", "tx_timer.", "tx_pins.")),
+    ("tx", 100, 40, 125, 94, ("framer.", "output_slots.", "tx_timer.", "tx_pins.")),
 ]
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 

@@ -2,8 +2,9 @@
 // clock over eleven pairs, from the frame start phase on. We check the slot's
 // tag entry a crossing ahead, and a slot whose tag is not n gives a
 // not-delivered frame. The nine entries are read while the frame goes out,
-// each just before its bits are due, and a shifter takes the next 44 bits
-// from the current entry and the tail of the previous one every clock.
+// each three clocks before its bits are due because the slot buffer returns a
+// read two clocks after its address, and a shifter takes the next 44 bits from
+// the current entry and the tail of the previous one every clock.
 module tpg_framer
   import tpg_pkg::*;
 #(
@@ -27,17 +28,17 @@ module tpg_framer
 
   localparam int LATENCY_CROSSINGS = 20;
   localparam int READ_PHASE  = START_PHASE + 1;
-  localparam int FETCH_PHASE = START_PHASE - 2;
+  localparam int FETCH_PHASE = START_PHASE - 3;
   localparam logic [3:0] TAG_ENTRY  = 4'd8;
   localparam logic [3:0] LAST_ENTRY = 4'd8;
   localparam logic [4:0] CHUNKS     = 5'd25;
   localparam int TAIL_W   = 40;
   localparam int WINDOW_W = TAIL_W + 128;
 
-  // Entry 0 is fetched two clocks before the frame starts, so FETCH_PHASE and
-  // READ_PHASE must fall in the same crossing as START_PHASE.
-  if (START_PHASE < 2 || START_PHASE > TX_CLOCKS - 2) begin : start_phase_check
-    $error("tpg_framer: START_PHASE must be from 2 to %0d", TX_CLOCKS - 2);
+  // Entry 0 is fetched three clocks before the frame starts, so FETCH_PHASE
+  // and READ_PHASE must fall in the same crossing as START_PHASE.
+  if (START_PHASE < 3 || START_PHASE > TX_CLOCKS - 2) begin : start_phase_check
+    $error("tpg_framer: START_PHASE must be from 3 to %0d", TX_CLOCKS - 2);
   end
 
   logic clear;
@@ -48,6 +49,7 @@ module tpg_framer
   logic [TAG_W-1:0] read_tag;
   logic [BX_W-1:0]  read_bx;
   logic             tag_read;
+  logic             tag_wait;
   logic             tag_return;
   logic             primed;
   logic             slot_delivered;
@@ -61,11 +63,13 @@ module tpg_framer
   always_ff @(posedge clk)
     if (clear) begin
       tag_read   <= 1'b0;
+      tag_wait   <= 1'b0;
       tag_return <= 1'b0;
       primed     <= 1'b0;
     end else begin
       tag_read   <= phase == 5'(READ_PHASE);
-      tag_return <= tag_read;
+      tag_wait   <= tag_read;
+      tag_return <= tag_wait;
       if (tag_return)
         primed <= 1'b1;
     end
@@ -76,23 +80,28 @@ module tpg_framer
 
   // frame sequence
   // Chunk c starts at bit 4 * ((11c + 7) mod 32) of the window, and a new
-  // entry is due whenever that position wraps. Reading two clocks ahead, the
-  // entry is fetched when the position is between 10 and 20. The two clocks
-  // before a frame start belong to the next frame's entry 0.
+  // entry is due whenever that position wraps. Reading three clocks ahead, the
+  // entry is fetched when the position of the next clock is between 10 and 20.
+  // The three clocks before a frame start belong to the next frame's entry 0.
+  logic       prepare;
   logic       load;
   logic       sending;
   logic [4:0] chunk;
   logic [4:0] position;
+  logic [4:0] position_ahead;
   logic [3:0] next_entry;
   logic [4:0] frame_slot;
   logic       frame_delivered;
   logic       fetch;
   logic       entry_read;
 
-  assign load  = !clear && primed && phase == 5'(START_PHASE);
-  assign fetch = !clear && phase == 5'(FETCH_PHASE);
+  // The slot and the entry count are set a clock before the frame starts,
+  // because entry 1 is read in the frame's first clock.
+  assign prepare = !clear && primed && phase == 5'(START_PHASE - 1);
+  assign load    = !clear && primed && phase == 5'(START_PHASE);
+  assign fetch   = !clear && phase == 5'(FETCH_PHASE);
 
-  assign entry_read = !clear && next_entry <= LAST_ENTRY && position >= 5'd10 && position <= 5'd20
+  assign entry_read = !clear && next_entry <= LAST_ENTRY && position_ahead >= 5'd10 && position_ahead <= 5'd20
                       && !tag_read && phase != 5'(FETCH_PHASE) && phase != 5'(FETCH_PHASE + 1);
 
   always_ff @(posedge clk) begin
@@ -101,27 +110,30 @@ module tpg_framer
       sending    <= 1'b0;
       chunk      <= CHUNKS;
       next_entry <= LAST_ENTRY + 4'd1;
-    end else if (load) begin
-      sending    <= 1'b1;
-      chunk      <= 5'd1;
-      next_entry <= 4'd1;
     end else begin
-      if (chunk != CHUNKS)
+      if (load) begin
+        sending <= 1'b1;
+        chunk   <= 5'd1;
+      end else if (chunk != CHUNKS)
         chunk <= chunk + 5'd1;
-      if (entry_read)
+      if (prepare)
+        next_entry <= 4'd1;
+      else if (entry_read)
         next_entry <= next_entry + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    position <= phase == 5'(FETCH_PHASE + 1) ? 5'd7 : position + 5'd11;
-    if (load) begin
-      frame_slot      <= read_tag[4:0];
+    position_ahead <= phase == 5'(START_PHASE - 2) ? 5'd7 : position_ahead + 5'd11;
+    position       <= position_ahead;
+    if (prepare)
+      frame_slot <= read_tag[4:0];
+    if (load)
       frame_delivered <= slot_delivered;
-    end
   end
 
   // slot reads
+  logic data_wait;
   logic data_return;
 
   always_comb begin
@@ -134,8 +146,10 @@ module tpg_framer
       read_address = {frame_slot, next_entry};
   end
 
-  always_ff @(posedge clk)
-    data_return <= fetch || entry_read;
+  always_ff @(posedge clk) begin
+    data_wait   <= fetch || entry_read;
+    data_return <= data_wait;
+  end
 
   // window
   // Bit 0 comes first on the line: the last 40 bits of the previous entry,
