@@ -271,7 +271,9 @@ retrain. A module whose pairs lock at a skew beyond 4 words, or that fails the
 8-frame check, puts all three pairs back into the search. The deskew times the
 pairs' frame boundaries and delays the earlier pairs through a 16-word
 distributed-RAM delay line, 1 to 5 words back. The CRC runs over all 360 bits
-and is good when its residue is zero on the clock after the frame.
+and is good when its residue is zero on the clock after the frame. That test is
+registered, and the lock state and the slot writer act on it one clock later,
+so no compare follows the CRC logic within a clock.
 
 **Loss of lock and retrain.** A module in lock loses it on a CRC error, on a
 link reset command or on a register request. The square wave is not checked
@@ -284,7 +286,9 @@ an rx reset and are cleared only by the power-on reset or a register write. The
 other seven modules are never touched by a retrain.
 
 **Header to tag.** At the frame's third word, the aligner compares the frame's
-header ``h`` with its domain's current crossing number ``bx``. If ``h`` = ``bx`` the frame belongs to the
+header ``h`` with its domain's current crossing number ``bx``, and registers the
+results with both tags of that clock, because the local crossing may move on
+before the tag is chosen on the next clock. If ``h`` = ``bx`` the frame belongs to the
 current tag, and if ``h`` = ``bx`` - 1 to the previous tag. Any other header is
 a header mismatch: the frame is not written and the mismatch is counted, but
 the module keeps its lock, because a front end that lost its crossing count is
@@ -344,8 +348,9 @@ tag ``t`` is written to slot ``t mod 32``.
    ============  ==============================================================
 
 The writer writes words 0 to 9 while the frame arrives, one word every three
-rx clocks. After the CRC check it writes words 10 and 11 in two consecutive
-clocks, and only if the CRC is good and the header maps to a tag. A bad frame
+rx clocks, each two clocks after its last bits, once the frame's tag is known.
+After the CRC check it writes words 10 and 11 in two consecutive clocks, the
+fourth and fifth rx clocks after the frame's last word, and only if the CRC is good and the header maps to a tag. A bad frame
 leaves the old tag in the slot, which belongs to a crossing at least 32
 crossings earlier, so the frame's words are never used.
 
@@ -363,8 +368,8 @@ gearbox per lane keeps decode fed from the fifth clock on.
 The read three crossings later follows from the arrival window: the last bit of
 crossing ``n`` reaches the pins at most 433 ns after phase 0 of ``n`` (150 ns of
 window, 250 ns of frame and 33 ns of pair skew), the receiver pipeline adds at
-most 16 rx clocks (133 ns), and the core's crossing ``n + 3`` starts at least
-750 ns after phase 0 of ``n``. The margin is 184 ns. A reader never sees a half-written tag, because it reads a slot at least
+most 17 rx clocks (142 ns), and the core's crossing ``n + 3`` starts at least
+750 ns after phase 0 of ``n``. The margin is 175 ns. A reader never sees a half-written tag, because it reads a slot at least
 two crossings after the tag write.
 
 
@@ -729,12 +734,14 @@ writes the tag entry last.
 
 The tx domain checks the tag entry of slot ``n mod 32`` two clocks after the
 frame start phase of its local crossing ``n + 19``, and sends the frame from the
-frame start phase of crossing ``n + 20``. It reads entry 0 two clocks before
-that frame start and every other entry two clocks before its first bit is sent,
-so the framer holds one entry and the last 40 bits of the previous one instead
-of the whole frame. The frame start phase is a build constant of the framer,
-chosen so that the first bit leaves about 200 ns after phase 0 (see
-`Latency`_).
+frame start phase of crossing ``n + 20``. The buffer's read data pass through
+a register behind the block RAM, whose clock-to-out alone takes half of the tx
+clock on grade 7, so a read returns two clocks after its address. The framer
+therefore reads entry 0 three clocks before that frame start and every other
+entry three clocks before its first bit is sent, so the framer holds one entry
+and the last 40 bits of the previous one instead of the whole frame. The frame
+start phase is a build constant of the framer, chosen so that the first bit
+leaves about 200 ns after phase 0 (see `Latency`_).
 
 
 Output frame
@@ -837,7 +844,11 @@ depends on data.
 
 The core's own pipeline takes about 10 crossings, and the output slot buffer
 pads the rest. Later stages (grade-7 pipelining, the energy sum) are absorbed in
-the padding, and the output does not move.
+the padding, and the output does not move. The grade-7 pipelining so far stays
+outside the core: the receivers write one rx clock later, which the input slot
+margin takes (see `Input slot buffers`_), and the framer reads the output slot
+buffer one tx clock earlier to make up for its read register, so the frame
+leaves at the same ``D``.
 
 
 Clocks and resets
