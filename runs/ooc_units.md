@@ -33,6 +33,10 @@ the sources of commit 19b445d unless noted.
 | cluster, distributed-RAM queues and lane copies, grade 7 | `ooc_cluster.sh`, `SPEED=7` | 22,746 | 18,269 | 592 | 17 | 76 | 78.68 MHz |
 | receivers, one side, before the retry-tap change (commit 3ec3937) | `ooc_rx.sh` | 3,017 | 1,928 | 35 | 0 | 0 | 176.77 MHz (164.9 to 183.8 on seeds 1 to 7) |
 | receivers, one side, retry taps of the pair search | `ooc_rx.sh` | 2,999 | 1,928 | 35 | 0 | 0 | 174.19 MHz (165.3 to 184.2 on seeds 1 to 7, `rx_lock_time.md`) |
+| receivers, one side, before the grade-7 pipelining (commit 3a59961) | `ooc_rx.sh` | 3,052 | 1,928 | 35 | 0 | 0 | 180.83 MHz (144.63 on grade 7, missed) |
+| receivers, one side, CRC and header results registered, run start kept by the pair search | `ooc_rx.sh` | 3,028 | 2,514 | 36 | 0 | 0 | 196.43 MHz (165.13 on grade 7) |
+| framer with its output slot buffer (commit 3a59961) | `ooc_framer.sh`, 133 MHz | 612 | 302 | 0 | 4 | 0 | 124.44 MHz, missed (107.98 on grade 7) |
+| framer with its output slot buffer, read data registered behind the block RAM | `ooc_framer.sh`, 133 MHz | 623 | 437 | 0 | 4 | 0 | 191.53 MHz (163.88 on grade 7) |
 
 Every unit meets its out-of-context target. The first run of the histogram reached 50.2 MHz, limited by the cap
 compaction's count of maxima, a chain of 18 counts (19.9 ns, 15.2 ns of it routing); counting over groups of three
@@ -68,3 +72,11 @@ rank order, instead of twice in flip-flops, and it registers one tree level inst
 
 On grade 7 the histogram routes alone at 68.4 MHz and the cluster unit at 78.68 MHz (sources of commit 0269436),
 both above the 64 MHz that leaves a third in hand over the 48 MHz core clock, the histogram by 7 %.
+
+The last four rows come from the grade-7 pipelining (`ooc_g7_paths.md`). Both unit scripts now take `SPEED` (8 by
+default) and fail on a missed target, and the framer script builds the framer together with its output slot buffer,
+because the path that limited the tx clock starts in the block RAM. Out of context on grade 7 the receivers went
+from 144.63 to 165.13 MHz and the framer with its buffer from 107.98 to 163.88 MHz, both above their targets of 160
+and 133 MHz. The receivers gain 586 flip-flops per side, most of them copies of the two tags that the header
+compare selects from.
+

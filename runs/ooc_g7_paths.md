@@ -1,0 +1,81 @@
+# Grade-7 paths of the receivers and the tx framer
+
+The first grade-7 route (`pnr_g7_first.md`) missed both rx word clocks on the aligner's CRC check and passed the tx
+word clock by 0.03 ns on the output slot buffer's block-RAM read into the framer. We ran both units out of context on
+grade 7 against a third over their clocks (`SPEED=7 flow/ooc_rx.sh` at 160 MHz, `SPEED=7 flow/ooc_framer.sh` at
+133 MHz, placer static, seed 1), read the worst path of each run, removed it, and ran again. The framer script now
+builds the framer together with its slot buffer (`flow/ooc_tx.sv`), because the failing path starts in the block
+RAM. The "before" runs are of commit 3a59961 with the same scripts.
+
+| unit | before, grade 7 | after, grade 7 | before, grade 8 | after, grade 8 |
+| --- | --- | --- | --- | --- |
+| receivers, one side (160 MHz) | 144.63 MHz, missed | 165.13 MHz | 180.83 MHz | 196.43 MHz |
+| framer and output slot buffer (133 MHz) | 107.98 MHz, missed | 163.88 MHz | 124.44 MHz, missed | 191.53 MHz |
+
+## Receivers
+
+Out of context the CRC check was not the worst path, but the aligner's lock state was, and four more aligner and
+pair-search paths followed it one at a time as each was removed. What they had in common was a compare or a count
+decode in front of wide enables or of the lock state, with a net of one to one and a half nanoseconds between each
+pair of LUTs. The full image adds more of that routing, which is how the CRC check got to 106 MHz there.
+
+```
+before  state -> lose_lock -> good_frames reset          2.29 ns logic, 4.62 ns routing, 6.91 ns
+step 1  frame_clock -> count decode -> slot write enable 1.50 ns logic, 5.14 ns routing, 6.64 ns (150.51 MHz)
+step 2  check_centre -> best-start subtract -> decide    2.22 ns logic, 4.08 ns routing, 6.30 ns (158.78 MHz)
+step 3  state -> lose_lock -> good_frames reset          2.21 ns logic, 4.30 ns routing, 6.51 ns (153.61 MHz)
+step 4  header == last_header + 1 -> check_counts        2.56 ns logic, 3.83 ns routing, 6.39 ns (156.40 MHz)
+after   counters.index -> counter RAM -> increment       1.29 ns logic, 4.76 ns routing, 6.06 ns (165.13 MHz)
+```
+
+The changes, in the order of the runs:
+
+* The CRC register takes its start value through an OR with a flip-flop that is exactly `frame_clock == 0`, and
+  the residue is compared with zero on the clock after the frame into `crc_good`, and acted on a clock later. The
+  frame's lock and check outcomes (`crc_bad`, `check_failed`) are registered on that same clock.
+* The header compares with `bx` and `bx_previous` are registered at the frame's third clock together with both tags
+  of that clock, and the tag is chosen on the fourth. The tags are copied because the local crossing may move on
+  between the two clocks. The compare for counting up uses a registered `header + 1`.
+* The early frame clocks (0 to 3) are flip-flops of their own, so the header enables and the slot-write schedule
+  see no decode of the count. The slot write address and data follow the schedule alone, and only the enable
+  depends on the lock state.
+* The raw words are written two clocks after their last bits instead of one, once the tag is known, and the tag
+  words one clock later than before (frame clocks 2 and 3 after the frame instead of 1 and 2). The receiver
+  pipeline is therefore one rx clock longer.
+* The delay line's read address is a register, and link resets and register requests are registered before the
+  lock state sees them, one clock later than before.
+* The pair search keeps the first point of the current passing run and of the best run in its centring word, so the
+  decide stage no longer subtracts the run length from its end. The state word grows from 52 to 54 bits.
+
+The cost is 586 flip-flops per side (1,928 to 2,514), 376 of them the tag copies, and 24 fewer LUT cells; the
+distributed RAM grows by one DPR16X4. The remaining worst path is the counter RAM's read, increment and write in
+`tpg_rx_counters`, which is 0.4 ns inside the target and was left alone here. On seed 3 of the same netlist it
+was 159.62 MHz, 0.1 ns short, so that unit is the next one to pipeline.
+
+## Tx framer
+
+```
+before  output_slots.memory DOA15 (4.85 ns clock-to-out) -> 5 LUTs -> slot_delivered   5.89 ns logic, 3.37 ns routing
+after   framer.chunk -> chunk count decode -> frame_delivered -> line_bits             1.71 ns logic, 4.39 ns routing
+```
+
+The block RAM's clock-to-out without its output register is 4.85 ns on grade 7 in nextpnr's model, half of the
+10 ns tx clock, and the tag compare behind it needs five LUTs. nextpnr times every DP16KD with the figures of
+REGMODE NOREG whatever its setting, so the RAM's own output register would have shown no gain. We put a register
+behind the RAM in the fabric (`tpg_output_slots`), which makes a read return two clocks after its address, and
+the framer now reads every entry one clock earlier. Entry 0 is fetched three clocks before the frame start, the
+other entries when the shifter position of the next clock lies between 10 and 20, and the slot and the entry count
+are set a clock before the frame start, because entry 1 is now read in the frame's first clock. The tag check is
+read at the same phase and returns a clock later, still a crossing ahead of its use. The frame leaves at the same
+clock as before. The floorplan keeps the new register in the tx region next to the four block RAMs. The cost is
+135 flip-flops and 11 LUT cells.
+
+## Checks
+
+`make unit-rx`, `make unit-framer`, `make unit-io`, `make lint` and `make top-short` (15 of 15) pass on the
+changed sources, with `BUILD` set to this work's own folder. The top-level cases check the output time ``D`` on
+every crossing, so the frame did not move.
+
+Not run: place and route of the whole image on either grade with these changes, so the figures above are out of
+context only. The rx word clocks' routing in the full image was the cause of the first miss, and whether one
+logic level less per path is enough there is open until the next grade-7 route.
