@@ -233,15 +233,15 @@ module tpg_rx_module
 
   // Lock
   logic [2:0] good_frames;
-  // The outcome of each frame and the requests are registered a clock ahead,
-  // so that the lock state sees flip-flops only. A frame's lock and check
-  // results hold at frame_done because the state and the good-frame count
-  // change only at frame_done or through a loss of lock.
   logic [1:0] retrain_wait;
   logic       request;
   logic       check_failed;
   logic       lose_lock;
 
+  // Requests and the frame's check result are registered, so the lock state
+  // sees flip-flops only. The check result is taken a clock before frame_done,
+  // which is safe because the state and the good-frame count change only at
+  // frame_done or on a loss of lock.
   always_ff @(posedge clk) begin
     request      <= link_reset || retrain_request;
     check_failed <= frame_last && (crc != 8'd0 || (good_frames != 3'd0 && !frame_counts));

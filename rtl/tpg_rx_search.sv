@@ -335,9 +335,8 @@ module tpg_rx_search #(
             if (!check_last_point) begin
               next.target = check_state.target + SCAN_STEP;
               scan_step   = 1'b1;
-            // A cut run of exactly four points ends at point 3 or 15. We test
-            // that rather than cut_low and cut_high, whose subtractor would
-            // otherwise sit in front of the mode and most of the state.
+            // A cut run of exactly four points ends at point 3 or 15, which
+            // keeps cut_low and cut_high out of the mode's logic.
             end else if (check_centre.best_length > 5'(MIN_POINTS)
                          || (check_centre.best_length == 5'(MIN_POINTS)
                              && check_centre.best_end != 4'(MIN_POINTS - 1)
