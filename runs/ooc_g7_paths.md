@@ -59,16 +59,22 @@ before  output_slots.memory DOA15 (4.85 ns clock-to-out) -> 5 LUTs -> slot_deliv
 after   framer.chunk -> chunk count decode -> frame_delivered -> line_bits             1.71 ns logic, 4.39 ns routing
 ```
 
-The block RAM's clock-to-out without its output register is 4.85 ns on grade 7 in nextpnr's model, half of the
-10 ns tx clock, and the tag compare behind it needs five LUTs. nextpnr times every DP16KD with the figures of
-REGMODE NOREG whatever its setting, so the RAM's own output register would have shown no gain. We put a register
-behind the RAM in the fabric (`tpg_output_slots`), which makes a read return two clocks after its address, and
-the framer now reads every entry one clock earlier. Entry 0 is fetched three clocks before the frame start, the
+The core write clock of this run drives only the block-RAM write ports and has no interior paths. The block RAM's
+clock-to-out without its output register is 4.85 ns here (5.05 ns in the full image), half of the 10 ns tx clock,
+and the tag compare behind it needs five LUTs. We put a register behind the RAM in the fabric
+(`tpg_output_slots`), which makes a read return two clocks after its address, and the framer now reads every entry
+one clock earlier. Entry 0 is fetched three clocks before the frame start, the
 other entries when the shifter position of the next clock lies between 10 and 20, and the slot and the entry count
 are set a clock before the frame start, because entry 1 is now read in the frame's first clock. The tag check is
 read at the same phase and returns a clock later, still a crossing ahead of its use. The frame leaves at the same
 clock as before. The floorplan keeps the new register in the tx region next to the four block RAMs. The cost is
 135 flip-flops and 11 LUT cells.
+
+The RAM's own output register (REGMODE OUTREG) would do the same without the 128 fabric flip-flops. A one-RAM test
+design placed out of context on grade 7 gave 0.84 ns of clock-to-out with OUTREG against 5.05 ns without it, so
+nextpnr does time the setting. We did not use it, because yosys infers no output register into the DP16KD, so
+the buffer would have to instantiate its four RAMs, and the project's DP16KD simulation model refuses OUTREG, which
+the cell check (`tb/netlist`) tests as an unsupported setting that must fail.
 
 ## Checks
 
