@@ -49,14 +49,23 @@ module tpg_rx_pair (
 
   // Delay steps, always up
   // A load returns the delay to tap 0, and each step up is one MOVE pulse of
-  // one clock high and one clock low.
+  // one clock high and one clock low. The engine's request is registered
+  // before it loads the step count. That delays a scan step by a clock and a
+  // reload not at all, because its load pulse takes that clock anyway.
   logic [4:0] boundary;
   logic [6:0] steps;
   logic [3:0] settle;
   logic       delay_ready;
+  logic       move_request;
+  logic [6:0] move_steps;
 
   assign delay_direction = 1'b0;
-  assign delay_ready     = steps == 7'd0 && !delay_move && settle == 4'd0;
+  assign delay_ready     = steps == 7'd0 && !delay_move && settle == 4'd0 && !move_request;
+
+  always_ff @(posedge clk) begin
+    move_request <= !reset && set_enable && (set_steps != 7'd0 || set_load);
+    move_steps   <= set_steps;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -68,8 +77,8 @@ module tpg_rx_pair (
       delay_load_n <= !(set_enable && set_load);
       // New steps only come with a settled delay, and a retrain leaves a
       // move in progress to finish, so the engine's tap stays right.
-      if (set_enable && (set_steps != 7'd0 || set_load)) begin
-        steps  <= set_steps;
+      if (move_request) begin
+        steps  <= move_steps;
         settle <= 4'(SETTLE);
       end else if (delay_move) begin
         delay_move <= 1'b0;

@@ -387,34 +387,67 @@ module tpg_rx_search #(
     end
   end
 
-  // Write back, and set the pair
+  // Write back, and set the pair a clock later
   // The delay only ever steps up: a scan point adds 8 taps, and every other
-  // move reloads tap 0 and steps up to the new target.
+  // move reloads tap 0 and steps up to the new target. The compares that decide
+  // whether the pair hears of the change are registered first, which is safe
+  // because the pair is read again only 30 clocks later.
   logic [6:0] taps [16];
+
+  always_ff @(posedge clk) begin
+    if (decide_active && !reset) begin
+      memory[decide_pair] <= decide_next;
+      taps[decide_pair]   <= decide_next.target;
+    end
+    tap <= taps[tap_address];
+  end
+
+  logic       apply_active;
+  logic       apply_forced;
+  logic       apply_target_changed;
+  logic       apply_mode_changed;
+  logic       apply_boundary_changed;
+  logic [3:0] apply_pair;
+  logic [4:0] apply_boundary;
+  logic [1:0] apply_slip;
+  logic       apply_slip_write;
+  logic [6:0] apply_target;
+  logic       apply_scan_step;
+  logic       apply_locked;
   logic       move;
+
+  always_ff @(posedge clk) begin
+    apply_active           <= decide_active && !reset;
+    apply_forced           <= decide_forced;
+    apply_target_changed   <= decide_next.target != decide_old_target;
+    apply_mode_changed     <= decide_next.mode != decide_old_mode;
+    apply_boundary_changed <= decide_next.boundary != decide_old_boundary;
+    apply_pair             <= decide_pair;
+    apply_boundary         <= decide_next.boundary;
+    apply_slip             <= decide_next.slip;
+    apply_slip_write       <= decide_slip_write;
+    apply_target           <= decide_next.target;
+    apply_scan_step        <= decide_scan_step;
+    apply_locked           <= decide_next.mode == LOCKED;
+  end
 
   // A forced write sends no move. In the clear round the old target is read
   // from a word that may hold anything, and the pair's own reset has already
   // loaded tap 0. A retrain keeps its target.
-  assign move = !decide_forced && decide_next.target != decide_old_target;
+  assign move = !apply_forced && apply_target_changed;
 
   always_ff @(posedge clk) begin
     set_enable <= '0;
-    if (decide_active && !reset) begin
-      memory[decide_pair] <= decide_next;
-      taps[decide_pair]   <= decide_next.target;
-      if (decide_forced || move || decide_next.mode != decide_old_mode
-          || decide_next.boundary != decide_old_boundary) begin
-        set_enable      <= PAIRS'(1) << decide_pair;
-        set_boundary    <= decide_next.boundary;
-        set_slip        <= decide_next.slip;
-        set_slip_enable <= decide_slip_write;
-        set_steps       <= decide_scan_step ? SCAN_STEP : move ? decide_next.target : '0;
-        set_load        <= move && !decide_scan_step;
-        set_locked      <= decide_next.mode == LOCKED;
-      end
+    if (apply_active && !reset
+        && (apply_forced || move || apply_mode_changed || apply_boundary_changed)) begin
+      set_enable      <= PAIRS'(1) << apply_pair;
+      set_boundary    <= apply_boundary;
+      set_slip        <= apply_slip;
+      set_slip_enable <= apply_slip_write;
+      set_steps       <= apply_scan_step ? SCAN_STEP : move ? apply_target : '0;
+      set_load        <= move && !apply_scan_step;
+      set_locked      <= apply_locked;
     end
-    tap <= taps[tap_address];
   end
 
 endmodule
