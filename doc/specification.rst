@@ -298,7 +298,12 @@ not a link fault.
 400 ps of edge jitter, by ``tb/rx/lock_times.py`` over seeds 1 to 40 of its main
 case (160 modules) and seeds 1 to 8 of its reset case. The percentile is taken
 by nearest rank, and relocks count from the crossing in which the module lost
-lock, or from the return of a dead link.
+lock, or from the return of a dead link. The figures below are from the sources
+with the grade-7 pipelining of the receivers (``runs/ooc_g7_paths.md``), in
+which a delay step reaches its pair two clocks later than before. A scan point
+whose sample then misses its crossing costs one crossing more, which moved the
+95th percentile of the first lock from 358 to 391 crossings and its longest from
+476 to 481.
 
 .. table:: Lock times in crossings
    :widths: 40 12 12 12 12 12
@@ -306,11 +311,11 @@ lock, or from the return of a dead link.
    ==============================  =====  =====  ======  =====  =====
    event                           count  min    median  95 %   max
    ==============================  =====  =====  ======  =====  =====
-   first lock                      160    92     234     358    476
+   first lock                      160    97     235     391    481
    relock after a CRC error        48     93     106     181    196
-   relock after a dead link        40     232    345.5   364    432
+   relock after a dead link        40     232    352     366    432
    relock after a link reset       24     93     104     172    193
-   relock after an rx reset        32     105    259.5   370    385
+   relock after an rx reset        32     105    265.5   370    391
    ==============================  =====  =====  ======  =====  =====
 
 The long locks come from the search. When the delay tap lies between two eyes,

@@ -9,7 +9,8 @@ RAM. The "before" runs are of commit 3a59961 with the same scripts.
 
 | unit | before, grade 7 | after, grade 7 | before, grade 8 | after, grade 8 |
 | --- | --- | --- | --- | --- |
-| receivers, one side (160 MHz) | 144.63 MHz, missed | 165.13 MHz | 180.83 MHz | 196.43 MHz |
+| receivers, one side (160 MHz) | 144.63 MHz, missed | 168.61 MHz | 180.83 MHz | 196.19 MHz |
+| receivers, mapped with `-nowidelut` as in the image (probe) | 141.14 MHz, missed | 159.64 MHz, 0.02 ns short | not run | not run |
 | framer and output slot buffer (133 MHz) | 107.98 MHz, missed | 163.88 MHz | 124.44 MHz, missed | 191.53 MHz |
 
 ## Receivers
@@ -25,7 +26,16 @@ step 1  frame_clock -> count decode -> slot write enable 1.50 ns logic, 5.14 ns 
 step 2  check_centre -> best-start subtract -> decide    2.22 ns logic, 4.08 ns routing, 6.30 ns (158.78 MHz)
 step 3  state -> lose_lock -> good_frames reset          2.21 ns logic, 4.30 ns routing, 6.51 ns (153.61 MHz)
 step 4  header == last_header + 1 -> check_counts        2.56 ns logic, 3.83 ns routing, 6.39 ns (156.40 MHz)
-after   counters.index -> counter RAM -> increment       1.29 ns logic, 4.76 ns routing, 6.06 ns (165.13 MHz)
+step 5  counters.index -> counter RAM -> increment       1.29 ns logic, 4.76 ns routing, 6.06 ns (165.13 MHz)
+after   counters.index -> counter RAM -> increment       1.29 ns logic, 4.64 ns routing, 5.93 ns (168.61 MHz)
+```
+
+The unit script maps the receivers without `-nowidelut`, but the image's synthesis uses it, so we also ran the
+unit mapped that way. There the pair's delay steps and the engine's write-back came next:
+
+```
+step 5, -nowidelut  search.set_steps -> pair: set_steps != 0 -> settle reset   2.06 ns logic, 4.51 ns routing (152.00 MHz)
+after, -nowidelut   check_centre -> centring decision -> decide_next           1.92 ns logic, 4.35 ns routing (159.64 MHz)
 ```
 
 The changes, in the order of the runs:
@@ -46,11 +56,22 @@ The changes, in the order of the runs:
   lock state sees them, one clock later than before.
 * The pair search keeps the first point of the current passing run and of the best run in its centring word, so the
   decide stage no longer subtracts the run length from its end. The state word grows from 52 to 54 bits.
+* The pair registers the engine's move request before it loads its step count, and the engine registers the
+  compares that decide whether a pair hears of a change before it sets the pair. A delay step therefore reaches
+  its pair two clocks later, and a scan point whose sample then misses its crossing costs a crossing more.
 
-The cost is 586 flip-flops per side (1,928 to 2,514), 376 of them the tag copies, and 24 fewer LUT cells; the
+The cost is 631 flip-flops per side (1,928 to 2,559), 376 of them the tag copies, and 53 fewer LUT cells; the
 distributed RAM grows by one DPR16X4. The remaining worst path is the counter RAM's read, increment and write in
-`tpg_rx_counters`, which is 0.4 ns inside the target and was left alone here. On seed 3 of the same netlist it
-was 159.62 MHz, 0.1 ns short, so that unit is the next one to pipeline.
+`tpg_rx_counters`, which is 0.4 ns inside the target and was left alone here. On seed 3 of the step-5 netlist it
+was 159.62 MHz, 0.1 ns short, so that unit is the next one to pipeline, together with the engine's centring
+decision, which is the limit when the unit is mapped as in the image.
+
+`tb/rx/lock_times.py` over seeds 1 to 40 of the main case and 1 to 8 of the reset case passed every run on the
+final sources. The first lock's 95th percentile went from 358 to 391 crossings and its longest from 476 to 481,
+the dead-link relock's median from 345.5 to 352 and the rx-reset relock's longest from 385 to 391, all inside the
+600 crossings that the top-level testbench allows. The sources of step 5 still gave the old figures exactly, so
+the change comes from the two clocks of the last step. Seeds 41 to 60 passed as well, and over seeds 1 to 60 the
+smallest sampling margin at lock is 22 ps and 430 of 1,368 locks (31 %) are below 500 ps, as before.
 
 ## Tx framer
 
@@ -78,8 +99,8 @@ the cell check (`tb/netlist`) tests as an unsupported setting that must fail.
 
 ## Checks
 
-`make unit-rx`, `make unit-framer`, `make unit-io`, `make lint` and `make top-short` (15 of 15) pass on the
-changed sources, with `BUILD` set to this work's own folder. The top-level cases check the output time ``D`` on
+`make unit-rx`, `make unit-framer`, `make unit-io`, `make lint`, `make synth` and `make top-short` (15 of 15)
+pass on the changed sources, with `BUILD` set to this work's own folder. The top-level cases check the output time ``D`` on
 every crossing, so the frame did not move.
 
 Not run: place and route of the whole image on either grade with these changes, so the figures above are out of

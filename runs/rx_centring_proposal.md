@@ -3,14 +3,17 @@
 The phase drift allowance of the specification (Input frame) needs the sampling point within about 140 ps of the
 middle of the passing range. In the receiver testbench the range is 1,283 ps wide (a bit of 2,083 ps less 400 ps of
 jitter either way), so a pair in its middle has 641 ps of margin, and one with less than 500 ps cannot take the
-allowed drift. `tb/rx/lock_times.py` on the sources of the grade-7 pipelining (seeds 1 to 40 of the main case and
-1 to 8 of the reset case, every run passed, lock times the same as in the specification's table) gave:
+allowed drift. `tb/rx/lock_times.py` on the sources of the grade-7 pipelining (`ooc_g7_paths.md`, every run
+passed) gave:
 
 ```
-sampling margin of 1008 pairs at lock: min 22 ps, 5 % 363 ps, median 556 ps, 326 below 500 ps
+seeds 1 to 40 of the main case, 1 to 8 of the reset case
+sampling margin of 1008 pairs at lock: min 22 ps, 5 % 361 ps, median 560 ps, 313 below 500 ps
+seeds 41 to 60 of the main case
+sampling margin of 360 pairs at lock: min 92 ps, 5 % 345 ps, median 547 ps, 117 below 500 ps
 ```
 
-That is 32 % of the locks below 500 ps, in line with the 31 % that the specification gives for seeds 1 to 60.
+That is 430 of 1,368 locks (31 %) below 500 ps, the figure that the specification gives for seeds 1 to 60.
 
 ## Why the edges are not found more finely now
 
@@ -39,7 +42,7 @@ propose a training step between the deskew and the 8-frame check:
 
 Moves must go both ways (DIRECTION high for a step down), because a reload from tap 0 costs up to 254 clocks, 8.5
 crossings, per probe. With moves of at most 16 taps, a probe costs about 4 crossings, an edge 20, and a module 120
-crossings on top of its lock time now. The longest first lock of this run (476 crossings) would then come close
+crossings on top of its lock time now. The longest first lock of this run (481 crossings) would then come close
 to the 600 that the top-level testbench allows. Checking each coarse scan point twice instead of four times would
 save about 15 crossings, and its extra chance passes would cost nothing once the fine step follows, but the margin
 to the allowance stays small and has to be measured.
