@@ -69,7 +69,9 @@ module tpg_rx_module
   // Deskew
   // The markers of a module come within 4 clocks of each other once per
   // crossing, so the first marker after 8 quiet clocks is the earliest pair.
-  // Each pair runs through a 16-word delay line read 1 to 5 words back.
+  // Each pair runs through a 16-word delay line read 1 to 5 words back. The
+  // arrivals are recorded in time order, so the latest is the last one
+  // recorded, the lowest pair first among those that arrive together.
   logic [3:0] line_write;
   logic [2:0] pair_delay [3];
   logic [3:0] aligned_word [3];
@@ -80,16 +82,9 @@ module tpg_rx_module
   logic [2:0] arrival [3];
   logic [2:0] latest;
   logic [1:0] latest_pair;
+  logic [2:0] arriving;
 
-  always_comb begin
-    latest      = arrival[0];
-    latest_pair = 2'd0;
-    for (int p = 1; p < 3; p++)
-      if (arrival[p] > latest) begin
-        latest      = arrival[p];
-        latest_pair = 2'(p);
-      end
-  end
+  assign arriving = marker & ~seen;
 
   always_ff @(posedge clk)
     line_write <= line_write + 4'd1;
@@ -319,17 +314,23 @@ module tpg_rx_module
     end else begin
       quiet <= marker != 3'd0 ? '0 : quiet == 4'd8 ? quiet : quiet + 4'd1;
       if (!measuring && marker != 3'd0 && quiet == 4'd8) begin
-        measuring <= 1'b1;
-        window    <= 3'd1;
-        seen      <= marker;
+        measuring   <= 1'b1;
+        window      <= 3'd1;
+        seen        <= marker;
+        latest      <= '0;
+        latest_pair <= '0;
         for (int p = 0; p < 3; p++)
           arrival[p] <= '0;
       end else if (measuring) begin
         window <= window + 3'd1;
         seen   <= seen | marker;
         for (int p = 0; p < 3; p++)
-          if (marker[p] && !seen[p])
+          if (arriving[p])
             arrival[p] <= window;
+        if (arriving != 3'd0) begin
+          latest      <= window;
+          latest_pair <= arriving[0] ? 2'd0 : arriving[1] ? 2'd1 : 2'd2;
+        end
       end
     end
 

@@ -170,7 +170,31 @@ module tpg_rx_search #(
   logic [3:0] accepted;
   logic       point_pass;
   logic       point_done;
+  logic       best_update;
   logic [4:0] length_next;
+  logic [4:0] units_kept;
+  logic [4:0] units_new;
+
+  // Centre of a run of scan points, in units of four taps
+  // A run that reaches one end of the scan may go on beyond it, so we set the
+  // delay 32 taps inside its far edge instead of at its middle. That is half
+  // the narrowest passing range (24 taps) and one scan step more, because the
+  // point just past the edge of the eye passes its four crossings by chance
+  // more often than not. Such a cut run needs five points to keep the delay
+  // inside the scan, and a shorter one is retried like a failed centring.
+  function automatic logic [4:0] run_centre(logic [3:0] first, logic [3:0] last);
+    if (first == 4'd0 && last != 4'(SCAN_POINTS - 1))
+      return {last, 1'b0} - 5'(EDGE_RANGE / 4);
+    else if (last == 4'(SCAN_POINTS - 1) && first != 4'd0)
+      return {first, 1'b0} + 5'(EDGE_RANGE / 4);
+    else
+      return 5'(first) + 5'(last);
+  endfunction
+
+  // Both candidate centres come from the word as read, so only a select
+  // follows the pass decision.
+  assign units_kept = run_centre(centre_view.best_start, centre_view.best_end);
+  assign units_new  = run_centre(centre_view.run_start, centre_view.point);
 
   assign run_last    = read_kind == 2'd0 ? 2'd0 : read_kind == 2'd1 ? 2'd1 : 2'd3;
   assign search_view = search_t'(read_state.work);
@@ -194,6 +218,8 @@ module tpg_rx_search #(
     point_pass        = read_bits[read_state.slip] == centre_next.level;
     point_done        = !point_pass || centre_view.checks == 2'(SCAN_CHECKS - 1);
     length_next       = centre_view.run_length + 5'd1;
+    best_update       = read_valid && point_done && point_pass
+                        && centre_view.run_length >= centre_view.best_length;
     if (read_valid) begin
       centre_next.checks = centre_view.checks + 2'd1;
       if (point_done) begin
@@ -202,7 +228,7 @@ module tpg_rx_search #(
         centre_next.run_length = point_pass ? length_next : '0;
         if (!point_pass)
           centre_next.run_start = centre_view.point + 4'd1;
-        if (point_pass && centre_view.run_length >= centre_view.best_length) begin
+        if (best_update) begin
           centre_next.best_length = length_next;
           centre_next.best_start  = centre_view.run_start;
           centre_next.best_end    = centre_view.point;
@@ -219,6 +245,7 @@ module tpg_rx_search #(
   logic       check_initialising;
   search_t    check_search;
   centre_t    check_centre;
+  logic [4:0] check_units;
   logic [3:0] check_accepted;
   logic       check_dead;
   logic       check_follow_done;
@@ -237,6 +264,7 @@ module tpg_rx_search #(
       check_initialising <= read_initialising;
       check_search       <= search_next;
       check_centre       <= centre_next;
+      check_units        <= best_update ? units_new : units_kept;
       check_accepted     <= accepted;
       check_dead         <= {search_next.waves[3].alive, search_next.waves[2].alive,
                              search_next.waves[1].alive, search_next.waves[0].alive} == 4'd0;
@@ -247,16 +275,6 @@ module tpg_rx_search #(
   end
 
   // Decide the next state
-  // Centres are counted in units of four taps. A run that reaches one end of
-  // the scan may go on beyond it, so we set the delay 32 taps inside its far
-  // edge instead of at its middle. That is half the narrowest passing range
-  // (24 taps) and one scan step more, because the point just past the edge of
-  // the eye passes its four crossings by chance more often than not. Such a
-  // cut run needs five points to keep the delay inside the scan, and a shorter
-  // one is retried like a failed centring.
-  logic       cut_low;
-  logic       cut_high;
-  logic [4:0] centre_units;
   logic [1:0] accepted_slip;
   logic [4:0] word_above;
   logic [4:0] word_below;
@@ -281,15 +299,7 @@ module tpg_rx_search #(
                          check_state.search_tap[3:0]};
 
   always_comb begin
-    cut_low  = check_centre.best_start == 4'd0 && check_centre.best_end != 4'(SCAN_POINTS - 1);
-    cut_high = check_centre.best_end == 4'(SCAN_POINTS - 1) && check_centre.best_start != 4'd0;
-    if (cut_low)
-      centre_units = {check_centre.best_end, 1'b0} - 5'(EDGE_RANGE / 4);
-    else if (cut_high)
-      centre_units = {check_centre.best_start, 1'b0} + 5'(EDGE_RANGE / 4);
-    else
-      centre_units = 5'(check_centre.best_start) + 5'(check_centre.best_end);
-
+  // Decide the next state
     accepted_slip = check_accepted[3] ? 2'd3 : check_accepted[2] ? 2'd2 : check_accepted[1] ? 2'd1 : 2'd0;
 
     next       = check_state;
@@ -335,14 +345,13 @@ module tpg_rx_search #(
             if (!check_last_point) begin
               next.target = check_state.target + SCAN_STEP;
               scan_step   = 1'b1;
-            // A cut run of exactly four points ends at point 3 or 15, which
-            // keeps cut_low and cut_high out of the mode's logic.
+            // A cut run of exactly four points ends at point 3 or 15.
             end else if (check_centre.best_length > 5'(MIN_POINTS)
                          || (check_centre.best_length == 5'(MIN_POINTS)
                              && check_centre.best_end != 4'(MIN_POINTS - 1)
                              && check_centre.best_end != 4'(SCAN_POINTS - 1))) begin
               next.mode   = CENTRE_SET;
-              next.target = {centre_units, 2'b00};
+              next.target = {check_units, 2'b00};
             end else begin
               next.mode     = SEARCH;
               next.boundary = word_above;
