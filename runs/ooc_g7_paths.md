@@ -9,69 +9,81 @@ RAM. The "before" runs are of commit 3a59961 with the same scripts.
 
 | unit | before, grade 7 | after, grade 7 | before, grade 8 | after, grade 8 |
 | --- | --- | --- | --- | --- |
-| receivers, one side (160 MHz) | 144.63 MHz, missed | 168.61 MHz | 180.83 MHz | 196.19 MHz |
-| receivers, mapped with `-nowidelut` as in the image (probe) | 141.14 MHz, missed | 159.64 MHz, 0.02 ns short | not run | not run |
+| receivers, one side (160 MHz) | 144.63 MHz, missed | 161.97 MHz | 180.83 MHz | 203.33 MHz |
+| receivers, mapped with `-nowidelut` as in the image (probe) | 141.14 MHz, missed | 159.24 MHz, 0.03 ns short in `tpg_rx_counters` | not run | not run |
 | framer and output slot buffer (133 MHz) | 107.98 MHz, missed | 163.88 MHz | 124.44 MHz, missed | 191.53 MHz |
 
 ## Receivers
 
-Out of context the CRC check was not the worst path, but the aligner's lock state was, and four more aligner and
+Out of context the CRC check was not the worst path, but the aligner's lock state was, and several more aligner and
 pair-search paths followed it one at a time as each was removed. What they had in common was a compare or a count
 decode in front of wide enables or of the lock state, with a net of one to one and a half nanoseconds between each
-pair of LUTs. The full image adds more of that routing, which is how the CRC check got to 106 MHz there.
-
-```
-before  state -> lose_lock -> good_frames reset          2.29 ns logic, 4.62 ns routing, 6.91 ns
-step 1  frame_clock -> count decode -> slot write enable 1.50 ns logic, 5.14 ns routing, 6.64 ns (150.51 MHz)
-step 2  check_centre -> best-start subtract -> decide    2.22 ns logic, 4.08 ns routing, 6.30 ns (158.78 MHz)
-step 3  state -> lose_lock -> good_frames reset          2.21 ns logic, 4.30 ns routing, 6.51 ns (153.61 MHz)
-step 4  header == last_header + 1 -> check_counts        2.56 ns logic, 3.83 ns routing, 6.39 ns (156.40 MHz)
-step 5  counters.index -> counter RAM -> increment       1.29 ns logic, 4.76 ns routing, 6.06 ns (165.13 MHz)
-after   counters.index -> counter RAM -> increment       1.29 ns logic, 4.64 ns routing, 5.93 ns (168.61 MHz)
-```
-
-The unit script maps the receivers without `-nowidelut`, but the image's synthesis uses it, so we also ran the
-unit mapped that way. There the pair's delay steps and the engine's write-back came next:
-
-```
-step 5, -nowidelut  search.set_steps -> pair: set_steps != 0 -> settle reset   2.06 ns logic, 4.51 ns routing (152.00 MHz)
-after, -nowidelut   check_centre -> centring decision -> decide_next           1.92 ns logic, 4.35 ns routing (159.64 MHz)
-```
+pair of LUTs. The full image adds more of that routing, which is how the CRC check got to 106 MHz there. The unit
+script maps the receivers without `-nowidelut`, but the image's synthesis uses it, so from change 5 on we also ran
+the unit mapped that way.
 
 The changes, in the order of the runs:
 
-* The CRC register takes its start value through an OR with a flip-flop that is exactly `frame_clock == 0`, and
-  the residue is compared with zero on the clock after the frame into `crc_good`, and acted on a clock later. The
-  frame's lock and check outcomes (`crc_bad`, `check_failed`) are registered on that same clock.
-* The header compares with `bx` and `bx_previous` are registered at the frame's third clock together with both tags
-  of that clock, and the tag is chosen on the fourth. The tags are copied because the local crossing may move on
-  between the two clocks. The compare for counting up uses a registered `header + 1`.
-* The early frame clocks (0 to 3) are flip-flops of their own, so the header enables and the slot-write schedule
-  see no decode of the count. The slot write address and data follow the schedule alone, and only the enable
-  depends on the lock state.
-* The raw words are written two clocks after their last bits instead of one, once the tag is known, and the tag
-  words one clock later than before (frame clocks 2 and 3 after the frame instead of 1 and 2). The receiver
-  pipeline is therefore one rx clock longer.
-* The delay line's read address is a register, and link resets and register requests are registered before the
-  lock state sees them, one clock later than before.
-* The pair search keeps the first point of the current passing run and of the best run in its centring word, so the
-  decide stage no longer subtracts the run length from its end. The state word grows from 52 to 54 bits.
-* The pair registers the engine's move request before it loads its step count, and the engine registers the
-  compares that decide whether a pair hears of a change before it sets the pair. A delay step therefore reaches
-  its pair two clocks later, and a scan point whose sample then misses its crossing costs a crossing more.
+1. The CRC register takes its start value through an OR with a flip-flop that is exactly `frame_clock == 0`, and
+   the residue is compared with zero on the clock after the frame into `crc_good`, and acted on a clock later. The
+   header compares with `bx` and `bx_previous` are registered at the frame's third clock together with both tags
+   of that clock, and the tag is chosen on the fourth. The tags are copied because the local crossing may move on
+   between the two clocks. The raw words are written two clocks after their last bits instead of one, once the
+   tag is known, and the tag words one clock later than before (frame clocks 2 and 3 after the frame instead of 1
+   and 2), so the receiver pipeline is one rx clock longer. The delay line's read address is a register.
+2. The early frame clocks (0 to 3) are flip-flops of their own, so the header enables and the slot-write schedule
+   see no decode of the count. The slot write address and data follow the schedule alone, and only the enable
+   depends on the lock state.
+3. The pair search keeps the first point of the current passing run and of the best run in its centring word, so
+   the decide stage no longer subtracts the run length from its end. The state word grows from 52 to 54 bits.
+4. Link resets and register requests are registered before the lock state sees them, one clock later than before,
+   and so are the frame's lock and check outcomes (`crc_bad`, `check_failed`).
+5. The compare for counting up uses a registered `header + 1`.
+6. The pair registers the engine's move request before it loads its step count, and the engine registers the
+   compares that decide whether a pair hears of a change before it sets the pair. A delay step therefore reaches
+   its pair two clocks later, and a scan point whose sample then misses its crossing costs a crossing more.
+7. The engine computes the centre of the best run so far and of the current run from the word as read, and only
+   selects between them after the pass decision, so the decide stage sees a registered centre.
+8. The aligner keeps the latest marker arrival and its pair as they are recorded, instead of taking the largest
+   of three arrivals in front of the delay registers. The arrivals come in time order, so the last one recorded is
+   the latest, and among markers of one clock the lowest pair is taken, as before.
 
-The cost is 631 flip-flops per side (1,928 to 2,559), 376 of them the tag copies, and 53 fewer LUT cells; the
+```
+before    state -> lose_lock -> good_frames reset                 2.29 ns logic, 4.62 ns routing (144.63 MHz)
+after 1   frame_clock -> count decode -> slot write enable        1.50 ns logic, 5.14 ns routing (150.51 MHz)
+after 2   check_centre -> best-start subtract -> decide_next      2.22 ns logic, 4.08 ns routing (158.78 MHz)
+after 3   state -> lose_lock -> good_frames reset                 2.21 ns logic, 4.30 ns routing (153.61 MHz)
+after 4   header == last_header + 1 -> check_counts               2.56 ns logic, 3.83 ns routing (156.40 MHz)
+after 5   counters.index -> counter RAM -> increment              1.29 ns logic, 4.76 ns routing (165.13 MHz)
+after 6   counters.index -> counter RAM -> increment              1.29 ns logic, 4.64 ns routing (168.61 MHz)
+after 8   counters.index -> counter RAM -> increment              1.94 ns logic, 4.23 ns routing (161.97 MHz)
+
+mapped with -nowidelut
+before    check_centre -> best-start subtract -> decide_next      2.46 ns logic, 4.63 ns routing (141.14 MHz)
+after 5   search.set_steps -> pair: set_steps != 0 -> settle      2.06 ns logic, 4.51 ns routing (152.00 MHz)
+after 6   check_centre -> centre of the run -> decide_next        1.92 ns logic, 4.35 ns routing (159.64 MHz)
+after 7   aligner arrival -> latest of three -> pair_delay        1.92 ns logic, 4.78 ns routing (149.45 MHz)
+after 8   counters.index -> counter RAM -> increment              1.29 ns logic, 4.99 ns routing (159.24 MHz)
+```
+
+Two versions of change 6 were run on the way and not kept. The pair's register alone moved the limit to the
+engine's write-back (150.42 MHz), and an engine stage that registered the move decision together with the step
+count put the target compare in front of the step count's reset (138.81 MHz). The deskew path after change 7 was
+behind the centring path before it and came out with that placement.
+
+The cost is 656 flip-flops per side (1,928 to 2,584), 376 of them the tag copies, and 231 fewer LUT cells. The
 distributed RAM grows by one DPR16X4. The remaining worst path is the counter RAM's read, increment and write in
-`tpg_rx_counters`, which is 0.4 ns inside the target and was left alone here. On seed 3 of the step-5 netlist it
-was 159.62 MHz, 0.1 ns short, so that unit is the next one to pipeline, together with the engine's centring
-decision, which is the limit when the unit is mapped as in the image.
+`tpg_rx_counters`, which was not open to this work. It is 0.1 ns inside the target in the unit script's mapping,
+0.03 ns short when mapped as in the image, and was 159.62 MHz on seed 3 of the netlist after change 5, so that
+unit is the next one to pipeline.
 
 `tb/rx/lock_times.py` over seeds 1 to 40 of the main case and 1 to 8 of the reset case passed every run on the
 final sources. The first lock's 95th percentile went from 358 to 391 crossings and its longest from 476 to 481,
 the dead-link relock's median from 345.5 to 352 and the rx-reset relock's longest from 385 to 391, all inside the
-600 crossings that the top-level testbench allows. The sources of step 5 still gave the old figures exactly, so
-the change comes from the two clocks of the last step. Seeds 41 to 60 passed as well, and over seeds 1 to 60 the
-smallest sampling margin at lock is 22 ps and 430 of 1,368 locks (31 %) are below 500 ps, as before.
+600 crossings that the top-level testbench allows. The sources after change 5 still gave the old figures exactly,
+and those after changes 6 and 8 the new ones, so the difference comes from the two clocks of change 6. Seeds 41 to
+60 passed as well on the sources after change 6, and over seeds 1 to 60 the smallest sampling margin at lock is 22 ps and 430 of 1,368 locks
+(31 %) are below 500 ps, as before.
 
 ## Tx framer
 
