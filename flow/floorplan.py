@@ -7,7 +7,9 @@ REGIONS = [
     # name, x0, y0, x1, y1, instance prefixes
     ("rx_left", 1, 40, 18, 94, ("rx[0].",)),
     ("rx_right", 108, 40, 125, 94, ("rx[1].",)),
-    ("tx", 100, 40, 125, 94, ("framer.", "output_slots.", "tx_timer.", "tx_pins.")),
+    # Only the read register of the output slot buffer is tx logic. The core's write logic keeps the buffer's
+    # port names after flattening (output_slots.write_data), so the prefix must not take the whole buffer.
+    ("tx", 100, 40, 125, 94, ("framer.", "output_slots.read_data", "tx_timer.", "tx_pins.")),
 ]
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
