@@ -355,8 +355,8 @@ tag ``t`` is written to slot ``t mod 32``.
 The writer writes words 0 to 9 while the frame arrives, one word every three
 rx clocks, each two clocks after its last bits, once the frame's tag is known.
 After the CRC check it writes words 10 and 11 in two consecutive clocks, the
-fourth and fifth rx clocks after the frame's last word, and only if the CRC is good and the header maps to a tag. A bad frame
-leaves the old tag in the slot, which belongs to a crossing at least 32
+fourth and fifth rx clocks after the frame's last word, and only if the CRC is
+good and the header maps to a tag. A bad frame leaves the old tag in the slot, which belongs to a crossing at least 32
 crossings earlier, so the frame's words are never used.
 
 The core reads slot ``t mod 32`` for tag ``t`` during its local crossing
@@ -850,7 +850,7 @@ depends on data.
 The core's own pipeline takes about 10 crossings, and the output slot buffer
 pads the rest. Later stages (grade-7 pipelining, the energy sum) are absorbed in
 the padding, and the output does not move. The grade-7 pipelining so far stays
-outside the core: the receivers write one rx clock later, which the input slot
+outside the core. The receivers write one rx clock later, which the input slot
 margin takes (see `Input slot buffers`_), and the framer reads the output slot
 buffer one tx clock earlier to make up for its read register, so the frame
 leaves at the same ``D``.
