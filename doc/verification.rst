@@ -219,8 +219,8 @@ the module are back in the pair search, unlocked.
 These cases reach the eleven lines of ``tpg_rx_module.sv`` that no testbench
 reached before (the retrain in training, the failed deskew and the failed check).
 With the six cases of ``make unit-rx`` on a ``--coverage-line`` build of
-``tb_rx``, ``tpg_rx_module.sv`` has 162 of 162 line points covered, and 151 of
-162 without the retrain case (run record ``runs/rx_drift.md``).
+``tb_rx``, ``tpg_rx_module.sv`` has 174 of 174 line points covered, and 163 of
+174 without the retrain case (run record ``runs/rx_retrain.md``).
 
 **Drift case.** Once every module is in lock, every pair moves by the allowance
 one way over 200 crossings, holds for 150, moves through zero to the allowance
@@ -244,7 +244,7 @@ fails.
    ``tb/rx/lock_times.py``     lock and relock times and margins   as in the specification (Retrain
                                at lock, main 1 to 40, reset 1 to   time), smallest margin at lock
                                8, each lock at most 600 crossings  22 ps, all runs pass
-   ``tb/rx/scan_points.py``    every centring point with the bit   8,677 points in the wanted eye
+   ``tb/rx/scan_points.py``    every centring point with the bit   8,659 points in the wanted eye
                                it samples, main 1 to 60, reset 1   outside the reach of the jitter,
                                to 8; fails on a point in the       none failed
                                wanted eye outside the reach of
@@ -252,13 +252,14 @@ fails.
    ``tb/rx/bad_inputs.sh``     planted RTL faults and broken       all caught
                                cases, each to be caught with its
                                message
-   ``tb/rx/drift_sweep.py``    drift case at 500 ps, seeds 1 to    1 of 68 seeds passes (a listed
+   ``tb/rx/drift_sweep.py``    drift case at 500 ps, seeds 1 to    2 of 68 seeds pass (a listed
                                68, and the largest drift that      miss); every seed takes 77 ps,
                                every seed takes                    seed 17 fails at 81 ps
    ==========================  ==================================  ==================================
 
-The figures come from the runs in ``runs/rx_drift.md`` and
-``runs/rx_scan_points.md``.
+The figures come from ``make rx-seeds`` on the grade-7 receiver RTL (merge
+3efc964), recorded with those of the earlier RTL in ``runs/rx_drift.md``,
+``runs/rx_scan_points.md`` and ``runs/rx_retrain.md``.
 
 **Bad inputs.** ``tb/rx/run.sh`` must see ``tb_rx`` fail on a corrupted
 expected tag and on a drift of 700 ps, beyond half the passing range.
@@ -267,9 +268,10 @@ RTL (a training module that ignores a link reset or request, an aligner that
 keeps its lock flag on a retrain, a check that never fails, a deskew window of 7
 words, pairs that never lock, retrains counted outside lock) and runs five
 broken cases (the link reset moved into lock and into the first crossings, the
-link reset removed from the stream, and cases cut short before the last retrain
-request and before the end of the drift). Each must fail with the message of the
-check it is aimed at.
+link reset left out, and cases cut short before the last retrain request and
+before the end of the drift). It also builds ``tb_rx`` on DELAYF models with 28 ps
+taps and with taps that stop at 100, on which ``tb/rx/scan_points.py`` must
+fail. Each must fail with the message of the check it is aimed at.
 
 Cases from the second review of the plan
 ----------------------------------------

@@ -82,7 +82,7 @@ for run in retrain:6 reset:3 drift:5; do
 done
 
 # Planted RTL faults
-if build_fault train_ignores_retrain tpg_rx_module.sv "if (link_reset || retrain_request) begin" "if (1'b0) begin"; then
+if build_fault train_ignores_retrain tpg_rx_module.sv "if (request) begin" "if (1'b0) begin"; then
     expect train_ignores_retrain "$out/train_ignores_retrain/obj/tb_rx" "$build/retrain_6" \
         "no pair retrain after the link reset"
     expect train_ignores_retrain_search "$out/train_ignores_retrain/obj/tb_rx" "$build/retrain_6" \
@@ -98,8 +98,7 @@ if build_fault keeps_lock tpg_rx_module.sv \
       pair_retrain <= 1'b1;"; then
     expect keeps_lock "$out/keeps_lock/obj/tb_rx" "$build/retrain_6" "is in lock two crossings after the retrain request"
 fi
-if build_fault check_never_fails tpg_rx_module.sv "if (!crc_good || (good_frames != 3'd0 && !frame_counts)) begin" \
-        "if (1'b0) begin"; then
+if build_fault check_never_fails tpg_rx_module.sv "if (check_failed) begin" "if (1'b0) begin"; then
     expect check_never_fails "$out/check_never_fails/obj/tb_rx" "$build/retrain_6" "locked although check frame"
 fi
 if build_fault deskew_wide tpg_rx_module.sv "localparam int MAX_SKEW     = 4;" "localparam int MAX_SKEW     = 7;"; then
@@ -113,6 +112,31 @@ if build_fault retrain_counted_in_training tpg_rx_module.sv "retrained <= state 
     expect retrain_counted_in_training "$out/retrain_counted_in_training/obj/tb_rx" "$build/retrain_6" \
         "without lock counted"
 fi
+
+# DELAYF models whose taps differ from what the testbench assumes, for tb/rx/scan_points.py
+for model in "TAP_PS   = 25;:TAP_PS   = 28;:failed in crossing" "LAST_TAP = 127;:LAST_TAP = 100;:DELAYF at tap 100"; do
+    IFS=: read -r original replacement message <<< "$model"
+    name=delayf_${replacement%%;*}
+    name=${name// /}
+    name=${name//=/_}
+    mkdir -p "$out/$name"
+    sed "s/localparam integer $original/localparam integer $replacement/" sim/ecp5/DELAYF.v > "$out/$name/DELAYF.v"
+    if cmp -s sim/ecp5/DELAYF.v "$out/$name/DELAYF.v"; then
+        fail "$name: fault not planted"
+    elif ! verilator $flags --top-module tb_rx -Mdir "$out/$name/obj" -o tb_rx rtl/tpg_pkg.sv rtl/tpg_crossing_timer.sv \
+            rtl/tpg_timing.sv rtl/tpg_rx_pins.sv rtl/tpg_rx_pair.sv rtl/tpg_rx_search.sv rtl/tpg_rx_module.sv \
+            rtl/tpg_rx_counters.sv rtl/tpg_rx_links.sv rtl/tpg_rx_side.sv "$out/$name/DELAYF.v" sim/ecp5/IDDRX2F.v \
+            tb/rx/tb_rx.sv > "$out/$name/build.log" 2>&1; then
+        fail "$name: build failed, see $out/$name/build.log"
+    elif python3 tb/rx/scan_points.py --binary "$out/$name/obj/tb_rx" --main-seeds 2 --reset-seeds 0 \
+            > "$out/$name.log" 2>&1; then
+        fail "$name: scan_points.py passed"
+    elif ! grep -q "$message" "$out/$name.log"; then
+        fail "$name: scan_points.py failed without '$message', see $out/$name.log"
+    else
+        echo "$name: $(grep -m 1 "$message" "$out/$name.log")"
+    fi
+done
 
 # Broken cases
 copy_case link_reset_in_lock retrain_6

@@ -68,6 +68,13 @@ def main():
         sys.exit(f"drift_sweep: no {binary}, run tb/rx/run.sh first")
     build = os.path.join(build, "drift_sweep")
     seeds = list(range(1, args.seeds + 1))
+    # Logs of an earlier sweep would mix with this one
+    for seed in seeds:
+        folder = os.path.join(build, f"drift_{seed}")
+        if os.path.isdir(folder):
+            for name in os.listdir(folder):
+                if name.startswith("sim_") and name.endswith(".log"):
+                    os.remove(os.path.join(folder, name))
     problems = []
 
     with ThreadPoolExecutor(args.jobs) as pool:

@@ -17,8 +17,10 @@ while every pair stays outside the reach of the jitter.
 
 ## Results
 
-`make rx-seeds` on the current RTL ran `python3 tb/rx/drift_sweep.py --jobs 3 --search`, seeds 1 to 68 of the drift
-case (module kinds as in the main case, random phases and skews from the seed):
+`make rx-seeds` ran `python3 tb/rx/drift_sweep.py --jobs 3 --search` over seeds 1 to 68 of the drift case (module
+kinds as in the main case, random phases and skews from the seed), once on the receiver RTL of main (commit 6df3925
+of this work, RTL as in 3a59961) and once after merging the grade-7 pipelining of the receivers (merge commit
+3efc964). On the RTL of main:
 
 ```
 drift of 500 ps: 1 of 68 seeds passed, failed: 1 2 3 ... 61 63 64 65 66 67 68
@@ -37,24 +39,29 @@ The search runs again only the seeds that failed at the larger drift, because a 
 smaller one. The confirming run at 77 ps on all 68 seeds bears that out, and the rows of 250 and 125 ps below count
 the seeds that were not run again as passed.
 
-| drift either way | seeds passed | limited by |
-| --- | --- | --- |
-| 500 ps (specification) | 1 of 68 (seed 62) | 67 seeds have a pair with less than 500 ps at lock |
-| 250 ps | 63 of 68 | seeds 4, 11, 12, 17, 31 |
-| 125 ps | 67 of 68 | seed 17 |
-| 77 ps | 68 of 68 | |
-| 81 ps | 67 of 68 | seed 17, whose pair 0 of module 2 locked 78 ps from the reach of the jitter |
+| drift either way | RTL of main: seeds passed | failed | grade-7 RTL: seeds passed | failed |
+| --- | --- | --- | --- | --- |
+| 500 ps (specification) | 1 of 68 | all but 62 | 2 of 68 | all but 49 and 64 |
+| 250 ps | 63 of 68 | 4, 11, 12, 17, 31 | 58 of 68 | 4, 6, 11, 12, 13, 17, 31, 38, 47, 55 |
+| 125 ps | 67 of 68 | 17 | 66 of 68 | 17, 55 |
+| 81 ps | 67 of 68 | 17 | 67 of 68 | 17 |
+| 77 ps | 68 of 68 | | 68 of 68 | |
 
-Every failing seed had a pair whose margin at one extreme was below zero, from -10 ps (seed 59) to -378 ps (seed
-17), and the one seed that passed at 500 ps had 16 ps left. The failures came as 1 to 9 CRC errors per seed, each
-followed by a retrain that recentred the module at the drifted phase, as the specification expects for a drift
-beyond the allowance. At 81 ps, seed 17's pair came 3 ps inside the reach of the jitter and took a CRC error in its
-hold, so the 150 crossings of a hold are long enough for this jitter.
+The grade-7 pipelining changes when the pairs' settings take effect, so the same seed can lock at other taps, but
+the spread is the same. On both, the limit is seed 17, whose pair 0 of module 2 locked 78 ps from the reach of the
+jitter.
 
-`make unit-rx` runs the drift case on seed 5 at 75 ps, the largest figure that every seed takes rounded down, so
-that CI guards against a receiver that takes less. Seed 5 was chosen before any drift had been run, and it fails at
-500 ps (7 CRC errors, smallest margin at the extremes -235 ps). The run of 500 ps over the 68 seeds is a listed
-miss: `make rx-seeds` ends in the drift sweep, which fails while any seed fails.
+Every failing seed had a pair whose margin at one extreme was below zero, from -10 ps (seed 59 on the RTL of main) to
+-378 ps (seed 17), and the seeds that passed at 500 ps had 15 to 17 ps left. The failures came as 1 to 9 CRC errors
+per seed, each followed by a retrain that recentred the module at the drifted phase, as the specification expects
+for a drift beyond the allowance. At 81 ps, seed 17's pair came 3 ps inside the reach of the jitter and took a CRC
+error in its hold, so the 150 crossings of a hold are long enough for this jitter. `drift_sweep.py` fails a seed
+that takes an error with every pair outside the reach, and none did.
+
+`make unit-rx` runs the drift case on seed 5 at 75 ps, the largest figure that every seed takes rounded down, so that
+CI guards against a receiver that takes less. Seed 5 was chosen before any drift had been run, and on the RTL of main
+it fails at 500 ps (7 CRC errors, smallest margin at the extremes -235 ps). The run of 500 ps over the 68 seeds is a
+listed miss: `make rx-seeds` ends in the drift sweep, which fails while any seed fails.
 
 ## Cause
 

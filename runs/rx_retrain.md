@@ -20,6 +20,9 @@ module 3: never locked, pairs given back 19 times (19 deskew failures)
 28615 passed, 0 failed
 ```
 
+That is the run on the RTL of main. On the grade-7 RTL every line is the same except that module 3 gave its pairs
+back 18 times.
+
 No design fault was found. The specification says that a link reset makes every enabled module lose lock and
 retrain (Fast commands), and that every loss of lock is counted as a retrain (Loss of lock and retrain). The
 testbench reads this as: a module that trains retrains but counts nothing, because it had no lock to lose, and the
@@ -32,19 +35,25 @@ A `--coverage-line` build of `tb_rx` (same sources and flags as `tb/rx/run.sh`),
 `make unit-rx` with the drift at 75 ps, merged with `verilator_coverage` and counted with `tools/line_coverage.py`
 on the seven receiver and timing files:
 
-| runs | `tpg_rx_module.sv` | seven files |
-| --- | --- | --- |
-| main 1, main 2, reset 3, edges 4, drift 5 | 151 of 162 | 506 of 525 |
-| the same and retrain 6 | 162 of 162 | 517 of 525 |
+| runs | RTL of main: `tpg_rx_module.sv` | seven files | grade-7 RTL: `tpg_rx_module.sv` | seven files |
+| --- | --- | --- | --- | --- |
+| main 1, main 2, reset 3, edges 4, drift 5 | 151 of 162 | 506 of 525 | 163 of 174 | 534 of 558 |
+| the same and retrain 6 | 162 of 162 | 517 of 525 | 174 of 174 | 545 of 558 |
 
-The eight lines left are in `tpg_timing.sv`, which `tb_timing` covers. The annotated counts of the new lines: 5 for
+On the RTL of main the eight lines left are in `tpg_timing.sv`, which `tb_timing` covers. The grade-7 RTL leaves five
+lines of `tpg_rx_search.sv` as well, the three returns of its new function `run_centre` and their conditions. The
+function is called from continuous assignments, and these runs set pairs to taps 0 and 8 from runs cut by tap 0, so
+we take this for Verilator's counting of function lines (see `coverage.md`, decode lines) and did not look further. The annotated counts of the new lines: 5 for
 the retrain in training (four modules at the link reset and one request), 19 for the failed deskew and 2 for the
 failed check. `make coverage` measures the top-level testbench alone and does not include these runs.
 
 ## Bad inputs
 
 `tb/rx/bad_inputs.sh` (in `make rx-seeds`) builds `tb_rx` on six planted RTL faults and runs five broken cases. Each
-must fail with the message of the check it is aimed at. One run of `make rx-seeds`:
+must fail with the message of the check it is aimed at. The table is from the run on the RTL of main (commit
+6df3925). After the grade-7 pipelining was merged (3efc964), the aligner tests a registered request and a registered
+check result, so the first and third faults are planted on those lines (`if (request)` and `if (check_failed)`), and
+every bad input was caught with the same messages (the count of the sixth is 3,715 there).
 
 | bad input | kind | first message |
 | --- | --- | --- |
@@ -71,7 +80,7 @@ and passed on the case with the link reset moved into lock. It now counts only m
 
 The retrain request comes straight into the `retrain_request` port of `tpg_rx_side`. The register that drives it
 (LINK_CONTROL) is not built, and `fjord_tpg_top` ties the port low, so no testbench reaches it from the register
-bus. The retrain case runs on one seed in CI, and seeds 1 to 30 were run once by hand, all passing. That run
+bus. The retrain case runs on one seed in CI, and seeds 1 to 30 were run once by hand on both RTLs, all passing. That run
 found two faults of the first version of the testbench, both fixed. It sent the link reset in a fixed crossing
 (70), which in seed 10 met no pair past its search, and a rule that waited for every module to be in its training
 state never sent it in seeds 8 and 10. And it excused the missed frames of a module after a request from the

@@ -36,23 +36,35 @@ the word phase. Every point is then labelled with the bit it samples, relative t
 
 ## Results
 
-`python3 tb/rx/scan_points.py` over seeds 1 to 60 of the main case and 1 to 8 of the reset case, on the RTL of
-9cc1b8a (old centring, testbench of this change) and on the current RTL. Points outside the reach of the jitter,
-by the bit they sample, as points and failed points:
+`python3 tb/rx/scan_points.py` over seeds 1 to 60 of the main case and 1 to 8 of the reset case, with the
+testbench of this work on three receiver RTLs: that of 9cc1b8a (old centring), that of main (3a59961, run in
+`make rx-seeds` on 6df3925) and the grade-7 pipelining merged in 3efc964. Points outside the reach of the jitter, by
+the bit they sample, as points and failed points:
 
-| bit sampled | old centring | current centring |
-| --- | --- | --- |
-| -1 | 1,075, 969 failed | 1,427, 1,275 failed |
-| 0 (wanted) | 8,032, 0 failed | 8,677, 0 failed |
-| +1 | 6,291, 5,775 failed | 6,106, 5,602 failed |
-| +2 to +5 | 189, 146 failed | 178, 135 failed |
+| bit sampled | old centring | RTL of main | grade-7 RTL |
+| --- | --- | --- | --- |
+| -1 | 1,075, 969 failed | 1,427, 1,275 failed | 1,425, 1,282 failed |
+| 0 (wanted) | 8,032, 0 failed | 8,677, 0 failed | 8,659, 0 failed |
+| +1 | 6,291, 5,775 failed | 6,106, 5,602 failed | 6,117, 5,604 failed |
+| +2 to +5 | 189, 146 failed | 178, 135 failed | 177, 135 failed |
+| all points | 25,904 | 27,248 | 27,216 |
 
-The two points of the old record are among the 50 at offset +3 on the old RTL (24 of which failed), and the new label puts 8,032 points in the wanted eye where the old trace counted 7,766. In every run the engine's
-target tap equalled the DELAYF model's tap at every point (25,904 points on the old RTL, 27,248 on the current one), so no move was lost. The
-sampled-bit constant was the same for every locking scan of a run. Seed 8 of the reset case fails on the old RTL,
-as recorded before (its edge lock), and it was still traced.
+The two points of the old record are among the 50 at offset +3 on the old RTL (24 of which failed), and the new label
+puts 8,032 points in the wanted eye where the old trace counted 7,766. In every run the engine's target tap equalled
+the DELAYF model's tap at every point (every point of the three runs), so no move was lost. The sampled-bit constant
+was the same for every locking scan of a run. Seed 8 of the reset case fails on the old RTL, as recorded before (its
+edge lock), and it was still traced.
 
-No model was changed. A point inside the wanted eye and outside the reach of the jitter never failed on either RTL.
+No model was changed. A point inside the wanted eye and outside the reach of the jitter never failed on any of the
+three RTLs. `scan_points.py` now fails on such a point, and it runs in `make rx-seeds`.
+
+## Bad inputs
+
+`tb/rx/bad_inputs.sh` builds `tb_rx` on two DELAYF models that differ from what the testbench assumes and runs
+`scan_points.py` on seeds 1 and 2 of the main case. Both must fail. With 28 ps taps, points that the testbench puts
+inside the wanted eye fail (`main seed 1: module 1 pair 0 tap 104 failed in crossing 187 at a margin of 106 ps`,
+25 such points over seeds 1 to 6 on the grade-7 RTL). With the taps saturating at 100, the script reports the engine's target against
+the model's tap (`main seed 1: module 1 pair 0 at crossing 103: target tap 104, DELAYF at tap 100`).
 
 ## Not checked
 
