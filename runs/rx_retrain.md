@@ -3,11 +3,12 @@
 The line coverage record (`coverage.md`) lists eleven lines of `tpg_rx_module.sv` that no testbench reached: a link
 reset or retrain request while a module trains, a deskew that misses a marker, and a failed check frame. The new
 retrain case of `tb/rx` (seed 6 in `make unit-rx`) reaches all of them. When a module trains depends on the seed, so
-the testbench places every fault of the case itself, watching the aligners: a link reset two crossings after the
-first crossing in which no module checks frames yet and a module that can lock trains with a pair past its search,
-a retrain request to module 1 once it trains with a pair locked, a bad frame two crossings after modules 0 and 2
-enter the 8-frame check, and a second request to module 0 once modules 0 to 2 are in lock. Module 3 has pair 1 24 bits (six words) behind the other two, beyond the 4 words
-that the deskew accepts. What each fault must do is given in the verification plan (Receiver testbench).
+the testbench places every fault of the case itself, watching the aligners: a link reset two crossings after the first
+crossing in which no module checks frames yet and a module that can lock trains with a pair past its search, a retrain
+request to module 1 once it trains with a pair locked, a bad frame two crossings after modules 0 and 2 enter the
+8-frame check, and a second request to module 0 once modules 0 to 2 are in lock. Module 3 has pair 1 24 bits (six
+words) behind the other two, beyond the 4 words that the deskew accepts. What each fault must do is given in the
+verification plan (Receiver testbench).
 
 ```
 link reset in crossing 44: 3 modules that can lock training, 1 of their pairs past the search
@@ -42,10 +43,11 @@ on the seven receiver and timing files:
 
 On the RTL of main the eight lines left are in `tpg_timing.sv`, which `tb_timing` covers. The grade-7 RTL leaves five
 lines of `tpg_rx_search.sv` as well, the three returns of its new function `run_centre` and their conditions. The
-function is called from continuous assignments, and these runs set pairs to taps 0 and 8 from runs cut by tap 0, so
-we take this for Verilator's counting of function lines (see `coverage.md`, decode lines) and did not look further. The annotated counts of the new lines: 5 for
-the retrain in training (four modules at the link reset and one request), 19 for the failed deskew and 2 for the
-failed check. `make coverage` measures the top-level testbench alone and does not include these runs.
+function is called from continuous assignments, and these runs set pairs to taps 0 and 8 from runs cut by tap 0, so we
+take this for Verilator's counting of function lines (see `coverage.md`, decode lines) and did not look further. The
+annotated counts of the new lines on the RTL of main: 5 for the retrain in training (four modules at the link reset
+and one request), 19 for the failed deskew and 2 for the failed check. `make coverage` measures the top-level
+testbench alone and does not include these runs.
 
 ## Bad inputs
 
@@ -79,10 +81,10 @@ and passed on the case with the link reset moved into lock. It now counts only m
 ## Not checked
 
 The retrain request comes straight into the `retrain_request` port of `tpg_rx_side`. The register that drives it
-(LINK_CONTROL) is not built, and `fjord_tpg_top` ties the port low, so no testbench reaches it from the register
-bus. The retrain case runs on one seed in CI, and seeds 1 to 30 were run once by hand on both RTLs, all passing. That run
-found two faults of the first version of the testbench, both fixed. It sent the link reset in a fixed crossing
-(70), which in seed 10 met no pair past its search, and a rule that waited for every module to be in its training
-state never sent it in seeds 8 and 10. And it excused the missed frames of a module after a request from the
-request's crossing on, while the frame of the crossing before is still arriving and is lost as well (10 of 20
-seeds failed on that one frame).
+(LINK_CONTROL) is not built, and `fjord_tpg_top` ties the port low, so no testbench reaches it from the register bus.
+The retrain case runs on one seed in CI, and seeds 1 to 30 were run once by hand on both RTLs, all passing. That run
+found two faults of the first version of the testbench, both fixed. It sent the link reset in a fixed crossing (70),
+which in seed 10 met no pair past its search, and a rule that waited for every module to be in its training state
+never sent it in seeds 8 and 10. And it excused the missed frames of a module after a request from the request's
+crossing on, while the frame of the crossing before is still arriving and is lost as well (10 of 20 seeds failed on
+that one frame).

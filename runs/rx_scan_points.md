@@ -62,9 +62,9 @@ three RTLs. `scan_points.py` now fails on such a point, and it runs in `make rx-
 
 `tb/rx/bad_inputs.sh` builds `tb_rx` on two DELAYF models that differ from what the testbench assumes and runs
 `scan_points.py` on seeds 1 and 2 of the main case. Both must fail. With 28 ps taps, points that the testbench puts
-inside the wanted eye fail (`main seed 1: module 1 pair 0 tap 104 failed in crossing 187 at a margin of 106 ps`,
-25 such points over seeds 1 to 6 on the grade-7 RTL). With the taps saturating at 100, the script reports the engine's target against
-the model's tap (`main seed 1: module 1 pair 0 at crossing 103: target tap 104, DELAYF at tap 100`).
+inside the wanted eye fail (`main seed 1: module 1 pair 0 tap 104 failed in crossing 187 at a margin of 106 ps`, 25
+such points over seeds 1 to 6 on the grade-7 RTL). With the taps saturating at 100, the script reports the engine's
+target against the model's tap (`main seed 1: module 1 pair 0 at crossing 103: target tap 104, DELAYF at tap 100`).
 
 ## Not checked
 
@@ -74,6 +74,6 @@ DELAYF model is an exact 25 ps per tap, and the jitter is uniform and bounded, s
 delay line whose step varies, or about unbounded jitter.
 
 The specification (Input frame, Pair mapping) says that in a quiet module no other position of any pair follows the
-wave over 64 crossings. Over every `bx` from 0 to 65,535, `w_2[117]` follows `bx[2]` for at most exactly 64 crossings
-in a row (from 160, for example), and `w_1[117]` and `w_1[118]` follow `bx[1]` for 32. The model test checks four
+wave over 64 crossings. Over every `bx` from 0 to 65,535, `w_2[117]` follows `bx[2]` for up to 64 crossings in a
+row (exactly 64 from crossing 160, for example), and `w_1[117]` and `w_1[118]` follow `bx[1]` for up to 32. The model test checks four
 starting crossings, none of them at such a run.
