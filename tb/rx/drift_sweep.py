@@ -60,10 +60,11 @@ def main():
                         help="also find the largest drift that every seed takes, to within --resolution")
     parser.add_argument("--resolution", type=int, default=5)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--binary", help="testbench binary, by default the one that tb/rx/run.sh builds")
     args = parser.parse_args()
 
     build = os.path.join(ROOT, os.environ.get("BUILD", "build"), "rx")
-    binary = os.path.join(build, "tb_rx", "tb_rx")
+    binary = args.binary or os.path.join(build, "tb_rx", "tb_rx")
     if not os.access(binary, os.X_OK):
         sys.exit(f"drift_sweep: no {binary}, run tb/rx/run.sh first")
     build = os.path.join(build, "drift_sweep")

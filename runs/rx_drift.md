@@ -63,6 +63,15 @@ CI guards against a receiver that takes less. Seed 5 was chosen before any drift
 it fails at 500 ps (7 CRC errors, smallest margin at the extremes -235 ps). The run of 500 ps over the 68 seeds is a
 listed miss: `make rx-seeds` ends in the drift sweep, which fails while any seed fails.
 
+## Bad inputs
+
+`tb/rx/run.sh` sees the drift case fail at 700 ps, beyond half the passing range (`drift of 700 ps: CRC errors 2 4 4
+3`), and `tb/rx/drift_sweep.py --binary /bin/false` fails every seed with `the drift did not run`. Its other check, a
+seed that fails while every pair stays outside the reach of the jitter, was not seen to fail. We tried it on
+`tb_rx` built with DELAYF models of 28 ps taps (seeds 1 to 6 at 75, 200 and 300 ps) and of a 200 ps insertion
+delay (seeds 1 to 6 at 250 ps, 1 to 9 at 400 ps), which put the testbench's margins off by up to 360 and 200 ps,
+and every seed that failed had a pair inside the reach by the testbench's reckoning.
+
 ## Cause
 
 The drift allowance is the margin at lock, and the centring sets that margin only coarsely. It knows each edge of the
