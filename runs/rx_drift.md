@@ -66,7 +66,7 @@ listed miss: `make rx-seeds` ends in the drift sweep, which fails while any seed
 ## Bad inputs
 
 `tb/rx/run.sh` sees the drift case fail at 700 ps, beyond half the passing range (`drift of 700 ps: CRC errors 2 4 4
-3`), and `tb/rx/drift_sweep.py --binary /bin/false` fails every seed with `the drift did not run`. Its other check, a
+3` on the RTL of main, `4 4 2 2` on the grade-7 RTL), and `tb/rx/drift_sweep.py --binary /bin/false` fails every seed with `the drift did not run`. Its other check, a
 seed that fails while every pair stays outside the reach of the jitter, was not seen to fail. We tried it on
 `tb_rx` built with DELAYF models of 28 ps taps (seeds 1 to 6 at 75, 200 and 300 ps) and of a 200 ps insertion
 delay (seeds 1 to 6 at 250 ps, 1 to 9 at 400 ps), which put the testbench's margins off by up to 360 and 200 ps,
