@@ -1,12 +1,12 @@
 #!/bin/sh
 # Timing block and receiver testbenches, built and run in $BUILD/rx/
-# Options: --drift PS sets the drift either way after lock in the drift case.
 set -e
 cd "$(dirname "$0")/../.."
 out=${BUILD:-build}/rx
 mkdir -p "$out"
 
-# Largest drift that every seed of tb/rx/drift_sweep.py takes
+# Drift either way after lock in the drift case (--drift PS), by default the
+# largest that every seed of tb/rx/drift_sweep.py takes
 drift=75
 while [ $# -gt 0 ]; do
   case $1 in
