@@ -659,8 +659,10 @@ module tb_rx;
   // seed.
   always @(posedge sclk)
     if (link_reset_placed && link_reset_crossing < 0 && int'(ref_tag) + 8 < crossings) begin
-      bit unchecked  = 1'b1;
-      bit pair_ahead = 1'b0;
+      bit unchecked;
+      bit pair_ahead;
+      unchecked  = 1'b1;
+      pair_ahead = 1'b0;
       for (int m = 0; m < SIDE_MODULES; m++) begin
         if (module_enable[m] && aligner_state[m] inside {CHECK, LOCK})
           unchecked = 1'b0;
@@ -677,8 +679,10 @@ module tb_rx;
 
   always @(posedge sclk)
     if (side.links.link_reset && !link_reset_seen) begin
-      int training = 0;
-      int advanced = 0;
+      int training;
+      int advanced;
+      training        = 0;
+      advanced        = 0;
       link_reset_seen = 1'b1;
       for (int m = 0; m < SIDE_MODULES; m++) begin
         locked_at_link_reset[m] = module_locked[m];
