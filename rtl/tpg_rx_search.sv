@@ -116,7 +116,9 @@ module tpg_rx_search #(
   logic       read_retrain;
   logic       read_initialising;
 
-  assign consume = !reset && !stage && slot < 4'(PAIRS) ? PAIRS'(1) << slot : '0;
+  // The pairs share our reset and ignore consume while in it, so the reset
+  // stays off this wide output.
+  assign consume = !stage && slot < 4'(PAIRS) ? PAIRS'(1) << slot : '0;
 
   always_ff @(posedge clk) begin
     read_active <= !reset && !stage && slot < 4'(PAIRS);
