@@ -109,12 +109,50 @@ nextpnr does time the setting. We did not use it, because yosys infers no output
 the buffer would have to instantiate its four RAMs, and the project's DP16KD simulation model refuses OUTREG, which
 the cell check (`tb/netlist`) tests as an unsupported setting that must fail.
 
+## Whole-image placement on grade 7
+
+The whole image was synthesized (`flow/synth.sh`) and placed on grade 7, seed 1, with the placement command of
+`flow/pnr.sh` and `--no-route`, once on the base netlist and after each stage of this work. A placement run prints
+each clock's estimate but no path, so the paths below come from `tools/placed_paths.py`, which rebuilds the
+estimate from the placed netlist with the placer's own arc delays and fixed cell delays. Its figures run
+somewhat below nextpnr's but rank the paths the same way.
+
+| netlist | tx word | rx left | rx right | core | reference |
+| --- | --- | --- | --- | --- | --- |
+| base, commit 3a59961 | 106.63 | 121.20 | 121.20 | 61.61 | 84.60 |
+| changes 1 to 5 and the tx register, the whole slot buffer bound to the tx region | 110.85 | 112.49 | 90.12 | 59.56 | 78.03 |
+| changes 1 to 6, only the read register bound to the tx region | 124.21 | 98.55 | 119.96 | 60.37 | 84.60 |
+| changes 1 to 8 | 143.43 | 109.87 | 104.95 | 53.15 | 72.42 |
+
+The tx word clock gains about 35 MHz, its worst path in the base being the slot buffer's read into `slot_delivered`.
+The second row showed a mistake of our own: the prefix `output_slots.` in the floorplan also took about 900 LUTs of
+the core's write logic, which keep the buffer's port names after flattening, into the tx region, which overlaps
+the rx right region. Only the read register is bound now.
+
+The receivers' estimates did not improve and swing by 20 MHz between netlists that differ by a few LUTs, as does
+the core's, which this work did not touch. Their worst paths in the last placement are not the ones removed here:
+
+```
+rx right  clocks.rx_right_domain.reset_out (104, 47) -> search -> pair sample_valid CE (110, 76)      12.19 ns estimated
+rx right  aligner measuring FF placed at (116, 40), its logic at (116, 85)                          11.34 ns estimated
+rx left   search read_state (14, 92) -> carry chain placed at (14, 65) -> check_units (8, 91)      10.79 ns estimated
+```
+
+The receivers' domain reset comes from one flip-flop in `tpg_clocks`, which the placer put at the bottom of the
+rx right region, 40 rows from the pairs, and a few registers and carry chains were placed far from their logic.
+The base placement has the same reset paths (10.07 ns estimated on rx left), behind the slot-write schedule that
+change 2 removed. The search's `consume` output, through which the reset reached the samples of all twelve pairs,
+no longer carries the reset. A local copy of the reset per unit, or a region for the domain reset flip-flops,
+would be the next step, and both are outside the files of this work.
+
 ## Checks
 
 `make unit-rx`, `make unit-framer`, `make unit-io`, `make lint`, `make synth` and `make top-short` (15 of 15)
 pass on the changed sources, with `BUILD` set to this work's own folder. The top-level cases check the output time ``D`` on
 every crossing, so the frame did not move.
 
-Not run: place and route of the whole image on either grade with these changes, so the figures above are out of
-context only. The rx word clocks' routing in the full image was the cause of the first miss, and whether one
-logic level less per path is enough there is open until the next grade-7 route.
+Not run: a route of the whole image on either grade with these changes, so the only whole-image figures are the
+placement estimates above, one seed each. The rx word clocks' routing in the full image was the cause of the first
+miss, and whether the shorter paths are enough there is open until the next grade-7 route. `flow/synth.sh` writes
+its stamp from the sources as they are when it ends, so a source edited while it runs is taken as synthesized; one
+of our runs kept an older netlist that way until we synthesized into a fresh folder.
