@@ -257,8 +257,8 @@ fails.
                                every seed takes                    seed 17 fails at 81 ps
    ==========================  ==================================  ==================================
 
-The figures come from ``make rx-seeds`` on the grade-7 receiver RTL (merge
-3efc964), recorded with those of the earlier RTL in ``runs/rx_drift.md``,
+The figures come from ``make rx-seeds`` on the grade-7 receiver RTL (merges
+3efc964 and 181e548), recorded with those of the earlier RTL in ``runs/rx_drift.md``,
 ``runs/rx_scan_points.md`` and ``runs/rx_retrain.md``.
 
 **Bad inputs.** ``tb/rx/run.sh`` must see ``tb_rx`` fail on a corrupted

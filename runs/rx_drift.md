@@ -20,7 +20,7 @@ while every pair stays outside the reach of the jitter.
 `make rx-seeds` ran `python3 tb/rx/drift_sweep.py --jobs 3 --search` over seeds 1 to 68 of the drift case (module
 kinds as in the main case, random phases and skews from the seed), once on the receiver RTL of main (commit 6df3925
 of this work, RTL as in 3a59961) and once after merging the grade-7 pipelining of the receivers (merge commit
-3efc964). On the RTL of main:
+3efc964, and again with identical results after the next merge, 181e548). On the RTL of main:
 
 ```
 drift of 500 ps: 1 of 68 seeds passed, failed: 1 2 3 ... 61 63 64 65 66 67 68
@@ -66,11 +66,12 @@ listed miss: `make rx-seeds` ends in the drift sweep, which fails while any seed
 ## Bad inputs
 
 `tb/rx/run.sh` sees the drift case fail at 700 ps, beyond half the passing range (`drift of 700 ps: CRC errors 2 4 4
-3` on the RTL of main, `4 4 2 2` on the grade-7 RTL), and `tb/rx/drift_sweep.py --binary /bin/false` fails every seed with `the drift did not run`. Its other check, a
-seed that fails while every pair stays outside the reach of the jitter, was not seen to fail. We tried it on
-`tb_rx` built with DELAYF models of 28 ps taps (seeds 1 to 6 at 75, 200 and 300 ps) and of a 200 ps insertion
-delay (seeds 1 to 6 at 250 ps, 1 to 9 at 400 ps), which put the testbench's margins off by up to 360 and 200 ps,
-and every seed that failed had a pair inside the reach by the testbench's reckoning.
+3` on the RTL of main, `4 4 2 2` on the grade-7 RTL), and `tb/rx/drift_sweep.py --binary /bin/false` fails every seed
+with `the drift did not run`. Its other check, a seed that fails while every pair stays outside the reach of the
+jitter, was not seen to fail. We tried it on `tb_rx` built with DELAYF models of 28 ps taps (seeds 1 to 6 at 75, 200
+and 300 ps) and of a 200 ps insertion delay (seeds 1 to 6 at 250 ps, 1 to 9 at 400 ps), which put the testbench's
+margins off by up to 360 and 200 ps, and every seed that failed had a pair inside the reach by the testbench's
+reckoning.
 
 ## Cause
 

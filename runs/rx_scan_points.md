@@ -36,10 +36,10 @@ the word phase. Every point is then labelled with the bit it samples, relative t
 
 ## Results
 
-`python3 tb/rx/scan_points.py` over seeds 1 to 60 of the main case and 1 to 8 of the reset case, with the
-testbench of this work on three receiver RTLs: that of 9cc1b8a (old centring), that of main (3a59961, run in
-`make rx-seeds` on 6df3925) and the grade-7 pipelining merged in 3efc964. Points outside the reach of the jitter, by
-the bit they sample, as points and failed points:
+`python3 tb/rx/scan_points.py` over seeds 1 to 60 of the main case and 1 to 8 of the reset case, with the testbench of
+this work on three receiver RTLs: that of 9cc1b8a (old centring), that of main (3a59961, run in `make rx-seeds` on
+6df3925) and the grade-7 pipelining merged in 3efc964 (the same figures again on 181e548). Points outside the reach of
+the jitter, by the bit they sample, as points and failed points:
 
 | bit sampled | old centring | RTL of main | grade-7 RTL |
 | --- | --- | --- | --- |
@@ -74,6 +74,6 @@ DELAYF model is an exact 25 ps per tap, and the jitter is uniform and bounded, s
 delay line whose step varies, or about unbounded jitter.
 
 The specification (Input frame, Pair mapping) says that in a quiet module no other position of any pair follows the
-wave over 64 crossings. Over every `bx` from 0 to 65,535, `w_2[117]` follows `bx[2]` for up to 64 crossings in a
-row (exactly 64 from crossing 160, for example), and `w_1[117]` and `w_1[118]` follow `bx[1]` for up to 32. The model test checks four
-starting crossings, none of them at such a run.
+wave over 64 crossings. Over every `bx` from 0 to 65,535, `w_2[117]` follows `bx[2]` for up to 64 crossings in a row
+(exactly 64 from crossing 160, for example), and `w_1[117]` and `w_1[118]` follow `bx[1]` for up to 32. The model test
+checks four starting crossings, none of them at such a run.
