@@ -53,13 +53,15 @@ module tpg_rx_search #(
   } wave_t;
 
   typedef struct packed {
+    logic [1:0]  unused;
     wave_t [3:0] waves;
     logic [3:0]  observed;
     logic [4:0]  tried;
   } search_t;
 
   typedef struct packed {
-    logic [5:0] unused;
+    logic [3:0] run_start;
+    logic [3:0] best_start;
     logic       level;
     logic [1:0] run;
     logic [3:0] point;
@@ -75,7 +77,7 @@ module tpg_rx_search #(
     logic [1:0]  slip;
     logic [6:0]  target;
     logic [6:0]  search_tap;
-    logic [28:0] work;
+    logic [30:0] work;
   } state_t;
 
   // Schedule: pair n is read at slot n, stage 0
@@ -114,7 +116,9 @@ module tpg_rx_search #(
   logic       read_retrain;
   logic       read_initialising;
 
-  assign consume = !reset && !stage && slot < 4'(PAIRS) ? PAIRS'(1) << slot : '0;
+  // The pairs share our reset and ignore consume while in it, so the reset
+  // stays off this wide output.
+  assign consume = !stage && slot < 4'(PAIRS) ? PAIRS'(1) << slot : '0;
 
   always_ff @(posedge clk) begin
     read_active <= !reset && !stage && slot < 4'(PAIRS);
@@ -168,7 +172,31 @@ module tpg_rx_search #(
   logic [3:0] accepted;
   logic       point_pass;
   logic       point_done;
+  logic       best_update;
   logic [4:0] length_next;
+  logic [4:0] units_kept;
+  logic [4:0] units_new;
+
+  // Centre of a run of scan points, in units of four taps
+  // A run that reaches one end of the scan may go on beyond it, so we set the
+  // delay 32 taps inside its far edge instead of at its middle. That is half
+  // the narrowest passing range (24 taps) and one scan step more, because the
+  // point just past the edge of the eye passes its four crossings by chance
+  // more often than not. Such a cut run needs five points to keep the delay
+  // inside the scan, and a shorter one is retried like a failed centring.
+  function automatic logic [4:0] run_centre(logic [3:0] first, logic [3:0] last);
+    if (first == 4'd0 && last != 4'(SCAN_POINTS - 1))
+      return {last, 1'b0} - 5'(EDGE_RANGE / 4);
+    else if (last == 4'(SCAN_POINTS - 1) && first != 4'd0)
+      return {first, 1'b0} + 5'(EDGE_RANGE / 4);
+    else
+      return 5'(first) + 5'(last);
+  endfunction
+
+  // Both candidate centres come from the word as read, so only a select
+  // follows the pass decision.
+  assign units_kept = run_centre(centre_view.best_start, centre_view.best_end);
+  assign units_new  = run_centre(centre_view.run_start, centre_view.point);
 
   assign run_last    = read_kind == 2'd0 ? 2'd0 : read_kind == 2'd1 ? 2'd1 : 2'd3;
   assign search_view = search_t'(read_state.work);
@@ -192,14 +220,19 @@ module tpg_rx_search #(
     point_pass        = read_bits[read_state.slip] == centre_next.level;
     point_done        = !point_pass || centre_view.checks == 2'(SCAN_CHECKS - 1);
     length_next       = centre_view.run_length + 5'd1;
+    best_update       = read_valid && point_done && point_pass
+                        && centre_view.run_length >= centre_view.best_length;
     if (read_valid) begin
       centre_next.checks = centre_view.checks + 2'd1;
       if (point_done) begin
         centre_next.checks     = '0;
         centre_next.point      = centre_view.point + 4'd1;
         centre_next.run_length = point_pass ? length_next : '0;
-        if (point_pass && centre_view.run_length >= centre_view.best_length) begin
+        if (!point_pass)
+          centre_next.run_start = centre_view.point + 4'd1;
+        if (best_update) begin
           centre_next.best_length = length_next;
+          centre_next.best_start  = centre_view.run_start;
           centre_next.best_end    = centre_view.point;
         end
       end
@@ -214,6 +247,7 @@ module tpg_rx_search #(
   logic       check_initialising;
   search_t    check_search;
   centre_t    check_centre;
+  logic [4:0] check_units;
   logic [3:0] check_accepted;
   logic       check_dead;
   logic       check_follow_done;
@@ -232,6 +266,7 @@ module tpg_rx_search #(
       check_initialising <= read_initialising;
       check_search       <= search_next;
       check_centre       <= centre_next;
+      check_units        <= best_update ? units_new : units_kept;
       check_accepted     <= accepted;
       check_dead         <= {search_next.waves[3].alive, search_next.waves[2].alive,
                              search_next.waves[1].alive, search_next.waves[0].alive} == 4'd0;
@@ -242,17 +277,6 @@ module tpg_rx_search #(
   end
 
   // Decide the next state
-  // Centres are counted in units of four taps. A run that reaches one end of
-  // the scan may go on beyond it, so we set the delay 32 taps inside its far
-  // edge instead of at its middle. That is half the narrowest passing range
-  // (24 taps) and one scan step more, because the point just past the edge of
-  // the eye passes its four crossings by chance more often than not. Such a
-  // cut run needs five points to keep the delay inside the scan, and a shorter
-  // one is retried like a failed centring.
-  logic [3:0] best_start;
-  logic       cut_low;
-  logic       cut_high;
-  logic [4:0] centre_units;
   logic [1:0] accepted_slip;
   logic [4:0] word_above;
   logic [4:0] word_below;
@@ -277,16 +301,7 @@ module tpg_rx_search #(
                          check_state.search_tap[3:0]};
 
   always_comb begin
-    best_start = check_centre.best_end - 4'(check_centre.best_length - 5'd1);
-    cut_low    = best_start == 4'd0 && check_centre.best_end != 4'(SCAN_POINTS - 1);
-    cut_high   = check_centre.best_end == 4'(SCAN_POINTS - 1) && best_start != 4'd0;
-    if (cut_low)
-      centre_units = {check_centre.best_end, 1'b0} - 5'(EDGE_RANGE / 4);
-    else if (cut_high)
-      centre_units = {best_start, 1'b0} + 5'(EDGE_RANGE / 4);
-    else
-      centre_units = 5'(best_start) + 5'(check_centre.best_end);
-
+  // Decide the next state
     accepted_slip = check_accepted[3] ? 2'd3 : check_accepted[2] ? 2'd2 : check_accepted[1] ? 2'd1 : 2'd0;
 
     next       = check_state;
@@ -307,7 +322,7 @@ module tpg_rx_search #(
         // two or three bits earlier, can follow the wave for 16 crossings too.
         SEARCH:
           if (!check_valid)
-            next.work = search_t'{waves: check_search.waves, observed: '0, tried: check_search.tried};
+            next.work = search_t'{waves: check_search.waves, observed: '0, tried: check_search.tried, unused: '0};
           else if (check_accepted != 4'd0) begin
             next.mode       = CENTRE;
             next.slip       = accepted_slip;
@@ -318,7 +333,7 @@ module tpg_rx_search #(
             slip_write      = 1'b1;
           end else if (check_dead || check_follow_done) begin
             next.boundary = word_below;
-            next.work     = search_t'{waves: check_search.waves, observed: '0,
+            next.work     = search_t'{waves: check_search.waves, observed: '0, unused: '0,
                                       tried: check_search.tried == 5'(PHASES - 1) ? '0
                                                                                 : check_search.tried + 5'd1};
             if (check_search.tried == 5'(PHASES - 1))
@@ -332,15 +347,13 @@ module tpg_rx_search #(
             if (!check_last_point) begin
               next.target = check_state.target + SCAN_STEP;
               scan_step   = 1'b1;
-            // A cut run of exactly four points ends at point 3 or 15. We test
-            // that rather than cut_low and cut_high, whose subtractor would
-            // otherwise sit in front of the mode and most of the state.
+            // A cut run of exactly four points ends at point 3 or 15.
             end else if (check_centre.best_length > 5'(MIN_POINTS)
                          || (check_centre.best_length == 5'(MIN_POINTS)
                              && check_centre.best_end != 4'(MIN_POINTS - 1)
                              && check_centre.best_end != 4'(SCAN_POINTS - 1))) begin
               next.mode   = CENTRE_SET;
-              next.target = {centre_units, 2'b00};
+              next.target = {check_units, 2'b00};
             end else begin
               next.mode     = SEARCH;
               next.boundary = word_above;
@@ -385,34 +398,67 @@ module tpg_rx_search #(
     end
   end
 
-  // Write back, and set the pair
+  // Write back, and set the pair a clock later
   // The delay only ever steps up: a scan point adds 8 taps, and every other
-  // move reloads tap 0 and steps up to the new target.
+  // move reloads tap 0 and steps up to the new target. The compares that decide
+  // whether the pair hears of the change are registered first, which is safe
+  // because the pair is read again only 30 clocks later.
   logic [6:0] taps [16];
+
+  always_ff @(posedge clk) begin
+    if (decide_active && !reset) begin
+      memory[decide_pair] <= decide_next;
+      taps[decide_pair]   <= decide_next.target;
+    end
+    tap <= taps[tap_address];
+  end
+
+  logic       apply_active;
+  logic       apply_forced;
+  logic       apply_target_changed;
+  logic       apply_mode_changed;
+  logic       apply_boundary_changed;
+  logic [3:0] apply_pair;
+  logic [4:0] apply_boundary;
+  logic [1:0] apply_slip;
+  logic       apply_slip_write;
+  logic [6:0] apply_target;
+  logic       apply_scan_step;
+  logic       apply_locked;
   logic       move;
+
+  always_ff @(posedge clk) begin
+    apply_active           <= decide_active && !reset;
+    apply_forced           <= decide_forced;
+    apply_target_changed   <= decide_next.target != decide_old_target;
+    apply_mode_changed     <= decide_next.mode != decide_old_mode;
+    apply_boundary_changed <= decide_next.boundary != decide_old_boundary;
+    apply_pair             <= decide_pair;
+    apply_boundary         <= decide_next.boundary;
+    apply_slip             <= decide_next.slip;
+    apply_slip_write       <= decide_slip_write;
+    apply_target           <= decide_next.target;
+    apply_scan_step        <= decide_scan_step;
+    apply_locked           <= decide_next.mode == LOCKED;
+  end
 
   // A forced write sends no move. In the clear round the old target is read
   // from a word that may hold anything, and the pair's own reset has already
   // loaded tap 0. A retrain keeps its target.
-  assign move = !decide_forced && decide_next.target != decide_old_target;
+  assign move = !apply_forced && apply_target_changed;
 
   always_ff @(posedge clk) begin
     set_enable <= '0;
-    if (decide_active && !reset) begin
-      memory[decide_pair] <= decide_next;
-      taps[decide_pair]   <= decide_next.target;
-      if (decide_forced || move || decide_next.mode != decide_old_mode
-          || decide_next.boundary != decide_old_boundary) begin
-        set_enable      <= PAIRS'(1) << decide_pair;
-        set_boundary    <= decide_next.boundary;
-        set_slip        <= decide_next.slip;
-        set_slip_enable <= decide_slip_write;
-        set_steps       <= decide_scan_step ? SCAN_STEP : move ? decide_next.target : '0;
-        set_load        <= move && !decide_scan_step;
-        set_locked      <= decide_next.mode == LOCKED;
-      end
+    if (apply_active && !reset
+        && (apply_forced || move || apply_mode_changed || apply_boundary_changed)) begin
+      set_enable      <= PAIRS'(1) << apply_pair;
+      set_boundary    <= apply_boundary;
+      set_slip        <= apply_slip;
+      set_slip_enable <= apply_slip_write;
+      set_steps       <= apply_scan_step ? SCAN_STEP : move ? apply_target : '0;
+      set_load        <= move && !apply_scan_step;
+      set_locked      <= apply_locked;
     end
-    tap <= taps[tap_address];
   end
 
 endmodule
