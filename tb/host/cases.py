@@ -385,7 +385,9 @@ def reference_loss(case):
     value = case.unique()
     case.clock("ref", False)
     case.wait_ns(300)
-    case.read(0x0003, note="CLOCK_STATUS 300 ns after the reference stops", read_data=CLOCK_STATUS_IDLE & ~1)
+    # without the reference its domain counts as in reset (interface, Register map)
+    absent = (CLOCK_STATUS_IDLE & ~1) | 1 << IN_RESET_BIT["ref"]
+    case.read(0x0003, note="CLOCK_STATUS 300 ns after the reference stops", read_data=absent)
     case.write(SPARE["ref"], value, status=[packets.TARGET_RESET], note="write without the reference",
                max_ns=QUICK_NS)
     case.write(0x0005, 1 << TARGETS.index("core"), note="RESET_REQUEST without the reference")
@@ -393,7 +395,7 @@ def reference_loss(case):
     case.clock("ref", True)
     # the reads below take about 0.2 us each
     case.wait_ns(3300)
-    case.read(0x0003, note="CLOCK_STATUS 200 clocks after the reference returns", read_data=CLOCK_STATUS_IDLE & ~1)
+    case.read(0x0003, note="CLOCK_STATUS 200 clocks after the reference returns", read_data=absent)
     case.wait_ns(1600)
     case.read(0x0003, note="CLOCK_STATUS 320 clocks after the reference returns", read_data=CLOCK_STATUS_IDLE)
     case.wait_ns(20000)
