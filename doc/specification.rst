@@ -1054,6 +1054,7 @@ and charges the endpoint's worst arrival to the crossing.
    ref target reset    set input of the ref target's reset flops     none, listed only
    host status         the status synchronizers of the host          none, listed only
                        registers
+   module enable       ``enable_meta`` of the rx register blocks     none, listed only
    slot buffers, spy   none                                          no register path may exist
    buffers
    ==================  ============================================  ==============================

@@ -152,14 +152,15 @@ module tpg_host_regs #(
 
   // One toggle per domain carries each request into the reference domain.
   // The toggles have no reset, because a host reset that returned one to 0
-  // would look like a request there. Without the reference no request is
+  // would look like a request there, but they hold during a host reset, when
+  // the bus lines are not yet defined. Without the reference no request is
   // carried out, so none is sent.
   /* verilator lint_off PROCASSINIT */
   logic [4:0] request_toggle = 5'd0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (request_write && ref_present)
+    if (!reset && request_write && ref_present)
       request_toggle <= request_toggle ^ local_data[4:0];
   end
 

@@ -86,6 +86,8 @@ CLASSES = [
              endpoint=r"(^|\.)divided_sync$", periods=1),
     Crossing("ref target reset", "host", "ref", "asynchronous assert, 2 flip-flops",
              endpoint=r"(^|\.)(target_stages|reset)$", ports=("LSR",)),
+    Crossing("module enable", "core", "rx", "2 flip-flops per bit (static level)",
+             endpoint=r"(^|\.)registers\.enable_meta$"),
     Crossing("host status", "any", "host", "2 flip-flops per bit",
              endpoint=r"(^|\.)(locked|in_reset|gearing|module_locked|module_valid)_meta$"),
     Crossing("spy buffers, status", "any", "host", "block RAM or register bus"),

@@ -63,12 +63,7 @@ yosys -q -l "$out/yosys.log" \
     -p "write_verilog -noattr $out/fjord_tpg_top_rtl.v" || fail "yosys could not convert the RTL, see $out/yosys.log"
 echo "fourstate: RTL converted in $(( $(date +%s) - start )) s"
 
-# read_slang turns the constant Z of the released bridge data bus into X,
-# so it is put back. The RTL must still release the bus for this to apply.
 converted=$out/fjord_tpg_top_rtl.v
-grep -q "assign usb_data *= 8'bz;" rtl/fjord_tpg_top.sv || fail "rtl/fjord_tpg_top.sv no longer releases usb_data"
-grep -q "assign usb_data = 8'hxx;" "$converted" || fail "the converted RTL does not drive usb_data as expected"
-sed -i "s/assign usb_data = 8'hxx;/assign usb_data = 8'hzz;/" "$converted"
 
 # Block and distributed RAM hold their configured contents from the end of
 # configuration, zero unless initialised, but only the input and output slot
