@@ -9,8 +9,8 @@ RAM. The "before" runs are of commit 3a59961 with the same scripts.
 
 | unit | before, grade 7 | after, grade 7 | before, grade 8 | after, grade 8 |
 | --- | --- | --- | --- | --- |
-| receivers, one side (160 MHz) | 144.63 MHz, missed | 161.97 MHz | 180.83 MHz | 203.33 MHz |
-| receivers, mapped with `-nowidelut` as in the image (probe) | 141.14 MHz, missed | 159.24 MHz, 0.03 ns short in `tpg_rx_counters` | not run | not run |
+| receivers, one side (160 MHz) | 144.63 MHz, missed | 165.02 MHz | 180.83 MHz | 196.39 MHz |
+| receivers, mapped with `-nowidelut` as in the image (probe) | 141.14 MHz, missed | 170.44 MHz | not run | not run |
 | framer and output slot buffer (133 MHz) | 107.98 MHz, missed | 163.88 MHz | 124.44 MHz, missed | 191.53 MHz |
 
 ## Receivers
@@ -47,6 +47,8 @@ The changes, in the order of the runs:
 8. The aligner keeps the latest marker arrival and its pair as they are recorded, instead of taking the largest
    of three arrivals in front of the delay registers. The arrivals come in time order, so the last one recorded is
    the latest, and among markers of one clock the lowest pair is taken, as before.
+9. The engine's `consume` output to the pairs no longer carries the reset, which the pairs see themselves. This
+   came from the whole-image placement below.
 
 ```
 before    state -> lose_lock -> good_frames reset                 2.29 ns logic, 4.62 ns routing (144.63 MHz)
@@ -57,6 +59,7 @@ after 4   header == last_header + 1 -> check_counts               2.56 ns logic,
 after 5   counters.index -> counter RAM -> increment              1.29 ns logic, 4.76 ns routing (165.13 MHz)
 after 6   counters.index -> counter RAM -> increment              1.29 ns logic, 4.64 ns routing (168.61 MHz)
 after 8   counters.index -> counter RAM -> increment              1.94 ns logic, 4.23 ns routing (161.97 MHz)
+after 9   counters.index -> counter RAM -> increment              2.07 ns logic, 3.99 ns routing (165.02 MHz)
 
 mapped with -nowidelut
 before    check_centre -> best-start subtract -> decide_next      2.46 ns logic, 4.63 ns routing (141.14 MHz)
@@ -64,6 +67,7 @@ after 5   search.set_steps -> pair: set_steps != 0 -> settle      2.06 ns logic,
 after 6   check_centre -> centre of the run -> decide_next        1.92 ns logic, 4.35 ns routing (159.64 MHz)
 after 7   aligner arrival -> latest of three -> pair_delay        1.92 ns logic, 4.78 ns routing (149.45 MHz)
 after 8   counters.index -> counter RAM -> increment              1.29 ns logic, 4.99 ns routing (159.24 MHz)
+after 9   counters.index -> counter RAM -> increment              2.07 ns logic, 3.80 ns routing (170.44 MHz)
 ```
 
 Two versions of change 6 were run on the way and not kept. The pair's register alone moved the limit to the
@@ -71,11 +75,11 @@ engine's write-back (150.42 MHz), and an engine stage that registered the move d
 count put the target compare in front of the step count's reset (138.81 MHz). The deskew path after change 7 was
 behind the centring path before it and came out with that placement.
 
-The cost is 656 flip-flops per side (1,928 to 2,584), 376 of them the tag copies, and 231 fewer LUT cells. The
+The cost is 656 flip-flops per side (1,928 to 2,584), 376 of them the tag copies, and 204 fewer LUT cells. The
 distributed RAM grows by one DPR16X4. The remaining worst path is the counter RAM's read, increment and write in
-`tpg_rx_counters`, which was not open to this work. It is 0.1 ns inside the target in the unit script's mapping,
-0.03 ns short when mapped as in the image, and was 159.62 MHz on seed 3 of the netlist after change 5, so that
-unit is the next one to pipeline.
+`tpg_rx_counters`, which was not open to this work. It is 0.2 ns inside the target in both mappings now, but it
+was 0.03 ns short after change 8 and 159.62 MHz on seed 3 of the netlist after change 5, where nothing in it had
+changed, so that unit is the next one to pipeline.
 
 `tb/rx/lock_times.py` over seeds 1 to 40 of the main case and 1 to 8 of the reset case passed every run on the
 final sources. The first lock's 95th percentile went from 358 to 391 crossings and its longest from 476 to 481,
@@ -83,7 +87,8 @@ the dead-link relock's median from 345.5 to 352 and the rx-reset relock's longes
 600 crossings that the top-level testbench allows. The sources after change 5 still gave the old figures exactly,
 and those after changes 6 and 8 the new ones, so the difference comes from the two clocks of change 6. Seeds 41 to
 60 passed as well on the sources after change 6, and over seeds 1 to 60 the smallest sampling margin at lock is 22 ps and 430 of 1,368 locks
-(31 %) are below 500 ps, as before.
+(31 %) are below 500 ps, as before. Change 9 acts only during a reset, and its sources went through `make unit-rx`
+and `make top-short` but not through the lock statistics.
 
 ## Tx framer
 
@@ -123,27 +128,33 @@ somewhat below nextpnr's but rank the paths the same way.
 | changes 1 to 5 and the tx register, the whole slot buffer bound to the tx region | 110.85 | 112.49 | 90.12 | 59.56 | 78.03 |
 | changes 1 to 6, only the read register bound to the tx region | 124.21 | 98.55 | 119.96 | 60.37 | 84.60 |
 | changes 1 to 8 | 143.43 | 109.87 | 104.95 | 53.15 | 72.42 |
+| changes 1 to 9 | 139.37 | 113.05 | 114.31 | 61.41 | 76.34 |
 
 The tx word clock gains about 35 MHz, its worst path in the base being the slot buffer's read into `slot_delivered`.
 The second row showed a mistake of our own: the prefix `output_slots.` in the floorplan also took about 900 LUTs of
 the core's write logic, which keep the buffer's port names after flattening, into the tx region, which overlaps
 the rx right region. Only the read register is bound now.
 
-The receivers' estimates did not improve and swing by 20 MHz between netlists that differ by a few LUTs, as does
-the core's, which this work did not touch. Their worst paths in the last placement are not the ones removed here:
+The receivers' estimates did not improve and swing by 15 to 20 MHz between netlists that differ by a few LUTs, as
+does the core's, which this work did not touch. Their worst paths in the placements of changes 1 to 8 and 1 to 9
+are not the ones removed here:
 
 ```
-rx right  clocks.rx_right_domain.reset_out (104, 47) -> search -> pair sample_valid CE (110, 76)      12.19 ns estimated
-rx right  aligner measuring FF placed at (116, 40), its logic at (116, 85)                          11.34 ns estimated
-rx left   search read_state (14, 92) -> carry chain placed at (14, 65) -> check_units (8, 91)      10.79 ns estimated
+1 to 8  rx right  clocks.rx_right_domain.reset_out (104, 47) -> search -> pair sample_valid CE (110, 76)  12.19 ns
+1 to 8  rx right  aligner measuring FF placed at (116, 40), its logic at (116, 85)                      11.34 ns
+1 to 8  rx left   search read_state (14, 92) -> carry chain placed at (14, 65) -> check_units (8, 91)  10.79 ns
+1 to 9  rx left   clocks.rx_left_domain.reset_out (4, 40) -> slot write enable -> input slot RAM (58, 70) 11.34 ns
+1 to 9  rx right  aligner measuring FF placed at (110, 40), its logic at (121, 79)                      11.34 ns
 ```
 
-The receivers' domain reset comes from one flip-flop in `tpg_clocks`, which the placer put at the bottom of the
-rx right region, 40 rows from the pairs, and a few registers and carry chains were placed far from their logic.
-The base placement has the same reset paths (10.07 ns estimated on rx left), behind the slot-write schedule that
-change 2 removed. The search's `consume` output, through which the reset reached the samples of all twelve pairs,
-no longer carries the reset. A local copy of the reset per unit, or a region for the domain reset flip-flops,
-would be the next step, and both are outside the files of this work.
+The receivers' domain reset comes from one flip-flop in `tpg_clocks`, which the placer put at the bottom edge of
+the rx regions, 40 rows from the pairs, and it gates the slot write enable on its way to the input slot RAMs, which
+no region holds. The base placement has the same reset paths (10.07 ns estimated on rx left), behind the
+slot-write schedule that change 2 removed. Change 9 took the reset off the engine's `consume` output, through which
+it reached the samples of all twelve pairs. The aligner's `measuring` flip-flop was placed at the bottom edge of
+the region in three placements, far from its logic, for a reason we did not find. A local copy of the reset per
+unit or a region for the domain reset flip-flops would be the next step, and both are outside the files of this
+work.
 
 ## Checks
 

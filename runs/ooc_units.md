@@ -34,7 +34,7 @@ the sources of commit 19b445d unless noted.
 | receivers, one side, before the retry-tap change (commit 3ec3937) | `ooc_rx.sh` | 3,017 | 1,928 | 35 | 0 | 0 | 176.77 MHz (164.9 to 183.8 on seeds 1 to 7) |
 | receivers, one side, retry taps of the pair search | `ooc_rx.sh` | 2,999 | 1,928 | 35 | 0 | 0 | 174.19 MHz (165.3 to 184.2 on seeds 1 to 7, `rx_lock_time.md`) |
 | receivers, one side, before the grade-7 pipelining (commit 3a59961) | `ooc_rx.sh` | 3,052 | 1,928 | 35 | 0 | 0 | 180.83 MHz (144.63 on grade 7, missed) |
-| receivers, one side, CRC, header and search results registered | `ooc_rx.sh` | 2,821 | 2,584 | 36 | 0 | 0 | 203.33 MHz (161.97 on grade 7) |
+| receivers, one side, CRC, header and search results registered | `ooc_rx.sh` | 2,848 | 2,584 | 36 | 0 | 0 | 196.39 MHz (165.02 on grade 7) |
 | framer with its output slot buffer (commit 3a59961) | `ooc_framer.sh`, 133 MHz | 612 | 302 | 0 | 4 | 0 | 124.44 MHz, missed (107.98 on grade 7) |
 | framer with its output slot buffer, read data registered behind the block RAM | `ooc_framer.sh`, 133 MHz | 623 | 437 | 0 | 4 | 0 | 191.53 MHz (163.88 on grade 7) |
 
@@ -76,8 +76,8 @@ both above the 64 MHz that leaves a third in hand over the 48 MHz core clock, th
 The last four rows come from the grade-7 pipelining (`ooc_g7_paths.md`). Both unit scripts now take `SPEED` (8 by
 default) and fail on a missed target, and the framer script builds the framer together with its output slot buffer,
 because the path that limited the tx clock starts in the block RAM. Out of context on grade 7 the receivers went
-from 144.63 to 161.97 MHz and the framer with its buffer from 107.98 to 163.88 MHz, both above their targets of 160
-and 133 MHz. Mapped with `-nowidelut` as in the image, the receivers reach 159.24 MHz (141.14 before), limited by
+from 144.63 to 165.02 MHz and the framer with its buffer from 107.98 to 163.88 MHz, both above their targets of 160
+and 133 MHz. Mapped with `-nowidelut` as in the image, the receivers reach 170.44 MHz (141.14 before), limited by
 the counters of `tpg_rx_counters`, which this work did not change. They gain 656 flip-flops per side, most of them
 copies of the two tags that the header compare selects from.
 
