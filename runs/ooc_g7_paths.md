@@ -158,9 +158,11 @@ work.
 
 ## Checks
 
-`make unit-rx`, `make unit-framer`, `make unit-io`, `make lint`, `make synth` and `make top-short` (15 of 15)
-pass on the changed sources, with `BUILD` set to this work's own folder. The top-level cases check the output time ``D`` on
-every crossing, so the frame did not move.
+`make lint`, `make model-test`, `make unit-rx`, `make unit-framer`, `make unit-io` and `make top-short` (15 of 15)
+pass on the final sources, with `BUILD` set to this work's own folder, and `flow/synth.sh` synthesizes them. The
+top-level cases check the output time `D` on every crossing, so the frame did not move. The four-state start-up
+run (`tb/fourstate/run.sh`, 74 passed) was run on the sources after change 8, and its planted-fault run, the
+netlist smoke test and the mutant table were not run.
 
 Not run: a route of the whole image on either grade with these changes, so the only whole-image figures are the
 placement estimates above, one seed each. The rx word clocks' routing in the full image was the cause of the first
