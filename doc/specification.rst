@@ -158,12 +158,14 @@ We chose this mapping because a quiet module (all codes zero) must still lock
 every pair at the right bit. With 120 consecutive frame bits per pair, the
 middle pair would carry only zero codes and would pass the CRC at every delay
 and slip setting. With the round-robin mapping, bit ``k`` = 0 of pair ``p``
-is a square wave with a period of 2^(p+1) crossings, and for a quiet module no
-other position of any pair follows that wave over 64 crossings (checked by the
-model's tests over every position). Over the 16 crossings that the pair search
-watches, a CRC bit of a quiet frame can follow the wave for a few starting
-crossing numbers (for example ``f[354]`` on pair 0 from crossing 714), so a pair
-can still lock falsely there. The module check of 8 good frames then fails and
+is a square wave with a period of 2^(p+1) crossings. For a quiet module a CRC
+bit can still follow that wave for a while: over every crossing number,
+``w_2[117]`` (``f[353]``) follows ``bx[2]`` for up to 64 crossings in a row
+(exactly 64 from crossing 160), ``w_1[117]`` and ``w_1[118]`` follow ``bx[1]``
+for up to 32, and ``f[354]`` follows pair 0's wave from crossing 714
+(``runs/rx_scan_points.md``). The model's tests check only four starting
+crossings. Over the 16 crossings that the pair search watches, a pair can
+therefore lock falsely there. The module check of 8 good frames then fails and
 the search goes on, which costs retrain time and never data.
 
 **Frame boundary.** The receiver finds the frame from the header and the CRC
@@ -181,16 +183,27 @@ not depend on the arrival phase.
 **Phase drift.** Each pair is sampled once per bit by an IDDRX2F behind a
 DELAYF, and the receiver centres the sampling point in the passing range of delay
 taps when it locks. The front ends run from the same reference, so their phase
-against it changes only slowly. We assume (an assumed figure, to be confirmed on
-a test stand) that it moves by at most 0.5 ns either way from its value at lock.
-The receiver takes that drift with no action and no errors, because the passing
-range is at least 1.2 ns wide at 480 Mb/s (a unit interval of 2.08 ns less
-about 0.9 ns for jitter, skew and the sampling window) and the drift uses at most
-0.5 ns of the 0.6 ns on either side. A larger drift gives CRC errors, a loss of lock
-and a retrain, which centres the sampling point again. An active tracking loop is
-not possible without errors here: the only way to find an edge of the passing
-range with one sampler is to sample across it, which corrupts a frame.
+against it changes only slowly. The passing range is at least 1.2 ns wide at
+480 Mb/s (a unit interval of 2.08 ns less about 0.9 ns for jitter, skew and the
+sampling window), so a sampling point in its middle would take 0.6 ns of drift
+either way, and we ask the front ends to stay within 0.5 ns of their phase at
+lock (an assumed figure, to be confirmed on a test stand).
 
+The receiver does not hold that allowance today. It does not track the phase
+after lock, so a pair takes a drift only up to its sampling margin at lock, and
+the centring sets that margin no more finely than one scan step (200 ps) plus
+the points past an edge that pass by chance (see `Receivers`_, Centring). By
+construction the margin can therefore be close to zero. In the receiver
+testbench (a passing range of 1.28 ns) the smallest margin at lock was 22 ps,
+every one of 68 seeds took a drift of 77 ps either way after lock without an
+error, and only 2 of 68 took 0.5 ns (``runs/rx_drift.md``). The allowance that
+the design holds is therefore this measured 77 ps, not the 0.5 ns above, until
+the centring finds the edges to a tap or two. A larger drift gives a CRC error,
+the loss of that module's frames while it retrains (a median of 106 and up to
+196 crossings after a CRC error, see `Receivers`_, Retrain time), and a
+new centring. An active tracking loop is not possible without errors here: the
+only way to find an edge of the passing range with one sampler is to sample
+across it, which corrupts a frame.
 
 Receivers
 ---------
