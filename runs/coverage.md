@@ -99,6 +99,10 @@ range and the two decode lines are reached by no testbench. The retrain paths of
 gap, because no testbench makes a module fail its deskew or its check frames, or sends a link reset while a module
 trains.
 
+Later, the receiver testbench's retrain case reached all 11 of those lines (`tpg_rx_module.sv` 162 of 162 lines in
+its own line count, `runs/rx_retrain.md`). `make coverage` counts the short top-level run only, so its figure above
+does not include them.
+
 ## Bad inputs
 
 `verilator_coverage` 5.046 accepts an empty file, a file of text that is not coverage data and a file cut in the

@@ -227,5 +227,5 @@ were never seen in 68 seeds, and the testbench check would fail such a seed.
 
 The margin that the testbench computes assumes 25 ps taps, as in its DELAYF model. In the traces of the old design,
 two of the 7,766 scan points inside a wanted eye failed a crossing although their computed margins were 29 and 51
-ps, which we did not explain. The change adds no register, and `make fourstate` passes (74 checks, and the planted
+ps, which we did not explain here (the cause, a CRC bit taken for the header bit, is in `rx_scan_points.md`). The change adds no register, and `make fourstate` passes (74 checks, and the planted
 fault is caught). Nothing was checked on hardware.
