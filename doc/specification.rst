@@ -1234,30 +1234,30 @@ Resources
    unit                                  customer's   planned     image         block    multi-   note
                                          LUTs         LUTs        LUT cells     RAMs     pliers
    ====================================  ===========  ==========  ============  =======  =======  ========
-   receivers, 24 pairs                   5,300        5,300       5,092         8                 (1)
-   register bus, bridge, commands, spy   3,500        3,500       2,791         29                (4)
-   table controller                                   200         81            3
-   decode and calibration, 8             5,600        5,600       3,030         16       32
-   slot readers, 8                                                2,110
-   module sort, 8                        12,000       12,000      10,132
-   seam stitching                        3,000        3,000       58            8
-   histogram banks and seeding           6,000        12,000      17,613        72                (2)
-   cluster slots, merge, finalizer       14,100       11,500      22,746        17       76       (3)
-   output framer and slot buffer         1,400        1,400       1,402         4
-   total                                 50,900       56,900      62,764        128      108
+   receivers, 24 pairs                   5,300        5,300       5,762         8                 (1)
+   register bus, bridge, commands, spy   3,500        3,500       2,829         29                (4)
+   table controller                                   200         203           3
+   decode and calibration, 8             5,600        5,600       3,028         16       32
+   slot readers, 8                                                2,674
+   module sort, 8                        12,000       12,000      10,134
+   seam stitching                        3,000        3,000       206           8
+   histogram banks and seeding           6,000        12,000      17,670        72                (2)
+   cluster slots, merge, finalizer       14,100       11,500      22,788        17       76       (3)
+   output framer and slot buffer         1,400        1,400       1,557         4
+   total                                 50,900       56,900      67,926        157      108
    ====================================  ===========  ==========  ============  =======  =======  ========
 
 The image figures come from the whole-image netlist of ``flow/synth.sh`` (yosys
-``synth_ecp5 -nowidelut``, ``make synth``) on the sources of commit cae9dd9 (the register bus
-row from commit bd21395, see note 4),
-counted by instance name: LUT4 cells, two per carry cell (CCU2C) and six per
-distributed RAM (TRELLIS_DPR16X4, four RAM LUTs and the write slice). The total
-includes about 500 cells of clocking, timing and crossing logic outside the
-units. Abc moves some logic across unit borders, so a unit's figure is good to
-a few per cent. nextpnr packs this netlist to 67,830 of 83,640 LUT cells (81 %)
-and 46,289 flip-flops (55 %) (``make pack``, pack only), where the netlist of
-commit 0d359bc, before the tournament ranking, packed to 70,962 (85 %) and
-43,250 (52 %). The whole-image runs are recorded in ``runs/``.
+``synth_ecp5 -nowidelut``, ``make synth``) on the sources of commit 2e7d556,
+counted by instance name with ``tools/unit_cells.py``: LUT4 cells, two per carry
+cell (CCU2C) and six per distributed RAM (TRELLIS_DPR16X4, four RAM LUTs and the
+write slice). The total includes 1,075 cells of clocking, crossing and core
+control logic outside the units. Abc moves some logic across unit borders, so a
+unit's figure is good to a few per cent. nextpnr packs this netlist to 73,148 of
+83,640 LUT cells (87.5 %) and 49,850 flip-flops (59.6 %) (``make pack``, pack
+only). Before the register bus and spies, the netlist of commit cae9dd9 packed
+to 67,830 (81 %), and before the tournament ranking that of commit 0d359bc to
+70,962 (85 %). The whole-image runs are recorded in ``runs/``.
 
 (1) The receivers share one search engine per side, which took the cost per
 pair from about 330 to about 65 LUTs; the aligners, with their tag selects, CRC
@@ -1313,19 +1313,15 @@ register master (``master``), the domain register blocks with their targets
 (``ref_registers``, ``rx[0].registers``, ``rx[1].registers``,
 ``core_registers``, ``tx_registers``), the host registers and the reset
 stretcher, the timing block with the fast-command decoder (``timing``) and the
-spies (``spy``) in the netlist of commit bd21395. Together they take 2,791 LUT
-cells, 2,016 flip-flops and 29 block RAMs. The core domain's twelve counters are
-plain registers and make up most of ``core_registers`` (344 cells, 522
-flip-flops). The select between slot data and playback (one LUT per bit, 288
-cells, not measured alone) sits in ``tpg_core`` and is counted with the core.
-The host-local decode of the top level is counted wherever abc placed its
-cells, and only four LUT4 cells keep a top-level name. The split between units
-moves by about 100 cells from one synthesis to the next for that reason. In the same netlist the
-receivers take 5,760 LUT cells, of which about 250 come from the 32-bit link
-counters and the pair settings that the registers read (``runs/ooc_units.md``).
-The whole netlist of bd21395 holds 70,842 LUT cells, and nextpnr packs it
-(``make pack``) to 76,396 of 83,640 LUT cells (91.3 %), 45,544 flip-flops
-(54.5 %), 157 block RAMs and 108 multipliers.
+spies (``spy``). The core domain's twelve counters are plain registers and make
+up most of ``core_registers`` (331 cells, 485 flip-flops). The select between
+slot data and playback (one LUT per bit, about 288 cells) sits in ``tpg_core``
+and is counted with the core's own logic. The host-local decode of the top
+level is counted wherever abc placed its cells, so the split between units moves
+by about 100 cells from one synthesis to the next. The receivers' row includes
+about 250 cells of 32-bit link counters and pair settings for the registers and
+the grade-7 pipelining of the aligners and the search (``runs/ooc_units.md``,
+``runs/ooc_g7_paths.md``).
 
 
 Deviations from the architecture
@@ -1358,8 +1354,8 @@ Deviations from the architecture
                                     because the division runs once per crossing
    histogram sweep copy             block RAM (64) instead of distributed RAM, because the 576
                                     DPR16X4 took about 3,500 LUT cells of slice space and the
-                                    image did not route; it leaves 16 block RAMs for the spy
-                                    buffers, which need about 28
+                                    image did not route; the image then uses 157 of 208 block
+                                    RAMs, the spies' 29 included
    tx PLL                           VCO at 600 MHz instead of 800 MHz for the same 200 MHz,
                                     because 800 MHz is the top of the VCO's specified range
    LVDS I/O type                    ``IO_TYPE=LVDS``, the ECP5 name of 2.5 V true LVDS, because
