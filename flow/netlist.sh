@@ -38,19 +38,20 @@ bash flow/synth.sh "$build/synth" > "$out/synth.txt" 2>&1 || fail "synthesis fai
 json=$build/synth/fjord_tpg_top.json
 [ -f "$json" ] || fail "no $json"
 
-# The reset requests are tied low in the image, so synthesis leaves them as
-# dead wires. They get plain names only so that the testbench's force
-# statements compile. Reset events cannot be run on the netlist.
+# The testbench forces the reset requests of the clock block, which synthesis
+# merges into other nets, so the netlist gets plain wires of those names only
+# so that the force statements compile. Reset events cannot be run on the
+# netlist.
 domains="ref rx_left rx_right core tx host"
-renames=()
+wires=()
 for domain in $domains; do
-    renames+=(-p "rename clocks.${domain}_reset_request netlist_${domain}_reset_request")
+    wires+=(-p "add -wire netlist_${domain}_reset_request 1")
 done
 
 start=$(date +%s)
 yosys -q -l "$out/yosys.log" \
     -p "read_json $json" \
-    -p "cd fjord_tpg_top" "${renames[@]}" -p "cd .." \
+    -p "cd fjord_tpg_top" "${wires[@]}" -p "cd .." \
     -p "tee -q -o $out/cells.txt stat" \
     -p "write_verilog -noattr $out/netlist_new.v" || fail "yosys could not write the netlist, see $out/yosys.log"
 echo "netlist.sh: Verilog netlist written in $(( $(date +%s) - start )) s"
@@ -68,6 +69,11 @@ cell_types=$(awk 'listing && NF == 2 && $1 ~ /^[0-9]+$/ { print $2; next } { lis
 [ -n "$cell_types" ] || fail "no cell types found in $out/cells.txt"
 models=()
 for cell in $cell_types; do
+    # nextpnr makes the tristates of the bridge data pins part of their I/O cells
+    if [ "$cell" = '$_TBUF_' ]; then
+        models+=(tb/netlist/tbuf.v)
+        continue
+    fi
     [[ "$cell" =~ ^[A-Z][A-Z0-9_]*$ ]] || fail "cell type $cell is not a device primitive"
     [ -f "sim/ecp5/$cell.v" ] || fail "no simulation model for cell type $cell in sim/ecp5"
     models+=("sim/ecp5/$cell.v")
