@@ -130,11 +130,19 @@ module tpg_regs_rx
   assign access_read_data = read_value;
 
   // retrain requests
+  // Each bit is decoded from the module index instead of shifting the request
+  // by it. The index has no reset, and a shift by an unknown amount is unknown
+  // in four-state simulation even when the shifted request is zero, which made
+  // every aligner's request unknown from the end of the rx reset.
+  logic retrain_write;
+
+  assign retrain_write = answer && access_write && present && word == LINK_CONTROL && access_data[0];
+
   always_ff @(posedge clk)
     if (reset)
       retrain_request <= '0;
     else
-      retrain_request <= 4'(answer && access_write && present && word == LINK_CONTROL && access_data[0])
-                         << module_index;
+      for (int m = 0; m < 4; m++)
+        retrain_request[m] <= retrain_write && module_index == 2'(m);
 
 endmodule
