@@ -453,6 +453,27 @@ Cases from the second review of the plan
    ======================================  =============================================
 
 
+Four-state start-up
+-------------------
+
+``make fourstate`` converts the RTL to plain Verilog with yosys, so that every
+register keeps its own reset or the lack of one, and runs the first 100
+crossings in Icarus with every register and every RAM but the input and output
+slot buffers unknown. Once a domain has left reset, its probed control signals
+and the image's outputs are sampled on their own clocks, and a single X fails
+the run. The same run on a copy of the RTL without the reset of the crossing
+timers' ``synced`` must fail on that flag.
+
+On commit 067d4f8 the run failed on ``slot_write_enable`` and ``pair_locked``
+of both rx sides, from 50 ns after the rx reset. The rx register block shifted
+its retrain request by the module index of the access, which has no reset, and
+Icarus makes a shift by an unknown amount all X even while the request is low,
+so every aligner's request and then its lock state went unknown. Because a zero
+shifted by any amount is zero in the fabric, only the form was changed, and each
+request bit is now decoded from the index with the request in every term. On
+commit bb609fa the run gave 74 passed, 0 failed, with the planted fault caught.
+
+
 Bridge testbench
 ----------------
 

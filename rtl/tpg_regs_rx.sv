@@ -131,9 +131,9 @@ module tpg_regs_rx
 
   // retrain requests
   // Each bit is decoded from the module index instead of shifting the request
-  // by it. The index has no reset, and a shift by an unknown amount is unknown
-  // in four-state simulation even when the shifted request is zero, which made
-  // every aligner's request unknown from the end of the rx reset.
+  // by it. The index has no reset, and a shift by an unknown amount is all X in
+  // four-state simulation even while the request is low, although a zero
+  // shifted by any amount is zero in the fabric.
   logic retrain_write;
 
   assign retrain_write = answer && access_write && present && word == LINK_CONTROL && access_data[0];
