@@ -132,3 +132,9 @@ synthesized netlist is not measured.
 
 `make coverage` was run again on the RTL of 2521fb9, whose pair search has three more line points. It gives
 97.27 % (1780 of 1830 lines over 13 runs), with `tpg_rx_search.sv` at 175 of 175 and every other file as in the table above.
+
+## With the register bus, bridge and spies
+
+On the sources of 2e7d556, with the top-level host cases added, `make coverage` gives 97.43 % (2,762 of 2,835 line
+points over 22 runs, bar 90 %). The run before missed 50 of 1,830 line points, and this one misses 73 of 2,835.
+The per-file misses were not listed for this run.
