@@ -313,6 +313,9 @@ activity or a reset.
                                         the spy captures it is carried out too, and
                                         the capture overwrites it within 128 crossings
    write to the output spy              status 7, nothing written
+   host-domain reset in a packet        the packet gets no answer; a register transfer
+                                        that had already reached its target may still
+                                        be carried out there, so the host reads back
    host-domain reset                    ``SPY_CONTROL`` returns to armed, so a spy
                                         that was disarmed starts a new capture, and
                                         an armed spy keeps its frozen state

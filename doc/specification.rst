@@ -948,8 +948,11 @@ by a register or by the testbench.
              a frame in flight, and about 0.8 µs after     configuration, so the word clock comes back
              the request ends the clock runs again with    on the same edges; frames of the crossings
              zero data                                     it missed never leave
-   host      register transfers in flight end with an      the bridge waits for a new packet
-             error; traffic is not touched
+   host      a packet in flight gets no answer; a          the bridge waits for a new packet
+             register transfer that had already reached
+             its target may still be carried out there,
+             so the host reads back after a host reset;
+             traffic is not touched
    ========  ============================================  =============================================
 
 No port accepts a transfer while the logic behind it is in reset: the register

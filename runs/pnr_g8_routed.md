@@ -95,9 +95,9 @@ result: PASS, tx ECLKSYNCB STOP not checked
 | PLLs | 3 | 4 | 75.0 % |
 | I/O | 53 | 365 | 14.5 % |
 
-`pnr_g8_routed_s5_placement.png` shows the routed placement by unit: the cluster unit (blue) in the upper band, the
+The routed placement of seed 5 showed, by unit, the cluster unit (blue) in the upper band, the
 lanes (green) in the middle, the histogram (red) in the lower band with its ranking as an island in the cluster's
-band, and the receivers (orange) and the framer (brown) in their regions beside the banks.
+band, and the receivers (orange) and the framer (brown) in their regions beside the banks (its picture has since given way to that of `pnr_g8_seeds_3a59961.md`, which shows the same bands).
 
 ## Netlist of 72df23c
 
