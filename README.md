@@ -12,6 +12,7 @@ is SystemVerilog written as it would go to silicon, and a bit-exact Python model
 | `doc/design_review.rst` | review findings with their fixes and covers |
 | `doc/verification.rst` | test levels and top-level cases |
 | `doc/protocols.rst` | model checking of the register transfer and the table versions |
+| `doc/area_replan.rst` | area re-plan of the histogram, seeding and cluster units |
 
 ## Test command
 
@@ -26,62 +27,84 @@ Full-size runs are separate targets: `make figures` (model figures over 10,000 c
 route, grade 8, seed 5), `make pnr SPEED=7`, `make pnr-seeds` (the committed seed and three others side by side),
 `make netlist-smoke` (the clean case on the synthesized netlist), `make fourstate` (start-up in Icarus with unknown
 registers), `make coverage` (line coverage of the RTL by the short top-level run, bar 90 %), `make model` (Murphi
-models, needs the `rumur` package) and `make cases` (regenerates the top-level cases). `make release` runs them all.
+models, needs the `rumur` package), `make rx-seeds` (the receiver testbench over its seed sweeps, with the drift
+allowance) and `make cases` (regenerates the top-level cases). `make release` runs the test command, the figures,
+the netlist, four-state and coverage checks, and `make pnr-seeds` on grade 8 and grade 7.
 
 ## Layout
 
 | folder | content |
 | --- | --- |
 | `rtl/` | the image; `rtl/files.f` lists it in compile order, `rtl/tables/` holds the default tables |
-| `sim/ecp5/` | our own simulation models of the ECP5 clock and I/O cells used |
-| `model/tpgmodel/` | bit-exact model, crossing generator, floating-point reference, figures, vector writer |
-| `model/tests/`, `tools/tests/` | pytest suites |
+| `sim/ecp5/` | our own simulation models of the ECP5 clock, I/O and block RAM cells used |
+| `model/tpgmodel/` | bit-exact model, crossing generator, floating-point reference, figures, vector and host-case writers |
+| `host/fjord_host/` | host-side Python package: register map read from `doc/interface.rst`, packets, client |
+| `model/tests/`, `tools/tests/`, `host/tests/` | pytest suites |
 | `model/murphi/` | protocol models |
-| `tb/` | unit testbenches (`io`, `front`, `framer`, `histogram`, `cluster`, `rx`), the fabric cell models (`netlist`), the four-state run (`fourstate`) and the top-level testbench (`top`) |
+| `tb/` | unit testbenches (`io`, `front`, `framer`, `histogram`, `cluster`, `rx`, `host`), the fabric cell models (`netlist`), the four-state run (`fourstate`) and the top-level testbench (`top`) |
 | `tests/cases/` | generated top-level cases, with `generate.sh` |
 | `constraints/`, `flow/`, `tools/` | LPF, synthesis and place-and-route scripts, checks |
 | `runs/` | records of the runs that decided something |
 
 ## Status
 
-Figures below come from commit b06f5a4 unless a line names another.
+Figures below come from commit 2e7d556 unless a line names another. The sources since then differ only in the rx
+register block's retrain decode (bb609fa), and the test command passes on them.
 
 Met:
 - Model: 98.09 % of the floating-point clusters found (bar 97 %) and an effective-RMS ratio of 1.017 (bar 1.05) over
   10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 429b972, model unchanged since 6c067cf).
   The ordinary and seam crossings meet both bars alone, and the busy crossings do not (known issues).
-- The whole main path at full width (24 receivers, 8 lanes, histogram and seeding, 16 slots and merge, framer on
-  11 pairs) passes the top-level testbench on all short cases: every output word equals the model's, and every
-  checked crossing takes 5193 ns from input to output, 20 crossings. Checking starts once every module is in lock,
-  and a case fails if the modules are not in lock by crossing 600.
-- Each domain reset alone in mid-traffic (reference, rx left, rx right, core, tx) and a reference reset followed by
-  a core reset keep the latency and the words; after an rx reset only that side's modules are invalid, over one run
-  of crossings each, and the first frame after every reset is checked (`tb/top/short.sh`).
-- The synthesized netlist passes the clean case word for word at the RTL's latency from crossing 600 on, since the
-  netlist keeps no lock flags (`make netlist-smoke`, with our own models of every fabric cell), and the start-up in Icarus shows no unknown value on 64 control signals and the
-  output pins after their domain's reset, with every RAM but the input and output slot buffers starting unknown
-  (`make fourstate`).
-- The whole image routes on grade 8 with the committed seed 5, the route weighing every arc against its clock's
-  target, and meets every clock: core 72.25 MHz (48), rx word 134.54 and 125.87 MHz (120), tx word 121.77 MHz
-  (100), reference 145.24 MHz (40). nextpnr reports no hold violation, every clock-domain crossing passes its bound
-  in `tools/cdc_report.py`, and ecppack packs the configuration. Router1 took 110 minutes. Seeds 5, 7 and 8 also
-  routed without the derived targets and meet every clock in a sign-off with them, the rx left word clock of seed 8
-  by 0.1 ns (`runs/pnr_g8_routed.md`, netlist of a28d219).
-- `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds
-  and fails on an unlisted crossing; its tests route a small two-clock design and show each bad input failing.
+- The whole image, with the register bus, host bridge and spies, passes the top-level testbench on all short cases
+  (35 runs in `make top-short`): every output word equals the model's, and every checked crossing takes 5193 ns from
+  input to output, 20 crossings. Checking starts once every module is in lock, and a case fails if the modules are
+  not in lock by crossing 600.
+- Each domain reset alone in mid-traffic (reference, rx left, rx right, core, tx, host) and a reference reset
+  followed by a core reset keep the latency and the words; after an rx reset only that side's modules are invalid,
+  over one run of crossings each, and the first frame after every reset is checked (`tb/top/short.sh`).
+- Host access through the bridge pins, with the bridge clock drifting against the reference and the host stalling
+  both FIFO directions: every register class read and written; an access to each domain while it is held in reset
+  answered status 1 and never carried out, and a sweep of accesses across the end of each reset refused and then
+  carried out in full; a core reset swept across a table write in flight (a write answered 0 is done, a write
+  answered 1 never); the reference stopped; a table update in mid-traffic with the first crossing on the new
+  version checked word for word against the model and a write after the commit refused; spy freezes by lost link
+  and by fast command read back against the model; a playback checked word for word (`doc/verification.rst`, Host
+  traffic). The bridge testbench (`make unit-host`) covers every packet and status code, stalls, drift, target
+  resets before, during and after a transfer, and capture and launch at both ends of the pin plan's delays.
+- The receiver testbench reaches the retrain paths (link reset and retrain request while a module trains, a missed
+  marker at deskew, a failed check frame), and the two scan points that failed inside the eye were found to sample
+  a CRC bit, not the header bit (`runs/rx_retrain.md`, `runs/rx_scan_points.md`).
+- The synthesized netlist passes the clean case word for word at the RTL's latency from crossing 600 on
+  (`make netlist-smoke`, with our own models of every fabric cell, netlist script of e5e3fdd), and the start-up in
+  Icarus shows no unknown value on 64 control signals and the output pins after their domain's reset, with every RAM but the
+  input and output slot buffers starting unknown (`make fourstate`, commit dbca2d2).
+- The whole image of a28d219 routes on grade 8 with the committed seed 5, the route weighing every arc against its
+  clock's target, and meets every clock: core 72.25 MHz (48), rx word 134.54 and 125.87 MHz (120), tx word 121.77
+  MHz (100), reference 145.24 MHz (40), no hold violation, every clock-domain crossing within its bound, and the
+  configuration packs (`runs/pnr_g8_routed.md`). The netlist of 72df23c routed on seeds 5 and 8 and meets every
+  clock. The netlist of 3a59961, the last before this round of work, routed through `flow/pnr_seeds.sh` on seeds 1
+  and 2, which had never finished before, in 203 and 206 minutes, and meets every clock with the targets in the
+  route run: core 78.19 and 79.18 MHz, rx word 121.79 and 129.35 / 127.89 and 126.47 MHz, tx word 114.69 and
+  121.23 MHz, no hold violation, every crossing within its bound, and the configuration packs
+  (`runs/pnr_g8_seeds_3a59961.md`). The committed seed 5 of that netlist did not finish (known issues).
+- `tools/cdc_report.py` checks the routed delay of every clock-domain crossing against the specification's bounds,
+  now with the classes of the register bus, reset requests and spies, and fails on an unlisted crossing.
   `tools/pnr_report.py` fails a routed clock checked below its specified frequency.
-- Out of context on grade 8, every unit runs a third or more above its clock: the histogram at 78.70 MHz, the
-  cluster unit at 92.09 MHz and one module sorter at 102.99 MHz against 64 MHz (`runs/ooc_units.md`, commit
-  0269436).
-- The whole image packs to 70,989 of 83,640 LUT cells (84 %), 43,250 flip-flops (51 %), 128 of 208 block RAMs and
-  108 of 156 multipliers. It places on grade 8 in three bands (cluster unit, lanes, histogram) with the receivers
-  and the transmitter beside their banks (`doc/pins.rst`, Floorplan).
-- Lint is clean (three recorded waivers in `flow/lint.vlt`), the model's and tools' 238 unit tests pass, and the
-  protocol models pass with their counterexamples reproduced (`doc/protocols.rst`).
-- The short top-level run covers 97.27 % of the RTL's lines (1780 of 1830 Verilator line points, bar 90 %) over its
-  13 passing runs (`make coverage`, `runs/coverage.md`).
-- CI plants the faults of `tests/mutants.csv` (one in the LPF, one in the module sort, one in the seeding) in copies
-  of the tree, and each is caught by its check.
+- Out of context on grade 7, every unit changed for grade 7 runs a third above its clock: a receiver side at 165.02
+  MHz (160), the framer with its slot buffer at 163.88 MHz (133), the histogram with the tournament ranking at 71.63
+  MHz (64), the spies at 112.3 MHz (64) on the core side and 115.0 MHz (80) on the host side, and the bridge and bus
+  modules at 129.8 MHz or more (80) (`runs/ooc_units.md`, `runs/ooc_g7_paths.md`, `runs/ooc_histogram_tournament.md`).
+- The whole image packs to 73,148 of 83,640 LUT cells (87.5 %), 49,850 flip-flops (59.6 %), 157 of 208 block RAMs
+  and 108 of 156 multipliers. The histogram's ranking by two tournament engines took that unit from 20,580 to
+  18,012 LUT cells out of context with every output bit unchanged, and the register bus, bridge and spies take
+  2,829 LUT cells and 29 block RAMs (`doc/specification.rst`, Resources).
+- Lint is clean (five recorded waivers in `flow/lint.vlt`), the model's, host package's and tools' unit tests pass
+  (`make model-test`), and the protocol models pass with their counterexamples reproduced, the register transfer now
+  with the bridge's reset flag (`doc/protocols.rst`).
+- The short top-level run covers 97.43 % of the RTL's lines (2,762 of 2,835 Verilator line points, bar 90 %) over
+  its 22 passing runs (`make coverage`, `runs/coverage.md`).
+- CI plants the faults of `tests/mutants.csv` (in the LPF, the module sort, the seeding, the bridge pins and the bus
+  master) in copies of the tree, and each is caught by its check; rows whose line has gone stay listed.
 
 Open: see the known issues below.
 
@@ -89,18 +112,15 @@ Open: see the known issues below.
 
 | issue | reason |
 | --- | --- |
-| Routing the whole image is slow and depends on the seed | with 85 % of the LUT cells in use, router1 needs one to several hours, and of eight seeds on the three-band floorplan seeds 5, 7 and 8 finished (102 to 119 minutes) while the other five still had 24,000 to 142,000 arcs of 306,452 queued after 107 to 127 minutes (`runs/pnr_g8_routed.md`). Seeds 1, 2 and 3, the other three of `make pnr-seeds`, were among those. About three quarters of the two-tile wires are in use across the die. The histogram and cluster unit are 20,432 and 22,807 LUT cells against the plan's 12,000 and 14,100, and the histogram's ranking carries twice its share of the congestion and the core's critical path |
+| The image fills 87.5 % of the LUT cells, and routing is slow and depends on the seed | the histogram and cluster unit take 17,670 and 22,788 LUT cells against the customer's 6,000 and 14,100. The area re-plan (`doc/area_replan.rst`) reaches about 76 % of the LUT cells on its own estimates with all four of its steps, not the 75 % aimed at, and only its first step (the tournament ranking) is built; steps 2 to 4 (coarse seed-bin energy, 10-bit coarse bins, slot moments in ALU54B blocks) are not. With all steps the image would still be about 15 % over the customer's figure of about 51,000 LUTs. Of the four seeds of `make pnr-seeds` on the netlist of 3a59961 (85 % of the LUT cells), seeds 1 and 2 routed in about 205 minutes, seed 3 stalled with 68,269 arcs queued, and the committed seed 5 still had 20,094 queued when it was stopped after 232 minutes, so the release rule (the committed seed and one other) is not met on that netlist; on the netlist of 72df23c seed 5 had routed in 163 minutes (`runs/pnr_g8_seeds_3a59961.md`) |
+| The current sources have not been placed and routed, and the first placement with the register bus and spies misses the core clock in the placer's estimate | the netlist of dada097 (87 % of the LUT cells, without the grade-7 pipelining) placed on the four seeds with the core estimated at 40.56 to 48.48 MHz against 48, because the spies and the select between slot data and playback sit in no floorplan region and were placed at the die's left edge, so every slot read crosses the die twice, and because of the tournament ranking's seed bank. None of the four routes had finished when they were stopped for the release (86,818 to 150,746 of 322,019 arcs queued after 71 to 77 minutes, `runs/pnr_g8_unit2_first.md`). The fixes (a register after the playback select, the spy control registered at its block RAMs, regions for the spies and the ranking) are not built. No grade-7 route of any netlist with the register bus has run |
+| Grade 7 has not been routed with the grade-7 paths in | the first grade-7 route (seed 1, netlist of a28d219, routed without the derived targets) missed both rx word clocks (116.09 and 106.02 MHz) on the aligner's CRC check. That check, the pair search and the tx slot-buffer read are now pipelined and run a third above their clocks out of context on grade 7, but a whole-image grade-7 placement of the pipelined sources still estimates the rx word clocks at 113.05 and 114.31 MHz, limited by the rx domain reset driven from one flip-flop far from the pairs and by an aligner flip-flop placed away from its logic (`runs/ooc_g7_paths.md`). A grade-7 route with the targets in the route run was started on the netlist of 3a59961 and stopped, stalled, after 142 minutes with 122,826 arcs queued (`runs/pnr_g8_seeds_3a59961.md`). The rx counter RAM path in `tpg_rx_counters` has no margin out of context on grade 7 |
+| The phase drift that the receivers hold is 77 ps, not 0.5 ns | the receivers do not track the phase after lock, and the centring sets the sampling margin no more finely than one scan step plus the points past an edge that pass by chance. In the receiver testbench every one of 68 seeds took 77 ps of drift either way after lock without an error, but only 2 took 0.5 ns, so `make rx-seeds` fails (specification, Input frame, Phase drift; `runs/rx_drift.md`). A centring that finds each edge to a tap during training is proposed, not built (`runs/rx_centring_proposal.md`) |
+| Busy crossings miss both model bars | the 1,944 crossings of 17 to 24 showers in the figure run give 96.24 % (bar 97 %) and a resolution ratio of 1.081 (bar 1.05), so `make figures` fails. The module sort's twelve cells per module, which the requirements fix, is the limit: with all 48 kept the same crossings give 99.59 % and 1.009 (`runs/model_figures.md`) |
+| The bridge's routed pin timing is not checked | R4's capture and launch are simulated at both ends of the pin plan's delays (`tb/host`, top-level host cases), but the routed insertion delay of `usb_clk` and the I/O buffer delays, which nextpnr does not model, are not checked on any seed; the budget in `doc/pins.rst` argues that the clock and data input buffers cancel |
+| Spy read-back is slow and read only in part by the tests | the bridge writes one byte per two clocks and a block read moves about one byte every four, so a whole spy takes about 4 ms; the top-level cases read entries around the newest crossing only |
 | Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
-| The latest RTL has not been placed and routed | the routed figures come from the netlist of a28d219. The netlist of 72df23c (the pair search's retry taps) routed on seed 8 in 104 minutes and on the committed seed 5 in 163 minutes, and both meet every clock in the sign-off (core 79.85 and 80.41 MHz). The centring rule of 2521fb9 (about 5 LUTs) has not been through place and route. `flow/pnr.sh` with the targets in its route run was run as its nextpnr command on an equal placement, and end to end only in its earlier form, which routed without the targets and signed off afterwards (`runs/pnr_g8_routed.md`) |
-| Grade 7 misses on the receivers' word clocks | the first grade-7 route (seed 1, netlist of a28d219, routed in 207 minutes without the derived targets) reaches rx left 116.09 and rx right 106.02 MHz against 120 MHz, on the aligner's CRC check with three quarters of the path in routing; tx word passes by 0.03 ns (100.28 MHz) and the core has room (70.47 MHz). A timing-driven grade-7 route has not been run (`runs/pnr_g7_first.md`) |
-| Register bus, host bridge, register path of the fast commands and spy buffers are not built | later build step; the bridge pins are driven idle, status and counters cannot be read, and the tables load from `rtl/tables` only |
-| R4 has no routed check, and R12 is read back only in part | R3 and the simulated capture and launch of R4 are covered by the bridge testbench (`tb/host`) and the top-level host cases, but the routed insertion delay of `usb_clk` is not checked on any seed; the top-level spy cases read back entries around the newest one, because a whole spy takes about 4 ms of bridge time |
-| Two top-level cases fail | `write_interrupted`: a table write answered with status 1 during a core reset was carried out; `clock_stopped`: `CLOCK_STATUS` bit 8 reads 0 while the reference is absent (`doc/verification.rst`, Host traffic) |
-| Receivers do not track drift actively | one sampler cannot find an eye edge without corrupting a frame; the receivers take 0.5 ns of drift from the lock point and retrain beyond it (specification, Input frame) |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
-| Lock times are measured, not bounded | in the receiver testbench over 48 seeds a first lock took up to 476 crossings and a relock up to 432 (specification, Retrain time, `tb/rx/lock_times.py`). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault |
-| The centring does not keep the whole drift allowance | the centring finds each edge of the eye only to within a scan step (200 ps) and the taps past it that pass their four crossings by chance, so it cannot hold the sampling point within 0.1 ns of the centre that the drift allowance of the specification (Input frame, Phase drift) needs. A cut run is set 32 taps inside its far edge, and the receiver testbench checks that every pair locks outside the reach of its jitter (smallest margin 22 ps over 68 seeds), but 31 % of the pairs lock less than 500 ps inside their passing range (specification, Centring) |
-| The receiver's retrain paths are not simulated | 11 lines of `tpg_rx_module.sv` (a link reset or retrain request while a module trains, a missed marker at deskew, a failed check frame) are reached by no testbench, unit or top level; the coverage bar is met without them (`runs/coverage.md`) |
-| Line coverage counts Verilator's line points only | plain continuous assignments, declarations and instances carry no line point, so about 1,830 of the 6,041 lines of `rtl/` are measured; the unit testbenches are not merged into the figure, and toggle and branch coverage are not measured |
-| Busy crossings miss both model bars | the 1,944 crossings of 17 to 24 showers in the figure run give 96.24 % (bar 97 %) and a resolution ratio of 1.081 (bar 1.05), so `make figures` fails. The module sort's twelve cells per module, which the requirements fix, is the limit: with all 48 kept the same crossings give 99.59 % and 1.009 (`runs/model_figures.md`) |
+| Lock times are measured, not bounded | in the receiver testbench over 48 seeds a first lock took up to 481 crossings and a relock up to 432 (specification, Retrain time). The top-level testbench starts checking once every module is in lock and fails a case that is not in lock by crossing 600, or not back within 600 crossings of a fault |
+| Line coverage counts Verilator line points only | plain continuous assignments, declarations and instances carry no line point; the unit testbenches (which reach the receivers' retrain paths) are not merged into the figure, and toggle and branch coverage are not measured |

@@ -11,7 +11,7 @@ so the times are longer than those of `pnr_g8_routed.md`.
 
 | run | wire after placement | core estimate | result | core | rx left | rx right | tx | reference |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| grade 8, seed 5 | 638,513 | 70.19 MHz | SEED5_RESULT |
+| grade 8, seed 5 | 638,513 | 70.19 MHz | stopped at 232 min, 20,094 arcs queued | | | | | |
 | grade 8, seed 1 | 609,646 | 63.80 MHz | routed in 203 min, all met | 78.19 | 121.79 | 127.89 | 114.69 | 125.09 |
 | grade 8, seed 2 | 626,943 | 61.37 MHz | routed in 206 min, all met | 79.18 | 129.35 | 126.47 | 121.23 | 141.48 |
 | grade 8, seed 3 | 614,401 | 66.90 MHz | stopped at 130 min, 68,269 arcs queued | | | | | |
@@ -25,7 +25,7 @@ Arcs still queued in the route, out of about 306,000:
 
 | run | 20 min | 40 min | 60 min | 80 min | 100 min | 120 min | 150 min | 180 min | end |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| g8 seed 5 | 199,721 | 177,219 | 157,606 | 135,797 | 117,789 | 97,699 | 72,658 | 45,484 | SEED5_END |
+| g8 seed 5 | 199,721 | 177,219 | 157,606 | 135,797 | 117,789 | 97,699 | 72,658 | 45,484 | 20,094 at 232 min |
 | g8 seed 1 | 199,262 | 144,252 | 128,724 | 110,642 | 85,074 | 68,769 | 46,296 | 24,461 | 0 at 203 min |
 | g8 seed 2 | 205,176 | 198,076 | 169,402 | 123,574 | 89,451 | 62,591 | 42,843 | 19,429 | 0 at 206 min |
 | g8 seed 3 | 190,476 | 141,976 | 122,447 | 101,474 | 93,283 | 71,866 | | | 68,269 at 130 min |
@@ -33,7 +33,10 @@ Arcs still queued in the route, out of about 306,000:
 
 Seed 3 and the grade-7 run stalled: after about 120 minutes router1 took 200 to 630 seconds per thousand
 iterations instead of 5 to 20, with the queue no longer falling, and both were stopped to give their cores to the
-other runs. This is the first time that seeds 1 and 2 routed; in `pnr_g8_routed.md` they had not finished after
+other runs. The committed seed 5 slowed the same way after 210 minutes (about 1,000 arcs in the last 20 minutes)
+and was stopped at 232 minutes for the release run, so on this netlist the committed seed has no routed figure; on
+the netlist of 72df23c it had routed in 163 minutes (`pnr_g8_routed.md`). This is the first time that seeds 1 and 2
+routed; in `pnr_g8_routed.md` they had not finished after
 112 and 127 minutes on the netlist of a28d219.
 
 ## Worst path of each clock, seed 1

@@ -43,7 +43,15 @@ more at the block RAMs, and regions for the spies and the ranking in `flow/floor
 
 Arcs still queued, out of 322,019:
 
-UNIT2_PROGRESS
+| seed | 20 min | 40 min | 60 min | when stopped |
+| --- | --- | --- | --- | --- |
+| 5 | 137,703 | 109,513 | 89,913 | 86,818 at 71 min |
+| 1 | 184,410 | 145,013 | 123,421 | 116,131 at 71 min |
+| 2 | 200,466 | 162,082 | 151,093 | 150,746 at 73 min |
+| 3 | 185,680 | 140,073 | 118,578 | 105,067 at 77 min |
+
+The netlist of 3a59961 had 97,699 to 157,606 arcs queued after 60 minutes on the same seeds, so the new netlist's
+routes ran at about the same pace (`pnr_g8_seeds_3a59961.md`).
 
 None of the four had finished when the runs were stopped for the release run, so this netlist has no routed figure.
 
