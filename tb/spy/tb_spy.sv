@@ -1,0 +1,448 @@
+// Spy control testbench: freezes by command, register and link error, re-arm inside a crossing, playback
+//
+// The testbench plays the core's side of tpg_spy_host: a crossing start every
+// 12 core clocks with the tag of the crossing read, the slot words as the slot
+// buffers return them, the valid mask in clock 6 and the output entries in
+// clocks 2 to 10. Every expectation comes from the specification (Spy
+// buffers) and the interface (SPY_CONTROL, SPY_STATUS and the spy windows).
+`timescale 1ps/1ps
+module tb_spy;
+  import tpg_pkg::*;
+
+  localparam int CORE_HALF_PS  = 10417;
+  localparam int HOST_HALF_PS  = 8333;
+  localparam int STROBE_CLOCK  = 6;
+  localparam int COMMAND_CLOCK = 3;
+  localparam int OUTPUT_LAG    = 9;
+  localparam longint FIRST_TAG = 1000;
+
+  localparam logic [15:0] SPY_CONTROL = 16'h0600;
+  localparam logic [15:0] SPY_STATUS  = 16'h0601;
+  localparam logic [15:0] INPUT_SPY   = 16'h8000;
+  localparam logic [15:0] OUTPUT_SPY  = 16'hC000;
+
+  localparam logic [31:0] ARMED    = 32'd1;
+  localparam logic [31:0] FREEZE   = 32'd2;
+  localparam logic [31:0] PLAYBACK = 32'd4;
+
+  localparam int CAUSE_COMMAND  = 1;
+  localparam int CAUSE_REGISTER = 2;
+  localparam int CAUSE_LINK     = 3;
+
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  always #(CORE_HALF_PS) core_clk = !core_clk;
+  always #(HOST_HALF_PS) host_clk = !host_clk;
+
+  logic                     host_reset = 1'b1;
+  logic                     core_power_on_reset = 1'b1;
+  logic                     core_reset = 1'b1;
+  logic                     local_valid = 1'b0;
+  logic [15:0]              local_address = '0;
+  logic                     local_write = 1'b0;
+  logic [31:0]              local_data = '0;
+  logic                     local_done;
+  logic [2:0]               local_status;
+  logic [31:0]              local_read_data;
+
+  logic                     read_start = 1'b0;
+  logic [TAG_W-1:0]         crossing_tag = '0;
+  logic [BX_W-1:0]          crossing_bx = '0;
+  logic                     spy_freeze = 1'b0;
+  logic [MODULES-1:0]       module_enable = '1;
+  logic                     slot_read_enable = 1'b0;
+  logic [3:0]               slot_read_word = '0;
+  logic [MODULES-1:0][35:0] slot_read_data = '0;
+  logic                     frame_valid_strobe = 1'b0;
+  logic [MODULES-1:0]       frame_valid = '0;
+  logic                     playback_active;
+  logic [MODULES-1:0][35:0] playback_data;
+  logic                     out_write_enable = 1'b0;
+  logic [3:0]               out_write_entry = '0;
+  logic [127:0]             out_write_data = '0;
+  logic [63:0]              out_last_word = '0;
+  logic [6:0]               out_write_index = '0;
+
+  tpg_spy_host dut (
+    .host_clk, .host_reset,
+    .local_valid, .local_address, .local_write, .local_data,
+    .local_done, .local_status, .local_read_data,
+    .core_clk, .core_power_on_reset, .core_reset,
+    .read_start, .crossing_tag, .crossing_bx,
+    .spy_freeze, .spy_playback (1'b0), .module_enable,
+    .slot_read_enable, .slot_read_word, .slot_read_data,
+    .frame_valid_strobe, .frame_valid,
+    .playback_active, .playback_data,
+    .out_write_enable, .out_write_entry, .out_write_data, .out_last_word, .out_write_index
+  );
+
+  // crossing contents
+  function automatic logic [BX_W-1:0] bx_of(input longint tag);
+    return BX_W'(tag * 3 + 17);
+  endfunction
+
+  function automatic logic [35:0] frame_word(input longint tag, input int module_index, input int word);
+    return {4'(word), 4'(module_index), 28'(tag)};
+  endfunction
+
+  function automatic logic [63:0] output_word(input longint tag, input int word);
+    return {32'hC0DE0000 | 32'(word), 32'(tag)};
+  endfunction
+
+  // stimulus tables, filled ahead of the crossings they name
+  logic [MODULES-1:0] valid_table [longint];
+  bit                 command_table [longint];
+  realtime            start_time [longint];
+
+  function automatic logic [MODULES-1:0] valid_of(input longint tag);
+    return valid_table.exists(tag) ? valid_table[tag] : '1;
+  endfunction
+
+  // core side
+  bit     running = 1'b0;
+  int     clock_index = CORE_CLOCKS - 1;
+  longint current = FIRST_TAG - 1;
+
+  always @(posedge core_clk)
+    if (running) begin
+      int     next_index;
+      longint next_tag;
+      longint output_tag;
+
+      next_index = (clock_index + 1) % CORE_CLOCKS;
+      next_tag   = next_index == 0 ? current + 1 : current;
+      output_tag = next_tag - OUTPUT_LAG;
+
+      // the slot buffers answer one clock after the address
+      for (int m = 0; m < MODULES; m++)
+        slot_read_data[m] <= slot_read_enable && slot_read_word < 4'd10
+                             ? frame_word(current, m, int'(slot_read_word)) : '0;
+
+      read_start       <= next_index == 0;
+      slot_read_enable <= 1'b1;
+      slot_read_word   <= next_index == 0 ? 4'd11 : next_index == 1 ? 4'd10 : 4'(next_index - 2);
+      if (next_index == 0) begin
+        crossing_tag <= TAG_W'(next_tag);
+        crossing_bx  <= bx_of(next_tag);
+        start_time[next_tag] = $realtime;
+      end
+
+      frame_valid_strobe <= next_index == STROBE_CLOCK;
+      if (next_index == STROBE_CLOCK)
+        frame_valid <= valid_of(next_tag);
+      spy_freeze <= next_index == COMMAND_CLOCK && command_table.exists(next_tag);
+
+      out_write_enable <= next_index >= 2 && next_index <= 10;
+      out_write_entry  <= 4'(next_index - 2);
+      out_write_index  <= 7'(output_tag);
+      out_write_data   <= {output_word(output_tag, 2 * (next_index - 2)), output_word(output_tag, 2 * (next_index - 2) + 1)};
+      out_last_word    <= output_word(output_tag, 16);
+
+      clock_index <= next_index;
+      current     <= next_tag;
+    end
+
+  // checks
+  int  passed = 0;
+  int  failed = 0;
+  bit  corrupt = 1'b0;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", message);
+    end
+  endtask
+
+  // host side
+  // Drives and samples at the falling host edge, so nothing races the rising
+  // edge. The access is taken at the rising edge after the drive.
+  task automatic access(input logic [15:0] address, input logic write, input logic [31:0] data,
+                        output logic [31:0] read_value, output logic [2:0] status, output realtime taken);
+    @(negedge host_clk);
+    local_valid   = 1'b1;
+    local_address = address;
+    local_write   = write;
+    local_data    = data;
+    taken         = $realtime + HOST_HALF_PS;
+    do @(negedge host_clk); while (!local_done);
+    read_value  = local_read_data;
+    status      = local_status;
+    local_valid = 1'b0;
+    local_write = 1'b0;
+  endtask
+
+  task automatic write_control(input logic [31:0] value, output realtime taken);
+    logic [31:0] unused;
+    logic [2:0]  status;
+    access(SPY_CONTROL, 1'b1, value, unused, status, taken);
+    check(status == REG_OK, $sformatf("SPY_CONTROL write 0x%0h answered status %0d", value, status));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    logic [2:0] status;
+    realtime    taken;
+    access(address, 1'b0, '0, value, status, taken);
+    check(status == REG_OK, $sformatf("read of 0x%04h answered status %0d", address, status));
+  endtask
+
+  // returns in the first core clock of crossing tag
+  task automatic wait_start(input longint tag);
+    forever begin
+      @(negedge core_clk);
+      if (read_start && crossing_tag == TAG_W'(tag))
+        break;
+      if (current > tag) begin
+        check(1'b0, $sformatf("crossing %0d had started before the testbench waited for it", tag));
+        break;
+      end
+    end
+  endtask
+
+  // the write reaches the core inside crossing tag
+  task automatic control_in(input longint tag, input logic [31:0] value);
+    realtime taken;
+    wait_start(tag);
+    write_control(value, taken);
+  endtask
+
+  // disarmed in crossing tag, armed again in tag + 1, so capture starts again at tag + 2
+  task automatic rearm(input longint tag);
+    control_in(tag, 32'd0);
+    control_in(tag + 1, ARMED);
+  endtask
+
+  task automatic expect_status(input string label, input bit frozen, input int cause, input longint newest = -1);
+    logic [31:0] value;
+    int          expected_cause;
+    read_register(SPY_STATUS, value);
+    expected_cause = corrupt && label == "command freeze" ? cause + 1 : cause;
+    check(value[0] == frozen && int'(value[3:1]) == expected_cause,
+          $sformatf("%s: SPY_STATUS 0x%08h, frozen %0d cause %0d, expected frozen %0d cause %0d",
+                    label, value, value[0], value[3:1], frozen, expected_cause));
+    if (newest >= 0)
+      check(int'(value[10:4]) == index_of(newest) && value[31:16] == bx_of(newest),
+            $sformatf("%s: SPY_STATUS 0x%08h, newest index %0d bx %0d, expected crossing %0d (index %0d bx %0d)",
+                      label, value, value[10:4], value[31:16], newest, index_of(newest), bx_of(newest)));
+  endtask
+
+  function automatic int index_of(input longint tag);
+    return int'(tag & 64'd127);
+  endfunction
+
+  function automatic logic [15:0] input_address(input longint tag, input int module_index, input int word);
+    return INPUT_SPY + 16'(128 * index_of(tag) + 16 * module_index + word);
+  endfunction
+
+  function automatic logic [15:0] output_address(input longint tag, input int word);
+    return OUTPUT_SPY + 16'(64 * index_of(tag) + word);
+  endfunction
+
+  // window word 0 is f[31:0], the low bits of frame word 0, and window word 1
+  // is the lower half of output word 0
+  task automatic expect_input(input string label, input longint tag, input bit held);
+    logic [31:0] value;
+    logic [31:0] frame;
+    frame = 32'(frame_word(tag, 1, 0));
+    read_register(input_address(tag, 1, 0), value);
+    if (held)
+      check(value == frame, $sformatf("%s: input spy index %0d holds 0x%08h, not crossing %0d (0x%08h)",
+                                      label, index_of(tag), value, tag, frame));
+    else
+      check(value != frame, $sformatf("%s: input spy index %0d holds crossing %0d, which was not to be captured",
+                                      label, index_of(tag), tag));
+  endtask
+
+  task automatic expect_output(input string label, input longint tag, input bit held);
+    logic [31:0] value;
+    read_register(output_address(tag, 1), value);
+    if (held)
+      check(value == 32'(tag), $sformatf("%s: output spy index %0d holds 0x%08h, not the frame of crossing %0d",
+                                         label, index_of(tag), value, tag));
+    else
+      check(value != 32'(tag), $sformatf("%s: output spy index %0d holds the frame of crossing %0d, which was "
+                                         + "not to be captured", label, index_of(tag), tag));
+  endtask
+
+  // The crossing that asked is the last one both spies capture.
+  task automatic expect_last_captured(input string label, input longint newest);
+    expect_input(label, newest, 1'b1);
+    expect_input(label, newest + 1, 1'b0);
+    expect_output(label, newest - OUTPUT_LAG, 1'b1);
+    expect_output(label, newest - OUTPUT_LAG + 1, 1'b0);
+  endtask
+
+  // A disarm that reaches the core in crossing c - 2 and a re-arm inside
+  // crossing c, before its valid mask, which drops an enabled module. The
+  // start of c found the spy disarmed, so the link error of c is not acted
+  // on, and a register freeze six crossings later freezes with its own
+  // crossing as the newest.
+  task automatic rearm_inside(input string label, input longint c);
+    realtime taken;
+    realtime strobe;
+    valid_table[c] = 8'hFB;
+    control_in(c - 2, 32'd0);
+    wait_start(c);
+    write_control(ARMED, taken);
+    strobe = start_time[c] + STROBE_CLOCK * 2 * CORE_HALF_PS;
+    // the level crosses through two flip-flops, so it reaches the core within three core clocks
+    check(taken > start_time[c] && taken + 3 * 2 * CORE_HALF_PS < strobe,
+          $sformatf("%s: re-arm taken at %0t, not between the start of crossing %0d at %0t and three core clocks "
+                    + "before its valid mask at %0t", label, taken, c, start_time[c], strobe));
+    wait_start(c + 3);
+    expect_status({label, ", link error of the re-arm crossing"}, 1'b0, 0);
+    control_in(c + 6, ARMED | FREEZE);
+    wait_start(c + 9);
+    expect_status({label, ", register freeze after it"}, 1'b1, CAUSE_REGISTER, c + 6);
+    expect_last_captured({label, ", register freeze after it"}, c + 6);
+  endtask
+
+  logic [31:0] control;
+
+  // The window reads take about a crossing, so each step starts a few
+  // crossings after the last one has finished.
+  function automatic longint ahead(input int crossings);
+    return current + crossings;
+  endfunction
+
+  initial begin
+    longint t;
+    corrupt = $test$plusargs("corrupt");
+
+    // resets
+    repeat (4) @(posedge core_clk);
+    core_power_on_reset <= 1'b0;
+    core_reset          <= 1'b0;
+    @(posedge host_clk);
+    host_reset <= 1'b0;
+    @(posedge core_clk);
+    running <= 1'b1;
+    wait_start(FIRST_TAG + 4);
+    expect_status("after reset", 1'b0, 0);
+    read_register(SPY_CONTROL, control);
+    check(control == ARMED, $sformatf("SPY_CONTROL after reset 0x%08h, expected armed", control));
+
+    // command freeze, then requests while frozen are ignored
+    t = ahead(16);
+    command_table[t] = 1'b1;
+    wait_start(t + 3);
+    expect_status("command freeze", 1'b1, CAUSE_COMMAND, t);
+    expect_last_captured("command freeze", t);
+    valid_table[ahead(3)] = 8'hFB;
+    control_in(ahead(4), ARMED | FREEZE);
+    command_table[ahead(2)] = 1'b1;
+    wait_start(ahead(4));
+    expect_status("requests while frozen", 1'b1, CAUSE_COMMAND, t);
+
+    // re-arm clears the frozen flag and the cause
+    rearm(ahead(3));
+    wait_start(ahead(3));
+    expect_status("re-armed", 1'b0, 0);
+
+    // register freeze
+    t = ahead(3);
+    control_in(t, ARMED | FREEZE);
+    wait_start(t + 3);
+    expect_status("register freeze", 1'b1, CAUSE_REGISTER, t);
+    expect_last_captured("register freeze", t);
+    rearm(ahead(3));
+
+    // a disabled module that drops does not freeze, an enabled one does
+    t = ahead(4);
+    wait_start(t - 2);
+    module_enable = 8'h7F;
+    valid_table[t] = 8'h7F;
+    wait_start(t + 3);
+    expect_status("disabled module dropped", 1'b0, 0);
+    module_enable = 8'hFF;
+    t = ahead(3);
+    valid_table[t] = 8'hFB;
+    wait_start(t + 3);
+    expect_status("link error", 1'b1, CAUSE_LINK, t);
+    expect_last_captured("link error", t);
+    rearm(ahead(3));
+
+    // several requests in one crossing: the lowest cause
+    t = ahead(4);
+    command_table[t] = 1'b1;
+    valid_table[t] = 8'hEF;
+    wait_start(t + 3);
+    expect_status("command and link error", 1'b1, CAUSE_COMMAND, t);
+    rearm(ahead(3));
+    t = ahead(4);
+    valid_table[t] = 8'hEF;
+    control_in(t, ARMED | FREEZE);
+    wait_start(t + 3);
+    expect_status("register and link error", 1'b1, CAUSE_REGISTER, t);
+    rearm(ahead(3));
+
+    // requests while disarmed are ignored
+    t = ahead(4);
+    control_in(t, 32'd0);
+    command_table[t + 2] = 1'b1;
+    valid_table[t + 2] = 8'hFD;
+    control_in(t + 2, FREEZE);
+    control_in(t + 4, ARMED);
+    wait_start(t + 7);
+    expect_status("requests while disarmed", 1'b0, 0);
+
+    // re-arm inside the crossing of a link error, armed and then frozen before
+    rearm_inside("re-arm inside a crossing", ahead(6));
+    rearm(ahead(3));
+    t = ahead(4);
+    command_table[t] = 1'b1;
+    wait_start(t + 3);
+    expect_status("command freeze before the re-arm", 1'b1, CAUSE_COMMAND, t);
+    rearm_inside("re-arm inside a crossing from frozen", ahead(6));
+
+    // Command freeze during a playback. The input spy does not capture and
+    // link errors are not looked for; the output spy captures as usual. The
+    // newest crossing stays the last one captured before the playback.
+    rearm(ahead(3));
+    t = ahead(6);
+    control_in(t, ARMED | PLAYBACK);
+    wait_start(t + 2);
+    read_register(SPY_CONTROL, control);
+    check(control == (ARMED | PLAYBACK), $sformatf("SPY_CONTROL during a playback 0x%08h", control));
+    valid_table[t + 4] = 8'hFB;
+    wait_start(t + 7);
+    expect_status("link error during a playback", 1'b0, 0);
+    command_table[t + 10] = 1'b1;
+    wait_start(t + 13);
+    expect_status("command freeze during a playback", 1'b1, CAUSE_COMMAND, t);
+    expect_input("command freeze during a playback", t, 1'b1);
+    expect_input("command freeze during a playback", t + 10, 1'b0);
+    expect_output("command freeze during a playback", t + 10 - OUTPUT_LAG, 1'b1);
+    expect_output("command freeze during a playback", t + 11 - OUTPUT_LAG, 1'b0);
+    wait_start(t + 132);
+    read_register(SPY_CONTROL, control);
+    check(control == ARMED, $sformatf("SPY_CONTROL after the playback 0x%08h", control));
+
+    // register freeze during a playback
+    rearm(ahead(3));
+    t = ahead(6);
+    control_in(t, ARMED | PLAYBACK);
+    control_in(t + 12, ARMED | FREEZE);
+    wait_start(t + 15);
+    expect_status("register freeze during a playback", 1'b1, CAUSE_REGISTER, t);
+    expect_input("register freeze during a playback", t + 12, 1'b0);
+    expect_output("register freeze during a playback", t + 12 - OUTPUT_LAG, 1'b1);
+    expect_output("register freeze during a playback", t + 13 - OUTPUT_LAG, 1'b0);
+    wait_start(t + 132);
+    read_register(SPY_CONTROL, control);
+    check(control == ARMED, $sformatf("SPY_CONTROL after the second playback 0x%08h", control));
+
+    $display("tb_spy: %0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "tb_spy failed");
+    $finish;
+  end
+
+  initial begin
+    #(400us);
+    $fatal(1, "tb_spy: time-out");
+  end
+
+endmodule
