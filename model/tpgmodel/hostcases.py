@@ -863,6 +863,117 @@ BUILDERS = {"registers": registers_case, "register_resets": register_resets_case
             "playback": playback_case}
 
 
+# Table entries whose low address byte equals that of a core counter: modules
+# 0 and 4, cells 4 to 7 (TABLE_REFUSED to DROPPED_CELLS) and 16 to 23
+# (SLOT_MISMATCHES), in both tables.
+COUNTER_CELLS = (4, 5, 6, 7) + tuple(range(16, 24))
+
+
+def table_entries_case(out, seed=1):
+    """Writes of table entries that share a low address byte with a counter leave every counter as it was."""
+    commit_first = START + 12
+    commit_second = commit_first + TABLE_BUSY_CROSSINGS + 16
+    quiet_from = commit_second + 24
+    traffic = Traffic(quiet_from + 230, seed, "busy")
+    tables = default_tables()
+    default = default_tables()
+
+    # Busy crossings make OVERFLOWS and CAPS count, and ordinary ones without
+    # either flag hold them still while the entries are written.
+    generator = CrossingGenerator(seed + 2000)
+    for n in range(quiet_from, traffic.crossings):
+        while True:
+            codes = generator.crossing("ordinary").codes
+            _, result = toplevel.run_crossing(codes, traffic.valid[n], default.calibration, default.geometry,
+                                              DEFAULT_T_SEED, traffic.bx[n], 0)
+            if not (result.overflow or result.cap or result.dropped):
+                break
+        traffic.codes[n] = codes
+
+    # Invalid geometry entries on the busiest cells of modules 1, 2 and 3
+    # make DROPPED_CELLS count while the first commit is in use.
+    geometry = default_geometry_table()
+    invalid = [cell for cell in busiest_cells(traffic, commit_first, commit_second, 48) if 1 <= cell[0] <= 3][:6]
+    plan = HostPlan().at(START)
+    for module, cell in invalid:
+        row, col, x, y = unpack_entry(int(geometry[module, cell]))
+        tables.write_geometry(module, cell, pack_entry(15, col, x, y))
+        plan.write(toplevel.table_address("geometry", module, cell), pack_entry(15, col, x, y),
+                   f"invalid geometry module {module} cell {cell}", ok())
+    plan.at(commit_first)
+    plan.write(TABLE_COMMIT, 1, "first commit", ok(), steady=True)
+    refused_address = toplevel.table_address("calibration", 1, 8)
+    plan.write(refused_address, 0x100, "write during the first drain", status(packets.REFUSED), steady=True)
+    plan.read(TABLE_REFUSED, "TABLE_REFUSED after one refused write", ok(1))
+    tables.commit(commit_first + 11)
+
+    # the default entries back, committed, and refused writes at the addresses of TABLE_REFUSED
+    plan.at(commit_first + TABLE_BUSY_CROSSINGS + 8)
+    plan.read(CORE_STATUS, "CORE_STATUS after the first refresh", ok(0x7))
+    for module, cell in invalid:
+        tables.write_geometry(module, cell, int(geometry[module, cell]))
+        plan.write(toplevel.table_address("geometry", module, cell), int(geometry[module, cell]),
+                   f"default geometry module {module} cell {cell}", ok())
+    plan.at(commit_second)
+    plan.write(TABLE_COMMIT, 1, "second commit", ok(), steady=True)
+    refused = 1
+    for table in ("calibration", "geometry"):
+        address = toplevel.table_address(table, 0, 4)
+        plan.write(address, 0x100, f"{table} module 0 cell 4 during the second drain", status(packets.REFUSED),
+                   steady=True)
+        refused += 1
+        plan.read(TABLE_REFUSED, f"TABLE_REFUSED after the refused write at 0x{address:04X}", ok(refused),
+                  steady=True)
+    tables.commit(commit_second + 11)
+
+    # every counter has counted and holds still
+    counters = [(TABLE_REFUSED, "TABLE_REFUSED"), (OVERFLOWS, "OVERFLOWS"), (CAPS, "CAPS"),
+                (DROPPED_CELLS, "DROPPED_CELLS")]
+    counters += [(slot_mismatches(module), f"SLOT_MISMATCHES module {module}") for module in range(MODULES)]
+    plan.at(quiet_from + 30)
+    before = {}
+    for address, name in counters:
+        before[address] = plan.read(address, f"{name} before the entry writes",
+                                    ok(refused) if address == TABLE_REFUSED else ok(at_least=1))
+
+    # every colliding entry written with its default value, so the inactive version keeps its content
+    for table in ("calibration", "geometry"):
+        for module in (0, 4):
+            for cell in COUNTER_CELLS:
+                address = toplevel.table_address(table, module, cell)
+                plan.write(address, default.read(address), f"{table} module {module} cell {cell}", ok())
+    for address, name in counters:
+        plan.read(address, f"{name} after the entry writes", ok(same_as=before[address]))
+
+    # one line per version around each commit
+    deferred, windows = [], []
+    for index, commit in enumerate((commit_first, commit_second)):
+        window = (commit - 10, commit + 10)
+        _, new_version, cal_versions, geo_versions = tables.commits[index]
+        for n in range(window[0], window[1] + 1):
+            for label, version in (("O", 1 - new_version), ("N", new_version)):
+                words, _ = toplevel.run_crossing(traffic.codes[n], traffic.valid[n], cal_versions, geo_versions,
+                                                 DEFAULT_T_SEED, traffic.bx[n], version)
+                deferred.append((n, label, words))
+        windows.append(list(window))
+        plan.checks.append({"kind": "deferred", "label": f"commit {index + 1}", "from": window[0], "to": window[1],
+                            "order": ["O", "N"]})
+    dropped = 0
+    for n in range(commit_first + 11, commit_second - 10):
+        _, result = toplevel.run_crossing(traffic.codes[n], traffic.valid[n], *tables.at(n)[1:], DEFAULT_T_SEED,
+                                          traffic.bx[n], tables.at(n)[0])
+        dropped += result.dropped
+    if dropped == 0:
+        raise ValueError("the invalid geometry entries drop no cell")
+    lines = [line for line in expected_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1)
+             if not any(first <= line[0] <= last for first, last in windows)]
+    extra = dict(HOST_TIMING, deferred=windows)
+    return write_case(out, "table_entries", traffic, lines, plan, seed, extra, deferred)
+
+
+BUILDERS["table_entries"] = table_entries_case
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write a top-level case with host traffic")
     parser.add_argument("--case", required=True, choices=sorted(BUILDERS))

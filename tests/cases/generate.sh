@@ -10,3 +10,5 @@ for name in registers register_resets write_interrupted clock_stopped table_upda
     playback; do
   PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case "$name" --out "$out/top_$name"
 done
+# table entries that share a low address byte with a core counter
+PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case table_entries --out "$out/top_table_entries"
