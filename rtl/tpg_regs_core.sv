@@ -91,10 +91,13 @@ module tpg_regs_core
   logic        clear_dropped;
   logic [MODULES-1:0] clear_mismatches;
 
-  assign clear_refused   = write_now && offset == TABLE_REFUSED;
-  assign clear_overflows = write_now && offset == OVERFLOWS;
-  assign clear_caps      = write_now && offset == CAPS;
-  assign clear_dropped   = write_now && offset == DROPPED_CELLS;
+  logic register_write;
+
+  assign register_write  = write_now && !table_entry;
+  assign clear_refused   = register_write && offset == TABLE_REFUSED;
+  assign clear_overflows = register_write && offset == OVERFLOWS;
+  assign clear_caps      = register_write && offset == CAPS;
+  assign clear_dropped   = register_write && offset == DROPPED_CELLS;
 
   tpg_event_counter refused_counter (
     .clk, .reset, .clear (clear_refused), .step (table_request_refused), .count (refused_count)
@@ -113,7 +116,7 @@ module tpg_regs_core
   );
 
   for (genvar m = 0; m < MODULES; m++) begin : mismatches
-    assign clear_mismatches[m] = write_now && mismatch_counter && offset[2:0] == 3'(m);
+    assign clear_mismatches[m] = register_write && mismatch_counter && offset[2:0] == 3'(m);
 
     tpg_event_counter counter (
       .clk, .reset, .clear (clear_mismatches[m]), .step (mismatch_pulse[m]), .count (mismatch_count[m])
@@ -208,7 +211,7 @@ module tpg_regs_core
     if (reset) begin
       module_enable  <= '1;
       seed_threshold <= ENERGY_W'(100);
-    end else if (write_now && !table_entry) begin
+    end else if (register_write) begin
       if (offset == MODULE_ENABLE)
         module_enable <= access_data[MODULES-1:0];
       if (offset == SEED_THRESHOLD)
