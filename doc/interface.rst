@@ -296,6 +296,12 @@ activity or a reset.
                                         new version, every later crossing too, and
                                         every earlier crossing uses the old one to the
                                         end of its sweep
+   ``SEED_THRESHOLD`` write while       each crossing is seeded with one value, the one
+   traffic runs                         the register holds at clock 44 of the
+                                        crossing's core schedule (clock 8 of core
+                                        crossing ``n + 6``); a write carried out by
+                                        then applies to that crossing, a later one
+                                        from the next crossing
    table write, read or commit during   refused with status 3, nothing changes, and
    the drain and refresh after a        ``CORE_STATUS`` bit 2 reads 0 until the refresh
    commit (about 36 crossings), or      is complete; a refused read is not counted in

@@ -637,7 +637,9 @@ A seed carries its bin (r, c), its full seed-bin energy ``H_s = H(r, c)`` and
 its sum ``S``.
 
 Because the threshold is compared after the shift, a ``T_seed`` of 32,768 or more
-stops all seeding.
+stops all seeding. Each crossing is seeded with one value of ``T_seed``, the one
+the register holds when row pair 0 reaches the maxima (clock 44 of the latency
+table, clock 8 of core crossing ``n + 6``), and the sweep keeps it to row pair 8.
 
 **Ranking structure.** The maxima of a row pair are ranked among themselves
 as they leave the sweep (fifteen comparisons, the lower place first on equal

@@ -198,13 +198,18 @@ module tpg_histogram
 
   assign threshold_coarse = seed_threshold[ENERGY_W-1:SHIFT];
 
+  // The threshold is taken once, as row pair 0 reaches the maxima, and held
+  // through the sweep, so a register write inside a sweep cannot split a
+  // crossing between two values.
   always_ff @(posedge clk)
-    if (threshold_coarse == '0)
-      threshold <= (ENERGY_W + 1)'(1 << SHIFT);
-    else if (threshold_coarse > THRESHOLD_W'((1 << BIN_W) - 1))
-      threshold <= (ENERGY_W + 1)'(1 << ENERGY_W);
-    else
-      threshold <= {1'b0, threshold_coarse, SHIFT'(0)};
+    if (histogram_pair == 4'd0) begin
+      if (threshold_coarse == '0)
+        threshold <= (ENERGY_W + 1)'(1 << SHIFT);
+      else if (threshold_coarse > THRESHOLD_W'((1 << BIN_W) - 1))
+        threshold <= (ENERGY_W + 1)'(1 << ENERGY_W);
+      else
+        threshold <= {1'b0, threshold_coarse, SHIFT'(0)};
+    end
 
   tpg_histogram_maxima #(.BIN_W(BIN_W)) maxima (
     .clk              (clk),
