@@ -163,8 +163,10 @@ distributed RAM without a reset and keep their values across an rx reset.
    0x0004   LINK_SUMMARY        R       [7:0] module in lock; [15:8] module valid in
                                         the last delivered crossing
    0x0005   RESET_REQUEST       W       a 1 resets that domain alone for 16 reference
-                                        cycles: [0] ref, [1] rx left, [2] rx right,
-                                        [3] core, [4] tx
+                                        cycles ([0] ref, [1] rx left, [2] rx right,
+                                        [3] core, [4] tx), and rx and tx then stay in
+                                        reset through the gearing start-up (about
+                                        0.8 µs)
    0x0006   BRIDGE_ERRORS       RW      counter of packets answered with status 5 or 6
    =======  ==================  ======  ================================================
 
@@ -172,8 +174,10 @@ The reference counts as present (``CLOCK_STATUS`` bit 0) after 256 ``usb_clk``
 cycles with a reference edge at least every 8 cycles, and as absent after 8
 cycles without one. While it is absent the reference domain counts as in reset
 (``CLOCK_STATUS`` bit 8), its registers answer status 1, and a write to
-``RESET_REQUEST`` starts no reset, because every request passes through the
-reference domain. The fields of ``CLOCK_STATUS`` and
+``RESET_REQUEST`` is answered with status 0 and starts no reset, then or later,
+because every request passes through the reference domain. Until the reference
+has run 16 cycles after configuration, the host domain is held in the power-on
+reset and the bridge reads nothing. The fields of ``CLOCK_STATUS`` and
 ``LINK_SUMMARY`` come through two flip-flops each, bit by bit, so a read while a
 field changes can show some bits old and some new. ``RESET_REQUEST`` reads as
 zero.
@@ -182,7 +186,9 @@ zero.
    :widths: 12 20 8 60
 
    =======  ==================  ======  ================================================
-   0x0100   TIMING_STATUS       R       [0] command word alignment found; [7:4] phase
+   0x0100   TIMING_STATUS       R       [0] command word alignment found; [7:4]
+                                        crossing phase (0 to 9) when the read is
+                                        carried out
    0x0101   BX                  R       [15:0] crossing number of the current crossing
    0x0102   TAG_LOW             R       tag[31:0] of the current crossing
    0x0103   TAG_HIGH            R       [14:0] tag[46:32]
@@ -205,7 +211,8 @@ and ``TAG_HIGH`` again, and repeats while the two ``TAG_HIGH`` values differ.
    +0       LINK_STATUS         R       [0] module in lock; [3:1] pair locked;
                                         [6:4] pair state of the last loss (reserved)
    +1       CRC_ERRORS          RW      counter
-   +2       RETRAINS            RW      counter of losses of lock
+   +2       RETRAINS            RW      counter of losses of lock (an rx reset is
+                                        not counted)
    +3       HEADER_MISMATCHES   RW      counter
    +4       FRAMES              RW      counter of frames written
    +5       LINK_CONTROL        W       [0] retrain now
@@ -250,9 +257,9 @@ and ``TAG_HIGH`` again, and repeats while the two ``TAG_HIGH`` values differ.
    =======  ==================  ======  ================================================
 
 A crossing is stored at the index of its tag modulo 128 in both spies, so an
-input crossing and its output frame share an index. The output is written 9
+input crossing and its output frame share an index. The output is written 10
 crossings after the input is read, so at a freeze the newest output frame is at
-index ``newest - 9`` (modulo 128), and the nine indices after it still hold
+index ``newest - 10`` (modulo 128), and the ten indices after it still hold
 frames 128 crossings older, which the header's bx tells apart. ``SPY_STATUS``
 is refreshed once per core crossing, so it can lag the core by one crossing.
 
@@ -269,10 +276,13 @@ is refreshed once per core crossing, so it can lag the core by one crossing.
    0x8000 + 128i + 16m + w  input spy, crossing index i (0 to 127), module m, word
                             w (0 to 11): ``f[32w + b]`` in bit b for w < 11, and
                             in word 11 ``f[352 + b]`` in bits [7:0] and the valid
-                            bit in bit 31
+                            bit in bit 31. The frame words of a module that is
+                            invalid in that crossing are not specified. Words 12
+                            to 15 read as zero, and a write to one is answered
+                            with status 0 and changes nothing
    0xC000 + 64i + j         output spy, crossing index i (0 to 127), word j (0 to
-                            33): output word ``j >> 1``, upper half for even j;
-                            read only
+                            33): output word ``j >> 1``, upper half for even j.
+                            Words 34 to 63 read as zero. The window is read only
    =======================  =====================================================
 
 
@@ -368,9 +378,10 @@ Reset values and power-up
 
 After configuration every register holds its reset value, every counter is
 zero, the spies are armed, both table versions hold the default tables once
-the load after configuration is complete (64 crossings) (coefficients
+the load after configuration is complete (coefficients
 that undo the gain map of the crossing generator, small thresholds and the
 default geometry, in ``rtl/tables``), version 0 is active, and the seed
-threshold is 100 LSB. The image sends not-delivered frames until the core has
-loaded its crossing counts and the first crossing has passed through, and the
-valid mask is zero for every module until its link is in lock.
+threshold is 100 LSB. The image sends not-delivered frames until the load after
+configuration is complete (64 crossings) and the first crossing has passed
+through the core, and the valid mask is zero for every module until its link is
+in lock.
