@@ -1103,7 +1103,10 @@ loses it after 4 consecutive words without the marker.
    0x00    idle
    0x01    crossing zero    ``bx`` = 0 at the crossing that starts two crossings
                             after the one in which the word arrived (see
-                            `Time base and crossing numbers`_)
+                            `Time base and crossing numbers`_). Crossing zeros
+                            must come at least 200 crossings apart, because
+                            closer ones can keep a module that retrains out of
+                            lock
    0x02    resync           every domain reloads tag and bx at the next strobe
    0x03    link reset       every enabled module loses lock and retrains
    0x04    spy freeze       both spies freeze at the end of the current crossing
@@ -1142,9 +1145,8 @@ and the active version number, and a copy in progress starts over.
 
 After configuration the controller loads both versions of every lane from its
 copy, which holds the default tables, in 770 clocks (64 crossings). The tables
-are busy until then, and crossings in that time can use partly loaded tables.
-No module is in lock that early, because a receiver takes several hundred
-crossings to lock.
+are busy until then. No crossing enters the core before the load is complete,
+and a core reset during the load starts it over.
 
 
 Spy buffers
@@ -1169,7 +1171,7 @@ reads them from the slot buffers, and the valid mask in the clock the slot
 readers deliver it. The output spy takes entries 0 to 7 as the core writes them
 to the output slot buffer, and word 16 from the core's output register. A
 crossing of tag ``t`` goes to index ``t mod 128`` in both spies, so a crossing's
-input frames and its output frame share an index, the output arriving 9
+input frames and its output frame share an index, the output arriving 10
 crossings later.
 
 **Input spy layout.** The core reads one 36-bit word of every module in each
@@ -1202,7 +1204,9 @@ request for a read and 17 for a write, and an output window word 5.
 next, and the start that ends the crossing acts on them, so the crossing that
 asked is the last one both spies capture. The cause is the lowest number among
 the requests of that crossing. A link error is an enabled module that was valid
-in the previous crossing read from the links and is invalid in this one. A
+in the previous crossing read from the links and is invalid in this one. The
+first crossing after a playback or a core reset is compared with nothing, so it
+gives no link error. A
 request while frozen or disarmed is ignored, and setting ``armed`` again clears
 the frozen flag and the cause. A core reset keeps the frozen flag and the
 contents, and only configuration clears them.
