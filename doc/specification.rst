@@ -1209,9 +1209,11 @@ the requests of that crossing. A link error is an enabled module that was valid
 in the previous crossing read from the links and is invalid in this one. The
 first crossing after a playback or a core reset is compared with nothing, so it
 gives no link error. A
-request while frozen or disarmed is ignored, and setting ``armed`` again clears
-the frozen flag and the cause. A core reset keeps the frozen flag and the
-contents, and only configuration clears them.
+request while frozen or disarmed is ignored, and so is a request in a crossing
+whose start found the spy frozen or disarmed, even when ``armed`` is set again
+within that crossing. Setting ``armed`` again clears the frozen flag and the
+cause. A core reset keeps the frozen flag and the contents, and only
+configuration clears them.
 
 **Playback.** A playback starts at the first crossing start after the command's
 crossing or the register request, and plays indices ``newest + 1`` to

@@ -194,12 +194,13 @@ module tpg_spy_host
   logic [2:0] requests_now;
   logic       freeze_now;
   logic [2:0] freeze_cause;
+  logic       crossing_armed;
 
   assign rearm        = armed_sync && !armed_last;
   assign link_error   = frame_valid_strobe && !play_crossing
                         && (module_enable & previous_valid & ~frame_valid) != '0;
   assign requests_now = {link_error, freeze_request_sync && !freeze_request_last, spy_freeze};
-  assign freeze_now   = read_start && armed_sync && !frozen && requests != '0;
+  assign freeze_now   = read_start && armed_sync && !frozen && crossing_armed && requests != '0;
   assign freeze_cause = requests[0] ? CAUSE_COMMAND : requests[1] ? CAUSE_REGISTER : CAUSE_LINK;
 
   // freeze
@@ -213,6 +214,15 @@ module tpg_spy_host
       requests <= requests_now;
     else
       requests <= requests | requests_now;
+
+  // Only a crossing whose start found the spy armed and not frozen can freeze
+  // it. A re-arm inside a crossing would otherwise freeze on a request of a
+  // crossing that neither spy took.
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      crossing_armed <= 1'b0;
+    else if (read_start)
+      crossing_armed <= armed_sync && !frozen && !freeze_now;
 
   always_ff @(posedge core_clk)
     if (core_reset || play_crossing)
