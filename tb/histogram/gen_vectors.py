@@ -29,6 +29,7 @@ class Crossing:
         self.records = [list(lane) for lane in records]
         self.gap = gap
         self.reset = reset
+        self.writes = []
         for lane in self.records:
             if len(lane) > BEATS:
                 raise ValueError(f"{name}: more than {BEATS} records in a lane")
@@ -272,6 +273,116 @@ def engine_sequences(rng):
     return crossings
 
 
+# Seed threshold writes
+
+LATENCY = 50
+SEEDING_CLOCK = 16
+
+
+def threshold_crossings(rng, low, high):
+    """Crossings whose seeds differ between the two thresholds, most with maxima in every row pair."""
+    rows = range(1, GRID_ROWS // 2)
+    low_coarse = max(low >> 3, 1)
+    high_coarse = high >> 3
+    bottom = max(-(-low // 8), 1)
+    top = min(high_coarse, (ENERGY_MAX >> 3) - 1)
+    crossings = []
+    for _ in range(6):
+        counts = {pair: int(rng.integers(1, 7)) for pair in rows}
+        crossings.append(spaced_peaks(rng, "maxima between the thresholds", rows, counts,
+                                      bottom, top))
+        crossings.append(spaced_peaks(rng, "full list between the thresholds", rows, 6,
+                                      bottom, min(top, 4096)))
+        crossings.append(spaced_peaks(rng, "maxima on both sides", rows, 3, max(low_coarse // 2, 1),
+                                      min(2 * high_coarse, 4095) + 1))
+        crossings.append(spaced_peaks(rng, "few maxima on both sides", rows, 1, max(low_coarse - 2, 1),
+                                      min(high_coarse + 3, 4095) + 1))
+
+    # coarse bins one step either side of each threshold, in every row pair
+    edges = [value for value in (low_coarse - 1, low_coarse, high_coarse - 1, high_coarse)
+             if 1 <= value <= 4095]
+    for _ in range(4):
+        bins = {}
+        for pair in rows:
+            for i, value in enumerate(edges):
+                bins[(2 * pair + int(rng.integers(2)), (6 if pair % 2 else 8) + 4 * i)] = 8 * value
+        crossings.append(from_bins("coarse bins at the thresholds", bins, rng))
+
+    crossings += model_crossings(rng, 8, ["busy", "ordinary"])
+    crossings += [ranking_grid(rng, "ranking grid", list(range(low_coarse, low_coarse + 60)), 1.0)
+                  for _ in range(4)]
+    crossings.append(Crossing("empty", [[] for _ in range(MODULES)]))
+    return crossings
+
+
+def threshold_writes(crossings, values):
+    """Toggle the threshold once in most crossings, at a beat that walks through all twelve.
+
+    Some crossings get a second write one or three clocks later, so a value
+    can last a single clock, and every seventh crossing gets none.
+    """
+    value = values[0]
+    for n, crossing in enumerate(crossings):
+        if n % 7 == 6:
+            continue
+        beats = [(5 * n) % BEATS]
+        if n % 4 == 1 and beats[0] < BEATS - 1:
+            beats.append(beats[0] + 1)
+        elif n % 4 == 3 and beats[0] < BEATS - 3:
+            beats.append(beats[0] + 3)
+        for beat in beats:
+            value = values[1] if value == values[0] else values[0]
+            crossing.writes.append((beat, value))
+
+
+def threshold_schedule(crossings, initial):
+    """First clock of each crossing, the value ruling it and the offsets of its threshold changes."""
+    clock = 0
+    starts = []
+    changes = []
+    value = initial
+    for crossing in crossings:
+        clock += crossing.gap + crossing.reset
+        starts.append(clock)
+        for beat, new in crossing.writes:
+            if new != value:
+                changes.append((clock + beat, new))
+            value = new
+        clock += BEATS
+
+    ruling = []
+    offsets = []
+    for start in starts:
+        value = initial
+        for when, new in changes:
+            if when <= start + SEEDING_CLOCK:
+                value = new
+        ruling.append(value)
+        offsets.append({when - start for when, _ in changes if 0 <= when - start < LATENCY})
+    return ruling, offsets
+
+
+def seeds_of(crossing, t_seed):
+    return partition.find_seeds(partition.histogram(crossing.records, GEOMETRY), t_seed)
+
+
+def check_threshold_suite(crossings, values):
+    """Coverage of the write offsets, so a schedule change that loses them fails here."""
+    ruling, offsets = threshold_schedule(crossings, values[0])
+    differ = [seeds_of(c, values[0]) != seeds_of(c, values[1]) for c in crossings]
+    missing = [d for d in range(LATENCY)
+               if not any(d in offsets[n] and differ[n] for n in range(len(crossings)))]
+    if missing:
+        raise SystemExit(f"threshold suite: no crossing with distinct seeds has a write at offsets {missing}")
+    window = sum(1 for n in range(len(crossings)) if differ[n]
+                 and offsets[n] & set(range(SEEDING_CLOCK + 1, SEEDING_CLOCK + GRID_ROWS // 2)))
+    for value in values:
+        if not any(differ[n] and ruling[n] == value for n in range(len(crossings))):
+            raise SystemExit(f"threshold suite: no crossing with distinct seeds is ruled by {value}")
+    return (f"{sum(differ)} of {len(crossings)} crossings seed differently with {values[0]} and {values[1]}, "
+            f"{window} of them see a write while row pairs 1 to 8 reach the seeder")
+
+
 def random_records(rng, name, density):
     """Uniform records in every tile; dense crossings crowd a small region."""
     lanes = []
@@ -307,22 +418,30 @@ def model_crossings(rng, count, kinds):
     return crossings
 
 
-def write_vectors(path, crossings, t_seed, rng):
+def expect_line(keyword, seeds, count, overflow, cap):
+    packed = [pack_seed(seed) for seed in seeds] + [0] * (SLOTS - len(seeds))
+    return f"{keyword} {count:x} {int(overflow)} {int(cap)} " + " ".join(f"{value:013x}" for value in packed)
+
+
+def write_vectors(path, crossings, t_seed, rng, alternative=None):
     lines = ["# Generated by tb/histogram/gen_vectors.py, do not edit", f"threshold {t_seed:05x}"]
     tag = int(rng.integers(1 << 40))
     for n, crossing in enumerate(crossings):
-        h = partition.histogram(crossing.records, GEOMETRY)
-        seeds, count, overflow, cap = partition.find_seeds(h, t_seed)
+        seeds, count, overflow, cap = seeds_of(crossing, t_seed)
         valid = int(rng.integers(256))
         header = pack_crossing(tag + n, (tag + 3 * n) & 0xFFFF, n & 1)
         lines.append(f"crossing {n} {crossing.gap} {crossing.reset} {header:016x} {valid:02x}")
+        lines += [f"write {beat} {value:05x}" for beat, value in crossing.writes]
         lanes = [pad(lane) for lane in crossing.records]
         for beat in range(BEATS):
             lines.append("beat " + " ".join(f"{pack_record(lanes[m][beat]):014x}" for m in range(MODULES)))
-        packed = [pack_seed(seed) for seed in seeds] + [0] * (SLOTS - len(seeds))
-        lines.append(f"expect {count:x} {int(overflow)} {int(cap)} "
-                     + " ".join(f"{value:013x}" for value in packed))
-        lines.append(f"# {crossing.name}: {count} seeds, overflow {int(overflow)}, cap {int(cap)}")
+        lines.append(expect_line("expect", seeds, count, overflow, cap))
+        comment = f"# {crossing.name}: {count} seeds, overflow {int(overflow)}, cap {int(cap)}"
+        if alternative is not None:
+            seeds, count, overflow, cap = seeds_of(crossing, alternative)
+            lines.append(expect_line(f"alternative {alternative:05x}", seeds, count, overflow, cap))
+            comment += f", and with threshold {alternative} {count} seeds, overflow {int(overflow)}, cap {int(cap)}"
+        lines.append(comment)
     lines.append("end")
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
@@ -330,12 +449,29 @@ def write_vectors(path, crossings, t_seed, rng):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="vector file to write")
-    parser.add_argument("--suite", choices=["main", "low", "high", "gaps"], default="main")
+    parser.add_argument("--suite", choices=["main", "low", "high", "gaps", "threshold"], default="main")
+    parser.add_argument("--thresholds", default="100,60000",
+                        help="the two seed thresholds that the threshold suite writes in turn")
     parser.add_argument("--crossings", type=int, default=200, help="model crossings")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
 
     rng = np.random.default_rng(args.seed)
+    if args.suite == "threshold":
+        values = [int(value) for value in args.thresholds.split(",")]
+        crossings = threshold_crossings(rng, min(values), max(values))
+        crossings += threshold_crossings(rng, min(values), max(values))
+
+        # the second half with idle gaps between some crossings
+        half = len(crossings) // 2
+        for n, crossing in enumerate(crossings[half:]):
+            crossing.gap = int(rng.integers(1, 15)) if n % 3 == 0 else 0
+        threshold_writes(crossings, values)
+        summary = check_threshold_suite(crossings, values)
+        write_vectors(args.out, crossings, values[0], rng, alternative=values[1])
+        print(f"{args.out}: {len(crossings)} crossings, thresholds {values[0]} and {values[1]}, {summary}")
+        return 0
+
     if args.suite == "main":
         t_seed = generator.DEFAULT_T_SEED
         crossings = directed(rng, t_seed)

@@ -20,6 +20,14 @@ for seed in 1 2 3 4 5 6 7 8; do
   suites+=("gaps_$seed")
 done
 
+# The seed threshold written in turn between two values at every clock of
+# the crossing schedule
+for thresholds in 100,60000 400,3000; do
+  python3 "$root/tb/histogram/gen_vectors.py" --suite threshold --thresholds "$thresholds" \
+    --out "$build/threshold_${thresholds/,/_}.txt"
+  suites+=("threshold_${thresholds/,/_}")
+done
+
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   --top-module tb_histogram -Mdir "$build/obj" -o tb_histogram \
   "$root/rtl/tpg_pkg.sv" "$root/rtl/tpg_geometry_pkg.sv" \
@@ -46,3 +54,12 @@ if "$build/obj/tb_histogram" +vectors="$build/main.txt" +corrupt=40 > "$build/co
 fi
 grep -m1 "FAIL crossing 40" "$build/corrupt.log"
 echo "corrupted expected seed detected"
+
+# Nor may a crossing that matches neither threshold's seeds pass
+if "$build/obj/tb_histogram" +vectors="$build/threshold_100_60000.txt" +corrupt=40 \
+    > "$build/corrupt_threshold.log" 2>&1; then
+  echo "FAIL: a crossing matching neither threshold was not detected"
+  exit 1
+fi
+grep -m1 "FAIL crossing 40: seeds match neither" "$build/corrupt_threshold.log"
+echo "crossing matching neither threshold detected"

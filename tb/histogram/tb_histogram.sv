@@ -22,6 +22,9 @@ module tb_histogram;
 
   always #10.417 clk = !clk;
 
+  // Clock after first_in whose seed_threshold seeds the crossing
+  localparam int SEEDING_CLOCK = 16;
+
   // Expected results in flight
   typedef struct packed {
     int                      index;
@@ -30,6 +33,12 @@ module tb_histogram;
     logic [MODULES-1:0]      valid;
     seed_t [SLOTS-1:0]       seeds;
     seed_flags_t             flags;
+    logic [ENERGY_W-1:0]     threshold;
+    logic                    has_alternative;
+    logic [ENERGY_W-1:0]     alternative;
+    seed_t [SLOTS-1:0]       alternative_seeds;
+    seed_flags_t             alternative_flags;
+    logic [ENERGY_W-1:0]     ruling;
   } expected_t;
 
   expected_t driven [$];
@@ -37,6 +46,9 @@ module tb_histogram;
 
   int     passed = 0;
   int     failed = 0;
+  int     ruled_main = 0;
+  int     ruled_alternative = 0;
+  int     mixed = 0;
   longint cycle = 0;
   int     corrupt = -1;
 
@@ -73,6 +85,10 @@ module tb_histogram;
       pending.push_back(entry);
     end
 
+    foreach (pending[i])
+      if (cycle - pending[i].start == SEEDING_CLOCK)
+        pending[i].ruling = seed_threshold;
+
     if (dut.rank.run_hazard != '0) begin
       $display("FAIL cycle %0d: a run was written while its engine still needed it", cycle);
       failed++;
@@ -85,8 +101,34 @@ module tb_histogram;
       end else begin
         expected_t want;
         bit        ok;
+        bit        main_matches, alternative_matches;
         want = pending.pop_front();
         ok = 1'b1;
+
+        // One threshold per crossing
+        if (want.has_alternative) begin
+          main_matches = seeds_now() == want.seeds && flags_out == want.flags;
+          alternative_matches = seeds_now() == want.alternative_seeds
+                                && flags_out == want.alternative_flags;
+          if (!main_matches && !alternative_matches) begin
+            $display("FAIL crossing %0d: seeds match neither threshold %0d nor %0d", want.index,
+                     want.threshold, want.alternative);
+            mixed++;
+            ok = 1'b0;
+          end
+        end
+        if (want.ruling == want.threshold)
+          ruled_main++;
+        else if (want.has_alternative && want.ruling == want.alternative) begin
+          ruled_alternative++;
+          want.seeds = want.alternative_seeds;
+          want.flags = want.alternative_flags;
+        end else begin
+          $display("FAIL crossing %0d: seeded with threshold %0d, which has no expected seeds",
+                   want.index, want.ruling);
+          ok = 1'b0;
+        end
+
         if (cycle - want.start != HISTOGRAM_LATENCY) begin
           $display("FAIL crossing %0d: latency %0d, expected %0d", want.index, cycle - want.start,
                    HISTOGRAM_LATENCY);
@@ -133,6 +175,26 @@ module tb_histogram;
     end
   end
 
+  task automatic read_expected(int file, string path, int index, output seed_flags_t flags,
+                               output seed_t [SLOTS-1:0] seeds);
+    int    code;
+    int    count, overflow, cap;
+    seed_t seed_word;
+    code = $fscanf(file, " %h %h %h", count, overflow, cap);
+    if (code != 3)
+      $fatal(1, "%s: bad expected seeds in crossing %0d", path, index);
+    flags = '0;
+    flags.count = 5'(count);
+    flags.overflow = overflow[0];
+    flags.cap = cap[0];
+    for (int k = 0; k < SLOTS; k++) begin
+      code = $fscanf(file, " %h", seed_word);
+      if (code != 1)
+        $fatal(1, "%s: bad seed in crossing %0d", path, index);
+      seeds[k] = seed_word;
+    end
+  endtask
+
   // Stimulus
   task automatic idle_beat();
     @(negedge clk);
@@ -152,10 +214,13 @@ module tb_histogram;
     logic [63:0] header;
     logic [7:0]  mask;
     logic [55:0] record_word [CORE_CLOCKS][MODULES];
-    int          count, overflow, cap;
-    seed_t       seed_word;
     expected_t   entry;
     int          threshold;
+    bit          have_word;
+    int          alternative = -1;
+    int          writes;
+    int          write_beat [CORE_CLOCKS];
+    logic [ENERGY_W-1:0] write_value [CORE_CLOCKS];
 
     if (!$value$plusargs("vectors=%s", path))
       $fatal(1, "no +vectors=<file>");
@@ -180,8 +245,13 @@ module tb_histogram;
     @(negedge clk);
     reset = 1'b0;
 
+    // The alternative line is optional, so the word after an expect line is
+    // read ahead and kept for the next turn of the loop.
+    have_word = 1'b0;
     forever begin
-      code = $fscanf(file, "%s", word);
+      if (!have_word)
+        code = $fscanf(file, "%s", word);
+      have_word = 1'b0;
       if (code != 1 || word == "end")
         break;
       if (word == "#") begin
@@ -193,32 +263,54 @@ module tb_histogram;
       code = $fscanf(file, "%d %d %d %h %h\n", index, gap, reset_clocks, header, mask);
       if (code != 5)
         $fatal(1, "%s: bad crossing line near crossing %0d", path, index);
+      writes = 0;
+      code = $fscanf(file, " %s", word);
+      while (word == "write") begin
+        if (writes == CORE_CLOCKS)
+          $fatal(1, "%s: too many writes in crossing %0d", path, index);
+        code = $fscanf(file, " %d %h", write_beat[writes], write_value[writes]);
+        if (code != 2 || write_beat[writes] < 0 || write_beat[writes] >= CORE_CLOCKS)
+          $fatal(1, "%s: bad write in crossing %0d", path, index);
+        writes++;
+        code = $fscanf(file, " %s", word);
+      end
+      if (word != "beat")
+        $fatal(1, "%s: no beats in crossing %0d", path, index);
       for (int beat = 0; beat < CORE_CLOCKS; beat++) begin
-        code = $fscanf(file, " beat");
+        if (beat > 0)
+          code = $fscanf(file, " beat");
         for (int m = 0; m < MODULES; m++) begin
           code = $fscanf(file, " %h", record_word[beat][m]);
           if (code != 1)
             $fatal(1, "%s: bad beat line in crossing %0d", path, index);
         end
       end
-      code = $fscanf(file, " expect %h %h %h", count, overflow, cap);
-      if (code != 3)
-        $fatal(1, "%s: bad expect line in crossing %0d", path, index);
       entry = '0;
       entry.index = index;
       entry.crossing = header;
       entry.valid = mask;
-      entry.flags.count = 5'(count);
-      entry.flags.overflow = overflow[0];
-      entry.flags.cap = cap[0];
-      for (int k = 0; k < SLOTS; k++) begin
-        code = $fscanf(file, " %h", seed_word);
+      entry.threshold = ENERGY_W'(threshold);
+      code = $fscanf(file, " %s", word);
+      if (word != "expect")
+        $fatal(1, "%s: no expect line in crossing %0d", path, index);
+      read_expected(file, path, index, entry.flags, entry.seeds);
+
+      // Seeds with a second threshold
+      word = "";
+      code = $fscanf(file, " %s", word);
+      if (word == "alternative") begin
+        entry.has_alternative = 1'b1;
+        code = $fscanf(file, " %h", alternative);
+        entry.alternative = ENERGY_W'(alternative);
         if (code != 1)
-          $fatal(1, "%s: bad seed in crossing %0d", path, index);
-        entry.seeds[k] = seed_word;
-      end
-      if (index == corrupt)
+          $fatal(1, "%s: bad alternative line in crossing %0d", path, index);
+        read_expected(file, path, index, entry.alternative_flags, entry.alternative_seeds);
+      end else
+        have_word = code == 1;
+      if (index == corrupt) begin
         entry.seeds[0].sum ^= 1;
+        entry.alternative_seeds[0].sum ^= 1;
+      end
 
       repeat (gap) idle_beat();
       if (reset_clocks > 0) begin
@@ -238,6 +330,9 @@ module tb_histogram;
         valid_in = beat == 0 ? mask : 8'($urandom);
         for (int m = 0; m < MODULES; m++)
           records_in[m] = record_word[beat][m][52:0];
+        for (int w = 0; w < writes; w++)
+          if (write_beat[w] == beat)
+            seed_threshold = write_value[w];
       end
     end
 
@@ -246,6 +341,9 @@ module tb_histogram;
       $display("FAIL %0d crossings without output", pending.size() + driven.size());
       failed += pending.size() + driven.size();
     end
+    if (alternative >= 0)
+      $display("%s: %0d crossings seeded with threshold %0d, %0d with %0d, %0d with neither",
+               path, ruled_main, threshold, ruled_alternative, alternative, mixed);
     $display("%s: %0d passed, %0d failed", path, passed, failed);
     if (failed != 0 || passed == 0)
       $fatal(1, "histogram unit test failed");
