@@ -29,6 +29,14 @@ Levels
                          tables, histogram and seeding, slots   ``tb/cluster``, ``tb/rx``,
                          and merge, receivers, timing block,    ``tb/framer``
                          framer
+   threshold writes      ``seed_threshold`` written in turn     ``tb/histogram``, suites
+                         between 100 and 60,000 (and 400 and    ``threshold_100_60000`` and
+                         3,000) at every clock of back-to-back  ``threshold_400_3000``
+                         crossings. Each crossing must equal
+                         the model seeded with the value of
+                         its clock 16 after ``first_in``, and
+                         one that matches neither value fails
+                         on its own
    receiver sweeps       first lock and relocks of ``tb/rx``    ``make rx-seeds``, outside CI
                          over 48 seeds, each at most 600        (see `Receiver testbench`_)
                          crossings, every pair at every lock
