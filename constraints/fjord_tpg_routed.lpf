@@ -8,3 +8,4 @@ FREQUENCY NET "$glbnet$rx_left_sclk" 120 MHZ;
 FREQUENCY NET "$glbnet$rx_right_sclk" 120 MHZ;
 FREQUENCY NET "$glbnet$core_clk" 48 MHZ;
 FREQUENCY NET "$glbnet$tx_sclk" 100 MHZ;
+FREQUENCY NET "$glbnet$usb_clk$TRELLIS_IO_IN" 60 MHZ;

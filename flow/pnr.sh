@@ -38,12 +38,12 @@ fi
 
 stamp="$out/pnr.stamp"
 if python3 tools/stamp.py check "$stamp" -e "$speed $seed $router $(nextpnr-ecp5 --version 2>&1)" -- "$netlist" "$lpf" flow/pnr.sh flow/floorplan.py "$routed_lpf" \
-   && [ -f "$out/summary.txt" ]; then
+   && [ -f "$out/summary.txt" ] && [ -f "$out/fjord_tpg_top.bit" ]; then
   echo "pnr: inputs unchanged, keeping $out"
   cat "$out/summary.txt"
   exit 0
 fi
-rm -f "$stamp" "$out/placed.json" "$out/routed.json" "$out/report.json" "$out/fjord_tpg_top.config"
+rm -f "$stamp" "$out/placed.json" "$out/routed.json" "$out/report.json" "$out/fjord_tpg_top.config" "$out/fjord_tpg_top.bit"
 
 # --placer static placed 45k LUTs faster than the default here, with less wire.
 # The placement is written first, so that it can be routed again on its own.
@@ -66,6 +66,8 @@ else
   cp "$out/place.log" "$out/nextpnr.log"
 fi
 
+# Every check below must pass for the run to pass, and only a passing run is
+# stamped, so a rerun on the same inputs never repeats a failure as a pass.
 status=0
 python3 tools/pnr_report.py "$out/nextpnr.log" --report "$out/report.json" > "$out/summary.txt" || status=$?
 cat "$out/summary.txt"
@@ -81,10 +83,13 @@ if [ -f "$out/routed.json" ]; then
 fi
 
 # nextpnr writes no configuration when a clock misses its target
+rm -f "$out/fjord_tpg_top.bit"
 if [ -f "$out/fjord_tpg_top.config" ]; then
-  ecppack "$out/fjord_tpg_top.config" "$out/fjord_tpg_top.bit"
+  ecppack "$out/fjord_tpg_top.config" "$out/fjord_tpg_top.bit" || status=2
 else
   echo "pnr: no configuration written, so no bitstream"
 fi
+[ -f "$out/fjord_tpg_top.bit" ] || status=2
+echo "pnr: exit status $status"
+[ "$status" -eq 0 ] || exit "$status"
 python3 tools/stamp.py write "$stamp" -e "$speed $seed $router $(nextpnr-ecp5 --version 2>&1)" -- "$netlist" "$lpf" flow/pnr.sh flow/floorplan.py "$routed_lpf"
-exit "$status"

@@ -18,8 +18,8 @@ HOLD = re.compile(r"(\d+) Hold/min time violations")
 # Clocks of the image and their frequencies in MHz, from the specification's clock table. A routed run must
 # constrain each to at least this figure, because a netlist routed without packing keeps no PLL-derived
 # constraint and nextpnr then checks the clock against its default of 12 MHz.
-TARGETS = {"core_clk": 48.0, "ref_clk": 40.0, "rx_left_sclk": 120.0, "rx_right_sclk": 120.0, "tx_sclk": 100.0}
-OPTIONAL = {"usb_clk": 60.0}
+TARGETS = {"core_clk": 48.0, "ref_clk": 40.0, "rx_left_sclk": 120.0, "rx_right_sclk": 120.0, "tx_sclk": 100.0,
+           "usb_clk": 60.0}
 BUDGET = {"TRELLIS_COMB": "LUT4 and carry", "TRELLIS_FF": "flip-flops", "TRELLIS_RAMW": "distributed RAM write",
           "DP16KD": "block RAM", "MULT18X18D": "multipliers", "EHXPLLL": "PLLs", "TRELLIS_IO": "I/O"}
 
@@ -71,7 +71,7 @@ def timing_of(lines):
 def check_targets(clocks):
     """The target nextpnr used for each clock must be the specified one; returns a list of faults"""
     faults = []
-    known = dict(TARGETS, **OPTIONAL)
+    known = TARGETS
     for name, (_, _, target) in clocks.items():
         keys = [key for key in known if key in name]
         if len(keys) != 1:

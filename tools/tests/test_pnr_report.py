@@ -20,6 +20,7 @@ Info: Max frequency for clock '$glbnet$tx_sclk': 101.50 MHz (PASS at 100.00 MHz)
 Info: Max frequency for clock '$glbnet$rx_left_sclk': 131.10 MHz (PASS at 120.02 MHz)
 Info: Max frequency for clock '$glbnet$rx_right_sclk': 128.40 MHz (PASS at 120.00 MHz)
 Info: Max frequency for clock '$glbnet$ref_clk_p$TRELLIS_IO_IN': 140.00 MHz (PASS at 40.00 MHz)
+Info: Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 150.00 MHz (PASS at 60.00 MHz)
 Info: Max delay posedge $glbnet$core_clk -> posedge $glbnet$tx_sclk: 6.20 ns
 Info: Program finished normally.
 """
