@@ -57,6 +57,12 @@ Levels
    report checks         the place-and-route summary and the    ``tools/tests`` (pytest), on a
                          routed clock-domain crossings, each    small two-clock design routed at
                          bad input seen to fail                 test time and on edited reports
+   release flow          the seed table and the stamp of        ``tools/tests`` (pytest), with
+                         ``flow/pnr.sh`` (a seed counts only    stub nextpnr, ecppack and pnr.sh,
+                         with a zero exit, a met summary and a  and a host clock design routed
+                         bitstream), and the host clock held    with ``--no-pack`` at test time
+                         at 60 MHz in the route of a placed
+                         netlist
    ====================  =====================================  ====================================
 
 Top-level cases
