@@ -145,7 +145,8 @@ domain (see `Collisions and ordering`_).
 
 A reset of a block's domain returns its registers to their reset values and
 clears its counters. The rx link counters are the exception: they sit in
-distributed RAM without a reset and keep their values across an rx reset.
+distributed RAM, are cleared once after configuration and keep their values
+across an rx reset.
 
 .. table:: Host domain (0x0000)
    :widths: 12 20 8 60

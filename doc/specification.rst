@@ -92,6 +92,13 @@ reset, when it also holds the previous crossing's tag and bx, and no port opens
 before that. The stable time is the bound checked on the routed design (see
 `Clock-domain crossings`_).
 
+The core works on crossing ``t - 3`` and the framer sends crossing ``t - 19``,
+and a crossing zero can lie between either and the current crossing, so their
+crossing numbers cannot be worked out from the current bx. The reference
+domain keeps the crossing numbers of the last 19 crossings and registers those
+of ``t - 3`` and ``t - 19`` with the strobe, and the core and tx load them in
+place of bx. After power-on the history counts back from zero.
+
 .. table:: Clocks per crossing and local strobe delay
    :widths: 20 15 20 45
 

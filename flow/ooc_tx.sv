@@ -39,7 +39,7 @@ module ooc_tx
     .reset               (reset),
     .phase               (phase),
     .tag                 (tag),
-    .bx                  (bx),
+    .frame_bx            (bx),
     .synced              (synced),
     .read_enable         (read_enable),
     .read_address        (read_address),

@@ -67,6 +67,8 @@ module fjord_tpg_top
   logic             ref_strobe;
   logic [TAG_W-1:0] ref_tag;
   logic [BX_W-1:0]  ref_bx;
+  logic [BX_W-1:0]  ref_bx_read;
+  logic [BX_W-1:0]  ref_bx_frame;
   logic             ref_zero, ref_resync, ref_link_reset, ref_spy_freeze, ref_spy_playback;
   logic [3:0]       ref_phase;
   logic             ref_aligned;
@@ -89,6 +91,8 @@ module fjord_tpg_top
     .strobe (ref_strobe),
     .tag (ref_tag),
     .bx (ref_bx),
+    .bx_read (ref_bx_read),
+    .bx_frame (ref_bx_frame),
     .zero (ref_zero),
     .resync (ref_resync),
     .link_reset (ref_link_reset),
@@ -147,6 +151,16 @@ module fjord_tpg_top
     assign clk   = side == 0 ? rx_left_sclk : rx_right_sclk;
     assign reset = side == 0 ? rx_left_reset : rx_right_reset;
 
+    // side power-on flag
+    // The link counters sit in RAM without a reset, so a flag like the core's
+    // power-on flag clears them once, at the first clock after the side's
+    // first reset release. A later rx reset keeps them.
+    logic power_on = 1'b1;
+
+    always_ff @(posedge clk)
+      if (!reset)
+        power_on <= 1'b0;
+
     tpg_rx_side #(.SIDE_MODULES(4)) receivers (
       .eclk (side == 0 ? rx_left_eclk : rx_right_eclk),
       .clk,
@@ -157,7 +171,7 @@ module fjord_tpg_top
       .ref_spy_freeze, .ref_spy_playback,
       .module_enable (enable),
       .retrain_request,
-      .counter_clear (1'b0),
+      .counter_clear (power_on),
       .slot_write_enable (slot_write_enable[4 * side +: 4]),
       .slot_write_address (slot_write_address[4 * side +: 4]),
       .slot_write_data (slot_write_data[4 * side +: 4]),
@@ -262,7 +276,7 @@ module fjord_tpg_top
     .clk (core_clk),
     .power_on_reset (core_power_on),
     .reset (core_reset),
-    .ref_strobe, .ref_tag, .ref_bx, .ref_zero, .ref_resync, .ref_spy_freeze, .ref_spy_playback,
+    .ref_strobe, .ref_tag, .ref_bx_read, .ref_zero, .ref_resync, .ref_spy_freeze, .ref_spy_playback,
     .slot_read_enable, .slot_read_address, .slot_read_data,
     .out_write_enable, .out_write_address, .out_write_data,
     .read_start, .crossing_tag, .crossing_bx, .spy_freeze, .spy_playback,
@@ -334,14 +348,14 @@ module fjord_tpg_top
   // tx crossing and framer
   logic [4:0]       tx_phase;
   logic [TAG_W-1:0] tx_tag;
-  logic [BX_W-1:0]  tx_bx;
+  logic [BX_W-1:0]  tx_frame_bx;
   logic             tx_synced;
 
   tpg_crossing_timer #(.CLOCKS(TX_CLOCKS)) tx_timer (
     .clk (tx_sclk), .reset (tx_reset),
-    .ref_strobe, .ref_tag, .ref_bx, .ref_zero, .ref_resync,
+    .ref_strobe, .ref_tag, .ref_bx (ref_bx_frame), .ref_zero, .ref_resync,
     .ref_link_reset (1'b0), .ref_spy_freeze (1'b0), .ref_spy_playback (1'b0),
-    .crossing_start (), .phase (tx_phase), .tag (tx_tag), .bx (tx_bx),
+    .crossing_start (), .phase (tx_phase), .tag (tx_tag), .bx (tx_frame_bx),
     .tag_previous (), .bx_previous (), .synced (tx_synced),
     .zero (), .resync (), .link_reset (), .spy_freeze (), .spy_playback ()
   );
@@ -355,7 +369,7 @@ module fjord_tpg_top
     .reset (tx_reset),
     .phase (tx_phase),
     .tag (tx_tag),
-    .bx (tx_bx),
+    .frame_bx (tx_frame_bx),
     .synced (tx_synced),
     .read_enable (out_read_enable),
     .read_address (out_read_address),

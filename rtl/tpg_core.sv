@@ -15,7 +15,7 @@ module tpg_core
 
   input  logic                      ref_strobe,
   input  logic [TAG_W-1:0]          ref_tag,
-  input  logic [BX_W-1:0]           ref_bx,
+  input  logic [BX_W-1:0]           ref_bx_read,
   input  logic                      ref_zero,
   input  logic                      ref_resync,
   input  logic                      ref_spy_freeze,
@@ -78,13 +78,13 @@ module tpg_core
   // local crossing
   logic             crossing_start;
   logic [TAG_W-1:0] tag;
-  logic [BX_W-1:0]  bx;
+  logic [BX_W-1:0]  read_bx;
 
   tpg_crossing_timer #(.CLOCKS(CORE_CLOCKS)) timer (
     .clk, .reset,
-    .ref_strobe, .ref_tag, .ref_bx, .ref_zero, .ref_resync,
+    .ref_strobe, .ref_tag, .ref_bx (ref_bx_read), .ref_zero, .ref_resync,
     .ref_link_reset (1'b0), .ref_spy_freeze, .ref_spy_playback,
-    .crossing_start, .phase (), .tag, .bx, .tag_previous (), .bx_previous (), .synced,
+    .crossing_start, .phase (), .tag, .bx (read_bx), .tag_previous (), .bx_previous (), .synced,
     .zero (), .resync (), .link_reset (), .spy_freeze, .spy_playback
   );
 
@@ -114,9 +114,11 @@ module tpg_core
   // crossing to read
   crossing_t read_crossing;
 
+  // The reference hands on the crossing number of the crossing we read, since
+  // a crossing zero can lie between it and ours.
   always_comb begin
     read_crossing.tag     = tag - TAG_W'(SLOT_LAG);
-    read_crossing.bx      = bx - BX_W'(SLOT_LAG);
+    read_crossing.bx      = read_bx;
     read_crossing.version = active_version;
   end
 

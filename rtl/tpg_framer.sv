@@ -15,7 +15,7 @@ module tpg_framer
 
   input  logic [4:0]       phase,
   input  logic [TAG_W-1:0] tag,
-  input  logic [BX_W-1:0]  bx,
+  input  logic [BX_W-1:0]  frame_bx,
   input  logic             synced,
 
   output logic             read_enable,
@@ -57,7 +57,7 @@ module tpg_framer
   always_ff @(posedge clk)
     if (!clear && phase == 5'(READ_PHASE)) begin
       read_tag <= tag - TAG_W'(LATENCY_CROSSINGS - 1);
-      read_bx  <= bx - BX_W'(LATENCY_CROSSINGS - 1);
+      read_bx  <= frame_bx;
     end
 
   always_ff @(posedge clk)

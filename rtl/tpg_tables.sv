@@ -172,10 +172,12 @@ module tpg_tables
   logic [CAL_W-1:0] mirror_calibration;
   logic [GEO_W-1:0] mirror_geometry;
 
+  // The copy flags hold arbitrary values until the first clock edge of the
+  // power-on reset, so they write nothing while it is asserted.
   always_comb
     if (copy_pending) begin
-      mirror_write_calibration = target_mirror;
-      mirror_write_geometry    = target_mirror;
+      mirror_write_calibration = target_mirror && !power_on_reset;
+      mirror_write_geometry    = target_mirror && !power_on_reset;
       mirror_address           = {target_version, target_module, target_cell};
       mirror_calibration       = calibration_read;
       mirror_geometry          = geometry_read;
@@ -195,16 +197,24 @@ module tpg_tables
   end
 
   // lane ports
+  // The lane write enables are held off during the power-on reset for the
+  // same reason as the copy writes.
+  logic [MODULES-1:0] cal_write_next;
+  logic [MODULES-1:0] geo_write_next;
+
+  assign cal_write = power_on_reset ? '0 : cal_write_next;
+  assign geo_write = power_on_reset ? '0 : geo_write_next;
+
   always_ff @(posedge clk) begin
     if (power_on_reset) begin
-      cal_write <= '0;
-      geo_write <= '0;
+      cal_write_next <= '0;
+      geo_write_next <= '0;
     end else if (copy_pending) begin
-      cal_write <= MODULES'(1) << target_module;
-      geo_write <= MODULES'(1) << target_module;
+      cal_write_next <= MODULES'(1) << target_module;
+      geo_write_next <= MODULES'(1) << target_module;
     end else begin
-      cal_write <= MODULES'(accept_write && !request_table) << request_module;
-      geo_write <= MODULES'(accept_write && request_table) << request_module;
+      cal_write_next <= MODULES'(accept_write && !request_table) << request_module;
+      geo_write_next <= MODULES'(accept_write && request_table) << request_module;
     end
     table_address  <= {mirror_address[9], mirror_address[5:0]};
     cal_write_data <= mirror_calibration;

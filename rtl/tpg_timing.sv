@@ -21,6 +21,8 @@ module tpg_timing
   output logic             strobe,
   output logic [TAG_W-1:0] tag,
   output logic [BX_W-1:0]  bx,
+  output logic [BX_W-1:0]  bx_read,
+  output logic [BX_W-1:0]  bx_frame,
 
   output logic             zero,
   output logic             resync,
@@ -200,6 +202,28 @@ module tpg_timing
     end else
       phase <= phase + 4'd1;
   end
+
+  // Crossing numbers of earlier crossings
+  // The core reads crossing tag - 3 and the framer sends tag - 19, and a
+  // crossing zero between makes bx - 3 or bx - 19 wrong, so we keep the last
+  // 19 numbers and hand those two on with the strobe. After power-on the
+  // history counts back from zero, as bx would have.
+  localparam int HISTORY = 19;
+
+  logic [BX_W-1:0] bx_history [HISTORY];
+
+  always_ff @(posedge clk)
+    if (power_on_reset) begin
+      for (int k = 0; k < HISTORY; k++)
+        bx_history[k] <= BX_W'(-(k + 1));
+    end else if (crossing_start) begin
+      bx_history[0] <= bx;
+      for (int k = 1; k < HISTORY; k++)
+        bx_history[k] <= bx_history[k - 1];
+    end
+
+  assign bx_read  = bx_history[2];
+  assign bx_frame = bx_history[HISTORY - 1];
 
   // Command fields of the crossing
   // They change only at a crossing start, even across an ordinary reset,

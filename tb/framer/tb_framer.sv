@@ -39,7 +39,7 @@ module tb_framer;
   );
 
   tpg_framer #(.START_PHASE (START_PHASE)) dut (
-    .clk, .reset, .phase, .tag, .bx, .synced,
+    .clk, .reset, .phase, .tag, .frame_bx (bx), .synced,
     .read_enable, .read_address, .read_data,
     .pair_bits, .not_delivered_pulse
   );
@@ -120,7 +120,7 @@ module tb_framer;
         automatic int slot_crossing = crossing - WRITE_LAG;
         phase  <= 5'(clock);
         tag    <= tags[0] + TAG_W'(crossing);
-        bx     <= bxs[0] + BX_W'(crossing);
+        bx     <= bxs[0] + BX_W'(crossing - 19);
         synced <= !(crossing == RESET_CROSSING && clock >= RESET_PHASE) && crossing != RESET_CROSSING + 1;
         reset  <= crossing == RESET_CROSSING && clock >= RESET_PHASE && clock < RESET_PHASE + 3;
         if (clock < 9 && slot_crossing >= 0 && slot_crossing < crossings && writes[slot_crossing]) begin
