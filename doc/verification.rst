@@ -37,6 +37,8 @@ Levels
                          its clock 16 after ``first_in``, and
                          one that matches neither value fails
                          on its own
+   spy control           freezes, re-arm inside a crossing,     ``tb/spy`` (see `Spy control
+                         freezes during a playback              testbench`_)
    receiver sweeps       first lock and relocks of ``tb/rx``    ``make rx-seeds``, outside CI
                          over 48 seeds, each at most 600        (see `Receiver testbench`_)
                          crossings, every pair at every lock
@@ -141,6 +143,11 @@ its packet encoders from ``host/fjord_host``.
    playback            a register freeze (cause 2), three entries partly loaded by block
                        writes (one module loaded invalid), a playback checked word for
                        word against the model, and a block write during it refused
+   table_entries       every calibration and geometry entry of modules 0 and 4 whose low
+                       address byte is that of a core counter (cells 4 to 7 and 16 to 23)
+                       written while every counter holds a count, and refused writes at
+                       0x1004 and 0x1204 during a drain; each counter must keep its value
+                       and ``TABLE_REFUSED`` must count every refusal
    ==================  ==================================================================
 
 The testbench waits for the receivers before it checks anything. Checking
@@ -608,3 +615,60 @@ the image's top-level wiring with the real domain registers and ``tpg_clocks``,
 and the routed timing of the bridge pins are outside it. Whether an answer has
 left the image before the next packet is taken is not checked, because the
 bridge model sees only the order of the bytes.
+
+
+Spy control testbench
+---------------------
+
+``tb/spy`` (``make unit-spy``) runs ``tpg_spy_host`` with both spies. The
+testbench plays the core's side: a crossing start every 12 core clocks with the
+tag of the crossing read, the slot words one clock after their address, the
+valid mask in clock 6 and the output entries of the crossing 10 earlier in clocks
+2 to 10. It reaches ``SPY_CONTROL``, ``SPY_STATUS`` and both windows through the
+host-local port. After every freeze it reads the status and checks that the
+crossing that asked is the newest entry of the input spy and its output frame
+the newest of the output spy, and that the crossing after it is in neither.
+
+.. table:: Spy control testbench
+   :widths: 36 64
+
+   =====================================  ==========================================
+   step                                   expected
+   =====================================  ==========================================
+   freeze by command, by register and by  frozen, that cause, the asking crossing
+   an enabled module's link error         newest in both spies
+   a disabled module drops                no freeze
+   command or register with a link error  the lower cause
+   in one crossing
+   link error and register freeze while   ignored, the first freeze stays
+   frozen, or while disarmed
+   disarm reaching the core in crossing   the link error is ignored, and a register
+   ``c - 2`` and re-arm inside ``c``,     freeze six crossings later freezes with
+   before the valid mask of ``c`` drops   cause 2 and its own crossing as newest
+   a module, from armed and from frozen
+   link error, command freeze and         link error ignored, command and register
+   register freeze during a playback      freeze the spies, the output spy stops after
+                                          the asking crossing, the input spy captures
+                                          nothing
+   =====================================  ==========================================
+
+The re-arm write is checked to be taken after the start of crossing ``c`` and at
+least three core clocks before its valid mask, so the level has crossed by then.
+Where the documents are silent, we read the newest crossing of a freeze during a
+playback as the last crossing captured before the playback, because the input
+spy captures nothing while it plays. ``tb/spy/run.sh`` also runs the testbench
+with one expected cause spoiled, which must fail.
+
+On the spy control of c4c061b the two re-arm steps failed (10 of 142 checks):
+the link error froze both spies with cause 3, the newest crossing stayed
+``c - 2``, or the old freeze's crossing from frozen, and the register freeze was
+ignored. With the mend that acts on a freeze only for a crossing whose start
+found the spy armed and not frozen, all 142 checks pass.
+
+The top-level case ``table_entries`` failed on 15 answers on the core register
+block of c4c061b. Every write of a colliding entry cleared its counter (for
+example ``OVERFLOWS`` from 45 and ``DROPPED_CELLS`` from 115 to 0), and a
+refused write at 0x1004 or 0x1204 cleared ``TABLE_REFUSED`` before counting
+itself, so it read 1 where 2 and 3 were due. With the mend that decodes the
+counter clears from register addresses only, the case passes with every counter
+unchanged over the 48 entry writes.

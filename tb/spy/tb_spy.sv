@@ -13,7 +13,7 @@ module tb_spy;
   localparam int HOST_HALF_PS  = 8333;
   localparam int STROBE_CLOCK  = 6;
   localparam int COMMAND_CLOCK = 3;
-  localparam int OUTPUT_LAG    = 9;
+  localparam int OUTPUT_LAG    = 10;
   localparam longint FIRST_TAG = 1000;
 
   localparam logic [15:0] SPY_CONTROL = 16'h0600;
