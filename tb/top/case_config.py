@@ -163,6 +163,8 @@ def check_expected(lines, case, windows):
                 raise CaseError(f"expected.txt crossing {crossing} has alternatives outside an uncertain window")
         if crossing >= case["bc0_crossing"]:
             bx = (crossing - case["bc0_crossing"]) & 0xFFFF
+            if 0 <= case["bc0_again"] <= crossing:
+                bx = crossing - case["bc0_again"]
             for label, words in alternatives:
                 if words[0] >> 48 != bx:
                     raise CaseError(f"expected.txt crossing {crossing} line {label} has bx "
@@ -189,6 +191,11 @@ def build(case_dir, reset_options):
     crossings = integer(case["crossings"], "crossings", 1)
     bc0 = integer(case["bc0_crossing"], "bc0_crossing", 2, crossings - 1)
     check_from = integer(case["check_from"], "check_from", bc0, crossings - 1)
+    # bc0_again is a later crossing zero, from which bx counts up from 0 again
+    bc0_again = integer(case.get("bc0_again", -1), "bc0_again", -1, crossings - 1)
+    if 0 <= bc0_again <= bc0 + 2:
+        raise CaseError(f"bc0_again {bc0_again} does not come after bc0_crossing {bc0} and its command")
+    case["bc0_again"] = bc0_again
     lock_by = integer(case["lock_by"], "lock_by", check_from, crossings - 1)
     latency = integer(case["latency_crossings"], "latency_crossings", 1)
     # check_to -1 leaves the output unchecked, for cases that look at registers only
@@ -282,10 +289,13 @@ def build(case_dir, reset_options):
     if commands[bc0 - 2] != BC0_COMMAND:
         raise CaseError(f"stream.txt crossing {bc0 - 2} carries command {commands[bc0 - 2]:03x}, "
                         f"not crossing zero ({BC0_COMMAND:03x})")
+    if bc0_again >= 0 and commands[bc0_again - 2] != BC0_COMMAND:
+        raise CaseError(f"stream.txt crossing {bc0_again - 2} carries command {commands[bc0_again - 2]:03x}, "
+                        f"not the second crossing zero ({BC0_COMMAND:03x})")
     lines = read_expected(os.path.join(case_dir, "expected.txt"), crossings)
     expected_lines = check_expected(lines, case, windows)
 
-    config = [f"name {name}", f"crossings {crossings}", f"bc0_crossing {bc0}",
+    config = [f"name {name}", f"crossings {crossings}", f"bc0_crossing {bc0}", f"bc0_again {bc0_again}",
               f"check_from {check_from}", f"lock_by {lock_by}", f"latency_crossings {latency}"]
     config += module_lines
     config.append(f"resets {len(resets)}")

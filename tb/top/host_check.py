@@ -295,6 +295,20 @@ def check_sweep(check, plan, answers, log, results, corrupt):
               f"{steps[switch][0]:.1f} ns")
 
 
+def crossing_bx(case, n):
+    again = case.get("bc0_again", -1)
+    return n - again if 0 <= again <= n else (n - case["bc0_crossing"]) & 0xFFFF
+
+
+def bx_crossing(case, bx, near):
+    """The crossing nearest to near whose crossing number is bx."""
+    again = case.get("bc0_again", -1)
+    candidates = [case["bc0_crossing"] + bx]
+    if again >= 0:
+        candidates = [n for n in candidates if n < again] + [again + bx]
+    return min(candidates, key=lambda n: abs(n - near))
+
+
 def spy_status(answers, packet):
     answer = answers[packet]
     if answer is None or answer.status != packets.OK:
@@ -322,8 +336,8 @@ def check_freeze(check, status, case, results):
     results.check(status["frozen"] == 1, check["kind"], f"{label}: SPY_STATUS says not frozen")
     results.check(status["cause"] == check["cause"], check["kind"],
                   f"{label}: freeze cause {status['cause']}, expected {check['cause']}")
-    newest = case["bc0_crossing"] + status["bx"]
     first, last = check["newest"]
+    newest = bx_crossing(case, status["bx"], first)
     results.check(first <= newest <= last, check["kind"],
                   f"{label}: newest crossing {newest} (bx {status['bx']}), expected {first} to {last}")
     return newest
@@ -338,6 +352,8 @@ def check_input_spy(check, plan, answers, case, frames, results, corrupt):
     status = spy_status(answers, check["status"])
     newest = check_freeze(check, status, case, results)
     label = check["label"]
+    if not results.check(newest < len(frames), "input_spy", f"{label}: newest crossing {newest} lies beyond the case"):
+        return
     words = words_read(answers, plan, check["reads"], label, "input_spy", results)
     invalid = check.get("invalid", [])
     compared = mismatches = 0
@@ -377,7 +393,7 @@ def check_input_spy(check, plan, answers, case, frames, results, corrupt):
 def check_output_spy(check, plan, answers, case, expected, results, corrupt):
     """Entries read back whole (halves 0 to 33) against the model's words of the crossing in their header."""
     status = spy_status(answers, check["status"])
-    check_freeze(check, status, case, results)
+    newest = check_freeze(check, status, case, results)
     label = check["label"]
     words = words_read(answers, plan, check["reads"], label, "output_spy", results)
     crossings = {}
@@ -390,7 +406,7 @@ def check_output_spy(check, plan, answers, case, expected, results, corrupt):
         empty = [words[base + j] for j in range(34, 64) if base + j in words]
         results.check(not any(empty), "output_spy", f"{label}: index {index} has data in halves 34 to 63")
         frame = toplevel.words_from_output_spy([words[base + j] for j in range(34)])
-        n = case["bc0_crossing"] + (frame[0] >> 48)
+        n = bx_crossing(case, frame[0] >> 48, newest)
         crossings[index] = n
         lines = expected.get(n)
         if not results.check(lines is not None, "output_spy", f"{label}: index {index} holds crossing {n}, which "
@@ -474,7 +490,7 @@ def check_deferred(check, frames, deferred, results, corrupt):
 def check_playback(check, plan, answers, log, case, frames, stream_frames, expected, results, corrupt, calibration,
                    geometry):
     status = spy_status(answers, check["status"])
-    newest = case["bc0_crossing"] + status["bx"]
+    newest = bx_crossing(case, status["bx"], check["from"])
 
     # the captured crossings, all modules valid, with the loaded entries over them
     blocks = [toplevel.input_spy_block(stream_frames[spy_crossing(newest, status, index)], [True] * 8)
@@ -491,11 +507,8 @@ def check_playback(check, plan, answers, log, case, frames, stream_frames, expec
     if corrupt == "playback":
         played[0][0] ^= 1 << 33
 
-    def bx(n):
-        return (n - case["bc0_crossing"]) & 0xFFFF
-
     def played_words(k, n):
-        return [played[k][0] & (1 << 48) - 1 | bx(n) << 48] + played[k][1:]
+        return [played[k][0] & (1 << 48) - 1 | crossing_bx(case, n) << 48] + played[k][1:]
 
     def normal(n):
         return [words for _, words in expected.get(n, [])]

@@ -18,6 +18,8 @@
 # mask, and the line whose header valid mask matches the received header is checked. An rx reset
 # event needs a BAB window for each module of its side.
 #   check_to                     last crossing whose output is checked (default the last one)
+#   bc0_again                    a later crossing zero: bx counts from 0 at this crossing, and
+#                                stream.txt carries its command two crossings before
 #   deferred                     [[k1, k2], ...] crossings whose words tb/top/host_check.py compares
 #                                after the run, from the frame log
 #   host_clock                   {"ppm", "drift_ns", "drift_period", "drift_shape", "insertion_ns",

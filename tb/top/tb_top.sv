@@ -114,6 +114,7 @@ module tb_top;
   bit          case_ready = 1'b0;
   int          crossings;
   int          bc0_crossing;
+  int          bc0_again;
   int          check_from;
   int          lock_by;
   int          latency_crossings;
@@ -214,6 +215,7 @@ module tb_top;
       $fatal(1, "tb_top: configuration has no case name");
     crossings = read_value(fd, "crossings");
     bc0_crossing = read_value(fd, "bc0_crossing");
+    bc0_again = read_value(fd, "bc0_again");
     check_from = read_value(fd, "check_from");
     lock_by = read_value(fd, "lock_by");
     latency_crossings = read_value(fd, "latency_crossings");
@@ -1299,7 +1301,7 @@ module tb_top;
 
     bx = frame_words[0][63:48];
     estimate = (t_out - FIRST_CROSSING) / CROSSING_PERIOD - longint'(latency_crossings);
-    offset = bx + 16'(bc0_crossing) - 16'(estimate);
+    offset = bx + 16'(bc0_again >= 0 && estimate >= bc0_again ? bc0_again : bc0_crossing) - 16'(estimate);
     n_long = estimate + longint'(offset);
     if (n_long < longint'(check_from) || n_long >= longint'(crossings)) begin
       if (n_long - estimate > 1 || estimate - n_long > 1)
@@ -1618,6 +1620,8 @@ module tb_top;
   task automatic print_summary();
     $display("tb_top: case %s, %0d crossings, checked from %0d (lock bound %0d), crossing zero at %0d", case_name,
              crossings, first_checked, lock_by, bc0_crossing);
+    if (bc0_again >= 0)
+      $display("tb_top: crossing zero again at %0d", bc0_again);
     $display("tb_top: %0d frames decoded, %0d before the check window, %0d outside the checked crossings",
              frames_decoded, frames_early, frames_outside);
     $display("tb_top: %0d crossings checked, %0d of them not delivered, %0d deferred, %0d output alignments",
