@@ -863,6 +863,35 @@ BUILDERS = {"registers": registers_case, "register_resets": register_resets_case
             "playback": playback_case}
 
 
+# Crossing zero in mid-traffic
+
+def crossing_zero_case(out, seed=1):
+    """A second crossing zero in the checked part, with a spy freeze whose newest crossing comes just before it."""
+    zero = START + 12
+    traffic = Traffic(zero + 80, seed)
+    traffic.command(zero - 2, FAST_CROSSING_ZERO)
+    traffic.bx = toplevel.crossing_numbers(traffic.crossings, [BC0_CROSSING, zero])
+
+    # The freeze command comes in the word of the first crossing on the new
+    # count, so the newest captured crossing is one of the last two on the old
+    # count. The reads wait until a core reset at zero + 5 (short run) is over.
+    traffic.command(zero, FAST_SPY_FREEZE)
+    plan = HostPlan().at(zero + 12)
+    status = plan.read(SPY_STATUS, "SPY_STATUS after the freeze command", ok(1 | CAUSE_COMMAND << 1, 0xF))
+    inputs = spy_reads(plan, status, "input spy", toplevel.INPUT_SPY_BASE, toplevel.SPY_CROSSING_STRIDE,
+                       [(0, 96, 32)])
+    plan.checks.append({"kind": "input_spy", "label": "freeze before the crossing zero, input spy", "status": status,
+                        "reads": inputs, "cause": CAUSE_COMMAND, "newest": [zero - 2, zero - 1], "modules": 2})
+
+    lines = expected_lines(traffic, default_tables(), CHECK_FROM, traffic.crossings - 1)
+    extra = dict(HOST_TIMING, bc0_again=zero,
+                 host_stall=dict(HOST_TIMING["host_stall"], rx_per_mille=20, tx_per_mille=20))
+    return write_case(out, "crossing_zero", traffic, lines, plan, seed, extra)
+
+
+BUILDERS["crossing_zero"] = crossing_zero_case
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write a top-level case with host traffic")
     parser.add_argument("--case", required=True, choices=sorted(BUILDERS))

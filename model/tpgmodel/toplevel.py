@@ -196,3 +196,21 @@ def spy_load(codes, valid, bx):
     codes = np.asarray(codes, dtype=np.int64)
     frames = pack_frames(np.repeat(np.asarray(bx, dtype=np.int64)[:, None], MODULES, axis=1), codes)
     return [input_spy_block(frames[k], valid[k]) for k in range(codes.shape[0])]
+
+
+# Crossing numbers
+
+def crossing_numbers(crossings, zeros):
+    """bx of every crossing, 0 at each crossing of zeros (ascending).
+
+    Before the first zero the front ends count as if they had followed an
+    earlier one, so bx runs up to 65535 there.
+    """
+    zeros = sorted(int(z) for z in zeros)
+    if not zeros:
+        raise ValueError("a case needs at least one crossing zero")
+    bx = np.zeros(crossings, dtype=np.int64)
+    for n in range(crossings):
+        base = max((z for z in zeros if z <= n), default=zeros[0])
+        bx[n] = (n - base) & 0xFFFF
+    return bx

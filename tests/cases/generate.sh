@@ -10,3 +10,5 @@ for name in registers register_resets write_interrupted clock_stopped table_upda
     playback; do
   PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case "$name" --out "$out/top_$name"
 done
+# a second crossing zero in the checked part
+PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case crossing_zero --out "$out/top_crossing_zero"
