@@ -127,6 +127,11 @@ its packet encoders from ``host/fjord_host``.
    playback            a register freeze (cause 2), three entries partly loaded by block
                        writes (one module loaded invalid), a playback checked word for
                        word against the model, and a block write during it refused
+   crossing_zero       a second crossing zero in mid-traffic (bx 0 from crossing 620) checked
+                       word for word across it, and a spy-freeze command in crossing 620,
+                       so that ``SPY_STATUS`` names crossing 618 or 619 with its old bx;
+                       the short run repeats it with a core reset at crossing 625, whose
+                       not-delivered frames include crossings before the zero
    ==================  ==================================================================
 
 The testbench waits for the receivers before it checks anything. Checking

@@ -125,5 +125,14 @@ for fault in bridge_fault=strobe:"bridge strobes" bridge_fault=contention:"bridg
   fi
 done
 
+# A core reset five crossings after a crossing zero: its not-delivered frames
+# include crossings before the zero, which keep their old crossing numbers.
+echo "== top_crossing_zero with a core reset at crossing 625"
+if bash tb/top/run.sh tests/cases/top_crossing_zero --reset core:625; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
