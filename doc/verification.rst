@@ -29,6 +29,14 @@ Levels
                          tables, histogram and seeding, slots   ``tb/cluster``, ``tb/rx``,
                          and merge, receivers, timing block,    ``tb/framer``
                          framer
+   threshold writes      ``seed_threshold`` written in turn     ``tb/histogram``, suites
+                         between 100 and 60,000 (and 400 and    ``threshold_100_60000`` and
+                         3,000) at every clock of back-to-back  ``threshold_400_3000``
+                         crossings. Each crossing must equal
+                         the model seeded with the value of
+                         its clock 16 after ``first_in``, and
+                         one that matches neither value fails
+                         on its own
    receiver sweeps       first lock and relocks of ``tb/rx``    ``make rx-seeds``, outside CI
                          over 48 seeds, each at most 600        (see `Receiver testbench`_)
                          crossings, every pair at every lock
@@ -57,6 +65,12 @@ Levels
    report checks         the place-and-route summary and the    ``tools/tests`` (pytest), on a
                          routed clock-domain crossings, each    small two-clock design routed at
                          bad input seen to fail                 test time and on edited reports
+   release flow          the seed table and the stamp of        ``tools/tests`` (pytest), with
+                         ``flow/pnr.sh`` (a seed counts only    stub nextpnr, ecppack and pnr.sh,
+                         with a zero exit, a met summary and a  and a host clock design routed
+                         bitstream), and the host clock held    with ``--no-pack`` at test time
+                         at 60 MHz in the route of a placed
+                         netlist
    ====================  =====================================  ====================================
 
 Top-level cases
