@@ -148,6 +148,11 @@ its packet encoders from ``host/fjord_host``.
                        written while every counter holds a count, and refused writes at
                        0x1004 and 0x1204 during a drain; each counter must keep its value
                        and ``TABLE_REFUSED`` must count every refusal
+   crossing_zero       a second crossing zero in mid-traffic (bx 0 from crossing 620) checked
+                       word for word across it, and a spy-freeze command in crossing 620,
+                       so that ``SPY_STATUS`` names crossing 618 or 619 with its old bx;
+                       the short run repeats it with a core reset at crossing 625, whose
+                       not-delivered frames include crossings before the zero
    ==================  ==================================================================
 
 The testbench waits for the receivers before it checks anything. Checking

@@ -12,3 +12,5 @@ for name in registers register_resets write_interrupted clock_stopped table_upda
 done
 # table entries that share a low address byte with a core counter
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case table_entries --out "$out/top_table_entries"
+# a second crossing zero in the checked part
+PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case crossing_zero --out "$out/top_crossing_zero"
