@@ -1219,8 +1219,9 @@ gives no link error. A
 request while frozen or disarmed is ignored, and so is a request in a crossing
 whose start found the spy frozen or disarmed, even when ``armed`` is set again
 within that crossing. Setting ``armed`` again clears the frozen flag and the
-cause. A core reset keeps the frozen flag and the contents, and only
-configuration clears them.
+cause. A core reset keeps the frozen flag and the
+contents, and only configuration clears the flag. An entry that no crossing or
+block write has filled since configuration holds arbitrary words and valid bits.
 
 **Playback.** A playback starts at the first crossing start after the command's
 crossing or the register request, and plays indices ``newest + 1`` to

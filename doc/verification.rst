@@ -663,17 +663,3 @@ Where the documents are silent, we read the newest crossing of a freeze during a
 playback as the last crossing captured before the playback, because the input
 spy captures nothing while it plays. ``tb/spy/run.sh`` also runs the testbench
 with one expected cause spoiled, which must fail.
-
-On the spy control of c4c061b the two re-arm steps failed (10 of 142 checks):
-the link error froze both spies with cause 3, the newest crossing stayed
-``c - 2``, or the old freeze's crossing from frozen, and the register freeze was
-ignored. With the mend that acts on a freeze only for a crossing whose start
-found the spy armed and not frozen, all 142 checks pass.
-
-The top-level case ``table_entries`` failed on 15 answers on the core register
-block of c4c061b. Every write of a colliding entry cleared its counter (for
-example ``OVERFLOWS`` from 45 and ``DROPPED_CELLS`` from 115 to 0), and a
-refused write at 0x1004 or 0x1204 cleared ``TABLE_REFUSED`` before counting
-itself, so it read 1 where 2 and 3 were due. With the mend that decodes the
-counter clears from register addresses only, the case passes with every counter
-unchanged over the 48 entry writes.
