@@ -322,6 +322,10 @@ activity or a reset.
                                         host freezes first
    freeze while frozen                  ignored; clearing ``armed`` and setting it
                                         again starts a new capture
+   freeze before the core's first       acted on at that crossing start when the spy is
+   crossing start after configuration   armed and not frozen then; the spy freezes
+   (during the table load) or a core    without capturing a crossing of its own, so the
+   reset                                newest entry is the last one captured before
    freeze by command, register or link  the spy stops at the end of the crossing in
    error in the same crossing           which the first request came; the cause field
                                         names the lowest cause number among them

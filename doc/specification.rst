@@ -1218,8 +1218,10 @@ first crossing after a playback or a core reset is compared with nothing, so it
 gives no link error. A
 request while frozen or disarmed is ignored, and so is a request in a crossing
 whose start found the spy frozen or disarmed, even when ``armed`` is set again
-within that crossing. Setting ``armed`` again clears the frozen flag and the
-cause. A core reset keeps the frozen flag and the
+within that crossing. A request before the core's first crossing start after
+configuration or a core reset is acted on at that start when the spy is armed
+and not frozen then. Setting ``armed`` again clears the frozen flag, the cause
+and the requests made before it. A core reset keeps the frozen flag and the
 contents, and only configuration clears the flag. An entry that no crossing or
 block write has filled since configuration holds arbitrary words and valid bits.
 

@@ -217,10 +217,13 @@ module tpg_spy_host
 
   // Only a crossing whose start found the spy armed and not frozen can freeze
   // it. A re-arm inside a crossing would otherwise freeze on a request of a
-  // crossing that neither spy took.
+  // crossing that neither spy took. Before the first crossing start after
+  // power-on or a core reset no start has found the spy disarmed, so requests
+  // of that time count when the spy is armed and not frozen at that start; a
+  // re-arm clears the requests made before it.
   always_ff @(posedge core_clk)
     if (core_reset)
-      crossing_armed <= 1'b0;
+      crossing_armed <= 1'b1;
     else if (read_start)
       crossing_armed <= armed_sync && !frozen && !freeze_now;
 
