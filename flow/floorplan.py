@@ -10,6 +10,10 @@ REGIONS = [
     # Only the read register of the output slot buffer is tx logic. The core's write logic keeps the buffer's
     # port names after flattening (output_slots.write_data), so the prefix must not take the whole buffer.
     ("tx", 100, 40, 125, 94, ("framer.", "output_slots.read_data", "tx_timer.", "tx_pins.")),
+    # Left free, the spy control and the select between slot data and playback went to the die's left edge, so
+    # every slot read crossed the die twice in one core clock. They are kept between the receiver regions, in the
+    # lower half with the slot buffers and the slot readers.
+    ("spy", 19, 40, 107, 94, ("spy.", "core.read_data")),
 ]
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
