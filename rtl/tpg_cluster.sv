@@ -177,6 +177,7 @@ module tpg_cluster
   for (genvar m = 0; m < MODULES; m++) begin : lane
     tpg_cluster_lane merge (
       .clk,
+      .reset,
       .record        (replay[m]),
       .record_energy (replay_energy[m]),
       .seed_valid    (claim_valid),
@@ -235,7 +236,7 @@ module tpg_cluster
     (* keep *) always_ff @(posedge clk)
       for (int m = 0; m < MODULES; m++) begin
         merged_copy[m] <= merged[m];
-        claims_copy[m] <= lane_claims[m][GROUP*g +: GROUP];
+        claims_copy[m] <= reset ? '0 : lane_claims[m][GROUP*g +: GROUP];
       end
 
     assign group_merged[g] = merged_copy;

@@ -8,6 +8,7 @@ module tpg_cluster_lane
   import tpg_cluster_pkg::*;
 (
   input  logic                clk,
+  input  logic                reset,
 
   input  cell_record_t        record,
   input  logic                record_energy,
@@ -40,13 +41,15 @@ module tpg_cluster_lane
   logic [SHIFT_W-1:0]  shift_4;
 
   // Claims
+  // The claim bits carry a reset, because after power-up a claim left in this
+  // pipeline would write a row into a slot queue once the reset ends.
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       logic [ROW_W:0] row_offset;
       logic [COL_W:0] col_offset;
       row_offset = {1'b0, record.row} - seed_row_low[k];
       col_offset = {1'b0, record.col} - seed_col_low[k];
-      claim_1[k] <= seed_valid[k] && record_energy
+      claim_1[k] <= !reset && seed_valid[k] && record_energy
                     && row_offset[ROW_W:2] == '0 && row_offset[1:0] != 2'b11
                     && col_offset[COL_W:2] == '0 && col_offset[1:0] != 2'b11;
     end
@@ -66,14 +69,14 @@ module tpg_cluster_lane
     for (int i = 0; i < 4; i++)
       quarter_2[i] <= pair_value[2*i] + pair_value[2*i+1];
     single_2  <= exactly_one(claim_1);
-    claim_2   <= claim_1;
+    claim_2   <= reset ? '0 : claim_1;
     payload_2 <= payload_1;
   end
 
   always_ff @(posedge clk) begin
     weight_3  <= (quarter_2[0] + quarter_2[1]) + (quarter_2[2] + quarter_2[3]);
     single_3  <= single_2;
-    claim_3   <= claim_2;
+    claim_3   <= reset ? '0 : claim_2;
     payload_3 <= payload_2;
   end
 
@@ -89,7 +92,7 @@ module tpg_cluster_lane
   always_ff @(posedge clk) begin
     shift_4   <= leading_one(ES_W'(weight_3));
     single_4  <= single_3;
-    claim_4   <= claim_3;
+    claim_4   <= reset ? '0 : claim_3;
     payload_4 <= payload_3;
   end
 
@@ -102,7 +105,7 @@ module tpg_cluster_lane
     merged.shift    <= single_4 ? '0 : shift_4;
     merged.x        <= payload_4.x;
     merged.y        <= payload_4.y;
-    claims          <= claim_4;
+    claims          <= reset ? '0 : claim_4;
   end
   /* verilator lint_on UNUSEDSIGNAL */
 

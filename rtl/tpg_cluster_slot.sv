@@ -121,6 +121,8 @@ module tpg_cluster_slot
   // port, and (F * H) >> p equals (F * (H << (17 - p))) >> 17. Only p of 18
   // and 19, where H goes in unscaled, leave a shift of one or two bits.
   claim_t                claim_1;
+  // The valid bits carry the reset through the share stages, so a power-up
+  // value cannot reach the running total after the reset ends.
   logic                  valid_1, valid_2, valid_3, valid_4;
   logic [ENERGY_W-1:0]   fraction_2, weight_2;
   logic [1:0]            excess_2, excess_3;
@@ -149,7 +151,7 @@ module tpg_cluster_slot
     shared_2   <= claim_1.shift != '0;
     x_2        <= claim_1.x;
     y_2        <= claim_1.y;
-    valid_2    <= valid_1;
+    valid_2    <= valid_1 && !reset;
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -159,7 +161,7 @@ module tpg_cluster_slot
     shared_3  <= shared_2;
     x_3       <= x_2;
     y_3       <= y_2;
-    valid_3   <= valid_2;
+    valid_3   <= valid_2 && !reset;
   end
 
   always_ff @(posedge clk) begin
@@ -167,7 +169,7 @@ module tpg_cluster_slot
     shared_4 <= shared_3;
     x_4      <= x_3;
     y_4      <= y_3;
-    valid_4  <= valid_3;
+    valid_4  <= valid_3 && !reset;
   end
 
   // Moments

@@ -300,8 +300,10 @@ module tpg_core
   assign out_last_word   = words[16];
   assign out_write_index = write_tag[6:0];
 
+  // The enable is gated by the reset, as in the rx slot writer, so a power-up
+  // value of writing stores nothing.
   always_comb begin
-    out_write_enable  = writing;
+    out_write_enable  = writing && !reset;
     out_write_address = {write_tag[4:0], entry};
     out_write_data = {words[16], 16'd0, 1'b1, write_tag};
     for (int pair = 0; pair < 8; pair++)

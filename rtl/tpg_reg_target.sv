@@ -42,7 +42,8 @@ module tpg_reg_target (
     request_seen <= request_meta && !reset;
   end
 
-  // The configuration sets the acknowledge low, and no reset touches it.
+  // No reset touches the acknowledge. A power-up value drops at the first clock
+  // after the reset, and the master takes no answer while its reset flag is set.
   /* verilator lint_off PROCASSINIT */
   logic acknowledge_flag = 1'b0;
   /* verilator lint_on PROCASSINIT */

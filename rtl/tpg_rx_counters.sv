@@ -55,7 +55,11 @@ module tpg_rx_counters #(
       else if (index == 4'(n))
         pending[n] <= 1'b0;
 
-    read_data  <= copy[read_address];
+    // an entry the clear has not reached yet reads as the zero it will hold
+    if (clearing && read_address >= index)
+      read_data <= '0;
+    else
+      read_data <= copy[read_address];
   end
 
 endmodule
