@@ -5,15 +5,18 @@
 
 REGIONS = [
     # name, x0, y0, x1, y1, instance prefixes
-    ("rx_left", 1, 40, 18, 94, ("rx[0].",)),
-    ("rx_right", 108, 40, 125, 94, ("rx[1].",)),
+    # Each domain's reset flip-flop goes with its logic. Left free, the placer put the rx and core resets beside
+    # the PLLs at the top edge, and their paths to the slot buffers and the spies were the worst of their clocks.
+    ("rx_left", 1, 40, 18, 94, ("rx[0].", "clocks.rx_left_domain.")),
+    ("rx_right", 108, 40, 125, 94, ("rx[1].", "clocks.rx_right_domain.")),
     # Only the read register of the output slot buffer is tx logic. The core's write logic keeps the buffer's
     # port names after flattening (output_slots.write_data), so the prefix must not take the whole buffer.
-    ("tx", 100, 40, 125, 94, ("framer.", "output_slots.read_data", "tx_timer.", "tx_pins.")),
+    ("tx", 100, 40, 125, 94, ("framer.", "output_slots.read_data", "tx_timer.", "tx_pins.", "clocks.tx_domain.")),
     # Left free, the spy control and the select between slot data and playback went to the die's left edge, so
     # every slot read crossed the die twice in one core clock. They are kept between the receiver regions, in the
     # lower half with the slot buffers and the slot readers.
     ("spy", 19, 40, 107, 94, ("spy.", "core.read_data")),
+    ("core_reset", 54, 40, 72, 60, ("clocks.core_domain.",)),
 ]
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
@@ -141,3 +144,30 @@ chosen = sorted(tx_sites[:len(output_rams)], key=lambda site: site[1])
 for cell_name, (_, _, site) in zip(sorted(output_rams), chosen):
     ctx.cells[cell_name].setAttr("BEL", site)
 print(f"floorplan: {len(output_rams)} output slot RAMs in the tx region")
+
+# Input slot buffers
+# Each is written at the rx word rate by its side, so the four block RAMs of a side sit on row 70 at the inner
+# edge of its receiver region. Left free, two of them landed on the far side of the die.
+INPUT_ROW = 70
+left_sites, right_sites = [], []
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    if str(ctx.getBelType(bel)) == "DP16KD" and loc.y == INPUT_ROW:
+        if loc.x < EBR_COLUMNS[0]:
+            left_sites.append((-loc.x, str(bel)))
+        elif loc.x > EBR_COLUMNS[1]:
+            right_sites.append((loc.x, str(bel)))
+left_sites.sort()
+right_sites.sort()
+
+input_bound = 0
+for module in range(8):
+    cell_name = f"input_slots[{module}].slots.memory.0.0"
+    if cell_name not in ctx.cells:
+        raise RuntimeError(f"floorplan: no block RAM {cell_name}")
+    sites = left_sites if module < 4 else right_sites
+    if len(sites) < 4:
+        raise RuntimeError(f"floorplan: {len(sites)} block-RAM sites on row {INPUT_ROW} beside a receiver region")
+    ctx.cells[cell_name].setAttr("BEL", sites[module % 4][1])
+    input_bound += 1
+print(f"floorplan: {input_bound} input slot RAMs beside the receiver regions")
