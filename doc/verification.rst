@@ -655,7 +655,27 @@ the newest of the output spy, and that the crossing after it is in neither.
    register freeze during a playback      freeze the spies, the output spy stops after
                                           the asking crossing, the input spy captures
                                           nothing
+   command or register freeze after a     frozen with that cause at that start, which
+   configuration or a core reset, before  neither spy captures; after a core reset the
+   the core's first crossing start        last crossing before it stays the newest,
+                                          and after a configuration ``SPY_STATUS``
+                                          stays as it is
+   disarm, register and command freeze    ignored, and the first crossing is captured
+   and re-arm, all before the first       in both spies
+   start after a core reset
+   register freeze before the first       the old freeze stays, with its cause and
+   start after a core reset, frozen       newest crossing
+   since before the reset
+   disarmed over a core reset, re-armed   ignored, and a register freeze four
+   and asked by command and register in   crossings later freezes with its own
+   the first crossing; a re-arm inside a  crossing as newest
+   crossing after the reset, as above
    =====================================  ==========================================
+
+For a reset the testbench stops the crossings after a whole crossing and starts
+them again two tags later. A command can come while they are stopped, as the
+core's timer passes one on at its first strobe after a reset, before it is
+synced.
 
 The re-arm write is checked to be taken after the start of crossing ``c`` and at
 least three core clocks before its valid mask, so the level has crossed by then.

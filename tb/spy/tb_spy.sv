@@ -1,4 +1,4 @@
-// Spy control testbench: freezes by command, register and link error, re-arm inside a crossing, playback
+// Spy control testbench: freezes by command, register and link error, re-arm inside a crossing, playback, resets
 //
 // The testbench plays the core's side of tpg_spy_host: a crossing start every
 // 12 core clocks with the tag of the crossing read, the slot words as the slot
@@ -99,7 +99,10 @@ module tb_spy;
   endfunction
 
   // core side
+  // idle_command gives a spy-freeze pulse while no crossing runs, as the
+  // core's timer does at its first strobe after a reset, before it is synced.
   bit     running = 1'b0;
+  bit     idle_command = 1'b0;
   int     clock_index = CORE_CLOCKS - 1;
   longint current = FIRST_TAG - 1;
 
@@ -140,6 +143,9 @@ module tb_spy;
 
       clock_index <= next_index;
       current     <= next_tag;
+    end else begin
+      spy_freeze   <= idle_command;
+      idle_command <= 1'b0;
     end
 
   // checks
@@ -262,8 +268,8 @@ module tb_spy;
       check(value == 32'(tag), $sformatf("%s: output spy index %0d holds 0x%08h, not the frame of crossing %0d",
                                          label, index_of(tag), value, tag));
     else
-      check(value != 32'(tag), $sformatf("%s: output spy index %0d holds the frame of crossing %0d, which was "
-                                         + "not to be captured", label, index_of(tag), tag));
+      check(value != 32'(tag), $sformatf("%s: output spy index %0d holds the frame of crossing %0d, not captured",
+                                         label, index_of(tag), tag));
   endtask
 
   // The crossing that asked is the last one both spies capture.
@@ -289,14 +295,94 @@ module tb_spy;
     strobe = start_time[c] + STROBE_CLOCK * 2 * CORE_HALF_PS;
     // the level crosses through two flip-flops, so it reaches the core within three core clocks
     check(taken > start_time[c] && taken + 3 * 2 * CORE_HALF_PS < strobe,
-          $sformatf("%s: re-arm taken at %0t, not between the start of crossing %0d at %0t and three core clocks "
-                    + "before its valid mask at %0t", label, taken, c, start_time[c], strobe));
+          $sformatf("%s: re-arm taken at %0t, not after crossing %0d starts (%0t) and 3 clocks before its mask (%0t)",
+                    label, taken, c, start_time[c], strobe));
     wait_start(c + 3);
     expect_status({label, ", link error of the re-arm crossing"}, 1'b0, 0);
     control_in(c + 6, ARMED | FREEZE);
     wait_start(c + 9);
     expect_status({label, ", register freeze after it"}, 1'b1, CAUSE_REGISTER, c + 6);
     expect_last_captured({label, ", register freeze after it"}, c + 6);
+  endtask
+
+  // Resets and the core's first crossing start
+  // Crossings stop after the last clock of a crossing. They start again
+  // RESUME_SKIP tags later, as the core's do once it is synced after a reset.
+  localparam int RESUME_SKIP = 2;
+
+  task automatic stop_crossings();
+    do @(negedge core_clk); while (clock_index != CORE_CLOCKS - 1);
+    running = 1'b0;
+  endtask
+
+  task automatic start_crossings(output longint first);
+    @(negedge core_clk);
+    current = current + RESUME_SKIP;
+    first   = current + 1;
+    running = 1'b1;
+  endtask
+
+  // a core reset, or the resets of a configuration when power_on is set
+  task automatic reset_core(input bit power_on);
+    stop_crossings();
+    @(negedge core_clk);
+    core_reset = 1'b1;
+    if (power_on) begin
+      core_power_on_reset = 1'b1;
+      host_reset          = 1'b1;
+    end
+    repeat (8) @(negedge core_clk);
+    core_reset          = 1'b0;
+    core_power_on_reset = 1'b0;
+    @(negedge host_clk);
+    host_reset = 1'b0;
+    repeat (2) @(negedge core_clk);
+  endtask
+
+  // Both levels cross through two flip-flops, so four core clocks separate
+  // two requests in the order the host made them.
+  task automatic settle();
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  task automatic ask_freeze(input bit by_command);
+    realtime taken;
+    if (by_command)
+      idle_command = 1'b1;
+    else
+      write_control(ARMED | FREEZE, taken);
+    settle();
+  endtask
+
+  // A freeze asked for after a reset and before the core's first crossing
+  // start. The spy freezes at that start without capturing it, so the newest
+  // entry stays the last one captured before the reset, and after a
+  // configuration the status must not move.
+  task automatic freeze_before_start(input string label, input bit power_on, input bit by_command);
+    longint      last;
+    longint      first;
+    logic [31:0] status_then;
+    logic [31:0] status_now;
+    int          cause;
+    cause = by_command ? CAUSE_COMMAND : CAUSE_REGISTER;
+    reset_core(power_on);
+    last = current;
+    ask_freeze(by_command);
+    start_crossings(first);
+    wait_start(first + 3);
+    if (power_on) begin
+      expect_status(label, 1'b1, cause);
+      read_register(SPY_STATUS, status_then);
+      wait_start(first + 8);
+      read_register(SPY_STATUS, status_now);
+      check(status_now == status_then, $sformatf("%s: SPY_STATUS moved from 0x%08h to 0x%08h while frozen",
+                                                 label, status_then, status_now));
+      expect_input(label, first, 1'b0);
+      expect_output(label, first - OUTPUT_LAG, 1'b0);
+    end else begin
+      expect_status(label, 1'b1, cause, last);
+      expect_last_captured(label, last);
+    end
   endtask
 
   logic [31:0] control;
@@ -433,6 +519,85 @@ module tb_spy;
     wait_start(t + 132);
     read_register(SPY_CONTROL, control);
     check(control == ARMED, $sformatf("SPY_CONTROL after the second playback 0x%08h", control));
+
+    // freezes asked for before the core's first crossing start
+    freeze_before_start("register freeze before the first start after configuration", 1'b1, 1'b0);
+    rearm(ahead(3));
+    freeze_before_start("command freeze before the first start after configuration", 1'b1, 1'b1);
+    rearm(ahead(3));
+    wait_start(ahead(4));
+    freeze_before_start("register freeze before the first start after a core reset", 1'b0, 1'b0);
+    rearm(ahead(3));
+    wait_start(ahead(4));
+    freeze_before_start("command freeze before the first start after a core reset", 1'b0, 1'b1);
+
+    // disarmed, asked and armed again before the first start: ignored
+    rearm(ahead(3));
+    wait_start(ahead(4));
+    begin
+      string   label;
+      realtime taken;
+      label = "requests while disarmed before the first start";
+      reset_core(1'b0);
+      write_control(32'd0, taken);
+      settle();
+      write_control(FREEZE, taken);
+      settle();
+      ask_freeze(1'b1);
+      write_control(ARMED, taken);
+      settle();
+      start_crossings(t);
+      wait_start(t + 3);
+      expect_status(label, 1'b0, 0);
+      expect_input(label, t, 1'b1);
+      expect_output(label, t - OUTPUT_LAG, 1'b1);
+    end
+
+    // frozen across a core reset: the old freeze stays
+    t = ahead(4);
+    command_table[t] = 1'b1;
+    wait_start(t + 3);
+    expect_status("command freeze before a core reset", 1'b1, CAUSE_COMMAND, t);
+    reset_core(1'b0);
+    ask_freeze(1'b0);
+    begin
+      longint first;
+      start_crossings(first);
+      wait_start(first + 3);
+    end
+    expect_status("register freeze before the first start while frozen", 1'b1, CAUSE_COMMAND, t);
+    expect_last_captured("register freeze before the first start while frozen", t);
+
+    // After a core reset a crossing whose start found the spy disarmed still
+    // freezes nothing: disarmed over the reset and armed in the first
+    // crossing, then a re-arm inside a later crossing. Neither starts from
+    // frozen, which would hide the arm level.
+    rearm(ahead(3));
+    control_in(ahead(3), 32'd0);
+    begin
+      string   label;
+      realtime taken;
+      label = "disarmed at the first start, re-armed and asked in that crossing";
+      reset_core(1'b0);
+      @(negedge core_clk);
+      t = current + RESUME_SKIP + 1;
+      command_table[t] = 1'b1;
+      start_crossings(t);
+      wait_start(t);
+      write_control(ARMED, taken);
+      write_control(ARMED | FREEZE, taken);
+      check(taken + 3 * 2 * CORE_HALF_PS < start_time[t] + CORE_CLOCKS * 2 * CORE_HALF_PS,
+            $sformatf("%s: freeze write taken at %0t, less than three core clocks before crossing %0d", label,
+                      taken, t + 1));
+      wait_start(t + 3);
+      expect_status(label, 1'b0, 0);
+      control_in(t + 4, ARMED | FREEZE);
+      wait_start(t + 7);
+      expect_status({label, ", register freeze after it"}, 1'b1, CAUSE_REGISTER, t + 4);
+      expect_last_captured({label, ", register freeze after it"}, t + 4);
+    end
+    rearm(ahead(3));
+    rearm_inside("re-arm inside a crossing after a core reset", ahead(6));
 
     $display("tb_spy: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
