@@ -153,6 +153,15 @@ its packet encoders from ``host/fjord_host``.
                        so that ``SPY_STATUS`` names crossing 618 or 619 with its old bx;
                        the short run repeats it with a core reset at crossing 625, whose
                        not-delivered frames include crossings before the zero
+   spy_startup         a register freeze written in crossing 32, during the table load
+                       (``CORE_STATUS`` bit 2 reads 0 after it): once bit 2 reads 1,
+                       ``SPY_STATUS`` must read frozen with cause 2 and stay the same 80
+                       crossings later; then a re-arm, a core reset by ``RESET_REQUEST``
+                       and a register freeze whose last byte is read within 80 ns of
+                       the reset's end, so that it reaches the core before its first
+                       crossing start: frozen with cause 2, the newest crossing one of
+                       the last read before the reset, and unchanged 20 crossings later;
+                       the output is not checked
    ==================  ==================================================================
 
 The testbench waits for the receivers before it checks anything. Checking

@@ -1003,6 +1003,62 @@ def crossing_zero_case(out, seed=1):
 BUILDERS["crossing_zero"] = crossing_zero_case
 
 
+# Spy freezes asked for before the core's first crossing start
+
+# The core's first crossing start after a reset needs two strobes, so it comes
+# at least a crossing (250 ns) after the release. The core gathers a register
+# write about 130 ns after its last byte, 170 ns at most, so a write taken
+# within 80 ns of the release is gathered before that start.
+FIRST_START_REACH_PS = 80000
+
+
+def spy_startup_case(out, seed=1):
+    """Register freezes asked for before the core's first crossing start: during the table load, after a core reset."""
+    traffic = Traffic(210, seed)
+
+    # The load after configuration runs to about crossing 64, and the core
+    # starts its crossings once it is done.
+    plan = HostPlan().at(30)
+    plan.read(CORE_STATUS, "CORE_STATUS during the table load", ok(0, 0x4))
+    plan.write(SPY_CONTROL, ARMED | FREEZE, "freeze by register during the table load", ok(), steady=True)
+    plan.read(CORE_STATUS, "CORE_STATUS after the freeze request, load still running", ok(0, 0x4), steady=True)
+    plan.at(76)
+    plan.read(CORE_STATUS, "CORE_STATUS after the table load", ok(0x4, 0x4))
+    plan.at(82)
+    loaded = plan.read(SPY_STATUS, "SPY_STATUS after the first crossing start", ok(1 | CAUSE_REGISTER << 1, 0xF))
+    plan.read(SPY_CONTROL, "SPY_CONTROL while frozen", ok(ARMED))
+    plan.at(162)
+    plan.read(SPY_STATUS, "SPY_STATUS 80 crossings later, newest index unchanged", ok(same_as=loaded))
+
+    # capturing again, then a core reset with a freeze request just after its release
+    plan.at(166)
+    plan.write(SPY_CONTROL, 0, "disarm", ok())
+    plan.write(SPY_CONTROL, ARMED, "re-arm", ok())
+    plan.at(172)
+    plan.read(SPY_STATUS, "SPY_STATUS capturing again",
+              ok(0, 0x1, field_between=[16, 0xFFFF, int(traffic.bx[166]), int(traffic.bx[174])]))
+    reset = 180
+    plan.at(reset)
+    plan.write(RESET_REQUEST, 1 << 3, "core reset", ok(), steady=True)
+    plan.at(reset, 655000)
+    plan.write(SPY_CONTROL, ARMED | FREEZE, "freeze by register after the core reset",
+               ok(taken_after_release=["core", FIRST_START_REACH_PS]), steady=True)
+
+    # the newest entry is the last crossing read before the reset
+    plan.at(reset + 4)
+    frozen = plan.read(SPY_STATUS, "SPY_STATUS after the first crossing start since the core reset",
+                       ok(1 | CAUSE_REGISTER << 1, 0xF,
+                          field_between=[16, 0xFFFF, int(traffic.bx[reset - 6]), int(traffic.bx[reset - 2])]))
+    plan.at(reset + 24)
+    plan.read(SPY_STATUS, "SPY_STATUS 20 crossings later, unchanged", ok(same_as=frozen))
+
+    extra = dict(HOST_TIMING, check_to=-1, lock_by=traffic.crossings - 1)
+    return write_case(out, "spy_startup", traffic, [], plan, seed, extra)
+
+
+BUILDERS["spy_startup"] = spy_startup_case
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write a top-level case with host traffic")
     parser.add_argument("--case", required=True, choices=sorted(BUILDERS))

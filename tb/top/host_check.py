@@ -233,6 +233,14 @@ def check_packets(plan, answers, log, results, corrupt):
             results.check(releases and first_read is not None and first_read >= releases[0], "register",
                           f"packet {index} ({packet['label']}): first byte read at {first_read} ps, before the "
                           f"{domain} reset ended ({releases[:1]})")
+        placed = expect.get("taken_after_release")
+        if placed:
+            domain, within = placed
+            taken = log.last_read(index)
+            releases = [t for t, name in log.releases if name == domain and taken is not None and t <= taken]
+            results.check(bool(releases) and taken - releases[-1] <= within, "register",
+                          f"packet {index} ({packet['label']}): last byte read at {taken} ps, not within "
+                          f"{within} ps after the end of a {domain} reset ({releases[-1:]})")
         spoil = corrupt == "register" and not spoiled and "data" in expect
         spoiled |= spoil
         ok, text = matches(expect, answers[index], answers, spoil)

@@ -14,3 +14,5 @@ done
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case table_entries --out "$out/top_table_entries"
 # a second crossing zero in the checked part
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case crossing_zero --out "$out/top_crossing_zero"
+# spy freezes asked for during the table load and just after a core reset
+PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case spy_startup --out "$out/top_spy_startup"
