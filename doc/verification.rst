@@ -684,7 +684,9 @@ the newest of the output spy, and that the crossing after it is in neither.
 For a reset the testbench stops the crossings after a whole crossing and starts
 them again two tags later. A command can come while they are stopped, as the
 core's timer passes one on at its first strobe after a reset, before it is
-synced.
+synced. A configuration is played in mid-run by the power-on, core and host
+resets together, so the synchronizer flip-flops, which have no reset, keep
+their values instead of starting arbitrary.
 
 The re-arm write is checked to be taken after the start of crossing ``c`` and at
 least three core clocks before its valid mask, so the level has crossed by then.
