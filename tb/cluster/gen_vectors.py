@@ -112,6 +112,13 @@ def worst_window_crossing(rng, geo, table, centres, order):
     return Crossing(f"worst windows {centres} {order}", records, seeds[:SLOTS])
 
 
+def quiet_crossing(table):
+    """Sixteen seeds and no cell energy, so every slot reports zero energy and no cells."""
+    seeds = [Seed(2 + 4 * i, 4 + 8 * j, 1000 + 16 * i + j, 0) for i in range(4) for j in range(4)]
+    energies = np.zeros((LANES, 48), dtype=np.int64)
+    return Crossing("sixteen seeds, no records", records_from_energies(energies, table), seeds)
+
+
 def empty_crossing(rng, table):
     energies = rng.integers(0, 300, (LANES, 48))
     return Crossing("empty", records_from_energies(energies, table), [])
@@ -180,6 +187,29 @@ def lattice_crossing(source, rng, cal, table, t_seed):
     return Crossing("lattice", result.records, [seeds[k] for k in order])
 
 
+def label(crossings, rng):
+    for crossing in crossings:
+        crossing.tag = int(rng.integers(0, 1 << 47, dtype=np.int64))
+        crossing.bx = int(rng.integers(0, 1 << 16))
+        crossing.version = int(rng.integers(0, 2))
+        if not hasattr(crossing, "valid"):
+            crossing.valid = int(rng.integers(0, 256))
+    return crossings
+
+
+def build_powerup(seed):
+    """The first crossings after a power-up: a quiet one first, whose words a
+    leftover claim or share would spoil, then model traffic on all sixteen slots."""
+    rng = np.random.default_rng(seed)
+    table = geometry.default_geometry().default_geometry_table()
+    cal = generator.default_calibration_table()
+    source = generator.CrossingGenerator(seed + 1)
+    t_seed = generator.DEFAULT_T_SEED
+    crossings = [quiet_crossing(table), lattice_crossing(source, rng, cal, table, t_seed),
+                 model_crossing(source, rng, cal, table, "busy", t_seed), quiet_crossing(table)]
+    return label(crossings, rng)
+
+
 def build(count, seed, overfull):
     rng = np.random.default_rng(seed)
     geo = geometry.default_geometry()
@@ -222,13 +252,7 @@ def build(count, seed, overfull):
             crossings.append(lattice_crossing(source, rng, cal, table, t_seed))
         else:
             crossings.append(model_crossing(source, rng, cal, table, kinds[n % 3], t_seed))
-    for crossing in crossings:
-        crossing.tag = int(rng.integers(0, 1 << 47, dtype=np.int64))
-        crossing.bx = int(rng.integers(0, 1 << 16))
-        crossing.version = int(rng.integers(0, 2))
-        if not hasattr(crossing, "valid"):
-            crossing.valid = int(rng.integers(0, 256))
-    return crossings
+    return label(crossings, rng)
 
 
 def write(crossings, path):
@@ -260,8 +284,13 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--overfull", action="store_true",
                         help="add a crossing beyond the slot's limit, which the checks must flag")
+    parser.add_argument("--powerup", action="store_true",
+                        help="only the four crossings of the power-up runs")
     args = parser.parse_args(argv)
-    crossings = build(args.count, args.seed, args.overfull)
+    if args.powerup:
+        crossings = build_powerup(args.seed)
+    else:
+        crossings = build(args.count, args.seed, args.overfull)
     write(crossings, args.out)
     shared = sum(1 for c in crossings for n in claimant_counts(c) if n > 1)
     print(f"{len(crossings)} crossings, {shared} shared records, written to {args.out}")

@@ -191,7 +191,7 @@ module tb_cluster;
   // Run
   initial begin
     string path;
-    int    corrupt, peak, deepest;
+    int    corrupt, peak, deepest, reset_edges;
     if (!$value$plusargs("vectors=%s", path))
       path = "vectors.txt";
     load(path);
@@ -201,8 +201,12 @@ module tb_cluster;
     end
     $display("%0d crossings, latency %0d clocks", crossings, LATENCY);
 
+    // A core clock that starts at PLL lock gives only the three edges of the
+    // reset release, so a power-up run holds the reset for +reset_edges=3.
+    if (!$value$plusargs("reset_edges=%d", reset_edges))
+      reset_edges = 4;
     reset = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (reset_edges) @(negedge clk);
     reset = 1'b0;
     while (received < crossings && cycle < START + SEED_DELAY + (crossings + 2) * CORE_CLOCKS + LATENCY)
       @(posedge clk);
