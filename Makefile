@@ -9,7 +9,7 @@ export BUILD
 
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
-UNIT_TESTS := io front framer histogram cluster rx host spy
+UNIT_TESTS := io front framer histogram cluster rx rxcounters host spy
 # single-domain resets in mid-traffic that the short run covers
 RESET_DOMAINS := core ref tx rx_left rx_right
 
