@@ -1617,6 +1617,14 @@ module tb_top;
     end
   endtask
 
+  // output slot writes during a core reset
+  // A write in the reset, even at the first edge from a power-up value, stores
+  // a tag entry that a later frame can be read from.
+  always @(posedge dut.core_clk)
+    if (`DOMAIN_RESET_CORE && dut.out_write_enable)
+      fail_check("slot write in reset", $sformatf("output slot buffer written at %0t ps, core reset asserted",
+                                                  $time));
+
   task automatic print_summary();
     $display("tb_top: case %s, %0d crossings, checked from %0d (lock bound %0d), crossing zero at %0d", case_name,
              crossings, first_checked, lock_by, bc0_crossing);
