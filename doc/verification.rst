@@ -27,8 +27,8 @@ Levels
                          start-up alignment of the pairs
    unit testbenches      slot reader, decode, sort, stitch,     ``tb/front``, ``tb/histogram``,
                          tables, histogram and seeding, slots   ``tb/cluster``, ``tb/rx``,
-                         and merge, receivers, timing block,    ``tb/framer``
-                         framer
+                         and merge, receivers, rx link          ``tb/rxcounters``, ``tb/framer``
+                         counters, timing block, framer
    threshold writes      ``seed_threshold`` written in turn     ``tb/histogram``, suites
                          between 100 and 60,000 (and 400 and    ``threshold_100_60000`` and
                          3,000) at every clock of back-to-back  ``threshold_400_3000``
@@ -507,6 +507,67 @@ so every aligner's request and then its lock state went unknown. Because a zero
 shifted by any amount is zero in the fabric, only the form was changed, and each
 request bit is now decoded from the index with the request in every term. On
 commit bb609fa the run gave 74 passed, 0 failed, with the planted fault caught.
+
+
+Power-up from arbitrary contents
+--------------------------------
+
+A domain whose PLL output starts only at lock sees just the three edges of its
+reset release with the reset asserted, and at the first of them every
+flip-flop without a reset and every RAM holds an arbitrary value. Three checks
+start the units concerned that way in Verilator (``--x-initial unique`` with
+``+verilator+rand+reset+2``, one seed per run). The cluster and rx counter
+runs are part of their unit testbenches in CI. The slot write check is part of
+every top-level run, but it can only fire in a build that starts from random
+contents, and the top-level runs of CI start from zero.
+
+.. list-table:: Power-up checks
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - check
+     - what
+     - result
+   * - ``make unit-cluster``, power-up runs
+     - seeds 1 to 8, the reset held for three clocks, then four crossings. The
+       first has sixteen seeds and no cell energy, so every word must carry
+       zero energy and no cells, and every word is checked against the model
+       as in the ordinary run
+     - 130 passed, 0 failed per seed; on the RTL of commit 381cb5d every seed
+       fails, with all 16 words of the first crossing wrong and 37 to 41 port
+       clashes flagged
+   * - ``make unit-rxcounters``
+     - seeds 1 to 4. Sixteen instances each read one address at every clock
+       from the second edge of the power-on clear (held for four edges) to
+       eight clocks after its walk, and every read must be zero. Another
+       instance counts 1 to 16 events per counter, saturates from
+       ``fffffffe``, clears one counter and keeps the others, and clears one
+       with an event pending (0 or 1 afterwards). A run fails if fewer than
+       250 of the 256 power-up words are nonzero
+     - 498 passed, 0 failed per seed; on 381cb5d 154 to 181 checks fail per
+       seed
+   * - ``tb_top``, kind ``slot write in reset``
+     - at every core clock edge, the output slot buffer's write enable must be
+       low while the core reset is asserted
+     - ``make top-short`` passes; the random-start runs are below
+
+Four faults planted by hand in ``tpg_rx_counters.sv`` are each caught by the rx
+counter testbench: no saturation, no single clear, no counting, and a zero read
+only for addresses above the walk's index rather than from it.
+
+The slot write check was run on ``top_clean`` in a random-start build, made with
+``tb/top/run.sh --files`` and a file list that adds ``--x-initial unique``, at
+seeds 1 to 12. With the ``tpg_core.sv`` of 381cb5d it fired at the first core
+edge (37.5 ns) for the seven seeds whose ``writing`` starts at 1 (2, 3, 4, 5, 8,
+9 and 12), and with the current one it never fired. Verilator draws that
+register's power-up value from its name and the seed, so both builds start it
+alike. These runs also fail the bridge pin check for seeds 1, 3 and 9 on either
+core, because the image holds ``usb_rd_n`` low with ``usb_oe_n`` high at the
+first bridge clock edge (9.3 ns). That failure is not covered by the checks
+above.
+
+The rx counter testbench runs the counters alone. The timing of the first host
+read after an rx reset, through the register target, is not simulated.
 
 
 Bridge testbench
