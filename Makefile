@@ -13,10 +13,10 @@ UNIT_TESTS := io front framer histogram cluster rx host spy
 # single-domain resets in mid-traffic that the short run covers
 RESET_DOMAINS := core ref tx rx_left rx_right
 
-.PHONY: test lint model-test units top-short mutants synth pack figures cases model pnr pnr-seeds rx-seeds release clean
+.PHONY: test lint model-test units top-short top-powerup powerup-seeds mutants synth pack figures cases model pnr pnr-seeds rx-seeds release clean
 
 # continuous integration
-STAGES := lint model-test $(addprefix unit-,$(UNIT_TESTS)) cells top-short synth pack mutants
+STAGES := lint model-test $(addprefix unit-,$(UNIT_TESTS)) cells top-short top-powerup synth pack mutants
 test: $(STAGES)
 	@echo "make test: stages $(STAGES)"
 	@echo "$(words $(STAGES)) passed, 0 failed"
@@ -42,6 +42,15 @@ unit-%:
 
 top-short:
 	@$(call RUN_LOGGED,RESET_DOMAINS="$(RESET_DOMAINS)" bash tb/top/short.sh)
+
+# Power-up from seeded register and RAM contents. Both seeds fail on the
+# power-up faults mended in 4816f41, and the sweep runs outside CI.
+POWERUP_SEEDS := 6 12
+top-powerup:
+	@$(call RUN_LOGGED,bash tb/top/powerup.sh $(POWERUP_SEEDS))
+
+powerup-seeds:
+	bash tb/top/powerup.sh $(shell seq 1 20)
 
 # planted faults of tests/mutants.csv, each must be caught by its check
 mutants:

@@ -17,7 +17,7 @@ DETAIL_LIMIT = 10
 FIRST_CROSSING_PS = 112500
 CROSSING_PS = 250000
 HOST_PERIOD_NS = 1000 / 60
-CORRUPT_KINDS = ("register", "sweep", "input_spy", "output_spy", "deferred", "playback")
+CORRUPT_KINDS = ("register", "sweep", "input_spy", "output_spy", "deferred", "playback", "powerup")
 PACKET_CODES = {packets.READ, packets.WRITE, packets.BLOCK_READ, packets.BLOCK_WRITE}
 
 
@@ -542,6 +542,24 @@ def check_playback(check, plan, answers, log, case, frames, stream_frames, expec
           f"crossings around it match the traffic")
 
 
+def check_powerup(check, plan, answers, results, corrupt):
+    """Each group of power-up reads answered in full with the values after configuration."""
+    spoil = corrupt == "powerup"
+    for group in check["groups"]:
+        members = group["packets"]
+        matched = 0
+        for p in members:
+            expect = plan[p]["expect"]
+            spoiled = spoil and "data" in expect and expect.get("mask", 1) & 1
+            ok, _ = matches(expect, answers[p], answers, spoiled)
+            spoil &= not spoiled
+            matched += ok
+        results.check(matched == len(members) > 0, "powerup", f"{check['label']} {group['name']}: "
+                                                             f"{len(members) - matched} of {len(members)} answers "
+                                                             f"differ from the values after configuration")
+        print(f"host_check: {check['label']} {group['name']}: {matched} of {len(members)} as after configuration")
+
+
 def load_plan(host):
     plan = []
     for index, entry in enumerate(host["packets"]):
@@ -601,6 +619,8 @@ def main():
             elif kind == "playback":
                 check_playback(check, plan, answers, log, case, frames, stream_frames, expected, results,
                                arguments.corrupt, calibration, geometry)
+            elif kind == "powerup":
+                check_powerup(check, plan, answers, results, arguments.corrupt)
             else:
                 raise CheckError(f"unknown check kind {kind!r}")
     except (CheckError, OSError, ValueError, KeyError, packets.PacketError) as error:

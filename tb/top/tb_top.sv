@@ -1639,6 +1639,121 @@ module tb_top;
     $display("%0d passed, %0d failed", passed, failed);
   endtask
 
+`ifdef POWERUP
+  // power-up start
+  // The power-up build leaves every variable without an initial value to the
+  // seed. A start with every sampled word zero means that the seed never
+  // reached the model, and such a run would prove nothing, so it stops here.
+`ifndef POWER_ON_FLAGS
+`define POWER_ON_FLAGS {dut.clocks.power_on_reset, dut.core_power_on, dut.rx[0].power_on, dut.rx[1].power_on}
+`endif
+  localparam int START_WORDS = 12;
+
+  // Asynchronous resets are made to rise 2 ps after the start, as a power-on
+  // cell's output rises with the supply. A reset that is high from time 0
+  // gives no edge, and the flops behind it would keep their power-up values
+  // until their first clock, which silicon does not do.
+  task automatic power_on_edges(input bit level);
+    if (level) begin
+      force dut.clocks.power_on_reset = 1'b1;
+      force dut.clocks.ref_domain.stages = 3'b111;
+      force dut.clocks.rx_left_domain.stages = 3'b111;
+      force dut.clocks.rx_right_domain.stages = 3'b111;
+      force dut.clocks.core_domain.stages = 3'b111;
+      force dut.clocks.tx_domain.stages = 3'b111;
+      force dut.clocks.host_domain.stages = 3'b111;
+    end else begin
+      force dut.clocks.power_on_reset = 1'b0;
+      force dut.clocks.ref_domain.stages = 3'b000;
+      force dut.clocks.rx_left_domain.stages = 3'b000;
+      force dut.clocks.rx_right_domain.stages = 3'b000;
+      force dut.clocks.core_domain.stages = 3'b000;
+      force dut.clocks.tx_domain.stages = 3'b000;
+      force dut.clocks.host_domain.stages = 3'b000;
+    end
+  endtask
+
+  task automatic release_power_on();
+    release dut.clocks.power_on_reset;
+    release dut.clocks.ref_domain.stages;
+    release dut.clocks.rx_left_domain.stages;
+    release dut.clocks.rx_right_domain.stages;
+    release dut.clocks.core_domain.stages;
+    release dut.clocks.tx_domain.stages;
+    release dut.clocks.host_domain.stages;
+  endtask
+
+  // Flops that the RTL starts from the bitstream but that no power-on source
+  // sets. A force and release leaves the value until the flop's next write.
+  task automatic scatter_configured_flops();
+    logic [4:0] toggles;
+    logic [6:0] flags;
+    toggles = 5'($urandom);
+    flags = 7'($urandom);
+    force dut.host_registers.request_toggle = toggles;
+    force dut.host_registers.ref_divided = flags[0];
+    force dut.ref_registers.target.acknowledge_flag = flags[1];
+    force dut.rx[0].registers.target.acknowledge_flag = flags[2];
+    force dut.rx[1].registers.target.acknowledge_flag = flags[3];
+    force dut.core_registers.target.acknowledge_flag = flags[4];
+    force dut.tx_registers.target.acknowledge_flag = flags[5];
+    release dut.host_registers.request_toggle;
+    release dut.host_registers.ref_divided;
+    release dut.ref_registers.target.acknowledge_flag;
+    release dut.rx[0].registers.target.acknowledge_flag;
+    release dut.rx[1].registers.target.acknowledge_flag;
+    release dut.core_registers.target.acknowledge_flag;
+    release dut.tx_registers.target.acknowledge_flag;
+    $display("tb_top: configured flops started as request toggles %b, reference divider %b, acknowledges %b",
+             toggles, flags[0], flags[5:1]);
+  endtask
+
+  // The RTL's own initial values are set by processes of time 0 too, so
+  // everything here waits 1 ps for them.
+  initial begin
+    logic [63:0] words [START_WORDS];
+    string       text;
+    int          nonzero;
+
+    #1;
+    words[0] = 64'(dut.rx[0].receivers.links.counters.counts[0]);
+    words[1] = 64'(dut.rx[1].receivers.links.counters.copy[13]);
+    words[2] = 64'(dut.input_slots[0].slots.memory[0]);
+    words[3] = 64'(dut.input_slots[6].slots.memory[300]);
+    words[4] = dut.output_slots.memory[7][63:0];
+    words[5] = 64'(dut.spy.spy_input.banks[0].memory[0]);
+    words[6] = dut.spy.spy_output.memory[3][63:0];
+    words[7] = 64'(dut.core.lanes[4].decode.table_low[0]);
+    words[8] = 64'(dut.core.lanes[2].stitch.geometry[5]);
+    words[9] = 64'(dut.rx[0].receivers.links.search.memory[2]);
+    words[10] = 64'(dut.core.histogram.bank[3].bank.fill_memory[9]);
+    words[11] = {52'd0, dut.core.tables.copy_pending, dut.core.tables.target_mirror, dut.core.tables.target_version,
+                 dut.core.tables.target_module, dut.core.tables.target_cell};
+    text = "";
+    nonzero = 0;
+    foreach (words[i]) begin
+      text = {text, $sformatf(" %0h", words[i])};
+      nonzero += words[i] != 0;
+    end
+    $display("tb_top: power-up words%s", text);
+    if (nonzero == 0)
+      $fatal(1, "tb_top: every sampled word is zero at power-up, so the start is not random");
+
+    $display("tb_top: power-on flags %b, power-on count %0d", `POWER_ON_FLAGS, dut.clocks.power_on_count);
+    if (&`POWER_ON_FLAGS && dut.clocks.power_on_count == 0)
+      pass_check();
+    else
+      fail_check("power-on", "a power-on flag starts released, as the configuration never leaves it");
+
+    scatter_configured_flops();
+    power_on_edges(1'b0);
+    #1;
+    power_on_edges(1'b1);
+    #1;
+    release_power_on();
+  end
+`endif
+
   // main
   initial begin
     string path;

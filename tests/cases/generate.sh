@@ -14,3 +14,5 @@ done
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case table_entries --out "$out/top_table_entries"
 # a second crossing zero in the checked part
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case crossing_zero --out "$out/top_crossing_zero"
+# power-up reads of every counter and table entry, run from random starts by tb/top/powerup.sh
+PYTHONPATH=model:host python3 tb/top/powerup_case.py --out "$out/top_powerup"
