@@ -55,6 +55,10 @@ Levels
                          points)
    netlist               the clean case on the synthesized      ``make netlist-smoke``, outside CI
                          image, word for word, same latency
+   power-up              the image from seeded flip-flops and   ``make top-powerup`` (seeds 6 and
+                         RAMs: counters, registers and table    12), ``make powerup-seeds`` (1 to
+                         entries as after configuration, and    20) outside CI (see `Power-up
+                         every output word                      runs`_)
    four-state start-up   no X on 64 control signals and the     ``make fourstate``, outside CI
                          outputs after each domain's reset,
                          in Icarus from yosys's plain-Verilog
@@ -498,6 +502,108 @@ so every aligner's request and then its lock state went unknown. Because a zero
 shifted by any amount is zero in the fabric, only the form was changed, and each
 request bit is now decoded from the index with the request in every term. On
 commit bb609fa the run gave 74 passed, 0 failed, with the planted fault caught.
+
+
+Power-up runs
+-------------
+
+Silicon starts with no value in any flip-flop or RAM, so we also run the image
+from seeded contents. ``tb/top/powerup.sh SEED...`` builds ``tb_top`` with
+``--x-initial unique``, ``--x-assign unique`` and ``POWERUP`` into its own
+folder and runs the case ``top_powerup`` once per seed with
+``+verilator+rand+reset+2 +verilator+seed+N``. Every variable without an
+initial value then starts from the seed, the RAM arrays of the RTL included.
+The RTL build instantiates none of the sim/ecp5 RAM models, and the I/O, clock
+and PLL models that it does use keep their declared values.
+
+At 1 ps, once the RTL's own initial values are in place, the testbench prints
+twelve words of RAMs and table controller flops and stops the run if all of
+them are zero, because the seed would then not have reached the model. It
+checks that the power-on reset, its count, the core power-on flag and the
+power-on flags of both rx sides start as the configuration gives them. The
+request toggles, the reference divider and the five target acknowledges are
+started from the configuration in the RTL without being power-on sources, so
+the testbench gives them values from the seed. The power-on reset and the six
+domain reset stages are then pulled low for 1 ps and rise again at 2 ps, as a
+power-on cell's output rises with the supply. A reset that is high from time 0
+gives no edge in simulation, and the asynchronous resets behind it would not
+act before their first clock, which silicon does not do.
+
+The case carries 2,000 crossings of ordinary traffic, every output word checked
+against the model as in the other cases, and the reads below, which
+``tb/top/host_check.py`` counts group by group.
+
+.. table:: Power-up reads of ``top_powerup``
+   :widths: 18 16 66
+
+   ===============  =============  ================================================
+   group            from crossing  expected
+   ===============  =============  ================================================
+   core             4              during the table load, before any crossing has
+                                   entered the core: ``TABLE_REFUSED``,
+                                   ``OVERFLOWS``, ``CAPS``, ``DROPPED_CELLS`` and
+                                   the eight ``SLOT_MISMATCHES`` zero,
+                                   ``MODULE_ENABLE`` 0xFF, ``SEED_THRESHOLD`` 100,
+                                   and ``CORE_STATUS`` at version 0, not ready, at
+                                   both ends of the group
+   rx               8              ``CRC_ERRORS``, ``RETRAINS``,
+                                   ``HEADER_MISMATCHES`` and ``FRAMES`` of all
+                                   eight modules zero, with ``LINK_SUMMARY`` bits
+                                   15 to 0 zero before and after, so no module was
+                                   in lock
+   registers        after rx       ``SCRATCH``, ``BRIDGE_ERRORS``, ``FC_CONTROL``,
+                                   ``FC_UNKNOWN`` zero, ``SPY_CONTROL`` armed,
+                                   ``SPY_STATUS`` bits 3 to 0 zero
+   tables           80             ``CORE_STATUS`` ready at version 0, then all
+                                   768 calibration and geometry entries of version
+                                   1 equal to ``rtl/tables``
+   after traffic    1750           ``DROPPED_CELLS`` and ``TABLE_REFUSED`` zero,
+                                   ``OVERFLOWS`` and ``CAPS`` between the model's
+                                   counts after ``lock_by`` and over the whole
+                                   case (1 cap), the three error counters of every
+                                   module zero, ``LINK_SUMMARY`` 0xFFFF,
+                                   ``SPY_STATUS`` bits 3 to 0 zero, ``FC_UNKNOWN``
+                                   zero
+   ===============  =============  ================================================
+
+Version 0 is active from configuration on, so a host can never read it as it
+was loaded. A host read returns the inactive version, and the refresh after a
+commit overwrites version 0 from version 1 before reads are taken again.
+Version 0 is therefore checked only through the output words and
+``DROPPED_CELLS``. Every cell of every module is among the twelve kept with
+some energy in at least one checked crossing, but a wrong entry of a cell whose
+energy joins no cluster can still leave every word unchanged. The counters of
+the tx domain, the spy contents and the frames before lock are not checked at
+power-up, because ``NOT_DELIVERED`` counts the not-delivered frames sent while
+the tables load and unfilled spy entries are not specified.
+
+A seed passes only when the testbench reaches its summary with no failure, the
+power-up lines are in its log, and every group was answered in full. After the
+seeds ``powerup.sh`` runs the model from zeros (``+verilator+rand+reset+0``),
+which must stop on the zero check, and checks the answers of the first passing
+seed again with one expectation spoiled, which must fail the power-up check.
+``make test`` runs seeds 6 and 12 (``make top-powerup``, about 13 s a seed
+after a build of about 130 s), and ``make powerup-seeds`` runs seeds 1 to 20.
+``make top-short`` also runs ``top_powerup`` from zeros as an ordinary case.
+
+.. table:: Seeds 1 to 20
+   :widths: 22 78
+
+   ==========================  ==================================================
+   RTL                         result
+   ==========================  ==================================================
+   7e60c6c, before the         every seed fails on the link counters (8 to 32 of
+   power-up mends of 4816f41   the 32 read nonzero). Seeds 6 and 14 also fail on
+                               the traffic (204 and 305 crossings differ) from a
+                               wrong version 0 entry, and seed 6 on
+                               ``DROPPED_CELLS`` (245). Seed 12 reads module 1,
+                               cell 4 of version 1 as calibration 0x2753E and
+                               geometry 0x77D947AD
+   this branch                 every seed passes
+   ==========================  ==================================================
+
+The run on 7e60c6c used these testbench files with the rx power-on flags left
+out of the flag check, since that commit has none.
 
 
 Bridge testbench
