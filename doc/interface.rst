@@ -325,7 +325,9 @@ activity or a reset.
    freeze before the core's first       acted on at that crossing start when the spy is
    crossing start after configuration   armed and not frozen then; the spy freezes
    (during the table load) or a core    without capturing a crossing of its own, so the
-   reset                                newest entry is the last one captured before
+   reset                                newest entry is the last one captured before.
+                                        A request that reaches the core while its
+                                        reset is asserted is dropped
    freeze by command, register or link  the spy stops at the end of the crossing in
    error in the same crossing           which the first request came; the cause field
                                         names the lowest cause number among them
