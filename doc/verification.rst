@@ -595,25 +595,6 @@ seed again with one expectation spoiled, which must fail the power-up check.
 after a build of about 130 s), and ``make powerup-seeds`` runs seeds 1 to 20.
 ``make top-short`` also runs ``top_powerup`` from zeros as an ordinary case.
 
-.. table:: Seeds 1 to 20
-   :widths: 22 78
-
-   ==========================  ==================================================
-   RTL                         result
-   ==========================  ==================================================
-   7e60c6c, before the         every seed fails on the link counters (8 to 32 of
-   power-up mends of 4816f41   the 32 read nonzero). Seeds 6 and 14 also fail on
-                               the traffic (204 and 305 crossings differ) from a
-                               wrong version 0 entry, and seed 6 on
-                               ``DROPPED_CELLS`` (245). Seed 12 reads module 1,
-                               cell 4 of version 1 as calibration 0x2753E and
-                               geometry 0x77D947AD
-   this branch                 every seed passes
-   ==========================  ==================================================
-
-The run on 7e60c6c used these testbench files with the rx power-on flags left
-out of the flag check, since that commit has none.
-
 
 Bridge testbench
 ----------------
