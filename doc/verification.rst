@@ -652,7 +652,9 @@ alike. That build lacks the power-on edge of the power-up runs, so the host
 flip-flops with an asynchronous reset keep their seeded values until the first
 bridge clock, and seeds 1, 3 and 9 fail the bridge pin check there (``usb_rd_n``
 low with ``usb_oe_n`` high at 9.3 ns) on either core. This is a fault of that
-build, not of the image.
+build, not of the image. In ``tb/top/powerup.sh`` at seeds 1 to 8, the same
+older ``tpg_core.sv`` fails seeds 2, 3, 4, 5 and 8 on this check alone, and
+seeds 1, 6 and 7 pass.
 
 The rx counter testbench runs the counters alone. The timing of the first host
 read after an rx reset, through the register target, is not simulated.
