@@ -45,7 +45,7 @@ top-short:
 
 # Power-up from seeded register and RAM contents. Both seeds fail on the
 # power-up faults mended in 4816f41, and the sweep runs outside CI.
-POWERUP_SEEDS := 6 12
+POWERUP_SEEDS := 2 6 12
 top-powerup:
 	@$(call RUN_LOGGED,bash tb/top/powerup.sh $(POWERUP_SEEDS))
 

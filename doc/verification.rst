@@ -591,7 +591,7 @@ power-up lines are in its log, and every group was answered in full. After the
 seeds ``powerup.sh`` runs the model from zeros (``+verilator+rand+reset+0``),
 which must stop on the zero check, and checks the answers of the first passing
 seed again with one expectation spoiled, which must fail the power-up check.
-``make test`` runs seeds 6 and 12 (``make top-powerup``, about 13 s a seed
+``make test`` runs seeds 2, 6 and 12 (``make top-powerup``, about 13 s a seed
 after a build of about 130 s), and ``make powerup-seeds`` runs seeds 1 to 20.
 ``make top-short`` also runs ``top_powerup`` from zeros as an ordinary case.
 
@@ -610,19 +610,15 @@ the power-up runs above.
 
 .. list-table:: Power-up checks
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 28 72
 
    * - check
      - what
-     - result
    * - ``make unit-cluster``, power-up runs
      - seeds 1 to 8, the reset held for three clocks, then four crossings. The
        first has sixteen seeds and no cell energy, so every word must carry
        zero energy and no cells, and every word is checked against the model
        as in the ordinary run
-     - 130 passed, 0 failed per seed; on the RTL of commit 381cb5d every seed
-       fails, with all 16 words of the first crossing wrong and 37 to 41 port
-       clashes flagged
    * - ``make unit-rxcounters``
      - seeds 1 to 4. Sixteen instances each read one address at every clock
        from the second edge of the power-on clear (held for four edges) to
@@ -631,30 +627,14 @@ the power-up runs above.
        ``fffffffe``, clears one counter and keeps the others, and clears one
        with an event pending (0 or 1 afterwards). A run fails if fewer than
        250 of the 256 power-up words are nonzero
-     - 498 passed, 0 failed per seed; on 381cb5d 154 to 181 checks fail per
-       seed
    * - ``tb_top``, kind ``slot write in reset``
      - at every core clock edge, the output slot buffer's write enable must be
-       low while the core reset is asserted
-     - ``make top-short`` passes; the random-start runs are below
+       low while the core reset is asserted. It can fire only in a run from
+       seeded contents, and CI's power-up seed 2 starts ``writing`` at 1
 
-Four faults planted by hand in ``tpg_rx_counters.sv`` are each caught by the rx
-counter testbench: no saturation, no single clear, no counting, and a zero read
-only for addresses above the walk's index rather than from it.
-
-The slot write check was run on ``top_clean`` in a random-start build, made with
-``tb/top/run.sh --files`` and a file list that adds ``--x-initial unique``, at
-seeds 1 to 12. With the ``tpg_core.sv`` of 381cb5d it fired at the first core
-edge (37.5 ns) for the seven seeds whose ``writing`` starts at 1 (2, 3, 4, 5, 8,
-9 and 12), and with the current one it never fired. Verilator draws that
-register's power-up value from its name and the seed, so both builds start it
-alike. That build lacks the power-on edge of the power-up runs, so the host
-flip-flops with an asynchronous reset keep their seeded values until the first
-bridge clock, and seeds 1, 3 and 9 fail the bridge pin check there (``usb_rd_n``
-low with ``usb_oe_n`` high at 9.3 ns) on either core. This is a fault of that
-build, not of the image. In ``tb/top/powerup.sh`` at seeds 1 to 8, the same
-older ``tpg_core.sv`` fails seeds 2, 3, 4, 5 and 8 on this check alone, and
-seeds 1, 6 and 7 pass.
+Four faults planted in a copy of ``tpg_rx_counters.sv`` are each caught by the
+rx counter testbench: no saturation, no single clear, no counting, and a zero
+read only for addresses above the walk's index rather than from it.
 
 The rx counter testbench runs the counters alone. The timing of the first host
 read after an rx reset, through the register target, is not simulated.
