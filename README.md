@@ -26,7 +26,7 @@ Every stage and script writes under `build/`, or under the folder given as `BUIL
 Full-size runs are separate targets: `make figures` (model figures over 10,000 crossings), `make pnr` (place and
 route, grade 8, seed 5), `make pnr SPEED=7`, `make pnr-seeds` (the committed seed and three others side by side),
 `make netlist-smoke` (the clean case on the synthesized netlist), `make fourstate` (start-up in Icarus with unknown
-registers), `make coverage` (line coverage of the RTL by the short top-level run, bar 90 %), `make model` (Murphi
+registers), `make powerup-seeds` (the power-up run on seeds 1 to 20), `make coverage` (line coverage of the RTL by the short top-level run, bar 90 %), `make model` (Murphi
 models, needs the `rumur` package), `make rx-seeds` (the receiver testbench over its seed sweeps, with the drift
 allowance) and `make cases` (regenerates the top-level cases). `make release` runs the test command, the figures,
 the netlist, four-state and coverage checks, and `make pnr-seeds` on grade 8 and grade 7.
@@ -41,7 +41,7 @@ the netlist, four-state and coverage checks, and `make pnr-seeds` on grade 8 and
 | `host/fjord_host/` | host-side Python package: register map read from `doc/interface.rst`, packets, client |
 | `model/tests/`, `tools/tests/`, `host/tests/` | pytest suites |
 | `model/murphi/` | protocol models |
-| `tb/` | unit testbenches (`io`, `front`, `framer`, `histogram`, `cluster`, `rx`, `host`), the fabric cell models (`netlist`), the four-state run (`fourstate`) and the top-level testbench (`top`) |
+| `tb/` | unit testbenches (`io`, `front`, `framer`, `histogram`, `cluster`, `rx`, `rxcounters`, `host`, `spy`), the fabric cell models (`netlist`), the four-state run (`fourstate`) and the top-level testbench (`top`) |
 | `tests/cases/` | generated top-level cases, with `generate.sh` |
 | `constraints/`, `flow/`, `tools/` | LPF, synthesis and place-and-route scripts, checks |
 | `runs/` | records of the runs that decided something |
@@ -59,12 +59,25 @@ Met:
   10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 429b972, model unchanged since 6c067cf).
   The ordinary and seam crossings meet both bars alone, and the busy crossings do not (known issues).
 - The whole image, with the register bus, host bridge and spies, passes the top-level testbench on all short cases
-  (35 runs in `make top-short`): every output word equals the model's, and every checked crossing takes 5193 ns from
+  (40 runs in `make top-short`, commit 953385d): every output word equals the model's, and every checked crossing takes 5193 ns from
   input to output, 20 crossings. Checking starts once every module is in lock, and a case fails if the modules are
   not in lock by crossing 600.
 - Each domain reset alone in mid-traffic (reference, rx left, rx right, core, tx, host) and a reference reset
   followed by a core reset keep the latency and the words; after an rx reset only that side's modules are invalid,
   over one run of crossings each, and the first frame after every reset is checked (`tb/top/short.sh`).
+- Power-up from seeded flip-flops and RAM contents (`make top-powerup`, seeds 2, 6 and 12 in CI, and `make
+  powerup-seeds`, seeds 1 to 20, all passing on 953385d): every counter and register and the 768 table entries of
+  version 1 read as after configuration, and 2,000 crossings match the model word for word. The cluster unit
+  started from seeded contents with its reset held for three clocks, and the rx link counters read through their
+  power-on clear, pass their unit runs, and the output slot buffer is never written while the core reset is
+  asserted (`runs/powerup_seeds.md`).
+- Crossing numbers across a crossing zero (also after a core reset), a seed threshold written inside a sweep, table
+  entry writes beside the core counters, the spy re-armed within a crossing, and a spy freeze asked for during
+  the table load or just after a core reset each have a top-level case or unit run that failed on the sources
+  before its mend and passes now (`doc/verification.rst`).
+- `flow/pnr_seeds.sh` fails a seed on a non-zero exit of `flow/pnr.sh` or a missing bitstream, `flow/pnr.sh`
+  stamps only a passing run, and the route times `usb_clk` at its 60 MHz as a required clock
+  (`tools/tests/test_release_flow.py`, 21 tests, in CI).
 - Host access through the bridge pins, with the bridge clock drifting against the reference and the host stalling
   both FIFO directions: every register class read and written; an access to each domain while it is held in reset
   answered status 1 and never carried out, and a sweep of accesses across the end of each reset refused and then
@@ -122,6 +135,8 @@ Open: see the known issues below.
 | Busy crossings miss both model bars | the 1,944 crossings of 17 to 24 showers in the figure run give 96.24 % (bar 97 %) and a resolution ratio of 1.081 (bar 1.05), so `make figures` fails. The module sort's twelve cells per module, which the requirements fix, is the limit: with all 48 kept the same crossings give 99.59 % and 1.009 (`runs/model_figures.md`) |
 | The bridge's routed pin timing is not checked | R4's capture and launch are simulated at both ends of the pin plan's delays (`tb/host`, top-level host cases), but the routed insertion delay of `usb_clk` and the I/O buffer delays, which nextpnr does not model, are not checked on any seed; the budget in `doc/pins.rst` argues that the clock and data input buffers cancel |
 | Spy read-back is slow and read only in part by the tests | the bridge writes one byte per two clocks and a block read moves about one byte every four, so a whole spy takes about 4 ms; the top-level cases read entries around the newest crossing only |
+| Power-up rests on a running bridge clock and on configured block RAM | the RTL's own resets set every register that can write, count or request before the power-on reset has cleared it (`runs/powerup_seeds.md`), with these exceptions. The host-domain flip-flops, among them the spies' `armed` bit, are reset on `usb_clk` edges, so until the bridge clock runs they hold whatever the device gives them at configuration (the FPGA sets them to their reset values; silicon would not). The default tables are loaded from block RAM that configuration fills, and the slot buffers' tag checks rely on block RAM that configuration zeroes. `PAIR_SETTING` shows the previous or arbitrary tap for about 30 rx clocks after every rx reset. The top-level power-up run gives every domain about 30 reset edges, because the PLL model runs before lock, so a reset of only the three release edges is checked in the unit runs alone |
+| A re-arm inside a crossing may leave one torn output spy entry | the output spy decides its capture per clock from the arm level, so a re-arm that lands while a crossing's output entry is written can store part of it; no test reaches this |
 | Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
