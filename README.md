@@ -91,9 +91,9 @@ Met:
   marker at deskew, a failed check frame), and the two scan points that failed inside the eye were found to sample
   a CRC bit, not the header bit (`runs/rx_retrain.md`, `runs/rx_scan_points.md`).
 - The synthesized netlist passes the clean case word for word at the RTL's latency from crossing 600 on
-  (`make netlist-smoke`, with our own models of every fabric cell, netlist script of e5e3fdd), and the start-up in
-  Icarus shows no unknown value on 64 control signals and the output pins after their domain's reset, with every RAM but the
-  input and output slot buffers starting unknown (`make fourstate`, commit dbca2d2).
+  (`make netlist-smoke`, with our own models of every fabric cell, RTL of 0fac2fb), and the start-up in Icarus
+  shows no unknown value on 64 control signals and the output pins after their domain's reset, with every RAM but
+  the input and output slot buffers starting unknown (`make fourstate`, RTL of 0fac2fb).
 - The whole image of a28d219 routes on grade 8 with the committed seed 5, the route weighing every arc against its
   clock's target, and meets every clock: core 72.25 MHz (48), rx word 134.54 and 125.87 MHz (120), tx word 121.77
   MHz (100), reference 145.24 MHz (40), no hold violation, every clock-domain crossing within its bound, and the
@@ -117,8 +117,8 @@ Met:
 - Lint is clean (five recorded waivers in `flow/lint.vlt`), the model's, host package's and tools' unit tests pass
   (`make model-test`), and the protocol models pass with their counterexamples reproduced, the register transfer now
   with the bridge's reset flag (`doc/protocols.rst`).
-- The short top-level run covers 97.43 % of the RTL's lines (2,762 of 2,835 Verilator line points, bar 90 %) over
-  its 22 passing runs (`make coverage`, `runs/coverage.md`).
+- The short top-level run covers 97.76 % of the RTL's lines (2,793 of 2,857 Verilator line points, bar 90 %) over
+  its 27 passing runs (`make coverage` on 953385d, `runs/coverage.md`).
 - CI plants the faults of `tests/mutants.csv` (in the LPF, the module sort, the seeding, the bridge pins and the bus
   master) in copies of the tree, and each is caught by its check; rows whose line has gone stay listed.
 

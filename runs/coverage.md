@@ -138,3 +138,8 @@ synthesized netlist is not measured.
 On the sources of 2e7d556, with the top-level host cases added, `make coverage` gives 97.43 % (2,762 of 2,835 line
 points over 22 runs, bar 90 %). The run before missed 50 of 1,830 line points, and this one misses 73 of 2,835.
 The per-file misses were not listed for this run.
+
+## With the mends of power-up state, crossing numbers, seed threshold, table entries and spy freezes
+
+On 953385d (RTL of 0fac2fb) `make coverage` gives 97.76 % (2,793 of 2,857 line points over 27 runs, bar 90 %), and
+the truncated run is refused. The per-file misses were not listed for this run.
