@@ -1233,7 +1233,9 @@ itself: word 10 is the tag the reader expects, and word 11 its upper bits with
 the written flag equal to the stored valid bit. The slot reader's own compare
 then makes a module valid exactly when its stored valid bit is set and it is
 enabled. During a playback the input spy does not capture and link errors are
-not looked for. A core reset ends a playback.
+not looked for, so a freeze during a playback leaves the newest index and its
+crossing number at the last crossing captured before the playback. A core reset
+ends a playback.
 
 **Status.** One clock after every crossing start the core copies the frozen
 flag, the cause, the newest index and its crossing number into a register set
