@@ -294,9 +294,15 @@ timer, in a rectangle beside its bank before placement:
 ========== ===================== ================================================
 Region     Grid (x, y)           Logic held there
 ========== ===================== ================================================
-rx_left    1 to 18, 40 to 94     ``rx[0]``, the left receivers (modules 0 to 3)
-rx_right   108 to 125, 40 to 94  ``rx[1]``, the right receivers (modules 4 to 7)
-tx         100 to 125, 40 to 94  ``framer``, ``tx_timer``, ``tx_pins``
+rx_left    1 to 18, 40 to 94     ``rx[0]``, the left receivers (modules 0 to 3),
+                                 and the rx left reset flip-flops
+rx_right   108 to 125, 40 to 94  ``rx[1]``, the right receivers (modules 4 to 7),
+                                 and the rx right reset flip-flops
+tx         100 to 125, 40 to 94  ``framer``, ``tx_timer``, ``tx_pins`` and the tx
+                                 reset flip-flops
+spy        19 to 107, 40 to 94   ``spy``, both spies' control, and the select
+                                 between slot data and playback
+core_reset 54 to 72, 40 to 60    the core reset flip-flops, in the die's centre
 ========== ===================== ================================================
 
 Only LUT, flip-flop and distributed-RAM cells are constrained in these regions. Each region has room for about
@@ -328,9 +334,12 @@ row 70 and banks 4 to 7 take row 82, between columns 19 and 107, clear of the re
 sweep RAMs stand in partition-column order, read from the tile origins in ``rtl/tpg_geometry_pkg.sv``, with each
 bank's fill RAM in the middle of its own eight columns, so the two banks that cover one partition column sit one
 above the other. The four block RAMs of the output slot buffer are bound to row 46 inside the tx region,
-because the framer reads them at 100 MHz and the placer once put one of them 50 columns away from it. The other
-block RAMs are placed freely. The whole-image runs with this layout are recorded in
-``runs/pnr_g8_layout.md``.
+because the framer reads them at 100 MHz and the placer once put one of them 50 columns away from it. The eight
+input slot buffers are bound to row 70 at the inner edge of their side's receiver region, because each is written
+at the rx word rate and the placer put three of them on the far half of the die. The other block RAMs are placed
+freely. The whole-image runs with this layout are recorded in
+``runs/pnr_g8_layout.md``, and those with the spy, reset and input slot constraints in
+``runs/pnr_g8_seeds_91483f0.md``.
 
 ``flow/pnr.sh`` places with the static placer and this floorplan, then routes the placed netlist with router1
 in a run of its own, so that a placement can be routed again without placing it anew. A netlist read with

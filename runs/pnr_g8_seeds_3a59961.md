@@ -59,7 +59,7 @@ core paths are the ranking merge that the tournament ranking has since replaced,
 pair search's centre check and the slot buffer read that the grade-7 pipelining has since registered
 (`ooc_g7_paths.md`). The rx left word clock of seed 1 passes by 0.12 ns.
 
-`pnr_g8_seeds_s1_placement.png` shows the routed placement of seed 1 by unit, in the three bands of the floorplan:
+`pnr_g8_seeds_s1_placement.png` (since given way to the placement picture of `pnr_g8_seeds_91483f0.md`) showed the routed placement of seed 1 by unit, in the three bands of the floorplan:
 the cluster unit (blue) on top, the lanes (green) in the middle and the histogram (red) at the bottom with its
 ranking as an island in the cluster's band, and the receivers (orange) and the framer (brown) beside their banks.
 
