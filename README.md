@@ -52,7 +52,8 @@ Figures below come from commit 2e7d556 unless a line names another. The RTL has 
 block's retrain decode (bb609fa) and in the mends of power-up state, crossing numbers across a crossing zero, the
 seed threshold inside a sweep, counter clears by table entry writes, the spy re-arm and the spy freeze before the
 first crossing start, up to 0fac2fb, and not after it. The test command passes on main. The netlist of these
-sources (floorplan of 91483f0) was placed on seven seeds and routed on six, and no route finished, so every
+sources (floorplan of 91483f0) was placed and routed on six grade-8 seeds and one grade-7 seed, and no route
+finished, so every
 routed figure below is of an older netlist and the release checks fail on the current one (known issues).
 
 Met:
@@ -130,7 +131,7 @@ Open: see the known issues below.
 | issue | reason |
 | --- | --- |
 | The image fills 87.5 % of the LUT cells, and routing is slow and depends on the seed | the histogram and cluster unit take 17,670 and 22,788 LUT cells against the customer's 6,000 and 14,100. The area re-plan (`doc/area_replan.rst`) reaches about 76 % of the LUT cells on its own estimates with all four of its steps, not the 75 % aimed at, and only its first step (the tournament ranking) is built; steps 2 to 4 (coarse seed-bin energy, 10-bit coarse bins, slot moments in ALU54B blocks) are not. With all steps the image would still be about 15 % over the customer's figure of about 51,000 LUTs. Of the four seeds of `make pnr-seeds` on the netlist of 3a59961 (85 % of the LUT cells), seeds 1 and 2 routed in about 205 minutes, seed 3 stalled with 68,269 arcs queued, and the committed seed 5 still had 20,094 queued when it was stopped after 232 minutes, so the release rule (the committed seed and one other) is not met on that netlist; on the netlist of 72df23c seed 5 had routed in 163 minutes (`runs/pnr_g8_seeds_3a59961.md`) |
-| The current sources do not route, and their placements miss the core, rx and bridge clocks in the placer's estimate | the netlist of 91483f0 (RTL of 0fac2fb, unchanged since; 87 % of the LUT cells) was placed on grade-8 seeds 5, 1, 2, 3, 4 and 7 and grade-7 seed 5. Every placement misses the core clock (38.23 to 49.35 MHz against 48), both rx word clocks (84.50 to 116.13 MHz against 120) and on most seeds the bridge clock (51.35 to 69.94 MHz against 60) in the estimate, with 20 to 25 % more wire than the netlist of 3a59961. None of the routes had finished when they were stopped (after 145 to 218 minutes of router1, with 73,847 to 133,324 of about 322,000 arcs queued), seed 6 never left strict legalisation, and router2 diverged, so the release checks (every clock, hold, the crossings and the pack through `flow/pnr_seeds.sh`) fail on these sources with no routed figure (`runs/pnr_g8_seeds_91483f0.md`). The causes found in the placed paths are RTL structure: one chain of spy control drives the input spy's 21 block RAMs at both ends of the die in one core clock (and its host side in one bridge clock), the tournament ranking's seed bank spreads over 50 columns, and the rx counter increment runs through its distributed RAM unregistered. Floorplan regions for the spy control, the domain reset flip-flops and the input slot buffers did not remove them. The spy control registered at its block RAMs, a register after the playback select and a pipelined rx counter increment are not built. No grade-7 route of any netlist with the register bus has finished |
+| The current sources do not route, and their placements miss the core, rx and bridge clocks in the placer's estimate | the netlist of 91483f0 (RTL of 0fac2fb, unchanged since; 87 % of the LUT cells) was placed on grade-8 seeds 5, 1, 2, 3, 4 and 7 and grade-7 seed 5. Every placement but grade-8 seed 3 (49.35 MHz) misses the core clock (38.23 to 46.79 MHz against 48), every one misses both rx word clocks (84.50 to 116.13 MHz against 120) and on most seeds the bridge clock (51.35 to 69.94 MHz against 60) in the estimate, with 20 to 25 % more wire than the netlist of 3a59961. None of the routes had finished when they were stopped (after 145 to 218 minutes of router1, with 73,847 to 133,324 of about 322,000 arcs queued), seed 6 never left strict legalisation, and router2 diverged, so the release checks (every clock, hold, the crossings and the pack through `flow/pnr_seeds.sh`) fail on these sources with no routed figure (`runs/pnr_g8_seeds_91483f0.md`). The causes found in the placed paths are RTL structure: one chain of spy control drives the input spy's 21 block RAMs at both ends of the die in one core clock (and its host side in one bridge clock), the tournament ranking's seed bank spreads over 50 columns, and the rx counter increment runs through its distributed RAM unregistered. Floorplan regions for the spy control, the domain reset flip-flops and the input slot buffers did not remove them. The spy control registered at its block RAMs, a register after the playback select and a pipelined rx counter increment are not built. No grade-7 route of any netlist with the register bus has finished |
 | Grade 7 has not been routed with the grade-7 paths in | the first grade-7 route (seed 1, netlist of a28d219, routed without the derived targets) missed both rx word clocks (116.09 and 106.02 MHz) on the aligner's CRC check. That check, the pair search and the tx slot-buffer read are now pipelined and run a third above their clocks out of context on grade 7, but a whole-image grade-7 placement of the pipelined sources still estimates the rx word clocks at 113.05 and 114.31 MHz, limited by the rx domain reset driven from one flip-flop far from the pairs and by an aligner flip-flop placed away from its logic (`runs/ooc_g7_paths.md`). A grade-7 route with the targets in the route run was started on the netlist of 3a59961 and stopped, stalled, after 142 minutes with 122,826 arcs queued (`runs/pnr_g8_seeds_3a59961.md`). The rx counter RAM path in `tpg_rx_counters` has no margin out of context on grade 7 |
 | The phase drift that the receivers hold is 77 ps, not 0.5 ns | the receivers do not track the phase after lock, and the centring sets the sampling margin no more finely than one scan step plus the points past an edge that pass by chance. In the receiver testbench every one of 68 seeds took 77 ps of drift either way after lock without an error, but only 2 took 0.5 ns, so `make rx-seeds` fails (specification, Input frame, Phase drift; `runs/rx_drift.md`). A centring that finds each edge to a tap during training is proposed, not built (`runs/rx_centring_proposal.md`) |
 | Busy crossings miss both model bars | the 1,944 crossings of 17 to 24 showers in the figure run give 96.24 % (bar 97 %) and a resolution ratio of 1.081 (bar 1.05), so `make figures` fails. The module sort's twelve cells per module, which the requirements fix, is the limit: with all 48 kept the same crossings give 99.59 % and 1.009 (`runs/model_figures.md`) |

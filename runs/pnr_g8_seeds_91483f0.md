@@ -44,8 +44,8 @@ in the die's centre, and the input slot block RAMs on row 70 at the inner edge o
 
 Placer estimates in MHz, against 48, 120, 120, 100, 60 and 40. Seed 6 did not leave strict legalisation in 65
 minutes and was stopped. The wire after placement is 20 to 25 % above that of the netlist of 3a59961 (610,000 to
-638,000, `pnr_g8_seeds_3a59961.md`), and every seed misses the core, both rx word clocks and, on most seeds, the
-bridge clock in the estimate.
+638,000, `pnr_g8_seeds_3a59961.md`), and every seed but grade-8 seed 3 misses the core clock, every seed both rx word clocks
+and most seeds the bridge clock in the estimate.
 
 `tools/placed_paths.py` on seed 1 of 91483f0 gives the remaining causes:
 
