@@ -12,10 +12,11 @@ REGIONS = [
     # Only the read register of the output slot buffer is tx logic. The core's write logic keeps the buffer's
     # port names after flattening (output_slots.write_data), so the prefix must not take the whole buffer.
     ("tx", 100, 40, 125, 94, ("framer.", "output_slots.read_data", "tx_timer.", "tx_pins.", "clocks.tx_domain.")),
-    # Left free, the spy control and the select between slot data and playback went to the die's left edge, so
-    # every slot read crossed the die twice in one core clock. They are kept between the receiver regions, in the
-    # lower half with the slot buffers and the slot readers.
-    ("spy", 19, 40, 107, 94, ("spy.", "core.read_data")),
+    # Left free, the select between slot data and playback went to the die's left edge, so every slot read
+    # crossed the die twice in one core clock. It is kept between the receiver regions, in the lower half with the
+    # slot buffers and the slot readers. The spy control is left free to sit between its block RAMs on row 22 and
+    # the slot readers.
+    ("playback_select", 19, 40, 107, 94, ("core.read_data",)),
     ("core_reset", 54, 40, 72, 60, ("clocks.core_domain.",)),
 ]
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
@@ -171,3 +172,32 @@ for module in range(8):
     ctx.cells[cell_name].setAttr("BEL", sites[module % 4][1])
     input_bound += 1
 print(f"floorplan: {input_bound} input slot RAMs beside the receiver regions")
+
+# Input spy block RAMs
+# Block-RAM rows 70 and 82 are full and row 46 nearly so, and a router2 congestion map of a placement of 91483f0
+# put the most overused wires along rows 46 and 70 and inside the receiver regions, where the placer had put the
+# input spy's block RAMs, with the two halves of one bank up to 90 columns apart. Row 22 held five block RAMs.
+# The spy's banks go to row 22, each bank's two halves side by side, the banks of modules 0 to 3 (main banks 0
+# to 3 and shared bank 8) with the valid bits from the left edge and those of modules 4 to 7 (main banks 4 to 7
+# and shared bank 9) from the right edge, above their side's slot buffers.
+SPY_ROW = 22
+spy_sites = sorted(ctx.getBelLocation(bel).x for bel in ctx.getBels()
+                   if str(ctx.getBelType(bel)) == "DP16KD" and ctx.getBelLocation(bel).y == SPY_ROW)
+spy_bels = {ctx.getBelLocation(bel).x: str(bel) for bel in ctx.getBels()
+            if str(ctx.getBelType(bel)) == "DP16KD" and ctx.getBelLocation(bel).y == SPY_ROW}
+left_spy = [f"spy.spy_input.banks[{bank}].memory.0.{half}" for bank in (0, 1, 2, 3, 8) for half in (0, 1)]
+left_spy.append("spy.spy_input.valid_memory.0.0")
+right_spy = [f"spy.spy_input.banks[{bank}].memory.0.{half}" for bank in (4, 5, 6, 7, 9) for half in (0, 1)]
+if len(spy_sites) < len(left_spy) + len(right_spy):
+    raise RuntimeError(f"floorplan: {len(spy_sites)} block-RAM sites on row {SPY_ROW} for the input spy")
+spy_bound = 0
+for cell_name, x in list(zip(left_spy, spy_sites)) + list(zip(right_spy, reversed(spy_sites))):
+    if cell_name not in ctx.cells:
+        raise RuntimeError(f"floorplan: no block RAM {cell_name}")
+    ctx.cells[cell_name].setAttr("BEL", spy_bels[x])
+    spy_bound += 1
+unbound = [name for name, cell in ctx.cells if str(cell.type) == "DP16KD" and name.startswith("spy.spy_input.")
+           and name not in left_spy + right_spy]
+if unbound:
+    raise RuntimeError(f"floorplan: input spy block RAMs without a site: {unbound}")
+print(f"floorplan: {spy_bound} input spy block RAMs on row {SPY_ROW}")
