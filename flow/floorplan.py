@@ -181,10 +181,12 @@ print(f"floorplan: {input_bound} input slot RAMs beside the receiver regions")
 # to 3 and shared bank 8) with the valid bits from the left edge and those of modules 4 to 7 (main banks 4 to 7
 # and shared bank 9) from the right edge, above their side's slot buffers.
 SPY_ROW = 22
-spy_sites = sorted(ctx.getBelLocation(bel).x for bel in ctx.getBels()
-                   if str(ctx.getBelType(bel)) == "DP16KD" and ctx.getBelLocation(bel).y == SPY_ROW)
-spy_bels = {ctx.getBelLocation(bel).x: str(bel) for bel in ctx.getBels()
-            if str(ctx.getBelType(bel)) == "DP16KD" and ctx.getBelLocation(bel).y == SPY_ROW}
+spy_bels = {}
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    if str(ctx.getBelType(bel)) == "DP16KD" and loc.y == SPY_ROW:
+        spy_bels[loc.x] = str(bel)
+spy_sites = sorted(spy_bels)
 left_spy = [f"spy.spy_input.banks[{bank}].memory.0.{half}" for bank in (0, 1, 2, 3, 8) for half in (0, 1)]
 left_spy.append("spy.spy_input.valid_memory.0.0")
 right_spy = [f"spy.spy_input.banks[{bank}].memory.0.{half}" for bank in (4, 5, 6, 7, 9) for half in (0, 1)]
