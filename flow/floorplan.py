@@ -198,8 +198,10 @@ for cell_name, x in list(zip(left_spy, spy_sites)) + list(zip(right_spy, reverse
         raise RuntimeError(f"floorplan: no block RAM {cell_name}")
     ctx.cells[cell_name].setAttr("BEL", spy_bels[x])
     spy_bound += 1
-unbound = [name for name, cell in ctx.cells if str(cell.type) == "DP16KD" and name.startswith("spy.spy_input.")
-           and name not in left_spy + right_spy]
+unbound = []
+for cell_name, cell in ctx.cells:
+    if str(cell.type) == "DP16KD" and cell_name.startswith("spy.spy_input.") and cell_name not in left_spy + right_spy:
+        unbound.append(cell_name)
 if unbound:
     raise RuntimeError(f"floorplan: input spy block RAMs without a site: {unbound}")
 print(f"floorplan: {spy_bound} input spy block RAMs on row {SPY_ROW}")
