@@ -291,19 +291,19 @@ the transmit pairs share the right edge with the right receivers. Left to itself
 word-clock period. ``flow/floorplan.py`` therefore holds each side's receiver logic, and the framer with the tx
 timer, in a rectangle beside its bank before placement:
 
-========== ===================== ================================================
-Region     Grid (x, y)           Logic held there
-========== ===================== ================================================
-rx_left    1 to 18, 40 to 94     ``rx[0]``, the left receivers (modules 0 to 3),
-                                 and the rx left reset flip-flops
-rx_right   108 to 125, 40 to 94  ``rx[1]``, the right receivers (modules 4 to 7),
-                                 and the rx right reset flip-flops
-tx         100 to 125, 40 to 94  ``framer``, ``tx_timer``, ``tx_pins`` and the tx
-                                 reset flip-flops
-spy        19 to 107, 40 to 94   ``spy``, both spies' control, and the select
-                                 between slot data and playback
-core_reset 54 to 72, 40 to 60    the core reset flip-flops, in the die's centre
-========== ===================== ================================================
+=============== ===================== ================================================
+Region          Grid (x, y)           Logic held there
+=============== ===================== ================================================
+rx_left         1 to 18, 40 to 94     ``rx[0]``, the left receivers (modules 0 to 3),
+                                      and the rx left reset flip-flops
+rx_right        108 to 125, 40 to 94  ``rx[1]``, the right receivers (modules 4 to 7),
+                                      and the rx right reset flip-flops
+tx              100 to 125, 40 to 94  ``framer``, ``tx_timer``, ``tx_pins`` and the tx
+                                      reset flip-flops
+playback_select 19 to 107, 40 to 94   the select between slot data and playback
+                                      (``core.read_data``)
+core_reset      54 to 72, 40 to 60    the core reset flip-flops, in the die's centre
+=============== ===================== ================================================
 
 Only LUT, flip-flop and distributed-RAM cells are constrained in these regions. Each region has room for about
 twice the logic given to it, so the constraint sets where the logic goes without crowding it. The script stops
@@ -336,8 +336,13 @@ bank's fill RAM in the middle of its own eight columns, so the two banks that co
 above the other. The four block RAMs of the output slot buffer are bound to row 46 inside the tx region,
 because the framer reads them at 100 MHz and the placer once put one of them 50 columns away from it. The eight
 input slot buffers are bound to row 70 at the inner edge of their side's receiver region, because each is written
-at the rx word rate and the placer put three of them on the far half of the die. The other block RAMs are placed
-freely. The whole-image runs with this layout are recorded in
+at the rx word rate and the placer put three of them on the far half of the die. The input spy's 21 block RAMs are
+bound to row 22, which otherwise holds only the cluster unit's five tables: the banks of modules 0 to 3 (main banks
+0 to 3, shared bank 8) and the valid bits from the left edge, those of modules 4 to 7 (main banks 4 to 7, shared
+bank 9) from the right edge, each bank's two halves side by side. Rows 70 and 82 are full and row 46 nearly so, a
+router2 congestion map of a placement of 91483f0 put the most overused wires along rows 46 and 70 and inside the
+receiver regions, and the placer had put the spy's block RAMs there, with the two halves of one bank up to 90
+columns apart. The other block RAMs are placed freely. The whole-image runs with this layout are recorded in
 ``runs/pnr_g8_layout.md``, and those with the spy, reset and input slot constraints in
 ``runs/pnr_g8_seeds_91483f0.md``.
 
