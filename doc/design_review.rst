@@ -218,7 +218,7 @@ only the requirements and the plan. Its findings are A1 to A10.
      - ``tb/histogram``: a full list followed two crossings later by a sparse crossing
        on the same engine
    * - A3
-     - A crossing stays 133 clocks in the core, so 12 crossings are in flight
+     - A crossing stays 134 clocks in the core, so 12 crossings are in flight
        and a core reset of 13 to 24 clocks drops 13, more than the top-level
        testbench allows.
      - moderate

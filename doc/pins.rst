@@ -300,12 +300,12 @@ rx_right        108 to 125, 40 to 94  ``rx[1]``, the right receivers (modules 4 
                                       and the rx right reset flip-flops
 tx              100 to 125, 40 to 94  ``framer``, ``tx_timer``, ``tx_pins`` and the tx
                                       reset flip-flops
-playback_select 19 to 107, 40 to 94   the select between slot data and playback
-                                      (``core.read_data``)
 core_reset      54 to 72, 40 to 60    the core reset flip-flops, in the die's centre
 =============== ===================== ================================================
 
-Only LUT, flip-flop and distributed-RAM cells are constrained in these regions. Each region has room for about
+The select between slot data and playback sits in each slot reader after the register of the slot word, and the
+input spy's core side takes registered copies of the read, so neither has a region. Only LUT, flip-flop and
+distributed-RAM cells are constrained in these regions. Each region has room for about
 twice the logic given to it, so the constraint sets where the logic goes without crowding it. The script stops
 nextpnr with an error when a region matches no cell, so a renamed instance cannot silently leave a region empty.
 

@@ -388,7 +388,8 @@ valid bit, and it counts a mismatch of an enabled module. Block RAM contents
 are zero after configuration, so the written flag is clear in every slot until
 the first good frame. Ten words of 36 bits give 360 bits per crossing, more
 than the 28 bits per clock that decode takes over twelve clocks, so a small
-gearbox per lane keeps decode fed from the fifth clock on.
+gearbox per lane keeps decode fed from the sixth clock on. The reader registers
+each word from the slot buffer before it uses it.
 
 The read three crossings later follows from the arrival window: the last bit of
 crossing ``n`` reaches the pins at most 433 ns after phase 0 of ``n`` (150 ns of
@@ -889,10 +890,10 @@ range.
    stage                              clocks      ends
    =================================  ==========  =========================================
    arrival, receive, slot write       (3 cr.)     written before core crossing n + 3
-   slot read, decode, sort, stitch    28          first record at clock 28 of n + 3
-   histogram and seeding              50          seeds at clock 78
-   slots, merge, finalizer            46          clusters at clock 124
-   output slot write                  9           done at clock 133, crossing n + 14
+   slot read, decode, sort, stitch    29          first record at clock 29 of n + 3
+   histogram and seeding              50          seeds at clock 79
+   slots, merge, finalizer            46          clusters at clock 125
+   output slot write                  9           done at clock 134, crossing n + 14
    padding in the output slot         (4 cr.)     tx checks the slot tag in tx crossing n + 19
    framer and gearing                 (1 cr.)     first bit leaves at n + 20 and D
    **total**                          **20 cr.**
@@ -902,22 +903,22 @@ Core clocks count from the start of core crossing ``n + 3`` (12 clocks per
 crossing). Each unit's latency is a fixed build constant, so the schedule never
 depends on data.
 
-The core's own pipeline takes 134 clocks, about 11 crossings, and the output
+The core's own pipeline takes 135 clocks, about 11 crossings, and the output
 slot buffer pads the rest. Later stages (grade-7 pipelining, the energy sum) are
-absorbed in the padding, and the output does not move. The grade-7 pipelining
-so far stays outside the core. The receivers write one rx clock later, which the
+absorbed in the padding, and the output does not move. Inside the core, the
+slot reader's register on the slot word (one clock) is such a stage. The receivers write one rx clock later, which the
 input slot margin takes (see `Input slot buffers`_), and the framer reads the
 output slot buffer one tx clock earlier to make up for its read register, so the
 frame leaves at the same ``D``.
 
 **Crossings lost to a core reset.** Crossing ``n`` is in the core from clock 0
-of core crossing ``n + 3``, when its slots are read, to clock 133, when its
+of core crossing ``n + 3``, when its slots are read, to clock 134, when its
 last output word is written. At the start of core crossing ``k`` the twelve
 crossings ``k - 14`` to ``k - 3`` are in flight. A core reset of ``L`` clocks
 from that start drops them and the crossings that would start during it,
 ``12 + floor((L - 1) / 12)`` in all (13 for 13 to 24 clocks), and then those
 that start before the core reloads its tag at the next strobe. The oldest
-crossing lost is ``k - 14`` for a reset in clock 0 or 1 of core crossing
+crossing lost is ``k - 14`` for a reset in clocks 0 to 2 of core crossing
 ``k``, and ``k - 13`` later in it, so the top-level testbench accepts
 not-delivered frames from crossing ``k - 14`` on for a core reset requested in
 crossing ``k``.
@@ -1228,7 +1229,9 @@ block write has filled since configuration holds arbitrary words and valid bits.
 **Playback.** A playback starts at the first crossing start after the command's
 crossing or the register request, and plays indices ``newest + 1`` to
 ``newest`` once, one per crossing. The spy answers the slot readers' reads with
-the stored words, in the clock a slot buffer would, and makes the tag words
+the stored words one clock after a slot buffer would, from a registered copy of
+the read, and the slot reader takes them in place of its registered slot word,
+so the reader sees the same words in the same clocks. The spy makes the tag words
 itself: word 10 is the tag the reader expects, and word 11 its upper bits with
 the written flag equal to the stored valid bit. The slot reader's own compare
 then makes a module valid exactly when its stored valid bit is set and it is
@@ -1338,8 +1341,8 @@ register master (``master``), the domain register blocks with their targets
 stretcher, the timing block with the fast-command decoder (``timing``) and the
 spies (``spy``). The core domain's twelve counters are plain registers and make
 up most of ``core_registers`` (331 cells, 485 flip-flops). The select between
-slot data and playback (one LUT per bit, about 288 cells) sits in ``tpg_core``
-and is counted with the core's own logic. The host-local decode of the top
+slot data and playback (one LUT per bit, about 288 cells) sits in the slot
+readers and is counted with them. The host-local decode of the top
 level is counted wherever abc placed its cells, so the split between units moves
 by about 100 cells from one synthesis to the next. The receivers' row includes
 about 250 cells of 32-bit link counters and pair settings for the registers and

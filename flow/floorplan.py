@@ -12,11 +12,8 @@ REGIONS = [
     # Only the read register of the output slot buffer is tx logic. The core's write logic keeps the buffer's
     # port names after flattening (output_slots.write_data), so the prefix must not take the whole buffer.
     ("tx", 100, 40, 125, 94, ("framer.", "output_slots.read_data", "tx_timer.", "tx_pins.", "clocks.tx_domain.")),
-    # Left free, the select between slot data and playback went to the die's left edge, so every slot read
-    # crossed the die twice in one core clock. It is kept between the receiver regions, in the lower half with the
-    # slot buffers and the slot readers. The spy control is left free to sit between its block RAMs on row 22 and
-    # the slot readers.
-    ("playback_select", 19, 40, 107, 94, ("core.read_data",)),
+    # The select between slot data and playback sits in each slot reader, after the register of the slot word,
+    # and the spy's core side takes registered copies of the read, so neither needs a region.
     ("core_reset", 54, 40, 72, 60, ("clocks.core_domain.",)),
 ]
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")

@@ -125,11 +125,8 @@ module tpg_core
   assign crossing_tag = read_crossing.tag;
   assign crossing_bx  = read_crossing.bx;
 
-  // In playback the spy answers the slot reads, with the same timing.
-  logic [MODULES-1:0][35:0] read_data;
-
-  assign read_data = playback_active ? playback_data : slot_read_data;
-
+  // In playback the spy answers the slot reads one clock after the slot buffer
+  // would, and the reader takes its word after the register of the slot's.
   // lanes
   logic                          decode_first [MODULES];
   logic                          sort_first   [MODULES];
@@ -155,7 +152,9 @@ module tpg_core
       .module_enable (module_enable[lane]),
       .read_enable (slot_read_enable[lane]),
       .read_address (slot_read_address[lane]),
-      .read_data (read_data[lane]),
+      .read_data (slot_read_data[lane]),
+      .playback_active,
+      .playback_data (playback_data[lane]),
       .first_out (reader_first[lane]),
       .codes_out (codes[lane]),
       .lane_valid_out (reader_valid[lane]),

@@ -1,9 +1,12 @@
 // Slot reader of one lane. It reads the input slot of the crossing to deliver,
 // tag words first, so the tag and written flag are checked before any code
-// leaves. The ten frame words then go through a four-word delay line, and a
-// shifter takes the next 28 bits of the frame from it every clock as four
-// codes for decode, or zeros when the check failed or the module is disabled.
-// Latency from start to first_out is 6 clocks (LATENCY).
+// leaves. Each word returned by the slot buffer is registered here first, and
+// in playback the spy's word, which comes one clock later than the slot's,
+// takes its place after that register. The ten frame words then go through a
+// four-word delay line, and a shifter takes the next 28 bits of the frame from
+// it every clock as four codes for decode, or zeros when the check failed or
+// the module is disabled. Latency from start to first_out is 7 clocks
+// (LATENCY).
 module tpg_slot_reader
   import tpg_pkg::*;
 (
@@ -16,6 +19,8 @@ module tpg_slot_reader
   output logic              read_enable,
   output logic [8:0]        read_address,
   input  logic [35:0]       read_data,
+  input  logic              playback_active,
+  input  logic [35:0]       playback_data,
 
   output logic              first_out,
   output logic [CODE_W-1:0] codes_out [CELLS_PER_CLOCK],
@@ -24,7 +29,7 @@ module tpg_slot_reader
   output logic              mismatch_pulse
 );
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
 
   localparam logic [3:0] TAG_LOW_WORD  = 4'd10;
   localparam logic [3:0] TAG_HIGH_WORD = 4'd11;
@@ -68,25 +73,34 @@ module tpg_slot_reader
   assign read_enable  = !reset && (start || reading);
   assign read_address = {start ? crossing_in.tag[4:0] : slot, word};
 
-  // returned words
-  logic       data_valid;
-  logic [3:0] data_word;
+  // returned words, registered, two clocks after their address
+  logic        fetch_valid;
+  logic [3:0]  fetch_word;
+  logic        data_valid;
+  logic [3:0]  data_word;
+  logic [35:0] slot_data;
+  logic [35:0] data;
 
   always_ff @(posedge clk) begin
-    data_valid <= read_enable;
-    data_word  <= word;
+    fetch_valid <= read_enable;
+    fetch_word  <= word;
+    data_valid  <= fetch_valid;
+    data_word   <= fetch_word;
+    slot_data   <= read_data;
   end
+
+  assign data = playback_active ? playback_data : slot_data;
 
   // tag check
   logic high_match;
   logic lane_match;
   logic low_match;
 
-  assign low_match = read_data == expected.tag[35:0];
+  assign low_match = data == expected.tag[35:0];
 
   always_ff @(posedge clk) begin
     if (data_valid && data_word == TAG_HIGH_WORD)
-      high_match <= read_data[11] && read_data[10:0] == expected.tag[TAG_W-1:36];
+      high_match <= data[11] && data[10:0] == expected.tag[TAG_W-1:36];
     if (data_valid && data_word == TAG_LOW_WORD)
       lane_match <= high_match && low_match;
   end
@@ -100,7 +114,7 @@ module tpg_slot_reader
 
   // frame words
   // We keep only the last four words, not the frame. Word w arrives in clock
-  // 3 + w after start and beat b is selected in clock 5 + b, so the bits of
+  // 4 + w after start and beat b is selected in clock 6 + b, so the bits of
   // beat b, from f[16 + 28b] on, sit at window[8 * (11 - b)]. The delay
   // line also runs while the next crossing's tag words arrive, because the
   // last two beats still need words 8 and 9 then.
@@ -110,7 +124,7 @@ module tpg_slot_reader
   logic [WINDOW_W-1:0] window;
 
   always_ff @(posedge clk) begin
-    delayed[0] <= read_data;
+    delayed[0] <= data;
     for (int age = 1; age < 4; age++)
       delayed[age] <= delayed[age - 1];
   end

@@ -1,7 +1,8 @@
 // Input spy: the last 128 crossings of the eight raw frames as the core read
 // them from the slot buffers, with their valid bits. The core side writes the
 // words as they leave the slots and, in playback, answers the slot reads with
-// them and with made-up tag words. The host side reaches the same block RAMs
+// them and with made-up tag words, one clock after the slot buffer would, from
+// a registered copy of the read. The host side reaches the same block RAMs
 // through their second port, one nibble per clock, because the window's 32-bit
 // words do not line up with the 36-bit frame words.
 module tpg_spy_input
@@ -84,13 +85,22 @@ module tpg_spy_input
 
   assign play_now = read_start ? play_next : playing;
 
-  // words returned by the slots, one clock after their address
+  // words returned by the slots, one clock after their address, which is also
+  // when the playback repeats the read
   logic       data_valid;
   logic [3:0] data_word;
+  logic       play_now_late;
+  logic       read_start_late;
+  logic       play_next_late;
+  logic [6:0] play_index_late;
 
   always_ff @(posedge core_clk) begin
-    data_valid <= slot_read_enable;
-    data_word  <= slot_read_word;
+    data_valid      <= slot_read_enable;
+    data_word       <= slot_read_word;
+    play_now_late   <= play_now;
+    read_start_late <= read_start;
+    play_next_late  <= play_next;
+    play_index_late <= play_index_next;
   end
 
   // core port of every bank
@@ -101,9 +111,11 @@ module tpg_spy_input
   logic [BANKS-1:0][35:0]  core_write_data;
   logic [BANKS-1:0][35:0]  core_read_data;
 
-  // A bank port either writes the captured word of the crossing that ends or
-  // reads for the crossing that is played, never both in one clock, so one
-  // index and word select serves every bank.
+  // A bank port either writes the captured word of a crossing or reads for the
+  // crossing that is played, never both in one clock, because no crossing is
+  // both captured and played and a crossing's last write comes three clocks
+  // before the next crossing's first bank read, so one index and word select
+  // serves every bank. Every input of the port is a register.
   logic       core_writing;
   logic [6:0] core_index;
   logic [3:0] core_word;
@@ -111,8 +123,8 @@ module tpg_spy_input
 
   assign core_writing = capturing && data_valid && data_word < 4'd10;
   assign core_index   = core_writing ? capture_index : play_index;
-  assign core_word    = core_writing ? data_word : slot_read_word;
-  assign core_reading = !core_writing && play_now && slot_read_enable && slot_read_word < 4'd10;
+  assign core_word    = data_word;
+  assign core_reading = !core_writing && play_now_late && data_valid && data_word < 4'd10;
 
   always_comb
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -135,11 +147,19 @@ module tpg_spy_input
     end
 
   // host port of every bank
+  // The port's inputs are registered, because the banks sit at both ends of a
+  // block-RAM row. A read is asked for in HOST_READ, the banks read at the end
+  // of HOST_FETCH, and each end's banks are gathered into a register in
+  // HOST_GATHER.
   logic [BANKS-1:0]       host_write;
   logic                   host_read;
   logic [BANKS-1:0]       host_zero;
   logic [9:0]             host_address;
   logic [35:0]            host_write_data;
+  logic [BANKS-1:0]       host_write_next;
+  logic                   host_read_next;
+  logic [BANKS-1:0]       host_zero_next;
+  logic [9:0]             host_address_next;
   logic [BANKS-1:0][35:0] host_read_data;
 
   // banks
@@ -183,15 +203,15 @@ module tpg_spy_input
   logic [6:0] valid_core_address;
 
   assign valid_core_write   = frame_valid_strobe && capturing;
-  assign valid_core_address = valid_core_write ? capture_index : play_index_next;
+  assign valid_core_address = valid_core_write ? capture_index : play_index_late;
 
   always_ff @(posedge core_clk) begin
     if (valid_core_write)
       valid_memory[valid_core_address[6:1]][valid_core_address[0]] <= frame_valid;
-    else if (read_start && play_next)
+    else if (read_start_late && play_next_late)
       play_valid_pair <= valid_memory[valid_core_address[6:1]];
-    if (read_start)
-      play_odd <= play_index_next[0];
+    if (read_start_late)
+      play_odd <= play_index_late[0];
   end
 
   assign play_valid = play_valid_pair[play_odd];
@@ -211,17 +231,23 @@ module tpg_spy_input
   logic               tag_high;
   logic [MODULES-1:0] shared_select;
 
+  // The crossing's tag is held from its read start, for the tag words that
+  // leave two and three clocks later.
+  logic [TAG_W-1:0] play_tag;
+
   always_ff @(posedge core_clk) begin
-    playback_active <= play_now && slot_read_enable;
-    tag_high        <= slot_read_word == TAG_HIGH_WORD;
-    if (slot_read_word == TAG_HIGH_WORD)
-      tag_word <= 36'(crossing_tag[TAG_W-1:36]);
-    else if (slot_read_word == TAG_LOW_WORD)
-      tag_word <= crossing_tag[35:0];
+    if (read_start)
+      play_tag <= crossing_tag;
+    playback_active <= play_now_late && data_valid;
+    tag_high        <= data_word == TAG_HIGH_WORD;
+    if (data_word == TAG_HIGH_WORD)
+      tag_word <= 36'(play_tag[TAG_W-1:36]);
+    else if (data_word == TAG_LOW_WORD)
+      tag_word <= play_tag[35:0];
     else
       tag_word <= '0;
     for (int m = 0; m < MODULES; m++)
-      shared_select[m] <= shared_word(2'(m % 4), slot_read_word);
+      shared_select[m] <= shared_word(2'(m % 4), data_word);
   end
 
   always_comb
@@ -237,7 +263,8 @@ module tpg_spy_input
   // the hold register and move one nibble per clock between it and the window
   // word, which shifts down by a nibble each time. A write stores the hold
   // register back before the next bank word and at the end.
-  typedef enum logic [2:0] {HOST_IDLE, HOST_READ, HOST_LOAD, HOST_NIBBLE, HOST_STORE, HOST_DONE} host_state_t;
+  typedef enum logic [2:0] {HOST_IDLE, HOST_READ, HOST_FETCH, HOST_GATHER, HOST_LOAD, HOST_NIBBLE, HOST_STORE,
+                            HOST_DONE} host_state_t;
 
   host_state_t host_state;
   logic        host_writing;
@@ -252,7 +279,10 @@ module tpg_spy_input
   logic        host_shared;
   logic        host_valid_bit;
   logic [35:0] hold;
-  logic [35:0] bank_word;
+  logic [35:0] bank_word_left;
+  logic [35:0] bank_word_right;
+  logic [35:0] gathered_left;
+  logic [35:0] gathered_right;
   logic [3:0]  hold_nibble;
   logic [31:0] window_word;
   logic [2:0]  host_status;
@@ -269,26 +299,45 @@ module tpg_spy_input
   assign host_last   = host_count == (host_window_word == 4'd11 ? 3'd1 : 3'd7);
   assign host_shared = shared_word(host_module[1:0], host_frame_word);
 
-  // Every bank but the one addressed reads zero, so an OR selects the word.
+  // Every bank but the one addressed reads zero, so an OR of each end's banks,
+  // then of the two ends, selects the word.
+  logic               valid_host_write_next;
+  logic [MODULES-1:0] valid_host_write_data_next;
+
   always_comb begin
-    host_address    = {host_crossing, word_position(host_module[1:0], host_frame_word)};
-    host_read       = host_state == HOST_READ;
-    host_write_data = hold;
-    bank_word       = '0;
+    host_address_next = {host_crossing, word_position(host_module[1:0], host_frame_word)};
+    host_read_next    = host_state == HOST_READ;
+    bank_word_left    = '0;
+    bank_word_right   = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      host_write[bank] = host_state == HOST_STORE
-                         && (host_shared ? bank == SHARED + int'(host_module[2]) : bank == int'(host_module));
-      host_zero[bank]  = host_read
-                         && !(host_shared ? bank == SHARED + int'(host_module[2]) : bank == int'(host_module));
-      bank_word = bank_word | host_read_data[bank];
+      host_write_next[bank] = host_state == HOST_STORE
+                              && (host_shared ? bank == SHARED + int'(host_module[2]) : bank == int'(host_module));
+      host_zero_next[bank]  = host_read_next
+                              && !(host_shared ? bank == SHARED + int'(host_module[2]) : bank == int'(host_module));
+      if (bank < 4 || bank == SHARED)
+        bank_word_left = bank_word_left | host_read_data[bank];
+      else
+        bank_word_right = bank_word_right | host_read_data[bank];
     end
     hold_nibble = hold[4 * host_nibble +: 4];
 
-    valid_host_address    = host_crossing;
-    valid_host_write      = host_state == HOST_STORE && host_finished && host_window_word == 4'd11;
+    valid_host_write_next = host_state == HOST_STORE && host_finished && host_window_word == 4'd11;
     valid_host_read_data  = valid_host_pair[host_crossing[0]];
     for (int m = 0; m < MODULES; m++)
-      valid_host_write_data[m] = host_module == 3'(m) ? host_valid_bit : valid_host_read_data[m];
+      valid_host_write_data_next[m] = host_module == 3'(m) ? host_valid_bit : valid_host_read_data[m];
+  end
+
+  always_ff @(posedge host_clk) begin
+    host_address          <= host_address_next;
+    host_read             <= host_read_next;
+    host_write            <= host_reset ? '0 : host_write_next;
+    host_zero             <= host_zero_next;
+    host_write_data       <= hold;
+    valid_host_address    <= host_crossing;
+    valid_host_write      <= !host_reset && valid_host_write_next;
+    valid_host_write_data <= valid_host_write_data_next;
+    gathered_left         <= bank_word_left;
+    gathered_right        <= bank_word_right;
   end
 
   always_ff @(posedge host_clk)
@@ -320,9 +369,13 @@ module tpg_spy_input
             end
           end
         HOST_READ:
+          host_state <= HOST_FETCH;
+        HOST_FETCH:
+          host_state <= HOST_GATHER;
+        HOST_GATHER:
           host_state <= HOST_LOAD;
         HOST_LOAD: begin
-          hold       <= bank_word;
+          hold       <= gathered_left | gathered_right;
           host_state <= HOST_NIBBLE;
         end
         HOST_NIBBLE: begin
@@ -358,14 +411,17 @@ module tpg_spy_input
     end
 
   // Word 11 holds only two nibbles, which end up at the top of the window word.
-  always_comb begin
-    access_status = host_status;
-    if (host_writing || host_window_word[3:2] == 2'b11)
-      access_read_data = '0;
-    else if (host_window_word == 4'd11)
-      access_read_data = {valid_host_read_data[host_module], 23'd0, window_word[31:24]};
-    else
-      access_read_data = window_word;
-  end
+  // The answer is registered in HOST_DONE, so it is there with access_done.
+  assign access_status = host_status;
+
+  always_ff @(posedge host_clk)
+    if (host_state == HOST_DONE) begin
+      if (host_writing || host_window_word[3:2] == 2'b11)
+        access_read_data <= '0;
+      else if (host_window_word == 4'd11)
+        access_read_data <= {valid_host_read_data[host_module], 23'd0, window_word[31:24]};
+      else
+        access_read_data <= window_word;
+    end
 
 endmodule

@@ -3,8 +3,8 @@ module tb_slot_reader;
   import tpg_pkg::*;
 
   localparam int MAX_CROSSINGS = 128;
-  localparam int LATENCY       = 6;
-  localparam int MISMATCH_LAG  = 3;
+  localparam int LATENCY       = 7;
+  localparam int MISMATCH_LAG  = 4;
 
   logic clk = 1'b0;
   always #10 clk = !clk;
@@ -33,6 +33,7 @@ module tb_slot_reader;
   tpg_slot_reader dut (
     .clk, .reset, .start, .crossing_in, .module_enable,
     .read_enable, .read_address, .read_data,
+    .playback_active (1'b0), .playback_data ('0),
     .first_out, .codes_out, .lane_valid_out, .crossing_out, .mismatch_pulse
   );
 

@@ -58,6 +58,7 @@ module tpg_front_lane
   tpg_slot_reader reader (
     .clk, .reset, .start, .crossing_in, .module_enable,
     .read_enable, .read_address, .read_data,
+    .playback_active (1'b0), .playback_data ('0),
     .first_out (reader_first),
     .codes_out (codes),
     .lane_valid_out (reader_valid),
