@@ -632,9 +632,10 @@ the power-up runs above.
        low while the core reset is asserted. It can fire only in a run from
        seeded contents, and CI's power-up seed 2 starts ``writing`` at 1
 
-Four faults planted in a copy of ``tpg_rx_counters.sv`` are each caught by the
-rx counter testbench: no saturation, no single clear, no counting, and a zero
-read only for addresses above the walk's index rather than from it.
+Four faults planted in a copy of ``tpg_rx_counters.sv`` with its registered
+increment are each caught by the rx counter testbench: no saturation, no single
+clear, no counting, and a zero read only for addresses above the entry the walk
+writes in that clock rather than from it.
 
 The rx counter testbench runs the counters alone. The timing of the first host
 read after an rx reset, through the register target, is not simulated.
