@@ -253,7 +253,9 @@ answers it checks:
   with their valid bits and the core's crossing numbers, and exactly one run of
   128 crossings in the window must equal it, the first within three crossings of
   the write's arrival, with the crossings around it equal to the traffic's
-  words.
+  words. With the spy's playback words planted one clock early (its
+  ``playback_active`` taken from the unregistered read, in a copy of ad7ff50),
+  ``top_playback`` fails on this check, run once by hand.
 
 Each case's expectations come from the interface, the specification and the
 model. Where a window is allowed (a freeze's newest crossing, the first crossing
