@@ -341,7 +341,7 @@ bound to row 22, which otherwise holds only the cluster unit's five tables: the 
 0 to 3, shared bank 8) and the valid bits from the left edge, those of modules 4 to 7 (main banks 4 to 7, shared
 bank 9) from the right edge, each bank's two halves side by side. Rows 70 and 82 are full and row 46 nearly so, a
 router2 congestion map of a placement of 91483f0 put the most overused wires along rows 46 and 70 and inside the
-receiver regions, and the placer had put the spy's block RAMs there, with the two halves of one bank up to 90
+receiver regions, and the placer had put the spy's block RAMs there, with the two halves of one bank up to 92
 columns apart. The other block RAMs are placed freely. The whole-image runs with this layout are recorded in
 ``runs/pnr_g8_layout.md``, and those with the spy, reset and input slot constraints in
 ``runs/pnr_g8_seeds_91483f0.md``.

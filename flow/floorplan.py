@@ -173,7 +173,7 @@ print(f"floorplan: {input_bound} input slot RAMs beside the receiver regions")
 # Input spy block RAMs
 # Block-RAM rows 70 and 82 are full and row 46 nearly so, and a router2 congestion map of a placement of 91483f0
 # put the most overused wires along rows 46 and 70 and inside the receiver regions, where the placer had put the
-# input spy's block RAMs, with the two halves of one bank up to 90 columns apart. Row 22 held five block RAMs.
+# input spy's block RAMs, with the two halves of one bank up to 92 columns apart. Row 22 held five block RAMs.
 # The spy's banks go to row 22, each bank's two halves side by side, the banks of modules 0 to 3 (main banks 0
 # to 3 and shared bank 8) with the valid bits from the left edge and those of modules 4 to 7 (main banks 4 to 7
 # and shared bank 9) from the right edge, above their side's slot buffers.

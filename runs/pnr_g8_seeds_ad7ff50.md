@@ -1,0 +1,95 @@
+# Congestion of the mended sources, the spy's block RAMs on row 22, and registered spy and slot reads (ad7ff50)
+
+The netlist of 91483f0 did not route on any seed (`pnr_g8_seeds_91483f0.md`). This record covers what was run
+next: a congestion map and a comparison with the last netlist that routed, a floorplan change alone (3229182,
+RTL of 0fac2fb), and the RTL changes for the paths the placements showed (ad7ff50), each placed and routed on
+grade 8 through `flow/pnr.sh` with one core a run.
+
+## Where the wire and the congestion are
+
+A route through router2 of seed 1's placement of 91483f0 (`--router2-heatmap`, four threads, stopped after four
+iterations) gives the overused wires by tile and by net. Averaged over 8 x 8 tiles, the overuse is highest along
+block-RAM rows 70 and 46 (y 64 to 71 and 40 to 47) and in the receiver regions around row 70 (up to 35 and 40 per
+tile against 10 to 20 elsewhere). By net, the module sort (10 %), the histogram maxima (10 %), the cluster slots
+(10 %), the receivers (8 %) and the ranking (7 %) carry most of it; the spy, the slot data and the playback
+select about 8 %.
+
+Block-RAM rows 70 and 82 were full (52 of 52) and row 46 held 48, while row 22 held the cluster unit's five
+tables. The placer had put the input spy's 21 block RAMs at both ends of rows 70 and 82 and on row 46, with the
+two 18-bit halves of a bank up to 92 columns apart (bank 0 at X105 and X13 of row 82), so each module's slot
+data went to both ends of the die.
+
+Half-perimeter wire by unit, seed 1 placements, from the placed netlists:
+
+| unit | 3a59961 | 91483f0 |
+| --- | --- | --- |
+| cluster slots | 83,830 | 84,236 |
+| cluster merge lanes | 71,095 | 65,447 |
+| histogram maxima | 62,466 | 59,255 |
+| histogram banks | 51,911 | 65,760 |
+| lane decoders | 49,239 | 48,285 |
+| histogram ranking | 43,870 | 42,651 |
+| lane sorters | 40,896 | 46,887 |
+| receivers | 29,853 | 63,169 |
+| slot readers | 23,826 | 26,094 |
+| input spy | none | 46,621 |
+| input slot buffers' read data | 4,092 | 20,115 |
+| total | 609,646 | 773,028 |
+
+The 3a59961 placement was made for this comparison from its own floorplan (no register bus or spies). The
+receivers' wire doubled with the register blocks, the grade-7 pipelining and the power-up mends, and the spy and
+the slot data it takes add about 60,000.
+
+## Floorplan alone (3229182)
+
+3229182 binds the input spy's 21 block RAMs to row 22, the banks of modules 0 to 3 from the left edge and those
+of modules 4 to 7 from the right, each bank's halves side by side, and keeps only the playback select in a
+region. Placer estimates in MHz (targets 48, 120, 120, 100, 60, 40):
+
+| run | wire | core | rx left | rx right | tx | usb | reference |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| seed 5 | 735,399 | 37.87 | 109.06 | 108.33 | 138.10 | 43.76 | 85.34 |
+| seed 3 | 791,430 | 36.34 | 103.87 | 93.84 | 102.22 | 53.80 | 68.08 |
+| seed 4 | 781,204 | 38.80 | 114.48 | 108.92 | 155.40 | 40.65 | 105.55 |
+| seed 6 | 791,699 | 44.95 | 114.25 | 107.40 | 121.46 | 59.30 | 87.28 |
+| grade 7, seed 5 | 774,067 | 38.68 | 100.51 | 81.76 | 110.73 | 57.66 | 75.56 |
+
+Seeds 1 and 2 stayed in the static placer's strict legalisation for an hour and were stopped. The spy's wire fell
+from 46,621 to about 29,000 and the slot data's from 20,115 to about 17,000, but the total did not, and the core
+estimate fell. `tools/placed_paths.py` on seed 5:
+
+```
+core_clk  30.49 ns (32.8 MHz) to spy.spy_input.banks[0].memory.0.0.RSTA at (4, 22)
+           0.50  core_power_on_TRELLIS_FF_Q.Q at (27, 48)
+           6.83  core.lanes[0].reader.start_LUT4_Z.F at (99, 48)
+           9.44  spy.spy_input.capturing_LUT4_C_1_Z_LUT4_Z.F at (92, 37)
+          15.54  spy.spy_input.play_now_LUT4_Z.F at (23, 37)
+          24.21  spy.spy_input.core_zero_LUT4_Z_3.F at (74, 23)
+usb_clk   17.53 ns (57.0 MHz) to spy.spy_input.hold_TRELLIS_FF_Q_24.DI at (95, 23)
+           5.05  spy.spy_input.banks[5].memory.0.0.DOB13 at (116, 22)
+          12.06  spy.spy_input.hold_TRELLIS_FF_Q_DI_LUT4_Z_25_D_LUT4_Z_1.F at (37, 23)
+rx_right  10.45 ns (95.7 MHz) to rx[1].receivers.links.counters.counts.0.7$DPRAM_COMB3.WD at (121, 52)
+```
+
+The crossing start still ran through the spy's capture and playback decisions to the resets of block RAMs at both
+ends of a row in one core clock, and the host side gathered both ends' words in one bridge clock. The routes of
+seeds 5 and 3 ran at the pace of 91483f0 (151,983 and 143,768 arcs queued after 60 minutes).
+
+## Registered spy and slot reads, pipelined rx counters (ad7ff50)
+
+a9431a9 registers the rx counter's RAM read before the increment. ad7ff50 registers the slot word in each slot
+reader, which takes the spy's playback word after that register (reader latency 7 clocks, the core's pipeline 135
+clocks, the output unchanged), gives every input of the input spy's bank ports a register on both sides, and
+drops the playback select's region. The netlist packs to TBD.
+
+| run | wire | core | rx left | rx right | tx | usb | reference |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| seed 2 | 778,544 | 58.14 | 128.12 | 109.59 | 97.22 | 40.33 | 67.29 |
+| seed 3 | 794,242 | 45.71 | 115.22 | 103.40 | 103.53 | 70.14 | 65.62 |
+| seed 4 | 793,323 | 57.22 | 112.02 | 123.90 | 129.25 | 52.26 | 93.77 |
+| seed 6 | 784,769 | 59.27 | 143.25 | 110.56 | 127.99 | 71.38 | 79.14 |
+
+Seeds 5 (the committed one), 1 and 7 and grade-7 seed 5 stayed in strict legalisation for 45 minutes and were
+stopped; seeds 8 and 9 TBD.
+
+TBD: paths, routes, release checks.
