@@ -45,11 +45,23 @@ if python3 tools/stamp.py check "$stamp" -e "$speed $seed $router $(nextpnr-ecp5
 fi
 rm -f "$stamp" "$out/placed.json" "$out/routed.json" "$out/report.json" "$out/fjord_tpg_top.config" "$out/fjord_tpg_top.bit"
 
+# Each step has a time limit, because the static placer's strict legalisation has run for hours on some seeds
+# without finishing. A step stopped at its limit leaves no placement or route, so the run fails.
+place_seconds=${PNR_PLACE_SECONDS:-9000}
+route_seconds=${PNR_ROUTE_SECONDS:-36000}
+
 # --placer static placed 45k LUTs faster than the default here, with less wire.
 # The placement is written first, so that it can be routed again on its own.
-nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --json "$netlist" --lpf "$lpf" \
-  --placer static --pre-place flow/floorplan.py --no-route --write "$out/placed.json" \
-  --placed-svg "$out/placement.svg" --log "$out/place.log" --quiet || echo "pnr: placement exited with $?"
+step=0
+timeout --kill-after=60 "$place_seconds" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --json "$netlist" \
+  --lpf "$lpf" --placer static --pre-place flow/floorplan.py --no-route --write "$out/placed.json" \
+  --placed-svg "$out/placement.svg" --log "$out/place.log" --quiet || step=$?
+if [ "$step" -eq 124 ]; then
+  echo "pnr: placement stopped at its limit of $place_seconds s (PNR_PLACE_SECONDS)"
+  rm -f "$out/placed.json"
+elif [ "$step" -ne 0 ]; then
+  echo "pnr: placement exited with $step"
+fi
 
 # A placed netlist keeps the router of the placement run in its settings, and
 # that setting wins over --router, so it is rewritten here. A netlist read with
@@ -57,10 +69,17 @@ nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --json "$n
 # global clock net at its target again.
 if [ -f "$out/placed.json" ]; then
   sed "s/\"router\": \"router1\"/\"router\": \"$router\"/" "$out/placed.json" > "$out/placed_route.json"
-  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$out/placed_route.json" --lpf "$lpf" --lpf "$routed_lpf" \
-    --no-pack --no-place --router "$router" --threads 3 --report "$out/report.json" --detailed-timing-report \
-    --textcfg "$out/fjord_tpg_top.config" --write "$out/routed.json" \
-    --log "$out/nextpnr.log" --quiet || echo "pnr: routing exited with $?"
+  step=0
+  timeout --kill-after=60 "$route_seconds" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$out/placed_route.json" \
+    --lpf "$lpf" --lpf "$routed_lpf" --no-pack --no-place --router "$router" --threads 3 --report "$out/report.json" \
+    --detailed-timing-report --textcfg "$out/fjord_tpg_top.config" --write "$out/routed.json" \
+    --log "$out/nextpnr.log" --quiet || step=$?
+  if [ "$step" -eq 124 ]; then
+    echo "pnr: routing stopped at its limit of $route_seconds s (PNR_ROUTE_SECONDS)"
+    rm -f "$out/routed.json" "$out/report.json" "$out/fjord_tpg_top.config"
+  elif [ "$step" -ne 0 ]; then
+    echo "pnr: routing exited with $step"
+  fi
   rm -f "$out/placed_route.json"
 else
   cp "$out/place.log" "$out/nextpnr.log"

@@ -156,6 +156,11 @@ def value(option):
 with open(os.environ["STUB_CALLS"], "a") as calls:
     calls.write(" ".join(args) + "\\n")
 
+# a placer or router that never finishes
+if os.environ.get("STUB_HANG") == ("place" if "--no-route" in args else "route"):
+    import time
+    time.sleep(30)
+
 if "--no-route" in args:
     value("--write").write_text(json.dumps({"settings": {"router": "router1"}}))
     value("--log").write_text("Info: placement only\\n")
@@ -209,11 +214,11 @@ class Flow:
         self.calls.write_text("")
         self.log = self.root / "stub.log"
 
-    def run(self, log=None, config="yes", pack="yes", cdc=0):
+    def run(self, log=None, config="yes", pack="yes", cdc=0, hang="none"):
         self.log.write_text(log or routed_log())
         env = dict(os.environ, PATH=f"{self.root / 'bin'}:{os.environ['PATH']}", BUILD=str(self.root / "build"),
                    STUB_CALLS=str(self.calls), STUB_LOG=str(self.log), STUB_CONFIG=config, STUB_PACK=pack,
-                   STUB_CDC=str(cdc))
+                   STUB_CDC=str(cdc), STUB_HANG=hang, PNR_PLACE_SECONDS="2", PNR_ROUTE_SECONDS="2")
         result = subprocess.run(["bash", "flow/pnr.sh", "--speed", "8", "--seed", "5"], cwd=self.root, env=env,
                                 capture_output=True, text=True, timeout=60)
         return result.returncode, result.stdout + result.stderr
@@ -237,6 +242,16 @@ def test_pnr_passing_run_is_stamped_and_kept(tmp_path):
     code, output = flow.run()
     assert code == 0, output
     assert flow.routes() == 1, output
+
+
+@pytest.mark.parametrize("step", ["place", "route"])
+def test_pnr_step_at_its_time_limit_fails(tmp_path, step):
+    flow = Flow(tmp_path)
+    code, output = flow.run(hang=step)
+    assert code != 0, output
+    assert f"{'placement' if step == 'place' else 'routing'} stopped at its limit" in output, output
+    assert flow.routes() == (0 if step == "place" else 1), output
+    assert not flow.stamped() and not flow.packed(), output
 
 
 @pytest.mark.parametrize("case, failure", [
