@@ -352,7 +352,9 @@ in a run of its own, so that a placement can be routed again without placing it 
 of 12 MHz. The route therefore also reads ``constraints/fjord_tpg_routed.lpf``, which puts every global clock net
 at its target, and ``tools/pnr_report.py`` fails any routed clock that was checked below the frequency of the
 specification's clock table. The committed seed is 5. On the netlist of a28d219 it routed in 110 minutes of
-router1 and met every clock, the first of eight seeds to finish (``runs/pnr_g8_routed.md``).
+router1 and met every clock, the first of eight seeds to finish (``runs/pnr_g8_routed.md``). Placement stops
+after 9,000 s and routing after 36,000 s (``PNR_PLACE_SECONDS``, ``PNR_ROUTE_SECONDS``), and a step stopped there
+fails the run, because the static placer's strict legalisation has run on for hours on some seeds.
 
 
 Simulation models
