@@ -143,3 +143,28 @@ The per-file misses were not listed for this run.
 
 On 953385d (RTL of 0fac2fb) `make coverage` gives 97.76 % (2,793 of 2,857 line points over 27 runs, bar 90 %), and
 the truncated run is refused. The per-file misses were not listed for this run.
+
+## With the registered slot and spy reads and the rx counter increment
+
+On ad7ff50 `make coverage` gives 97.78 % (2,822 of 2,886 line points over 27 runs, bar 90 %), and the truncated run
+is refused. `tpg_slot_reader.sv` (75 of 75), `tpg_spy_input.sv` (182 of 182), `tpg_rx_counters.sv` (26 of 26) and
+`tpg_core.sv` (39 of 39) are covered in full. Files below 100 %:
+
+| file | covered | lines | % |
+| --- | ---: | ---: | ---: |
+| `rtl/tpg_timing.sv` | 84 | 99 | 84.8 |
+| `rtl/tpg_rx_search.sv` | 188 | 193 | 97.4 |
+| `rtl/tpg_rx_module.sv` | 168 | 174 | 96.6 |
+| `rtl/tpg_decode.sv` | 55 | 57 | 96.5 |
+| `rtl/tpg_tables.sv` | 96 | 98 | 98.0 |
+| `rtl/tpg_histogram.sv` | 53 | 56 | 94.6 |
+| `rtl/tpg_cluster_slot.sv` | 104 | 105 | 99.0 |
+| `rtl/tpg_cluster.sv` | 85 | 86 | 98.8 |
+| `rtl/tpg_event_counter.sv` | 5 | 6 | 83.3 |
+| `rtl/tpg_host_packets.sv` | 159 | 182 | 87.4 |
+| `rtl/tpg_reg_master.sv` | 93 | 94 | 98.9 |
+| `rtl/tpg_host_regs.sv` | 62 | 63 | 98.4 |
+| `rtl/tpg_regs_ref.sv` | 32 | 33 | 97.0 |
+| `rtl/tpg_regs_rx.sv` | 29 | 30 | 96.7 |
+| `rtl/tpg_regs_core.sv` | 51 | 52 | 98.1 |
+| total | 2822 | 2886 | 97.78 |
