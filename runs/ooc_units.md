@@ -158,3 +158,18 @@ and 133 MHz. Mapped with `-nowidelut` as in the image, the receivers reach 170.4
 the counters of `tpg_rx_counters`, which this work did not change. They gain 656 flip-flops per side, most of them
 copies of the two tags that the header compare selects from.
 
+
+## Spies and receivers with registered reads (ad7ff50)
+
+`flow/ooc_spy.sh` and `flow/ooc_rx.sh` on grade 7 (`SPEED=7`), sources of ad7ff50, after the input spy's bank ports
+were given registered inputs on both sides and the rx counter's increment a clock of its own:
+
+| unit | script | synthesis | flip-flops | Fmax on grade 7 (target) |
+| --- | --- | --- | --- | --- |
+| input spy | `ooc_spy.sh` (synthesis) | 987 LUT4, 27 CCU2C, 21 DP16KD | 400 | |
+| output spy | `ooc_spy.sh` (synthesis) | 208 LUT4, 3 CCU2C, 8 DP16KD | 35 | |
+| spies with control | `ooc_spy.sh` | 1,295 LUT4, 41 CCU2C, 29 DP16KD (1,411 packed) | 566 | core 171.8 MHz (64), host 104.5 MHz (80) |
+| receivers, one side | `ooc_rx.sh` | 3,016 packed, 44 distributed-RAM write ports | 2,646 | 169.1 MHz (160) |
+
+The core side rose from 112.3 MHz and the receiver side from 165.02 MHz. The host side fell from 115.0 MHz and
+still runs a third above its clock; its longest path was not read out.

@@ -80,7 +80,8 @@ seeds 5 and 3 ran at the pace of 91483f0 (151,983 and 143,768 arcs queued after 
 a9431a9 registers the rx counter's RAM read before the increment. ad7ff50 registers the slot word in each slot
 reader, which takes the spy's playback word after that register (reader latency 7 clocks, the core's pipeline 135
 clocks, the output unchanged), gives every input of the input spy's bank ports a register on both sides, and
-drops the playback select's region. The netlist packs to TBD.
+drops the playback select's region. The netlist packs to 73,192 LUT cells (87.5 %) and 50,758 flip-flops
+(60.7 %), 23 and 599 more than 91483f0, with 157 block RAMs and 108 multipliers (`make pack`).
 
 | run | wire | core | rx left | rx right | tx | usb | reference |
 | --- | --- | --- | --- | --- | --- | --- | --- |
