@@ -90,7 +90,58 @@ drops the playback select's region. The netlist packs to 73,192 LUT cells (87.5 
 | seed 4 | 793,323 | 57.22 | 112.02 | 123.90 | 129.25 | 52.26 | 93.77 |
 | seed 6 | 784,769 | 59.27 | 143.25 | 110.56 | 127.99 | 71.38 | 79.14 |
 
-Seeds 5 (the committed one), 1 and 7 and grade-7 seed 5 stayed in strict legalisation for 45 minutes and were
-stopped; seeds 8 and 9 TBD.
+Seed 10 estimates 787,927 wire, core 51.73, rx left 120.29, rx right 113.75, tx 125.14, usb 63.51 and reference
+91.22 MHz, the only placement that misses one clock alone. Seeds 5 (the committed one), 1, 7, 8 and 9 and grade-7
+seed 5 stayed in strict legalisation for about 45 minutes and were stopped; so did grade-7 seeds 10 and 4 of the
+placements for estimates below. The heap placer (seeds 1 and 2, no other change) stopped with an error on
+`rx[1].receivers.links.gen_module[0].aligner.slot_write_address_TRELLIS_FF_Q_8`: no legal site after 10,001
+attempts in the rx right region. Counted on seed 2's placement, the receiver regions are as full as the rest of
+the die (90 % and 91 % of their LUT sites used; about 5,730 receiver cells and 3,760 to 4,300 other cells in each,
+counting LUT, flip-flop and RAM cells), so
+the receivers' constrained cells compete for the last sites with core logic.
 
-TBD: paths, routes, release checks.
+The worst estimated paths left, `tools/placed_paths.py`:
+
+```
+seed 3   core_clk  26.04 ns (38.4 MHz) to spy.newest_bx_TRELLIS_FF_Q_8.CE at (99, 51)
+                    0.50  core_power_on_TRELLIS_FF_Q.Q at (22, 45)
+                    7.51  core.lanes[0].reader.start_LUT4_Z.F at (103, 45)
+                    8.45  spy.freeze_now_LUT4_Z.F at (105, 44)
+                   16.93  spy.capture_next_LUT4_Z.F at (25, 32)
+                   21.51  spy.capture_next_LUT4_D.F at (50, 51)
+seed 10  rx_right  10.03 ns (99.7 MHz) to rx[1].registers.target.read_data_TRELLIS_FF_Q.CE at (109, 59)
+                    0.50  rx[1].receivers.links.counters.index_TRELLIS_FF_Q_1.Q at (108, 80)
+                    4.25  rx[1].registers.access_taken_LUT4_C_Z_LUT4_Z_C_LUT4_Z.F at (118, 57)
+                    8.23  rx[1].registers.read_ready_LUT4_A_Z_LUT4_D.F at (111, 50)
+seed 2   rx_right  11.00 ns (90.9 MHz) to rx[1].receivers.links.gen_module[2].aligner.arrival[0]_TRELLIS_FF_Q.M at (117, 49)
+                    0.50  rx[1].receivers.links.gen_module[2].aligner.measuring_TRELLIS_FF_Q.Q at (121, 40)
+                    6.22  rx[1].receivers.links.gen_module[2].aligner.measuring_LUT4_B.F at (114, 92)
+```
+
+The crossing start (a LUT of the timer's start, the sync flag and the tables' loaded flag, with the core's
+power-on flag) still drives the spy control's freeze and capture decisions, which update the spy status registers
+in the same clock; the rx register block waits on the counter's visit index through four LUTs; and an aligner's
+measuring flag reaches across 52 rows of its region. None of the three is registered yet.
+
+Grade 7, seed 6 (placement only): wire 778,563, core 38.16, rx left 105.01, rx right 113.47, tx 110.62, usb 59.15
+and reference 76.79 MHz.
+
+## Route
+
+ROUTE_TABLE
+
+## Release checks
+
+RELEASE
+
+## Synthesis options
+
+The fill, not the mapping options, sets the LUT count: `synth_ecp5` with wide LUTs gives 42,929 LUT4 and 5,311
+PFUMX, and with `-nowidelut -abc2` 42,964 LUT4, against 42,924 for the image's `-nowidelut` (ad7ff50). Of the
+73,192 packed LUT cells, 42,934 are LUTs, 22,746 carry cells (5,204 of them the 2,602 CCU2C that nextpnr adds
+where a chain's carry-out feeds logic or its carry-in comes from logic), 5,008 distributed-RAM LUTs and 2,504 the
+RAM write ports' slice positions.
+
+## Not run
+
+No route finished, so this netlist has no routed timing, hold, crossing or pack figure. No grade-7 route was run.
