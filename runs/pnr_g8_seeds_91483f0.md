@@ -69,9 +69,10 @@ register between. These are RTL structure, not placement: the spy control regist
 and a register after the playback select (both proposed in `pnr_g8_unit2_first.md`), and a pipelined rx counter
 increment, are not built.
 
-The placement picture `pnr_g8_seeds_91483f0_s1_placement.png` shows seed 1 by unit: the cluster unit (blue) on
-top, the lanes (green) in the middle, the histogram (red) at the bottom with the ranking in the cluster's band, the
-receivers (orange) beside their banks, and the spy control (pink) with other small blocks (grey) right of centre.
+The placement picture of seed 1 that stood here (`pnr_g8_seeds_91483f0_s1_placement.png`, since given way to the
+picture of `pnr_g8_seeds_ad7ff50.md`) showed the cluster unit (blue) on top, the lanes (green) in the middle, the
+histogram (red) at the bottom with the ranking in the cluster's band, the receivers (orange) beside their banks, and
+the spy control (pink) with other small blocks (grey) right of centre.
 
 ## Route
 
