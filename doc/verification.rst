@@ -272,18 +272,12 @@ forced on while the chip drives, an output delay of 5 ns on top of the 5 ns
 insertion delay (setup), and an insertion delay of 12 ns, which makes the image
 sample the chip's data in its invalid window (wrong answers).
 
-``write_interrupted`` failed on its first runs (commit 0012c1f): two of the 24
-writes, their last request byte 168 and 185 ns ahead of the reset, were answered
-with status 1 and still carried out. The register blocks answered a clock after
-the write, so a reset in that clock cleared the open access between the write
-and its acknowledge. Every domain's block now answers in the clock of the write
-(``doc/protocols.rst``, Decisions), and the case passes: writes up to 150 ns
-ahead of the reset are carried out and answered 0, later ones are answered 1
-and never carried out.
-
-``clock_stopped`` failed on one bit on its first runs: while the reference was
-absent, ``CLOCK_STATUS`` bit 8 (ref domain in reset) read 0. The bit now also
-reads 1 while the reference is absent, and the case passes.
+In ``write_interrupted`` every domain's register block answers in the clock of
+the write (``doc/protocols.rst``, Decisions), so writes up to 150 ns ahead of the
+reset are carried out and answered 0, and later ones are answered 1 and never
+carried out. In ``clock_stopped`` ``CLOCK_STATUS`` bit 8 (ref domain in reset)
+reads 1 while the reference is absent. The first runs of both cases failed
+(``runs/verification_faults.md``).
 
 The bridge moves about one byte every four clocks inside a block (66 ns a byte
 in ``playback``), so a whole spy read-back would take about 4 ms. The cases
@@ -505,14 +499,10 @@ and the image's outputs are sampled on their own clocks, and a single X fails
 the run. The same run on a copy of the RTL without the reset of the crossing
 timers' ``synced`` must fail on that flag.
 
-On commit 067d4f8 the run failed on ``slot_write_enable`` and ``pair_locked``
-of both rx sides, from 50 ns after the rx reset. The rx register block shifted
-its retrain request by the module index of the access, which has no reset, and
-Icarus makes a shift by an unknown amount all X even while the request is low,
-so every aligner's request and then its lock state went unknown. Because a zero
-shifted by any amount is zero in the fabric, only the form was changed, and each
-request bit is now decoded from the index with the request in every term. On
-commit bb609fa the run gave 74 passed, 0 failed, with the planted fault caught.
+The rx register block decodes each module's retrain request from the access's
+module index with the request in every term, because Icarus makes a shift by an
+unknown amount all X even while the request is low (``runs/verification_faults.md``).
+On ad7ff50 the run gives 74 passed, 0 failed, and the planted fault is caught.
 
 
 Power-up runs
