@@ -49,19 +49,20 @@ the netlist, four-state and coverage checks, and `make pnr-seeds` on grade 8 and
 ## Status
 
 Figures below come from commit 2e7d556 unless a line names another. The RTL has changed since in the rx register
-block's retrain decode (bb609fa) and in the mends of power-up state, crossing numbers across a crossing zero, the
+block's retrain decode (bb609fa), in the mends of power-up state, crossing numbers across a crossing zero, the
 seed threshold inside a sweep, counter clears by table entry writes, the spy re-arm and the spy freeze before the
-first crossing start, up to 0fac2fb, and not after it. The test command passes on main. The netlist of these
-sources (floorplan of 91483f0) was placed and routed on six grade-8 seeds and one grade-7 seed, and no route
-finished, so every
-routed figure below is of an older netlist and the release checks fail on the current one (known issues).
+first crossing start (up to 0fac2fb), and in the registered slot and spy reads and rx counter increment (a9431a9,
+ad7ff50), and not after it. The test command passes on main. The netlists of these sources were placed and routed
+in three attempts (the floorplan of 91483f0, the input spy's block RAMs on row 22 in 3229182, and the registered
+reads of ad7ff50), and no route finished, so every routed figure below is of an older netlist and the release
+checks fail on the current one (known issues).
 
 Met:
 - Model: 98.09 % of the floating-point clusters found (bar 97 %) and an effective-RMS ratio of 1.017 (bar 1.05) over
   10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 429b972, model unchanged since 6c067cf).
   The ordinary and seam crossings meet both bars alone, and the busy crossings do not (known issues).
 - The whole image, with the register bus, host bridge and spies, passes the top-level testbench on all short cases
-  (40 runs in `make top-short`, commit 953385d): every output word equals the model's, and every checked crossing takes 5193 ns from
+  (40 runs in `make top-short`, commit ad7ff50): every output word equals the model's, and every checked crossing takes 5193 ns from
   input to output, 20 crossings. Checking starts once every module is in lock, and a case fails if the modules are
   not in lock by crossing 600.
 - Each domain reset alone in mid-traffic (reference, rx left, rx right, core, tx, host) and a reference reset
@@ -131,8 +132,8 @@ Open: see the known issues below.
 | issue | reason |
 | --- | --- |
 | The image fills 87.5 % of the LUT cells, and routing is slow and depends on the seed | the histogram and cluster unit take 17,670 and 22,788 LUT cells against the customer's 6,000 and 14,100. The area re-plan (`doc/area_replan.rst`) reaches about 76 % of the LUT cells on its own estimates with all four of its steps, not the 75 % aimed at, and only its first step (the tournament ranking) is built; steps 2 to 4 (coarse seed-bin energy, 10-bit coarse bins, slot moments in ALU54B blocks) are not. With all steps the image would still be about 15 % over the customer's figure of about 51,000 LUTs. Of the four seeds of `make pnr-seeds` on the netlist of 3a59961 (85 % of the LUT cells), seeds 1 and 2 routed in about 205 minutes, seed 3 stalled with 68,269 arcs queued, and the committed seed 5 still had 20,094 queued when it was stopped after 232 minutes, so the release rule (the committed seed and one other) is not met on that netlist; on the netlist of 72df23c seed 5 had routed in 163 minutes (`runs/pnr_g8_seeds_3a59961.md`) |
-| The current sources do not route, and their placements miss the core, rx and bridge clocks in the placer's estimate | the netlist of 91483f0 (RTL of 0fac2fb, unchanged since; 87 % of the LUT cells) was placed on grade-8 seeds 5, 1, 2, 3, 4 and 7 and grade-7 seed 5. Every placement but grade-8 seed 3 (49.35 MHz) misses the core clock (38.23 to 46.79 MHz against 48), every one misses both rx word clocks (84.50 to 116.13 MHz against 120) and on most seeds the bridge clock (51.35 to 69.94 MHz against 60) in the estimate, with 20 to 25 % more wire than the netlist of 3a59961. None of the routes had finished when they were stopped (after 145 to 218 minutes of router1, with 73,847 to 133,324 of about 322,000 arcs queued), seed 6 never left strict legalisation, and router2 diverged, so the release checks (every clock, hold, the crossings and the pack through `flow/pnr_seeds.sh`) fail on these sources with no routed figure (`runs/pnr_g8_seeds_91483f0.md`). The causes found in the placed paths are RTL structure: one chain of spy control drives the input spy's 21 block RAMs at both ends of the die in one core clock (and its host side in one bridge clock), the tournament ranking's seed bank spreads over 50 columns, and the rx counter increment runs through its distributed RAM unregistered. Floorplan regions for the spy control, the domain reset flip-flops and the input slot buffers did not remove them. The spy control registered at its block RAMs, a register after the playback select and a pipelined rx counter increment are not built. No grade-7 route of any netlist with the register bus has finished |
-| Grade 7 has not been routed with the grade-7 paths in | the first grade-7 route (seed 1, netlist of a28d219, routed without the derived targets) missed both rx word clocks (116.09 and 106.02 MHz) on the aligner's CRC check. That check, the pair search and the tx slot-buffer read are now pipelined and run a third above their clocks out of context on grade 7, but a whole-image grade-7 placement of the pipelined sources still estimates the rx word clocks at 113.05 and 114.31 MHz, limited by the rx domain reset driven from one flip-flop far from the pairs and by an aligner flip-flop placed away from its logic (`runs/ooc_g7_paths.md`). A grade-7 route with the targets in the route run was started on the netlist of 3a59961 and stopped, stalled, after 142 minutes with 122,826 arcs queued (`runs/pnr_g8_seeds_3a59961.md`). The rx counter RAM path in `tpg_rx_counters` has no margin out of context on grade 7 |
+| The current sources do not route, and the release checks fail on them | three attempts were placed and routed on grade 8 with router1: floorplan regions for the spy control, the domain reset flip-flops and the input slot buffers (91483f0, seven seeds, `runs/pnr_g8_seeds_91483f0.md`), the input spy's block RAMs on the empty block-RAM row 22 (3229182, five seeds), and registered slot and spy reads with a pipelined rx counter increment (ad7ff50, ten seeds, `runs/pnr_g8_seeds_ad7ff50.md`). No route finished: the best of 91483f0, seed 2, still had 73,847 of about 322,000 arcs queued after 218 minutes, and on ad7ff50 the best, seed 4, had 71,699 queued after 224 minutes, and seeds 6, 2 and 10 had 93,210 to 114,439 queued after 188 to 226 minutes when they were stopped. router2 diverged on three placements (overuse down to 63,000 to 69,000 and rising). The limit is the fill: the image takes 87.5 % of the LUT cells (73,192), the receiver regions are as full as the rest of the die (about 90 %), the overuse gathers along block-RAM rows 46 and 70 and in the receiver regions, and the static placer's strict legalisation did not finish on 10 of 21 placement runs of 3229182 and ad7ff50, among them the committed seed 5 of ad7ff50 (the heap placer found no site for an rx flip-flop). The netlist of 3a59961 (85 %, without the register bus, bridge and spies, 610,000 of wire against 780,000) routed on two of four seeds in about 205 minutes. In the placer's estimate the ad7ff50 placements reach the core clock on four of five seeds (45.71 to 59.27 MHz against 48), the bridge clock on three (40.33 to 71.38 against 60) and rx right on one (103.40 to 123.90 against 120); seed 10 misses rx right alone (113.75). The paths left are the crossing start through the spy control's freeze and capture decisions, the rx register block's wait on the counter's visit index, and an aligner's flag across its region; none is registered yet. No grade-7 route of any netlist with the register bus has finished |
+| Grade 7 has not been routed with the grade-7 paths in | the first grade-7 route (seed 1, netlist of a28d219, routed without the derived targets) missed both rx word clocks (116.09 and 106.02 MHz) on the aligner's CRC check. That check, the pair search and the tx slot-buffer read are now pipelined and run a third above their clocks out of context on grade 7, but a whole-image grade-7 placement of the pipelined sources still estimates the rx word clocks at 113.05 and 114.31 MHz, limited by the rx domain reset driven from one flip-flop far from the pairs and by an aligner flip-flop placed away from its logic (`runs/ooc_g7_paths.md`). A grade-7 route with the targets in the route run was started on the netlist of 3a59961 and stopped, stalled, after 142 minutes with 122,826 arcs queued (`runs/pnr_g8_seeds_3a59961.md`). On ad7ff50 a grade-7 placement (seed 6) estimates the core at 38.16 MHz and the rx word clocks at 105.01 and 113.47 MHz, and four other grade-7 seeds did not leave strict legalisation (`runs/pnr_g8_seeds_ad7ff50.md`); the rx counter increment now has a clock of its own, and a receiver side runs at 169.1 MHz out of context on grade 7 |
 | The phase drift that the receivers hold is 77 ps, not 0.5 ns | the receivers do not track the phase after lock, and the centring sets the sampling margin no more finely than one scan step plus the points past an edge that pass by chance. In the receiver testbench every one of 68 seeds took 77 ps of drift either way after lock without an error, but only 2 took 0.5 ns, so `make rx-seeds` fails (specification, Input frame, Phase drift; `runs/rx_drift.md`). A centring that finds each edge to a tap during training is proposed, not built (`runs/rx_centring_proposal.md`) |
 | Busy crossings miss both model bars | the 1,944 crossings of 17 to 24 showers in the figure run give 96.24 % (bar 97 %) and a resolution ratio of 1.081 (bar 1.05), so `make figures` fails. The module sort's twelve cells per module, which the requirements fix, is the limit: with all 48 kept the same crossings give 99.59 % and 1.009 (`runs/model_figures.md`) |
 | The bridge's routed pin timing is not checked | R4's capture and launch are simulated at both ends of the pin plan's delays (`tb/host`, top-level host cases), but the routed insertion delay of `usb_clk` and the I/O buffer delays, which nextpnr does not model, are not checked on any seed; the budget in `doc/pins.rst` argues that the clock and data input buffers cancel |

@@ -133,11 +133,39 @@ and reference 76.79 MHz.
 
 ## Route
 
-ROUTE_TABLE
+Arcs still queued in router1, out of about 322,000, by minutes of routing (the route weighs every arc against
+its clock's target, as in `flow/pnr.sh`):
+
+| run | 20 min | 40 min | 60 min | 80 min | 100 min | 120 min | 140 min | 160 min | 180 min | 200 min | 220 min | when stopped |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 3229182, seed 5 | 157,382 | 151,894 | 151,983 | 136,857 |  |  |  |  |  |  |  | 138,020 at 96 min |
+| 3229182, seed 3 | 187,868 | 158,349 | 143,768 | 132,608 |  |  |  |  |  |  |  | 126,916 at 96 min |
+| ad7ff50, seed 4 | 206,883 | 167,553 | 140,258 | 123,374 | 105,819 | 97,334 | 89,858 | 83,418 | 79,267 | 72,754 | 71,957 | 71,699 at 224 min |
+| ad7ff50, seed 6 | 186,057 | 144,987 | 141,518 | 122,030 | 114,044 | 113,552 | 103,107 | 94,631 | 96,535 | 96,946 | 94,866 | 93,210 at 225 min |
+| ad7ff50, seed 2 | 225,222 | 203,444 | 195,664 | 169,179 | 141,035 | 129,026 | 128,860 | 115,044 | 114,188 | 110,693 | 100,181 | 96,905 at 226 min |
+| ad7ff50, seed 10 | 211,505 | 196,393 | 172,930 | 155,411 | 143,253 | 132,625 | 126,687 | 122,546 | 117,316 |  |  | 114,439 at 188 min |
+| ad7ff50, seed 3 | 234,410 | 181,837 | 156,764 | 156,297 | 157,133 | 157,538 | 157,538 |  |  |  |  | 157,791 at 143 min |
+
+The routes of 3229182 were stopped when the RTL changed, seed 3 of ad7ff50 when it had stalled for 80 minutes, and
+the others to land the work. Seed 4, the best, ran at the pace of the best seed of 91483f0 (73,847 queued at 218
+minutes) and fell by about 170 arcs a minute over its last 45 minutes. router2 on the placements of seeds 10 and 6 (four
+threads) brought the overused wires from 128,097 and 128,662 down to 68,927 and 62,942 in five iterations and then
+rose again (70,693 and 67,096 at the sixth and seventh), as on 91483f0, and was stopped.
 
 ## Release checks
 
-RELEASE
+`flow/pnr_seeds.sh 8` judged its four seeds after the runs were stopped:
+
+```
+seed   exit   bitstream  timing
+5      1      missing    pnr_report: FAIL, routing did not complete, so there are no routed figures
+1      1      missing    pnr_report: FAIL, routing did not complete, so there are no routed figures
+2      1      missing    pnr_report: FAIL, routing did not complete, so there are no routed figures
+3      1      missing    pnr_report: FAIL, routing did not complete, so there are no routed figures
+grade 8: 0 of 4 seeds met every clock, hold and crossing and packed
+```
+
+Seeds 4, 6, 7, 8, 9 and 10 ended with the same exit status 1 from `flow/pnr.sh`.
 
 ## Synthesis options
 
