@@ -326,8 +326,10 @@ activity or a reset.
    crossing start after configuration   armed and not frozen then; the spy freezes
    (during the table load) or a core    without capturing a crossing of its own, so the
    reset                                newest entry is the last one captured before.
-                                        A request that reaches the core while its
-                                        reset is asserted is dropped
+                                        A register request that reaches the core while
+                                        its reset is asserted is kept to that start
+   freeze, arm or disarm while an       the frame being written is taken whole or not
+   output frame is written              at all, as the spy stood at its entry 0
    freeze by command, register or link  the spy stops at the end of the crossing in
    error in the same crossing           which the first request came; the cause field
                                         names the lowest cause number among them
@@ -350,7 +352,10 @@ activity or a reset.
                                         captures as usual; a module plays as valid
                                         when its stored valid bit is set and it is
                                         enabled; a playback request during a playback
-                                        is ignored, and a core reset ends a playback
+                                        is ignored, and a core reset ends a playback;
+                                        a request not yet started, or one that reaches
+                                        the core during its reset, starts at the first
+                                        crossing start after the reset
    register access to a domain in       status 1, nothing carried out
    reset or without its clock
    reset of the target during a         status 1, and the transfer is never carried out

@@ -1182,7 +1182,10 @@ readers deliver it. The output spy takes entries 0 to 7 as the core writes them
 to the output slot buffer, and word 16 from the core's output register. A
 crossing of tag ``t`` goes to index ``t mod 128`` in both spies, so a crossing's
 input frames and its output frame share an index, the output arriving 10
-crossings later.
+crossings later. The output spy decides once per frame, when entry 0 is written,
+whether it takes the frame, and then takes all eight entries or none. A freeze,
+an arm or a disarm that lands while a frame is written therefore leaves every
+index with one whole frame, the new one or the one it held before.
 
 **Input spy layout.** The core reads one 36-bit word of every module in each
 clock, so the eight words of a clock must go to eight different block-RAM
@@ -1207,8 +1210,8 @@ uses shared bank ``q``, and every other module its own main bank.
 The host window gives 32-bit slices of the frame, which do not line up with the
 36-bit words. The host side therefore moves one 4-bit nibble per clock between
 a bank word and the window word, and writes the bank word back for a block
-write. An input window word is answered at most 15 host clocks after its
-request for a read and 17 for a write, and an output window word 5.
+write. An input window word is answered at most 18 host clocks after its
+request for a read and 20 for a write, and an output window word 5.
 
 **Freeze.** Freeze requests are gathered from one core crossing start to the
 next, and the start that ends the crossing acts on them, so the crossing that
@@ -1221,9 +1224,12 @@ request while frozen or disarmed is ignored, and so is a request in a crossing
 whose start found the spy frozen or disarmed, even when ``armed`` is set again
 within that crossing. A request before the core's first crossing start after
 configuration or a core reset is acted on at that start when the spy is armed
-and not frozen then. Setting ``armed`` again clears the frozen flag, the cause
-and the requests made before it. A core reset keeps the frozen flag and the
-contents, and only configuration clears the flag. An entry that no crossing or
+and not frozen then. The host answers a register request before the core sees
+it, so a core reset keeps a register request and takes one that arrives while
+the reset is asserted, and the first crossing start after the reset acts on it.
+Command and link-error requests end with the reset. Setting ``armed`` again
+clears the frozen flag, the cause and the requests made before it. A core reset
+keeps the frozen flag and the contents, and only configuration clears the flag. An entry that no crossing or
 block write has filled since configuration holds arbitrary words and valid bits.
 
 **Playback.** A playback starts at the first crossing start after the command's
@@ -1238,7 +1244,9 @@ then makes a module valid exactly when its stored valid bit is set and it is
 enabled. During a playback the input spy does not capture and link errors are
 not looked for, so a freeze during a playback leaves the newest index and its
 crossing number at the last crossing captured before the playback. A core reset
-ends a playback.
+ends a playback. A playback request that has not started yet, or that arrives
+while the core reset is asserted, starts at the first crossing start after the
+reset.
 
 **Status.** One clock after every crossing start the core copies the frozen
 flag, the cause, the newest index and its crossing number into a register set

@@ -178,16 +178,31 @@ module tpg_spy_host
 
   // core side
   always_ff @(posedge core_clk) begin
-    armed_meta            <= armed;
-    armed_sync            <= armed_meta;
-    armed_last            <= armed_sync;
-    freeze_request_meta   <= freeze_request;
-    freeze_request_sync   <= freeze_request_meta;
-    freeze_request_last   <= freeze_request_sync;
-    playback_request_meta <= playback_request;
-    playback_request_sync <= playback_request_meta;
-    playback_request_last <= playback_request_sync;
+    armed_meta <= armed;
+    armed_sync <= armed_meta;
+    armed_last <= armed_sync;
   end
+
+  // The request levels are held at zero until the power-on reset ends, so a
+  // request raised before then keeps waiting for its echo and is taken as an
+  // edge afterwards. Later core resets do not stop them, and the edges they
+  // show during such a reset are kept (below).
+  always_ff @(posedge core_clk)
+    if (core_power_on_reset) begin
+      freeze_request_meta   <= 1'b0;
+      freeze_request_sync   <= 1'b0;
+      freeze_request_last   <= 1'b0;
+      playback_request_meta <= 1'b0;
+      playback_request_sync <= 1'b0;
+      playback_request_last <= 1'b0;
+    end else begin
+      freeze_request_meta   <= freeze_request;
+      freeze_request_sync   <= freeze_request_meta;
+      freeze_request_last   <= freeze_request_sync;
+      playback_request_meta <= playback_request;
+      playback_request_sync <= playback_request_meta;
+      playback_request_last <= playback_request_sync;
+    end
 
   logic       rearm;
   logic       link_error;
@@ -206,10 +221,15 @@ module tpg_spy_host
   // freeze
   // Requests are gathered from one crossing start to the next, and the start
   // that ends the crossing acts on them, so the crossing that asked is the
-  // last one captured.
+  // last one captured. The host has answered a register request before the
+  // core sees it, so a core reset keeps that request and gathers one that
+  // arrives during the reset, and the first crossing start after the reset
+  // acts on it; the command and link-error requests end with the reset.
   always_ff @(posedge core_clk)
-    if (core_reset || rearm)
+    if (core_power_on_reset || rearm)
       requests <= '0;
+    else if (core_reset)
+      requests <= {1'b0, requests[1] || requests_now[1], 1'b0};
     else if (read_start)
       requests <= requests_now;
     else
@@ -263,11 +283,21 @@ module tpg_spy_host
   assign play_index_next = play_starting ? newest_index + 7'd1 : play_index;
 
   // The busy level crosses to the host from a flip-flop of its own, so the
-  // synchronizer never sees the OR of two flops changing in one clock.
+  // synchronizer never sees the OR of two flops changing in one clock. A core
+  // reset ends a playback, but a playback request that is still pending, or
+  // that the host raises during the reset, starts at the first crossing start
+  // after it.
   always_ff @(posedge core_clk)
-    if (core_reset) begin
+    if (core_power_on_reset) begin
       play_pending  <= 1'b0;
       play_busy     <= 1'b0;
+      playing       <= 1'b0;
+      play_crossing <= 1'b0;
+      play_left     <= '0;
+      play_index    <= '0;
+    end else if (core_reset) begin
+      play_pending  <= play_pending || (playback_request_sync && !playback_request_last);
+      play_busy     <= play_pending;
       playing       <= 1'b0;
       play_crossing <= 1'b0;
       play_left     <= '0;
@@ -322,7 +352,7 @@ module tpg_spy_host
   );
 
   tpg_spy_output spy_output (
-    .core_clk,
+    .core_clk, .core_reset,
     .capture (output_capture),
     .write_index (out_write_index),
     .out_write_enable, .out_write_entry, .out_write_data, .out_last_word,

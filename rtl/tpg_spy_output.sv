@@ -6,6 +6,7 @@ module tpg_spy_output
   import tpg_pkg::*;
 (
   input  logic               core_clk,
+  input  logic               core_reset,
 
   input  logic               capture,
   input  logic [6:0]         write_index,
@@ -28,11 +29,22 @@ module tpg_spy_output
   (* ram_style = "block" *) logic [143:0] memory [1024];
 
   // core side
+  // The capture is decided once per frame, at entry 0, and held to entry 7, so
+  // every index holds one whole frame: the one written while the spy captured,
+  // or the older one it held before.
+  logic        frame_capture;
   logic        core_write;
   logic [15:0] spare;
 
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      frame_capture <= 1'b0;
+    else if (out_write_enable && out_write_entry == 4'd0)
+      frame_capture <= capture;
+
   always_comb begin
-    core_write = capture && out_write_enable && !out_write_entry[3];
+    core_write = (out_write_entry == 4'd0 ? capture : frame_capture)
+                 && out_write_enable && !out_write_entry[3];
     spare      = '0;
     for (int row = 0; row < 4; row++)
       if (out_write_entry == 4'(row))
