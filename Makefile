@@ -13,7 +13,7 @@ UNIT_TESTS := io front framer histogram cluster rx rxcounters host spy
 # single-domain resets in mid-traffic that the short run covers
 RESET_DOMAINS := core ref tx rx_left rx_right
 
-.PHONY: test lint model-test units top-short top-powerup powerup-seeds mutants synth pack figures cases model pnr pnr-seeds rx-seeds release clean
+.PHONY: test lint model-test units top-short top-powerup powerup-seeds mutants synth pack figures cases readback-time model pnr pnr-seeds rx-seeds release clean
 
 # continuous integration
 STAGES := lint model-test $(addprefix unit-,$(UNIT_TESTS)) cells top-short top-powerup synth pack mutants
@@ -69,6 +69,10 @@ figures:
 
 cases:
 	bash tests/cases/generate.sh
+
+# spy window answer times and the input spy's read-back time at the bridge pins
+readback-time:
+	$(PYTHON) tools/readback_time.py
 
 # protocol models, needs the rumur package
 model:

@@ -141,7 +141,7 @@ cover marked *open* does not exist yet, and the README's known issues list it.
      - 21 block RAMs.
      - top-level ``spy_freeze`` and ``spy_enable`` read back entries around
        the newest one, with the valid bits. Left: a read-back of all 128
-       crossings, about 4 ms of bridge time, is not run
+       crossings, about 4.7 ms of bridge time, is not run
    * - S1
      - A dead link's frames match again when the 16-bit crossing number repeats
        or after a crossing zero.

@@ -28,7 +28,8 @@ route, grade 8, seed 5), `make pnr SPEED=7`, `make pnr-seeds` (the committed see
 `make netlist-smoke` (the clean case on the synthesized netlist), `make fourstate` (start-up in Icarus with unknown
 registers), `make powerup-seeds` (the power-up run on seeds 1 to 20), `make coverage` (line coverage of the RTL by the short top-level run, bar 90 %), `make model` (Murphi
 models, needs the `rumur` package), `make rx-seeds` (the receiver testbench over its seed sweeps, with the drift
-allowance) and `make cases` (regenerates the top-level cases). `make release` runs the test command, the figures,
+allowance), `make cases` (regenerates the top-level cases) and `make readback-time` (the spy windows' answer times
+and the input spy's read-back time at the bridge pins). `make release` runs the test command, the figures,
 the netlist, four-state and coverage checks, and `make pnr-seeds` on grade 8 and grade 7.
 
 ## Layout
@@ -137,7 +138,7 @@ Open: see the known issues below.
 | The phase drift that the receivers hold is 77 ps, not 0.5 ns | the receivers do not track the phase after lock, and the centring sets the sampling margin no more finely than one scan step plus the points past an edge that pass by chance. In the receiver testbench every one of 68 seeds took 77 ps of drift either way after lock without an error, but only 2 took 0.5 ns, so `make rx-seeds` fails (specification, Input frame, Phase drift; `runs/rx_drift.md`). A centring that finds each edge to a tap during training is proposed, not built (`runs/rx_centring_proposal.md`) |
 | Busy crossings miss both model bars | the 1,944 crossings of 17 to 24 showers in the figure run give 96.24 % (bar 97 %) and a resolution ratio of 1.081 (bar 1.05), so `make figures` fails. The module sort's twelve cells per module, which the requirements fix, is the limit: with all 48 kept the same crossings give 99.59 % and 1.009 (`runs/model_figures.md`) |
 | The bridge's routed pin timing is not checked | R4's capture and launch are simulated at both ends of the pin plan's delays (`tb/host`, top-level host cases), but the routed insertion delay of `usb_clk` and the I/O buffer delays, which nextpnr does not model, are not checked on any seed; the budget in `doc/pins.rst` argues that the clock and data input buffers cancel |
-| Spy read-back is slow and read only in part by the tests | the bridge writes one byte per two clocks and a block read moves about one byte every four, so a whole spy takes about 4 ms; the top-level cases read entries around the newest crossing only |
+| Spy read-back is slow and read only in part by the tests | the bridge writes one byte per two clocks, and a block read of the input window moves one byte every 4.26 clocks (1,024 words in 291.4 µs), so the input spy's 128 crossings take about 4.7 ms (`make readback-time` on 9bc3197, `runs/spy_readback.md`); the top-level cases read entries around the newest crossing only |
 | Power-up rests on a running bridge clock and on configured block RAM | the RTL's own resets set every register that can write, count or request before the power-on reset has cleared it (`runs/powerup_seeds.md`), with these exceptions. The host-domain flip-flops, among them the spies' `armed` bit, are reset on `usb_clk` edges, so until the bridge clock runs they hold whatever the device gives them at configuration (the FPGA sets them to their reset values; silicon would not). The default tables are loaded from block RAM that configuration fills, and the slot buffers' tag checks rely on block RAM that configuration zeroes. `PAIR_SETTING` shows the previous or arbitrary tap for about 30 rx clocks after every rx reset. The top-level power-up run gives every domain about 30 reset edges, because the PLL model runs before lock, so a reset of only the three release edges is checked in the unit runs alone |
 | A re-arm inside a crossing may leave one torn output spy entry | the output spy decides its capture per clock from the arm level, so a re-arm that lands while a crossing's output entry is written can store part of it; no test reaches this |
 | Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
