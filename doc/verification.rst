@@ -37,8 +37,10 @@ Levels
                          its clock 16 after ``first_in``, and
                          one that matches neither value fails
                          on its own
-   spy control           freezes, re-arm inside a crossing,     ``tb/spy`` (see `Spy control
-                         freezes during a playback              testbench`_)
+   spy control           freezes, re-arm inside a crossing and  ``tb/spy`` (see `Spy control
+                         at every clock, whole output frames,   testbench`_)
+                         freezes during a playback, requests
+                         that meet a core reset
    receiver sweeps       first lock and relocks of ``tb/rx``    ``make rx-seeds``, outside CI
                          over 48 seeds, each at most 600        (see `Receiver testbench`_)
                          crossings, every pair at every lock
@@ -760,12 +762,16 @@ Spy control testbench
 
 ``tb/spy`` (``make unit-spy``) runs ``tpg_spy_host`` with both spies. The
 testbench plays the core's side: a crossing start every 12 core clocks with the
-tag of the crossing read, the slot words one clock after their address, the
-valid mask in clock 6 and the output entries of the crossing 10 earlier in clocks
-2 to 10. It reaches ``SPY_CONTROL``, ``SPY_STATUS`` and both windows through the
-host-local port. After every freeze it reads the status and checks that the
-crossing that asked is the newest entry of the input spy and its output frame
-the newest of the output spy, and that the crossing after it is in neither.
+tag of the crossing read, the slot words one clock after their address and the
+valid mask in clock 6. The output frame of the crossing 10 earlier starts in
+clock 6 and ends in clock 2 of the next crossing, as the core writes it, so
+entry 7 of the newest frame at a freeze comes one clock after the crossing start
+that freezes the spy. The testbench reaches ``SPY_CONTROL``, ``SPY_STATUS`` and
+both windows through the host-local port. After every freeze it reads the status
+and checks that the crossing that asked is the newest entry of the input spy and
+its output frame the newest of the output spy, and that the crossing after it is
+in neither. An output frame is read from the lower half of one word of each
+entry and of word 16, and it is whole when all of them carry one crossing.
 
 .. table:: Spy control testbench
    :widths: 36 64
@@ -803,10 +809,31 @@ the newest of the output spy, and that the crossing after it is in neither.
    and asked by command and register in   crossings later freezes with its own
    the first crossing; a re-arm inside a  crossing as newest
    crossing after the reset, as above
+   re-arm from frozen, the write moved    the four frames written around the
+   by one core clock each time until the  re-arm whole, the first whose entry 0
+   level has reached the core in every    comes after the re-arm and every later
+   clock of a crossing (14 re-arms on     one new, the earlier ones as they were
+   9bc3197), and a register freeze four
+   crossings later
+   register freeze made before a core     frozen with cause 2 at the first crossing
+   reset, or written while the reset is   start after the reset, the last crossing
+   asserted                               before it newest in both spies
+   command freeze while the core reset    ignored, and the first crossing after the
+   is asserted                            reset is captured
+   playback request made before a core    exactly the 128 crossings from the first
+   reset, or written while the reset is   after the reset are played
+   asserted                               (``playback_active`` in their clock 6),
+                                          none of them is captured, and the one
+                                          after them is
    =====================================  ==========================================
 
-For a reset the testbench stops the crossings after a whole crossing and starts
-them again two tags later. A command can come while they are stopped, as the
+For a reset the testbench stops the crossings after a whole crossing, lets the
+output frame in flight finish, and starts them again two tags later. A request
+made before a reset must have crossed its two flip-flops, three core clocks,
+before the reset asserts, and one written during the reset before its release,
+which comes 24 core clocks after the assertion. A core reset that cuts an output
+frame in flight is not tested, because the documents do not say what the entry
+then holds. A command can come while they are stopped, as the
 core's timer passes one on at its first strobe after a reset, before it is
 synced. A configuration is played in mid-run by the power-on, core and host
 resets together, so the synchronizer flip-flops, which have no reset, keep

@@ -2,9 +2,10 @@
 //
 // The testbench plays the core's side of tpg_spy_host: a crossing start every
 // 12 core clocks with the tag of the crossing read, the slot words as the slot
-// buffers return them, the valid mask in clock 6 and the output entries in
-// clocks 2 to 10. Every expectation comes from the specification (Spy
-// buffers) and the interface (SPY_CONTROL, SPY_STATUS and the spy windows).
+// buffers return them, the valid mask in clock 6 and the output entries from
+// clock 6 to clock 2 of the next crossing. Every expectation comes from the
+// specification (Spy buffers) and the interface (SPY_CONTROL, SPY_STATUS and
+// the spy windows).
 `timescale 1ps/1ps
 module tb_spy;
   import tpg_pkg::*;
@@ -14,6 +15,8 @@ module tb_spy;
   localparam int STROBE_CLOCK  = 6;
   localparam int COMMAND_CLOCK = 3;
   localparam int OUTPUT_LAG    = 10;
+  localparam int OUTPUT_CLOCK  = 6;
+  localparam int OUTPUT_ROWS   = 9;
   localparam longint FIRST_TAG = 1000;
 
   localparam logic [15:0] SPY_CONTROL = 16'h0600;
@@ -110,11 +113,9 @@ module tb_spy;
     if (running) begin
       int     next_index;
       longint next_tag;
-      longint output_tag;
 
       next_index = (clock_index + 1) % CORE_CLOCKS;
       next_tag   = next_index == 0 ? current + 1 : current;
-      output_tag = next_tag - OUTPUT_LAG;
 
       // the slot buffers answer one clock after the address
       for (int m = 0; m < MODULES; m++)
@@ -135,18 +136,59 @@ module tb_spy;
         frame_valid <= valid_of(next_tag);
       spy_freeze <= next_index == COMMAND_CLOCK && command_table.exists(next_tag);
 
-      out_write_enable <= next_index >= 2 && next_index <= 10;
-      out_write_entry  <= 4'(next_index - 2);
-      out_write_index  <= 7'(output_tag);
-      out_write_data   <= {output_word(output_tag, 2 * (next_index - 2)), output_word(output_tag, 2 * (next_index - 2) + 1)};
-      out_last_word    <= output_word(output_tag, 16);
-
       clock_index <= next_index;
       current     <= next_tag;
     end else begin
       spy_freeze   <= idle_command;
       idle_command <= 1'b0;
     end
+
+  // output frames
+  // The frame of crossing t - OUTPUT_LAG starts at clock OUTPUT_CLOCK of
+  // crossing t, and its entries 6 to 8 come in clocks 0 to 2 of the next
+  // crossing, as the core writes them, so entry 7 of the newest frame at a
+  // freeze is written one clock after the crossing start that freezes. A frame
+  // that has started is finished when the crossings stop.
+  int     out_entry = OUTPUT_ROWS;
+  longint out_tag = 0;
+
+  always @(posedge core_clk) begin
+    int     entry;
+    longint tag;
+    entry = out_entry;
+    tag   = out_tag;
+    if (running && (clock_index + 1) % CORE_CLOCKS == OUTPUT_CLOCK) begin
+      entry = 0;
+      tag   = current - OUTPUT_LAG;
+    end else if (entry < OUTPUT_ROWS) begin
+      entry++;
+    end
+    out_write_enable <= entry < OUTPUT_ROWS;
+    out_write_entry  <= 4'(entry);
+    out_write_index  <= 7'(tag);
+    out_write_data   <= {output_word(tag, 2 * entry), output_word(tag, 2 * entry + 1)};
+    out_last_word    <= output_word(tag, 16);
+    out_entry <= entry;
+    out_tag   <= tag;
+  end
+
+  // where a re-arm reaches the core, sampled at the falling edge before the
+  // rising edge that acts on it
+  longint rearm_tag = -1;
+  int     rearm_clock = -1;
+
+  always @(negedge core_clk)
+    if (dut.rearm) begin
+      rearm_tag   = current;
+      rearm_clock = clock_index;
+    end
+
+  // crossings played, sampled in their clock 6
+  bit played [longint];
+
+  always @(negedge core_clk)
+    if (running && clock_index == 6)
+      played[current] = playback_active;
 
   // checks
   int  passed = 0;
@@ -272,12 +314,38 @@ module tb_spy;
                                          label, index_of(tag), tag));
   endtask
 
-  // The crossing that asked is the last one both spies capture.
+  // An output frame is read from the lower half of one word of each entry
+  // and of word 16, each of which carries the crossing of its frame. A whole
+  // frame gives the same value in all of them.
+  task automatic expect_output_whole(input string label, input longint tag, input bit held);
+    logic [31:0] values [10];
+    int          words [10] = '{0, 2, 4, 6, 8, 10, 12, 14, 15, 16};
+    bit          same;
+    string       seen;
+    same = 1'b1;
+    seen = "";
+    foreach (words[k]) begin
+      read_register(output_address(tag, 2 * words[k] + 1), values[k]);
+      same &= values[k] == values[0];
+      seen = {seen, $sformatf(" %0h", values[k])};
+    end
+    check(same, $sformatf("%s: output spy index %0d holds parts of several frames (words 0 to 16:%s)", label,
+                          index_of(tag), seen));
+    if (held)
+      check(values[0] == 32'(tag), $sformatf("%s: output spy index %0d holds 0x%08h, not the frame of crossing %0d",
+                                             label, index_of(tag), values[0], tag));
+    else
+      check(values[0] != 32'(tag), $sformatf("%s: output spy index %0d holds the frame of crossing %0d, not captured",
+                                             label, index_of(tag), tag));
+  endtask
+
+  // The crossing that asked is the last one both spies capture, and the
+  // newest output frame is whole.
   task automatic expect_last_captured(input string label, input longint newest);
     expect_input(label, newest, 1'b1);
     expect_input(label, newest + 1, 1'b0);
-    expect_output(label, newest - OUTPUT_LAG, 1'b1);
-    expect_output(label, newest - OUTPUT_LAG + 1, 1'b0);
+    expect_output_whole(label, newest - OUTPUT_LAG, 1'b1);
+    expect_output_whole(label, newest - OUTPUT_LAG + 1, 1'b0);
   endtask
 
   // A disarm that reaches the core in crossing c - 2 and a re-arm inside
@@ -313,6 +381,7 @@ module tb_spy;
   task automatic stop_crossings();
     do @(negedge core_clk); while (clock_index != CORE_CLOCKS - 1);
     running = 1'b0;
+    do @(negedge core_clk); while (out_entry < OUTPUT_ROWS);
   endtask
 
   task automatic start_crossings(output longint first);
@@ -383,6 +452,86 @@ module tb_spy;
       expect_status(label, 1'b1, cause, last);
       expect_last_captured(label, last);
     end
+  endtask
+
+  // Re-arm from frozen, the write started offset clocks into crossing c, and
+  // a register freeze four crossings later. The frame whose entry 0 is
+  // written after the re-arm has reached the core is new, every earlier one
+  // holds what it held before, and each of the four frames around the re-arm
+  // must be whole.
+  task automatic rearm_at(input string label, input int offset, output int landed);
+    longint  c;
+    realtime taken;
+    c = ahead(4);
+    control_in(c - 2, 32'd0);
+    wait_start(c);
+    repeat (offset) @(negedge core_clk);
+    write_control(ARMED, taken);
+    wait_start(c + 2);
+    landed = rearm_clock;
+    check(rearm_tag == c || rearm_tag == c + 1,
+          $sformatf("%s: re-arm reached the core in crossing %0d, not %0d or %0d", label, rearm_tag, c, c + 1));
+    control_in(c + 4, ARMED | FREEZE);
+    wait_start(c + 7);
+    expect_status(label, 1'b1, CAUSE_REGISTER, c + 4);
+    for (longint tag = rearm_tag - OUTPUT_LAG - 2; tag <= rearm_tag - OUTPUT_LAG + 1; tag++)
+      expect_output_whole($sformatf("%s, re-armed in clock %0d of crossing %0d", label, rearm_clock, rearm_tag),
+                          tag, tag + OUTPUT_LAG > rearm_tag
+                               || (tag + OUTPUT_LAG == rearm_tag && rearm_clock < OUTPUT_CLOCK));
+  endtask
+
+  // Core resets that a request meets. The reset is held for RESET_HOLD
+  // clocks. A request written before it must have crossed its two
+  // flip-flops, three core clocks at most, before the reset, and one written
+  // inside it before the release.
+  localparam int RESET_HOLD = 24;
+  realtime reset_asserted;
+
+  task automatic assert_core_reset(output longint last);
+    stop_crossings();
+    last = current;
+    @(negedge core_clk);
+    core_reset     = 1'b1;
+    reset_asserted = $realtime;
+    repeat (2) @(negedge core_clk);
+  endtask
+
+  task automatic release_core_reset(input string label, input realtime taken, input bit during,
+                                    output longint first);
+    while ($realtime < reset_asserted + RESET_HOLD * 2 * CORE_HALF_PS)
+      @(negedge core_clk);
+    if (during)
+      check(taken > reset_asserted && taken + 3 * 2 * CORE_HALF_PS < $realtime,
+            $sformatf("%s: request taken at %0t, not inside the core reset from %0t to %0t", label, taken,
+                      reset_asserted, $realtime));
+    else
+      check(taken + 3 * 2 * CORE_HALF_PS < reset_asserted,
+            $sformatf("%s: request taken at %0t, less than three core clocks before the reset at %0t", label,
+                      taken, reset_asserted));
+    core_reset = 1'b0;
+    repeat (2) @(negedge core_clk);
+    start_crossings(first);
+  endtask
+
+  // A playback that starts at the first crossing after a core reset plays
+  // exactly 128 crossings, and the input spy captures none of them.
+  task automatic expect_playback_from(input string label, input longint first, input longint last);
+    int count;
+    wait_start(first + 3);
+    read_register(SPY_CONTROL, control);
+    check(control == (ARMED | PLAYBACK), $sformatf("%s: SPY_CONTROL 0x%08h after the reset, expected playing",
+                                                   label, control));
+    expect_status(label, 1'b0, 0, last);
+    wait_start(first + 130);
+    count = 0;
+    for (longint tag = first; tag < first + 128; tag++)
+      count += played.exists(tag) && played[tag];
+    check(count == 128 && !played[first + 128],
+          $sformatf("%s: %0d of crossings %0d to %0d played, and crossing %0d %s", label, count, first,
+                    first + 127, first + 128, played[first + 128] ? "too" : "not"));
+    read_register(SPY_CONTROL, control);
+    check(control == ARMED, $sformatf("%s: SPY_CONTROL 0x%08h after the playback", label, control));
+    expect_input(label, first + 128, 1'b1);
   endtask
 
   logic [31:0] control;
@@ -500,8 +649,8 @@ module tb_spy;
     expect_status("command freeze during a playback", 1'b1, CAUSE_COMMAND, t);
     expect_input("command freeze during a playback", t, 1'b1);
     expect_input("command freeze during a playback", t + 10, 1'b0);
-    expect_output("command freeze during a playback", t + 10 - OUTPUT_LAG, 1'b1);
-    expect_output("command freeze during a playback", t + 11 - OUTPUT_LAG, 1'b0);
+    expect_output_whole("command freeze during a playback", t + 10 - OUTPUT_LAG, 1'b1);
+    expect_output_whole("command freeze during a playback", t + 11 - OUTPUT_LAG, 1'b0);
     wait_start(t + 132);
     read_register(SPY_CONTROL, control);
     check(control == ARMED, $sformatf("SPY_CONTROL after the playback 0x%08h", control));
@@ -514,8 +663,8 @@ module tb_spy;
     wait_start(t + 15);
     expect_status("register freeze during a playback", 1'b1, CAUSE_REGISTER, t);
     expect_input("register freeze during a playback", t + 12, 1'b0);
-    expect_output("register freeze during a playback", t + 12 - OUTPUT_LAG, 1'b1);
-    expect_output("register freeze during a playback", t + 13 - OUTPUT_LAG, 1'b0);
+    expect_output_whole("register freeze during a playback", t + 12 - OUTPUT_LAG, 1'b1);
+    expect_output_whole("register freeze during a playback", t + 13 - OUTPUT_LAG, 1'b0);
     wait_start(t + 132);
     read_register(SPY_CONTROL, control);
     check(control == ARMED, $sformatf("SPY_CONTROL after the second playback 0x%08h", control));
@@ -599,6 +748,87 @@ module tb_spy;
     rearm(ahead(3));
     rearm_inside("re-arm inside a crossing after a core reset", ahead(6));
 
+    // A re-arm at every clock of a crossing. The host clock runs apart from
+    // the core clock, so the offsets are stepped until every clock was met.
+    begin
+      bit [CORE_CLOCKS-1:0] landed_clocks;
+      int                   landed;
+      int                   attempts;
+      rearm(ahead(3));
+      command_table[ahead(4)] = 1'b1;
+      wait_start(ahead(7));
+      landed_clocks = '0;
+      attempts      = 0;
+      while (attempts < 3 * CORE_CLOCKS && landed_clocks != '1) begin
+        rearm_at("re-arm from frozen", attempts % CORE_CLOCKS, landed);
+        landed_clocks[landed] = 1'b1;
+        attempts++;
+      end
+      check(landed_clocks == '1, $sformatf("re-arms reached the core in clocks %b, not in all of them",
+                                           landed_clocks));
+      $display("tb_spy: %0d re-arms reached the core in clocks %b (bit 0 is the crossing start)", attempts,
+               landed_clocks);
+    end
+
+    // requests that meet a core reset
+    begin
+      string   label;
+      realtime taken;
+      longint  last;
+      longint  first;
+
+      label = "register freeze gathered before a core reset";
+      rearm(ahead(3));
+      wait_start(ahead(4));
+      stop_crossings();
+      write_control(ARMED | FREEZE, taken);
+      settle();
+      assert_core_reset(last);
+      release_core_reset(label, taken, 1'b0, first);
+      wait_start(first + 3);
+      expect_status(label, 1'b1, CAUSE_REGISTER, last);
+      expect_last_captured(label, last);
+
+      label = "register freeze during a core reset";
+      rearm(ahead(3));
+      wait_start(ahead(4));
+      assert_core_reset(last);
+      write_control(ARMED | FREEZE, taken);
+      release_core_reset(label, taken, 1'b1, first);
+      wait_start(first + 3);
+      expect_status(label, 1'b1, CAUSE_REGISTER, last);
+      expect_last_captured(label, last);
+
+      // command requests end with the reset
+      label = "command freeze during a core reset";
+      rearm(ahead(3));
+      wait_start(ahead(4));
+      assert_core_reset(last);
+      idle_command = 1'b1;
+      taken = $realtime;
+      settle();
+      release_core_reset(label, taken, 1'b1, first);
+      wait_start(first + 3);
+      expect_status(label, 1'b0, 0);
+      expect_input(label, first, 1'b1);
+
+      label = "playback request gathered before a core reset";
+      wait_start(ahead(4));
+      stop_crossings();
+      write_control(ARMED | PLAYBACK, taken);
+      settle();
+      assert_core_reset(last);
+      release_core_reset(label, taken, 1'b0, first);
+      expect_playback_from(label, first, last);
+
+      label = "playback request during a core reset";
+      wait_start(ahead(4));
+      assert_core_reset(last);
+      write_control(ARMED | PLAYBACK, taken);
+      release_core_reset(label, taken, 1'b1, first);
+      expect_playback_from(label, first, last);
+    end
+
     $display("tb_spy: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "tb_spy failed");
@@ -606,7 +836,7 @@ module tb_spy;
   end
 
   initial begin
-    #(400us);
+    #(2ms);
     $fatal(1, "tb_spy: time-out");
   end
 
