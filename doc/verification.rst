@@ -168,6 +168,30 @@ its packet encoders from ``host/fjord_host``.
                        crossing start: frozen with cause 2, the newest crossing one of
                        the last read before the reset, and unchanged 20 crossings later;
                        the output is not checked
+   spy_frames          busy crossings of 24 showers at least 5 cm apart, so that every
+                       output frame has sixteen clusters and words 14 and 15 are never
+                       zero; a spy-freeze command after more than 128 crossings of
+                       capture, then twelve re-arms from frozen, each due 19.5 ns later
+                       in its crossing than the one before and followed by a register
+                       freeze four crossings later. After the freeze, entries newest - 11
+                       and newest - 10 must hold crossings newest - 11 and newest - 10,
+                       and entry newest - 9 the crossing 128 before newest - 9. For each
+                       re-arm, the three entries whose frames were written as it reached
+                       the core must each hold the frame last written there or the one
+                       128 crossings older, with the older ones first and both kinds
+                       present. Every entry read is compared with the model in all 34
+                       halves
+   spy_reset_requests  three requests written while the core is held in reset: a
+                       register freeze and a playback request, each inside a core reset
+                       by ``RESET_REQUEST``, and a register freeze with the reference
+                       stopped (``CLOCK_STATUS`` bit 11 set before and after it). Each is
+                       answered 0. After each freeze ``SPY_STATUS`` must read frozen with
+                       cause 2, the newest crossing one of the last read before the reset,
+                       and stay so 20 crossings later. The playback must run from the
+                       first crossing after the reset: ``SPY_CONTROL`` bit 2 reads 1 four
+                       and 124 crossings after the request and 0 after 138, and the newest
+                       crossing stays the last read before the reset while it plays. The
+                       output is not checked
    ==================  ==================================================================
 
 The testbench waits for the receivers before it checks anything. Checking
@@ -246,7 +270,15 @@ answers it checks:
   frame bits sent in that crossing (an invalid module against its valid bit and
   empty words only, because its frame bits are not specified), every output
   entry against the model's words of the crossing named in its header, with
-  halves 34 to 63 zero;
+  halves 34 to 63 zero. A case can also name the crossing that an entry at a
+  given distance from the newest index must hold, or ask that each entry hold
+  either the frame last written there before the freeze or the one 128
+  crossings older, the entries read running from older frames to newer ones.
+  A frame built from parts of two crossings then differs from both;
+* a request written into a reset: its last byte must be read after the
+  assertion of the named domain's reset and at least a given time before its
+  release. The spy requests of ``spy_reset_requests`` allow 200 ns, against a
+  measured 113 to 132 ns from the last byte to the request level in the core;
 * deferred crossings, which the testbench leaves to the checker: each must equal
   one of its lines in ``deferred.txt``, and the labels must come in the given
   order, each in one run (the old, then the new table version);
@@ -285,6 +317,19 @@ The bridge moves about one byte every four clocks inside a block (66 ns a byte
 in ``playback``), so a whole spy read-back would take about 4 ms. The cases
 therefore read a few entries around the newest one, and no case reads all 128
 crossings of either spy.
+
+In ``spy_frames`` the host never stalls, so each re-arm is read when it is due.
+A re-arm due in crossing ``a`` reaches the core in crossing ``a + 1``, while the
+output frames of crossings ``a - 13`` and ``a - 12`` are written, and the
+entries of ``a - 13`` to ``a - 11`` are read for it. The captures of the twelve
+re-arms span fewer than 128 crossings, so none overwrites the entries of another
+or those read after the first freeze. A probe in a scratch copy of ``rtl/``
+showed that on 9bc3197 the twelve re-arms reach the core in twelve different
+clocks of a crossing, and that the newest output frame's entry 7 is written one
+clock after the crossing start that freezes the spy. Steps of a whole core clock
+put two re-arms in one clock, because the bridge reads on its own 16.7 ns grid.
+By the same probe, the freeze and playback requests of ``spy_reset_requests``
+reach the core 125 and 146 ns before the end of their ``RESET_REQUEST`` resets.
 
 Case format
 -----------

@@ -14,7 +14,7 @@ from fjord_host import load, packets
 
 from . import toplevel
 from .frame import frame_to_pairs, pack_frames
-from .generator import DEFAULT_T_SEED, CrossingGenerator, default_calibration_table
+from .generator import DEFAULT_T_SEED, CrossingGenerator, default_calibration_table, random_positions
 from .geometry import MODULES, default_geometry_table, pack_entry, unpack_entry, write_table_hex
 from .vectors import (BC0_CROSSING, CHECK_FROM, FAST_CROSSING_ZERO, FAST_IDLE, LATENCY, LOCK_BY, case_json,
                       crossing_bx, module_timing, stream_lines)
@@ -1057,6 +1057,194 @@ def spy_startup_case(out, seed=1):
 
 
 BUILDERS["spy_startup"] = spy_startup_case
+
+
+# Whole output frames at a freeze and across re-arms
+
+# Busy crossings of 24 showers of 20 to 60 GeV, at least 5 cm apart: every
+# crossing gives sixteen clusters, so output words 14 and 15 (window words 28
+# to 31, written with the last entry of a frame) are never zero.
+SEPARATE_SHOWERS = 24
+SHOWER_SPACING_CM = 5.0
+SHOWER_DEPOSIT_LSB = (2000.0, 6000.0)
+# The bridge reads bytes on its own 16.7 ns grid, so re-arms a whole core
+# clock apart can share a clock. At 19.5 ns apart the twelve re-arms of this
+# case reach the core in twelve different clocks of a crossing.
+ARM_STEP_PS = 19500
+
+
+def separate_showers(generator, rng):
+    chosen = []
+    while len(chosen) < SEPARATE_SHOWERS:
+        for x, y in random_positions(rng, 4 * SEPARATE_SHOWERS):
+            if all((x - a) ** 2 + (y - b) ** 2 >= SHOWER_SPACING_CM ** 2 for a, b in chosen):
+                chosen.append((x, y))
+            if len(chosen) == SEPARATE_SHOWERS:
+                break
+    showers = [(x, y, rng.uniform(*SHOWER_DEPOSIT_LSB)) for x, y in chosen]
+    return generator.crossing("busy", showers=showers).codes
+
+
+def spy_frames_case(out, seed=1):
+    """Busy crossings: a freeze after a long capture, then twelve re-arms over a crossing; entries read whole."""
+    # Every spy entry compared here holds a crossing after lock_by, so all
+    # modules are valid in it.
+    lock_by = 440
+    command = 620
+    first_arm = command + 8
+    arms = 12
+    spacing = 10
+    reads_from = first_arm + spacing * arms
+    traffic = Traffic(reads_from + 800, seed)
+    generator = CrossingGenerator(seed + 3000)
+    rng = np.random.default_rng(seed + 3000)
+    for n in range(traffic.crossings):
+        traffic.codes[n] = separate_showers(generator, rng)
+    traffic.command(command, FAST_SPY_FREEZE)
+    tables = default_tables()
+    lines = expected_lines(traffic, tables, CHECK_FROM, traffic.crossings - 1)
+    for (n, _, words), (_, _, older) in zip(lines[128:], lines):
+        if n >= lock_by and (words[0] >> 43 & 0x1F != 16 or 0 in words[14:16] or words[14:16] == older[14:16]):
+            raise ValueError(f"crossing {n} does not give sixteen clusters that differ from crossing {n - 128}")
+
+    # Freeze by command after more than 128 crossings of capture. The newest
+    # output frame, at index newest - 10, is written up to a clock after the
+    # crossing start that freezes the spy, and the entry after it still holds
+    # the frame 128 crossings older.
+    plan = HostPlan().at(command + 4)
+    frozen = plan.read(SPY_STATUS, "SPY_STATUS after the freeze command", ok(1 | CAUSE_COMMAND << 1, 0xF))
+    checks = [({"kind": "output_spy", "label": "freeze in busy traffic, output spy", "status": frozen,
+                "cause": CAUSE_COMMAND, "newest": [command - 2, command - 1], "entries": 3,
+                "exact": [[-11, -11], [-10, -10], [-9, -137]]},
+               frozen, [(-11, 0, 34), (-10, 0, 64), (-9, 0, 34)])]
+
+    # Each re-arm comes a step later in its crossing than the one before, from
+    # frozen, so that the twelve of them meet every clock of the output
+    # schedule, and a register freeze four crossings later stops the
+    # capture. The re-arm in crossing a reaches the core in crossing a + 1,
+    # while the frames of crossings a - 13 and a - 12 are written, so its
+    # capture starts with a - 12 or a - 11 and ends with a - 9. Entries
+    # a - 13 to a - 11 are read for each re-arm. The twelve captures span
+    # fewer than 128 crossings and leave the entries read above alone, and
+    # every entry they pass over still holds a frame 128 crossings older. A
+    # status read keeps the bridge busy for about two crossings, so the
+    # packets of a re-arm are two crossings apart.
+    for arm in range(arms):
+        crossing = first_arm + spacing * arm
+        plan.at(crossing - 2)
+        plan.write(SPY_CONTROL, 0, f"disarm {arm}", ok(), steady=True)
+        plan.at(crossing, arm * ARM_STEP_PS)
+        write = plan.write(SPY_CONTROL, ARMED, f"re-arm {arm}, due {arm * ARM_STEP_PS / 1000:.1f} ns into "
+                                               f"crossing {crossing}", ok(), steady=True)
+        plan.at(crossing + 4)
+        plan.write(SPY_CONTROL, ARMED | FREEZE, f"freeze after re-arm {arm}", ok(), steady=True)
+        plan.at(crossing + 6)
+        status = plan.read(SPY_STATUS, f"SPY_STATUS after re-arm {arm} and its freeze",
+                           ok(1 | CAUSE_REGISTER << 1, 0xF))
+        checks.append(({"kind": "output_spy", "label": f"re-arm {arm}, output spy", "status": status,
+                        "cause": CAUSE_REGISTER, "newest": [crossing + 1, crossing + 3], "entries": 3,
+                        "either": True, "arm": write},
+                       status, [(-14, 0, 34), (-13, 0, 34), (-12, 0, 34)]))
+
+    # every entry read once the last capture has stopped
+    plan.at(reads_from)
+    for check, status, reads in checks:
+        check["reads"] = spy_reads(plan, status, check["label"], toplevel.OUTPUT_SPY_BASE,
+                                   toplevel.OUTPUT_SPY_STRIDE, reads)
+        plan.checks.append(check)
+    plan.read(SPY_STATUS, "SPY_STATUS unchanged after the reads", ok(same_as=checks[-1][1]))
+
+    # no host stalls, so that every write is read when it is due
+    extra = dict(HOST_TIMING, lock_by=lock_by,
+                 host_stall=dict(HOST_TIMING["host_stall"], rx_per_mille=0, tx_per_mille=0))
+    return write_case(out, "spy_frames", traffic, lines, plan, seed, extra)
+
+
+BUILDERS["spy_frames"] = spy_frames_case
+
+
+# Spy requests that reach the core while it is held in reset
+
+# A RESET_REQUEST write's core reset asserts about 130 ns after its last byte
+# and lasts about 450 ns. A SPY_CONTROL write sent straight after it is read
+# once the bridge has answered, and the core sees its request level a few
+# clocks after that, still inside the reset. The host never stalls in this
+# case, so that each write is read as soon as the bridge is free, and each is
+# checked against the logged reset.
+IN_RESET_MARGIN_PS = 200000
+
+
+def spy_reset_requests_case(out, seed=1):
+    """Register freeze and playback requests written while the core is held in reset, by RESET_REQUEST or no clock."""
+    reset = 100
+    play = reset + 40
+    stop, back = play + 150, play + 180
+    traffic = Traffic(back + 40, seed)
+
+    # a freeze request inside a core reset by RESET_REQUEST
+    plan = HostPlan().at(reset - 4)
+    plan.read(SPY_STATUS, "SPY_STATUS capturing",
+              ok(0, 0x1, field_between=[16, 0xFFFF, int(traffic.bx[reset - 10]), int(traffic.bx[reset - 4])]))
+    plan.at(reset)
+    plan.write(RESET_REQUEST, 1 << 3, "core reset", ok(), steady=True)
+    plan.write(SPY_CONTROL, ARMED | FREEZE, "freeze by register during the core reset",
+               ok(taken_in_reset=["core", IN_RESET_MARGIN_PS]), steady=True)
+
+    # The first crossing start after the reset acts on the request, so the
+    # newest entry is one of the last crossings read before the reset.
+    plan.at(reset + 4)
+    frozen = plan.read(SPY_STATUS, "SPY_STATUS after the first crossing start since the core reset",
+                       ok(1 | CAUSE_REGISTER << 1, 0xF,
+                          field_between=[16, 0xFFFF, int(traffic.bx[reset - 6]), int(traffic.bx[reset - 2])]))
+    plan.at(reset + 24)
+    plan.read(SPY_STATUS, "SPY_STATUS 20 crossings later, unchanged", ok(same_as=frozen))
+
+    # A playback request inside a core reset starts at the first crossing
+    # start after it. The input spy captures nothing while it plays, so the
+    # newest entry stays the last crossing read before the reset.
+    plan.at(play - 10)
+    plan.write(SPY_CONTROL, 0, "disarm", ok())
+    plan.write(SPY_CONTROL, ARMED, "re-arm", ok())
+    plan.at(play)
+    plan.write(RESET_REQUEST, 1 << 3, "core reset", ok(), steady=True)
+    plan.write(SPY_CONTROL, ARMED | PLAYBACK, "playback request during the core reset",
+               ok(taken_in_reset=["core", IN_RESET_MARGIN_PS]), steady=True)
+    plan.at(play + 4)
+    plan.read(SPY_CONTROL, "SPY_CONTROL after the core reset, playing", ok(ARMED | PLAYBACK))
+    playing = plan.read(SPY_STATUS, "SPY_STATUS while playing, nothing captured since the core reset",
+                        ok(0, 0x1, field_between=[16, 0xFFFF, int(traffic.bx[play - 6]), int(traffic.bx[play - 2])]))
+
+    # the 128 crossings of the playback run from about play + 4 to play + 132
+    plan.at(play + 124)
+    plan.read(SPY_CONTROL, "SPY_CONTROL near the end of the playback", ok(ARMED | PLAYBACK))
+    plan.read(SPY_STATUS, "SPY_STATUS near the end of the playback, unchanged", ok(same_as=playing))
+    plan.at(play + 138)
+    plan.read(SPY_CONTROL, "SPY_CONTROL after the playback", ok(ARMED))
+    plan.read(SPY_STATUS, "SPY_STATUS capturing after the playback",
+              ok(0, 0x1, field_between=[16, 0xFFFF, int(traffic.bx[play + 128]), int(traffic.bx[play + 136])]))
+
+    # Reference stopped: every domain but the host is held in reset. The
+    # reference stops last, because the core's crossing numbers lag the
+    # stream's once it is back.
+    plan.at(stop + 4)
+    plan.read(CLOCK_STATUS, "CLOCK_STATUS without the reference, core in reset", ok(0x800, 0x800))
+    plan.write(SPY_CONTROL, ARMED | FREEZE, "freeze by register without the reference",
+               ok(taken_in_reset=["core", IN_RESET_MARGIN_PS]), steady=True)
+    plan.read(SPY_CONTROL, "SPY_CONTROL after the freeze request", ok(ARMED))
+    plan.read(CLOCK_STATUS, "CLOCK_STATUS after the freeze request, core still in reset", ok(0x800, 0x800))
+    plan.at(back + 16)
+    stopped = plan.read(SPY_STATUS, "SPY_STATUS after the reference is back",
+                        ok(1 | CAUSE_REGISTER << 1, 0xF,
+                           field_between=[16, 0xFFFF, int(traffic.bx[stop - 6]), int(traffic.bx[stop - 1])]))
+    plan.at(back + 36)
+    plan.read(SPY_STATUS, "SPY_STATUS 20 crossings later, unchanged", ok(same_as=stopped))
+
+    extra = dict(HOST_TIMING, check_to=-1, lock_by=traffic.crossings - 1, ref_stop=[stop, back - 1],
+                 host_stall=dict(HOST_TIMING["host_stall"], rx_per_mille=0, tx_per_mille=0))
+    return write_case(out, "spy_reset_requests", traffic, [], plan, seed, extra)
+
+
+BUILDERS["spy_reset_requests"] = spy_reset_requests_case
 
 
 def main(argv=None):

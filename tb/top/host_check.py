@@ -233,6 +233,16 @@ def check_packets(plan, answers, log, results, corrupt):
             results.check(releases and first_read is not None and first_read >= releases[0], "register",
                           f"packet {index} ({packet['label']}): first byte read at {first_read} ps, before the "
                           f"{domain} reset ended ({releases[:1]})")
+        inside = expect.get("taken_in_reset")
+        if inside:
+            domain, margin = inside
+            taken = log.last_read(index)
+            asserted = [t for t, name in log.asserts if name == domain and taken is not None and t <= taken]
+            released = [t for t, name in log.releases if name == domain and asserted and asserted[-1] < t]
+            results.check(bool(released) and taken + margin <= released[0], "register",
+                          f"packet {index} ({packet['label']}): last byte read at {taken} ps, not inside a {domain} "
+                          f"reset at least {margin} ps before its end (asserted {asserted[-1:]}, released "
+                          f"{released[:1]})")
         placed = expect.get("taken_after_release")
         if placed:
             domain, within = placed
@@ -398,13 +408,23 @@ def check_input_spy(check, plan, answers, case, frames, results, corrupt):
               f"crossing/module matched: {' '.join(seen)}")
 
 
-def check_output_spy(check, plan, answers, case, expected, results, corrupt):
-    """Entries read back whole (halves 0 to 33) against the model's words of the crossing in their header."""
+def check_output_spy(check, plan, answers, log, case, expected, results, corrupt):
+    """Entries read back whole (halves 0 to 33) against the model's words of the crossing in their header.
+
+    With exact, the entry at each offset from the newest index must hold the
+    crossing at the given distance from the newest crossing. With either, each
+    entry must hold the frame last written there before the freeze or the one
+    128 crossings older, and the entries read must run from older frames to
+    newer ones, with both present, so that they span the re-arm.
+    """
     status = spy_status(answers, check["status"])
     newest = check_freeze(check, status, case, results)
     label = check["label"]
     words = words_read(answers, plan, check["reads"], label, "output_spy", results)
+    exact = {offset % 128: distance for offset, distance in check.get("exact", [])}
+    either = check.get("either", False)
     crossings = {}
+    newer = {}
     compared = mismatches = 0
     spoil = corrupt == "output_spy"
     for index in range(128):
@@ -416,6 +436,20 @@ def check_output_spy(check, plan, answers, case, expected, results, corrupt):
         frame = toplevel.words_from_output_spy([words[base + j] for j in range(34)])
         n = bx_crossing(case, frame[0] >> 48, newest)
         crossings[index] = n
+
+        # the crossing last written at this index before the freeze
+        offset = -((status["newest"] - index) % 128)
+        last = newest + offset if offset <= -10 else newest + offset - 128
+        if offset % 128 in exact:
+            wanted = newest + exact[offset % 128]
+            if not results.check(n == wanted, "output_spy", f"{label}: index {index} (newest {offset:+d}) holds "
+                                                           f"crossing {n}, expected crossing {wanted}"):
+                continue
+        if either:
+            if not results.check(n in (last, last - 128), "output_spy",
+                                 f"{label}: index {index} holds crossing {n}, expected {last} or {last - 128}"):
+                continue
+            newer[offset] = n == last
         lines = expected.get(n)
         if not results.check(lines is not None, "output_spy", f"{label}: index {index} holds crossing {n}, which "
                                                              f"has no model words"):
@@ -431,16 +465,29 @@ def check_output_spy(check, plan, answers, case, expected, results, corrupt):
             results.check(False, "output_spy", f"{label}: index {index} (crossing {n}) differs from the model in "
                                                f"words {[j for j in range(17) if frame[j] != reference[j]]}")
 
-    # entries a fixed distance apart in the spy hold crossings the same distance apart
-    apart = [(a, b) for a in crossings for b in crossings
-             if a != b and crossings[b] - crossings[a] != (b - a) % 128 and (b - a) % 128 < 64]
-    results.check(not apart, "output_spy", f"{label}: entries and crossings {crossings} do not advance together")
+    if either:
+        order = [newer[offset] for offset in sorted(newer)]
+        results.check(len(order) == len(crossings) and True in order and False in order and order == sorted(order),
+                      "output_spy", f"{label}: entries from newest {sorted(newer)} hold new frames {order}, expected "
+                                    f"older frames and then newer ones")
+    elif not exact:
+        # entries a fixed distance apart in the spy hold crossings the same distance apart
+        apart = [(a, b) for a in crossings for b in crossings
+                 if a != b and crossings[b] - crossings[a] != (b - a) % 128 and (b - a) % 128 < 64]
+        results.check(not apart, "output_spy", f"{label}: entries and crossings {crossings} do not advance together")
     results.check(compared == check.get("entries", compared) and compared > 0, "output_spy",
                   f"{label}: {compared} entries compared, expected {check.get('entries')}")
     results.check(mismatches == 0, "output_spy", f"{label}: {mismatches} of {compared} frames differ")
     if mismatches == 0:
-        print(f"host_check: {label}: entries {sorted(crossings)} hold crossings "
+        print(f"host_check: {label}: newest crossing {newest}, entries {sorted(crossings)} hold crossings "
               f"{[crossings[i] for i in sorted(crossings)]}, each equal to the model's words")
+    if either and "arm" in check:
+        taken = log.last_read(check["arm"])
+        if taken is not None:
+            crossing, phase = divmod(taken - FIRST_CROSSING_PS, CROSSING_PS)
+            first_new = min((newest + offset for offset, new in newer.items() if new), default=None)
+            print(f"host_check: {label}: re-arm's last byte {phase / 1000:.1f} ns into crossing {crossing}, first "
+                  f"new frame crossing {first_new}")
 
 
 def read_deferred(path):
@@ -621,7 +668,7 @@ def main():
             elif kind == "input_spy":
                 check_input_spy(check, plan, answers, case, stream_frames, results, arguments.corrupt)
             elif kind == "output_spy":
-                check_output_spy(check, plan, answers, case, expected, results, arguments.corrupt)
+                check_output_spy(check, plan, answers, log, case, expected, results, arguments.corrupt)
             elif kind == "deferred":
                 check_deferred(check, frames, deferred, results, arguments.corrupt)
             elif kind == "playback":

@@ -80,7 +80,7 @@ fi
 # Each kind of bridge check must fail on a spoiled expectation. The check runs
 # again on the answers of the passing run, so no simulation is repeated.
 for pair in registers:register register_resets:sweep table_update:deferred spy_freeze:input_spy \
-    spy_freeze:output_spy playback:playback; do
+    spy_freeze:output_spy spy_frames:output_spy playback:playback; do
   name=${pair%%:*}
   kind=${pair#*:}
   run=${BUILD:-build}/top/run/top_$name

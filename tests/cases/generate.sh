@@ -16,5 +16,9 @@ PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case table_entries --out "
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case crossing_zero --out "$out/top_crossing_zero"
 # spy freezes asked for during the table load and just after a core reset
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case spy_startup --out "$out/top_spy_startup"
+# whole output frames at a freeze and across re-arms, in busy traffic
+PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case spy_frames --out "$out/top_spy_frames"
+# register freeze and playback requests written while the core is held in reset
+PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case spy_reset_requests --out "$out/top_spy_reset_requests"
 # power-up reads of every counter and table entry, run from random starts by tb/top/powerup.sh
 PYTHONPATH=model:host python3 tb/top/powerup_case.py --out "$out/top_powerup"
