@@ -37,8 +37,10 @@ Levels
                          its clock 16 after ``first_in``, and
                          one that matches neither value fails
                          on its own
-   spy control           freezes, re-arm inside a crossing,     ``tb/spy`` (see `Spy control
-                         freezes during a playback              testbench`_)
+   spy control           freezes, re-arm inside a crossing and  ``tb/spy`` (see `Spy control
+                         at every clock, whole output frames,   testbench`_)
+                         freezes during a playback, requests
+                         that meet a core reset
    receiver sweeps       first lock and relocks of ``tb/rx``    ``make rx-seeds``, outside CI
                          over 48 seeds, each at most 600        (see `Receiver testbench`_)
                          crossings, every pair at every lock
@@ -166,6 +168,30 @@ its packet encoders from ``host/fjord_host``.
                        crossing start: frozen with cause 2, the newest crossing one of
                        the last read before the reset, and unchanged 20 crossings later;
                        the output is not checked
+   spy_frames          busy crossings of 24 showers at least 5 cm apart, so that every
+                       output frame has sixteen clusters and words 14 and 15 are never
+                       zero; a spy-freeze command after more than 128 crossings of
+                       capture, then twelve re-arms from frozen, each due 19.5 ns later
+                       in its crossing than the one before and followed by a register
+                       freeze four crossings later. After the freeze, entries newest - 11
+                       and newest - 10 must hold crossings newest - 11 and newest - 10,
+                       and entry newest - 9 the crossing 128 before newest - 9. For each
+                       re-arm, the three entries whose frames were written as it reached
+                       the core must each hold the frame last written there or the one
+                       128 crossings older, with the older ones first and both kinds
+                       present. Every entry read is compared with the model in all 34
+                       halves
+   spy_reset_requests  three requests written while the core is held in reset: a
+                       register freeze and a playback request, each inside a core reset
+                       by ``RESET_REQUEST``, and a register freeze with the reference
+                       stopped (``CLOCK_STATUS`` bit 11 set before and after it). Each is
+                       answered 0. After each freeze ``SPY_STATUS`` must read frozen with
+                       cause 2, the newest crossing one of the last read before the reset,
+                       and stay so 20 crossings later. The playback must run from the
+                       first crossing after the reset: ``SPY_CONTROL`` bit 2 reads 1 four
+                       and 124 crossings after the request and 0 after 138, and the newest
+                       crossing stays the last read before the reset while it plays. The
+                       output is not checked
    ==================  ==================================================================
 
 The testbench waits for the receivers before it checks anything. Checking
@@ -244,7 +270,15 @@ answers it checks:
   frame bits sent in that crossing (an invalid module against its valid bit and
   empty words only, because its frame bits are not specified), every output
   entry against the model's words of the crossing named in its header, with
-  halves 34 to 63 zero;
+  halves 34 to 63 zero. A case can also name the crossing that an entry at a
+  given distance from the newest index must hold, or ask that each entry hold
+  either the frame last written there before the freeze or the one 128
+  crossings older, the entries read running from older frames to newer ones.
+  A frame built from parts of two crossings then differs from both;
+* a request written into a reset: its last byte must be read after the
+  assertion of the named domain's reset and at least a given time before its
+  release. The spy requests of ``spy_reset_requests`` allow 200 ns, against a
+  measured 113 to 132 ns from the last byte to the request level in the core;
 * deferred crossings, which the testbench leaves to the checker: each must equal
   one of its lines in ``deferred.txt``, and the labels must come in the given
   order, each in one run (the old, then the new table version);
@@ -283,6 +317,19 @@ The bridge moves about one byte every four clocks inside a block (66 ns a byte
 in ``playback``), so a whole spy read-back would take about 4 ms. The cases
 therefore read a few entries around the newest one, and no case reads all 128
 crossings of either spy.
+
+In ``spy_frames`` the host never stalls, so each re-arm is read when it is due.
+A re-arm due in crossing ``a`` reaches the core in crossing ``a + 1``, while the
+output frames of crossings ``a - 13`` and ``a - 12`` are written, and the
+entries of ``a - 13`` to ``a - 11`` are read for it. The captures of the twelve
+re-arms span fewer than 128 crossings, so none overwrites the entries of another
+or those read after the first freeze. A probe in a scratch copy of ``rtl/``
+showed that on 9bc3197 the twelve re-arms reach the core in twelve different
+clocks of a crossing, and that the newest output frame's entry 7 is written one
+clock after the crossing start that freezes the spy. Steps of a whole core clock
+put two re-arms in one clock, because the bridge reads on its own 16.7 ns grid.
+By the same probe, the freeze and playback requests of ``spy_reset_requests``
+reach the core 125 and 146 ns before the end of their ``RESET_REQUEST`` resets.
 
 Case format
 -----------
@@ -760,12 +807,16 @@ Spy control testbench
 
 ``tb/spy`` (``make unit-spy``) runs ``tpg_spy_host`` with both spies. The
 testbench plays the core's side: a crossing start every 12 core clocks with the
-tag of the crossing read, the slot words one clock after their address, the
-valid mask in clock 6 and the output entries of the crossing 10 earlier in clocks
-2 to 10. It reaches ``SPY_CONTROL``, ``SPY_STATUS`` and both windows through the
-host-local port. After every freeze it reads the status and checks that the
-crossing that asked is the newest entry of the input spy and its output frame
-the newest of the output spy, and that the crossing after it is in neither.
+tag of the crossing read, the slot words one clock after their address and the
+valid mask in clock 6. The output frame of the crossing 10 earlier starts in
+clock 6 and ends in clock 2 of the next crossing, as the core writes it, so
+entry 7 of the newest frame at a freeze comes one clock after the crossing start
+that freezes the spy. The testbench reaches ``SPY_CONTROL``, ``SPY_STATUS`` and
+both windows through the host-local port. After every freeze it reads the status
+and checks that the crossing that asked is the newest entry of the input spy and
+its output frame the newest of the output spy, and that the crossing after it is
+in neither. An output frame is read from the lower half of one word of each
+entry and of word 16, and it is whole when all of them carry one crossing.
 
 .. table:: Spy control testbench
    :widths: 36 64
@@ -803,10 +854,31 @@ the newest of the output spy, and that the crossing after it is in neither.
    and asked by command and register in   crossings later freezes with its own
    the first crossing; a re-arm inside a  crossing as newest
    crossing after the reset, as above
+   re-arm from frozen, the write moved    the four frames written around the
+   by one core clock each time until the  re-arm whole, the first whose entry 0
+   level has reached the core in every    comes after the re-arm and every later
+   clock of a crossing (14 re-arms on     one new, the earlier ones as they were
+   9bc3197), and a register freeze four
+   crossings later
+   register freeze made before a core     frozen with cause 2 at the first crossing
+   reset, or written while the reset is   start after the reset, the last crossing
+   asserted                               before it newest in both spies
+   command freeze while the core reset    ignored, and the first crossing after the
+   is asserted                            reset is captured
+   playback request made before a core    exactly the 128 crossings from the first
+   reset, or written while the reset is   after the reset are played
+   asserted                               (``playback_active`` in their clock 6),
+                                          none of them is captured, and the one
+                                          after them is
    =====================================  ==========================================
 
-For a reset the testbench stops the crossings after a whole crossing and starts
-them again two tags later. A command can come while they are stopped, as the
+For a reset the testbench stops the crossings after a whole crossing, lets the
+output frame in flight finish, and starts them again two tags later. A request
+made before a reset must have crossed its two flip-flops, three core clocks,
+before the reset asserts, and one written during the reset before its release,
+which comes 24 core clocks after the assertion. A core reset that cuts an output
+frame in flight is not tested, because the documents do not say what the entry
+then holds. A command can come while they are stopped, as the
 core's timer passes one on at its first strobe after a reset, before it is
 synced. A configuration is played in mid-run by the power-on, core and host
 resets together, so the synchronizer flip-flops, which have no reset, keep
