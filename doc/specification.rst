@@ -1185,7 +1185,9 @@ input frames and its output frame share an index, the output arriving 10
 crossings later. The output spy decides once per frame, when entry 0 is written,
 whether it takes the frame, and then takes all eight entries or none. A freeze,
 an arm or a disarm that lands while a frame is written therefore leaves every
-index with one whole frame, the new one or the one it held before.
+index with one whole frame, the new one or the one it held before. A core reset
+is the exception: it stops the output slot writer in the middle of a frame, and
+the index then keeps the entries written before the reset beside older ones.
 
 **Input spy layout.** The core reads one 36-bit word of every module in each
 clock, so the eight words of a clock must go to eight different block-RAM

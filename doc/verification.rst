@@ -313,10 +313,10 @@ carried out. In ``clock_stopped`` ``CLOCK_STATUS`` bit 8 (ref domain in reset)
 reads 1 while the reference is absent. The first runs of both cases failed
 (``runs/verification_faults.md``).
 
-The bridge moves about one byte every four clocks inside a block (66 ns a byte
-in ``playback``), so a whole spy read-back would take about 4 ms. The cases
-therefore read a few entries around the newest one, and no case reads all 128
-crossings of either spy.
+A block read of the input window moves one byte every 4.26 bridge clocks
+(``make readback-time``), so a read-back of the whole input spy takes about
+4.7 ms. The cases therefore read a few entries around the newest one, and no
+case reads all 128 crossings of either spy.
 
 In ``spy_frames`` the host never stalls, so each re-arm is read when it is due.
 A re-arm due in crossing ``a`` reaches the core in crossing ``a + 1``, while the

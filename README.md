@@ -63,7 +63,7 @@ Met:
   10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 429b972, model unchanged since 6c067cf).
   The ordinary and seam crossings meet both bars alone, and the busy crossings do not (known issues).
 - The whole image, with the register bus, host bridge and spies, passes the top-level testbench on all short cases
-  (40 runs in `make top-short`, commit ad7ff50): every output word equals the model's, and every checked crossing takes 5193 ns from
+  (43 runs in `make top-short`, commit 81104fe): every output word equals the model's, and every checked crossing takes 5193 ns from
   input to output, 20 crossings. Checking starts once every module is in lock, and a case fails if the modules are
   not in lock by crossing 600.
 - Each domain reset alone in mid-traffic (reference, rx left, rx right, core, tx, host) and a reference reset
@@ -140,7 +140,7 @@ Open: see the known issues below.
 | The bridge's routed pin timing is not checked | R4's capture and launch are simulated at both ends of the pin plan's delays (`tb/host`, top-level host cases), but the routed insertion delay of `usb_clk` and the I/O buffer delays, which nextpnr does not model, are not checked on any seed; the budget in `doc/pins.rst` argues that the clock and data input buffers cancel |
 | Spy read-back is slow and read only in part by the tests | the bridge writes one byte per two clocks, and a block read of the input window moves one byte every 4.26 clocks (1,024 words in 291.4 µs), so the input spy's 128 crossings take about 4.7 ms (`make readback-time` on 9bc3197, `runs/spy_readback.md`); the top-level cases read entries around the newest crossing only |
 | Power-up rests on a running bridge clock and on configured block RAM | the RTL's own resets set every register that can write, count or request before the power-on reset has cleared it (`runs/powerup_seeds.md`), with these exceptions. The host-domain flip-flops, among them the spies' `armed` bit, are reset on `usb_clk` edges, so until the bridge clock runs they hold whatever the device gives them at configuration (the FPGA sets them to their reset values; silicon would not). The default tables are loaded from block RAM that configuration fills, and the slot buffers' tag checks rely on block RAM that configuration zeroes. `PAIR_SETTING` shows the previous or arbitrary tap for about 30 rx clocks after every rx reset. The top-level power-up run gives every domain about 30 reset edges, because the PLL model runs before lock, so a reset of only the three release edges is checked in the unit runs alone |
-| A re-arm inside a crossing may leave one torn output spy entry | the output spy decides its capture per clock from the arm level, so a re-arm that lands while a crossing's output entry is written can store part of it; no test reaches this |
+| An output spy entry whose frame a core reset cuts holds parts of two frames | the output slot writer stops at the core reset in the middle of the frame, and the spy keeps the entries written before it beside older ones (specification, Spy buffers, Capture); no test reaches this |
 | Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
