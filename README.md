@@ -52,8 +52,8 @@ the netlist, four-state and coverage checks, and `make pnr-seeds` on grade 8 and
 Figures below come from commit 2e7d556 unless a line names another. The RTL has changed since in the rx register
 block's retrain decode (bb609fa), in the mends of power-up state, crossing numbers across a crossing zero, the
 seed threshold inside a sweep, counter clears by table entry writes, the spy re-arm and the spy freeze before the
-first crossing start (up to 0fac2fb), and in the registered slot and spy reads and rx counter increment (a9431a9,
-ad7ff50), and not after it. The test command passes on main. The netlists of these sources were placed and routed
+first crossing start (up to 0fac2fb), in the registered slot and spy reads and rx counter increment (a9431a9,
+ad7ff50), and in the spies' whole output frames and requests kept through a core reset (9bc3197), and not after it. The test command passes on main. The netlists of these sources were placed and routed
 in three attempts (the floorplan of 91483f0, the input spy's block RAMs on row 22 in 3229182, and the registered
 reads of ad7ff50), and no route finished, so every routed figure below is of an older netlist and the release
 checks fail on the current one (known issues).
@@ -70,14 +70,16 @@ Met:
   followed by a core reset keep the latency and the words; after an rx reset only that side's modules are invalid,
   over one run of crossings each, and the first frame after every reset is checked (`tb/top/short.sh`).
 - Power-up from seeded flip-flops and RAM contents (`make top-powerup`, seeds 2, 6 and 12 in CI, and `make
-  powerup-seeds`, seeds 1 to 20, all passing on ad7ff50): every counter and register and the 768 table entries of
+  powerup-seeds`, seeds 1 to 20, all passing on 9bc3197): every counter and register and the 768 table entries of
   version 1 read as after configuration, and 2,000 crossings match the model word for word. The cluster unit
   started from seeded contents with its reset held for three clocks, and the rx link counters read through their
   power-on clear, pass their unit runs, and the output slot buffer is never written while the core reset is
   asserted (`runs/powerup_seeds.md`).
 - Crossing numbers across a crossing zero (also after a core reset), a seed threshold written inside a sweep, table
-  entry writes beside the core counters, the spy re-armed within a crossing, and a spy freeze asked for during
-  the table load or just after a core reset each have a top-level case or unit run that failed on the sources
+  entry writes beside the core counters, the spy re-armed within a crossing, a spy freeze asked for during
+  the table load or just after a core reset, whole output spy frames at a freeze and across re-arms at every clock
+  of a crossing in busy traffic, and register freeze and playback requests written while the core is held in reset
+  (`top_spy_frames`, `top_spy_reset_requests`, `tb/spy`) each have a top-level case or unit run that failed on the sources
   before its mend and passes now (`doc/verification.rst`).
 - `flow/pnr_seeds.sh` fails a seed on a non-zero exit of `flow/pnr.sh` or a missing bitstream, `flow/pnr.sh`
   stamps only a passing run, the route times `usb_clk` at its 60 MHz as a required clock, and a placement or
@@ -95,9 +97,9 @@ Met:
   marker at deskew, a failed check frame), and the two scan points that failed inside the eye were found to sample
   a CRC bit, not the header bit (`runs/rx_retrain.md`, `runs/rx_scan_points.md`).
 - The synthesized netlist passes the clean case word for word at the RTL's latency from crossing 600 on
-  (`make netlist-smoke`, with our own models of every fabric cell, RTL of ad7ff50), and the start-up in Icarus
+  (`make netlist-smoke`, with our own models of every fabric cell, RTL of 9bc3197), and the start-up in Icarus
   shows no unknown value on 64 control signals and the output pins after their domain's reset, with every RAM but
-  the input and output slot buffers starting unknown (`make fourstate`, RTL of ad7ff50).
+  the input and output slot buffers starting unknown (`make fourstate`, RTL of 9bc3197).
 - The whole image of a28d219 routes on grade 8 with the committed seed 5, the route weighing every arc against its
   clock's target, and meets every clock: core 72.25 MHz (48), rx word 134.54 and 125.87 MHz (120), tx word 121.77
   MHz (100), reference 145.24 MHz (40), no hold violation, every clock-domain crossing within its bound, and the
@@ -112,17 +114,17 @@ Met:
   `tools/pnr_report.py` fails a routed clock checked below its specified frequency.
 - Out of context on grade 7, every unit changed for grade 7 runs a third above its clock: a receiver side at 169.1
   MHz (160, ad7ff50), the framer with its slot buffer at 163.88 MHz (133), the histogram with the tournament ranking
-  at 71.63 MHz (64), the spies at 171.8 MHz (64) on the core side and 104.5 MHz (80) on the host side (ad7ff50), and
+  at 71.63 MHz (64), the spies at 150.2 MHz (64) on the core side and 106.7 MHz (80) on the host side (9bc3197), and
   the bridge and bus modules at 129.8 MHz or more (80) (`runs/ooc_units.md`, `runs/ooc_g7_paths.md`, `runs/ooc_histogram_tournament.md`).
-- The whole image packs to 73,192 of 83,640 LUT cells (87.5 %), 50,758 flip-flops (60.7 %), 157 of 208 block RAMs
-  and 108 of 156 multipliers (`make pack` on ad7ff50, `runs/pnr_g8_seeds_ad7ff50.md`). The histogram's ranking by two tournament engines took that unit from 20,580 to
+- The whole image packs to 73,091 of 83,640 LUT cells (87.4 %), 50,759 flip-flops (60.7 %), 157 of 208 block RAMs
+  and 108 of 156 multipliers (`make pack` on 9bc3197, `runs/pnr_seeds_9bc3197.md`). The histogram's ranking by two tournament engines took that unit from 20,580 to
   18,012 LUT cells out of context with every output bit unchanged, and the register bus, bridge and spies take
   2,829 LUT cells and 29 block RAMs (`doc/specification.rst`, Resources).
 - Lint is clean (five recorded waivers in `flow/lint.vlt`), the model's, host package's and tools' unit tests pass
   (`make model-test`), and the protocol models pass with their counterexamples reproduced, the register transfer now
   with the bridge's reset flag (`doc/protocols.rst`).
-- The short top-level run covers 97.78 % of the RTL's lines (2,822 of 2,886 Verilator line points, bar 90 %) over
-  its 27 passing runs (`make coverage` on ad7ff50, `runs/coverage.md`).
+- The short top-level run covers 97.80 % of the RTL's lines (2,846 of 2,910 Verilator line points, bar 90 %) over
+  its 29 passing runs (`make coverage` on 81104fe, `runs/coverage.md`).
 - CI plants the faults of `tests/mutants.csv` (in the LPF, the module sort, the seeding, the bridge pins and the bus
   master) in copies of the tree, and each is caught by its check; rows whose line has gone stay listed.
 

@@ -168,3 +168,10 @@ is refused. `tpg_slot_reader.sv` (75 of 75), `tpg_spy_input.sv` (182 of 182), `t
 | `rtl/tpg_regs_rx.sv` | 29 | 30 | 96.7 |
 | `rtl/tpg_regs_core.sv` | 51 | 52 | 98.1 |
 | total | 2822 | 2886 | 97.78 |
+
+## With whole output spy frames and requests kept through a core reset
+
+On 81104fe (RTL of 9bc3197, with `top_spy_frames` and `top_spy_reset_requests`) `make coverage` gives 97.80 %
+(2,846 of 2,910 line points over 29 runs, bar 90 %), and the truncated run is refused. `tpg_spy_host.sv` (142 of
+142), `tpg_spy_output.sv` (54 of 54) and `tpg_spy_input.sv` (182 of 182) are covered in full, and the files below
+100 % are those of the table above with the same counts.

@@ -173,3 +173,15 @@ were given registered inputs on both sides and the rx counter's increment a cloc
 
 The core side rose from 112.3 MHz and the receiver side from 165.02 MHz. The host side fell from 115.0 MHz and
 still runs a third above its clock; its longest path was not read out.
+
+## Spies with whole output frames and requests kept through a core reset (9bc3197)
+
+`flow/ooc_spy.sh` on grade 7 after the output spy's capture became a decision per frame and the register
+requests were kept through a core reset:
+
+| unit | synthesis | flip-flops | Fmax on grade 7 (target) |
+| --- | --- | --- | --- |
+| output spy | 210 LUT4, 3 CCU2C, 8 DP16KD | 36 | |
+| spies with control | 1,300 LUT4, 41 CCU2C, 29 DP16KD (1,416 packed) | 567 | core 150.2 MHz (64), host 106.7 MHz (80) |
+
+The core side fell from 171.8 MHz and still runs more than twice its clock. Its longest path was not read out.
