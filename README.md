@@ -49,13 +49,13 @@ the netlist, four-state and coverage checks, and `make pnr-seeds` on grade 8 and
 
 ## Status
 
-Figures below come from commit 2e7d556 unless a line names another. The RTL has changed since in the rx register
+Figures below come from commit 2e7d556 unless a line names another; this text is of commit 147aa9d and its run records. The RTL has changed since in the rx register
 block's retrain decode (bb609fa), in the mends of power-up state, crossing numbers across a crossing zero, the
 seed threshold inside a sweep, counter clears by table entry writes, the spy re-arm and the spy freeze before the
 first crossing start (up to 0fac2fb), in the registered slot and spy reads and rx counter increment (a9431a9,
 ad7ff50), and in the spies' whole output frames and requests kept through a core reset (9bc3197), and not after it. The test command passes on main. The netlists of these sources were placed and routed
 in three attempts (the floorplan of 91483f0, the input spy's block RAMs on row 22 in 3229182, and the registered
-reads of ad7ff50), and no route finished, so every routed figure below is of an older netlist and the release
+reads of ad7ff50) and once more on 9bc3197 (`runs/pnr_seeds_9bc3197.md`), and no route finished, so every routed figure below is of an older netlist and the release
 checks fail on the current one (known issues).
 
 Met:
@@ -135,7 +135,7 @@ Open: see the known issues below.
 | issue | reason |
 | --- | --- |
 | The image fills 87.5 % of the LUT cells, and routing is slow and depends on the seed | the histogram and cluster unit take 17,670 and 22,788 LUT cells against the customer's 6,000 and 14,100. The area re-plan (`doc/area_replan.rst`) reaches about 76 % of the LUT cells on its own estimates with all four of its steps, not the 75 % aimed at, and only its first step (the tournament ranking) is built; steps 2 to 4 (coarse seed-bin energy, 10-bit coarse bins, slot moments in ALU54B blocks) are not. With all steps the image would still be about 15 % over the customer's figure of about 51,000 LUTs. Of the four seeds of `make pnr-seeds` on the netlist of 3a59961 (85 % of the LUT cells), seeds 1 and 2 routed in about 205 minutes, seed 3 stalled with 68,269 arcs queued, and the committed seed 5 still had 20,094 queued when it was stopped after 232 minutes, so the release rule (the committed seed and one other) is not met on that netlist; on the netlist of 72df23c seed 5 had routed in 163 minutes (`runs/pnr_g8_seeds_3a59961.md`) |
-| The current sources do not route, and the release checks fail on them | three attempts were placed and routed on grade 8 with router1: floorplan regions for the spy control, the domain reset flip-flops and the input slot buffers (91483f0, seven seeds, `runs/pnr_g8_seeds_91483f0.md`), the input spy's block RAMs on the empty block-RAM row 22 (3229182, five seeds), and registered slot and spy reads with a pipelined rx counter increment (ad7ff50, ten seeds, `runs/pnr_g8_seeds_ad7ff50.md`). No route finished: the best of 91483f0, seed 2, still had 73,847 of about 322,000 arcs queued after 218 minutes, and on ad7ff50 the best, seed 4, had 71,699 queued after 224 minutes, and seeds 6, 2 and 10 had 93,210 to 114,439 queued after 188 to 226 minutes when they were stopped. router2 diverged on three placements (overuse down to 63,000 to 69,000 and rising). The limit is the fill: the image takes 87.5 % of the LUT cells (73,192), the receiver regions are as full as the rest of the die (about 90 %), the overuse gathers along block-RAM rows 46 and 70 and in the receiver regions, and the static placer's strict legalisation did not finish on 10 of 21 placement runs of 3229182 and ad7ff50, among them the committed seed 5 of ad7ff50 (the heap placer found no site for an rx flip-flop). The netlist of 3a59961 (85 %, without the register bus, bridge and spies, 610,000 of wire against 780,000) routed on two of four seeds in about 205 minutes. In the placer's estimate the ad7ff50 placements reach the core clock on four of five seeds (45.71 to 59.27 MHz against 48), the bridge clock on three (40.33 to 71.38 against 60) and rx right on one (103.40 to 123.90 against 120); seed 10 misses rx right alone (113.75). The paths left are the crossing start through the spy control's freeze and capture decisions, the rx register block's wait on the counter's visit index, and an aligner's flag across its region; none is registered yet. No grade-7 route of any netlist with the register bus has finished |
+| The current sources do not route, and the release checks fail on them | on 9bc3197 `flow/pnr_seeds.sh` gives 0 of 4 seeds on grade 8 and on grade 7: of sixteen placements nine stayed in strict legalisation until the 3,600 s limit, and every one of the seven routes reached its limit, the best with 51,797 arcs queued (grade 7, seed 2) and 92,554 (grade 8, seed 7) after 260 and 210 minutes (`runs/pnr_seeds_9bc3197.md`). Before that, three attempts were placed and routed on grade 8 with router1: floorplan regions for the spy control, the domain reset flip-flops and the input slot buffers (91483f0, seven seeds, `runs/pnr_g8_seeds_91483f0.md`), the input spy's block RAMs on the empty block-RAM row 22 (3229182, five seeds), and registered slot and spy reads with a pipelined rx counter increment (ad7ff50, ten seeds, `runs/pnr_g8_seeds_ad7ff50.md`). No route finished: the best of 91483f0, seed 2, still had 73,847 of about 322,000 arcs queued after 218 minutes, and on ad7ff50 the best, seed 4, had 71,699 queued after 224 minutes, and seeds 6, 2 and 10 had 93,210 to 114,439 queued after 188 to 226 minutes when they were stopped. router2 diverged on three placements (overuse down to 63,000 to 69,000 and rising). The limit is the fill: the image takes 87.5 % of the LUT cells (73,192), the receiver regions are as full as the rest of the die (about 90 %), the overuse gathers along block-RAM rows 46 and 70 and in the receiver regions, and the static placer's strict legalisation did not finish on 10 of 21 placement runs of 3229182 and ad7ff50, among them the committed seed 5 of ad7ff50 (the heap placer found no site for an rx flip-flop). The netlist of 3a59961 (85 %, without the register bus, bridge and spies, 610,000 of wire against 780,000) routed on two of four seeds in about 205 minutes. In the placer's estimate the ad7ff50 placements reach the core clock on four of five seeds (45.71 to 59.27 MHz against 48), the bridge clock on three (40.33 to 71.38 against 60) and rx right on one (103.40 to 123.90 against 120); seed 10 misses rx right alone (113.75). The paths left are the crossing start through the spy control's freeze and capture decisions, the rx register block's wait on the counter's visit index, and an aligner's flag across its region; none is registered yet. No grade-7 route of any netlist with the register bus has finished |
 | Grade 7 has not been routed with the grade-7 paths in | the first grade-7 route (seed 1, netlist of a28d219, routed without the derived targets) missed both rx word clocks (116.09 and 106.02 MHz) on the aligner's CRC check. That check, the pair search and the tx slot-buffer read are now pipelined and run a third above their clocks out of context on grade 7, but a whole-image grade-7 placement of the pipelined sources still estimates the rx word clocks at 113.05 and 114.31 MHz, limited by the rx domain reset driven from one flip-flop far from the pairs and by an aligner flip-flop placed away from its logic (`runs/ooc_g7_paths.md`). A grade-7 route with the targets in the route run was started on the netlist of 3a59961 and stopped, stalled, after 142 minutes with 122,826 arcs queued (`runs/pnr_g8_seeds_3a59961.md`). On ad7ff50 a grade-7 placement (seed 6) estimates the core at 38.16 MHz and the rx word clocks at 105.01 and 113.47 MHz, and four other grade-7 seeds did not leave strict legalisation (`runs/pnr_g8_seeds_ad7ff50.md`); the rx counter increment now has a clock of its own, and a receiver side runs at 169.1 MHz out of context on grade 7 |
 | The phase drift that the receivers hold is 77 ps, not 0.5 ns | the receivers do not track the phase after lock, and the centring sets the sampling margin no more finely than one scan step plus the points past an edge that pass by chance. In the receiver testbench every one of 68 seeds took 77 ps of drift either way after lock without an error, but only 2 took 0.5 ns, so `make rx-seeds` fails (specification, Input frame, Phase drift; `runs/rx_drift.md`). A centring that finds each edge to a tap during training is proposed, not built (`runs/rx_centring_proposal.md`) |
 | Busy crossings miss both model bars | the 1,944 crossings of 17 to 24 showers in the figure run give 96.24 % (bar 97 %) and a resolution ratio of 1.081 (bar 1.05), so `make figures` fails. The module sort's twelve cells per module, which the requirements fix, is the limit: with all 48 kept the same crossings give 99.59 % and 1.009 (`runs/model_figures.md`) |
