@@ -100,7 +100,7 @@ the die (90 % and 91 % of their LUT sites used; about 5,730 receiver cells and 3
 counting LUT, flip-flop and RAM cells), so
 the receivers' constrained cells compete for the last sites with core logic.
 
-The placement picture `pnr_g8_seeds_ad7ff50_s10_placement.png` (`tools/placement_png.py`, placed netlist of seed
+A placement picture of seed 10 (`tools/placement_png.py`, placed netlist of seed, not kept in the tree since 9bc3197,
 10) shows the units in their bands: the cluster unit (blue) on top, the lanes (green) in the middle and reaching
 into the top of the receiver regions, the histogram (red) at the bottom, the receivers (orange) in the lower part
 of their regions, and the spy control (pink) beside the row-22 block RAMs at both ends and right of centre.
