@@ -133,6 +133,7 @@ class Traffic:
         self.fast = np.full(crossings, FAST_IDLE)
         self.fast[BC0_CROSSING - 2] = FAST_CROSSING_ZERO
         self.bx = np.array([crossing_bx(n) for n in range(crossings)])
+        self.headers = {}
         self.events = []
 
     def link_down(self, module, first):
@@ -144,8 +145,22 @@ class Traffic:
     def command(self, crossing, word):
         self.fast[crossing] = word
 
+    def header_fault(self, module, crossing, header):
+        """The module's frame of this crossing carries another header, with its CRC good for it.
+
+        The frame is a header mismatch (specification, Input frame, Header to tag): the module is invalid in that
+        crossing only and keeps its lock.
+        """
+        self.headers[crossing, module] = header
+        self.valid[crossing, module] = False
+        self.events.append({"type": "header", "module": module, "crossing": crossing,
+                            "header": f"0x{header:04X}", "bx": f"0x{int(self.bx[crossing]):04X}"})
+
     def pairs(self):
-        frames = pack_frames(np.repeat(self.bx[:, None], MODULES, axis=1), self.codes)
+        headers = np.repeat(self.bx[:, None], MODULES, axis=1)
+        for (crossing, module), header in self.headers.items():
+            headers[crossing, module] = header
+        frames = pack_frames(headers, self.codes)
         frames[self.down] = 0
         return frame_to_pairs(frames)
 
@@ -1245,6 +1260,46 @@ def spy_reset_requests_case(out, seed=1):
 
 
 BUILDERS["spy_reset_requests"] = spy_reset_requests_case
+
+
+# Header mismatches in the high bits of the crossing number
+
+# Below crossing 4,096 after a crossing zero every header has bits 12 to 15
+# zero, so no other case tells a compare of all 16 bits from one that takes
+# bits 12 to 15 from another frame. Two modules, one on each rx side, send one
+# frame each whose header differs from the crossing number in those bits only,
+# with the frames before and after them good.
+HEADER_FAULTS = ((2, 0, 0x1000), (6, 3, 0xE000))
+
+
+def header_mismatch_case(out, seed=1):
+    """Frames whose headers differ from bx in bits 12 to 15 only: each is a mismatch of its crossing alone."""
+    first = START
+    traffic = Traffic(first + 40, seed)
+    for module, offset, flipped in HEADER_FAULTS:
+        crossing = first + offset
+        traffic.header_fault(module, crossing, int(traffic.bx[crossing]) ^ flipped)
+
+    # The slot mismatch counters count every crossing before the modules lock,
+    # so they are cleared before the faults; the header mismatch counters count
+    # only in lock.
+    plan = HostPlan().at(first - 6)
+    for module, _, _ in HEADER_FAULTS:
+        plan.write(slot_mismatches(module), 0, f"SLOT_MISMATCHES module {module} clear", ok())
+    plan.at(first + 14)
+    for module, offset, flipped in HEADER_FAULTS:
+        where = f"module {module} after a header with bits 0x{flipped:04X} flipped"
+        plan.read(rx_address(module, HEADER_MISMATCHES), f"HEADER_MISMATCHES {where}", ok(1))
+        plan.read(slot_mismatches(module), f"SLOT_MISMATCHES {where}", ok(1))
+        plan.read(rx_address(module, CRC_ERRORS), f"CRC_ERRORS {where}", ok(0))
+        plan.read(rx_address(module, LINK_STATUS), f"LINK_STATUS {where}, still in lock", ok(1, 0x1))
+    plan.read(rx_address(3, HEADER_MISMATCHES), "HEADER_MISMATCHES module 3, no fault", ok(0))
+
+    lines = expected_lines(traffic, default_tables(), CHECK_FROM, traffic.crossings - 1)
+    return write_case(out, "header_mismatch", traffic, lines, plan, seed, dict(HOST_TIMING))
+
+
+BUILDERS["header_mismatch"] = header_mismatch_case
 
 
 def main(argv=None):

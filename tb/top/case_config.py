@@ -256,8 +256,8 @@ def build(case_dir, reset_options):
     # A fault before the lock bound could meet a module that is still training
     for event in events:
         where = event.get("crossing", event.get("from"))
-        if (event.get("type") in ("reset", "crc_error", "link_down") and isinstance(where, int) and where <= lock_by
-                and check_to >= 0):
+        if (event.get("type") in ("reset", "crc_error", "link_down", "header") and isinstance(where, int)
+                and where <= lock_by and check_to >= 0):
             raise CaseError(f"{event['type']} at crossing {where} does not come after lock_by {lock_by}")
 
     resets = []

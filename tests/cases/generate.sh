@@ -20,5 +20,7 @@ PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case spy_startup --out "$o
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case spy_frames --out "$out/top_spy_frames"
 # register freeze and playback requests written while the core is held in reset
 PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case spy_reset_requests --out "$out/top_spy_reset_requests"
+# frames whose headers differ from the crossing number in bits 12 to 15 only
+PYTHONPATH=model:host python3 -m tpgmodel.hostcases --case header_mismatch --out "$out/top_header_mismatch"
 # power-up reads of every counter and table entry, run from random starts by tb/top/powerup.sh
 PYTHONPATH=model:host python3 tb/top/powerup_case.py --out "$out/top_powerup"
