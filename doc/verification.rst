@@ -192,6 +192,15 @@ its packet encoders from ``host/fjord_host``.
                        and 124 crossings after the request and 0 after 138, and the newest
                        crossing stays the last read before the reset while it plays. The
                        output is not checked
+   header_mismatch     one frame of module 2 (crossing 608) and one of module 6 (crossing
+                       611) whose headers differ from ``bx`` in bits 12 to 15 only
+                       (0x1000 and 0xE000 flipped), each with a good CRC. Every other
+                       header in the short cases has these bits zero. Each of the two
+                       must be a header mismatch of its own crossing: that module zeroed
+                       there, checked word for word, and the frames before and after it
+                       written. ``HEADER_MISMATCHES`` and ``SLOT_MISMATCHES`` (cleared
+                       before) of each module read 1, ``CRC_ERRORS`` 0, ``LINK_STATUS``
+                       in lock, and ``HEADER_MISMATCHES`` of module 3 reads 0
    ==================  ==================================================================
 
 The testbench waits for the receivers before it checks anything. Checking

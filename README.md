@@ -49,7 +49,7 @@ the netlist, four-state and coverage checks, and `make pnr-seeds` on grade 8 and
 
 ## Status
 
-Figures below come from commit 2e7d556 unless a line names another; this text is of commit 147aa9d and its run records. The RTL has changed since in the rx register
+Figures below come from commit 2e7d556 unless a line names another; this text is of commit 0399b77 and its run records. The RTL has changed since in the rx register
 block's retrain decode (bb609fa), in the mends of power-up state, crossing numbers across a crossing zero, the
 seed threshold inside a sweep, counter clears by table entry writes, the spy re-arm and the spy freeze before the
 first crossing start (up to 0fac2fb), in the registered slot and spy reads and rx counter increment (a9431a9,
@@ -63,7 +63,7 @@ Met:
   10,000 crossings, with the mix stated in `runs/model_figures.md` (commit 429b972, model unchanged since 6c067cf).
   The ordinary and seam crossings meet both bars alone, and the busy crossings do not (known issues).
 - The whole image, with the register bus, host bridge and spies, passes the top-level testbench on all short cases
-  (43 runs in `make top-short`, commit 81104fe): every output word equals the model's, and every checked crossing takes 5193 ns from
+  (44 runs in `make top-short`, commit 0399b77): every output word equals the model's, and every checked crossing takes 5193 ns from
   input to output, 20 crossings. Checking starts once every module is in lock, and a case fails if the modules are
   not in lock by crossing 600.
 - Each domain reset alone in mid-traffic (reference, rx left, rx right, core, tx, host) and a reference reset
@@ -125,8 +125,13 @@ Met:
   with the bridge's reset flag (`doc/protocols.rst`).
 - The short top-level run covers 97.80 % of the RTL's lines (2,846 of 2,910 Verilator line points, bar 90 %) over
   its 29 passing runs (`make coverage` on 81104fe, `runs/coverage.md`).
-- CI plants the faults of `tests/mutants.csv` (in the LPF, the module sort, the seeding, the bridge pins and the bus
-  master) in copies of the tree, and each is caught by its check; rows whose line has gone stay listed.
+- CI plants the faults of `tests/mutants.csv` (in the LPF, the module sort, the seeding, the bridge pins, the bus
+  master and the aligner's header compare) in copies of the tree, and each is caught by its check; rows whose line
+  has gone stay listed.
+- A frame whose header differs from the crossing number in bits 12 to 15 only is a header mismatch of its own
+  crossing, counted, with the module in lock and the frames either side written (`top_header_mismatch`). With the
+  aligner's header compare taken one clock early (row 9 of `tests/mutants.csv`), which passed every other check in
+  CI, the case fails at crossings 608, 609, 611 and 612 (`runs/header_mismatch.md`).
 
 Open: see the known issues below.
 
@@ -143,6 +148,7 @@ Open: see the known issues below.
 | Spy read-back is slow and read only in part by the tests | the bridge writes one byte per two clocks, and a block read of the input window moves one byte every 4.26 clocks (1,024 words in 291.4 µs), so the input spy's 128 crossings take about 4.7 ms (`make readback-time` on 9bc3197, `runs/spy_readback.md`); the top-level cases read entries around the newest crossing only |
 | Power-up rests on a running bridge clock and on configured block RAM | the RTL's own resets set every register that can write, count or request before the power-on reset has cleared it (`runs/powerup_seeds.md`), with these exceptions. The host-domain flip-flops, among them the spies' `armed` bit, are reset on `usb_clk` edges, so until the bridge clock runs they hold whatever the device gives them at configuration (the FPGA sets them to their reset values; silicon would not). The default tables are loaded from block RAM that configuration fills, and the slot buffers' tag checks rely on block RAM that configuration zeroes. `PAIR_SETTING` shows the previous or arbitrary tap for about 30 rx clocks after every rx reset. The top-level power-up run gives every domain about 30 reset edges, because the PLL model runs before lock, so a reset of only the three release edges is checked in the unit runs alone |
 | An output spy entry whose frame a core reset cuts holds parts of two frames | the output slot writer stops at the core reset in the middle of the frame, and the spy keeps the entries written before it beside older ones (specification, Spy buffers, Capture); no test reaches this |
+| The clock at which the aligner takes its header compare is not checked at the ports | a compare one clock early or late gives the same tag for every header that matches its own crossing; only a header one crossing off whose compare meets the rx domain's crossing start between the two clocks tells them apart, and no case places one there (`runs/header_mismatch.md`) |
 | Hold is checked without clock skew | nextpnr gives the ECP5 global clock nets no delay, so its hold check on the routed image leaves skew out |
 | The STOP path of the tx edge clock cannot be checked from nextpnr's report | the fixed tx restart depends on its routed delay staying clear of the ECLKSYNCB's sampling edge (`doc/pins.rst`, Gearing start-up), but nextpnr has no timing model for that edge and reports no clock insertion delay; the crossing check prints the path as not checked |
 | A phase move of the crossing-zero command by an odd number of reference cycles moves the output by 5 ns | the tx word clock lines up with the reference only every second cycle; the output stays within the 160 to 240 ns window of ``D`` and 20 crossings, and a reset never moves it |
