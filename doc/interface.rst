@@ -353,9 +353,11 @@ activity or a reset.
                                         when its stored valid bit is set and it is
                                         enabled; a playback request during a playback
                                         is ignored, and a core reset ends a playback;
-                                        a request not yet started, or one that reaches
-                                        the core during its reset, starts at the first
-                                        crossing start after the reset
+                                        a request not yet started, or a register
+                                        request that reaches the core during its
+                                        reset, starts at the first crossing start
+                                        after the reset; a command whose following
+                                        crossing start falls in the reset is dropped
    register access to a domain in       status 1, nothing carried out
    reset or without its clock
    reset of the target during a         status 1, and the transfer is never carried out

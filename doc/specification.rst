@@ -1246,9 +1246,10 @@ then makes a module valid exactly when its stored valid bit is set and it is
 enabled. During a playback the input spy does not capture and link errors are
 not looked for, so a freeze during a playback leaves the newest index and its
 crossing number at the last crossing captured before the playback. A core reset
-ends a playback. A playback request that has not started yet, or that arrives
-while the core reset is asserted, starts at the first crossing start after the
-reset.
+ends a playback. A playback request that has not started yet, or a register
+request that arrives while the core reset is asserted, starts at the first
+crossing start after the reset. A playback command is dropped when the core
+reset is asserted at the crossing start after its crossing.
 
 **Status.** One clock after every crossing start the core copies the frozen
 flag, the cause, the newest index and its crossing number into a register set
